@@ -1,0 +1,480 @@
+Haro-FCM interface
+==================
+
+Haro-FCM takes test vectors from the pattern fetch unit, issues one vector a
+cycle to the 16 pin formatters, compares what their comparators return, and
+logs the fails as compacted records and as a bitmap. This document gives
+everything that is seen at the ports and registers, with the cycle timing
+that a testbench needs to predict every output.
+
+Cycles are counted on rising edges of ``clk_vec``. "Edge n" is the n-th
+rising edge, and "cycle n" is the period that follows it. A registered
+output that changes at edge n is seen in cycle n.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of its clock and every output
+comes from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_vec``
+     - in
+     - 1
+     - 
+     - vector clock, 115 MHz
+   * - ``rst_vec_n``
+     - in
+     - 1
+     - async
+     - reset of the vector domain, active low
+   * - ``clk_cfg``
+     - in
+     - 1
+     - 
+     - register-port clock, 50 MHz, asynchronous to ``clk_vec``
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - reset of the register-port agent, active low
+   * - ``vec_valid``, ``vec_ready``
+     - in, out
+     - 1
+     - ``clk_vec``
+     - vector stream handshake
+   * - ``vec_data``
+     - in
+     - 64
+     - ``clk_vec``
+     - vector (format below)
+   * - ``vec_addr``
+     - in
+     - 24
+     - ``clk_vec``
+     - DUT address of the vector
+   * - ``pch_valid``
+     - out
+     - 1
+     - ``clk_vec``
+     - a vector is issued in this cycle
+   * - ``pch_exp_lo``, ``pch_exp_hi``, ``pch_mask``
+     - out
+     - 16
+     - ``clk_vec``
+     - expected data and mask of the issued vector, bit p for pin p
+   * - ``pch_cmp_lo``, ``pch_cmp_hi``
+     - in
+     - 16
+     - ``clk_vec``
+     - comparator bits returned by the formatters, bit p for pin p
+   * - ``frec_valid``, ``frec_ready``
+     - out, in
+     - 1
+     - ``clk_vec``
+     - fail-record stream handshake
+   * - ``frec_data``
+     - out
+     - 64
+     - ``clk_vec``
+     - fail record (format below)
+   * - ``cfg_req``, ``cfg_ack``
+     - in, out
+     - 1
+     - ``clk_cfg``
+     - four-phase register handshake
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``clk_cfg``
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 12
+     - ``clk_cfg``
+     - register word address
+   * - ``cfg_wdata``, ``cfg_rdata``
+     - in, out
+     - 32
+     - ``clk_cfg``
+     - write and read data
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - 
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - 
+     - scan chains, seven on ``clk_vec`` and chain 7 on ``clk_cfg``
+
+Both streams follow the usual valid/ready rule. A transfer happens at an
+edge where valid and ready are both 1. Once valid is 1 the sender holds it
+and the data until the transfer. ``vec_ready`` and ``frec_valid`` come
+straight from flip-flops.
+
+Vector format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - expect-low, bit p for pin p
+   * - 31:16
+     - expect-high
+   * - 47:32
+     - mask (1 means pin p is not compared)
+   * - 63:48
+     - sequencing field ``seq``
+
+Pin p fails a vector when it is not masked and either expected level is
+missing::
+
+    fail[p] = !mask[p] & ((exp_lo[p] & !cmp_lo[p]) | (exp_hi[p] & !cmp_hi[p]))
+
+A vector with ``exp_lo`` and ``exp_hi`` both 0 on a pin only drives that
+pin and cannot fail on it.
+
+Sequencing field
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``seq[15:13]``
+     - name
+     - operands
+     - action
+   * - 0
+     - ``NEXT``
+     - none
+     - plain vector
+   * - 1
+     - ``REPEAT``
+     - ``seq[12:0]`` = n
+     - the vector is issued n + 1 times in a row
+   * - 2
+     - ``LOOP``
+     - ``seq[12:10]`` = k, ``seq[9:0]`` = L - 1
+     - counted loop: this vector starts a body of L vectors, run
+       ``LOOP_COUNT[k]`` + 1 times
+   * - 3
+     - ``MATCH``
+     - k, L - 1
+     - match loop: the body of L vectors runs until the pins match, at most
+       ``LOOP_COUNT[k]`` + 1 times
+   * - 4
+     - ``BRANCH``
+     - k, L - 1
+     - branch loop: at the end of each pass the body runs again while the
+       fail flag is set, at most ``LOOP_COUNT[k]`` + 1 times
+   * - 5 to 7
+     - 
+     - 
+     - taken as ``NEXT``
+
+Each vector takes its index in the loop buffer from its position in the
+stream: the i-th vector accepted after reset has index i mod 1,024. A loop
+body is the L vectors that follow one another in the stream from the
+vector that starts it, so it ends at index (s + L - 1) mod 1,024 for a
+start index s. L is at most 1,024.
+
+Pattern rules. Loops nest. A ``MATCH`` or ``BRANCH`` body holds only
+``NEXT`` vectors, so these loops are always innermost. At most two loops end
+on one vector. A ``BRANCH`` body has at least two vectors. Up to 66 loops
+can be open at once (two in registers and 64 in the loop stack); the 67th
+sets ``STACK_OVERFLOW`` and is run as ``NEXT``. A pattern that breaks the
+other rules gives unspecified vectors at ``pch_``, and the logging still
+matches what was issued.
+
+Loop behaviour:
+
+- ``LOOP``: after the body's last vector, the sequencer goes back to its
+  start until the body has run ``LOOP_COUNT[k]`` + 1 times, then goes on
+  with the vector after the body. A one-vector loop is issued
+  ``LOOP_COUNT[k]`` + 1 times in a row, like ``REPEAT``.
+- ``MATCH``: the body repeats as ``LOOP`` does, and ends early once the
+  match decision (below) is true. The next vector after an early end is
+  the one after the body. A match that comes before the body has been
+  fetched once is kept and takes effect at the end of that first pass. If
+  the body has run ``LOOP_COUNT[k]`` + 1 times without a match, the loop
+  ends, the sequencer goes on after the body, and ``MATCH_TIMEOUT`` is set.
+- ``BRANCH``: the fail flag is cleared when the loop starts and at every
+  jump back. At the end of each pass the sequencer jumps back to the start
+  if the fail flag is set, up to ``LOOP_COUNT[k]`` + 1 passes, else it goes
+  on after the body.
+
+Register values are read when the loop's first vector enters the
+sequencer, so a later write affects only later loops.
+
+DUT addresses
+-------------
+
+A vector issued for the first time carries the ``vec_addr`` that came with
+it. A vector replayed from the loop buffer carries the start address of the
+innermost open loop plus its distance from that loop's start index. The
+start address of a loop is the address of its first vector, itself
+rebuilt when that vector was replayed. When a vector in the first pass of a
+loop body arrives with a ``vec_addr`` other than the start address plus its
+distance, ``ADDR_STEP`` is set, and the replays use the rebuilt addresses.
+
+Issue and compare timing
+------------------------
+
+The vector path is a fixed pipeline. A vector fetched (from the stream or
+the loop buffer) at edge F is seen at ``pch_`` in cycle F + 3, with
+``pch_valid`` 1. A cycle with ``pch_valid`` 0 issues nothing and has
+``pch_exp_lo`` and ``pch_exp_hi`` 0 and ``pch_mask`` all ones. The
+sequencer fetches one vector a cycle while the stream keeps up, so straight
+runs, repeats and loops, also those entered from the stream, issue one
+vector every cycle.
+
+``PIN_DELAY[p]`` is the round trip of pin p in cycles, 1 to ``ALIGN_DEPTH``
+(32). For the vector seen at ``pch_`` in cycle n, the block samples pin p's
+comparator bits at edge n + ``PIN_DELAY[p]``, so the formatter drives them
+in cycle n + ``PIN_DELAY[p]`` - 1. With ``PIN_DELAY[p]`` = 1 the bits
+belong in the same cycle as the vector.
+
+``PIN_DELAY`` writes go to a shadow copy. The shadow is taken into use only
+while ``STATUS.IDLE`` is 1, so the delays never change under a pattern.
+Reads return the value written, clamped to 1 to ``ALIGN_DEPTH``.
+
+Match decision
+--------------
+
+The decision looks at one registered compare for each pin in each cycle.
+In cycle c the compare of pin p belongs to the vector seen at ``pch_`` in
+cycle c - ``PIN_DELAY[p]`` - 1. A compare is watched when its vector was
+fetched inside the body of the innermost open ``MATCH`` or ``BRANCH`` loop,
+in the pass that the loop is in now or an earlier one, and the loop is
+still open.
+
+- match(c) is true when at least one pin has a watched compare in cycle c,
+  and no watched compare in cycle c fails.
+- fail(c) is true when some watched compare in cycle c fails.
+
+The sequencer uses the decision of cycle c for the fetch at edge c + 1.
+
+- ``MATCH``: if match(c) is true (or an earlier one was kept), the vector
+  after the body is fetched at edge c + 1 and seen at ``pch_`` in cycle
+  c + 4. The vectors seen in cycles c + 1 to c + 3 were fetched before the
+  decision and are issued as usual. For a one-vector body held in the issue
+  register, the vector after it is seen in cycle c + 2.
+- ``BRANCH``: the fail flag is the OR of fail(c) over the cycles since the
+  last clear, including the cycle of the end-of-pass fetch decision.
+
+So from the sampling edge of a captured pin state to the first vector of a
+taken exit at ``pch_`` there are five cycles (three for a one-vector body).
+
+Fail logging
+------------
+
+Every issued vector gives one result: its 16 fail bits, its DUT address and
+its loop-buffer index. Results reach the logging in issue order, a fixed
+number of cycles after issue (``COMPARE_LATENCY``, which the block derives
+from the largest ``PIN_DELAY`` in use). A cycle in which nothing was issued
+gives no result.
+
+A result fails when any of its 16 fail bits is 1. Each failing result:
+
+- adds one to ``FAIL_COUNT[p]`` for every failing pin (24 bits, holding at
+  16,777,215);
+- ORs its fail bits into the bitmap word of bucket
+  ``(address >> BMAP_SHIFT) mod 1,024``;
+- joins the compactor.
+
+The compactor folds a run of consecutive failing results with the same DUT
+address and the same fail bits into one record. The run ends at the first
+result that differs or passes, at a cycle without a result, or when the
+count reaches 65,535, and its record is then written to the record buffer.
+So a repeat or a one-vector loop that fails the same way every time gives
+one record, and a loop that fails on changing addresses gives one record a
+vector.
+
+Fail record (``frec_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - DUT address
+   * - 39:24
+     - fail bits, bit 24 + p for pin p
+   * - 55:40
+     - count, 1 to 65,535
+   * - 63:56
+     - 0
+
+The record buffer holds 512 records and drains them in order on ``frec_``.
+A record is ready to drain in the second cycle after it is written. When
+the buffer is full, a new record is dropped, ``RECORD_DROPS`` counts it and
+``RECORD_OVERFLOW`` is set. With ``frec_ready`` held at 1 the drain keeps
+up with one record a cycle.
+
+Registers
+---------
+
+The register port addresses 32-bit words. Bits not listed read 0 and
+ignore writes, and so do addresses not listed. Every request is
+acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4643_4D01
+     - block identifier
+   * - 0x001
+     - ``CTRL``
+     - WO
+     - 0
+     - bit 0 ``CLEAR``: write 1 to clear the bitmap and the fail counters
+   * - 0x002
+     - ``STATUS``
+     - RO, W1C
+     - 0x1
+     - bit 0 ``IDLE``, 1 ``CLEARING``, 2 ``RECORD_OVERFLOW``, 3
+       ``ADDR_STEP``, 4 ``MATCH_TIMEOUT``, 5 ``STACK_OVERFLOW``; bits 2 to 5
+       are sticky and cleared by writing 1
+   * - 0x003
+     - ``BMAP_SHIFT``
+     - RW
+     - 0
+     - bits 3:0, 0 to 15
+   * - 0x004
+     - ``RECORD_COUNT``
+     - RO
+     - 0
+     - records written to the buffer, wrapping
+   * - 0x005
+     - ``RECORD_DROPS``
+     - RO
+     - 0
+     - records dropped, wrapping
+   * - 0x006
+     - ``RECORD_LEVEL``
+     - RO
+     - 0
+     - bits 9:0, records waiting in the buffer
+   * - 0x007
+     - ``COMPARE_LATENCY``
+     - RO
+     - 
+     - cycles from issue to result with the delays in use
+   * - 0x008 + k
+     - ``LOOP_COUNT[k]``
+     - RW
+     - 0
+     - bits 15:0, k = 0 to 7
+   * - 0x010 + p
+     - ``PIN_DELAY[p]``
+     - RW
+     - 1
+     - bits 5:0, p = 0 to 15
+   * - 0x020 + p
+     - ``FAIL_COUNT[p]``
+     - RO
+     - 0
+     - bits 23:0
+   * - 0x400 + b
+     - ``BITMAP[b]``
+     - RO
+     - 
+     - bits 15:0, bucket b = 0 to 1,023
+
+``IDLE`` is 1 when no vector is waiting or in flight, no loop is open, and
+the logging (results, bitmap updates, records still to be written) has
+drained. Records waiting on ``frec_`` do not hold it low.
+
+``CLEAR`` holds ``vec_ready`` low, waits for ``IDLE``, then writes zero to
+all 1,024 bitmap words and the 16 fail counters, with ``CLEARING`` set
+meanwhile, and then lets ``vec_ready`` rise again. The bitmap is not
+cleared by reset, so a pattern starts with a ``CLEAR``.
+
+Register handshake
+------------------
+
+The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` stable, and keeps them until ``cfg_ack`` is 1. Read data is
+valid on ``cfg_rdata`` while ``cfg_ack`` is 1. The master then lowers
+``cfg_req``, the block lowers ``cfg_ack``, and the next request may start
+once ``cfg_ack`` is 0. A write has taken effect in the ``clk_vec`` domain
+before ``cfg_ack`` rises. A request takes a few cycles of each clock
+through the two-flop synchronizers.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - loop-buffer fill against replay
+     - a replay that reads an index whose write is still queued gets the
+       queued vector, so the outcome is as if every vector were written
+       the moment it was fetched
+   * - bitmap updates to one bucket in consecutive or nearby cycles
+     - each update sees every earlier one, so the word is the OR of all
+       fail bits logged to the bucket
+   * - bitmap read (``BITMAP[b]``) while results are logged
+     - the order is free: the word read holds every update logged more
+       than ``COMPARE_LATENCY`` + 8 cycles before the request reached the
+       ``clk_vec`` side, and may hold later ones
+   * - ``CLEAR`` while a pattern runs
+     - the clear waits for ``IDLE``; the stream is held off meanwhile
+   * - ``FAIL_COUNT`` read while results are logged
+     - the order is free in the same way as a bitmap read
+   * - record write against drain
+     - records leave in the order written; a record written at edge n is
+       first offered on ``frec_`` in cycle n + 2 or later
+   * - ``PIN_DELAY`` write during a pattern
+     - the value waits in the shadow until ``IDLE``
+   * - ``LOOP_COUNT`` write during a pattern
+     - loops that start after the write's acknowledge use the new value;
+       a loop that starts during the access may use either
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain.
+
+While ``rst_vec_n`` is low, ``vec_ready``, ``pch_valid`` and
+``frec_valid`` are 0, the pin outputs are idle, every register of the
+vector domain returns to its reset value, the record buffer is emptied and
+the loop stack is cleared. The bitmap contents are kept but undefined
+afterwards. The register agent does not acknowledge a request while the
+vector side is in reset: a request that is pending waits, and completes
+once after the vector side comes out of reset. An acknowledge that was on
+its way when the reset came is cancelled, and that request completes once
+after the reset.
+
+While ``rst_cfg_n`` alone is low, ``cfg_ack`` is 0 and ``cfg_req`` is not
+sampled. The vector side runs on with its configuration. A request that
+had already reached the vector side completes there once, with the address
+and data that the master gave, and no acknowledge for it is given.
+
+After either reset the block takes transfers again from the first cycle in
+which its synchronized reset is released. A transfer offered in the first
+cycle after a reset ends simply waits for ready or acknowledge.

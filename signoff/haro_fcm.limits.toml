@@ -1,0 +1,82 @@
+# Haro-FCM sign-off limits, from the specification's targets
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned 30,000 cells; synthesis settings alone move the count by half
+cells = 60000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks by mode
+[[timing.clock]]
+name = "clk_vec"
+modes = ["func"]
+period_ns = 8.70
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# functional port budgets by interface
+[[timing.port]]
+name = "pch_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "vec_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "frec_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# throughput of the workload run
+[[goal]]
+figure = "bench_vectors_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_compares_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_records_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_bitmap_updates_per_cycle"
+min = 1.0
