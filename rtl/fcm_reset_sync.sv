@@ -1,0 +1,26 @@
+// Reset synchronizer with scan bypass
+module fcm_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic meta;
+  logic release_n;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      meta <= 1'b0;
+      release_n <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      release_n <= meta;
+    end
+  end
+
+  // In scan mode the reset comes straight from the port, so the test
+  // equipment controls it and the synchronizer flops can sit on a chain.
+  assign rst_n = scan_mode ? rst_async_n : release_n;
+
+endmodule
