@@ -1,0 +1,184 @@
+Haro-FCM design review
+======================
+
+The plan of Haro-FCM was reviewed once, before any design work, by
+reviewers who had no part in it and saw only the requirements and the plan.
+Each read hunted one kind of failure (ordinary operation, limits and mode
+changes, budgets), and one read had no set focus. A finding was accepted
+only with a failing case worked through the plan. Every fix below is in
+"Haro-FCM specification" and, where it shows at the ports, in "Haro-FCM
+interface".
+
+The last column names the testbench test or the flow run that shows each
+finding closed. An entry marked "to be run" has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Match latency is over seven cycles for every pin but the slowest.
+       Pin 0 is at ``PIN_DELAY`` 2 and pin 15 at 32, so the aligned read is
+       at 32. A match masked to pin 0 compares at cycle 1, waits 30 cycles
+       in its slot, and the target vector reaches ``pch_`` at cycle 36.
+     - serious
+     - The decision merges the 16 registered compares directly, and the
+       slots serve logging only. That gives five cycles for every pin. The
+       path now runs about 2.3 mm, from pin 15 to the loop-buffer address
+       pins.
+     - Testbench: unequal delays with a fail on pin 0 alone, counting
+       cycles from capture to the target vector at ``pch_`` (to be run).
+       Run: slow-corner slack of the match path after placement (to be
+       run).
+   * - R2
+     - A single-port loop-buffer macro is read and written in one cycle at
+       loop entry. A two-vector repeat entered from the stream writes both
+       vectors in the cycles in which pass two must read them, and a loop
+       at indices 100 to 103 must read 100 while 102 is written into the
+       same macro. The pins see idle cycles or the wrong vector. A taken
+       backward branch also meets the vector that the registered
+       ``vec_ready`` has already accepted.
+     - serious
+     - The macros are interleaved on index bit 0. A two-entry write queue
+       feeds the issue path and writes in free cycles, the issue register
+       is held for a one-vector repeat, and the wrapper asserts against two
+       accesses in one cycle.
+     - Testbench: repeats of 1 to 4 vectors, loops entered at full stream
+       rate and a taken backward branch while streaming, with
+       ``pch_valid`` high every cycle (to be run). Workload run:
+       ``vectors_per_cycle`` at ``pch_`` (to be run).
+   * - R3
+     - A bitmap update is lost when its bucket is hit again two or three
+       cycles later. Bucket 5 is hit at cycles 0 and 2 (pins 3 and 7). The
+       second read sees the old word, nothing is in flight at its merge,
+       and pin 3 is lost. At distance 3 the read meets the port B write at
+       one edge, which the kit's datasheet leaves undefined.
+     - serious
+     - The newest matching word is forwarded from the merge stage, the
+       write stage and the last two written words. The wrapper asserts
+       that a port A read of a word being written is never used.
+     - Testbench: hits on one bucket at distances 1 to 4 with different
+       pins, a three-vector loop failing on every vector, and a random
+       full-rate run over three buckets, each checked by unload against
+       the model (to be run).
+   * - R4
+     - The register port acknowledges after ``rst_vec_n`` asserts, and
+       ``rst_cfg_n`` corrupts a write in flight. The vector side raises its
+       acknowledge, the agent's synchronizer samples it, then ``rst_vec_n``
+       asserts and clears the read data, and ``cfg_ack`` still rises 18 to
+       38 ns into the reset. The other way, ``rst_cfg_n`` clears the
+       address and data while a short request still reaches the vector
+       side.
+     - serious
+     - The agent keeps a ``clk_cfg`` copy of ``rst_vec_n`` that clears the
+       acknowledge path and holds new acknowledges. A pending request
+       completes once after release. The holding registers have no reset.
+     - Testbench: each reset alone at offsets of 0 to 6 ``clk_vec`` cycles
+       around a read and around a write, then an access in the first
+       cycle after release (to be run).
+   * - R5
+     - ``COMPARE_LATENCY`` and ``PIN_DELAY`` could be changed under a
+       running pattern. Raising ``COMPARE_LATENCY`` from 20 to 24
+       mid-pattern merges four vectors twice, lowering it skips four, and a
+       ``PIN_DELAY`` above it charges a fail to vector v + 32.
+     - serious
+     - The hardware derives the latency from the largest ``PIN_DELAY``,
+       and ``PIN_DELAY`` takes effect from a shadow register only while
+       the sequencer is idle and drained.
+     - Testbench: ``PIN_DELAY`` written up and down during a pattern,
+       checked against the model and against "Haro-FCM interface, Where
+       requests meet" (to be run).
+   * - R6
+     - The alignment depth was counted three cycles short. A 32-cycle
+       round trip plus one cycle each from issue to drive, capture to
+       compare and compare to slot lands three cycles after a 32-entry
+       slot is read, so depth 32 absorbed only 29 cycles (252 ns, not
+       278 ns).
+     - moderate
+     - ``PIN_DELAY`` is defined between named registers, and the slots and
+       the tag line hold ``ALIGN_DEPTH`` + 3 entries.
+     - Testbench: one pin at ``PIN_DELAY`` = ``ALIGN_DEPTH`` with a fail
+       on a known vector, checking the record and the bucket (to be run).
+   * - R7
+     - A loop-stack pop waits for a ``u_lstate`` read. In
+       ``repeat 4 { match { A }; E }`` the match exit in cycle 3 addresses
+       E, and cycle 4 needs the outer loop's count and return index, which
+       sit in ``u_lstate`` and arrive in cycle 5 (a 5.2 ns read at slow).
+     - serious
+     - The top two stack levels are held in registers, and the second is
+       refilled from ``u_lstate`` on each pop.
+     - Testbench: nested loops whose ends fall on consecutive vectors,
+       including a match loop inside a counted loop and a one-vector
+       counted loop (to be run).
+   * - R8
+     - Replayed vectors have no DUT address. The loop buffer holds vectors
+       only. A loop over addresses 0x0A10 to 0x0A12 fails on its second
+       pass, and the only address in the block is the stream head's.
+     - serious
+     - Each loop level keeps its start DUT address, a replayed vector
+       carries start plus offset, and a streamed body that does not step by
+       one sets ``ADDR_STEP``.
+     - Testbench: two- and three-vector loops failing on the second pass,
+       every record and bucket checked against the model (to be run).
+   * - R9
+     - Abutted macros break DRC and short supplies. ``u_lbuf1`` (MX)
+       abutting ``u_lstate`` (R0) puts 1,288 Metal2 pairs 0.05 um apart
+       against a 0.21 um rule, and the bitmap pair under ``u_frbuf1`` puts
+       a VDDARRAY! stripe on a VSS! stripe. A gap under 0.62 um breaks NW.b
+       instead.
+     - serious
+     - No abutment. Any two macros are at least 10 um apart.
+     - Floorplan check in CI (macro spacing) (to be run). DRC and LVS on
+       the first routed GDS (to be run).
+   * - R10
+     - The bitmap tier narrowed the vertical route to 270 um. ``u_lstate``
+       (784.48 um) beside the bitmap pair (805.22 um) left 270 um of a
+       1,860 um core for every north-south route.
+     - moderate
+     - ``u_lstate`` moved low on the west, so only logic lies west of the
+       bitmap tier. The narrowest vertical channel is now the 390 um gap
+       between the upper stacks.
+     - Floorplan check reporting the narrowest vertical channel, and
+       global-route overflow there (to be run).
+   * - R11
+     - ``scan_en`` was held constant in both modes. Shift held it at 1 and
+       func at 0, so it kept one value in every mode, which the sign-off
+       ``constrained`` check fails, and its tree to about 5,000 flops and
+       every clock gate was never timed.
+     - serious
+     - In ``shift`` only ``scan_mode`` is case analysis, and ``scan_en``
+       has input delays against both clocks.
+     - ``signoff run --early`` in CI (to be run). Shift setup and hold at
+       both corners in the first full sign-off (to be run).
+   * - R12
+     - The Metal5 strap width sat on the reserved-track limit. The widest
+       strap in a window is 1.68 - 0.20 - 2 x 0.24 = 1.00 um and the plan
+       said about 1 um, so a 1.05 um strap would block the chip's bus
+       while the block's own DRC stays clean.
+     - moderate
+     - Straps and pads are at most 0.96 um wide, on the window's middle
+       track.
+     - Rule script's reserved-track count, made with a 0.20 um Metal5 wire
+       on every reserved track of a copy of the routed layout, which must
+       be zero (to be run).
+   * - R13
+     - The cell ceiling was read as 45,000. The size check allows 1.5
+       times ``cells``, and the locked ``cells`` is 60,000, so 90,000
+       logic cells are allowed.
+     - not a fault
+     - No change to the design. The plan's wording was corrected.
+     - ``signoff run --only size`` on every synthesized netlist (to be
+       run).
+   * - R14
+     - The hold figure at the SRAM inputs was understated. Data and mask
+       hold is 1.05 ns at slow and 0.41 ns at fast, above the address
+       figures (0.85 ns and 0.34 ns) that the plan used.
+     - minor
+     - The channels at the macro pin edges keep room for about two delay
+       cells a pin ("Haro-FCM specification, SRAM input hold").
+     - Hold at both corners after the clock tree (to be run).

@@ -1,0 +1,601 @@
+Haro-FCM specification
+======================
+
+Haro-FCM is the fail capture and pattern-compare block of our 16-pin tester
+chip. It takes test vectors from the pattern fetch unit, runs repeats, loops
+and conditional branches out of a loop buffer, drives one vector a cycle to
+the 16 pin formatters, and compares what their comparators return under
+mask. Every fail is logged twice, as compacted count-plus-address records
+that drain to the fail memory controller and as a 1,024-bucket bitmap with a
+fail counter per pin. The block is built in IHP SG13G2 and runs at 115 MHz
+at the slow corner.
+
+What is seen at the ports and registers, with the cycle timing that a
+testbench needs, is given in "Haro-FCM interface", and this document does
+not repeat it. Every derived figure here shows its derivation. Figures from
+the SRAMs come from the slow (1.08 V, 125 C) and fast (1.32 V, -55 C)
+Liberty files shipped with the macros. No figure in this document has been
+measured yet.
+
+Level and names
+---------------
+
+The block is hardened as one flat level. At about 30,000 cells and seven
+macros a partition buys us nothing, and the one-cycle match path crosses the
+die, so we keep it flat and flat timing across a hierarchy does not arise.
+
+=================================== ======================================
+item                                name
+=================================== ======================================
+top module and hardened level       ``haro_fcm``
+vector clock, 115 MHz (8.70 ns)     ``clk_vec``
+register-port clock, 50 MHz         ``clk_cfg``, asynchronous to ``clk_vec``
+resets, active low, one per domain  ``rst_vec_n``, ``rst_cfg_n``
+modes                               ``func``, ``shift``
+sizing parameter                    ``ALIGN_DEPTH``, 24 to 40, set to 32
+=================================== ======================================
+
+Ports are grouped by prefix, one interface to a prefix. The full list is in
+"Haro-FCM interface, Ports".
+
+======= ============================== ===== ==========================
+prefix  interface                      edge  outside budget (``func``)
+======= ============================== ===== ==========================
+vec\_   vector stream in               north 3.9 ns in and out
+pch\_   pin-channel bus                south 3.1 ns in and out
+frec\_  fail-record stream out         east  4.3 ns in and out
+cfg\_   register port on ``clk_cfg``   west  10 ns in and out
+scan\_  scan enable, mode and chains   west  timed in ``shift``
+======= ============================== ===== ==========================
+
+``clk_cfg``, ``rst_cfg_n`` and ``rst_vec_n`` are on the west edge.
+``clk_vec`` enters at the middle of the south edge, between pins 7 and 8,
+because most of its registers sit in the south band. Every input is driven
+by ``sg13g2_buf_4`` in the constraints, and every output is loaded with
+10 fF (``pch_``) or 20 fF (all others).
+
+Clocks and modes
+----------------
+
+============ =========== =========== =====================================
+mode         ``clk_vec`` ``clk_cfg`` case analysis
+============ =========== =========== =====================================
+``func``     8.70 ns     20 ns       ``scan_mode`` = 0, ``scan_en`` = 0
+``shift``    40 ns       40 ns       ``scan_mode`` = 1
+============ =========== =========== =====================================
+
+The two clocks are asynchronous in both modes, and every crossing goes
+through ``fcm_sync`` or the four-phase handshake of the register port. In
+``shift``, ``scan_en`` is not a constant. It is an input timed against both
+40 ns clocks, so its buffer tree and the clock gates' test enables get
+setup and hold checks. Every mode is timed at the slow corner with maximum
+RC and at the fast corner (1.32 V, -40 C for the cells) with minimum RC,
+with 5% derate early and late on cells and nets, 0.26 ns setup uncertainty
+and 0.05 ns hold uncertainty. The ``clk_vec`` tree has an insertion delay of
+at most 2.7 ns and a skew of at most 0.6 ns.
+
+Memories
+--------
+
+============================ ====================================== ==========================================
+instance                     kit macro                              use
+============================ ====================================== ==========================================
+``u_lbuf0``, ``u_lbuf1``     RM_IHPSG13_1P_512x64_c2_bm_bist        loop buffer, 1,024 x 64, index bit 0 picks the macro
+``u_lstate``                 RM_IHPSG13_1P_64x64_c2_bm_bist         loop stack below the two levels in registers
+``u_frbuf0``, ``u_frbuf1``   RM_IHPSG13_2P_512x32_c2_bm_bist        record buffer, 512 x 64 as low and high halves, write on A, read on B
+``u_bmap0``, ``u_bmap1``     RM_IHPSG13_2P_512x16_c2_bm_bist        bitmap, 1,024 buckets x 16 pins, bucket bit 0 picks the macro, read on A, write on B
+============================ ====================================== ==========================================
+
+Every macro sits in a wrapper in the top as instance ``u_macro``. The
+wrapper ties the BIST pins to 0, ``A_DLY`` and ``B_DLY`` to 1 as the
+datasheet recommends, and the bit masks to all ones. DOUT leaves the
+wrapper unregistered as ``rdata``, and the user puts a flop right on it.
+
+The kit's datasheets describe no conflict handling, and the simulation
+models hide a conflict, so the wrappers carry assertions in its place. The
+single-port wrappers assert that ``rd_en`` and ``wr_en`` are never 1
+together. The two-port wrappers assert against a read and a write of one
+address at one edge whose read data is then used. The bitmap never uses
+the read data of such a read, and its wrapper says how the bitmap marks it.
+
+The figures below come from the macros' Liberty files at a 10 fF load and
+a clock slew of 0.107 ns (slow) or 0.066 ns (fast). At that point the clock
+to DOUT equals the figure in section "Timing Characteristics" of the kit's
+datasheets "RM_IHPSG13_1P_512x64_c2_bm_bist",
+"RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist" and
+"RM_IHPSG13_2P_512x16_c2_bm_bist". Input constraints are the worst of rise
+and fall at the smallest slews, which is
+where the hold requirement is largest.
+
+================= ============== ============== ============== ==============
+figure            1P 512x64      1P 64x64       2P 512x32      2P 512x16
+================= ============== ============== ============== ==============
+clock to DOUT     6.48 / 2.37 ns 5.22 / 1.91 ns 6.62 / 2.41 ns 6.42 / 2.35 ns
+address setup     -0.59 / -0.18  same           same           same
+address hold      0.85 / 0.34 ns same           same           same
+data, mask hold   1.05 / 0.41 ns 1.05 / 0.41 ns 1.03 / 0.40 ns 0.81 / 0.32 ns
+enable setup      0.46 / 0.21 ns same           same           same
+enable hold       0.42 / 0.19 ns same           same           same
+================= ============== ============== ============== ==============
+
+Each cell gives slow / fast. Address setup is negative (ns), because the
+macro delays its clock internally, so the address may settle slightly after
+the edge at the slow corner. We count it as zero in the budgets.
+
+Units and data flow
+-------------------
+
+====================== ===================================== =====================================================
+instance               module                                job
+====================== ===================================== =====================================================
+``u_vec_in``           ``fcm_vec_in``                        skid buffer and 4-entry FIFO behind ``vec_``, registered ``vec_ready``
+``u_seq``              ``fcm_seq``                           program counter, repeats, loops, branches, loop stack, write queue, issue register
+``gen_pin[p].u_pin``   ``fcm_pin_slice``                     output registers, comparator capture, alignment line, compare under mask, one per pin
+``u_match``            ``fcm_match``                         watch, 16-pin merge and match and fail decision
+``u_fail_align``       ``fcm_fail_align``                    per-pin fail slots and the vector tag line
+``u_compact``          ``fcm_compact``                       folds repeated fails into records, writes the record buffer
+``u_frec_out``         ``fcm_frec_out``                      drains the record buffer onto ``frec_``
+``u_bitmap``           ``fcm_bitmap``                        bucket mapping, read-modify-write with forwarding, fail counters, clear sweep, unload
+``u_regs``             ``fcm_regs``                          register file in the ``clk_vec`` domain
+``u_cfg_port``         ``fcm_cfg_port``                      ``clk_cfg`` agent and its four-phase crossing
+``u_rst_vec``          ``fcm_reset_sync``                    synchronized ``clk_vec`` reset
+``u_rst_cfg``          ``fcm_reset_sync``                    synchronized ``clk_cfg`` reset
+====================== ===================================== =====================================================
+
+A vector is 64 bits, with expect-low, expect-high and mask for the 16 pins
+in bits 47:0 and the sequencing field in bits 63:48. The DUT address
+travels beside it. While the stream runs straight, each vector is issued
+from the input path and written into the loop buffer through a two-entry
+write queue. Repeats, loops and branches issue from the loop buffer again.
+
+The two loop-buffer macros are interleaved on index bit 0. The write queue
+holds the last two streamed vectors and feeds the issue path directly, and
+a queued write waits for a cycle in which its macro is not read. A loop
+entered straight from the stream therefore issues without a gap, and a
+single-port macro never sees two accesses in one cycle. A one-vector repeat
+holds the issue register.
+
+The top two levels of the loop stack (count, return index and start DUT
+address) are held in registers. ``u_lstate`` keeps the levels below them
+and refills the second level on each pop, so no branch decision and no loop
+end waits for an SRAM read. Because the loop buffer holds vectors only, a
+replayed vector's DUT address is rebuilt as its loop's start address plus
+its offset in the loop. A streamed loop body whose addresses do not step by
+one sets ``ADDR_STEP``.
+
+Each pin slice delays its expected data by ``PIN_DELAY[p]`` and compares it
+with the captured comparator bits. The registered compares of all 16 pins
+feed the decision directly. For logging, each fail bit also goes into a
+per-pin slot indexed by vector, and the slots are read ``COMPARE_LATENCY``
+cycles after issue, with the vector's tag (DUT address and loop-buffer
+index) from the tag line. The records, the bitmap and the counters thus see
+the 16 results of one vector in one cycle. ``PIN_DELAY`` takes effect from
+a shadow register only while ``STATUS.IDLE`` is 1, and the hardware derives
+``COMPARE_LATENCY`` from the largest ``PIN_DELAY`` in use.
+
+Unit boundaries
+---------------
+
+The RTL is split between two owners. The vector side holds ``fcm_vec_in``,
+``fcm_seq``, ``fcm_match``, ``fcm_pin_slice`` and the single-port wrappers.
+The logging side holds the primitives, the two-port wrappers, the fail
+alignment, compactor, record drain, bitmap, registers and the register
+agent. The names below are fixed.
+
+Every unit in the ``clk_vec`` domain has the ports ``clk`` and ``rst_n``
+(the synchronized vector reset, asserted asynchronously, active low). A
+unit that gates a clock has a ``test_enable`` input, which the top ties to
+``scan_en``. The wrappers are instantiated in the top and the units get
+their signals as ports. ``scan_out`` is tied low and ``scan_in`` is unused
+in the RTL until the chains are stitched after placement.
+
+Primitives
+~~~~~~~~~~
+
+==================== ===================================================== ==========================================
+module               ports                                                 behaviour
+==================== ===================================================== ==========================================
+``fcm_clock_gate``   ``clk``, ``enable``, ``test_enable``, ``gated_clk``   ``sg13g2_slgcp_1`` (GATE = enable, SCE = test_enable)
+``fcm_sync``         ``clk``, ``rst_n``, ``d``, ``q`` (``WIDTH``, 1)       two flops, reset to 0
+``fcm_reset_sync``   ``clk``, ``rst_async_n``, ``scan_mode``, ``rst_n``    asserts asynchronously, releases after two flops, follows ``rst_async_n`` when ``scan_mode`` is 1
+==================== ===================================================== ==========================================
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+All four wrappers have the ports ``clk``, ``rd_en``, ``rd_addr``,
+``rdata``, ``wr_en``, ``wr_addr`` and ``wdata``.
+
+===================== ========== ==================== ===================================================
+wrapper               owner      macro ports          assertion
+===================== ========== ==================== ===================================================
+``sram_sp_512x64``    vector     single port          ``rd_en`` and ``wr_en`` never 1 together
+``sram_sp_64x64``     vector     single port          ``rd_en`` and ``wr_en`` never 1 together
+``sram_2p_512x32``    logging    write A, read B      no read and write of one address at one edge whose data is used
+``sram_2p_512x16``    logging    read A, write B      the same, and the bitmap never uses such read data
+===================== ========== ==================== ===================================================
+
+Issue timing
+~~~~~~~~~~~~
+
+Cycles are those of ``clk_vec``, edge n followed by cycle n. A vector
+fetched at edge F (the edge at which the loop-buffer macro takes its
+address, or the stream head is taken) is in the DOUT flop at edge F + 1,
+in the issue register at edge F + 2, and in the output registers at edge
+F + 3, so it is seen at ``pch_`` in cycle F + 3.
+
+``fcm_seq``'s issue register drives ``iss_valid``, ``iss_exp_lo[15:0]``,
+``iss_exp_hi[15:0]``, ``iss_mask[15:0]``, ``iss_addr[23:0]``,
+``iss_index[9:0]``, ``iss_watch`` and ``iss_epoch``, valid in cycle F + 2.
+``fcm_seq`` also owns the ``pch_valid`` output register, which is
+``iss_valid`` registered.
+
+Pin slice
+~~~~~~~~~
+
+``fcm_pin_slice`` has the parameter ``ALIGN_DEPTH``.
+
+=================================================== ====== =====================================================
+port                                                dir    meaning
+=================================================== ====== =====================================================
+``clk``, ``rst_n``, ``test_enable``                 in     
+``pin_delay[5:0]``                                  in     this pin's ``PIN_DELAY`` in use, 1 to ``ALIGN_DEPTH``
+``iss_valid``, ``iss_watch``, ``iss_epoch``         in     from the issue register
+``iss_exp_lo``, ``iss_exp_hi``, ``iss_mask``        in     this pin's bit of the issue register
+``pch_exp_lo``, ``pch_exp_hi``, ``pch_mask``        out    registered, 0, 0 and 1 when nothing is issued
+``pch_cmp_lo``, ``pch_cmp_hi``                      in     comparator bits
+``cmp_valid``, ``cmp_fail``                         out    registered compare
+``cmp_watch``, ``cmp_epoch``                        out    registered with the compare
+=================================================== ====== =====================================================
+
+For the vector loaded into the output register at edge n, the slice
+samples ``pch_cmp_lo`` and ``pch_cmp_hi`` into its capture register at edge
+n + ``PIN_DELAY`` and loads the compare register at edge
+n + ``PIN_DELAY`` + 1. The ``cmp_`` outputs in cycle c therefore belong to
+the vector seen at ``pch_`` in cycle c - ``PIN_DELAY`` - 1. ``cmp_fail`` is
+the fail equation of "Haro-FCM interface, Vector format", and ``cmp_valid``
+is 1 only for an issued vector.
+
+Decision and vector input
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fcm_match`` is combinational. It takes ``cmp_valid[15:0]``,
+``cmp_fail[15:0]``, ``cmp_watch[15:0]``, ``cmp_epoch[15:0]``,
+``cur_epoch`` and ``watch_open``, and gives ``match_now`` and
+``fail_now``. ``fcm_seq`` uses them in cycle c for the fetch at edge c + 1.
+
+``fcm_vec_in`` has the ports ``clk``, ``rst_n``, ``hold``, ``vec_valid``,
+``vec_ready``, ``vec_data[63:0]``, ``vec_addr[23:0]``, ``head_valid``,
+``head_data[63:0]``, ``head_addr[23:0]``, ``head_pop`` and ``empty``.
+``vec_ready`` comes from a flop and is 0 while ``hold`` is 1 and during
+reset.
+
+Between the two sides
+~~~~~~~~~~~~~~~~~~~~~
+
+=================================================== ============ =====================================================
+signal                                              direction    meaning
+=================================================== ============ =====================================================
+``iss_valid``, ``iss_addr``, ``iss_index``          to logging   issue register, registered again by the logging side in step with ``pch_``
+``cmp_valid[15:0]``, ``cmp_fail[15:0]``             to logging   from the slices
+``seq_idle``                                        to logging   no vector waiting in ``fcm_vec_in``, none in fetch, issue or output, no loop open
+``addr_step_set``, ``match_timeout_set``            to logging   one-cycle pulses for the sticky status bits
+``stack_overflow_set``                              to logging   one-cycle pulse
+``loop_count[127:0]``                               to vector    ``LOOP_COUNT[k]`` at k*16 +: 16
+``pin_delay[95:0]``                                 to vector    ``PIN_DELAY`` in use, pin p at p*6 +: 6, always 1 to ``ALIGN_DEPTH``
+``stream_hold``                                     to vector    to ``fcm_vec_in.hold``, for ``CLEAR``
+=================================================== ============ =====================================================
+
+The register file applies the ``PIN_DELAY`` shadow only while the block is
+idle, so ``pin_delay`` never changes under a pattern.
+
+Pipeline
+--------
+
+The match decision runs in one cycle from the 16 registered compares,
+through watch and mask, the 16-pin merge and the branch select, to the
+loop-buffer address pins. The table follows one captured pin state to the
+first vector of a taken exit at ``pch_``, counted from the edge that
+samples the comparator bits.
+
+===== ========================================================
+edge  stage
+===== ========================================================
+0     comparator bits sampled into the capture register
+1     compare register (``cmp_``), decision in the cycle after
+2     loop-buffer macro takes the new address (the fetch)
+3     DOUT flop at the macro
+4     issue register
+5     output register, vector seen at ``pch_``
+===== ========================================================
+
+That is five cycles for every pin, whatever its ``PIN_DELAY``, against the
+specification's limit of seven. A one-vector body held in the issue
+register leaves after three. When unmasked pins have different delays,
+each pin's term in cycle c belongs to a different vector, as "Haro-FCM
+interface, Match decision" defines.
+
+Alignment depth and round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PIN_DELAY[p]`` counts the cycles from pin p's output register to its
+capture register, so the round trip that depth 32 absorbs is
+32 x 8.70 ns = 278.4 ns, from the edge that launches ``pch_`` to the edge
+that samples ``pch_cmp_``. At the accepted range of depths this is
+24 x 8.70 = 208.8 ns to 40 x 8.70 = 348.0 ns.
+
+Three fixed stages lie between issue and the fail slot (issue to output
+register, capture to compare, compare to slot), so the slots and the tag
+line hold ``ALIGN_DEPTH`` + 3 = 35 entries, and ``COMPARE_LATENCY`` is the
+largest ``PIN_DELAY`` in use plus those stages. Sizing the slots for
+``ALIGN_DEPTH`` alone would absorb only 29 cycles (252 ns).
+
+Depth sets flops in three places. With the bits that the slice boundary
+carries (valid, expect-low, expect-high, mask, watch, epoch), the
+alignment lines hold 16 x 6 x 32 = 3,072 flops, the fail slots
+16 x 35 = 560, and the tag line (24-bit address, 10-bit index, valid)
+35 x 35 = 1,225, about 4,900 flops at depth 32. Each step of depth adds
+about 16 x 6 + 16 + 35 = 147 flops.
+
+Bitmap read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bitmap update runs read, capture, merge and write in four stages. A
+bucket hit again one, two or three cycles after an earlier update takes
+the newest merged word from the merge stage, the write stage or the last
+two written words. A port A read of a bucket that port B writes at the same
+edge is therefore never used, and every update sees every earlier one.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through
+``fcm_reset_sync`` in its own domain. The behaviour at the ports is given in
+"Haro-FCM interface, Resets". Inside the block it rests on three rules.
+
+While ``rst_vec_n`` is low, ``vec_ready`` and ``frec_valid`` are 0 and the
+pin outputs are idle, so no port accepts a transfer. The agent keeps a
+``clk_cfg`` copy of ``rst_vec_n``. It clears an acknowledge that is already
+in the synchronizer, holds a pending request, and lets that request
+complete once after release, so ``cfg_ack`` never rises while the vector
+side is in reset.
+
+While ``rst_cfg_n`` alone is low, the vector side runs on with its last
+configuration. The agent's address, write-data and read-data holding
+registers have no reset, so a request that has reached the ``clk_vec`` side
+completes there once with stable data. ``cfg_ack`` stays low until the
+agent leaves reset.
+
+The bitmap macros are not cleared by reset. A pattern starts with
+``CLEAR``.
+
+Scan and test
+-------------
+
+The design has full scan and clock gating. Flops are swapped for scan flops
+after the floorplan and before the power grid, and stitched by location
+after the first global placement into eight chains, seven on ``clk_vec``
+and chain 7 on ``clk_cfg``. No chain mixes the domains or ends on the first
+stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+
+In ``shift``, ``scan_mode`` is 1, which holds both resets off through the
+bypass of ``fcm_reset_sync``, and ``scan_en`` at 1 opens every clock gate
+through its test enable. The SRAMs are not in the chains. Their BIST pins
+are tied off, so they are tested only through the functional paths.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the scan netlist plus the macro
+area, over the core area. Placement padding, fill and taps are not counted.
+
+The macro area is
+2 x 784.48 x 191.34 + 784.48 x 64.36 + 2 x 685.49 x 219.77 +
+2 x 402.61 x 219.77 = 828,957 um², or 0.829 mm². With the planned 0.46 mm²
+of cells, the core at 56% is (0.46 + 0.829) / 0.56 = 2.302 mm². A 3:2
+landscape outline of that area is sqrt(2.302 x 1.5) = 1.858 mm wide and
+1.239 mm high, and we plan with 1,860 x 1,240 um.
+
+The cell area is the weakest figure here. The scan flops alone, about
+5,000 at 63.5 um² each (``sg13g2_sdfrbpq_1``), take 0.32 mm². At 0.57 mm²
+of cells the core would be 2.50 mm², or 1,936 x 1,291 um. Each 0.1 mm² of
+cells adds 0.18 mm² of core. The outline is fixed at RTL freeze from the
+area that synthesis measures, and the positions below scale with it.
+
+Macros stay in R0 or MX, so that their Metal4 supply pins stay vertical,
+and every pin edge faces logic. Any two macros are at least 10 um apart,
+because the kit's Metal2 and NWell shapes reach the macro edge and
+abutment breaks DRC and shorts the supplies. For the planning outline, with
+the origin at the core's south-west corner:
+
+============== ======= ============= ===================== ==================
+instance       orient  pins face     x (um)                y (um)
+============== ======= ============= ===================== ==================
+``u_lbuf0``    R0      south         0 to 784.48           1,048.66 to 1,240
+``u_lbuf1``    MX      north         0 to 784.48           787.32 to 978.66
+``u_lstate``   MX      north         0 to 784.48           400.00 to 464.36
+``u_frbuf0``   R0      south         1,174.51 to 1,860     1,020.23 to 1,240
+``u_frbuf1``   MX      north         1,174.51 to 1,860     730.46 to 950.23
+``u_bmap0``    R0      south         1,044.78 to 1,447.39  500.69 to 720.46
+``u_bmap1``    R0      south         1,457.39 to 1,860     500.69 to 720.46
+============== ======= ============= ===================== ==================
+
+The west stack has a 70 um channel between ``u_lbuf0`` and ``u_lbuf1``
+(978.66 to 1,048.66), which both pin edges face. It holds the loop-buffer
+DOUT flops and the write queue. Note that ``u_lbuf1``'s pin edge faces this
+channel, not the sequencer below it. The sequencer fills the 323 um
+between ``u_lbuf1`` and ``u_lstate`` (464.36 to 787.32), which
+``u_lstate``'s pin edge faces, and its address select for the loop buffer
+reaches the channel around the east end of ``u_lbuf1``. ``u_lstate`` sits
+100 um above the south band.
+
+The east stack has a 70 um channel between ``u_frbuf0`` and ``u_frbuf1``
+(950.23 to 1,020.23) for the record buffer's write and read registers,
+with the ``frec_`` ports on the east edge at that channel. The bitmap pair
+sits 10 um under ``u_frbuf1`` with 10 um between the two macros, so the
+tier is 2 x 402.61 + 10 = 815.22 um wide. Its pins face the 200.7 um
+between it and the south band, where the bitmap pipeline is placed.
+
+The gap between the stacks is 1,860 - 784.48 - 685.49 = 390.03 um wide
+from y = 787.32 upwards. It is the vertical route for the whole block, with
+the ``vec_`` ports on the north edge and ``fcm_vec_in`` below them. At the
+bitmap tier only logic lies to its west (1,044.78 um), because ``u_lstate``
+ends at y = 464.36, below the tier.
+
+The south band is 300 um high and the full width. It holds the 16 pin
+slices in pin order from the west, 1,860 / 16 = 116 um each, with
+``fcm_match`` and ``fcm_fail_align`` in the middle of its north side and the
+registers near the west edge. A slice's alignment line is
+6 x 32 = 192 scan flops, 192 x 63.5 = 12,200 um², or 35% of the slice's
+116 x 300 = 34,900 um² before its logic, the padding and the shared units.
+This is where placement is tightest.
+
+Timing budgets
+--------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+DOUT goes straight into a flop at the macro's pin edge. At the slow corner
+the worst macro (2P 512x32) leaves
+
+8.70 - 0.26 - 1.05 x 6.62 - 0.35 = 1.14 ns
+
+for the wire from DOUT to the flop and for clock skew, where 0.26 ns is the
+setup uncertainty, 1.05 x 6.62 ns the derated clock to DOUT, and 0.35 ns the
+setup of ``sg13g2_sdfrbpq_1`` at small slews. The other macros leave
+1.29 ns (1P 512x64), 1.35 ns (2P 512x16) and 2.61 ns (1P 64x64). This is
+enough for a short wire and no logic, so no gate is allowed between DOUT
+and its flop.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The data and mask pins need 1.05 ns of hold at the slow corner and 0.41 ns
+at the fast one. A flop launching into them gives about 0.95 x 0.32 ns at
+slow and 0.95 x 0.13 ns at fast, so the path must add about
+1.05 + 0.05 - 0.30 = 0.80 ns at slow. One ``sg13g2_dlygate4sd3_1`` gives
+0.95 x 0.56 = 0.53 ns there, so every data, mask and address pin will
+carry about two delay cells, and the channels keep room for them (about
+2 x 16.3 um² a pin).
+
+Match path
+~~~~~~~~~~
+
+The longest decision path runs from the compare register of pin 15 at the
+east end of the band (x about 1,800, y about 150) to the address pins of the
+loop-buffer macros, which lie 388 to 407 um from the macro's west edge, in
+the channel at y about 1,010. Its Manhattan length is
+(1,800 - 400) + (1,010 - 150) = 2,260 um, about 2.3 mm. ``fcm_match`` in
+the middle of the band lies inside that box and adds nothing.
+
+``sg13g2_buf_4`` at slow has about 0.20 ns of intrinsic delay and drives
+about 1.1 kΩ (the slope of its delay table). On Metal4 (0.63 Ω/um,
+0.166 fF/um in the platform's RC settings) an 800 um segment carries
+0.13 pF, so a stage takes about
+0.20 + 1.1 kΩ x 0.14 pF + 0.5 x 0.50 kΩ x 0.13 pF = 0.39 ns, and three
+stages cover 2.3 mm in about 1.2 ns. On the platform's average signal RC
+the same length takes about 1.7 ns.
+
+The cycle leaves 8.70 - 0.26 - 1.05 x 0.45 = 7.97 ns after the compare
+register's clock to output, with the address setup counted as zero. Less
+1.05 x 1.7 ns of wire, about 6.2 ns remain for the watch, merge and branch
+select logic, about 30 gate delays at the slow corner. The path has margin
+on paper. What can break it is placement that spreads the decision logic
+along the path, and hold at the address pins, which needs the same delay
+cells as above on the short paths.
+
+Ports and clock
+~~~~~~~~~~~~~~~
+
+=================== ================= ====================================================
+interface           outside budget    inside the block
+=================== ================= ====================================================
+``pch_``            3.1 ns            captured and launched by flops at the south edge
+``vec_``            3.9 ns            registered at the north edge by ``fcm_vec_in``
+``frec_``           4.3 ns            launched by flops at the east channel
+``cfg_``            10 ns             registered in the agent, synchronized inside
+=================== ================= ====================================================
+
+Port budgets count from the mean arrival of ``clk_vec`` at the block's
+registers, so the insertion delay does not come out of them. The chip
+balances its clock to that arrival (see "Haro-FCM integration notes"). The
+inside share is 8.70 - 0.26 - budget, which is 5.34 ns for ``pch_``,
+4.54 ns for ``vec_`` and 4.14 ns for ``frec_``, and 20 - 0.26 - 10 =
+9.74 ns for ``cfg_``. The registers on port paths must also lie close to
+the mean clock arrival, so they are placed at their ports and not spread
+along the tree.
+
+Power grid and manufacturability rules
+--------------------------------------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 followpins, Metal5
+straps and TopMetal1 stripes, and the TopMetal1 stripes are also the
+block's supply pins (VDD, VSS). TopMetal2 stays empty for the chip.
+
+One Metal5 track in four, across the whole block, is reserved for the
+chip's vector bus. Metal5 is horizontal with a 0.42 um pitch in the
+technology LEF, so the reserved tracks repeat every 4 x 0.42 = 1.68 um,
+and we put them at y = 1.68 k um from the block's origin. Note that the
+flow's Metal5 tracks must use this 0.42 um pitch, not the 0.48 um of the
+platform's default track script, or "one track in four" moves. The window
+between two reserved tracks holds three tracks, and its middle track lies
+0.84 um from each reserved one.
+
+The technology LEF asks 0.24 um between a wire of 0.39 um or wider and
+its neighbour over a parallel run of 1 um or more. A strap on the middle
+track next to a 0.20 um wire on each reserved track may therefore be at
+most 1.68 - 0.20 - 2 x 0.24 = 1.00 um wide. We draw straps and via pads
+at most 0.96 um, which keeps 0.02 um on each side for rounding.
+
+The rows are 3.78 um high. We put the core's origin on a reserved track,
+so the Metal1 rails lie at y = 3.78 j from it, and 3.78 mod 1.68 = 0.42 puts successive rails on the reserved track, on the
+track above it, on the middle track and on the track below it, in turn.
+A straight via stack from a rail to TopMetal1 would land its Metal5 pad on
+the rail, which only one rail in four may do. Every other rail's stack
+steps along Metal4 to the nearest middle track (0.42 um for two rails in
+four, 0.84 um for the rail on the reserved track) before it rises. The
+pattern repeats every 15.12 um, four rows or nine windows. The SRAMs'
+Metal4 supply pins (VDD!, VDDARRAY!, VSS!) join the Metal5 straps that
+cross them.
+
+One script applies the three rules at build time from the installed kit's
+own files. It only tightens the kit, so the kit's decks still apply.
+
+- Clock trunks. Clock nets above the last buffer level route on Metal4 and
+  Metal5 only, apart from pin access.
+- Padding. Every cell with five or more signal pins carries one site
+  (0.48 um) of padding on each side. The cells are found by query, and the
+  padding is not counted in utilization.
+- Reserved tracks. Metal5 blockages cover the reserved tracks.
+
+The same script counts each rule's violations on every routed run. The
+reserved-track count is made on a copy of the routed layout with a 0.20 um
+Metal5 wire drawn on every reserved track, so that a spacing fault to the
+chip's bus shows as a count. Every count must be zero.
+
+Budgets
+-------
+
+============================== ==============================================================
+item                           figure
+============================== ==============================================================
+``clk_vec`` period             8.70 ns at slow, 1.08 V, 125 C
+``clk_cfg`` period             20 ns, asynchronous
+``shift`` period               40 ns on both clocks
+uncertainty                    0.26 ns setup, 0.05 ns hold, every mode
+derate                         5% early and late on cells and nets
+``clk_vec`` insertion, skew    at most 2.7 ns and 0.6 ns
+static IR drop                 3% of the supply on each rail
+utilization                    56% at the start, outline about 3:2, fixed at RTL freeze
+cells                          planned 30,000, size check at 1.5 x 60,000 = 90,000
+match latency                  at most 7 cycles from a sampled pin state to ``pch_`` (5 planned)
+throughput                     1 vector, 1 compare, 1 record and 1 bitmap update a cycle
+manufacturability rules        zero violations of each on the routed database
+============================== ==============================================================
+
+The testbench's workload run includes repeats and loops entered from the
+stream, and prints ``FIGURE vectors_per_cycle`` (vectors issued at
+``pch_``), ``FIGURE compares_per_cycle``, ``FIGURE records_per_cycle`` and
+``FIGURE bitmap_updates_per_cycle``. Each is its count divided by the
+cycles from the first event to the last, and each must be 1.
