@@ -1,0 +1,110 @@
+# Haro-FCM build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+TOP := $(call design_field,["top"])
+RTL_FILES := $(call design_field,["files"])
+MACROS := $(call design_field,["macros"])
+FUNC_SDC := constraints/haro_fcm_func.sdc
+SHIFT_SDC := constraints/haro_fcm_shift.sdc
+SIGNOFF_CONFIG := signoff/haro_fcm.toml
+
+SYNTH_DIR := build/synth
+EQUIV_DIR := build/eq
+PLACED_DEF := build/pnr/2_place.def
+PLACED_NETLIST := build/pnr/2_place.v
+
+include tools/tools.mk
+
+# Content stamps
+# A stamp holds the sha256 of its inputs and is rewritten only when that
+# changes, so a stage reruns on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
+	$(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|Note: \[FLOW-040\])' $(SYNTH_DIR)/synth.log | tail -20 || true
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Layout stages
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+.PHONY: place check-floorplan
+place check-floorplan:
+	@echo "flow/flow.mk is missing, so there is no layout to build or check"
+	@exit 1
+endif
+
+# Equivalence of the placed netlist
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+$(EQUIV_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(TOOL_FILES))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(EQUIV_NETLIST)
+	rm -f $@
+	$(call equiv_command,$(EQUIV_NETLIST),$(EQUIV_DIR)) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/run.log
+	touch $@
+
+.PHONY: eq
+eq: $(EQUIV_DIR)/passed
+
+# Sign-off checks
+.PHONY: bench early early-synth signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+early-synth: $(SYNTH_DIR)/$(TOP).v
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/$(TOP).v --out build/signoff/early-synth
+
+signoff: synth final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+
+# Continuous integration
+# Each step runs on even when an earlier one failed, and build/ci/steps.txt
+# records the outcome of each.
+CI_STEPS := bench synth place eq early check-floorplan
+
+.PHONY: ci
+ci:
+	@mkdir -p build/ci
+	@: > build/ci/steps.txt
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS $$step" >> build/ci/steps.txt; \
+	    else \
+	        echo "FAIL $$step" >> build/ci/steps.txt; failed=1; \
+	    fi; \
+	done; \
+	cat build/ci/steps.txt; \
+	exit $$failed
+
+.PHONY: clean
+clean:
+	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
