@@ -1,0 +1,18 @@
+Haro-FCM runs
+=============
+
+Each row is one run of the flow or of sign-off, with the commit it was made
+from and the furthest stage it reached. Timing figures are in ns, from the
+worst mode and corner of that stage (setup at slow, hold at fast), and a
+dash marks a figure the stage does not give. Overflow is the global
+router's, and the DRC count is the detailed router's or, from sign-off on,
+the kit's deck. Area is the core area in mm² with the utilization as the
+specification counts it. The rule counts are the clock-trunk, padding and
+reserved-track violations from the rule script, and every one must be
+zero. A run that decided something has its own record in this folder,
+named in the last column.
+
+========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
+run        commit   stage reached  WNS      TNS      hold     overflow   DRC   area         rules        record
+========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
+========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
