@@ -433,7 +433,17 @@ The east stack has a 70 um channel between ``u_frbuf0`` and ``u_frbuf1``
 (950.23 to 1,020.23) for the record buffer's write and read registers,
 with the ``frec_`` ports on the east edge at that channel. The bitmap pair
 sits 10 um under ``u_frbuf1`` with 10 um between the two macros, so the
-tier is 2 x 402.61 + 10 = 815.22 um wide. Its pins face the 200.7 um
+tier is 2 x 402.61 + 10 = 815.22 um wide.
+
+The east channel is the tightest edge for pins. Its 66 ``frec_`` pins at
+two Metal3 tracks (0.96 um) each, with a pitch's room at both ends, take
+67 x 0.96 = 64.3 um of the 70 um. A placement halo beside the two macros
+leaves less than that (70 - 2 x 7.56 = 54.9 um for a 7.56 um halo), so the
+pins either reach past the halos along the channel or the channel grows to
+about 80 um. The other edges have room to spare. The north gap takes the 90
+``vec_`` pins at 0.84 um in 76 um of its 390 um, and the west edge the 100
+``cfg_``, ``scan_``, clock and reset pins at 0.96 um in 97 um of the
+400 um below ``u_lstate``. Its pins face the 200.7 um
 between it and the south band, where the bitmap pipeline is placed.
 
 The gap between the stacks is 1,860 - 784.48 - 685.49 = 390.03 um wide
