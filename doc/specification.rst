@@ -60,15 +60,14 @@ Clocks and modes
 ============ =========== =========== =====================================
 mode         ``clk_vec`` ``clk_cfg`` case analysis
 ============ =========== =========== =====================================
-``func``     8.70 ns     20 ns       ``scan_mode`` = 0, ``scan_en`` = 0
+``func``     8.70 ns     20 ns       ``scan_mode`` = 0
 ``shift``    40 ns       40 ns       ``scan_mode`` = 1
 ============ =========== =========== =====================================
 
 The two clocks are asynchronous in both modes, and every crossing goes
-through ``fcm_sync`` or the four-phase handshake of the register port. In
-``shift``, ``scan_en`` is not a constant. It is an input timed against both
-40 ns clocks, so its buffer tree and the clock gates' test enables get
-setup and hold checks. Every mode is timed at the slow corner with maximum
+through ``fcm_sync`` or the four-phase handshake of the register port. ``scan_en`` is never a constant in the constraints. It is an input timed
+against both clocks in both modes, so its buffer tree and the clock gates'
+test enables get setup and hold checks. Every mode is timed at the slow corner with maximum
 RC and at the fast corner (1.32 V, -40 C for the cells) with minimum RC,
 with 5% derate early and late on cells and nets, 0.26 ns setup uncertainty
 and 0.05 ns hold uncertainty. The ``clk_vec`` tree has an insertion delay of
@@ -96,7 +95,7 @@ models hide a conflict, so the wrappers carry assertions in its place. The
 single-port wrappers assert that ``rd_en`` and ``wr_en`` are never 1
 together. The two-port wrappers assert against a read and a write of one
 address at one edge whose read data is then used. The bitmap never uses
-the read data of such a read, and its wrapper says how the bitmap marks it.
+the read data of such a read.
 
 The figures below come from the macros' Liberty files at a 10 fF load and
 a clock slew of 0.107 ns (slow) or 0.066 ns (fast). At that point the clock
@@ -104,8 +103,7 @@ to DOUT equals the figure in section "Timing Characteristics" of the kit's
 datasheets "RM_IHPSG13_1P_512x64_c2_bm_bist",
 "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist" and
 "RM_IHPSG13_2P_512x16_c2_bm_bist". Input constraints are the worst of rise
-and fall at the smallest slews, which is
-where the hold requirement is largest.
+and fall at the smallest slews, where the hold requirement is largest.
 
 ================= ============== ============== ============== ==============
 figure            1P 512x64      1P 64x64       2P 512x32      2P 512x16
@@ -204,7 +202,11 @@ SRAM wrappers
 ~~~~~~~~~~~~~
 
 All four wrappers have the ports ``clk``, ``rd_en``, ``rd_addr``,
-``rdata``, ``wr_en``, ``wr_addr`` and ``wdata``.
+``rdata``, ``wr_en``, ``wr_addr`` and ``wdata``. The bitmap wrapper also
+takes ``rdata_used``, which the bitmap drives to 0 in the cycle after a
+read whose data it discards, the cycle in which ``rdata`` is valid. Its
+assertion fails when a read and a write of one word at one edge are
+followed by ``rdata_used`` at 1.
 
 ===================== ========== ==================== ===================================================
 wrapper               owner      macro ports          assertion
@@ -212,7 +214,7 @@ wrapper               owner      macro ports          assertion
 ``sram_sp_512x64``    vector     single port          ``rd_en`` and ``wr_en`` never 1 together
 ``sram_sp_64x64``     vector     single port          ``rd_en`` and ``wr_en`` never 1 together
 ``sram_2p_512x32``    logging    write A, read B      no read and write of one address at one edge whose data is used
-``sram_2p_512x16``    logging    read A, write B      the same, and the bitmap never uses such read data
+``sram_2p_512x16``    logging    read A, write B      the same, marked by ``rdata_used``
 ===================== ========== ==================== ===================================================
 
 Issue timing
@@ -396,11 +398,15 @@ of cells, the core at 56% is (0.46 + 0.829) / 0.56 = 2.302 mm². A 3:2
 landscape outline of that area is sqrt(2.302 x 1.5) = 1.858 mm wide and
 1.239 mm high, and we plan with 1,860 x 1,240 um.
 
-The cell area is the weakest figure here. The scan flops alone, about
-5,000 at 63.5 um² each (``sg13g2_sdfrbpq_1``), take 0.32 mm². At 0.57 mm²
-of cells the core would be 2.50 mm², or 1,936 x 1,291 um. Each 0.1 mm² of
+The cell area is the weakest figure here, and we expect it to grow. Depth
+alone sets about 4,900 flops (see "Alignment depth and round trip"), and
+the FIFO, write queue, loop stack, DOUT flops, fail counters, bitmap
+pipeline, record registers and register file add about 2,500 more. At
+63.5 um² for a scan flop (``sg13g2_sdfrbpq_1``) the 7,400 flops take
+0.47 mm² before any logic. With 0.67 mm² of cells the core would be
+(0.67 + 0.829) / 0.56 = 2.68 mm², or 2,004 x 1,336 um. Each 0.1 mm² of
 cells adds 0.18 mm² of core. The outline is fixed at RTL freeze from the
-area that synthesis measures, and the positions below scale with it.
+area that synthesis measures, and the positions below move with it.
 
 Macros stay in R0 or MX, so that their Metal4 supply pins stay vertical,
 and every pin edge faces logic. Any two macros are at least 10 um apart,
@@ -433,7 +439,8 @@ The east stack has a 70 um channel between ``u_frbuf0`` and ``u_frbuf1``
 (950.23 to 1,020.23) for the record buffer's write and read registers,
 with the ``frec_`` ports on the east edge at that channel. The bitmap pair
 sits 10 um under ``u_frbuf1`` with 10 um between the two macros, so the
-tier is 2 x 402.61 + 10 = 815.22 um wide.
+tier is 2 x 402.61 + 10 = 815.22 um wide. Its pins face the 200.7 um
+between it and the south band, where the bitmap pipeline is placed.
 
 The east channel is the tightest edge for pins. Its 66 ``frec_`` pins at
 two Metal3 tracks (0.96 um) each, with a pitch's room at both ends, take
@@ -443,8 +450,7 @@ pins either reach past the halos along the channel or the channel grows to
 about 80 um. The other edges have room to spare. The north gap takes the 90
 ``vec_`` pins at 0.84 um in 76 um of its 390 um, and the west edge the 100
 ``cfg_``, ``scan_``, clock and reset pins at 0.96 um in 97 um of the
-400 um below ``u_lstate``. Its pins face the 200.7 um
-between it and the south band, where the bitmap pipeline is placed.
+400 um below ``u_lstate``.
 
 The gap between the stacks is 1,860 - 784.48 - 685.49 = 390.03 um wide
 from y = 787.32 upwards. It is the vertical route for the whole block, with
@@ -546,11 +552,16 @@ block's supply pins (VDD, VSS). TopMetal2 stays empty for the chip.
 One Metal5 track in four, across the whole block, is reserved for the
 chip's vector bus. Metal5 is horizontal with a 0.42 um pitch in the
 technology LEF, so the reserved tracks repeat every 4 x 0.42 = 1.68 um,
-and we put them at y = 1.68 k um from the block's origin. Note that the
-flow's Metal5 tracks must use this 0.42 um pitch, not the 0.48 um of the
-platform's default track script, or "one track in four" moves. The window
+and we put them at y = 1.68 k um from the block's origin. The window
 between two reserved tracks holds three tracks, and its middle track lies
 0.84 um from each reserved one.
+
+The router's Metal5 tracks should use the same 0.42 um pitch. A 0.20 um
+block wire needs its centre 0.41 um from a reserved track's centre
+(0.10 + 0.21 + 0.10), so at 0.42 um three tracks in every 1.68 um stay
+usable, 1.79 a micron. At the 0.48 um pitch of the platform's track script
+only four of every seven tracks clear the reserved ones, 1.19 a micron,
+which costs a third of the Metal5 that routes over the SRAMs.
 
 The technology LEF asks 0.24 um between a wire of 0.39 um or wider and
 its neighbour over a parallel run of 1 um or more. A strap on the middle
@@ -559,7 +570,8 @@ most 1.68 - 0.20 - 2 x 0.24 = 1.00 um wide. We draw straps and via pads
 at most 0.96 um, which keeps 0.02 um on each side for rounding.
 
 The rows are 3.78 um high. We put the core's origin on a reserved track,
-so the Metal1 rails lie at y = 3.78 j from it, and 3.78 mod 1.68 = 0.42 puts successive rails on the reserved track, on the
+so the Metal1 rails lie at y = 3.78 j from it. Because
+3.78 mod 1.68 = 0.42, successive rails fall on the reserved track, on the
 track above it, on the middle track and on the track below it, in turn.
 A straight via stack from a rail to TopMetal1 would land its Metal5 pad on
 the rail, which only one rail in four may do. Every other rail's stack
