@@ -86,6 +86,7 @@ source $FLOW_DIR/pins.tcl
 # placement-time rules
 source $FLOW_DIR/rules.tcl
 rules_padding
+rules_clock_trunks
 
 # scan flops go in before the grid
 if {[file exists $FLOW_DIR/scan_swap.tcl]} {
