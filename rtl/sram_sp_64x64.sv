@@ -9,4 +9,32 @@ module sram_sp_64x64 (
   output logic [63:0] rdata
 );
 
+  logic [5:0] address;
+
+  assign address = wr_en ? wr_addr : rd_addr;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (rd_en | wr_en),
+    .A_WEN       (wr_en),
+    .A_REN       (rd_en),
+    .A_ADDR      (address),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // The port takes one access a cycle, and the kit defines no outcome for a
+  // read and a write together, so the user must never raise both.
+  one_access: assert property (@(posedge clk) !$isunknown({rd_en, wr_en}) |-> !(rd_en && wr_en));
+
 endmodule
