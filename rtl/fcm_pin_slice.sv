@@ -1,4 +1,10 @@
 // One pin: output register, comparator capture, alignment line and compare
+//
+// The issued vector goes to the pin's output register, and its masked
+// expectations enter a circular alignment line. The line is read PIN_DELAY
+// slots behind its write pointer, so the expectations meet the comparator
+// bits that the formatter returns for that vector, and the compare register
+// takes the fail bit one cycle after capture.
 module fcm_pin_slice #(
   parameter int ALIGN_DEPTH = 32
 ) (
@@ -28,5 +34,130 @@ module fcm_pin_slice #(
   output logic       cmp_watch,
   output logic       cmp_epoch
 );
+
+  localparam int PW = $clog2(ALIGN_DEPTH);
+
+  logic                   out_valid;
+  logic                   out_watch;
+  logic                   out_epoch;
+  logic                   capture_lo;
+  logic                   capture_hi;
+  logic [PW-1:0]          write_slot;
+  logic [PW-1:0]          read_slot;
+  logic [PW:0]            behind;
+  logic [ALIGN_DEPTH-1:0] slot_valid;
+  logic [ALIGN_DEPTH-1:0] slot_lo;
+  logic [ALIGN_DEPTH-1:0] slot_hi;
+  logic [ALIGN_DEPTH-1:0] slot_watch;
+  logic [ALIGN_DEPTH-1:0] slot_epoch;
+  logic                   line_clk;
+  logic                   last_epoch;
+  logic                   new_epoch;
+  logic [ALIGN_DEPTH-1:0] slot_stale;
+
+  // output register, idle drives nothing and masks the pin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_watch <= 1'b0;
+      out_epoch <= 1'b0;
+      pch_exp_lo <= 1'b0;
+      pch_exp_hi <= 1'b0;
+      pch_mask <= 1'b1;
+    end else begin
+      out_valid <= iss_valid;
+      out_watch <= iss_valid & iss_watch;
+      out_epoch <= iss_epoch;
+      pch_exp_lo <= iss_valid & iss_exp_lo;
+      pch_exp_hi <= iss_valid & iss_exp_hi;
+      pch_mask <= !iss_valid | iss_mask;
+    end
+  end
+
+  // comparator capture at the south edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_lo <= 1'b0;
+      capture_hi <= 1'b0;
+    end else begin
+      capture_lo <= pch_cmp_lo;
+      capture_hi <= pch_cmp_hi;
+    end
+  end
+
+  // A new match loop drops the watch bits of the one before it. Two loops
+  // back then share one epoch value, so their compares cannot mix.
+  assign new_epoch = iss_valid & iss_watch & (iss_epoch != last_epoch);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_epoch <= 1'b0;
+    end else if (iss_valid && iss_watch) begin
+      last_epoch <= iss_epoch;
+    end
+  end
+
+  assign slot_stale = {ALIGN_DEPTH{new_epoch}} & (slot_epoch ^ {ALIGN_DEPTH{iss_epoch}});
+
+  // line pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+    end else if (write_slot == PW'(ALIGN_DEPTH - 1)) begin
+      write_slot <= '0;
+    end else begin
+      write_slot <= write_slot + 1'b1;
+    end
+  end
+
+  assign behind = {1'b0, write_slot} - (PW + 1)'(pin_delay);
+  assign read_slot = behind[PW] ? PW'(behind + (PW + 1)'(ALIGN_DEPTH)) : behind[PW-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid[write_slot] <= out_valid;
+    end
+  end
+
+  // The expectation slots are clocked only in cycles that carry a vector
+  // or drop an epoch.
+  fcm_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (out_valid | new_epoch),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (out_valid) begin
+      slot_lo[write_slot] <= pch_exp_lo & !pch_mask;
+      slot_hi[write_slot] <= pch_exp_hi & !pch_mask;
+      slot_epoch[write_slot] <= out_epoch;
+    end
+    for (int j = 0; j < ALIGN_DEPTH; j++) begin
+      if (out_valid && write_slot == PW'(j)) begin
+        slot_watch[j] <= out_watch & !(new_epoch & (out_epoch != iss_epoch));
+      end else if (slot_stale[j]) begin
+        slot_watch[j] <= 1'b0;
+      end
+    end
+  end
+
+  // compare under mask
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_valid <= 1'b0;
+      cmp_fail <= 1'b0;
+      cmp_watch <= 1'b0;
+      cmp_epoch <= 1'b0;
+    end else begin
+      cmp_valid <= slot_valid[read_slot];
+      cmp_fail <= slot_valid[read_slot] & ((slot_lo[read_slot] & !capture_lo) | (slot_hi[read_slot] & !capture_hi));
+      cmp_watch <= slot_valid[read_slot] & slot_watch[read_slot] & !slot_stale[read_slot];
+      cmp_epoch <= slot_epoch[read_slot];
+    end
+  end
 
 endmodule
