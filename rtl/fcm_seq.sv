@@ -1,4 +1,13 @@
 // Vector sequencer
+//
+// Fetches one vector a cycle, from the stream head or from the loop buffer,
+// and carries it through the DOUT register stage into the issue register.
+// Every streamed vector is numbered and written into the loop buffer through
+// a one-entry queue per macro, which also serves replays of vectors not yet
+// written. Loop records are pushed when their first vector is decoded, the
+// top four stack levels are kept in registers with the rest in the stack
+// SRAM, and the next fetch index is chosen from precomputed candidates by
+// the match decision of the same cycle.
 module fcm_seq (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,5 +69,571 @@ module fcm_seq (
   output logic         match_timeout_set,
   output logic         stack_overflow_set
 );
+
+  localparam int LEVELS = 4;
+  localparam int MAX_DEPTH = 66;
+
+  localparam logic [2:0] OP_REPEAT = 3'd1;
+  localparam logic [2:0] OP_LOOP = 3'd2;
+  localparam logic [2:0] OP_MATCH = 3'd3;
+  localparam logic [2:0] OP_BRANCH = 3'd4;
+
+  localparam logic [1:0] KIND_LOOP = 2'd0;
+  localparam logic [1:0] KIND_MATCH = 2'd1;
+  localparam logic [1:0] KIND_BRANCH = 2'd2;
+
+  localparam logic [1:0] SOURCE_LBUF0 = 2'd0;
+  localparam logic [1:0] SOURCE_LBUF1 = 2'd1;
+  localparam logic [1:0] SOURCE_REG = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [9:0]  start_index;
+    logic [9:0]  end_index;
+    logic [15:0] passes_left;
+    logic [23:0] start_addr;
+  } loop_record_t;
+
+  typedef struct packed {
+    logic [9:0]  index;
+    logic        stream;
+    logic        queued;
+    logic [23:0] rebuilt;
+    logic [23:0] addr;
+  } candidate_t;
+
+  // fetch state
+  logic [9:0]   fetch_index;
+  logic [23:0]  fetch_addr;
+  logic [9:0]   stream_index;
+
+  // stage 0, fetched
+  logic         s0_valid;
+  logic [1:0]   s0_source;
+  logic [63:0]  s0_data;
+  logic [9:0]   s0_index;
+  logic [23:0]  s0_addr;
+  logic         s0_watch;
+  logic         s0_epoch;
+  logic         s0_check;
+  logic         s0_step;
+  logic         s0_restart;
+
+  // stage 1, DOUT registers
+  logic [63:0]  dout0_q;
+  logic [63:0]  dout1_q;
+  logic         s1_valid;
+  logic [1:0]   s1_source;
+  logic [63:0]  s1_reg;
+  logic [63:0]  s1_data;
+  logic [9:0]   s1_index;
+  logic [23:0]  s1_addr;
+  logic         s1_watch;
+  logic         s1_epoch;
+  logic         s1_restart;
+
+  // issue hold
+  logic [15:0]  iss_left;
+  logic         iss_match_hold;
+  logic         iss_hold;
+  logic         advance;
+
+  // write queue, one entry per macro
+  logic [1:0]   queue_valid;
+  logic [9:0]   queue_index [2];
+  logic [63:0]  queue_data [2];
+  logic [1:0]   read_macro;
+  logic [1:0]   write_macro;
+
+  // loop stack
+  loop_record_t level [LEVELS];
+  logic [2:0]   held;
+  logic [6:0]   stored;
+  logic [6:0]   depth;
+  logic [61:0]  lstate_q;
+  logic [1:0]   refill_wait;
+  logic [1:0]   refill_good;
+  logic [6:0]   in_flight;
+  logic         refill_issue;
+  logic         evict;
+  logic         land;
+  logic         landed;
+  logic         land_refused;
+  logic [2:0]   kept_levels;
+
+  // match loop state
+  logic         match_kept;
+  logic         first_done;
+  logic         fail_seen;
+  logic         watch_opening;
+
+  // stage 1 decode
+  logic [15:0]  s1_seq;
+  logic [2:0]   s1_op;
+  logic [15:0]  s1_count;
+  logic         s1_loop_op;
+  logic         s1_single;
+  logic         s1_wants_push;
+  logic         s1_overflow;
+  logic         s1_pushes;
+  logic         s1_pushes_watch;
+  logic         s1_match_single;
+  logic [15:0]  s1_issue_count;
+  loop_record_t new_record;
+
+  // decision
+  loop_record_t top;
+  loop_record_t second;
+  logic         top_valid;
+  logic         second_valid;
+  logic [2:0]   held_eff;
+  logic [6:0]   depth_eff;
+  logic         stack_wait;
+  logic         kept_eff;
+  logic         first_done_eff;
+  logic         fail_eff;
+  logic         epoch_eff;
+  logic         top_loop;
+  logic         top_match;
+  logic         top_branch;
+  logic         at_end;
+  logic         top_again;
+  logic         second_again;
+  logic         shared_end;
+  logic         exit_always;
+  logic         exit_on_match;
+  logic         exit_on_pass;
+  logic         top_exit;
+  logic         may_exit;
+  logic [10:0]  top_length;
+  logic [9:0]   seq_index;
+  logic [9:0]   exit_index;
+  candidate_t   cand_seq;
+  candidate_t   cand_jump_top;
+  candidate_t   cand_jump_second;
+  candidate_t   cand_exit;
+  candidate_t   cand_stay;
+  candidate_t   cand_leave;
+  candidate_t   chosen;
+  logic         fetch;
+  logic         jump_top;
+  logic         jump_second;
+  logic [1:0]   pops;
+  logic         open_after;
+  logic         push_now;
+
+  // stage 1 data select
+  always_comb begin
+    case (s1_source)
+      SOURCE_LBUF0: s1_data = dout0_q;
+      SOURCE_LBUF1: s1_data = dout1_q;
+      default: s1_data = s1_reg;
+    endcase
+  end
+
+  // stage 1 decode
+  assign s1_seq = s1_data[63:48];
+  assign s1_op = s1_seq[15:13];
+  assign s1_count = loop_count[s1_seq[12:10] * 16 +: 16];
+  assign s1_loop_op = s1_op == OP_LOOP || s1_op == OP_MATCH || s1_op == OP_BRANCH;
+  assign s1_single = s1_seq[9:0] == 10'd0;
+  assign s1_wants_push = s1_valid && s1_loop_op && !s1_single && !s1_restart;
+  assign depth = {4'd0, held} + stored;
+  assign s1_overflow = s1_wants_push && depth == 7'(MAX_DEPTH);
+  assign s1_pushes = s1_wants_push && !s1_overflow;
+  assign s1_pushes_watch = s1_pushes && s1_op != OP_LOOP;
+  assign s1_match_single = s1_valid && s1_op == OP_MATCH && s1_single;
+
+  always_comb begin
+    s1_issue_count = 16'd0;
+    if (s1_valid && s1_op == OP_REPEAT) begin
+      s1_issue_count = {3'd0, s1_seq[12:0]};
+    end else if (s1_valid && s1_single && (s1_op == OP_LOOP || s1_op == OP_MATCH)) begin
+      s1_issue_count = s1_count;
+    end
+  end
+
+  always_comb begin
+    new_record.kind = KIND_LOOP;
+    if (s1_op == OP_MATCH) begin
+      new_record.kind = KIND_MATCH;
+    end else if (s1_op == OP_BRANCH) begin
+      new_record.kind = KIND_BRANCH;
+    end
+    new_record.start_index = s1_index;
+    new_record.end_index = s1_index + s1_seq[9:0];
+    new_record.passes_left = s1_count;
+    new_record.start_addr = s1_addr;
+  end
+
+  // issue hold, repeats and one-vector loops
+  assign iss_hold = iss_left != 16'd0 && !(iss_match_hold && match_now);
+  assign advance = !iss_hold;
+
+  // stack top with the record decoded in this cycle
+  assign top = s1_pushes ? new_record : level[0];
+  assign second = s1_pushes ? level[0] : level[1];
+  assign held_eff = held + {2'd0, s1_pushes};
+  assign depth_eff = depth + {6'd0, s1_pushes};
+  assign top_valid = held_eff != 3'd0;
+  assign second_valid = held_eff >= 3'd2;
+  assign stack_wait = depth_eff > {4'd0, held_eff}
+                   && (held_eff == 3'd0 || (held_eff == 3'd1 && may_exit));
+
+  assign kept_eff = s1_pushes_watch ? 1'b0 : match_kept;
+  assign first_done_eff = s1_pushes_watch ? 1'b0 : first_done;
+  assign fail_eff = s1_pushes_watch ? 1'b0 : fail_seen;
+  assign epoch_eff = s1_pushes_watch ? !cur_epoch : cur_epoch;
+
+  assign top_loop = top_valid && top.kind == KIND_LOOP;
+  assign top_match = top_valid && top.kind == KIND_MATCH;
+  assign top_branch = top_valid && top.kind == KIND_BRANCH;
+  assign at_end = top_valid && fetch_index == top.end_index;
+  assign top_again = top.passes_left != 16'd0;
+  assign second_again = second.passes_left != 16'd0;
+  assign shared_end = second_valid && second.end_index == top.end_index;
+
+  // Exit terms, with the late decision inputs kept apart. A match loop that
+  // opens in this cycle ignores the decision, which still refers to compares
+  // from before it.
+  assign exit_always = (top_loop && at_end && !top_again)
+                     || (top_match && at_end && (!top_again || kept_eff))
+                     || (top_match && first_done_eff && kept_eff)
+                     || (top_branch && at_end && !top_again)
+                     || (top_branch && at_end && top_again && !fail_eff && s1_pushes_watch);
+  assign exit_on_match = top_match && (at_end || first_done_eff) && !s1_pushes_watch;
+  assign exit_on_pass = top_branch && at_end && top_again && !fail_eff && !s1_pushes_watch;
+  assign may_exit = exit_always || exit_on_match || exit_on_pass;
+
+  // candidates
+  assign seq_index = fetch_index + 10'd1;
+  assign top_length = {1'b0, top.end_index - top.start_index} + 11'd1;
+  assign exit_index = top.end_index + 10'd1;
+
+  always_comb begin
+    cand_seq.index = seq_index;
+    cand_seq.stream = seq_index == stream_index;
+    cand_seq.queued = !cand_seq.stream && queue_valid[seq_index[0]] && queue_index[seq_index[0]] == seq_index;
+    cand_seq.rebuilt = fetch_addr + 24'd1;
+    cand_seq.addr = cand_seq.stream ? head_addr : cand_seq.rebuilt;
+
+    cand_jump_top.index = top.start_index;
+    cand_jump_top.stream = 1'b0;
+    cand_jump_top.queued = queue_valid[top.start_index[0]] && queue_index[top.start_index[0]] == top.start_index;
+    cand_jump_top.rebuilt = top.start_addr;
+    cand_jump_top.addr = top.start_addr;
+
+    cand_jump_second.index = second.start_index;
+    cand_jump_second.stream = 1'b0;
+    cand_jump_second.queued = queue_valid[second.start_index[0]] && queue_index[second.start_index[0]] == second.start_index;
+    cand_jump_second.rebuilt = second.start_addr;
+    cand_jump_second.addr = second.start_addr;
+
+    cand_exit.index = exit_index;
+    cand_exit.stream = exit_index == stream_index;
+    cand_exit.queued = !cand_exit.stream && queue_valid[exit_index[0]] && queue_index[exit_index[0]] == exit_index;
+    cand_exit.rebuilt = top.start_addr + {13'd0, top_length};
+    cand_exit.addr = cand_exit.stream ? head_addr : cand_exit.rebuilt;
+  end
+
+  assign cand_stay = at_end ? cand_jump_top : cand_seq;
+  assign cand_leave = (shared_end && second_again) ? cand_jump_second : cand_exit;
+
+  // The match decision arrives late in the cycle and only picks between the
+  // two prepared candidates on its way to the SRAM address pins.
+  assign top_exit = exit_always || (exit_on_match && match_now) || (exit_on_pass && !fail_now);
+  assign chosen = top_exit ? cand_leave : cand_stay;
+  assign fetch = advance && !stack_wait && (!chosen.stream || head_valid);
+
+  assign jump_top = !top_exit && at_end;
+  assign jump_second = top_exit && shared_end && second_again;
+  assign pops = !top_exit ? 2'd0 : (shared_end && !second_again) ? 2'd2 : 2'd1;
+
+  always_comb begin
+    if (!top_exit) begin
+      open_after = depth_eff != 7'd0;
+    end else if (shared_end && !second_again) begin
+      open_after = depth_eff > 7'd2;
+    end else begin
+      open_after = depth_eff > 7'd1;
+    end
+  end
+
+  // loop buffer reads and queued writes
+  assign read_macro[0] = fetch && !chosen.stream && !chosen.queued && !chosen.index[0];
+  assign read_macro[1] = fetch && !chosen.stream && !chosen.queued && chosen.index[0];
+  assign write_macro = queue_valid & ~read_macro;
+
+  assign lbuf0_rd_en = read_macro[0];
+  assign lbuf0_rd_addr = chosen.index[9:1];
+  assign lbuf0_wr_en = write_macro[0];
+  assign lbuf0_wr_addr = queue_index[0][9:1];
+  assign lbuf0_wdata = queue_data[0];
+
+  assign lbuf1_rd_en = read_macro[1];
+  assign lbuf1_rd_addr = chosen.index[9:1];
+  assign lbuf1_wr_en = write_macro[1];
+  assign lbuf1_wr_addr = queue_index[1][9:1];
+  assign lbuf1_wdata = queue_data[1];
+
+  assign head_pop = fetch && chosen.stream;
+
+  // fetch state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= 10'h3ff;
+      fetch_addr <= 24'd0;
+      stream_index <= 10'd0;
+    end else if (fetch) begin
+      fetch_index <= chosen.index;
+      fetch_addr <= chosen.addr;
+      stream_index <= stream_index + {9'd0, chosen.stream};
+    end
+  end
+
+  // write queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 2'b00;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (head_pop && stream_index[0] == m[0]) begin
+          queue_valid[m] <= 1'b1;
+        end else if (write_macro[m]) begin
+          queue_valid[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (head_pop && stream_index[0] == m[0]) begin
+        queue_index[m] <= stream_index;
+        queue_data[m] <= head_data;
+      end
+    end
+  end
+
+  // stage 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else if (advance) begin
+      s0_valid <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (chosen.stream) begin
+        s0_source <= SOURCE_REG;
+        s0_data <= head_data;
+      end else if (chosen.queued) begin
+        s0_source <= SOURCE_REG;
+        s0_data <= queue_data[chosen.index[0]];
+      end else begin
+        s0_source <= {1'b0, chosen.index[0]};
+      end
+      s0_index <= chosen.index;
+      s0_addr <= chosen.addr;
+      s0_watch <= (top_match || top_branch) && !top_exit;
+      s0_epoch <= epoch_eff;
+      s0_check <= chosen.stream && open_after;
+      s0_step <= chosen.stream && head_addr != chosen.rebuilt;
+      s0_restart <= jump_top || jump_second;
+    end
+  end
+
+  // stage 1, DOUT taken without logic
+  always_ff @(posedge clk) begin
+    dout0_q <= lbuf0_rdata;
+    dout1_q <= lbuf1_rdata;
+  end
+
+  assign push_now = s1_pushes && advance;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= s0_valid;
+    end
+  end
+
+  // A held stage 1 vector is copied out of the DOUT register, because the
+  // vector fetched behind it may come from the same macro.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s1_source <= s0_source;
+      s1_reg <= s0_data;
+      s1_index <= s0_index;
+      s1_addr <= s0_addr;
+      s1_watch <= s0_watch || (push_now && s1_op != OP_LOOP);
+      s1_epoch <= (push_now && s1_op != OP_LOOP) ? !cur_epoch : s0_epoch;
+      s1_restart <= s0_restart;
+    end else begin
+      s1_source <= SOURCE_REG;
+      s1_reg <= s1_data;
+    end
+  end
+
+  // issue register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iss_valid <= 1'b0;
+      iss_left <= 16'd0;
+      iss_match_hold <= 1'b0;
+      pch_valid <= 1'b0;
+    end else begin
+      pch_valid <= iss_valid;
+      if (advance) begin
+        iss_valid <= s1_valid;
+        iss_left <= s1_issue_count;
+        iss_match_hold <= s1_match_single;
+      end else begin
+        iss_left <= iss_left - 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      iss_exp_lo <= s1_data[15:0];
+      iss_exp_hi <= s1_data[31:16];
+      iss_mask <= s1_data[47:32];
+      iss_addr <= s1_addr;
+      iss_index <= s1_index;
+      iss_watch <= s1_watch || s1_pushes_watch || s1_match_single;
+      iss_epoch <= (s1_pushes_watch || s1_match_single) ? !cur_epoch : s1_epoch;
+    end
+  end
+
+  // match loop state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_epoch <= 1'b0;
+      match_kept <= 1'b0;
+      first_done <= 1'b0;
+      fail_seen <= 1'b0;
+    end else begin
+      if ((push_now && s1_op != OP_LOOP) || (advance && s1_match_single)) begin
+        cur_epoch <= !cur_epoch;
+      end
+      if (advance) begin
+        match_kept <= kept_eff || (top_match && match_now && !s1_pushes_watch);
+        first_done <= first_done_eff || (fetch && jump_top);
+        fail_seen <= (fetch && jump_top) ? 1'b0 : (fail_eff || (fail_now && !s1_pushes_watch));
+      end else begin
+        match_kept <= match_kept || (top_match && match_now);
+        fail_seen <= fail_seen || fail_now;
+      end
+    end
+  end
+
+  // The compare registers in the cycle a match loop opens still hold
+  // compares read before the pin slices dropped the older epoch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_opening <= 1'b0;
+    end else begin
+      watch_opening <= (push_now && s1_op != OP_LOOP) || (advance && s1_match_single);
+    end
+  end
+
+  assign watch_open = !watch_opening && ((held != 3'd0 && level[0].kind != KIND_LOOP) || (iss_valid && iss_match_hold));
+
+  // loop stack spill and refill
+  assign evict = held == 3'(LEVELS) && s1_wants_push;
+  assign in_flight = {6'd0, refill_good[0]} + {6'd0, refill_good[1]};
+  assign refill_issue = !evict
+                     && stored > in_flight
+                     && held < 3'(LEVELS)
+                     && {4'd0, held} + in_flight <= 7'(LEVELS);
+  assign land = refill_wait[1] && refill_good[1] && !evict;
+
+  assign lstate_wr_en = evict;
+  assign lstate_wr_addr = stored[5:0];
+  assign lstate_wdata = {2'b00, level[LEVELS - 1]};
+  assign lstate_rd_en = refill_issue;
+  assign lstate_rd_addr = 6'(stored - in_flight - 7'd1);
+
+  always_ff @(posedge clk) begin
+    lstate_q <= lstate_rdata[61:0];
+  end
+
+  // A refill that finds no room, or is overtaken by a spill, no longer lies
+  // right below the register levels, so it and the reads behind it are dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_wait <= 2'b00;
+      refill_good <= 2'b00;
+    end else begin
+      refill_wait <= {refill_wait[0], refill_issue};
+      refill_good[0] <= refill_issue && !land_refused;
+      refill_good[1] <= refill_good[0] && !evict && !land_refused;
+    end
+  end
+
+  // stack update
+  always_comb begin
+    kept_levels = held + {2'd0, push_now} - {2'd0, evict} - {1'b0, fetch ? pops : 2'd0};
+  end
+
+  assign landed = land && kept_levels < 3'(LEVELS);
+  assign land_refused = land && !landed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    logic [1:0]   removed;
+    loop_record_t list [LEVELS + 1];
+    if (!rst_n) begin
+      held <= 3'd0;
+      stored <= 7'd0;
+      for (int j = 0; j < LEVELS; j++) begin
+        level[j] <= '0;
+      end
+    end else begin
+      list[0] = push_now ? new_record : level[0];
+      for (int j = 1; j <= LEVELS; j++) begin
+        list[j] = push_now ? level[j - 1] : (j < LEVELS ? level[j] : level[LEVELS - 1]);
+      end
+      removed = 2'd0;
+      if (fetch) begin
+        if (jump_top) begin
+          list[0].passes_left = list[0].passes_left - 16'd1;
+        end
+        if (jump_second) begin
+          list[1].passes_left = list[1].passes_left - 16'd1;
+        end
+        removed = pops;
+      end
+      for (int j = 0; j < LEVELS; j++) begin
+        if (landed && kept_levels == 3'(j)) begin
+          level[j] <= lstate_q;
+        end else if (j + int'(removed) <= LEVELS) begin
+          level[j] <= list[j + int'(removed)];
+        end
+      end
+      held <= kept_levels + {2'd0, landed};
+      stored <= stored + {6'd0, evict} - {6'd0, landed};
+    end
+  end
+
+  // status pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_step_set <= 1'b0;
+      match_timeout_set <= 1'b0;
+      stack_overflow_set <= 1'b0;
+    end else begin
+      addr_step_set <= advance && s0_valid && s0_step && (s0_check || push_now);
+      match_timeout_set <= (fetch && top_match && at_end && !top_again && !kept_eff && !match_now)
+                        || (iss_valid && iss_match_hold && iss_left == 16'd0 && !match_now);
+      stack_overflow_set <= advance && s1_overflow;
+    end
+  end
+
+  assign seq_idle = stream_empty && !s0_valid && !s1_valid && !iss_valid && !pch_valid
+                 && depth == 7'd0 && iss_left == 16'd0;
 
 endmodule
