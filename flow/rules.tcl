@@ -238,12 +238,14 @@ proc rules_write_metal5 {file_name} {
 }
 
 # The copy gets a bus wire on every reserved track, and KLayout counts the
-# places where the layout comes closer to one than the spacing rule allows
-# (0.21 um, or 0.24 um beside metal 0.39 um wide over 1 um of run).
+# places where the layout comes closer to one than the spacing rule allows.
+# The wide spacing holds beside metal 0.39 um wide over 1 um of run, as in
+# the kit's Metal5 spacing table.
 set rules_track_check {
 import sys
 import klayout.db as db
-shapes_file, tracks_file, copy_file, die_width = sys.argv[1:5]
+shapes_file, tracks_file, copy_file = sys.argv[1:4]
+die_width, half, narrow, wide_spacing = map(int, sys.argv[4:8])
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("reserved_track_copy")
@@ -251,28 +253,30 @@ metal5 = layout.layer(67, 0)
 bus = layout.layer(67, 100)
 for line in open(shapes_file):
     top.shapes(metal5).insert(db.Box(*map(int, line.split())))
-half = 100
 for line in open(tracks_file):
     y = int(line)
-    top.shapes(bus).insert(db.Box(0, y - half, int(die_width), y + half))
+    top.shapes(bus).insert(db.Box(0, y - half, die_width, y + half))
 layout.write(copy_file)
 layout_metal = db.Region(top.begin_shapes_rec(metal5)).merged()
 bus_wires = db.Region(top.begin_shapes_rec(bus))
 wide = layout_metal.sized(-195).sized(195)
 markers = layout_metal & bus_wires
-markers += layout_metal.separation_check(bus_wires, 210).polygons()
-markers += wide.separation_check(bus_wires, 240, False, db.Metrics.Euclidian, None, 1000).polygons()
+markers += layout_metal.separation_check(bus_wires, narrow).polygons()
+markers += wide.separation_check(bus_wires, wide_spacing, False, db.Metrics.Euclidian, None, 1000).polygons()
 print(markers.merged().count())
 }
 
 proc rules_count_reserved_tracks {out_dir} {
   set die [[ord::get_db_block] getDieArea]
+  set layer [[ord::get_db_tech] findLayer $::RESERVED_LAYER]
+  set half [expr {[ord::microns_to_dbu $::RESERVED_WIRE_WIDTH] / 2}]
   rules_write_metal5 $out_dir/metal5.txt
   set tracks [open $out_dir/reserved_tracks.txt w]
   puts $tracks [join [rules_reserved_track_centres] \n]
   close $tracks
   set count [exec $::env(PYTHON_EXE) -c $::rules_track_check $out_dir/metal5.txt \
-    $out_dir/reserved_tracks.txt $out_dir/reserved_track_copy.gds [$die xMax]]
+    $out_dir/reserved_tracks.txt $out_dir/reserved_track_copy.gds [$die xMax] $half \
+    [$layer getSpacing] [ord::microns_to_dbu $::RESERVED_SPACING]]
   return [string trim $count]
 }
 

@@ -43,8 +43,9 @@ set IO_PLACER_V Metal2
 set IO_PLACER_H Metal3
 
 # floorplan
-# The core is fixed at RTL freeze. These figures give 56% with 0.46 mm2 of
-# cells beside the 0.829 mm2 of macros.
+# The core is fixed at RTL freeze from the measured cell area. Until then it
+# stays at the size that gives 56% with 0.46 mm2 of cells beside the
+# 0.829 mm2 of macros.
 set CORE_WIDTH 1860
 set CORE_HEIGHT 1240
 set CORE_MARGIN 10
