@@ -1,0 +1,73 @@
+# Layout stages of haro_fcm, included by the top-level Makefile
+
+PNR_DIR ?= build/pnr
+NUM_CORES ?= 4
+export NUM_CORES
+export RESULTS_DIR := $(abspath $(PNR_DIR))
+export SYNTH_NETLIST_FILES := $(abspath $(SYNTH_DIR)/$(TOP).v)
+
+pnr_run = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
+
+# Floorplan, with the scan swap and the power grid
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v \
+	$(wildcard flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	flow/pdn.tcl flow/rules.tcl flow/scan_swap.tcl) tools/tools.mk
+
+$(PNR_DIR)/1_floorplan.sha256: FORCE $(SYNTH_DIR)/$(TOP).v
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+
+# A failed stage drops its stamp, so the next call runs it again even though
+# its partial results are newer.
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.sha256
+	$(pnr_run) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
+		|| { tail -30 $(PNR_DIR)/1_floorplan.log; rm -f $<; exit 1; }
+	grep -E '^(floorplan|rules|scan_swap|pins|macros|pdn):' $(PNR_DIR)/1_floorplan.log || true
+
+.PHONY: floorplan
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+# Placement, scan stitching and placed timing
+PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) \
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/place.tcl flow/scan_stitch.tcl) tools/tools.mk
+
+$(PNR_DIR)/2_place.sha256: FORCE $(PNR_DIR)/1_floorplan.odb
+	$(call content_stamp,$(PLACE_INPUTS))
+
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(PNR_DIR)/2_place.sha256
+	$(pnr_run) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
+		|| { tail -30 $(PNR_DIR)/2_place.log; rm -f $<; exit 1; }
+	grep -E '^(scan_stitch|place):' $(PNR_DIR)/2_place.log || true
+
+.PHONY: place
+place: $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v
+
+# Floorplan and scan targets of the placed design
+# The second run takes a copy of the placed layout with known faults put in,
+# and passes only if the check finds each of them.
+FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan
+CHECK_DIR := $(PNR_DIR)/check
+
+check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
+	mkdir -p $(CHECK_DIR)
+	PLACED_DEF=$(PNR_DIR)/2_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+		$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECK_DIR)/floorplan.log
+	grep -q '^check_floorplan: PASS' $(CHECK_DIR)/floorplan.log
+	PLACED_DEF=$(PNR_DIR)/2_place.def FAULTS_DEF=$(CHECK_DIR)/faults.def \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/faults.log 2>&1 \
+		|| { tail -20 $(CHECK_DIR)/faults.log; exit 1; }
+	PLACED_DEF=$(CHECK_DIR)/faults.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+		$(FLOORPLAN_CHECK) > $(CHECK_DIR)/faults_check.log 2>&1 || true
+	for check in macro_keepout macro_orientation pin_sides pin_order scan_chains scan_enable routing_layers; do \
+		grep -q "^check_floorplan: $$check: FAIL" $(CHECK_DIR)/faults_check.log \
+			|| { echo "the floorplan check missed the fault in $$check"; exit 1; }; \
+	done
+	grep -q '^check_floorplan: FAIL' $(CHECK_DIR)/faults_check.log
+	echo "the floorplan check found every fault put into $(CHECK_DIR)/faults.def"
+
+# Picture of the placed layout
+.PHONY: place-image
+place-image: $(PNR_DIR)/2_place.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(PNR_DIR)/2_place.png \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl

@@ -1,0 +1,199 @@
+# Placement stage of haro_fcm
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set threads 4
+if {[info exists ::env(NUM_CORES)]} {
+  set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
+
+set sdc_file $ROOT_DIR/constraints/haro_fcm_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set reports_dir $RESULTS_DIR/reports
+file mkdir $reports_dir
+
+# Corners and floorplan
+define_corners slow fast
+foreach lib $SLOW_LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+  read_liberty -corner fast $lib
+}
+read_db $RESULTS_DIR/1_floorplan.odb
+
+# Constraints, noting every object query that matches nothing
+set unmatched {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename $query plain_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set result [plain_QUERY {*}$args]
+    if {[llength $result] == 0 && "-quiet" ni $args} {
+      lappend ::unmatched "QUERY $args"
+    }
+    return $result
+  }]
+}
+read_sdc $sdc_file
+foreach query $queries {
+  rename $query ""
+  rename plain_$query $query
+}
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+
+# Padding on wide cells
+if {[file exists $FLOW_DIR/rules.tcl]} {
+  source $FLOW_DIR/rules.tcl
+  rules_padding
+}
+
+# First global placement
+# The cells fill about a third of the room beside the macros. A density of
+# 0.60 keeps the pin slices and the decision logic close together, which
+# the one-cycle match path needs, and still leaves room for repair buffers.
+set place_density 0.60
+global_placement -density $place_density -routability_driven
+
+# Scan chains
+source $FLOW_DIR/scan_stitch.tcl
+
+# Timing-driven placement from the stitched places
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Port buffers and electrical repair
+# repair_design also gives scan_en its buffer tree, since the Liberty
+# fanout limit of 8 binds on a net with a load on every register.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Setup repair at placement
+# The slow corner binds setup, the fast one hold. Hold is only reported
+# here because the clocks are still ideal.
+repair_timing -setup -repair_tns 100
+
+# Legal places
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Results
+# They are written before the flow checks, so a failed run can be looked at.
+write_db $RESULTS_DIR/2_place.odb
+write_def $RESULTS_DIR/2_place.def
+write_verilog $RESULTS_DIR/2_place.v
+
+# Reports
+estimate_parasitics -placement
+report_design_area > $reports_dir/2_place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/2_place_electrical.rpt
+
+set setup_report $reports_dir/2_place_setup.rpt
+report_worst_slack -max -digits 3 > $setup_report
+report_tns -max -digits 3 >> $setup_report
+report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $setup_report
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} -digits 3 >> $setup_report
+
+set hold_report $reports_dir/2_place_hold.rpt
+report_worst_slack -min -digits 3 > $hold_report
+report_checks -corner fast -path_delay min -group_path_count 20 -format end >> $hold_report
+report_checks -corner fast -path_delay min -group_path_count 5 -fields {fanout cap slew input_pins} -digits 3 >> $hold_report
+
+# Match path and SRAM reads by name
+set macros [get_cells -quiet *u_macro]
+set match_starts [get_cells -quiet gen_pin*u_pin*cmp_*]
+set loop_buffer_address [get_pins -quiet u_lbuf*u_macro/A_ADDR*]
+set path_report $reports_dir/2_place_paths.rpt
+set channel [open $path_report w]
+puts $channel "match path, compare registers to the loop-buffer address pins"
+close $channel
+if {[llength $match_starts] && [llength $loop_buffer_address]} {
+  report_checks -corner slow -path_delay max -from $match_starts -to $loop_buffer_address \
+    -fields {fanout cap slew input_pins} -digits 3 >> $path_report
+  report_checks -corner fast -path_delay min -from $match_starts -to $loop_buffer_address \
+    -digits 3 >> $path_report
+} else {
+  set channel [open $path_report a]
+  puts $channel "no compare registers or loop-buffer address pins found"
+  close $channel
+}
+foreach macro $macros {
+  set channel [open $path_report a]
+  puts $channel "\nread path of [get_full_name $macro]"
+  close $channel
+  report_checks -corner slow -path_delay max -from $macro -format end >> $path_report
+  report_checks -corner slow -path_delay max -to [get_pins -quiet [get_full_name $macro]/*ADDR*] \
+    -format end >> $path_report
+  report_checks -corner fast -path_delay min -to [get_pins -quiet [get_full_name $macro]/*] \
+    -format end >> $path_report
+}
+
+# scan_en tree timing
+set enable_report $reports_dir/2_place_scan_en.rpt
+report_checks -from [get_ports scan_en] -corner slow -path_delay max -group_path_count 5 -format end > $enable_report
+report_checks -from [get_ports scan_en] -corner slow -path_delay max -fields {fanout slew} -digits 3 >> $enable_report
+report_checks -from [get_ports scan_en] -corner fast -path_delay min -digits 3 >> $enable_report
+
+# Flow checks
+set problems {}
+foreach query $unmatched {
+  lappend problems "constraint matches nothing: $query"
+}
+if {![check_setup -unconstrained_endpoints > $reports_dir/2_place_unconstrained.rpt]} {
+  lappend problems "unconstrained endpoints, listed in $reports_dir/2_place_unconstrained.rpt"
+}
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend problems "macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "macro [$inst getName] is not inside the core"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend problems "macro [$inst getName] is [$inst getOrient]"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend problems "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend problems "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -error_file $reports_dir/2_place_grid_$net_name.rpt} message]} {
+    lappend problems "supply $net_name: $message"
+  }
+}
+set channel [open $reports_dir/2_place_checks.rpt w]
+foreach problem $problems {
+  puts $channel $problem
+}
+close $channel
+if {[llength $problems] > 0} {
+  puts "place: [llength $problems] flow check failures, such as:"
+  foreach problem [lrange $problems 0 9] {
+    puts "place:   $problem"
+  }
+  exit 1
+}
+puts "place: flow checks pass"
