@@ -23,7 +23,7 @@ module fcm_cfg_port (
   output logic        reg_req,
   output logic        reg_we,
   output logic [11:0] reg_addr,
-  output logic [31:0] reg_wdata,
+  output logic [15:0] reg_wdata,
   input  logic        reg_done,
   input  logic [31:0] reg_rdata
 );
@@ -34,7 +34,7 @@ module fcm_cfg_port (
   logic [31:0] cross_rdata;
   logic        hold_we;
   logic [11:0] hold_addr;
-  logic [31:0] hold_wdata;
+  logic [15:0] hold_wdata;
 
   // Agent side
 
@@ -103,12 +103,13 @@ module fcm_cfg_port (
   end
 
   // Holding registers carry no reset, so an agent reset cannot change a
-  // request that the vector side may still be taking.
+  // request that the vector side may still be taking. No register has
+  // bits above 15, so only those are held.
   always_ff @(posedge clk_cfg) begin
     if (agent_start) begin
       hold_we <= cfg_we;
       hold_addr <= cfg_addr;
-      hold_wdata <= cfg_wdata;
+      hold_wdata <= cfg_wdata[15:0];
     end
   end
 

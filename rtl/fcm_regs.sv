@@ -12,7 +12,7 @@ module fcm_regs #(
   input  logic         reg_req,
   input  logic         reg_we,
   input  logic [11:0]  reg_addr,
-  input  logic [31:0]  reg_wdata,
+  input  logic [15:0]  reg_wdata,
   output logic         reg_done,
   output logic [31:0]  reg_rdata,
 
@@ -117,7 +117,7 @@ module fcm_regs #(
       if (!rst_n) begin
         count_value <= '0;
       end else begin
-        count_value <= reg_wdata[15:0];
+        count_value <= reg_wdata;
       end
     end
 

@@ -413,7 +413,7 @@ module haro_fcm #(
   logic        reg_req;
   logic        reg_we;
   logic [11:0] reg_addr;
-  logic [31:0] reg_wdata;
+  logic [15:0] reg_wdata;
   logic        reg_done;
   logic [31:0] reg_rdata;
 
