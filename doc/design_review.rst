@@ -1,16 +1,17 @@
 Haro-FCM design review
 ======================
 
-The plan of Haro-FCM was reviewed once, before any design work, by
-reviewers who had no part in it and saw only the requirements and the plan.
+The first architecture of Haro-FCM was reviewed once, before any design
+work, by reviewers who had no part in it and saw only the requirements and
+the architecture.
 Each read hunted one kind of failure (ordinary operation, limits and mode
 changes, budgets), and one read had no set focus. A finding was accepted
-only with a failing case worked through the plan. Every fix below is in
+only with a failing case worked through the architecture. Every fix below is in
 "Haro-FCM specification" and, where it shows at the ports, in "Haro-FCM
 interface".
 
-The last column names the testbench test or the flow run that shows each
-finding closed. An entry marked "to be run" has not been run yet.
+The last column names the testbench test (by its ``+test=`` argument) or
+the flow run that shows each finding closed. An entry marked "to be run" has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,9 @@ finding closed. An entry marked "to be run" has not been run yet.
        slots serve logging only. That gives five cycles for every pin. The
        path now runs about 2.3 mm, from pin 15 to the loop-buffer address
        pins.
-     - Testbench: unequal delays with a fail on pin 0 alone, counting
-       cycles from capture to the target vector at ``pch_`` (to be run).
+     - Testbench ``+test=match_latency``: unequal delays with a fail on
+       pin 0 alone, counting cycles from capture to the target vector at
+       ``pch_`` (to be run).
        Run: slow-corner slack of the match path after placement (to be
        run).
    * - R2
@@ -44,14 +46,14 @@ finding closed. An entry marked "to be run" has not been run yet.
        backward branch also meets the vector that the registered
        ``vec_ready`` has already accepted.
      - serious
-     - The macros are interleaved on index bit 0. A two-entry write queue
-       feeds the issue path and writes in free cycles, the issue register
+     - The macros are interleaved on index bit 0. A write queue of one
+       entry per macro feeds the issue path and writes in free cycles, the issue register
        is held for a one-vector repeat, and the wrapper asserts against two
        accesses in one cycle.
-     - Testbench: repeats of 1 to 4 vectors, loops entered at full stream
-       rate and a taken backward branch while streaming, with
-       ``pch_valid`` high every cycle (to be run). Workload run:
-       ``vectors_per_cycle`` at ``pch_`` (to be run).
+     - Testbench ``+test=loop_entry``: repeats of 1 to 4 vectors, loops
+       entered at full stream rate and a taken backward branch while
+       streaming, with ``pch_valid`` high every cycle (to be run).
+       ``+test=workload``: ``vectors_per_cycle`` at ``pch_`` (to be run).
    * - R3
      - A bitmap update is lost when its bucket is hit again two or three
        cycles later. Bucket 5 is hit at cycles 0 and 2 (pins 3 and 7). The
@@ -62,8 +64,8 @@ finding closed. An entry marked "to be run" has not been run yet.
      - The newest matching word is forwarded from the merge stage, the
        write stage and the last two written words. The wrapper asserts
        that a port A read of a word being written is never used.
-     - Testbench: hits on one bucket at distances 1 to 4 with different
-       pins, a three-vector loop failing on every vector, and a random
+     - Testbench ``+test=bitmap``: hits on one bucket at distances 1 to 4
+       with different pins, a three-vector loop failing on every vector, and a random
        full-rate run over three buckets, each checked by unload against
        the model (to be run).
    * - R4
@@ -78,8 +80,9 @@ finding closed. An entry marked "to be run" has not been run yet.
      - The agent keeps a ``clk_cfg`` copy of ``rst_vec_n`` that clears the
        acknowledge path and holds new acknowledges. A pending request
        completes once after release. The holding registers have no reset.
-     - Testbench: each reset alone at offsets of 0 to 6 ``clk_vec`` cycles
-       around a read and around a write, then an access in the first
+     - Testbench ``+test=vec_reset`` and ``+test=cfg_reset``: each reset
+       alone at offsets of 0 to 6 ``clk_vec`` cycles around a read and
+       around a write, then an access in the first
        cycle after release (to be run).
    * - R5
      - ``COMPARE_LATENCY`` and ``PIN_DELAY`` could be changed under a
@@ -90,7 +93,8 @@ finding closed. An entry marked "to be run" has not been run yet.
      - The hardware derives the latency from the largest ``PIN_DELAY``,
        and ``PIN_DELAY`` takes effect from a shadow register only while
        the sequencer is idle and drained.
-     - Testbench: ``PIN_DELAY`` written up and down during a pattern,
+     - Testbench ``+test=pin_delay``: ``PIN_DELAY`` written up and down
+       during a pattern,
        checked against the model and against "Haro-FCM interface, Where
        requests meet" (to be run).
    * - R6
@@ -102,17 +106,18 @@ finding closed. An entry marked "to be run" has not been run yet.
      - moderate
      - ``PIN_DELAY`` is defined between named registers, and the slots and
        the tag line hold ``ALIGN_DEPTH`` + 3 entries.
-     - Testbench: one pin at ``PIN_DELAY`` = ``ALIGN_DEPTH`` with a fail
-       on a known vector, checking the record and the bucket (to be run).
+     - Testbench ``+test=pin_delay``: one pin at ``PIN_DELAY`` =
+       ``ALIGN_DEPTH`` with a fail on a known vector, checking the record and the bucket (to be run).
    * - R7
      - A loop-stack pop waits for a ``u_lstate`` read. In
        ``repeat 4 { match { A }; E }`` the match exit in cycle 3 addresses
        E, and cycle 4 needs the outer loop's count and return index, which
        sit in ``u_lstate`` and arrive in cycle 5 (a 5.2 ns read at slow).
      - serious
-     - The top two stack levels are held in registers, and the second is
-       refilled from ``u_lstate`` on each pop.
-     - Testbench: nested loops whose ends fall on consecutive vectors,
+     - The top stack levels (two in the architecture, four in the RTL) are held in
+       registers and refilled from ``u_lstate`` on pops.
+     - Testbench ``+test=nested``: nested loops whose ends fall on
+       consecutive vectors,
        including a match loop inside a counted loop and a one-vector
        counted loop (to be run).
    * - R8
@@ -123,7 +128,7 @@ finding closed. An entry marked "to be run" has not been run yet.
      - Each loop level keeps its start DUT address, a replayed vector
        carries start plus offset, and a streamed body that does not step by
        one sets ``ADDR_STEP``.
-     - Testbench: two- and three-vector loops failing on the second pass,
+     - Testbench ``+test=nested``: loops failing on the second pass only,
        every record and bucket checked against the model (to be run).
    * - R9
      - Abutted macros break DRC and short supplies. ``u_lbuf1`` (MX)
@@ -157,8 +162,8 @@ finding closed. An entry marked "to be run" has not been run yet.
        both corners in the first full sign-off (to be run).
    * - R12
      - The Metal5 strap width sat on the reserved-track limit. The widest
-       strap in a window is 1.68 - 0.20 - 2 x 0.24 = 1.00 um and the plan
-       said about 1 um, so a 1.05 um strap would block the chip's bus
+       strap in a window is 1.68 - 0.20 - 2 x 0.24 = 1.00 um and the
+       architecture said about 1 um, so a 1.05 um strap would block the chip's bus
        while the block's own DRC stays clean.
      - moderate
      - Straps and pads are at most 0.96 um wide, on the window's middle
@@ -171,13 +176,13 @@ finding closed. An entry marked "to be run" has not been run yet.
        times ``cells``, and the locked ``cells`` is 60,000, so 90,000
        logic cells are allowed.
      - not a fault
-     - No change to the design. The plan's wording was corrected.
+     - No change to the design. The architecture's wording was corrected.
      - ``signoff run --only size`` on every synthesized netlist (to be
        run).
    * - R14
      - The hold figure at the SRAM inputs was understated. Data and mask
        hold is 1.05 ns at slow and 0.41 ns at fast, above the address
-       figures (0.85 ns and 0.34 ns) that the plan used.
+       figures (0.85 ns and 0.34 ns) that the architecture used.
      - minor
      - The channels at the macro pin edges keep room for about two delay
        cells a pin ("Haro-FCM specification, SRAM input hold").

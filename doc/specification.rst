@@ -80,7 +80,7 @@ Memories
 instance                     kit macro                              use
 ============================ ====================================== ==========================================
 ``u_lbuf0``, ``u_lbuf1``     RM_IHPSG13_1P_512x64_c2_bm_bist        loop buffer, 1,024 x 64, index bit 0 picks the macro
-``u_lstate``                 RM_IHPSG13_1P_64x64_c2_bm_bist         loop stack below the two levels in registers
+``u_lstate``                 RM_IHPSG13_1P_64x64_c2_bm_bist         loop stack below the levels in registers  
 ``u_frbuf0``, ``u_frbuf1``   RM_IHPSG13_2P_512x32_c2_bm_bist        record buffer, 512 x 64 as low and high halves, write on A, read on B
 ``u_bmap0``, ``u_bmap1``     RM_IHPSG13_2P_512x16_c2_bm_bist        bitmap, 1,024 buckets x 16 pins, bucket bit 0 picks the macro, read on A, write on B
 ============================ ====================================== ==========================================
@@ -143,20 +143,23 @@ instance               module                                job
 A vector is 64 bits, with expect-low, expect-high and mask for the 16 pins
 in bits 47:0 and the sequencing field in bits 63:48. The DUT address
 travels beside it. While the stream runs straight, each vector is issued
-from the input path and written into the loop buffer through a two-entry
-write queue. Repeats, loops and branches issue from the loop buffer again.
+from the input path and written into the loop buffer through a write
+queue of one entry per macro. Repeats, loops and branches issue from the
+loop buffer again.
 
-The two loop-buffer macros are interleaved on index bit 0. The write queue
-holds the last two streamed vectors and feeds the issue path directly, and
-a queued write waits for a cycle in which its macro is not read. A loop
+The two loop-buffer macros are interleaved on index bit 0. Each queue entry
+holds the last streamed vector for its macro and also serves a replay of
+that vector before it is written, and a queued write waits for a cycle in
+which its macro is not read. A loop
 entered straight from the stream therefore issues without a gap, and a
 single-port macro never sees two accesses in one cycle. A one-vector repeat
 holds the issue register.
 
-The top two levels of the loop stack (count, return index and start DUT
+The top four levels of the loop stack (count, return index and start DUT
 address) are held in registers. ``u_lstate`` keeps the levels below them
-and refills the second level on each pop, so no branch decision and no loop
-end waits for an SRAM read. Because the loop buffer holds vectors only, a
+and refills the register levels on pops, so no branch decision and no loop
+end waits for an SRAM read. At most 66 loops are open at once, as
+"Haro-FCM interface, Sequencing field" states. Because the loop buffer holds vectors only, a
 replayed vector's DUT address is rebuilt as its loop's start address plus
 its offset in the loop. A streamed loop body whose addresses do not step by
 one sets ``ADDR_STEP``.
