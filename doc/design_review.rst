@@ -105,7 +105,8 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
        278 ns).
      - moderate
      - ``PIN_DELAY`` is defined between named registers, and the slots and
-       the tag line hold ``ALIGN_DEPTH`` + 3 entries.
+       the tag line are sized for ``ALIGN_DEPTH`` plus the fixed stages
+       (34 entries at depth 32).
      - Testbench ``+test=pin_delay``: one pin at ``PIN_DELAY`` =
        ``ALIGN_DEPTH`` with a fail on a known vector, checking the record and the bucket (to be run).
    * - R7

@@ -17,8 +17,8 @@ The outline is fixed at RTL freeze from the measured cell area at 56%
 utilization. The planning core is about 1,860 x 1,240 um, a 3:2 landscape
 rectangle, and the final size is the one in the LEF abstract. The cell
 area is likely to come out above the planning figure ("Haro-FCM
-specification, Floorplan" estimates a core of about 2,000 x 1,340 um), so
-until then the chip floorplan should reserve about 2.05 x 1.4 mm.
+specification, Floorplan" estimates a core of about 1,960 x 1,310 um), so
+until then the chip floorplan should reserve about 2.0 x 1.35 mm.
 
 Ports and edges
 ---------------

@@ -329,18 +329,21 @@ capture register, so the round trip that depth 32 absorbs is
 that samples ``pch_cmp_``. At the accepted range of depths this is
 24 x 8.70 = 208.8 ns to 40 x 8.70 = 348.0 ns.
 
-Three fixed stages lie between issue and the fail slot (issue to output
-register, capture to compare, compare to slot), so the slots and the tag
-line hold ``ALIGN_DEPTH`` + 3 = 35 entries, and ``COMPARE_LATENCY`` is the
-largest ``PIN_DELAY`` in use plus those stages. Sizing the slots for
-``ALIGN_DEPTH`` alone would absorb only 29 cycles (252 ns).
+Three fixed stages lie between issue and the read of the fail slots
+(issue to output register, capture to compare, compare to slot), so
+``COMPARE_LATENCY`` is the largest ``PIN_DELAY`` in use plus 3. The slots
+and the tag line are indexed by the cycle in which the vector is seen at
+``pch_``. A tag is written one edge after that cycle and read D + 2 cycles
+after it, for a largest delay D, so the entry is written again only after
+``ALIGN_DEPTH`` + 2 = 34 cycles, and that is the number of entries. Sizing
+them for ``ALIGN_DEPTH`` alone would absorb only 29 cycles (252 ns).
 
-Depth sets flops in three places. With the bits that the slice boundary
-carries (valid, expect-low, expect-high, mask, watch, epoch), the
-alignment lines hold 16 x 6 x 32 = 3,072 flops, the fail slots
-16 x 35 = 560, and the tag line (24-bit address, 10-bit index, valid)
-35 x 35 = 1,225, about 4,900 flops at depth 32. Each step of depth adds
-about 16 x 6 + 16 + 35 = 147 flops.
+Depth sets flops in three places. Each alignment line holds five bits a
+vector (valid, expect-low and expect-high under mask, watch and epoch), so
+the 16 lines take 16 x 5 x 32 = 2,560 flops. The fail slots take
+16 x 34 = 544 and the tag line (24-bit address and valid) 25 x 34 = 850,
+about 4,000 flops at depth 32. Each step of depth adds
+16 x 5 + 16 + 25 = 121 flops.
 
 Bitmap read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,12 +405,12 @@ landscape outline of that area is sqrt(2.302 x 1.5) = 1.858 mm wide and
 1.239 mm high, and we plan with 1,860 x 1,240 um.
 
 The cell area is the weakest figure here, and we expect it to grow. Depth
-alone sets about 4,900 flops (see "Alignment depth and round trip"), and
+alone sets about 4,000 flops (see "Alignment depth and round trip"), and
 the FIFO, write queue, loop stack, DOUT flops, fail counters, bitmap
 pipeline, record registers and register file add about 2,500 more. At
-63.5 um² for a scan flop (``sg13g2_sdfrbpq_1``) the 7,400 flops take
-0.47 mm² before any logic. With 0.67 mm² of cells the core would be
-(0.67 + 0.829) / 0.56 = 2.68 mm², or 2,004 x 1,336 um. Each 0.1 mm² of
+63.5 um² for a scan flop (``sg13g2_sdfrbpq_1``) the 6,500 flops take
+0.41 mm² before any logic. With 0.61 mm² of cells the core would be
+(0.61 + 0.829) / 0.56 = 2.57 mm², or 1,963 x 1,309 um. Each 0.1 mm² of
 cells adds 0.18 mm² of core. The outline is fixed at RTL freeze from the
 area that synthesis measures, and the positions below move with it.
 
@@ -465,7 +468,7 @@ The south band is 300 um high and the full width. It holds the 16 pin
 slices in pin order from the west, 1,860 / 16 = 116 um each, with
 ``fcm_match`` and ``fcm_fail_align`` in the middle of its north side and the
 registers near the west edge. A slice's alignment line is
-6 x 32 = 192 scan flops, 192 x 63.5 = 12,200 um², or 35% of the slice's
+5 x 32 = 160 scan flops, 160 x 63.5 = 10,200 um², or 29% of the slice's
 116 x 300 = 34,900 um² before its logic, the padding and the shared units.
 This is where placement is tightest.
 
