@@ -469,7 +469,7 @@ slices in pin order from the west, 1,860 / 16 = 116 um each, with
 ``fcm_match`` and ``fcm_fail_align`` in the middle of its north side and the
 registers near the west edge. A slice's alignment line is
 5 x 32 = 160 scan flops, 160 x 63.5 = 10,200 um², or 29% of the slice's
-116 x 300 = 34,900 um² before its logic, the padding and the shared units.
+116 x 300 = 34,900 um² before its logic, the padding and the common units.
 This is where placement is tightest.
 
 Timing budgets
