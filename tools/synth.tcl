@@ -23,7 +23,7 @@ foreach macro $macros {
 }
 
 # Cells the flow leaves alone
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Registers as written
@@ -59,5 +59,6 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 40 -group_path_count 10 -format end > $out_dir/endpoints.txt
 report_checks -path_count 10 -digits 3 > $out_dir/paths.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
 report_wns > $out_dir/wns.txt
 report_tns > $out_dir/tns.txt
