@@ -169,19 +169,8 @@ module fcm_fail_align #(
     end
   end
 
-  // Vectors between pch_ and the result
-  logic [PTR_W-1:0] in_flight;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_flight <= '0;
-    end else if (tag_valid && !ring_valid[read_slot]) begin
-      in_flight <= in_flight + 1'b1;
-    end else if (!tag_valid && ring_valid[read_slot]) begin
-      in_flight <= in_flight - 1'b1;
-    end
-  end
-
-  assign idle = !tag_valid && in_flight == '0 && !res_valid;
+  // The ring must hold no valid tag before new delays take effect, since a
+  // larger delay moves the read pointer back onto entries already read.
+  assign idle = !tag_valid && ring_valid == '0 && !res_valid;
 
 endmodule
