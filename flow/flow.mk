@@ -71,3 +71,8 @@ check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 place-image: $(PNR_DIR)/2_place.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(PNR_DIR)/2_place.png \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Shift through every scan chain of the placed netlist
+.PHONY: scan-shift
+scan-shift: $(PNR_DIR)/2_place.v
+	SCAN_SHIFT_DIR=$(PNR_DIR)/scan_shift scripts/scan_shift $(PNR_DIR)/2_place.v $(PNR_DIR)/2_place.log

@@ -64,14 +64,82 @@ global_placement -density $place_density -routability_driven
 # Scan chains
 source $FLOW_DIR/scan_stitch.tcl
 
+# Port buffers
+buffer_ports
+
+# scan_en buffer tree
+# Left to fanout repair, scan_en became a chain of twelve buffers with 4 ns
+# of delay, since its paths have slack and repair saves area. Instead every
+# level groups eight neighbouring loads along the placement curve under one
+# buffer at their centre, which gives five levels, and the tree is kept out
+# of repair. Upper levels drive longer wires and get stronger buffers.
+set tree_fanout 8
+set tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set core_size [expr {max([$core dx], [$core dy])}]
+set enable_net [[$block findBTerm scan_en] getNet]
+set port_buffer [[lindex [$enable_net getITerms] 0] getInst]
+set enable_net [[$port_buffer getFirstOutput] getNet]
+set loads {}
+foreach term [$enable_net getITerms] {
+  if {[$term isInputSignal]} {
+    lappend loads $term
+  }
+}
+set tree {}
+set level 0
+set tree_buffers 0
+while {[llength $loads] > $tree_fanout} {
+  set master [[ord::get_db] findMaster [lindex $tree_masters [expr {min($level, [llength $tree_masters] - 1)}]]]
+  set keyed {}
+  foreach term $loads {
+    set box [[$term getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cell_x [expr {min(1023, max(0, int(double($x - $core_x) / $core_size * 1024)))}]
+    set cell_y [expr {min(1023, max(0, int(double($y - $core_y) / $core_size * 1024)))}]
+    lappend keyed [list [hilbert_index $cell_x $cell_y 10] $term $x $y]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set next_loads {}
+  for {set first 0} {$first < [llength $keyed]} {incr first $tree_fanout} {
+    set group [lrange $keyed $first [expr {$first + $tree_fanout - 1}]]
+    set index "${level}_[llength $next_loads]"
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_$index]
+    set net [odb::dbNet_create $block scan_en_$index]
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      set term [lindex $item 1]
+      $term disconnect
+      $term connect $net
+      incr sum_x [lindex $item 2]
+      incr sum_y [lindex $item 3]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $enable_net
+    lappend tree $buffer $net
+    lappend next_loads [$buffer findITerm A]
+    incr tree_buffers
+  }
+  set loads $next_loads
+  incr level
+}
+foreach object $tree {
+  $object setDoNotTouch 1
+}
+global_connect
+puts "place: scan_en tree of $tree_buffers buffers in $level levels"
+
 # Timing-driven placement from the stitched places
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
-# Port buffers and electrical repair
-# repair_design also gives scan_en its buffer tree, since the Liberty
-# fanout limit of 8 binds on a net with a load on every register.
+# Electrical repair
 estimate_parasitics -placement
-buffer_ports
 repair_design
 
 # Setup repair at placement
