@@ -98,8 +98,8 @@ module fcm_seq (
     logic [9:0]  index;
     logic        stream;
     logic        queued;
-    logic [23:0] rebuilt;
     logic [23:0] addr;
+    logic [23:0] expected;
   } candidate_t;
 
   // fetch state
@@ -116,7 +116,8 @@ module fcm_seq (
   logic         s0_watch;
   logic         s0_epoch;
   logic         s0_check;
-  logic         s0_step;
+  logic         s0_streamed;
+  logic [23:0]  s0_expected;
   logic         s0_restart;
 
   // stage 1, DOUT registers
@@ -182,21 +183,20 @@ module fcm_seq (
   loop_record_t new_record;
 
   // decision
-  loop_record_t top;
-  loop_record_t second;
-  logic         top_valid;
-  logic         second_valid;
+  logic         top_held;
   logic [2:0]   held_eff;
   logic [6:0]   depth_eff;
   logic         stack_wait;
-  logic         kept_eff;
-  logic         first_done_eff;
-  logic         fail_eff;
   logic         epoch_eff;
   logic         top_loop;
   logic         top_match;
   logic         top_branch;
   logic         at_end;
+  logic         new_at_end;
+  logic         new_exit;
+  logic         new_shared;
+  logic         body_watch;
+  logic         timeout_now;
   logic         top_again;
   logic         second_again;
   logic         shared_end;
@@ -205,10 +205,14 @@ module fcm_seq (
   logic         exit_on_pass;
   logic         top_exit;
   logic         may_exit;
-  logic [10:0]  top_length;
   logic [9:0]   seq_index;
   logic [9:0]   exit_index;
+  logic [23:0]  seq_addr;
+  logic [23:0]  match_exit_addr;
+  logic [23:0]  match_start_addr;
+  logic [10:0]  match_length;
   candidate_t   cand_seq;
+  candidate_t   cand_jump_new;
   candidate_t   cand_jump_top;
   candidate_t   cand_jump_second;
   candidate_t   cand_exit;
@@ -238,7 +242,6 @@ module fcm_seq (
   assign s1_loop_op = s1_op == OP_LOOP || s1_op == OP_MATCH || s1_op == OP_BRANCH;
   assign s1_single = s1_seq[9:0] == 10'd0;
   assign s1_wants_push = s1_valid && s1_loop_op && !s1_single && !s1_restart;
-  assign depth = {4'd0, held} + stored;
   assign s1_overflow = s1_wants_push && depth == 7'(MAX_DEPTH);
   assign s1_pushes = s1_wants_push && !s1_overflow;
   assign s1_pushes_watch = s1_pushes && s1_op != OP_LOOP;
@@ -270,94 +273,110 @@ module fcm_seq (
   assign iss_hold = iss_left != 16'd0 && !(iss_match_hold && match_now);
   assign advance = !iss_hold;
 
-  // stack top with the record decoded in this cycle
-  assign top = s1_pushes ? new_record : level[0];
-  assign second = s1_pushes ? level[0] : level[1];
+  // Decision with the stack as held. The late match inputs only pick
+  // between prepared outcomes on their way to the SRAM address pins.
+  assign top_held = held != 3'd0;
+  assign top_loop = top_held && level[0].kind == KIND_LOOP;
+  assign top_match = top_held && level[0].kind == KIND_MATCH;
+  assign top_branch = top_held && level[0].kind == KIND_BRANCH;
+  assign at_end = top_held && fetch_index == level[0].end_index;
+  assign top_again = level[0].passes_left != 16'd0;
+  assign second_again = level[1].passes_left != 16'd0;
+  assign shared_end = held >= 3'd2 && level[1].end_index == level[0].end_index;
+
+  assign exit_always = (top_loop && at_end && !top_again)
+                     || (top_match && at_end && (!top_again || match_kept))
+                     || (top_match && first_done && match_kept)
+                     || (top_branch && at_end && !top_again);
+  assign exit_on_match = top_match && (at_end || first_done);
+  assign exit_on_pass = top_branch && at_end && top_again && !fail_seen;
+  assign top_exit = exit_always || (exit_on_match && match_now) || (exit_on_pass && !fail_now);
+
+  // Decision with the record decoded in this cycle on top. Its first end
+  // comes before any compare of its own, so no late input takes part, and
+  // index distances keep the adder off the decode path.
+  assign new_at_end = fetch_index - s1_index == s1_seq[9:0];
+  assign new_exit = new_at_end && (s1_op == OP_BRANCH || s1_count == 16'd0);
+  assign new_shared = top_held && level[0].end_index == fetch_index;
+
   assign held_eff = held + {2'd0, s1_pushes};
   assign depth_eff = depth + {6'd0, s1_pushes};
-  assign top_valid = held_eff != 3'd0;
-  assign second_valid = held_eff >= 3'd2;
+  assign may_exit = s1_pushes ? new_exit : (exit_always || exit_on_match || exit_on_pass);
   assign stack_wait = depth_eff > {4'd0, held_eff}
                    && (held_eff == 3'd0 || (held_eff == 3'd1 && may_exit));
-
-  assign kept_eff = s1_pushes_watch ? 1'b0 : match_kept;
-  assign first_done_eff = s1_pushes_watch ? 1'b0 : first_done;
-  assign fail_eff = s1_pushes_watch ? 1'b0 : fail_seen;
   assign epoch_eff = s1_pushes_watch ? !cur_epoch : cur_epoch;
-
-  assign top_loop = top_valid && top.kind == KIND_LOOP;
-  assign top_match = top_valid && top.kind == KIND_MATCH;
-  assign top_branch = top_valid && top.kind == KIND_BRANCH;
-  assign at_end = top_valid && fetch_index == top.end_index;
-  assign top_again = top.passes_left != 16'd0;
-  assign second_again = second.passes_left != 16'd0;
-  assign shared_end = second_valid && second.end_index == top.end_index;
-
-  // Exit terms, with the late decision inputs kept apart. A match loop that
-  // opens in this cycle ignores the decision, which still refers to compares
-  // from before it.
-  assign exit_always = (top_loop && at_end && !top_again)
-                     || (top_match && at_end && (!top_again || kept_eff))
-                     || (top_match && first_done_eff && kept_eff)
-                     || (top_branch && at_end && !top_again)
-                     || (top_branch && at_end && top_again && !fail_eff && s1_pushes_watch);
-  assign exit_on_match = top_match && (at_end || first_done_eff) && !s1_pushes_watch;
-  assign exit_on_pass = top_branch && at_end && top_again && !fail_eff && !s1_pushes_watch;
-  assign may_exit = exit_always || exit_on_match || exit_on_pass;
 
   // candidates
   assign seq_index = fetch_index + 10'd1;
-  assign top_length = {1'b0, top.end_index - top.start_index} + 11'd1;
-  assign exit_index = top.end_index + 10'd1;
+  assign exit_index = level[0].end_index + 10'd1;
+  assign seq_addr = fetch_addr + 24'd1;
 
   always_comb begin
     cand_seq.index = seq_index;
     cand_seq.stream = seq_index == stream_index;
     cand_seq.queued = !cand_seq.stream && queue_valid[seq_index[0]] && queue_index[seq_index[0]] == seq_index;
-    cand_seq.rebuilt = fetch_addr + 24'd1;
-    cand_seq.addr = cand_seq.stream ? head_addr : cand_seq.rebuilt;
+    cand_seq.addr = cand_seq.stream ? head_addr : seq_addr;
+    cand_seq.expected = seq_addr;
 
-    cand_jump_top.index = top.start_index;
+    cand_jump_new.index = s1_index;
+    cand_jump_new.stream = 1'b0;
+    cand_jump_new.queued = queue_valid[s1_index[0]] && queue_index[s1_index[0]] == s1_index;
+    cand_jump_new.addr = s1_addr;
+    cand_jump_new.expected = s1_addr;
+
+    cand_jump_top.index = level[0].start_index;
     cand_jump_top.stream = 1'b0;
-    cand_jump_top.queued = queue_valid[top.start_index[0]] && queue_index[top.start_index[0]] == top.start_index;
-    cand_jump_top.rebuilt = top.start_addr;
-    cand_jump_top.addr = top.start_addr;
+    cand_jump_top.queued = queue_valid[level[0].start_index[0]] && queue_index[level[0].start_index[0]] == level[0].start_index;
+    cand_jump_top.addr = level[0].start_addr;
+    cand_jump_top.expected = level[0].start_addr;
 
-    cand_jump_second.index = second.start_index;
+    cand_jump_second.index = level[1].start_index;
     cand_jump_second.stream = 1'b0;
-    cand_jump_second.queued = queue_valid[second.start_index[0]] && queue_index[second.start_index[0]] == second.start_index;
-    cand_jump_second.rebuilt = second.start_addr;
-    cand_jump_second.addr = second.start_addr;
+    cand_jump_second.queued = queue_valid[level[1].start_index[0]] && queue_index[level[1].start_index[0]] == level[1].start_index;
+    cand_jump_second.addr = level[1].start_addr;
+    cand_jump_second.expected = level[1].start_addr;
 
-    cand_exit.index = exit_index;
-    cand_exit.stream = exit_index == stream_index;
-    cand_exit.queued = !cand_exit.stream && queue_valid[exit_index[0]] && queue_index[exit_index[0]] == exit_index;
-    cand_exit.rebuilt = top.start_addr + {13'd0, top_length};
-    cand_exit.addr = cand_exit.stream ? head_addr : cand_exit.rebuilt;
-  end
-
-  assign cand_stay = at_end ? cand_jump_top : cand_seq;
-  assign cand_leave = (shared_end && second_again) ? cand_jump_second : cand_exit;
-
-  // The match decision arrives late in the cycle and only picks between the
-  // two prepared candidates on its way to the SRAM address pins.
-  assign top_exit = exit_always || (exit_on_match && match_now) || (exit_on_pass && !fail_now);
-  assign chosen = top_exit ? cand_leave : cand_stay;
-  assign fetch = advance && !stack_wait && (!chosen.stream || head_valid);
-
-  assign jump_top = !top_exit && at_end;
-  assign jump_second = top_exit && shared_end && second_again;
-  assign pops = !top_exit ? 2'd0 : (shared_end && !second_again) ? 2'd2 : 2'd1;
-
-  always_comb begin
-    if (!top_exit) begin
-      open_after = depth_eff != 7'd0;
-    end else if (shared_end && !second_again) begin
-      open_after = depth_eff > 7'd2;
+    // Only a match loop leaves before its end vector. Its exit address is
+    // summed in the cycle after it opens, and no match is taken before then.
+    if (at_end) begin
+      cand_exit = cand_seq;
     end else begin
-      open_after = depth_eff > 7'd1;
+      cand_exit.index = exit_index;
+      cand_exit.stream = exit_index == stream_index;
+      cand_exit.queued = !cand_exit.stream && queue_valid[exit_index[0]] && queue_index[exit_index[0]] == exit_index;
+      cand_exit.addr = cand_exit.stream ? head_addr : match_exit_addr;
+      cand_exit.expected = match_exit_addr;
     end
   end
+
+  // outcomes
+  always_comb begin
+    if (s1_pushes) begin
+      if (!new_exit) begin
+        cand_stay = new_at_end ? cand_jump_new : cand_seq;
+      end else begin
+        cand_stay = (new_shared && top_again) ? cand_jump_top : cand_seq;
+      end
+      cand_leave = cand_stay;
+      jump_top = !new_exit && new_at_end;
+      jump_second = new_exit && new_shared && top_again;
+      pops = !new_exit ? 2'd0 : (new_shared && !top_again) ? 2'd2 : 2'd1;
+      body_watch = s1_pushes_watch && !new_exit;
+      timeout_now = new_exit && s1_op == OP_MATCH;
+    end else begin
+      cand_stay = at_end ? cand_jump_top : cand_seq;
+      cand_leave = (shared_end && second_again) ? cand_jump_second : cand_exit;
+      jump_top = !top_exit && at_end;
+      jump_second = top_exit && shared_end && second_again;
+      pops = !top_exit ? 2'd0 : (shared_end && !second_again) ? 2'd2 : 2'd1;
+      body_watch = (top_match || top_branch) && !top_exit;
+      timeout_now = top_match && at_end && !top_again && !match_kept && !match_now;
+    end
+  end
+
+  assign chosen = top_exit ? cand_leave : cand_stay;
+  assign fetch = advance && !stack_wait && (!chosen.stream || head_valid);
+  assign open_after = depth_eff > {5'd0, pops};
 
   // loop buffer reads and queued writes
   assign read_macro[0] = fetch && !chosen.stream && !chosen.queued && !chosen.index[0];
@@ -437,10 +456,11 @@ module fcm_seq (
       end
       s0_index <= chosen.index;
       s0_addr <= chosen.addr;
-      s0_watch <= (top_match || top_branch) && !top_exit;
+      s0_watch <= body_watch;
       s0_epoch <= epoch_eff;
       s0_check <= chosen.stream && open_after;
-      s0_step <= chosen.stream && head_addr != chosen.rebuilt;
+      s0_streamed <= chosen.stream;
+      s0_expected <= chosen.expected;
       s0_restart <= jump_top || jump_second;
     end
   end
@@ -513,6 +533,9 @@ module fcm_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_epoch <= 1'b0;
+      match_start_addr <= 24'd0;
+      match_length <= 11'd0;
+      match_exit_addr <= 24'd0;
       match_kept <= 1'b0;
       first_done <= 1'b0;
       fail_seen <= 1'b0;
@@ -520,10 +543,17 @@ module fcm_seq (
       if ((push_now && s1_op != OP_LOOP) || (advance && s1_match_single)) begin
         cur_epoch <= !cur_epoch;
       end
-      if (advance) begin
-        match_kept <= kept_eff || (top_match && match_now && !s1_pushes_watch);
-        first_done <= first_done_eff || (fetch && jump_top);
-        fail_seen <= (fetch && jump_top) ? 1'b0 : (fail_eff || (fail_now && !s1_pushes_watch));
+      match_exit_addr <= match_start_addr + {13'd0, match_length};
+      if (advance && s1_pushes_watch) begin
+        match_start_addr <= s1_addr;
+        match_length <= {1'b0, s1_seq[9:0]} + 11'd1;
+        match_kept <= 1'b0;
+        first_done <= fetch && jump_top;
+        fail_seen <= 1'b0;
+      end else if (advance) begin
+        match_kept <= match_kept || (top_match && match_now);
+        first_done <= first_done || (fetch && jump_top);
+        fail_seen <= (fetch && jump_top) ? 1'b0 : (fail_seen || fail_now);
       end else begin
         match_kept <= match_kept || (top_match && match_now);
         fail_seen <= fail_seen || fail_now;
@@ -589,6 +619,7 @@ module fcm_seq (
     if (!rst_n) begin
       held <= 3'd0;
       stored <= 7'd0;
+      depth <= 7'd0;
       for (int j = 0; j < LEVELS; j++) begin
         level[j] <= '0;
       end
@@ -615,6 +646,7 @@ module fcm_seq (
         end
       end
       held <= kept_levels + {2'd0, landed};
+      depth <= depth + {6'd0, push_now} - {5'd0, removed};
       stored <= stored + {6'd0, evict} - {6'd0, landed};
     end
   end
@@ -626,8 +658,8 @@ module fcm_seq (
       match_timeout_set <= 1'b0;
       stack_overflow_set <= 1'b0;
     end else begin
-      addr_step_set <= advance && s0_valid && s0_step && (s0_check || push_now);
-      match_timeout_set <= (fetch && top_match && at_end && !top_again && !kept_eff && !match_now)
+      addr_step_set <= advance && s0_valid && s0_streamed && s0_addr != s0_expected && (s0_check || push_now);
+      match_timeout_set <= (fetch && timeout_now)
                         || (iss_valid && iss_match_hold && iss_left == 16'd0 && !match_now);
       stack_overflow_set <= advance && s1_overflow;
     end
