@@ -271,16 +271,39 @@ module fcm_bitmap (
   assign read_done = rr2_valid;
   assign read_data = rr2_collide ? rr2_word : dout[rr2_macro];
 
-  // Fail counters, holding at the top
+  // Fail counters, holding at the top. Each is split into halves with a
+  // registered carry, which keeps the carry chain to 12 bits.
+  logic [11:0] count_low [16];
+  logic [11:0] count_high [16];
+  logic [15:0] low_full;
+  logic [15:0] count_up;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      count_up[p] = res_valid && res_fail[p] && !(low_full[p] && count_high[p] == 12'hFFF);
+      fail_count[p*24 +: 24] = {count_high[p], count_low[p]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fail_count <= '0;
+      for (int p = 0; p < 16; p++) begin
+        count_low[p] <= '0;
+        count_high[p] <= '0;
+      end
+      low_full <= '0;
     end else begin
       for (int p = 0; p < 16; p++) begin
         if (sweep_start) begin
-          fail_count[p*24 +: 24] <= '0;
-        end else if (res_valid && res_fail[p] && fail_count[p*24 +: 24] != 24'hFF_FFFF) begin
-          fail_count[p*24 +: 24] <= fail_count[p*24 +: 24] + 1'b1;
+          count_low[p] <= '0;
+          count_high[p] <= '0;
+          low_full[p] <= 1'b0;
+        end else if (count_up[p]) begin
+          count_low[p] <= count_low[p] + 1'b1;
+          if (low_full[p]) begin
+            count_high[p] <= count_high[p] + 1'b1;
+          end
+          low_full[p] <= count_low[p] == 12'hFFE;
         end
       end
     end

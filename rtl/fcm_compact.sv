@@ -82,23 +82,46 @@ module fcm_compact (
   assign rec_wdata_lo = {rec_fail[7:0], rec_addr};
   assign rec_wdata_hi = {8'd0, rec_count, rec_fail[15:8]};
 
+  // Record counters in halves with a registered carry
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+  logic        count_low_full;
+  logic [15:0] drops_low;
+  logic [15:0] drops_high;
+  logic        drops_low_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_wr_addr <= '0;
-      record_count <= '0;
-      record_drops <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      count_low_full <= 1'b0;
+      drops_low <= '0;
+      drops_high <= '0;
+      drops_low_full <= 1'b0;
       overflow_set <= 1'b0;
     end else begin
       if (rec_wr_en) begin
         rec_wr_addr <= rec_wr_addr + 1'b1;
-        record_count <= record_count + 1'b1;
+        count_low <= count_low + 1'b1;
+        if (count_low_full) begin
+          count_high <= count_high + 1'b1;
+        end
+        count_low_full <= count_low == 16'hFFFE;
       end
       if (rec_drop) begin
-        record_drops <= record_drops + 1'b1;
+        drops_low <= drops_low + 1'b1;
+        if (drops_low_full) begin
+          drops_high <= drops_high + 1'b1;
+        end
+        drops_low_full <= drops_low == 16'hFFFE;
       end
       overflow_set <= rec_drop;
     end
   end
+
+  assign record_count = {count_high, count_low};
+  assign record_drops = {drops_high, drops_low};
 
   assign idle = !run_valid && !rec_valid;
 

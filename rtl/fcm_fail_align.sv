@@ -57,24 +57,26 @@ module fcm_fail_align #(
     end
   end
 
-  // Largest delay in use
-  logic [5:0] max_delay_next;
-  logic [5:0] max_delay;
+  // Largest delay in use, by groups of four pins. Delays change only while
+  // idle, so the extra register costs nothing.
+  function automatic logic [5:0] larger(input logic [5:0] a, input logic [5:0] b);
+    return (a > b) ? a : b;
+  endfunction
 
-  always_comb begin
-    max_delay_next = 6'd1;
-    for (int p = 0; p < 16; p++) begin
-      if (pin_delay[p*6 +: 6] > max_delay_next) begin
-        max_delay_next = pin_delay[p*6 +: 6];
-      end
-    end
-  end
+  logic [5:0] group_max [4];
+  logic [5:0] max_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        group_max[g] <= 6'd1;
+      end
       max_delay <= 6'd1;
     end else begin
-      max_delay <= max_delay_next;
+      for (int g = 0; g < 4; g++) begin
+        group_max[g] <= larger(larger(pin_delay[g*24 +: 6], pin_delay[g*24+6 +: 6]), larger(pin_delay[g*24+12 +: 6], pin_delay[g*24+18 +: 6]));
+      end
+      max_delay <= larger(larger(group_max[0], group_max[1]), larger(group_max[2], group_max[3]));
     end
   end
 
@@ -149,11 +151,22 @@ module fcm_fail_align #(
   end
 
   // Aligned result
-  logic [15:0] slot_fail;
+  logic [15:0] read_fail;
+  logic        read_valid;
+  logic [23:0] read_addr;
 
   always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      slot_fail[p] = fail_slot[p][read_slot];
+    read_fail = '0;
+    read_valid = 1'b0;
+    read_addr = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_slot == PTR_W'(i)) begin
+        for (int p = 0; p < 16; p++) begin
+          read_fail[p] = fail_slot[p][i];
+        end
+        read_valid = ring_valid[i];
+        read_addr = ring_addr[i];
+      end
     end
   end
 
@@ -163,9 +176,9 @@ module fcm_fail_align #(
       res_fail <= '0;
       res_addr <= '0;
     end else begin
-      res_valid <= ring_valid[read_slot];
-      res_fail <= slot_fail;
-      res_addr <= ring_addr[read_slot];
+      res_valid <= read_valid;
+      res_fail <= read_fail;
+      res_addr <= read_addr;
     end
   end
 

@@ -38,7 +38,11 @@ module fcm_frec_out (
       rd_addr <= '0;
       dout_pending <= 1'b0;
     end else begin
-      unread <= unread + {9'd0, rec_write} - {9'd0, rd_en};
+      if (rec_write && !rd_en) begin
+        unread <= unread + 1'b1;
+      end else if (!rec_write && rd_en) begin
+        unread <= unread - 1'b1;
+      end
       if (rd_en) begin
         rd_addr <= rd_addr + 1'b1;
       end
@@ -80,7 +84,11 @@ module fcm_frec_out (
     if (!rst_n) begin
       record_level <= '0;
     end else begin
-      record_level <= record_level + {9'd0, rec_write} - {9'd0, transfer};
+      if (rec_write && !transfer) begin
+        record_level <= record_level + 1'b1;
+      end else if (!rec_write && transfer) begin
+        record_level <= record_level - 1'b1;
+      end
     end
   end
 

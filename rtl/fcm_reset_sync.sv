@@ -19,8 +19,14 @@ module fcm_reset_sync (
     end
   end
 
-  // In scan mode the reset comes straight from the port, so the test
-  // equipment controls it and the synchronizer flops can sit on a chain.
-  assign rst_n = scan_mode ? rst_async_n : release_n;
+  // In scan mode the reset comes straight from the port, so the tester
+  // controls it. A library multiplexer is used because a gate-built one can
+  // glitch on the asynchronous clears it drives.
+  sg13g2_mux2_1 u_bypass (
+    .A0(release_n),
+    .A1(rst_async_n),
+    .S(scan_mode),
+    .X(rst_n)
+  );
 
 endmodule
