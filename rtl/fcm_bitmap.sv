@@ -151,7 +151,7 @@ module fcm_bitmap (
     end
   end
 
-  // DOUT goes straight into these flops, with no logic in front.
+  // DOUT capture, no logic in front
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout <= '0;

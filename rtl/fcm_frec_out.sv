@@ -1,6 +1,6 @@
-// Drains the record buffer onto frec_ in write order. A buffer read is
-// issued only when the word already on DOUT is taken into the output
-// register at the same edge, since the macro holds DOUT between reads.
+// Drains the record buffer onto frec_ in write order. The macro holds DOUT
+// between reads, so a new read is issued only when the word on DOUT has
+// been taken into the output register, or is taken at the same edge.
 // The buffer counts as full at 512 records written and not yet
 // transferred, so the drain registers take no extra places.
 module fcm_frec_out (
