@@ -15,4 +15,5 @@ named in the last column.
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
 run        commit   stage reached  WNS      TNS      hold     overflow   DRC   area         rules        record
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
+place-1    608fec8  placement      0.940    0.000    -0.289   -          -     2.306, 66.9% -            place-first
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
