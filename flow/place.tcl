@@ -49,15 +49,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
 # Padding on wide cells
-if {[file exists $FLOW_DIR/rules.tcl]} {
-  source $FLOW_DIR/rules.tcl
-  rules_padding
-}
+source $FLOW_DIR/rules.tcl
+rules_padding
 
 # First global placement
-# The cells fill about a third of the room beside the macros. A density of
-# 0.60 keeps the pin slices and the decision logic close together, which
-# the one-cycle match path needs, and still leaves room for repair buffers.
+# The cells need 55 to 57% of the room beside the macros. A target of 0.60
+# spreads them little, which keeps the one-cycle match path short, and
+# still leaves room for the repair buffers.
 set place_density 0.60
 global_placement -density $place_density -routability_driven
 
@@ -68,11 +66,12 @@ source $FLOW_DIR/scan_stitch.tcl
 buffer_ports
 
 # scan_en buffer tree
-# Left to fanout repair, scan_en became a chain of twelve buffers with 4 ns
-# of delay, since its paths have slack and repair saves area. Instead every
-# level groups eight neighbouring loads along the placement curve under one
-# buffer at their centre, which gives five levels, and the tree is kept out
-# of repair. Upper levels drive longer wires and get stronger buffers.
+# Left to fanout repair, scan_en became a chain of eleven buffers, 3.5 ns
+# deep, since its paths have slack and repair saves area there. Instead each
+# level puts eight neighbouring loads, in the order of the stitching curve,
+# under one buffer at their centre, which gives four levels below the port
+# buffer, and the tree is kept out of repair. Upper levels drive longer
+# wires and get stronger buffers.
 set tree_fanout 8
 set tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set core [$block getCoreArea]
@@ -143,8 +142,9 @@ estimate_parasitics -placement
 repair_design
 
 # Setup repair at placement
-# The slow corner binds setup, the fast one hold. Hold is only reported
-# here because the clocks are still ideal.
+# Hold waits for the clock tree, because ideal clocks give no real arrivals.
+# It is reported at both corners, since the SRAMs' hold times are longest
+# at the slow one.
 repair_timing -setup -repair_tns 100
 
 # Legal places
@@ -164,15 +164,40 @@ report_design_area > $reports_dir/2_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/2_place_electrical.rpt
 
 set setup_report $reports_dir/2_place_setup.rpt
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+puts [format "place: setup WNS %.3f ns at slow, at %s" [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]]
 report_worst_slack -max -digits 3 > $setup_report
 report_tns -max -digits 3 >> $setup_report
 report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $setup_report
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} -digits 3 >> $setup_report
 
 set hold_report $reports_dir/2_place_hold.rpt
-report_worst_slack -min -digits 3 > $hold_report
-report_checks -corner fast -path_delay min -group_path_count 20 -format end >> $hold_report
-report_checks -corner fast -path_delay min -group_path_count 5 -fields {fanout cap slew input_pins} -digits 3 >> $hold_report
+set channel [open $hold_report w]
+foreach corner {slow fast} {
+  set at_macros 0
+  set elsewhere 0
+  set worst_macros 0.0
+  set worst_elsewhere 0.0
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [expr {[$path slack] * 1e9}]
+    if {[string match *u_macro/* [get_full_name [$path pin]]]} {
+      incr at_macros
+      set worst_macros [expr {min($worst_macros, $slack)}]
+    } else {
+      incr elsewhere
+      set worst_elsewhere [expr {min($worst_elsewhere, $slack)}]
+    }
+  }
+  set line [format "hold at %s: %d failing SRAM inputs, worst %.3f ns; %d other failing endpoints, worst %.3f ns" \
+    $corner $at_macros $worst_macros $elsewhere $worst_elsewhere]
+  puts $channel $line
+  puts "place: $line"
+}
+close $channel
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay min -group_path_count 20 -format end >> $hold_report
+  report_checks -corner $corner -path_delay min -group_path_count 3 -fields {fanout cap slew input_pins} -digits 3 >> $hold_report
+}
 
 # Match path and SRAM reads by name
 set macros [get_cells -quiet *u_macro]
@@ -183,6 +208,9 @@ set channel [open $path_report w]
 puts $channel "match path, compare registers to the loop-buffer address pins"
 close $channel
 if {[llength $match_starts] && [llength $loop_buffer_address]} {
+  set worst [lindex [find_timing_paths -from $match_starts -to $loop_buffer_address -path_delay max -corner slow] 0]
+  puts [format "place: match path slack %.3f ns at slow, %s to %s" [expr {[$worst slack] * 1e9}] \
+    [get_full_name [$worst startpoint]] [get_full_name [$worst pin]]]
   report_checks -corner slow -path_delay max -from $match_starts -to $loop_buffer_address \
     -fields {fanout cap slew input_pins} -digits 3 >> $path_report
   report_checks -corner fast -path_delay min -from $match_starts -to $loop_buffer_address \
