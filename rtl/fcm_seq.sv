@@ -184,10 +184,10 @@ module fcm_seq (
 
   // decision
   logic         top_held;
-  logic [2:0]   held_eff;
-  logic [6:0]   depth_eff;
+  logic [2:0]   held_with_push;
+  logic [6:0]   depth_with_push;
   logic         stack_wait;
-  logic         epoch_eff;
+  logic         fetch_epoch;
   logic         top_loop;
   logic         top_match;
   logic         top_branch;
@@ -205,19 +205,19 @@ module fcm_seq (
   logic         exit_on_pass;
   logic         top_exit;
   logic         may_exit;
-  logic [9:0]   seq_index;
+  logic [9:0]   next_index;
   logic [9:0]   exit_index;
-  logic [23:0]  seq_addr;
+  logic [23:0]  next_addr;
   logic [23:0]  match_exit_addr;
   logic [23:0]  match_start_addr;
   logic [10:0]  match_length;
-  candidate_t   cand_seq;
-  candidate_t   cand_jump_new;
-  candidate_t   cand_jump_top;
-  candidate_t   cand_jump_second;
-  candidate_t   cand_exit;
-  candidate_t   cand_stay;
-  candidate_t   cand_leave;
+  candidate_t   candidate_next;
+  candidate_t   candidate_jump_new;
+  candidate_t   candidate_jump_top;
+  candidate_t   candidate_jump_second;
+  candidate_t   candidate_exit;
+  candidate_t   candidate_stay;
+  candidate_t   candidate_leave;
   candidate_t   chosen;
   logic         fetch;
   logic         jump_top;
@@ -299,53 +299,53 @@ module fcm_seq (
   assign new_exit = new_at_end && (s1_op == OP_BRANCH || s1_count == 16'd0);
   assign new_shared = top_held && level[0].end_index == fetch_index;
 
-  assign held_eff = held + {2'd0, s1_pushes};
-  assign depth_eff = depth + {6'd0, s1_pushes};
+  assign held_with_push = held + {2'd0, s1_pushes};
+  assign depth_with_push = depth + {6'd0, s1_pushes};
   assign may_exit = s1_pushes ? new_exit : (exit_always || exit_on_match || exit_on_pass);
-  assign stack_wait = depth_eff > {4'd0, held_eff}
-                   && (held_eff == 3'd0 || (held_eff == 3'd1 && may_exit));
-  assign epoch_eff = s1_pushes_watch ? !cur_epoch : cur_epoch;
+  assign stack_wait = depth_with_push > {4'd0, held_with_push}
+                   && (held_with_push == 3'd0 || (held_with_push == 3'd1 && may_exit));
+  assign fetch_epoch = s1_pushes_watch ? !cur_epoch : cur_epoch;
 
   // candidates
-  assign seq_index = fetch_index + 10'd1;
+  assign next_index = fetch_index + 10'd1;
   assign exit_index = level[0].end_index + 10'd1;
-  assign seq_addr = fetch_addr + 24'd1;
+  assign next_addr = fetch_addr + 24'd1;
 
   always_comb begin
-    cand_seq.index = seq_index;
-    cand_seq.stream = seq_index == stream_index;
-    cand_seq.queued = !cand_seq.stream && queue_valid[seq_index[0]] && queue_index[seq_index[0]] == seq_index;
-    cand_seq.addr = cand_seq.stream ? head_addr : seq_addr;
-    cand_seq.expected = seq_addr;
+    candidate_next.index = next_index;
+    candidate_next.stream = next_index == stream_index;
+    candidate_next.queued = !candidate_next.stream && queue_valid[next_index[0]] && queue_index[next_index[0]] == next_index;
+    candidate_next.addr = candidate_next.stream ? head_addr : next_addr;
+    candidate_next.expected = next_addr;
 
-    cand_jump_new.index = s1_index;
-    cand_jump_new.stream = 1'b0;
-    cand_jump_new.queued = queue_valid[s1_index[0]] && queue_index[s1_index[0]] == s1_index;
-    cand_jump_new.addr = s1_addr;
-    cand_jump_new.expected = s1_addr;
+    candidate_jump_new.index = s1_index;
+    candidate_jump_new.stream = 1'b0;
+    candidate_jump_new.queued = queue_valid[s1_index[0]] && queue_index[s1_index[0]] == s1_index;
+    candidate_jump_new.addr = s1_addr;
+    candidate_jump_new.expected = s1_addr;
 
-    cand_jump_top.index = level[0].start_index;
-    cand_jump_top.stream = 1'b0;
-    cand_jump_top.queued = queue_valid[level[0].start_index[0]] && queue_index[level[0].start_index[0]] == level[0].start_index;
-    cand_jump_top.addr = level[0].start_addr;
-    cand_jump_top.expected = level[0].start_addr;
+    candidate_jump_top.index = level[0].start_index;
+    candidate_jump_top.stream = 1'b0;
+    candidate_jump_top.queued = queue_valid[level[0].start_index[0]] && queue_index[level[0].start_index[0]] == level[0].start_index;
+    candidate_jump_top.addr = level[0].start_addr;
+    candidate_jump_top.expected = level[0].start_addr;
 
-    cand_jump_second.index = level[1].start_index;
-    cand_jump_second.stream = 1'b0;
-    cand_jump_second.queued = queue_valid[level[1].start_index[0]] && queue_index[level[1].start_index[0]] == level[1].start_index;
-    cand_jump_second.addr = level[1].start_addr;
-    cand_jump_second.expected = level[1].start_addr;
+    candidate_jump_second.index = level[1].start_index;
+    candidate_jump_second.stream = 1'b0;
+    candidate_jump_second.queued = queue_valid[level[1].start_index[0]] && queue_index[level[1].start_index[0]] == level[1].start_index;
+    candidate_jump_second.addr = level[1].start_addr;
+    candidate_jump_second.expected = level[1].start_addr;
 
     // Only a match loop leaves before its end vector. Its exit address is
     // summed in the cycle after it opens, and no match is taken before then.
     if (at_end) begin
-      cand_exit = cand_seq;
+      candidate_exit = candidate_next;
     end else begin
-      cand_exit.index = exit_index;
-      cand_exit.stream = exit_index == stream_index;
-      cand_exit.queued = !cand_exit.stream && queue_valid[exit_index[0]] && queue_index[exit_index[0]] == exit_index;
-      cand_exit.addr = cand_exit.stream ? head_addr : match_exit_addr;
-      cand_exit.expected = match_exit_addr;
+      candidate_exit.index = exit_index;
+      candidate_exit.stream = exit_index == stream_index;
+      candidate_exit.queued = !candidate_exit.stream && queue_valid[exit_index[0]] && queue_index[exit_index[0]] == exit_index;
+      candidate_exit.addr = candidate_exit.stream ? head_addr : match_exit_addr;
+      candidate_exit.expected = match_exit_addr;
     end
   end
 
@@ -353,19 +353,19 @@ module fcm_seq (
   always_comb begin
     if (s1_pushes) begin
       if (!new_exit) begin
-        cand_stay = new_at_end ? cand_jump_new : cand_seq;
+        candidate_stay = new_at_end ? candidate_jump_new : candidate_next;
       end else begin
-        cand_stay = (new_shared && top_again) ? cand_jump_top : cand_seq;
+        candidate_stay = (new_shared && top_again) ? candidate_jump_top : candidate_next;
       end
-      cand_leave = cand_stay;
+      candidate_leave = candidate_stay;
       jump_top = !new_exit && new_at_end;
       jump_second = new_exit && new_shared && top_again;
       pops = !new_exit ? 2'd0 : (new_shared && !top_again) ? 2'd2 : 2'd1;
       body_watch = s1_pushes_watch && !new_exit;
       timeout_now = new_exit && s1_op == OP_MATCH;
     end else begin
-      cand_stay = at_end ? cand_jump_top : cand_seq;
-      cand_leave = (shared_end && second_again) ? cand_jump_second : cand_exit;
+      candidate_stay = at_end ? candidate_jump_top : candidate_next;
+      candidate_leave = (shared_end && second_again) ? candidate_jump_second : candidate_exit;
       jump_top = !top_exit && at_end;
       jump_second = top_exit && shared_end && second_again;
       pops = !top_exit ? 2'd0 : (shared_end && !second_again) ? 2'd2 : 2'd1;
@@ -374,9 +374,9 @@ module fcm_seq (
     end
   end
 
-  assign chosen = top_exit ? cand_leave : cand_stay;
+  assign chosen = top_exit ? candidate_leave : candidate_stay;
   assign fetch = advance && !stack_wait && (!chosen.stream || head_valid);
-  assign open_after = depth_eff > {5'd0, pops};
+  assign open_after = depth_with_push > {5'd0, pops};
 
   // loop buffer reads and queued writes
   assign read_macro[0] = fetch && !chosen.stream && !chosen.queued && !chosen.index[0];
@@ -400,6 +400,7 @@ module fcm_seq (
   // fetch state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      // one before index 0, where the first streamed vector goes
       fetch_index <= 10'h3ff;
       fetch_addr <= 24'd0;
       stream_index <= 10'd0;
@@ -457,7 +458,7 @@ module fcm_seq (
       s0_index <= chosen.index;
       s0_addr <= chosen.addr;
       s0_watch <= body_watch;
-      s0_epoch <= epoch_eff;
+      s0_epoch <= fetch_epoch;
       s0_check <= chosen.stream && open_after;
       s0_streamed <= chosen.stream;
       s0_expected <= chosen.expected;
@@ -615,7 +616,7 @@ module fcm_seq (
 
   always_ff @(posedge clk or negedge rst_n) begin
     logic [1:0]   removed;
-    loop_record_t list [LEVELS + 1];
+    loop_record_t list [LEVELS + 2];
     if (!rst_n) begin
       held <= 3'd0;
       stored <= 7'd0;
@@ -625,8 +626,8 @@ module fcm_seq (
       end
     end else begin
       list[0] = push_now ? new_record : level[0];
-      for (int j = 1; j <= LEVELS; j++) begin
-        list[j] = push_now ? level[j - 1] : (j < LEVELS ? level[j] : level[LEVELS - 1]);
+      for (int j = 1; j < LEVELS + 2; j++) begin
+        list[j] = (push_now && j <= LEVELS) ? level[j - 1] : level[j < LEVELS ? j : LEVELS - 1];
       end
       removed = 2'd0;
       if (fetch) begin
@@ -641,7 +642,7 @@ module fcm_seq (
       for (int j = 0; j < LEVELS; j++) begin
         if (landed && kept_levels == 3'(j)) begin
           level[j] <= lstate_q;
-        end else if (j + int'(removed) <= LEVELS) begin
+        end else begin
           level[j] <= list[j + int'(removed)];
         end
       end
