@@ -107,7 +107,7 @@ if {[llength $problems] > 0} {
 # The primitives name their first register "meta". A register whose D comes
 # straight from a register of the other clock counts too.
 proc first_stage {inst clock} {
-  if {[regexp {(^|\.)meta(\[|\$|_reg|$)} [$inst getName]]} {
+  if {[regexp {(^|\.)meta(\\?\[|\$|_reg|$)} [$inst getName]]} {
     return 1
   }
   set net [[$inst findITerm D] getNet]

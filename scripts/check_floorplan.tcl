@@ -399,6 +399,38 @@ proc scan_successors {net} {
   return $found
 }
 
+# Synchronizer first stages
+# The primitives name their first register "meta". A register whose D comes
+# straight from a register of another clock counts too.
+proc first_stage {inst} {
+  if {[regexp {(^|\.)meta(\\?\[|\$|_reg|$)} [$inst getName]]} {
+    return 1
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set clock_pin [$driver findITerm CLK]
+    if {$clock_pin ne "NULL" && [[$driver getMaster] findMTerm GCLK] eq "NULL"} {
+      return [expr {[clock_source $clock_pin] ne $clock}]
+    }
+    set input [single_input $driver]
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Scan registers
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
@@ -455,7 +487,7 @@ for {set i 0} {$i < [llength $chain_clocks]} {incr i} {
   if {$ended ne "" && $ended ne "scan_out\[$i\]"} {
     lappend problems "chain $i ends at $ended"
   }
-  if {$last ne "" && [regexp {(^|\.)meta(\[|\$|_reg|$)} $last]} {
+  if {$last ne "" && [first_stage [$block findInst $last]]} {
     lappend problems "chain $i ends on the synchronizer first stage $last"
   }
   lappend lengths $length
