@@ -92,6 +92,20 @@ comes down. After repair the placed cells reach 68.7%. ``scripts/scan_shift``
 shifted 3,000 random bits through every chain of the placed netlist from a
 random start and got each back intact.
 
+To see what the larger outline costs, we ran the same netlist once more
+on a copy of the settings with the core at 2,030 x 1,353 um. The check
+then passes every item (56.1%), and the match path gives up 0.39 ns:
+
+======================= ================= =================
+figure                  1,860 x 1,240 um  2,030 x 1,353 um
+======================= ================= =================
+utilization             66.9%             56.1%
+setup WNS (SRAM read)   0.940 ns          1.003 ns
+match path slack        1.970 ns          1.579 ns
+hold at slow, SRAMs     -0.693 ns         -0.663 ns
+hold at fast, SRAMs     -0.289 ns         -0.270 ns
+======================= ================= =================
+
 The pin slices are not kept in the south band. Their compare registers lie
 between y = 72 and 813 um, near the sequencer, which shortens the match
 path. The port paths keep 2.3 ns or more, so we set no region for now.
