@@ -42,18 +42,14 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(PNR_DIR)
 place: $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v
 
 # Floorplan and scan targets of the placed design
-# The second run takes a copy of the placed layout with known faults put in,
-# and passes only if the check finds each of them.
+# The check must first reject a copy of the placed layout with known faults
+# put in, each of which it has to name.
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-
-.PHONY: check-floorplan
 CHECK_DIR := $(PNR_DIR)/check
 
-check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan-faults: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 	mkdir -p $(CHECK_DIR)
-	PLACED_DEF=$(PNR_DIR)/2_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
-		$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECK_DIR)/floorplan.log
-	grep -q '^check_floorplan: PASS' $(CHECK_DIR)/floorplan.log
 	PLACED_DEF=$(PNR_DIR)/2_place.def FAULTS_DEF=$(CHECK_DIR)/faults.def \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/faults.log 2>&1 \
 		|| { tail -20 $(CHECK_DIR)/faults.log; exit 1; }
@@ -65,6 +61,11 @@ check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 	done
 	grep -q '^check_floorplan: FAIL' $(CHECK_DIR)/faults_check.log
 	echo "the floorplan check found every fault put into $(CHECK_DIR)/faults.def"
+
+check-floorplan: check-floorplan-faults
+	PLACED_DEF=$(PNR_DIR)/2_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+		$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECK_DIR)/floorplan.log
+	grep -q '^check_floorplan: PASS' $(CHECK_DIR)/floorplan.log
 
 # Picture of the placed layout
 .PHONY: place-image
