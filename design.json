@@ -33,7 +33,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=vec_reset", "+test=cfg_reset", "+test=match_latency", "+test=loop_entry", "+test=bitmap", "+test=pin_delay", "+test=nested", "+test=records", "+test=registers", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fcm_model.sv",

@@ -1,0 +1,1810 @@
+// Self-checking top-level testbench of Haro-FCM
+`timescale 1ns/1ps
+
+module haro_fcm_tb;
+  import fcm_model_pkg::*;
+
+  // Reset edges and request times keep 313 ps away from every clock edge,
+  // since both clocks only have edges on multiples of 50 ps.
+  localparam real APART = 0.313;
+  localparam real CFG_PERIOD = 20.0;
+
+  localparam int PLAN_QUIET = 0;
+  localparam int PLAN_ROTATE = 1;
+  localparam int PLAN_RANDOM = 2;
+  localparam int PLAN_SECOND_PASS = 3;
+
+  localparam int FREC_OPEN = 0;
+  localparam int FREC_RANDOM = 1;
+  localparam int FREC_HELD = 2;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h001;
+  localparam bit [11:0] REG_STATUS = 12'h002;
+  localparam bit [11:0] REG_BMAP_SHIFT = 12'h003;
+  localparam bit [11:0] REG_RECORD_COUNT = 12'h004;
+  localparam bit [11:0] REG_RECORD_DROPS = 12'h005;
+  localparam bit [11:0] REG_RECORD_LEVEL = 12'h006;
+  localparam bit [11:0] REG_COMPARE_LATENCY = 12'h007;
+  localparam bit [11:0] REG_LOOP_COUNT = 12'h008;
+  localparam bit [11:0] REG_PIN_DELAY = 12'h010;
+  localparam bit [11:0] REG_FAIL_COUNT = 12'h020;
+  localparam bit [11:0] REG_BITMAP = 12'h400;
+
+  // Ports
+
+  logic        clk_vec = 1'b0;
+  logic        rst_vec_n = 1'b1;
+  logic        clk_cfg = 1'b0;
+  logic        rst_cfg_n = 1'b1;
+  logic        vec_valid = 1'b0;
+  logic        vec_ready;
+  logic [63:0] vec_data = '0;
+  logic [23:0] vec_addr = '0;
+  logic        pch_valid;
+  logic [15:0] pch_exp_lo;
+  logic [15:0] pch_exp_hi;
+  logic [15:0] pch_mask;
+  logic [15:0] pch_cmp_lo = '0;
+  logic [15:0] pch_cmp_hi = '0;
+  logic        frec_valid;
+  logic        frec_ready = 1'b0;
+  logic [63:0] frec_data;
+  logic        cfg_req = 1'b0;
+  logic        cfg_ack;
+  logic        cfg_we = 1'b0;
+  logic [11:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  haro_fcm dut (
+    .clk_vec    (clk_vec),
+    .rst_vec_n  (rst_vec_n),
+    .clk_cfg    (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .vec_valid  (vec_valid),
+    .vec_ready  (vec_ready),
+    .vec_data   (vec_data),
+    .vec_addr   (vec_addr),
+    .pch_valid  (pch_valid),
+    .pch_exp_lo (pch_exp_lo),
+    .pch_exp_hi (pch_exp_hi),
+    .pch_mask   (pch_mask),
+    .pch_cmp_lo (pch_cmp_lo),
+    .pch_cmp_hi (pch_cmp_hi),
+    .frec_valid (frec_valid),
+    .frec_ready (frec_ready),
+    .frec_data  (frec_data),
+    .cfg_req    (cfg_req),
+    .cfg_ack    (cfg_ack),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  fcm_model model = new();
+
+  string  test_name = "workload";
+  int     seed = 1;
+  real    vec_period = 8.7;
+
+  // Clocks
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", vec_period))
+      $display("clk_vec period %0.3f ns", vec_period);
+    forever #(vec_period / 2.0) clk_vec = ~clk_vec;
+  end
+
+  initial begin
+    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  // Random numbers
+
+  bit [31:0] random_state = 32'h2545_F491;
+
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit [31:0] mix(bit [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7FEB_352D;
+    value = value ^ (value >> 15);
+    value = value * 32'h846C_A68B;
+    return value ^ (value >> 16);
+  endfunction
+
+  // Error handling
+
+  int  bench_errors = 0;
+  bit  finishing = 1'b0;
+
+  function automatic void error(string text);
+    bench_errors++;
+    if (bench_errors <= 10)
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  bit verbose = 1'b0;
+
+  function automatic void note(string text);
+    if (verbose)
+      $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors;
+  endfunction
+
+  task automatic finish_test();
+    finishing = 1'b1;
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", total_errors(), test_name);
+    end
+    $finish;
+  endtask
+
+  // Stop early once errors pile up, so that a failing run stays short.
+  always @(negedge clk_vec)
+    if (!finishing && total_errors() >= 10)
+      finish_test();
+
+  // Vector side state
+
+  longint    vcycle = 0;
+  bit        offering = 1'b0;
+  int        offer_position = 0;
+  int        stall_percent = 0;
+  bit        vec_ready_seen = 1'b0;
+  int        frec_mode = FREC_OPEN;
+  bit        frec_valid_seen = 1'b0;
+  bit        frec_ready_driven = 1'b0;
+  bit [63:0] frec_data_seen = '0;
+  bit        reset_applied = 1'b0;
+  realtime   vec_reset_time = 0;
+  realtime   last_gap_time = 0;
+
+  int        plan_mode = PLAN_QUIET;
+  int        plan_percent = 30;
+  int        match_fail_issues = 0;
+  bit [15:0] match_fail_pins = '0;
+  int        branch_fail_passes = 0;
+  bit [15:0] branch_fail_pins = '0;
+  bit [15:0] fail_at_addr[bit [23:0]];
+
+  bit        clear_pending = 1'b0;
+  bit        clear_seen_low = 1'b0;
+
+  // figures
+  bit        measuring = 1'b0;
+  longint    vector_first = -1;
+  longint    vector_last = -1;
+  longint    vector_count = 0;
+  longint    compare_first = -1;
+  longint    compare_last = -1;
+  longint    compare_count = 0;
+  longint    record_first = -1;
+  longint    record_last = -1;
+  longint    record_count = 0;
+  longint    records_taken = 0;
+
+  // match latency probe
+  longint    capture_edge = -1;
+  longint    exit_cycle = -1;
+  bit [23:0] exit_marker_addr = '0;
+  bit        exit_marker_armed = 1'b0;
+
+  int        probe_issue = 0;
+
+  // The source side and the model go into reset with the block.
+  function automatic void vec_reset_assert();
+    rst_vec_n = 1'b0;
+    vec_reset_time = $realtime;
+    model.vector_reset();
+    offering = 1'b0;
+    offer_position = 0;
+    vec_valid = 1'b0;
+    vec_ready_seen = 1'b0;
+    frec_valid_seen = 1'b0;
+    clear_pending = 1'b0;
+  endfunction
+
+  // Fail plan for the vector issued in the given history entry
+  function automatic bit [15:0] rotate_pins(issue_t entry, bit [15:0] able);
+    int count;
+    int pick;
+    int second;
+    int seen;
+    bit [15:0] want;
+    count = $countones(able);
+    if (count == 0)
+      return '0;
+    pick = int'((entry.cycle * 7) % count);
+    second = int'((entry.cycle * 3 + 5) % count);
+    want = '0;
+    seen = 0;
+    for (int p = 0; p < PINS; p++) begin
+      if (able[p]) begin
+        if (seen == pick || (seen == second && entry.cycle % 3 == 0))
+          want[p] = 1'b1;
+        seen++;
+      end
+    end
+    return want;
+  endfunction
+
+  function automatic bit [15:0] plan(issue_t entry);
+    bit [15:0] able;
+    int limit;
+    able = ~entry.mask & (entry.exp_lo | entry.exp_hi);
+
+    if (entry.watch != 0 && entry.loop_kind == OP_MATCH) begin
+      limit = (match_fail_issues >= 0) ? match_fail_issues : int'(mix(entry.loop_id) % 10);
+      if (entry.loop_issue > limit)
+        return '0;
+      return (match_fail_pins != 0) ? match_fail_pins : rotate_pins(entry, able);
+    end
+
+    if (entry.watch != 0 && entry.loop_kind == OP_BRANCH) begin
+      limit = (branch_fail_passes >= 0) ? branch_fail_passes : int'(mix(entry.loop_id) % 3);
+      if (entry.loop_pass > limit)
+        return '0;
+      if (plan_mode == PLAN_RANDOM && random_below(100) >= 40)
+        return '0;
+      return (branch_fail_pins != 0) ? branch_fail_pins : rotate_pins(entry, able);
+    end
+
+    if (fail_at_addr.exists(entry.addr))
+      return fail_at_addr[entry.addr];
+
+    case (plan_mode)
+      PLAN_ROTATE:
+        return rotate_pins(entry, able);
+      PLAN_RANDOM:
+        if (random_below(100) < plan_percent)
+          return 16'(random32()) & 16'(random32() | random32());
+      PLAN_SECOND_PASS:
+        if (entry.loop_kind == OP_LOOP && entry.loop_pass == 2)
+          return rotate_pins(entry, able);
+      default:
+        ;
+    endcase
+    return '0;
+  endfunction
+
+  // Vector side, once a cycle. Outputs are read and inputs driven at the
+  // falling edge of clk_vec.
+  always @(negedge clk_vec) begin
+    bit        ready_now;
+    bit        valid_now;
+    bit [15:0] exp_lo_now;
+    bit [15:0] exp_hi_now;
+    bit [15:0] mask_now;
+    bit        frec_valid_now;
+    bit [63:0] frec_data_now;
+    bit [15:0] want;
+    bit        lo;
+    bit        hi;
+    bit [15:0] drive_lo;
+    bit [15:0] drive_hi;
+    issue_t    entry;
+    longint    source;
+
+    vcycle++;
+    ready_now = vec_ready;
+    valid_now = pch_valid;
+    exp_lo_now = pch_exp_lo;
+    exp_hi_now = pch_exp_hi;
+    mask_now = pch_mask;
+    frec_valid_now = frec_valid;
+    frec_data_now = frec_data;
+
+    if (!rst_vec_n) begin
+      // reset values
+      if (vec_ready !== 1'b0 || pch_valid !== 1'b0 || frec_valid !== 1'b0)
+        error($sformatf("vector reset: vec_ready %b pch_valid %b frec_valid %b", vec_ready, pch_valid, frec_valid));
+      if (pch_exp_lo !== 16'h0 || pch_exp_hi !== 16'h0 || pch_mask !== 16'hFFFF)
+        error($sformatf("vector reset: pin outputs %h %h %h are not idle", pch_exp_lo, pch_exp_hi, pch_mask));
+      vec_valid = 1'b0;
+      vec_data = {random32(), random32()};
+      vec_ready_seen = 1'b0;
+      frec_valid_seen = 1'b0;
+      frec_ready = random32() & 1;
+      frec_ready_driven = 1'b0;
+      pch_cmp_lo = 16'(random32());
+      pch_cmp_hi = 16'(random32());
+      last_gap_time = $realtime;
+    end else if (reset_applied) begin
+      if ($isunknown({vec_ready, pch_valid, pch_exp_lo, pch_exp_hi, pch_mask, frec_valid}))
+        error("vector side outputs unknown after reset");
+
+      // vector stream
+      if (vec_valid && vec_ready_seen) begin
+        offer_position++;
+        vec_valid = 1'b0;
+      end
+      if (!vec_valid) begin
+        if (offering && offer_position < model.stream.size() && random_below(100) >= stall_percent) begin
+          vec_valid = 1'b1;
+          vec_data = model.stream[offer_position].data;
+          vec_addr = model.stream[offer_position].addr;
+        end else begin
+          vec_data = {random32(), random32()};
+          vec_addr = 24'(random32());
+        end
+      end
+      vec_ready_seen = ready_now;
+
+      // vec_ready stays low from a CLEAR until the sweep ends
+      if (clear_pending) begin
+        if (ready_now)
+          clear_pending = 1'b0;
+        if (ready_now && !clear_seen_low)
+          error("vec_ready high right after the CLEAR write was acknowledged");
+        clear_seen_low = 1'b1;
+        if (!clear_pending)
+          model.clear_logs();
+      end
+
+      // issue check and comparator plan
+      model.observe(vcycle, valid_now, exp_lo_now, exp_hi_now, mask_now);
+      if (valid_now) begin
+        entry = model.history[vcycle % HISTORY];
+        want = plan(entry);
+        model.apply_compare(vcycle, want, 16'(random32()), 16'(random32()));
+        if (exit_marker_armed && entry.addr == exit_marker_addr && exit_cycle < 0)
+          exit_cycle = vcycle;
+        if (probe_issue > 0 && entry.watch != 0 && entry.loop_issue == probe_issue && capture_edge < 0)
+          capture_edge = vcycle + model.pin_delay[0];
+        if (measuring) begin
+          if (vector_first < 0)
+            vector_first = vcycle;
+          vector_last = vcycle;
+          vector_count++;
+        end
+      end else begin
+        last_gap_time = $realtime;
+      end
+
+      // comparator bits, each pin PIN_DELAY - 1 cycles after its vector
+      drive_lo = 16'(random32());
+      drive_hi = 16'(random32());
+      for (int p = 0; p < PINS; p++) begin
+        if (model.compare_bits(vcycle, p, lo, hi)) begin
+          drive_lo[p] = lo;
+          drive_hi[p] = hi;
+        end
+      end
+      pch_cmp_lo = drive_lo;
+      pch_cmp_hi = drive_hi;
+
+      // compares returned for the vector whose slowest pin is now driven
+      if (measuring) begin
+        source = vcycle - model.max_delay() + 1;
+        if (source > 0) begin
+          entry = model.history[source % HISTORY];
+          if (entry.cycle == source && entry.valid) begin
+            if (compare_first < 0)
+              compare_first = vcycle;
+            compare_last = vcycle;
+            compare_count++;
+          end
+        end
+      end
+
+      // record stream
+      if (frec_valid_seen && frec_ready_driven) begin
+        model.drain(vcycle, frec_data_seen);
+        records_taken++;
+        if (measuring) begin
+          if (record_first < 0)
+            record_first = vcycle;
+          record_last = vcycle;
+          record_count++;
+        end
+      end else if (frec_valid_seen) begin
+        if (!frec_valid_now || frec_data_now != frec_data_seen)
+          error($sformatf("cycle %0d: record %h withdrawn before its transfer", vcycle, frec_data_seen));
+      end
+      frec_valid_seen = frec_valid_now;
+      frec_data_seen = frec_data_now;
+      case (frec_mode)
+        FREC_OPEN:
+          frec_ready = 1'b1;
+        FREC_RANDOM:
+          frec_ready = random_below(100) < 55;
+        default:
+          frec_ready = 1'b0;
+      endcase
+      frec_ready_driven = frec_ready;
+    end
+  end
+
+  // Register port master
+
+  int        master_state = 0;
+  bit        master_start = 1'b0;
+  bit        master_we = 1'b0;
+  bit [11:0] master_addr = '0;
+  bit [31:0] master_wdata = '0;
+  bit [31:0] master_rdata = '0;
+  bit        master_done = 1'b0;
+  bit        master_aborted = 1'b0;
+  realtime   master_request_time = 0;
+  realtime   master_ack_time = 0;
+  bit        ack_seen = 1'b0;
+  bit        vec_reset_at_cfg_edge = 1'b0;
+  longint    cfg_accesses = 0;
+
+  always @(posedge clk_cfg)
+    vec_reset_at_cfg_edge = !rst_vec_n;
+
+  always @(negedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      if (cfg_ack !== 1'b0)
+        error("cfg_ack is not 0 while rst_cfg_n is low");
+      cfg_req = 1'b0;
+      cfg_we = random32() & 1;
+      cfg_addr = 12'(random32());
+      cfg_wdata = random32();
+      if (master_state == 1) begin
+        master_aborted = 1'b1;
+        master_done = 1'b1;
+      end else if (master_state == 2) begin
+        master_done = 1'b1;
+      end
+      master_state = 0;
+      ack_seen = 1'b0;
+    end else if (reset_applied) begin
+      if ($isunknown(cfg_ack))
+        error("cfg_ack unknown after reset");
+      if (cfg_ack && !ack_seen) begin
+        if (master_state != 1)
+          error($sformatf("cfg_ack rose with no request waiting (address %h)", master_addr));
+        if (vec_reset_at_cfg_edge)
+          error("cfg_ack rose while rst_vec_n was low");
+      end
+      case (master_state)
+        0: begin
+          if (master_start && cfg_ack === 1'b0) begin
+            master_start = 1'b0;
+            cfg_req = 1'b1;
+            cfg_we = master_we;
+            cfg_addr = master_addr;
+            cfg_wdata = master_wdata;
+            master_request_time = $realtime;
+            master_state = 1;
+            cfg_accesses++;
+          end
+        end
+        1: begin
+          if (cfg_ack === 1'b1) begin
+            master_rdata = cfg_rdata;
+            master_ack_time = $realtime - CFG_PERIOD / 2.0;
+            cfg_req = 1'b0;
+            cfg_we = random32() & 1;
+            cfg_addr = 12'(random32());
+            cfg_wdata = random32();
+            master_state = 2;
+          end
+        end
+        default: begin
+          if (cfg_ack === 1'b1 && !master_we && cfg_rdata !== master_rdata)
+            error($sformatf("cfg_rdata changed from %h to %h while cfg_ack is 1", master_rdata, cfg_rdata));
+          if (cfg_ack === 1'b0) begin
+            master_done = 1'b1;
+            master_state = 0;
+          end
+        end
+      endcase
+      ack_seen = cfg_ack;
+    end
+  end
+
+  // Register access tasks
+
+  task automatic cfg_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit aborted);
+    master_we = we;
+    master_addr = addr;
+    master_wdata = wdata;
+    master_done = 1'b0;
+    master_aborted = 1'b0;
+    master_start = 1'b1;
+    for (int waited = 0; !master_done && waited < 4000; waited++)
+      @(negedge clk_cfg);
+    if (!master_done) begin
+      error($sformatf("no acknowledge for the %s of %h", we ? "write" : "read", addr));
+      finish_test();
+    end
+    rdata = master_rdata;
+    aborted = master_aborted;
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit aborted;
+    bit busy;
+    busy = addr >= REG_LOOP_COUNT && addr < REG_LOOP_COUNT + 8;
+    if (busy)
+      model.loop_count_busy[addr - REG_LOOP_COUNT] = 1'b1;
+    cfg_access(1'b1, addr, data, rdata, aborted);
+    if (aborted)
+      error($sformatf("write to %h aborted", addr));
+    model.write_register(addr, data);
+    if (addr == REG_CTRL && data[0]) begin
+      clear_seen_low = 1'b0;
+      clear_pending = 1'b1;
+    end
+    if (busy) begin
+      repeat (5) @(negedge clk_vec);
+      model.loop_count_busy[addr - REG_LOOP_COUNT] = 1'b0;
+    end
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit aborted;
+    cfg_access(1'b0, addr, '0, data, aborted);
+    if (aborted)
+      error($sformatf("read of %h aborted", addr));
+  endtask
+
+  task automatic reg_check(input bit [11:0] addr, input bit [31:0] want, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data != want)
+      error($sformatf("%s: register %h reads %h, expected %h", what, addr, data, want));
+  endtask
+
+  // Read a register that the model predicts while the block is idle.
+  task automatic reg_check_model(input bit [11:0] addr);
+    bit [31:0] want;
+    if (model.read_value(addr, want))
+      reg_check(addr, want, "model");
+  endtask
+
+  task automatic wait_vec(input int cycles);
+    repeat (cycles) @(negedge clk_vec);
+  endtask
+
+  // Poll STATUS until IDLE, then take the shadow delays as the block does.
+  task automatic wait_idle();
+    bit [31:0] status;
+    bit [31:0] want;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!(status[0] && !status[1]) && polls < 400);
+    if (!(status[0] && !status[1])) begin
+      error($sformatf("STATUS %h never showed IDLE", status));
+      return;
+    end
+    model.take_shadow();
+    void'(model.read_value(REG_STATUS, want));
+    if (status != want)
+      error($sformatf("STATUS reads %h at idle, expected %h", status, want));
+  endtask
+
+  // CLEAR the bitmap and the fail counters.
+  task automatic clear_logs(input bit expect_clearing);
+    bit [31:0] status;
+    int waited;
+    reg_write(REG_CTRL, 32'h1);
+    if (expect_clearing) begin
+      reg_read(REG_STATUS, status);
+      if (clear_pending && !status[1])
+        error($sformatf("STATUS %h during the sweep does not show CLEARING", status));
+    end
+    waited = 0;
+    while (clear_pending && waited < 20000) begin
+      @(negedge clk_vec);
+      waited++;
+    end
+    if (clear_pending) begin
+      error("vec_ready did not rise after CLEAR");
+      clear_pending = 1'b0;
+      model.clear_logs();
+    end
+    reg_read(REG_STATUS, status);
+    if (status[1])
+      error($sformatf("STATUS %h still shows CLEARING after vec_ready rose", status));
+  endtask
+
+  // Patterns
+
+  int        pattern_start = 0;
+  bit [23:0] next_addr = 24'h00_1000;
+
+  function automatic bit [47:0] pins_full();
+    bit [15:0] lo;
+    bit [15:0] hi;
+    lo = 16'(random32());
+    hi = 16'(random32()) | ~lo;
+    return {16'h0000, hi, lo};
+  endfunction
+
+  function automatic bit [47:0] pins_mixed();
+    bit [15:0] lo;
+    bit [15:0] hi;
+    bit [15:0] mask;
+    lo = 16'(random32());
+    hi = 16'(random32()) & 16'(random32());
+    mask = 16'(random32()) & 16'(random32()) & 16'(random32());
+    return {mask, hi, lo};
+  endfunction
+
+  bit full_pins = 1'b1;
+
+  function automatic bit [47:0] pins();
+    return full_pins ? pins_full() : pins_mixed();
+  endfunction
+
+  function automatic bit [15:0] seq_repeat(int count);
+    return {3'd1, 13'(count)};
+  endfunction
+
+  function automatic bit [15:0] seq_loop(int op, int k, int length);
+    return {3'(op), 3'(k), 10'(length - 1)};
+  endfunction
+
+  function automatic int put_at(bit [15:0] seq, bit [23:0] addr, bit [47:0] fields);
+    stream_entry_t entry;
+    entry.data = {seq, fields};
+    entry.addr = addr;
+    model.stream.push_back(entry);
+    return model.stream.size() - 1;
+  endfunction
+
+  function automatic int put(bit [15:0] seq);
+    int index;
+    index = put_at(seq, next_addr, pins());
+    next_addr++;
+    return index;
+  endfunction
+
+  function automatic void put_next(int count);
+    for (int i = 0; i < count; i++)
+      void'(put(16'h0000));
+  endfunction
+
+  function automatic void set_length(int index, int length);
+    stream_entry_t entry;
+    entry = model.stream[index];
+    entry.data[57:48] = 10'(length - 1);
+    model.stream[index] = entry;
+  endfunction
+
+  // A loop of the given kind whose body is 'length' vectors of NEXT.
+  function automatic int put_flat_loop(int op, int k, int length);
+    int index;
+    index = put(seq_loop(op, k, length));
+    put_next(length - 1);
+    return index;
+  endfunction
+
+  function automatic void begin_pattern();
+    pattern_start = model.stream.size();
+  endfunction
+
+  task automatic start_pattern(input bit strict_rate);
+    model.strict = strict_rate;
+    model.strict_from = pattern_start;
+    model.exhausted = 1'b0;
+    offering = 1'b1;
+  endtask
+
+  // Wait for the model to see the last vector issued, then for IDLE and the drain.
+  task automatic finish_pattern();
+    longint progress;
+    int waited;
+    progress = model.issues;
+    waited = 0;
+    @(negedge clk_vec);
+    while (!model.exhausted && waited < 3000) begin
+      @(negedge clk_vec);
+      waited++;
+      if (model.issues != progress) begin
+        progress = model.issues;
+        waited = 0;
+      end
+    end
+    if (!model.exhausted) begin
+      error($sformatf("pattern stopped: %0d of %0d stream vectors issued", model.head, model.stream.size()));
+      finish_test();
+    end
+    wait_idle();
+    wait_drained();
+  endtask
+
+  task automatic wait_drained();
+    int waited;
+    if (frec_mode == FREC_HELD)
+      return;
+    waited = 0;
+    while (model.expected.size() > 0 && waited < 4000) begin
+      @(negedge clk_vec);
+      waited++;
+    end
+    if (model.expected.size() > 0)
+      error($sformatf("%0d expected records never left on frec_", model.expected.size()));
+    wait_vec(40);
+  endtask
+
+  task automatic run_pattern(input bit strict_rate);
+    start_pattern(strict_rate);
+    finish_pattern();
+  endtask
+
+  // Random stream with nested loops, kept within the pattern rules.
+  bit allow_match = 1'b1;
+  int addr_jump_percent = 0;
+
+  function automatic void gen_vector();
+    if (addr_jump_percent > 0 && random_below(1000) < addr_jump_percent)
+      next_addr = 24'(random32());
+    if (random_below(100) < 12)
+      void'(put(seq_repeat(random_range(1, 4))));
+    else
+      void'(put(16'h0000));
+  endfunction
+
+  function automatic void gen_items(int count, int depth, int ends_here);
+    for (int i = 0; i < count; i++) begin
+      int choice;
+      bit last;
+      last = (i == count - 1);
+      choice = random_below(100);
+      if (last && ends_here >= 2) begin
+        gen_vector();
+      end else if (choice < 14 && depth < 3) begin
+        gen_loop(depth, last ? ends_here : 0);
+      end else if (choice < 22 && allow_match) begin
+        gen_decision_loop(last ? ends_here : 0);
+      end else begin
+        gen_vector();
+      end
+    end
+  endfunction
+
+  function automatic void gen_loop(int depth, int outer_ends);
+    int index;
+    int k;
+    k = random_below(3);
+    index = put(seq_loop(OP_LOOP, k, 1));
+    gen_items(random_below(6), depth + 1, outer_ends + 1);
+    set_length(index, model.stream.size() - index);
+  endfunction
+
+  function automatic void gen_decision_loop(int outer_ends);
+    if (random_below(2) == 0)
+      void'(put_flat_loop(OP_MATCH, 6, random_range(1, 7)));
+    else
+      void'(put_flat_loop(OP_BRANCH, 7, random_range(2, 12)));
+  endfunction
+
+  // Reset pulses
+
+  task automatic vec_reset_release();
+    @(posedge clk_vec);
+    #(vec_period / 2.0 - APART);
+    rst_vec_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_release();
+    @(posedge clk_cfg);
+    #(CFG_PERIOD / 2.0 - APART);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    #1;
+    vec_reset_assert();
+    rst_cfg_n = 1'b0;
+    reset_applied = 1'b1;
+    wait_vec(6);
+    cfg_reset_release();
+    vec_reset_release();
+    wait_vec(4);
+  endtask
+
+  task automatic setup_delays(input int delays[PINS]);
+    for (int p = 0; p < PINS; p++)
+      reg_write(REG_PIN_DELAY + p, delays[p]);
+    wait_idle();
+  endtask
+
+  task automatic setup_counts(input int counts[8]);
+    for (int k = 0; k < 8; k++)
+      reg_write(REG_LOOP_COUNT + k, counts[k]);
+  endtask
+
+  // Unload
+
+  task automatic check_bucket(input int bucket);
+    reg_check_model(REG_BITMAP + bucket);
+  endtask
+
+  task automatic check_bitmap(input int stride, input int extra);
+    int checked;
+    checked = 0;
+    for (int b = 0; b < BUCKETS; b++) begin
+      if (model.bitmap_touched[b] && (b % stride) == 0) begin
+        check_bucket(b);
+        checked++;
+      end
+    end
+    for (int i = 0; i < extra; i++)
+      check_bucket(random_below(BUCKETS));
+  endtask
+
+  task automatic check_counters();
+    for (int p = 0; p < PINS; p++)
+      reg_check_model(REG_FAIL_COUNT + p);
+    reg_check_model(REG_RECORD_COUNT);
+    reg_check_model(REG_RECORD_DROPS);
+    reg_check_model(REG_RECORD_LEVEL);
+  endtask
+
+  task automatic check_compare_latency(output int latency);
+    bit [31:0] data;
+    reg_read(REG_COMPARE_LATENCY, data);
+    latency = int'(data);
+    if (latency < model.max_delay() || latency > 255)
+      error($sformatf("COMPARE_LATENCY %0d with largest PIN_DELAY %0d in use", latency, model.max_delay()));
+  endtask
+
+  task automatic bring_up();
+    power_on_reset();
+    reg_check(REG_ID, ID_VALUE, "ID after reset");
+    reg_check(REG_STATUS, 32'h1, "STATUS after reset");
+    clear_logs(1'b1);
+  endtask
+
+  // Tests
+
+  function automatic void print_figure(string name, longint count, longint first, longint last);
+    longint span;
+    span = (first < 0) ? 0 : last - first + 1;
+    if (span <= 0) begin
+      error($sformatf("%s: no events counted", name));
+      $display("FIGURE %s 0.000", name);
+      return;
+    end
+    $display("FIGURE %s %0.3f", name, real'(count) / real'(span));
+    if (count != span)
+      error($sformatf("%s: %0d events over %0d cycles", name, count, span));
+  endfunction
+
+  // Sustained run at full rate, every vector failing
+
+  task automatic test_workload();
+    int delays[PINS];
+    int counts[8] = '{1, 2, 3, 2, 1, 2, 4, 9};
+    int index;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = 4 + (p * 28) / 15;
+    setup_delays(delays);
+    setup_counts(counts);
+    plan_mode = PLAN_ROTATE;
+    match_fail_issues = 1 << 30;
+    branch_fail_passes = 1 << 30;
+    full_pins = 1'b1;
+    frec_mode = FREC_OPEN;
+
+    begin_pattern();
+    put_next(40);
+    for (int block = 0; block < 40; block++) begin
+      put_next(random_range(2, 12));
+      void'(put(seq_repeat(random_range(1, 4))));
+      void'(put_flat_loop(OP_LOOP, random_below(3), random_range(2, 8)));
+      index = put(seq_loop(OP_LOOP, 0, 1));
+      put_next(2);
+      void'(put_flat_loop(OP_LOOP, 1, 3));
+      void'(put(seq_repeat(2)));
+      set_length(index, model.stream.size() - index);
+      if (block % 6 == 0)
+        void'(put_flat_loop(OP_MATCH, 3, 4));
+      if (block % 6 == 3)
+        void'(put_flat_loop(OP_BRANCH, 4, 12));
+      if (block % 10 == 5)
+        void'(put(seq_loop(OP_LOOP, 5, 1)));
+    end
+    void'(put_flat_loop(OP_LOOP, 0, 1024));
+    put_next(20);
+
+    measuring = 1'b1;
+    model.failing_results = 0;
+    run_pattern(1'b1);
+    measuring = 1'b0;
+
+    print_figure("vectors_per_cycle", vector_count, vector_first, vector_last);
+    print_figure("compares_per_cycle", compare_count, compare_first, compare_last);
+    print_figure("records_per_cycle", record_count, record_first, record_last);
+    print_figure("bitmap_updates_per_cycle", model.failing_results, model.first_failing, model.last_failing);
+    $display("FIGURE cycles %0d", vector_last - vector_first + 1);
+    $display("workload: %0d vectors, %0d records", vector_count, record_count);
+
+    check_counters();
+    check_bitmap(8, 4);
+  endtask
+
+  // rst_vec_n in mid-traffic
+
+  bit reset_thread_done = 1'b0;
+
+  // Wait for the request after the first 'count', then until the given time after it.
+  task automatic after_next_request(input longint count, input real offset);
+    wait (cfg_accesses > count);
+    #(master_request_time + offset + APART - $realtime);
+  endtask
+
+  bit access_open = 1'b0;
+  realtime reset_time = 0;
+
+  task automatic short_pattern_after_reset();
+    begin_pattern();
+    put_next(6);
+    void'(put_flat_loop(OP_LOOP, 0, 3));
+    void'(put(seq_repeat(2)));
+    put_next(6);
+    start_pattern(1'b1);
+  endtask
+
+  task automatic vec_reset_around_access(input bit write, input real offset, input int round);
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] rdata;
+    bit aborted;
+    bit completed_before;
+    longint requests_before;
+
+    note($sformatf("%s against rst_vec_n %0.1f ns after the request", write ? "write" : "read", offset));
+    old_value = 32'h0100 + round;
+    new_value = 32'h2200 + round;
+    reg_write(REG_LOOP_COUNT + 3, old_value);
+    reset_thread_done = 1'b0;
+    requests_before = cfg_accesses;
+    fork
+      begin
+        after_next_request(requests_before, offset);
+        vec_reset_assert();
+        reset_time = $realtime;
+        short_pattern_after_reset();
+        wait_vec(4);
+        vec_reset_release();
+        // a new request right after release, once the cut one has completed
+        if (!access_open)
+          reg_check(REG_PIN_DELAY, 32'h1, "first access after rst_vec_n");
+        reset_thread_done = 1'b1;
+      end
+    join_none
+
+    access_open = 1'b1;
+    cfg_access(write, REG_LOOP_COUNT + 3, new_value, rdata, aborted);
+    access_open = 1'b0;
+    wait (reset_thread_done);
+    if (aborted)
+      error("access aborted by rst_vec_n");
+    completed_before = master_ack_time < reset_time;
+    if (!write) begin
+      if (rdata != (completed_before ? old_value : 32'h0))
+        error($sformatf("read with rst_vec_n %0.1f ns after the request, acknowledged %0.1f ns after it: %h, expected %h",
+                        offset, master_ack_time - reset_time, rdata, completed_before ? old_value : 32'h0));
+    end else if (!completed_before) begin
+      model.write_register(REG_LOOP_COUNT + 3, new_value);
+    end
+    reg_check(REG_LOOP_COUNT + 3, (write && !completed_before) ? new_value : 32'h0,
+              $sformatf("write with rst_vec_n %0.1f ns after the request, acknowledged %0.1f ns after it",
+                        offset, master_ack_time - reset_time));
+    finish_pattern();
+  endtask
+
+  task automatic test_vec_reset();
+    int counts[8] = '{2, 1, 3, 0, 0, 0, 5, 2};
+    real nominal;
+    bit [31:0] rdata;
+    bit aborted;
+    int round;
+    longint issued_before;
+
+    bring_up();
+    plan_mode = PLAN_RANDOM;
+    plan_percent = 40;
+    match_fail_issues = -1;
+    branch_fail_passes = -1;
+    full_pins = 1'b0;
+    frec_mode = FREC_RANDOM;
+
+    // during streaming and during a loop replay
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      setup_counts(counts);
+      begin_pattern();
+      gen_items(60, 0, 0);
+      put_next(4);
+      start_pattern(1'b1);
+      issued_before = model.issues;
+      if (attempt == 0) begin
+        while (model.issues < issued_before + 137)
+          @(negedge clk_vec);
+      end else begin
+        while (!(model.issues >= issued_before + 40 && model.stack.size() > 0
+                 && model.stack[model.stack.size() - 1].pass >= 2))
+          @(negedge clk_vec);
+      end
+      #(APART);
+      vec_reset_assert();
+      short_pattern_after_reset();
+      wait_vec(3);
+      vec_reset_release();
+      finish_pattern();
+      reg_check_model(REG_LOOP_COUNT + 1);
+      reg_check_model(REG_PIN_DELAY + 4);
+      check_counters();
+    end
+
+    // against register accesses
+    round = 0;
+    for (int write = 0; write < 2; write++) begin
+      cfg_access(write[0], REG_LOOP_COUNT + 3, 32'h77, rdata, aborted);
+      model.write_register(REG_LOOP_COUNT + 3, 32'h77);
+      nominal = master_ack_time - master_request_time;
+      for (int k = 0; k <= 6; k++) begin
+        vec_reset_around_access(write[0], k * vec_period, round);
+        round++;
+      end
+      for (int k = 0; k <= 6; k++) begin
+        vec_reset_around_access(write[0], nominal + (k - 3) * vec_period, round);
+        round++;
+      end
+    end
+    reg_check(REG_STATUS, 32'h1, "STATUS after the resets");
+  endtask
+
+  // rst_cfg_n during register accesses, vector side running on
+
+  task automatic cfg_reset_around_access(input bit write, input real offset);
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] rdata;
+    bit aborted;
+    bit unsampled;
+    longint requests_before;
+
+    note($sformatf("%s against rst_cfg_n %0.1f ns after the request", write ? "write" : "read", offset));
+    old_value = model.loop_count[3];
+    new_value = old_value ^ 32'h3C3C;
+    reset_thread_done = 1'b0;
+    requests_before = cfg_accesses;
+    fork
+      begin
+        after_next_request(requests_before, offset);
+        rst_cfg_n = 1'b0;
+        reset_time = $realtime;
+        repeat (3) @(posedge clk_cfg);
+        cfg_reset_release();
+        reset_thread_done = 1'b1;
+      end
+    join_none
+
+    cfg_access(write, REG_LOOP_COUNT + 3, new_value, rdata, aborted);
+    unsampled = reset_time - master_request_time < CFG_PERIOD / 2.0;
+    if (!aborted) begin
+      if (!write && rdata != old_value)
+        error($sformatf("read before rst_cfg_n returned %h, expected %h", rdata, old_value));
+      if (write)
+        model.write_register(REG_LOOP_COUNT + 3, new_value);
+    end else begin
+      // queued during the reset, so raised in the first cycle after it
+      reg_check(REG_LOOP_COUNT + 4, model.loop_count[4], "first access after rst_cfg_n");
+    end
+    wait (reset_thread_done);
+
+    reg_read(REG_LOOP_COUNT + 3, rdata);
+    if (aborted && write) begin
+      if (rdata != old_value && (rdata != new_value || unsampled))
+        error($sformatf("write cut by rst_cfg_n (offset %0.1f ns) left %h, expected %h%s", offset, rdata, old_value,
+                        unsampled ? "" : $sformatf(" or %h", new_value)));
+      model.loop_count[3] = int'(rdata[15:0]);
+    end else if (rdata != model.loop_count[3]) begin
+      error($sformatf("LOOP_COUNT[3] reads %h after rst_cfg_n, expected %h", rdata, model.loop_count[3]));
+    end
+    reg_check(REG_LOOP_COUNT + 5, model.loop_count[5], "LOOP_COUNT[5] after rst_cfg_n");
+  endtask
+
+  task automatic test_cfg_reset();
+    int counts[8] = '{1, 2, 1, 16'h0123, 16'h4A4A, 16'h5B5B, 8, 2};
+    int delays[PINS];
+    real nominal;
+    bit [31:0] rdata;
+    bit aborted;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = random_range(1, 12);
+    setup_delays(delays);
+    setup_counts(counts);
+    plan_mode = PLAN_RANDOM;
+    plan_percent = 30;
+    match_fail_issues = -1;
+    branch_fail_passes = -1;
+    full_pins = 1'b0;
+    frec_mode = FREC_RANDOM;
+
+    begin_pattern();
+    while (model.stream.size() < 2600)
+      gen_items(20, 0, 0);
+    put_next(6);
+    start_pattern(1'b1);
+    wait_vec(20);
+
+    for (int write = 0; write < 2; write++) begin
+      cfg_access(write[0], REG_LOOP_COUNT + 3, model.loop_count[3], rdata, aborted);
+      nominal = master_ack_time - master_request_time;
+      for (int k = 0; k <= 6; k++)
+        cfg_reset_around_access(write[0], k * vec_period);
+      for (int k = 0; k <= 6; k++)
+        cfg_reset_around_access(write[0], nominal + (k - 3) * vec_period);
+    end
+    if (model.exhausted)
+      error("the pattern ended before the register port resets were done");
+
+    finish_pattern();
+    check_counters();
+    check_bitmap(1, 4);
+  endtask
+
+  // Match exit latency with unequal delays and a fail on pin 0 alone
+
+  task automatic match_case(input int length, input int fail_issues, input bit mask_others, input int expect_latency);
+    bit [47:0] fields;
+    int index;
+
+    begin_pattern();
+    put_next(40);
+    for (int i = 0; i < length; i++) begin
+      fields = pins_full();
+      if (mask_others)
+        fields[47:32] = 16'hFFFE;
+      index = put_at((i == 0) ? seq_loop(OP_MATCH, 0, length) : 16'h0000, next_addr, fields);
+      next_addr++;
+    end
+    exit_marker_addr = next_addr;
+    put_next(40);
+
+    match_fail_issues = fail_issues;
+    probe_issue = fail_issues + 1;
+    capture_edge = -1;
+    exit_cycle = -1;
+    exit_marker_armed = 1'b1;
+    run_pattern(1'b1);
+    exit_marker_armed = 1'b0;
+    probe_issue = 0;
+
+    if (expect_latency > 0) begin
+      $display("match body of %0d, %0d failing issues: exit at pch_ %0d cycles after capture",
+               length, fail_issues, exit_cycle - capture_edge);
+      if (capture_edge < 0 || exit_cycle - capture_edge != expect_latency)
+        error($sformatf("match exit %0d cycles after capture, expected %0d", exit_cycle - capture_edge, expect_latency));
+    end
+  endtask
+
+  task automatic test_match_latency();
+    int delays[PINS];
+    int counts[8] = '{20, 3, 5, 0, 0, 0, 0, 0};
+
+    bring_up();
+    delays[0] = 2;
+    for (int p = 1; p < PINS; p++)
+      delays[p] = 2 + 2 * p;
+    setup_delays(delays);
+    setup_counts(counts);
+    plan_mode = PLAN_QUIET;
+    full_pins = 1'b1;
+    match_fail_pins = 16'h0001;
+
+    match_case(4, 6, 1'b0, 5);
+    match_case(4, 0, 1'b0, 5);
+    match_case(3, 13, 1'b1, 5);
+    match_case(1, 5, 1'b0, 3);
+    match_case(1, 0, 1'b1, 3);
+    match_case(12, 2, 1'b0, 0);
+    match_case(2, 1000, 1'b0, 0);
+    wait_idle();
+    reg_write(REG_STATUS, 32'h10);
+    reg_check_model(REG_STATUS);
+
+    // branch loops taken on pin 0 alone
+    branch_fail_pins = 16'h0001;
+    for (int passes = 0; passes < 3; passes++) begin
+      branch_fail_passes = passes;
+      begin_pattern();
+      put_next(10);
+      void'(put_flat_loop(OP_BRANCH, 1, 10));
+      put_next(10);
+      void'(put_flat_loop(OP_BRANCH, 1, 40));
+      put_next(10);
+      run_pattern(1'b1);
+    end
+    check_counters();
+    check_bitmap(1, 2);
+  endtask
+
+  // Repeats and loops entered from the stream at full rate
+
+  task automatic test_loop_entry();
+    int counts[8] = '{0, 1, 2, 3, 0, 0, 4, 3};
+
+    bring_up();
+    setup_counts(counts);
+    plan_mode = PLAN_RANDOM;
+    plan_percent = 50;
+    match_fail_issues = 1;
+    match_fail_pins = '0;
+    branch_fail_passes = 1;
+    branch_fail_pins = '0;
+    full_pins = 1'b1;
+    frec_mode = FREC_OPEN;
+
+    for (int delay_set = 0; delay_set < 2; delay_set++) begin
+      if (delay_set == 1) begin
+        int delays[PINS];
+        for (int p = 0; p < PINS; p++)
+          delays[p] = 3;
+        setup_delays(delays);
+      end
+      begin_pattern();
+      put_next(5);
+      for (int n = 1; n <= 4; n++) begin
+        void'(put(seq_repeat(n)));
+        put_next(1);
+      end
+      for (int n = 1; n <= 4; n++)
+        void'(put(seq_repeat(n)));
+      for (int parity = 0; parity < 2; parity++) begin
+        put_next(parity + 1);
+        for (int length = 1; length <= 5; length++)
+          for (int k = 1; k <= 3; k++)
+            void'(put_flat_loop(OP_LOOP, k, length));
+      end
+      while (model.stream.size() % 4 != 0)
+        put_next(1);
+      void'(put_flat_loop(OP_LOOP, 2, 4));
+      void'(put(seq_loop(OP_LOOP, 2, 3)));
+      put_next(1);
+      void'(put(seq_repeat(3)));
+      void'(put_flat_loop(OP_BRANCH, 3, 8));
+      void'(put_flat_loop(OP_BRANCH, 3, 9));
+      put_next(2);
+      void'(put_flat_loop(OP_MATCH, 6, 1));
+      void'(put_flat_loop(OP_MATCH, 6, 2));
+      void'(put_flat_loop(OP_BRANCH, 7, 2));
+      put_next(12);
+      run_pattern(1'b1);
+    end
+    check_counters();
+    check_bitmap(2, 2);
+  endtask
+
+  // Bitmap read-modify-write against hits on one bucket
+
+  task automatic bucket_hits(input int bucket, input int distance, input int pin_base, input int shift);
+    bit [23:0] addr;
+    for (int hit = 0; hit < 3; hit++) begin
+      addr = 24'(((bucket + 1024 * (hit + 1)) << shift) + (hit % (1 << shift)));
+      void'(put_at(16'h0000, addr, pins_full()));
+      fail_at_addr[addr] = 16'h1 << ((pin_base + 5 * hit) % PINS);
+      for (int i = 0; i < distance - 1; i++) begin
+        void'(put_at(16'h0000, next_addr, pins_full()));
+        next_addr++;
+      end
+    end
+  endtask
+
+  task automatic test_bitmap();
+    int delays[PINS];
+    int counts[8] = '{4, 1, 0, 0, 0, 0, 0, 0};
+    int buckets[3];
+    bit [23:0] addr;
+    int index;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = 1 + (p % 5);
+    setup_delays(delays);
+    setup_counts(counts);
+    full_pins = 1'b1;
+
+    for (int shift = 0; shift <= 2; shift += 2) begin
+      reg_write(REG_BMAP_SHIFT, shift);
+
+      // one bucket at distances 1 to 4, between failing neighbours
+      plan_mode = PLAN_ROTATE;
+      next_addr = 24'h20_0258;
+      begin_pattern();
+      put_next(8);
+      for (int distance = 1; distance <= 4; distance++) begin
+        bucket_hits(100 + 16 * distance + shift * 256, distance, distance, shift);
+        put_next(6);
+      end
+      run_pattern(1'b1);
+
+      // three-vector loop failing on every vector
+      begin_pattern();
+      next_addr = 24'h30_0100;
+      put_next(3);
+      void'(put_flat_loop(OP_LOOP, 0, 3));
+      next_addr = 24'h30_0200;
+      void'(put_flat_loop(OP_LOOP, 1, 3));
+      put_next(4);
+      run_pattern(1'b1);
+
+      // full rate over three buckets
+      plan_mode = PLAN_RANDOM;
+      plan_percent = 70;
+      for (int i = 0; i < 3; i++)
+        buckets[i] = random_below(BUCKETS);
+      begin_pattern();
+      for (int i = 0; i < 300; i++) begin
+        addr = 24'(((buckets[random_below(3)] + 1024 * random_below(16)) << shift) + random_below(1 << shift));
+        void'(put_at(16'h0000, addr, pins_full()));
+      end
+      run_pattern(1'b1);
+
+      check_bitmap(1, 4);
+      check_counters();
+      fail_at_addr.delete();
+    end
+  endtask
+
+  // PIN_DELAY clamping, the deepest delay, and writes during a pattern
+
+  task automatic delay_pattern(input int vectors);
+    begin_pattern();
+    put_next(20);
+    while (model.stream.size() - pattern_start < vectors) begin
+      put_next(random_range(10, 30));
+      void'(put_flat_loop(OP_LOOP, random_below(3), random_range(1, 6)));
+      void'(put(seq_repeat(random_range(1, 3))));
+    end
+    put_next(10);
+  endtask
+
+  task automatic test_pin_delay();
+    int delays[PINS];
+    int counts[8] = '{1, 2, 3, 0, 0, 0, 0, 0};
+    int latency_before;
+    int latency_after;
+    int latency;
+    bit [31:0] written[6] = '{32'h0, 32'h21, 32'h3F, 32'h41, 32'h11, 32'h20};
+    bit [23:0] addr;
+
+    bring_up();
+    setup_counts(counts);
+
+    // clamping to 1 to ALIGN_DEPTH
+    foreach (written[i]) begin
+      reg_write(REG_PIN_DELAY + 2, written[i]);
+      reg_check_model(REG_PIN_DELAY + 2);
+    end
+
+    // one pin at the full depth, then all of them
+    full_pins = 1'b1;
+    plan_mode = PLAN_QUIET;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PINS; p++)
+        delays[p] = (round == 1 || p == 5) ? ALIGN_DEPTH : 1;
+      setup_delays(delays);
+      check_compare_latency(latency);
+      begin_pattern();
+      put_next(10);
+      addr = 24'h0A_BCDE + round * 24'h100;
+      void'(put_at(16'h0000, addr, pins_full()));
+      fail_at_addr[addr] = 16'h0020;
+      put_next(5);
+      void'(put_at(16'h0000, addr + 2, pins_full()));
+      fail_at_addr[addr + 2] = 16'h0021;
+      void'(put_at(16'h0000, addr + 3, pins_full()));
+      fail_at_addr[addr + 3] = 16'h8020;
+      put_next(40);
+      run_pattern(1'b1);
+      check_bucket(int'(addr & 24'h3FF));
+      check_bucket(int'((addr + 2) & 24'h3FF));
+      check_bucket(int'((addr + 3) & 24'h3FF));
+      check_counters();
+    end
+    fail_at_addr.delete();
+
+    // writes up, then down, while patterns run
+    plan_mode = PLAN_ROTATE;
+    for (int p = 0; p < PINS; p++)
+      delays[p] = (p == 3) ? 10 : 4;
+    setup_delays(delays);
+    check_compare_latency(latency_before);
+    for (int step = 0; step < 2; step++) begin
+      delay_pattern(900);
+      start_pattern(1'b1);
+      while (model.head <= pattern_start + 30)
+        @(negedge clk_vec);
+      if (step == 0) begin
+        reg_write(REG_PIN_DELAY + 7, 30);
+        reg_write(REG_PIN_DELAY + 3, 14);
+        reg_write(REG_PIN_DELAY + 12, 21);
+      end else begin
+        for (int p = 0; p < 6; p++)
+          reg_write(REG_PIN_DELAY + p, 2);
+        reg_write(REG_PIN_DELAY + 7, 1);
+        reg_write(REG_PIN_DELAY + 12, 3);
+      end
+      reg_check_model(REG_PIN_DELAY + 7);
+      check_compare_latency(latency);
+      if (latency != latency_before)
+        error($sformatf("COMPARE_LATENCY moved from %0d to %0d during a pattern", latency_before, latency));
+      if (model.exhausted)
+        error("the pattern ended before the PIN_DELAY writes were done");
+      finish_pattern();
+      check_compare_latency(latency_after);
+      if (step == 0 && latency_after <= latency_before)
+        error($sformatf("COMPARE_LATENCY %0d after raising the largest PIN_DELAY, was %0d", latency_after, latency_before));
+      if (step == 1 && latency_after >= latency_before)
+        error($sformatf("COMPARE_LATENCY %0d after lowering the largest PIN_DELAY, was %0d", latency_after, latency_before));
+      latency_before = latency_after;
+    end
+    delay_pattern(300);
+    run_pattern(1'b1);
+    check_counters();
+    check_bitmap(4, 4);
+  endtask
+
+  // Nested loops, replayed addresses and the loop stack
+
+  task automatic test_nested();
+    int delays[PINS];
+    int counts[8] = '{0, 2, 1, 3, 6, 1, 0, 0};
+    int index;
+    int outer;
+    int inner;
+    int headers[67];
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = random_range(1, 6);
+    setup_delays(delays);
+    setup_counts(counts);
+    full_pins = 1'b1;
+    plan_mode = PLAN_RANDOM;
+    plan_percent = 30;
+    match_fail_issues = 2;
+    match_fail_pins = '0;
+
+    // consecutive and shared loop ends
+    begin_pattern();
+    put_next(4);
+    outer = put(seq_loop(OP_LOOP, 1, 6));
+    put_next(1);
+    void'(put_flat_loop(OP_LOOP, 2, 3));
+    put_next(1);
+    outer = put(seq_loop(OP_LOOP, 1, 4));
+    put_next(1);
+    void'(put_flat_loop(OP_LOOP, 2, 2));
+    outer = put(seq_loop(OP_LOOP, 3, 3));
+    void'(put_flat_loop(OP_MATCH, 4, 1));
+    put_next(1);
+    outer = put(seq_loop(OP_LOOP, 1, 3));
+    void'(put_flat_loop(OP_MATCH, 4, 2));
+    void'(put(seq_loop(OP_LOOP, 3, 1)));
+    outer = put(seq_loop(OP_LOOP, 1, 3));
+    put_next(1);
+    void'(put(seq_loop(OP_LOOP, 2, 1)));
+    outer = put(seq_loop(OP_LOOP, 5, 1));
+    put_next(1);
+    inner = put(seq_loop(OP_LOOP, 2, 1));
+    put_next(1);
+    void'(put_flat_loop(OP_LOOP, 1, 2));
+    set_length(inner, model.stream.size() - inner);
+    put_next(1);
+    set_length(outer, model.stream.size() - outer);
+    put_next(6);
+    run_pattern(1'b1);
+
+    // fails in the second pass only, on replayed addresses
+    plan_mode = PLAN_SECOND_PASS;
+    begin_pattern();
+    put_next(4);
+    next_addr = 24'h00_0A10;
+    void'(put_flat_loop(OP_LOOP, 2, 2));
+    next_addr = 24'h00_0A10;
+    void'(put_flat_loop(OP_LOOP, 2, 3));
+    put_next(3);
+    void'(put_flat_loop(OP_LOOP, 3, 3));
+    outer = put(seq_loop(OP_LOOP, 2, 5));
+    put_next(1);
+    void'(put_flat_loop(OP_LOOP, 2, 2));
+    put_next(1);
+    put_next(4);
+    index = put_at(seq_loop(OP_LOOP, 2, 3), 24'h00_0500, pins_full());
+    void'(put_at(16'h0000, 24'h00_0505, pins_full()));
+    void'(put_at(16'h0000, 24'h00_0502, pins_full()));
+    next_addr = 24'h00_0600;
+    put_next(6);
+    run_pattern(1'b1);
+    reg_write(REG_STATUS, 32'h08);
+    reg_check_model(REG_STATUS);
+
+    // one loop more than the stack holds
+    plan_mode = PLAN_RANDOM;
+    begin_pattern();
+    put_next(3);
+    for (int level = 0; level < 67; level++)
+      headers[level] = put(seq_loop(OP_LOOP, (level == 0 || level == 65) ? 5 : 0, 1));
+    for (int level = 66; level >= 0; level--) begin
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+    end
+    put_next(6);
+    run_pattern(1'b1);
+    reg_write(REG_STATUS, 32'h3C);
+    reg_check_model(REG_STATUS);
+
+    check_counters();
+    check_bitmap(1, 2);
+  endtask
+
+  // Record drain under backpressure and overflow
+
+  task automatic test_records();
+    int delays[PINS];
+    int counts[8] = '{1, 2, 1, 0, 0, 0, 0, 0};
+    bit [23:0] addr;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = random_range(1, 3);
+    setup_delays(delays);
+    setup_counts(counts);
+    full_pins = 1'b1;
+
+    // random backpressure
+    plan_mode = PLAN_RANDOM;
+    plan_percent = 45;
+    frec_mode = FREC_RANDOM;
+    delay_pattern(900);
+    run_pattern(1'b1);
+    check_counters();
+
+    // held off until the buffer overflows
+    frec_mode = FREC_HELD;
+    model.hold_drain = 1'b1;
+    plan_mode = PLAN_ROTATE;
+    begin_pattern();
+    put_next(600);
+    run_pattern(1'b1);
+    check_counters();
+    frec_mode = FREC_OPEN;
+    model.hold_drain = 1'b0;
+    wait_drained();
+    reg_check_model(REG_RECORD_LEVEL);
+    reg_write(REG_STATUS, 32'h04);
+    reg_check_model(REG_STATUS);
+
+    // folding up to the count limit
+    plan_mode = PLAN_QUIET;
+    reg_write(REG_LOOP_COUNT + 7, 32'hFFFF);
+    begin_pattern();
+    put_next(2);
+    addr = next_addr;
+    void'(put(seq_repeat(8191)));
+    fail_at_addr[addr] = 16'h0101;
+    put_next(2);
+    addr = next_addr;
+    void'(put(seq_loop(OP_LOOP, 7, 1)));
+    fail_at_addr[addr] = 16'h8001;
+    put_next(2);
+    run_pattern(1'b1);
+    fail_at_addr.delete();
+    check_counters();
+  endtask
+
+  // Registers, CLEAR and BMAP_SHIFT
+
+  task automatic test_registers();
+    bit [31:0] status;
+    bit [11:0] unlisted[5] = '{12'h030, 12'h1FF, 12'h3FF, 12'h800, 12'hFFF};
+    int counts[8] = '{0, 1, 0, 0, 0, 0, 1, 0};
+    realtime asked;
+
+    power_on_reset();
+    reg_check(REG_ID, ID_VALUE, "ID");
+    for (int addr = 0; addr < 12'h030; addr++)
+      if (addr != REG_CTRL && addr != REG_COMPARE_LATENCY)
+        reg_check_model(addr);
+    foreach (unlisted[i])
+      reg_check(unlisted[i], 32'h0, "unlisted address");
+
+    // fields and read-only registers
+    reg_write(REG_LOOP_COUNT + 2, 32'hFFFF_FFFF);
+    reg_check_model(REG_LOOP_COUNT + 2);
+    reg_write(REG_BMAP_SHIFT, 32'hFFFF_FFF7);
+    reg_check_model(REG_BMAP_SHIFT);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_RECORD_COUNT, 32'h5);
+    reg_write(REG_RECORD_LEVEL, 32'h5);
+    reg_write(REG_FAIL_COUNT + 3, 32'h7);
+    reg_write(REG_STATUS, 32'hFFFF_FFC3);
+    foreach (unlisted[i])
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+    reg_check(REG_ID, ID_VALUE, "ID after a write");
+    reg_check_model(REG_RECORD_COUNT);
+    reg_check_model(REG_RECORD_LEVEL);
+    reg_check_model(REG_FAIL_COUNT + 3);
+    reg_check_model(REG_STATUS);
+    foreach (unlisted[i])
+      reg_check(unlisted[i], 32'h0, "unlisted address after a write");
+    clear_logs(1'b1);
+    for (int i = 0; i < 6; i++)
+      check_bucket(random_below(BUCKETS));
+
+    // bucket mapping
+    setup_counts(counts);
+    full_pins = 1'b1;
+    plan_mode = PLAN_ROTATE;
+    for (int shift = 4; shift <= 15; shift += 11) begin
+      reg_write(REG_BMAP_SHIFT, shift);
+      begin_pattern();
+      for (int i = 0; i < 120; i++)
+        void'(put_at(16'h0000, 24'(random32()), pins_full()));
+      run_pattern(1'b1);
+      check_bitmap(1, 2);
+    end
+    reg_write(REG_BMAP_SHIFT, 0);
+
+    // IDLE low and LOOP_COUNT taken by later loops while a pattern runs
+    begin_pattern();
+    next_addr = 24'h04_0000;
+    put_next(40);
+    void'(put_flat_loop(OP_LOOP, 6, 3));
+    put_next(500);
+    void'(put_flat_loop(OP_LOOP, 6, 3));
+    put_next(20);
+    start_pattern(1'b1);
+    while (model.head <= pattern_start + 60)
+      @(negedge clk_vec);
+    asked = $realtime;
+    reg_read(REG_STATUS, status);
+    if (last_gap_time < asked && status[0])
+      error($sformatf("STATUS %h shows IDLE while vectors issue every cycle", status));
+    reg_write(REG_LOOP_COUNT + 6, 3);
+    finish_pattern();
+
+    // CLEAR while a pattern runs: the stream is held off, then logging starts afresh
+    begin_pattern();
+    next_addr = 24'h05_0000;
+    put_next(500);
+    start_pattern(1'b0);
+    while (model.head <= pattern_start + 150)
+      @(negedge clk_vec);
+    clear_logs(1'b0);
+    finish_pattern();
+    check_bitmap(1, 8);
+    check_counters();
+
+    // sticky bits cleared one at a time
+    begin_pattern();
+    void'(put_flat_loop(OP_MATCH, 1, 3));
+    put_next(2);
+    void'(put_at(seq_loop(OP_LOOP, 0, 2), 24'h00_7000, pins_full()));
+    void'(put_at(16'h0000, 24'h00_7005, pins_full()));
+    put_next(4);
+    match_fail_issues = 1 << 30;
+    run_pattern(1'b1);
+    reg_write(REG_STATUS, 32'h10);
+    reg_check_model(REG_STATUS);
+    reg_write(REG_STATUS, 32'h08);
+    reg_check_model(REG_STATUS);
+  endtask
+
+  // Random programs
+
+  task automatic test_random();
+    int delays[PINS];
+    int counts[8];
+    bit stalls;
+
+    bring_up();
+    stalls = (seed % 2) == 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PINS; p++)
+        delays[p] = (random_below(4) == 0) ? random_range(1, 32) : random_range(1, 8);
+      for (int k = 0; k < 6; k++)
+        counts[k] = random_range(0, 3);
+      counts[6] = random_range(4, 15);
+      counts[7] = random_range(1, 3);
+      setup_delays(delays);
+      setup_counts(counts);
+      reg_write(REG_BMAP_SHIFT, random_range(0, 3));
+      plan_mode = PLAN_RANDOM;
+      plan_percent = 35;
+      match_fail_issues = -1;
+      match_fail_pins = '0;
+      branch_fail_passes = -1;
+      branch_fail_pins = '0;
+      full_pins = random_below(2);
+      frec_mode = stalls ? FREC_RANDOM : FREC_OPEN;
+      stall_percent = stalls ? 20 : 0;
+      allow_match = !stalls;
+      addr_jump_percent = 5;
+
+      begin_pattern();
+      while (model.stream.size() - pattern_start < 700)
+        gen_items(20, 0, 0);
+      put_next(8);
+      run_pattern(!stalls);
+      check_counters();
+      check_bitmap(2, 4);
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "vec_reset": test_vec_reset();
+      "cfg_reset": test_cfg_reset();
+      "match_latency": test_match_latency();
+      "loop_entry": test_loop_entry();
+      "bitmap": test_bitmap();
+      "pin_delay": test_pin_delay();
+      "nested": test_nested();
+      "records": test_records();
+      "registers": test_registers();
+      "random": test_random();
+      default: error($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  // Watchdog
+
+  initial begin
+    #(3_000_000);
+    $display("ERROR watchdog: test %s still running at %0.1f ns", test_name, $realtime);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    random_state = mix(32'(seed) ^ 32'h9E37_79B9) | 32'h1;
+    $display("test %s seed %0d", test_name, seed);
+    run_test();
+    finish_test();
+  end
+
+endmodule
