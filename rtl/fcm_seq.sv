@@ -87,6 +87,7 @@ module fcm_seq (
   localparam logic [1:0] SOURCE_REG = 2'd2;
 
   typedef struct packed {
+    logic        shares_end;
     logic [1:0]  kind;
     logic [9:0]  start_index;
     logic [9:0]  end_index;
@@ -151,7 +152,7 @@ module fcm_seq (
   logic [2:0]   held;
   logic [6:0]   stored;
   logic [6:0]   depth;
-  logic [61:0]  lstate_q;
+  logic [62:0]  lstate_q;
   logic [1:0]   refill_wait;
   logic [1:0]   refill_good;
   logic [6:0]   in_flight;
@@ -256,7 +257,15 @@ module fcm_seq (
     end
   end
 
+  // A record notes whether it ends on the vector of the record below it, so
+  // that a pop burst only waits for the stack memory where two loops end
+  // together. With the record below still in memory it is taken to share.
   always_comb begin
+    if (held == 3'd0) begin
+      new_record.shares_end = depth != 7'd0;
+    end else begin
+      new_record.shares_end = level[0].end_index - s1_index == s1_seq[9:0];
+    end
     new_record.kind = KIND_LOOP;
     if (s1_op == OP_MATCH) begin
       new_record.kind = KIND_MATCH;
@@ -303,7 +312,7 @@ module fcm_seq (
   assign depth_with_push = depth + {6'd0, s1_pushes};
   assign may_exit = s1_pushes ? new_exit : (exit_always || exit_on_match || exit_on_pass);
   assign stack_wait = depth_with_push > {4'd0, held_with_push}
-                   && (held_with_push == 3'd0 || (held_with_push == 3'd1 && may_exit));
+                   && (held_with_push == 3'd0 || (held_with_push == 3'd1 && may_exit && (s1_pushes || level[0].shares_end)));
   assign fetch_epoch = s1_pushes_watch ? !cur_epoch : cur_epoch;
 
   // candidates
@@ -585,12 +594,12 @@ module fcm_seq (
 
   assign lstate_wr_en = evict;
   assign lstate_wr_addr = stored[5:0];
-  assign lstate_wdata = {2'b00, level[LEVELS - 1]};
+  assign lstate_wdata = {1'b0, level[LEVELS - 1]};
   assign lstate_rd_en = refill_issue;
   assign lstate_rd_addr = 6'(stored - in_flight - 7'd1);
 
   always_ff @(posedge clk) begin
-    lstate_q <= lstate_rdata[61:0];
+    lstate_q <= lstate_rdata[62:0];
   end
 
   // A refill that finds no room, or is overtaken by a spill, no longer lies
