@@ -141,6 +141,7 @@ package fcm_model_pkg;
 
     int        errors;
     int        error_limit;
+    real       now;
 
     // saved sequencer state for look-ahead
     loop_level_t saved_stack[$];
@@ -156,6 +157,7 @@ package fcm_model_pkg;
     function new();
       error_limit = 10;
       errors = 0;
+      now = 0.0;
       next_id = 0;
       for (int b = 0; b < BUCKETS; b++) begin
         bitmap[b] = '0;
@@ -167,7 +169,7 @@ package fcm_model_pkg;
     function void error(string text);
       errors++;
       if (errors <= error_limit)
-        $display("ERROR: %s", text);
+        $display("ERROR %0.1f ns: %s", now, text);
     endfunction
 
     // Vector reset

@@ -1,8 +1,155 @@
 // Self-checking top-level testbench of Haro-FCM
 `timescale 1ns/1ps
 
+import fcm_model_pkg::*;
+
+// Stimulus source: random numbers and the vector stream that the tests build
+class fcm_stimulus;
+  fcm_model  model;
+  bit [31:0] state;
+  bit [23:0] next_addr;
+  bit        full_pins;
+  bit        allow_match;
+  int        addr_jump_percent;
+
+  function new(fcm_model target);
+    model = target;
+    state = 32'h2545_F491;
+    next_addr = 24'h00_1000;
+    full_pins = 1'b1;
+    allow_match = 1'b1;
+    addr_jump_percent = 0;
+  endfunction
+
+  function bit [31:0] random32();
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // every pin expects a level and none is masked
+  function bit [47:0] pins_full();
+    bit [15:0] lo;
+    bit [15:0] hi;
+    lo = 16'(random32());
+    hi = 16'(random32()) | ~lo;
+    return {16'h0000, hi, lo};
+  endfunction
+
+  function bit [47:0] pins_mixed();
+    bit [15:0] lo;
+    bit [15:0] hi;
+    bit [15:0] mask;
+    lo = 16'(random32());
+    hi = 16'(random32()) & 16'(random32());
+    mask = 16'(random32()) & 16'(random32()) & 16'(random32());
+    return {mask, hi, lo};
+  endfunction
+
+  function bit [47:0] pins();
+    return full_pins ? pins_full() : pins_mixed();
+  endfunction
+
+  function bit [15:0] seq_repeat(int count);
+    return {3'd1, 13'(count)};
+  endfunction
+
+  function bit [15:0] seq_loop(int op, int k, int length);
+    return {3'(op), 3'(k), 10'(length - 1)};
+  endfunction
+
+  function int put_at(bit [15:0] seq, bit [23:0] addr, bit [47:0] fields);
+    stream_entry_t entry;
+    entry.data = {seq, fields};
+    entry.addr = addr;
+    model.stream.push_back(entry);
+    return model.stream.size() - 1;
+  endfunction
+
+  function int put(bit [15:0] seq);
+    int index;
+    index = put_at(seq, next_addr, pins());
+    next_addr++;
+    return index;
+  endfunction
+
+  function void put_next(int count);
+    for (int i = 0; i < count; i++)
+      void'(put(16'h0000));
+  endfunction
+
+  function void set_length(int index, int length);
+    stream_entry_t entry;
+    entry = model.stream[index];
+    entry.data[57:48] = 10'(length - 1);
+    model.stream[index] = entry;
+  endfunction
+
+  // A loop of the given kind whose body is 'length' vectors of NEXT.
+  function int put_flat_loop(int op, int k, int length);
+    int index;
+    index = put(seq_loop(op, k, length));
+    put_next(length - 1);
+    return index;
+  endfunction
+
+  // Random stream with nested loops, kept within the pattern rules
+
+  function void gen_vector();
+    if (addr_jump_percent > 0 && random_below(1000) < addr_jump_percent)
+      next_addr = 24'(random32());
+    if (random_below(100) < 12)
+      void'(put(seq_repeat(random_range(1, 4))));
+    else
+      void'(put(16'h0000));
+  endfunction
+
+  function void gen_items(int count, int depth, int ends_here);
+    for (int i = 0; i < count; i++) begin
+      int choice;
+      bit last;
+      last = (i == count - 1);
+      choice = random_below(100);
+      if (last && ends_here >= 2) begin
+        gen_vector();
+      end else if (choice < 14 && depth < 3) begin
+        gen_loop(depth, last ? ends_here : 0);
+      end else if (choice < 22 && allow_match) begin
+        gen_decision_loop(last ? ends_here : 0);
+      end else begin
+        gen_vector();
+      end
+    end
+  endfunction
+
+  function void gen_loop(int depth, int outer_ends);
+    int index;
+    int k;
+    k = random_below(3);
+    index = put(seq_loop(OP_LOOP, k, 1));
+    gen_items(random_below(6), depth + 1, outer_ends + 1);
+    set_length(index, model.stream.size() - index);
+  endfunction
+
+  function void gen_decision_loop(int outer_ends);
+    if (random_below(2) == 0)
+      void'(put_flat_loop(OP_MATCH, 6, random_range(1, 7)));
+    else
+      void'(put_flat_loop(OP_BRANCH, 7, random_range(2, 12)));
+  endfunction
+
+endclass
+
 module haro_fcm_tb;
-  import fcm_model_pkg::*;
 
   // Reset edges and request times keep 313 ps away from every clock edge,
   // since both clocks only have edges on multiples of 50 ps.
@@ -91,7 +238,58 @@ module haro_fcm_tb;
     .scan_out   (scan_out)
   );
 
-  fcm_model model = new();
+  fcm_model    model = new();
+  fcm_stimulus stimulus = new(model);
+
+  // Stream building, delegated so that call sites stay small
+
+  function automatic bit [31:0] random32();
+    return stimulus.random32();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return stimulus.random_below(limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return stimulus.random_range(low, high);
+  endfunction
+
+  function automatic bit [47:0] pins_full();
+    return stimulus.pins_full();
+  endfunction
+
+  function automatic bit [15:0] seq_repeat(int count);
+    return stimulus.seq_repeat(count);
+  endfunction
+
+  function automatic bit [15:0] seq_loop(int op, int k, int length);
+    return stimulus.seq_loop(op, k, length);
+  endfunction
+
+  function automatic int put_at(bit [15:0] seq, bit [23:0] addr, bit [47:0] fields);
+    return stimulus.put_at(seq, addr, fields);
+  endfunction
+
+  function automatic int put(bit [15:0] seq);
+    return stimulus.put(seq);
+  endfunction
+
+  function automatic void put_next(int count);
+    stimulus.put_next(count);
+  endfunction
+
+  function automatic void set_length(int index, int length);
+    stimulus.set_length(index, length);
+  endfunction
+
+  function automatic int put_flat_loop(int op, int k, int length);
+    return stimulus.put_flat_loop(op, k, length);
+  endfunction
+
+  function automatic void gen_items(int count, int depth, int ends_here);
+    stimulus.gen_items(count, depth, ends_here);
+  endfunction
 
   string  test_name = "workload";
   int     seed = 1;
@@ -109,25 +307,6 @@ module haro_fcm_tb;
     forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
   end
 
-  // Random numbers
-
-  bit [31:0] random_state = 32'h2545_F491;
-
-  function automatic bit [31:0] random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int random_below(int limit);
-    return int'(random32() % limit);
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + random_below(high - low + 1);
-  endfunction
-
   function automatic bit [31:0] mix(bit [31:0] value);
     value = value ^ (value >> 16);
     value = value * 32'h7FEB_352D;
@@ -138,13 +317,11 @@ module haro_fcm_tb;
 
   // Error handling
 
-  int  bench_errors = 0;
   bit  finishing = 1'b0;
 
   function automatic void error(string text);
-    bench_errors++;
-    if (bench_errors <= 10)
-      $display("ERROR %0.1f ns: %s", $realtime, text);
+    model.now = $realtime;
+    model.error(text);
   endfunction
 
   bit verbose = 1'b0;
@@ -155,7 +332,7 @@ module haro_fcm_tb;
   endfunction
 
   function automatic int total_errors();
-    return bench_errors + model.errors;
+    return model.errors;
   endfunction
 
   task automatic finish_test();
@@ -185,7 +362,6 @@ module haro_fcm_tb;
   bit        frec_ready_driven = 1'b0;
   bit [63:0] frec_data_seen = '0;
   bit        reset_applied = 1'b0;
-  realtime   vec_reset_time = 0;
   realtime   last_gap_time = 0;
 
   int        plan_mode = PLAN_QUIET;
@@ -210,7 +386,6 @@ module haro_fcm_tb;
   longint    record_first = -1;
   longint    record_last = -1;
   longint    record_count = 0;
-  longint    records_taken = 0;
 
   // match latency probe
   longint    capture_edge = -1;
@@ -223,7 +398,6 @@ module haro_fcm_tb;
   // The source side and the model go into reset with the block.
   function automatic void vec_reset_assert();
     rst_vec_n = 1'b0;
-    vec_reset_time = $realtime;
     model.vector_reset();
     offering = 1'b0;
     offer_position = 0;
@@ -315,6 +489,7 @@ module haro_fcm_tb;
     longint    source;
 
     vcycle++;
+    model.now = $realtime;
     ready_now = vec_ready;
     valid_now = pch_valid;
     exp_lo_now = pch_exp_lo;
@@ -419,7 +594,6 @@ module haro_fcm_tb;
       // record stream
       if (frec_valid_seen && frec_ready_driven) begin
         model.drain(vcycle, frec_data_seen);
-        records_taken++;
         if (measuring) begin
           if (record_first < 0)
             record_first = vcycle;
@@ -527,8 +701,8 @@ module haro_fcm_tb;
 
   // Register access tasks
 
-  task automatic cfg_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit aborted);
+  task automatic master_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
+                               output bit [31:0] rdata, output bit aborted);
     master_we = we;
     master_addr = addr;
     master_wdata = wdata;
@@ -545,46 +719,108 @@ module haro_fcm_tb;
     aborted = master_aborted;
   endtask
 
+  // Requests from the tests are served by one process, which keeps each
+  // call site down to a few statements.
+  localparam int SERVE_RAW = 0;
+  localparam int SERVE_READ = 1;
+  localparam int SERVE_WRITE = 2;
+  localparam int SERVE_CHECK = 3;
+  localparam int SERVE_MODEL = 4;
+
+  bit        request_pending = 1'b0;
+  int        request_kind = SERVE_RAW;
+  bit        request_we = 1'b0;
+  bit [11:0] request_addr = '0;
+  bit [31:0] request_data = '0;
+  string     request_what = "";
+  bit [31:0] request_rdata = '0;
+  bit        request_aborted = 1'b0;
+
+  initial begin
+    bit [31:0] rdata;
+    bit [31:0] want;
+    bit aborted;
+    bit busy;
+    forever begin
+      wait (request_pending);
+      case (request_kind)
+        SERVE_RAW: begin
+          master_access(request_we, request_addr, request_data, rdata, aborted);
+        end
+        SERVE_WRITE: begin
+          busy = request_addr >= REG_LOOP_COUNT && request_addr < REG_LOOP_COUNT + 8;
+          if (busy)
+            model.loop_count_busy[request_addr - REG_LOOP_COUNT] = 1'b1;
+          master_access(1'b1, request_addr, request_data, rdata, aborted);
+          if (aborted)
+            error($sformatf("write to %h aborted", request_addr));
+          model.write_register(request_addr, request_data);
+          if (request_addr == REG_CTRL && request_data[0]) begin
+            clear_seen_low = 1'b0;
+            clear_pending = 1'b1;
+          end
+          if (busy) begin
+            repeat (5) @(negedge clk_vec);
+            model.loop_count_busy[request_addr - REG_LOOP_COUNT] = 1'b0;
+          end
+        end
+        default: begin
+          master_access(1'b0, request_addr, '0, rdata, aborted);
+          if (aborted)
+            error($sformatf("read of %h aborted", request_addr));
+          want = request_data;
+          if (request_kind == SERVE_MODEL && !model.read_value(request_addr, want))
+            want = rdata;
+          if (request_kind != SERVE_READ && rdata != want)
+            error($sformatf("%s: register %h reads %h, expected %h", request_what, request_addr, rdata, want));
+        end
+      endcase
+      request_rdata = rdata;
+      request_aborted = aborted;
+      request_pending = 1'b0;
+    end
+  end
+
+  task automatic serve(input int kind, input bit we, input bit [11:0] addr, input bit [31:0] data,
+                       input string what, output bit [31:0] rdata, output bit aborted);
+    request_kind = kind;
+    request_we = we;
+    request_addr = addr;
+    request_data = data;
+    request_what = what;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    rdata = request_rdata;
+    aborted = request_aborted;
+  endtask
+
+  task automatic cfg_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit aborted);
+    serve(SERVE_RAW, we, addr, wdata, "", rdata, aborted);
+  endtask
+
   task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
     bit [31:0] rdata;
     bit aborted;
-    bit busy;
-    busy = addr >= REG_LOOP_COUNT && addr < REG_LOOP_COUNT + 8;
-    if (busy)
-      model.loop_count_busy[addr - REG_LOOP_COUNT] = 1'b1;
-    cfg_access(1'b1, addr, data, rdata, aborted);
-    if (aborted)
-      error($sformatf("write to %h aborted", addr));
-    model.write_register(addr, data);
-    if (addr == REG_CTRL && data[0]) begin
-      clear_seen_low = 1'b0;
-      clear_pending = 1'b1;
-    end
-    if (busy) begin
-      repeat (5) @(negedge clk_vec);
-      model.loop_count_busy[addr - REG_LOOP_COUNT] = 1'b0;
-    end
+    serve(SERVE_WRITE, 1'b1, addr, data, "", rdata, aborted);
   endtask
 
   task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
     bit aborted;
-    cfg_access(1'b0, addr, '0, data, aborted);
-    if (aborted)
-      error($sformatf("read of %h aborted", addr));
+    serve(SERVE_READ, 1'b0, addr, '0, "", data, aborted);
   endtask
 
   task automatic reg_check(input bit [11:0] addr, input bit [31:0] want, input string what);
-    bit [31:0] data;
-    reg_read(addr, data);
-    if (data != want)
-      error($sformatf("%s: register %h reads %h, expected %h", what, addr, data, want));
+    bit [31:0] rdata;
+    bit aborted;
+    serve(SERVE_CHECK, 1'b0, addr, want, what, rdata, aborted);
   endtask
 
   // Read a register that the model predicts while the block is idle.
   task automatic reg_check_model(input bit [11:0] addr);
-    bit [31:0] want;
-    if (model.read_value(addr, want))
-      reg_check(addr, want, "model");
+    bit [31:0] rdata;
+    bit aborted;
+    serve(SERVE_MODEL, 1'b0, addr, '0, "model", rdata, aborted);
   endtask
 
   task automatic wait_vec(input int cycles);
@@ -592,7 +828,7 @@ module haro_fcm_tb;
   endtask
 
   // Poll STATUS until IDLE, then take the shadow delays as the block does.
-  task automatic wait_idle();
+  task automatic wait_idle_step();
     bit [31:0] status;
     bit [31:0] want;
     int polls;
@@ -612,7 +848,7 @@ module haro_fcm_tb;
   endtask
 
   // CLEAR the bitmap and the fail counters.
-  task automatic clear_logs(input bit expect_clearing);
+  task automatic clear_logs_step(input bit expect_clearing);
     bit [31:0] status;
     int waited;
     reg_write(REG_CTRL, 32'h1);
@@ -639,74 +875,6 @@ module haro_fcm_tb;
   // Patterns
 
   int        pattern_start = 0;
-  bit [23:0] next_addr = 24'h00_1000;
-
-  function automatic bit [47:0] pins_full();
-    bit [15:0] lo;
-    bit [15:0] hi;
-    lo = 16'(random32());
-    hi = 16'(random32()) | ~lo;
-    return {16'h0000, hi, lo};
-  endfunction
-
-  function automatic bit [47:0] pins_mixed();
-    bit [15:0] lo;
-    bit [15:0] hi;
-    bit [15:0] mask;
-    lo = 16'(random32());
-    hi = 16'(random32()) & 16'(random32());
-    mask = 16'(random32()) & 16'(random32()) & 16'(random32());
-    return {mask, hi, lo};
-  endfunction
-
-  bit full_pins = 1'b1;
-
-  function automatic bit [47:0] pins();
-    return full_pins ? pins_full() : pins_mixed();
-  endfunction
-
-  function automatic bit [15:0] seq_repeat(int count);
-    return {3'd1, 13'(count)};
-  endfunction
-
-  function automatic bit [15:0] seq_loop(int op, int k, int length);
-    return {3'(op), 3'(k), 10'(length - 1)};
-  endfunction
-
-  function automatic int put_at(bit [15:0] seq, bit [23:0] addr, bit [47:0] fields);
-    stream_entry_t entry;
-    entry.data = {seq, fields};
-    entry.addr = addr;
-    model.stream.push_back(entry);
-    return model.stream.size() - 1;
-  endfunction
-
-  function automatic int put(bit [15:0] seq);
-    int index;
-    index = put_at(seq, next_addr, pins());
-    next_addr++;
-    return index;
-  endfunction
-
-  function automatic void put_next(int count);
-    for (int i = 0; i < count; i++)
-      void'(put(16'h0000));
-  endfunction
-
-  function automatic void set_length(int index, int length);
-    stream_entry_t entry;
-    entry = model.stream[index];
-    entry.data[57:48] = 10'(length - 1);
-    model.stream[index] = entry;
-  endfunction
-
-  // A loop of the given kind whose body is 'length' vectors of NEXT.
-  function automatic int put_flat_loop(int op, int k, int length);
-    int index;
-    index = put(seq_loop(op, k, length));
-    put_next(length - 1);
-    return index;
-  endfunction
 
   function automatic void begin_pattern();
     pattern_start = model.stream.size();
@@ -720,7 +888,7 @@ module haro_fcm_tb;
   endtask
 
   // Wait for the model to see the last vector issued, then for IDLE and the drain.
-  task automatic finish_pattern();
+  task automatic finish_pattern_step();
     longint progress;
     int waited;
     progress = model.issues;
@@ -738,11 +906,11 @@ module haro_fcm_tb;
       error($sformatf("pattern stopped: %0d of %0d stream vectors issued", model.head, model.stream.size()));
       finish_test();
     end
-    wait_idle();
-    wait_drained();
+    wait_idle_step();
+    wait_drained_step();
   endtask
 
-  task automatic wait_drained();
+  task automatic wait_drained_step();
     int waited;
     if (frec_mode == FREC_HELD)
       return;
@@ -760,53 +928,6 @@ module haro_fcm_tb;
     start_pattern(strict_rate);
     finish_pattern();
   endtask
-
-  // Random stream with nested loops, kept within the pattern rules.
-  bit allow_match = 1'b1;
-  int addr_jump_percent = 0;
-
-  function automatic void gen_vector();
-    if (addr_jump_percent > 0 && random_below(1000) < addr_jump_percent)
-      next_addr = 24'(random32());
-    if (random_below(100) < 12)
-      void'(put(seq_repeat(random_range(1, 4))));
-    else
-      void'(put(16'h0000));
-  endfunction
-
-  function automatic void gen_items(int count, int depth, int ends_here);
-    for (int i = 0; i < count; i++) begin
-      int choice;
-      bit last;
-      last = (i == count - 1);
-      choice = random_below(100);
-      if (last && ends_here >= 2) begin
-        gen_vector();
-      end else if (choice < 14 && depth < 3) begin
-        gen_loop(depth, last ? ends_here : 0);
-      end else if (choice < 22 && allow_match) begin
-        gen_decision_loop(last ? ends_here : 0);
-      end else begin
-        gen_vector();
-      end
-    end
-  endfunction
-
-  function automatic void gen_loop(int depth, int outer_ends);
-    int index;
-    int k;
-    k = random_below(3);
-    index = put(seq_loop(OP_LOOP, k, 1));
-    gen_items(random_below(6), depth + 1, outer_ends + 1);
-    set_length(index, model.stream.size() - index);
-  endfunction
-
-  function automatic void gen_decision_loop(int outer_ends);
-    if (random_below(2) == 0)
-      void'(put_flat_loop(OP_MATCH, 6, random_range(1, 7)));
-    else
-      void'(put_flat_loop(OP_BRANCH, 7, random_range(2, 12)));
-  endfunction
 
   // Reset pulses
 
@@ -833,13 +954,15 @@ module haro_fcm_tb;
     wait_vec(4);
   endtask
 
-  task automatic setup_delays(input int delays[PINS]);
+  task automatic setup_delays_step(input int delays[PINS]);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PINS; p++)
       reg_write(REG_PIN_DELAY + p, delays[p]);
-    wait_idle();
+    wait_idle_step();
   endtask
 
-  task automatic setup_counts(input int counts[8]);
+  task automatic setup_counts_step(input int counts[8]);
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++)
       reg_write(REG_LOOP_COUNT + k, counts[k]);
   endtask
@@ -850,25 +973,99 @@ module haro_fcm_tb;
     reg_check_model(REG_BITMAP + bucket);
   endtask
 
-  task automatic check_bitmap(input int stride, input int extra);
-    int checked;
-    checked = 0;
-    for (int b = 0; b < BUCKETS; b++) begin
-      if (model.bitmap_touched[b] && (b % stride) == 0) begin
+  task automatic check_bitmap_step(input int stride, input int extra);
+    for (int b = 0; b < BUCKETS; b++)
+      if (model.bitmap_touched[b] && (b % stride) == 0)
         check_bucket(b);
-        checked++;
-      end
-    end
+    /*verilator unroll_disable*/
     for (int i = 0; i < extra; i++)
       check_bucket(random_below(BUCKETS));
   endtask
 
-  task automatic check_counters();
+  task automatic check_counters_step();
+    /*verilator unroll_disable*/
     for (int p = 0; p < PINS; p++)
       reg_check_model(REG_FAIL_COUNT + p);
     reg_check_model(REG_RECORD_COUNT);
     reg_check_model(REG_RECORD_DROPS);
     reg_check_model(REG_RECORD_LEVEL);
+  endtask
+
+  // Longer steps run in a process of their own, for the same reason as
+  // the register requests.
+  localparam int STEP_IDLE = 0;
+  localparam int STEP_CLEAR = 1;
+  localparam int STEP_FINISH = 2;
+  localparam int STEP_DRAINED = 3;
+  localparam int STEP_DELAYS = 4;
+  localparam int STEP_COUNTS = 5;
+  localparam int STEP_BITMAP = 6;
+  localparam int STEP_COUNTERS = 7;
+
+  bit step_pending = 1'b0;
+  int step_kind = STEP_IDLE;
+  int step_first = 0;
+  int step_second = 0;
+  int step_delays[PINS];
+  int step_counts[8];
+
+  initial begin
+    forever begin
+      wait (step_pending);
+      case (step_kind)
+        STEP_IDLE: wait_idle_step();
+        STEP_CLEAR: clear_logs_step(step_first[0]);
+        STEP_FINISH: finish_pattern_step();
+        STEP_DRAINED: wait_drained_step();
+        STEP_DELAYS: setup_delays_step(step_delays);
+        STEP_COUNTS: setup_counts_step(step_counts);
+        STEP_BITMAP: check_bitmap_step(step_first, step_second);
+        default: check_counters_step();
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic step(input int kind, input int first, input int second);
+    step_kind = kind;
+    step_first = first;
+    step_second = second;
+    step_pending = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  task automatic wait_idle();
+    step(STEP_IDLE, 0, 0);
+  endtask
+
+  task automatic clear_logs(input bit expect_clearing);
+    step(STEP_CLEAR, expect_clearing, 0);
+  endtask
+
+  task automatic finish_pattern();
+    step(STEP_FINISH, 0, 0);
+  endtask
+
+  task automatic wait_drained();
+    step(STEP_DRAINED, 0, 0);
+  endtask
+
+  task automatic setup_delays(input int delays[PINS]);
+    step_delays = delays;
+    step(STEP_DELAYS, 0, 0);
+  endtask
+
+  task automatic setup_counts(input int counts[8]);
+    step_counts = counts;
+    step(STEP_COUNTS, 0, 0);
+  endtask
+
+  task automatic check_bitmap(input int stride, input int extra);
+    step(STEP_BITMAP, stride, extra);
+  endtask
+
+  task automatic check_counters();
+    step(STEP_COUNTERS, 0, 0);
   endtask
 
   task automatic check_compare_latency(output int latency);
@@ -916,7 +1113,7 @@ module haro_fcm_tb;
     plan_mode = PLAN_ROTATE;
     match_fail_issues = 1 << 30;
     branch_fail_passes = 1 << 30;
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
     frec_mode = FREC_OPEN;
 
     begin_pattern();
@@ -1040,10 +1237,11 @@ module haro_fcm_tb;
     plan_percent = 40;
     match_fail_issues = -1;
     branch_fail_passes = -1;
-    full_pins = 1'b0;
+    stimulus.full_pins = 1'b0;
     frec_mode = FREC_RANDOM;
 
     // during streaming and during a loop replay
+    /*verilator unroll_disable*/
     for (int attempt = 0; attempt < 2; attempt++) begin
       setup_counts(counts);
       begin_pattern();
@@ -1072,14 +1270,17 @@ module haro_fcm_tb;
 
     // against register accesses
     round = 0;
+    /*verilator unroll_disable*/
     for (int write = 0; write < 2; write++) begin
       cfg_access(write[0], REG_LOOP_COUNT + 3, 32'h77, rdata, aborted);
       model.write_register(REG_LOOP_COUNT + 3, 32'h77);
       nominal = master_ack_time - master_request_time;
+      /*verilator unroll_disable*/
       for (int k = 0; k <= 6; k++) begin
         vec_reset_around_access(write[0], k * vec_period, round);
         round++;
       end
+      /*verilator unroll_disable*/
       for (int k = 0; k <= 6; k++) begin
         vec_reset_around_access(write[0], nominal + (k - 3) * vec_period, round);
         round++;
@@ -1155,7 +1356,7 @@ module haro_fcm_tb;
     plan_percent = 30;
     match_fail_issues = -1;
     branch_fail_passes = -1;
-    full_pins = 1'b0;
+    stimulus.full_pins = 1'b0;
     frec_mode = FREC_RANDOM;
 
     begin_pattern();
@@ -1165,11 +1366,14 @@ module haro_fcm_tb;
     start_pattern(1'b1);
     wait_vec(20);
 
+    /*verilator unroll_disable*/
     for (int write = 0; write < 2; write++) begin
       cfg_access(write[0], REG_LOOP_COUNT + 3, model.loop_count[3], rdata, aborted);
       nominal = master_ack_time - master_request_time;
+      /*verilator unroll_disable*/
       for (int k = 0; k <= 6; k++)
         cfg_reset_around_access(write[0], k * vec_period);
+      /*verilator unroll_disable*/
       for (int k = 0; k <= 6; k++)
         cfg_reset_around_access(write[0], nominal + (k - 3) * vec_period);
     end
@@ -1185,7 +1389,6 @@ module haro_fcm_tb;
 
   task automatic match_case(input int length, input int fail_issues, input bit mask_others, input int expect_latency);
     bit [47:0] fields;
-    int index;
 
     begin_pattern();
     put_next(40);
@@ -1193,10 +1396,10 @@ module haro_fcm_tb;
       fields = pins_full();
       if (mask_others)
         fields[47:32] = 16'hFFFE;
-      index = put_at((i == 0) ? seq_loop(OP_MATCH, 0, length) : 16'h0000, next_addr, fields);
-      next_addr++;
+      void'(put_at((i == 0) ? seq_loop(OP_MATCH, 0, length) : 16'h0000, stimulus.next_addr, fields));
+      stimulus.next_addr++;
     end
-    exit_marker_addr = next_addr;
+    exit_marker_addr = stimulus.next_addr;
     put_next(40);
 
     match_fail_issues = fail_issues;
@@ -1227,7 +1430,7 @@ module haro_fcm_tb;
     setup_delays(delays);
     setup_counts(counts);
     plan_mode = PLAN_QUIET;
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
     match_fail_pins = 16'h0001;
 
     match_case(4, 6, 1'b0, 5);
@@ -1243,6 +1446,7 @@ module haro_fcm_tb;
 
     // branch loops taken on pin 0 alone
     branch_fail_pins = 16'h0001;
+    /*verilator unroll_disable*/
     for (int passes = 0; passes < 3; passes++) begin
       branch_fail_passes = passes;
       begin_pattern();
@@ -1270,9 +1474,10 @@ module haro_fcm_tb;
     match_fail_pins = '0;
     branch_fail_passes = 1;
     branch_fail_pins = '0;
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
     frec_mode = FREC_OPEN;
 
+    /*verilator unroll_disable*/
     for (int delay_set = 0; delay_set < 2; delay_set++) begin
       if (delay_set == 1) begin
         int delays[PINS];
@@ -1322,8 +1527,8 @@ module haro_fcm_tb;
       void'(put_at(16'h0000, addr, pins_full()));
       fail_at_addr[addr] = 16'h1 << ((pin_base + 5 * hit) % PINS);
       for (int i = 0; i < distance - 1; i++) begin
-        void'(put_at(16'h0000, next_addr, pins_full()));
-        next_addr++;
+        void'(put_at(16'h0000, stimulus.next_addr, pins_full()));
+        stimulus.next_addr++;
       end
     end
   endtask
@@ -1340,16 +1545,18 @@ module haro_fcm_tb;
       delays[p] = 1 + (p % 5);
     setup_delays(delays);
     setup_counts(counts);
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
 
+    /*verilator unroll_disable*/
     for (int shift = 0; shift <= 2; shift += 2) begin
       reg_write(REG_BMAP_SHIFT, shift);
 
       // one bucket at distances 1 to 4, between failing neighbours
       plan_mode = PLAN_ROTATE;
-      next_addr = 24'h20_0258;
+      stimulus.next_addr = 24'h20_0258;
       begin_pattern();
       put_next(8);
+      /*verilator unroll_disable*/
       for (int distance = 1; distance <= 4; distance++) begin
         bucket_hits(100 + 16 * distance + shift * 256, distance, distance, shift);
         put_next(6);
@@ -1358,10 +1565,10 @@ module haro_fcm_tb;
 
       // three-vector loop failing on every vector
       begin_pattern();
-      next_addr = 24'h30_0100;
+      stimulus.next_addr = 24'h30_0100;
       put_next(3);
       void'(put_flat_loop(OP_LOOP, 0, 3));
-      next_addr = 24'h30_0200;
+      stimulus.next_addr = 24'h30_0200;
       void'(put_flat_loop(OP_LOOP, 1, 3));
       put_next(4);
       run_pattern(1'b1);
@@ -1410,14 +1617,16 @@ module haro_fcm_tb;
     setup_counts(counts);
 
     // clamping to 1 to ALIGN_DEPTH
+    /*verilator unroll_disable*/
     foreach (written[i]) begin
       reg_write(REG_PIN_DELAY + 2, written[i]);
       reg_check_model(REG_PIN_DELAY + 2);
     end
 
     // one pin at the full depth, then all of them
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
     plan_mode = PLAN_QUIET;
+    /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
       for (int p = 0; p < PINS; p++)
         delays[p] = (round == 1 || p == 5) ? ALIGN_DEPTH : 1;
@@ -1448,6 +1657,7 @@ module haro_fcm_tb;
       delays[p] = (p == 3) ? 10 : 4;
     setup_delays(delays);
     check_compare_latency(latency_before);
+    /*verilator unroll_disable*/
     for (int step = 0; step < 2; step++) begin
       delay_pattern(900);
       start_pattern(1'b1);
@@ -1458,6 +1668,7 @@ module haro_fcm_tb;
         reg_write(REG_PIN_DELAY + 3, 14);
         reg_write(REG_PIN_DELAY + 12, 21);
       end else begin
+        /*verilator unroll_disable*/
         for (int p = 0; p < 6; p++)
           reg_write(REG_PIN_DELAY + p, 2);
         reg_write(REG_PIN_DELAY + 7, 1);
@@ -1488,7 +1699,6 @@ module haro_fcm_tb;
   task automatic test_nested();
     int delays[PINS];
     int counts[8] = '{0, 2, 1, 3, 6, 1, 0, 0};
-    int index;
     int outer;
     int inner;
     int headers[67];
@@ -1498,7 +1708,7 @@ module haro_fcm_tb;
       delays[p] = random_range(1, 6);
     setup_delays(delays);
     setup_counts(counts);
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
     plan_mode = PLAN_RANDOM;
     plan_percent = 30;
     match_fail_issues = 2;
@@ -1507,20 +1717,20 @@ module haro_fcm_tb;
     // consecutive and shared loop ends
     begin_pattern();
     put_next(4);
-    outer = put(seq_loop(OP_LOOP, 1, 6));
+    void'(put(seq_loop(OP_LOOP, 1, 6)));
     put_next(1);
     void'(put_flat_loop(OP_LOOP, 2, 3));
     put_next(1);
-    outer = put(seq_loop(OP_LOOP, 1, 4));
+    void'(put(seq_loop(OP_LOOP, 1, 4)));
     put_next(1);
     void'(put_flat_loop(OP_LOOP, 2, 2));
-    outer = put(seq_loop(OP_LOOP, 3, 3));
+    void'(put(seq_loop(OP_LOOP, 3, 3)));
     void'(put_flat_loop(OP_MATCH, 4, 1));
     put_next(1);
-    outer = put(seq_loop(OP_LOOP, 1, 3));
+    void'(put(seq_loop(OP_LOOP, 1, 3)));
     void'(put_flat_loop(OP_MATCH, 4, 2));
     void'(put(seq_loop(OP_LOOP, 3, 1)));
-    outer = put(seq_loop(OP_LOOP, 1, 3));
+    void'(put(seq_loop(OP_LOOP, 1, 3)));
     put_next(1);
     void'(put(seq_loop(OP_LOOP, 2, 1)));
     outer = put(seq_loop(OP_LOOP, 5, 1));
@@ -1538,21 +1748,21 @@ module haro_fcm_tb;
     plan_mode = PLAN_SECOND_PASS;
     begin_pattern();
     put_next(4);
-    next_addr = 24'h00_0A10;
+    stimulus.next_addr = 24'h00_0A10;
     void'(put_flat_loop(OP_LOOP, 2, 2));
-    next_addr = 24'h00_0A10;
+    stimulus.next_addr = 24'h00_0A10;
     void'(put_flat_loop(OP_LOOP, 2, 3));
     put_next(3);
     void'(put_flat_loop(OP_LOOP, 3, 3));
-    outer = put(seq_loop(OP_LOOP, 2, 5));
+    void'(put(seq_loop(OP_LOOP, 2, 5)));
     put_next(1);
     void'(put_flat_loop(OP_LOOP, 2, 2));
     put_next(1);
     put_next(4);
-    index = put_at(seq_loop(OP_LOOP, 2, 3), 24'h00_0500, pins_full());
+    void'(put_at(seq_loop(OP_LOOP, 2, 3), 24'h00_0500, pins_full()));
     void'(put_at(16'h0000, 24'h00_0505, pins_full()));
     void'(put_at(16'h0000, 24'h00_0502, pins_full()));
-    next_addr = 24'h00_0600;
+    stimulus.next_addr = 24'h00_0600;
     put_next(6);
     run_pattern(1'b1);
     reg_write(REG_STATUS, 32'h08);
@@ -1589,7 +1799,7 @@ module haro_fcm_tb;
       delays[p] = random_range(1, 3);
     setup_delays(delays);
     setup_counts(counts);
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
 
     // random backpressure
     plan_mode = PLAN_RANDOM;
@@ -1619,11 +1829,11 @@ module haro_fcm_tb;
     reg_write(REG_LOOP_COUNT + 7, 32'hFFFF);
     begin_pattern();
     put_next(2);
-    addr = next_addr;
+    addr = stimulus.next_addr;
     void'(put(seq_repeat(8191)));
     fail_at_addr[addr] = 16'h0101;
     put_next(2);
-    addr = next_addr;
+    addr = stimulus.next_addr;
     void'(put(seq_loop(OP_LOOP, 7, 1)));
     fail_at_addr[addr] = 16'h8001;
     put_next(2);
@@ -1642,9 +1852,11 @@ module haro_fcm_tb;
 
     power_on_reset();
     reg_check(REG_ID, ID_VALUE, "ID");
+    /*verilator unroll_disable*/
     for (int addr = 0; addr < 12'h030; addr++)
       if (addr != REG_CTRL && addr != REG_COMPARE_LATENCY)
         reg_check_model(addr);
+    /*verilator unroll_disable*/
     foreach (unlisted[i])
       reg_check(unlisted[i], 32'h0, "unlisted address");
 
@@ -1658,6 +1870,7 @@ module haro_fcm_tb;
     reg_write(REG_RECORD_LEVEL, 32'h5);
     reg_write(REG_FAIL_COUNT + 3, 32'h7);
     reg_write(REG_STATUS, 32'hFFFF_FFC3);
+    /*verilator unroll_disable*/
     foreach (unlisted[i])
       reg_write(unlisted[i], 32'hFFFF_FFFF);
     reg_check(REG_ID, ID_VALUE, "ID after a write");
@@ -1665,16 +1878,19 @@ module haro_fcm_tb;
     reg_check_model(REG_RECORD_LEVEL);
     reg_check_model(REG_FAIL_COUNT + 3);
     reg_check_model(REG_STATUS);
+    /*verilator unroll_disable*/
     foreach (unlisted[i])
       reg_check(unlisted[i], 32'h0, "unlisted address after a write");
     clear_logs(1'b1);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++)
       check_bucket(random_below(BUCKETS));
 
     // bucket mapping
     setup_counts(counts);
-    full_pins = 1'b1;
+    stimulus.full_pins = 1'b1;
     plan_mode = PLAN_ROTATE;
+    /*verilator unroll_disable*/
     for (int shift = 4; shift <= 15; shift += 11) begin
       reg_write(REG_BMAP_SHIFT, shift);
       begin_pattern();
@@ -1687,7 +1903,7 @@ module haro_fcm_tb;
 
     // IDLE low and LOOP_COUNT taken by later loops while a pattern runs
     begin_pattern();
-    next_addr = 24'h04_0000;
+    stimulus.next_addr = 24'h04_0000;
     put_next(40);
     void'(put_flat_loop(OP_LOOP, 6, 3));
     put_next(500);
@@ -1705,7 +1921,7 @@ module haro_fcm_tb;
 
     // CLEAR while a pattern runs: the stream is held off, then logging starts afresh
     begin_pattern();
-    next_addr = 24'h05_0000;
+    stimulus.next_addr = 24'h05_0000;
     put_next(500);
     start_pattern(1'b0);
     while (model.head <= pattern_start + 150)
@@ -1739,6 +1955,7 @@ module haro_fcm_tb;
 
     bring_up();
     stalls = (seed % 2) == 0;
+    /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
       for (int p = 0; p < PINS; p++)
         delays[p] = (random_below(4) == 0) ? random_range(1, 32) : random_range(1, 8);
@@ -1755,11 +1972,11 @@ module haro_fcm_tb;
       match_fail_pins = '0;
       branch_fail_passes = -1;
       branch_fail_pins = '0;
-      full_pins = random_below(2);
+      stimulus.full_pins = random_below(2);
       frec_mode = stalls ? FREC_RANDOM : FREC_OPEN;
       stall_percent = stalls ? 20 : 0;
-      allow_match = !stalls;
-      addr_jump_percent = 5;
+      stimulus.allow_match = !stalls;
+      stimulus.addr_jump_percent = 5;
 
       begin_pattern();
       while (model.stream.size() - pattern_start < 700)
@@ -1771,22 +1988,99 @@ module haro_fcm_tb;
     end
   endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "vec_reset": test_vec_reset();
-      "cfg_reset": test_cfg_reset();
-      "match_latency": test_match_latency();
-      "loop_entry": test_loop_entry();
-      "bitmap": test_bitmap();
-      "pin_delay": test_pin_delay();
-      "nested": test_nested();
-      "records": test_records();
-      "registers": test_registers();
-      "random": test_random();
-      default: error($sformatf("no test named %s", test_name));
-    endcase
-  endtask
+  // One process a test, so that each stays small when compiled
+  string test_names[11] = '{"workload", "vec_reset", "cfg_reset", "match_latency", "loop_entry", "bitmap", "pin_delay", "nested", "records", "registers", "random"};
+  bit test_known = 1'b0;
+  bit test_go = 1'b0;
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "vec_reset") begin
+      test_vec_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "match_latency") begin
+      test_match_latency();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "loop_entry") begin
+      test_loop_entry();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "bitmap") begin
+      test_bitmap();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "pin_delay") begin
+      test_pin_delay();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "nested") begin
+      test_nested();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "records") begin
+      test_records();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random();
+      finish_test();
+    end
+  end
+
 
   // Watchdog
 
@@ -1801,10 +2095,16 @@ module haro_fcm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    random_state = mix(32'(seed) ^ 32'h9E37_79B9) | 32'h1;
+    stimulus.state = mix(32'(seed) ^ 32'h9E37_79B9) | 32'h1;
     $display("test %s seed %0d", test_name, seed);
-    run_test();
-    finish_test();
+    foreach (test_names[i])
+      if (test_names[i] == test_name)
+        test_known = 1'b1;
+    if (!test_known) begin
+      error($sformatf("no test named %s", test_name));
+      finish_test();
+    end
+    test_go = 1'b1;
   end
 
 endmodule
