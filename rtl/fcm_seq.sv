@@ -107,6 +107,7 @@ module fcm_seq (
   logic [9:0]   fetch_index;
   logic [23:0]  fetch_addr;
   logic [9:0]   stream_index;
+  logic [9:0]   stream_last;
 
   // stage 0, fetched
   logic         s0_valid;
@@ -161,7 +162,10 @@ module fcm_seq (
   logic         land;
   logic         landed;
   logic         land_refused;
+  logic [2:0]   level_base;
+  logic [1:0]   removed;
   logic [2:0]   kept_levels;
+  logic [6:0]   stored_after_spill;
 
   // match loop state
   logic         match_kept;
@@ -322,7 +326,7 @@ module fcm_seq (
 
   always_comb begin
     candidate_next.index = next_index;
-    candidate_next.stream = next_index == stream_index;
+    candidate_next.stream = fetch_index == stream_last;
     candidate_next.queued = !candidate_next.stream && queue_valid[next_index[0]] && queue_index[next_index[0]] == next_index;
     candidate_next.addr = candidate_next.stream ? head_addr : next_addr;
     candidate_next.expected = next_addr;
@@ -351,7 +355,7 @@ module fcm_seq (
       candidate_exit = candidate_next;
     end else begin
       candidate_exit.index = exit_index;
-      candidate_exit.stream = exit_index == stream_index;
+      candidate_exit.stream = level[0].end_index == stream_last;
       candidate_exit.queued = !candidate_exit.stream && queue_valid[exit_index[0]] && queue_index[exit_index[0]] == exit_index;
       candidate_exit.addr = candidate_exit.stream ? head_addr : match_exit_addr;
       candidate_exit.expected = match_exit_addr;
@@ -413,10 +417,16 @@ module fcm_seq (
       fetch_index <= 10'h3ff;
       fetch_addr <= 24'd0;
       stream_index <= 10'd0;
-    end else if (fetch) begin
-      fetch_index <= chosen.index;
-      fetch_addr <= chosen.addr;
-      stream_index <= stream_index + {9'd0, chosen.stream};
+      stream_last <= 10'h3ff;
+    end else begin
+      if (fetch) begin
+        fetch_index <= chosen.index;
+        fetch_addr <= chosen.addr;
+      end
+      if (head_pop) begin
+        stream_last <= stream_index;
+        stream_index <= stream_index + 10'd1;
+      end
     end
   end
 
@@ -616,15 +626,14 @@ module fcm_seq (
   end
 
   // stack update
-  always_comb begin
-    kept_levels = held + {2'd0, push_now} - {2'd0, evict} - {1'b0, fetch ? pops : 2'd0};
-  end
-
-  assign landed = land && kept_levels < 3'(LEVELS);
+  assign level_base = held + {2'd0, push_now} - {2'd0, evict};
+  assign removed = fetch ? pops : 2'd0;
+  assign kept_levels = level_base - {1'b0, removed};
+  assign landed = land && (level_base != 3'(LEVELS) || removed != 2'd0);
   assign land_refused = land && !landed;
+  assign stored_after_spill = stored + {6'd0, evict};
 
   always_ff @(posedge clk or negedge rst_n) begin
-    logic [1:0]   removed;
     loop_record_t list [LEVELS + 2];
     if (!rst_n) begin
       held <= 3'd0;
@@ -638,15 +647,11 @@ module fcm_seq (
       for (int j = 1; j < LEVELS + 2; j++) begin
         list[j] = (push_now && j <= LEVELS) ? level[j - 1] : level[j < LEVELS ? j : LEVELS - 1];
       end
-      removed = 2'd0;
-      if (fetch) begin
-        if (jump_top) begin
-          list[0].passes_left = list[0].passes_left - 16'd1;
-        end
-        if (jump_second) begin
-          list[1].passes_left = list[1].passes_left - 16'd1;
-        end
-        removed = pops;
+      if (fetch && jump_top) begin
+        list[0].passes_left = list[0].passes_left - 16'd1;
+      end
+      if (fetch && jump_second) begin
+        list[1].passes_left = list[1].passes_left - 16'd1;
       end
       for (int j = 0; j < LEVELS; j++) begin
         if (landed && kept_levels == 3'(j)) begin
@@ -657,7 +662,7 @@ module fcm_seq (
       end
       held <= kept_levels + {2'd0, landed};
       depth <= depth + {6'd0, push_now} - {5'd0, removed};
-      stored <= stored + {6'd0, evict} - {6'd0, landed};
+      stored <= landed ? stored_after_spill - 7'd1 : stored_after_spill;
     end
   end
 
