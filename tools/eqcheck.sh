@@ -46,6 +46,14 @@ if count != 1:
 open(target, "w").write(text)
 EOF
 
+# An x of the RTL (a read past the end of an array, say) may take any value in
+# the netlist. The findings name each one, and only then is it a don't-care.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+    golden_x=dont_care
+    echo "eqcheck.sh: the reference holds x values, listed in $work/in/ref.findings, so they are don't-cares"
+fi
+
 hints=""
 if [ -d "$stages" ]; then
     cp -r "$stages" "$work/in/stages"
@@ -61,11 +69,13 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_vec', 'clk_cfg']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
+reset: {rst_vec_n: 0, rst_cfg_n: 0}
+reset_cycles: 4
 $hints
 threads: 4
 budget_wall_s: 1800
