@@ -35,16 +35,16 @@ module fcm_pin_slice #(
   output logic       cmp_epoch
 );
 
-  localparam int PW = $clog2(ALIGN_DEPTH);
+  localparam int SLOT_BITS = $clog2(ALIGN_DEPTH);
 
   logic                   out_valid;
   logic                   out_watch;
   logic                   out_epoch;
   logic                   capture_lo;
   logic                   capture_hi;
-  logic [PW-1:0]          write_slot;
-  logic [PW-1:0]          read_slot;
-  logic [PW:0]            behind;
+  logic [SLOT_BITS-1:0]          write_slot;
+  logic [SLOT_BITS-1:0]          read_slot;
+  logic [SLOT_BITS:0]            behind;
   logic [ALIGN_DEPTH-1:0] slot_valid;
   logic [ALIGN_DEPTH-1:0] slot_lo;
   logic [ALIGN_DEPTH-1:0] slot_hi;
@@ -103,15 +103,15 @@ module fcm_pin_slice #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
-    end else if (write_slot == PW'(ALIGN_DEPTH - 1)) begin
+    end else if (write_slot == SLOT_BITS'(ALIGN_DEPTH - 1)) begin
       write_slot <= '0;
     end else begin
       write_slot <= write_slot + 1'b1;
     end
   end
 
-  assign behind = {1'b0, write_slot} - (PW + 1)'(pin_delay);
-  assign read_slot = behind[PW] ? PW'(behind + (PW + 1)'(ALIGN_DEPTH)) : behind[PW-1:0];
+  assign behind = {1'b0, write_slot} - (SLOT_BITS + 1)'(pin_delay);
+  assign read_slot = behind[SLOT_BITS] ? SLOT_BITS'(behind + (SLOT_BITS + 1)'(ALIGN_DEPTH)) : behind[SLOT_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,7 +137,7 @@ module fcm_pin_slice #(
       slot_epoch[write_slot] <= out_epoch;
     end
     for (int j = 0; j < ALIGN_DEPTH; j++) begin
-      if (out_valid && write_slot == PW'(j)) begin
+      if (out_valid && write_slot == SLOT_BITS'(j)) begin
         slot_watch[j] <= out_watch & !(new_epoch & (out_epoch != iss_epoch));
       end else if (slot_stale[j]) begin
         slot_watch[j] <= 1'b0;
