@@ -192,9 +192,11 @@ start index s. L is at most 1,024.
 
 Pattern rules. Loops nest. A ``MATCH`` or ``BRANCH`` body holds only
 ``NEXT`` vectors, so these loops are always innermost. At most two loops end
-on one vector. A ``BRANCH`` body has at least two vectors. Up to 66 loops
-can be open at once (two in registers and 64 in the loop stack); the 67th
-sets ``STACK_OVERFLOW`` and is run as ``NEXT``. A pattern that breaks the
+on one vector. A ``BRANCH`` body has at least two vectors, and a one-vector
+``BRANCH`` runs as ``NEXT``. Up to 66 loops of two or more vectors can be
+open at once; the 67th sets ``STACK_OVERFLOW`` and is run as ``NEXT``.
+One-vector ``LOOP`` and ``MATCH`` loops are held in the issue register and
+do not count towards that limit. A pattern that breaks the
 other rules gives unspecified vectors at ``pch_``, and the logging still
 matches what was issued.
 
@@ -210,6 +212,10 @@ Loop behaviour:
   fetched once is kept and takes effect at the end of that first pass. If
   the body has run ``LOOP_COUNT[k]`` + 1 times without a match, the loop
   ends, the sequencer goes on after the body, and ``MATCH_TIMEOUT`` is set.
+  The timeout is decided at the end of the last pass, so compares of that
+  pass still on their way are not waited for. An early exit that lands on
+  the last vector of the enclosing loop counts as the end of that loop's
+  pass.
 - ``BRANCH``: the fail flag is cleared when the loop starts and at every
   jump back. At the end of each pass the sequencer jumps back to the start
   if the fail flag is set, up to ``LOOP_COUNT[k]`` + 1 passes, else it goes
@@ -407,9 +413,14 @@ the logging (results, bitmap updates, records still to be written) has
 drained. Records waiting on ``frec_`` do not hold it low.
 
 ``CLEAR`` holds ``vec_ready`` low, waits for ``IDLE``, then writes zero to
-all 1,024 bitmap words and the 16 fail counters, with ``CLEARING`` set
-meanwhile, and then lets ``vec_ready`` rise again. The bitmap is not
+all 1,024 bitmap words and the 16 fail counters, with ``CLEARING`` set from
+the write until the sweep ends, and then lets ``vec_ready`` rise again. A
+``CLEAR`` written while ``CLEARING`` is 1 is ignored. The bitmap is not
 cleared by reset, so a pattern starts with a ``CLEAR``.
+
+Note that ``CLEAR`` belongs between patterns. Written while a loop body is
+still arriving on the stream, it holds the stream, the loop stays open, and
+the block waits until ``rst_vec_n``.
 
 Register handshake
 ------------------
