@@ -1929,6 +1929,9 @@ module haro_fcm_tb;
     clear_logs(1'b0);
     finish_pattern();
     check_bitmap(1, 8);
+    /*verilator unroll_disable*/
+    for (int bucket = 0; bucket < 512; bucket += 8)
+      check_bucket(bucket);
     check_counters();
 
     // sticky bits cleared one at a time
