@@ -251,7 +251,7 @@ proc write_timing_views {layout_file views_dir corner} {
 }
 
 # Constraints as read on this layout, with the port budgets resolved to
-# their reference pins, for a chip team without the sign-off helpers
+# their reference pins, for a chip team without the sign-off command
 proc write_constraints {layout_file views_dir mode} {
   foreach lib $::SLOW_LIB_FILES {
     read_liberty $lib

@@ -1,0 +1,79 @@
+# Full sign-off of haro_fcm and the project's own checks, included by the top-level Makefile
+
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN ?= signoff
+PROJECT_CHECKS_DIR ?= build/project_checks
+FINAL_NETLIST := $(VIEWS_DIR)/$(TOP).v
+FINAL_LAYOUT := $(VIEWS_LAYOUT)
+layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
+
+# Every step runs even when an earlier one failed, and steps.txt records
+# the outcome of each, so one run lists all the work that is left.
+PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan
+
+.PHONY: signoff signoff-run project-checks
+signoff: synth final views
+	@mkdir -p $(PROJECT_CHECKS_DIR)
+	@: > $(PROJECT_CHECKS_DIR)/steps.txt
+	@failed=0; \
+	for step in signoff-run $(PROJECT_CHECKS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS $$step" >> $(PROJECT_CHECKS_DIR)/steps.txt; \
+	    else \
+	        echo "FAIL $$step" >> $(PROJECT_CHECKS_DIR)/steps.txt; failed=1; \
+	    fi; \
+	done; \
+	cat $(PROJECT_CHECKS_DIR)/steps.txt; \
+	exit $$failed
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 \
+		|| { tail -40 $(SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(SIGNOFF_OUT).log
+
+project-checks:
+	@failed=0; \
+	for step in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed=1; \
+	done; \
+	exit $$failed
+
+# Scan shift through every chain of the routed netlist
+.PHONY: scan-shift-final
+scan-shift-final: $(FINAL_NETLIST)
+	SCAN_SHIFT_DIR=$(PROJECT_CHECKS_DIR)/scan_shift scripts/scan_shift $(FINAL_NETLIST) $(PNR_DIR)/2_place.log
+
+# Control outputs known after reset, on the RTL and on both netlists
+# The check must first reject an RTL copy whose cfg_ack has no reset.
+.PHONY: reset-xcheck reset-xcheck-faults
+reset-xcheck-faults:
+	SIM_COMMAND='$(sim_four_state)' tests/cases/reset_xcheck_ack_unreset.sh $(PROJECT_CHECKS_DIR)/reset_xcheck/faults
+
+reset-xcheck: reset-xcheck-faults $(SYNTH_DIR)/$(TOP).v $(FINAL_NETLIST)
+	SIM_COMMAND='$(sim_four_state)' RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/rtl \
+		scripts/reset_xcheck rtl
+	SIM_COMMAND='$(sim_four_state)' RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/synth \
+		scripts/reset_xcheck synth $(SYNTH_DIR)/$(TOP).v
+	SIM_COMMAND='$(sim_four_state)' RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/final \
+		scripts/reset_xcheck final $(FINAL_NETLIST)
+
+# clk_vec insertion delay and skew on the routed layout
+# The script must first fail on limits set below what it measures.
+.PHONY: clock-latency clock-latency-faults
+clock-latency-faults: $(FINAL_LAYOUT)
+	LAYOUT_TCL='$(layout_tcl)' tests/cases/clock_latency_tight.sh $(FINAL_LAYOUT) $(PROJECT_CHECKS_DIR)/clock_latency/faults
+
+clock-latency: clock-latency-faults
+	mkdir -p $(PROJECT_CHECKS_DIR)/clock_latency
+	CLOCK_LATENCY_LAYOUT=$(FINAL_LAYOUT) CLOCK_LATENCY_DIR=$(PROJECT_CHECKS_DIR)/clock_latency/final \
+		$(layout_tcl) scripts/clock_latency.tcl > $(PROJECT_CHECKS_DIR)/clock_latency/final.log 2>&1 \
+		|| { grep '^clock_latency:' $(PROJECT_CHECKS_DIR)/clock_latency/final.log || tail -20 $(PROJECT_CHECKS_DIR)/clock_latency/final.log; exit 1; }
+	grep '^clock_latency:' $(PROJECT_CHECKS_DIR)/clock_latency/final.log
+
+# Manufacturability rule counts, added to the runs' table
+.PHONY: record-rules
+record-rules: $(FINAL_LAYOUT)
+	LAYOUT_TCL='$(layout_tcl)' RULES_RECORD_DIR=$(PROJECT_CHECKS_DIR)/rules \
+		scripts/record_rules $(SIGNOFF_RUN) $(FINAL_LAYOUT)
