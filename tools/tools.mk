@@ -18,4 +18,8 @@ synth_command = $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) 
 EQUIV_SCRIPT := tools/eqcheck.sh
 equiv_command = $(EQUIV_SCRIPT) $(1) $(2) $(TOP) $(SYNTH_DIR)/stages "$(MACROS)" $(RTL_FILES)
 
+# Four-state simulation without timing checks; the words after it are the
+# top module and its sources
+sim_four_state = $(SIM_EXE) sim -nospecify --threads 4 --top
+
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(EQUIV_SCRIPT)
