@@ -45,9 +45,9 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
-# Layout stages
+# Layout stages, hand-off views and the full sign-off
 ifneq ($(wildcard flow/flow.mk),)
-include flow/flow.mk
+include $(wildcard flow/flow.mk flow/views.mk flow/signoff.mk)
 else
 .PHONY: place check-floorplan
 place check-floorplan:
@@ -71,7 +71,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(EQUIV_NETLIST)
 eq: $(EQUIV_DIR)/passed
 
 # Sign-off checks
-.PHONY: bench early early-synth signoff
+.PHONY: bench early early-synth
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -80,9 +80,6 @@ early: $(PLACED_DEF)
 
 early-synth: $(SYNTH_DIR)/$(TOP).v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/$(TOP).v --out build/signoff/early-synth
-
-signoff: synth final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
 
 # Continuous integration
 # Each step runs on even when an earlier one failed, and build/ci/steps.txt
