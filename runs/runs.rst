@@ -16,4 +16,6 @@ named in the last column.
 run        commit   stage reached  WNS      TNS      hold     overflow   DRC   area         rules        record
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
 place-1    608fec8  placement      0.940    0.000    -0.289   -          -     2.306, 66.9% -            place-first
+synth-32   2febe18  synthesis      0.002    -        -        -          -     -            -            synthesis
+synth-24   2febe18  synthesis      0.005    -        -        -          -     -            -            synthesis
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
