@@ -325,6 +325,7 @@ module haro_fcm_tb;
   endfunction
 
   bit verbose = 1'b0;
+  bit trace = 1'b0;
 
   function automatic void note(string text);
     if (verbose)
@@ -436,6 +437,9 @@ module haro_fcm_tb;
     int limit;
     able = ~entry.mask & (entry.exp_lo | entry.exp_hi);
 
+    if (fail_at_addr.exists(entry.addr))
+      return fail_at_addr[entry.addr];
+
     if (entry.watch != 0 && entry.loop_kind == OP_MATCH) begin
       limit = (match_fail_issues >= 0) ? match_fail_issues : int'(mix(entry.loop_id) % 10);
       if (entry.loop_issue > limit)
@@ -451,9 +455,6 @@ module haro_fcm_tb;
         return '0;
       return (branch_fail_pins != 0) ? branch_fail_pins : rotate_pins(entry, able);
     end
-
-    if (fail_at_addr.exists(entry.addr))
-      return fail_at_addr[entry.addr];
 
     case (plan_mode)
       PLAN_ROTATE:
@@ -551,6 +552,10 @@ module haro_fcm_tb;
         entry = model.history[vcycle % HISTORY];
         want = plan(entry);
         model.apply_compare(vcycle, want, 16'(random32()), 16'(random32()));
+        if (trace)
+          $display("cycle %0d: position %0d address %h fails %h, loop %0d kind %0d pass %0d issue %0d",
+                   vcycle, entry.position, entry.addr, model.history[vcycle % HISTORY].fail,
+                   entry.loop_id, entry.loop_kind, entry.loop_pass, entry.loop_issue);
         if (exit_marker_armed && entry.addr == exit_marker_addr && exit_cycle < 0)
           exit_cycle = vcycle;
         if (probe_issue > 0 && entry.watch != 0 && entry.loop_issue == probe_issue && capture_edge < 0)
@@ -1419,9 +1424,41 @@ module haro_fcm_tb;
     end
   endtask
 
+  // Compares of a closed match loop arrive late on the slow pins and must
+  // not count for the loop that follows.
+  task automatic match_after_match();
+    bit [23:0] addr;
+    begin_pattern();
+    put_next(40);
+    for (int i = 0; i < 2; i++) begin
+      addr = stimulus.next_addr;
+      void'(put_at((i == 0) ? seq_loop(OP_MATCH, 1, 2) : 16'h0000, addr, pins_full()));
+      fail_at_addr[addr] = 16'hFFFF;
+      stimulus.next_addr++;
+    end
+    void'(put_flat_loop(OP_MATCH, 0, 2));
+    put_next(10);
+    void'(put(seq_loop(OP_LOOP, 2, 3)));
+    put_next(1);
+    void'(put_flat_loop(OP_MATCH, 0, 1));
+    put_next(40);
+    match_fail_issues = 0;
+    run_pattern(1'b1);
+    fail_at_addr.delete();
+
+    match_fail_pins = '0;
+    match_fail_issues = 3;
+    begin_pattern();
+    void'(put(seq_loop(OP_LOOP, 2, 4)));
+    put_next(1);
+    void'(put_flat_loop(OP_MATCH, 0, 2));
+    put_next(40);
+    run_pattern(1'b1);
+  endtask
+
   task automatic test_match_latency();
     int delays[PINS];
-    int counts[8] = '{20, 3, 5, 0, 0, 0, 0, 0};
+    int counts[8] = '{20, 3, 4, 0, 0, 0, 0, 0};
 
     bring_up();
     delays[0] = 2;
@@ -1443,6 +1480,8 @@ module haro_fcm_tb;
     wait_idle();
     reg_write(REG_STATUS, 32'h10);
     reg_check_model(REG_STATUS);
+    match_after_match();
+    reg_write(REG_STATUS, 32'h10);
 
     // branch loops taken on pin 0 alone
     branch_fail_pins = 16'h0001;
@@ -2098,6 +2137,7 @@ module haro_fcm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
     stimulus.state = mix(32'(seed) ^ 32'h9E37_79B9) | 32'h1;
     $display("test %s seed %0d", test_name, seed);
     foreach (test_names[i])
