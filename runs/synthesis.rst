@@ -5,20 +5,15 @@ Synthesis reads the RTL of ``design.json``, the slow-corner Liberty of the
 cells and of the four SRAM masters, the technology and cell LEF and the
 functional constraints, and keeps every register of the text by name and
 polarity. ``make synth`` runs it and leaves the netlist, the cell and area
-report and the estimated worst paths in ``build/synth``. The tool and its
-settings are described in ``tools/README.rst``.
+report and the estimated worst paths in ``build/synth``. The tool, its
+settings and the log lines behind this record are in the tools folder.
 
 First count and alignment depth
 -------------------------------
 
 The first synthesis of the full RTL, with ``ALIGN_DEPTH`` at its default
-of 32, gave 34,966 cells, 7,201 of them registers::
-
-    Note: [FLOW-040] 34966 cells, 7201 of them registers, area 1428732.4;
-    the clock of 8.70 ns is met with 0.08 ns to spare, by an estimate of
-    the layout (wires, clock tree, buffers at the ports)
-
-That RTL was still being edited, so we repeated the count on a clean
+of 32, gave 34,966 cells, 7,201 of them registers, and met the clock by
+0.08 ns on the synthesis estimate of the layout. That RTL was still being edited, so we repeated the count on a clean
 checkout of commit 2febe18 and swept the depth there with
 ``make synth SYNTH_DIR=build/depthN SYNTH_PARAMETERS=ALIGN_DEPTH=N``. The
 cell counts include the seven SRAM macros, and the cell area leaves their
@@ -116,20 +111,24 @@ netlist (``build/pnr/2_place.v``) were both proved equal to the RTL, the
 placed one in under a minute. The first attempts failed for three reasons,
 each fixed in the job:
 
-- The RTL reads past the end of arrays of 34 and 5 entries
-  (``fcm_fail_align.sv`` lines 156 to 168, ``fcm_seq.sv`` line 614), which
-  gives x in simulation. The reference lists these, and the job now treats
-  such x values as don't-cares.
+- The RTL can read past the end of arrays whose length is not a power of
+  two (the 34 fail slots and tag entries of the fail alignment, and at
+  first a five-entry list in the sequencer), which gives x in simulation.
+  The reference lists such x values, and the job now treats them as
+  don't-cares.
 - Without the resets named, the checker found no relation between the
-  registers (exit 2). The job now holds both resets for four cycles.
+  registers and gave no answer. The job now holds both resets for four
+  cycles.
 - One run compared a netlist with RTL that had been edited after it was
   synthesized, and ran out of budget after 25 minutes. CI works on a clean
   checkout, so this can't happen there.
 
 ``signoff run --early`` passed its sdc, constrained and exceptions checks
 on the synthesized netlist and on the placed DEF in both modes. The
-crossings and structure checks passed on the placed netlist with the
-entries now in ``signoff/haro_fcm.toml``.
+crossings, structure, equiv and rtl checks passed on the placed netlist,
+with the crossing and port entries now in ``signoff/haro_fcm.toml``. For
+those four runs a scratch copy of the configuration named the placed DEF as
+the final layout, since there is no routed one yet.
 
 Not checked yet: hold (the synthesis tool does not time it), and anything
 after placement.
