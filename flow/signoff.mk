@@ -4,8 +4,8 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN ?= signoff
 PROJECT_CHECKS_DIR ?= build/project_checks
-FINAL_NETLIST := $(VIEWS_DIR)/$(TOP).v
-FINAL_LAYOUT := $(VIEWS_LAYOUT)
+FINAL_NETLIST = $(VIEWS_DIR)/$(TOP).v
+FINAL_LAYOUT = $(VIEWS_LAYOUT)
 layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # Every step runs even when an earlier one failed, and steps.txt records

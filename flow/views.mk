@@ -18,7 +18,7 @@ $(VIEWS_DIR)/inputs.sha256: FORCE | $(VIEWS_AFTER)
 	$(call content_stamp,$(VIEWS_LAYOUT) flow/views.tcl flow/settings.tcl flow/rules.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk)
 
 # Layout views first, because the timing models read its SPEF
-LAYOUT_VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP).%.spef)
+LAYOUT_VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 
 $(LAYOUT_VIEWS) &: $(VIEWS_DIR)/inputs.sha256
 	$(call views_run,layout)

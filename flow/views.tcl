@@ -88,15 +88,18 @@ proc write_layout_views {layout_file views_dir} {
     lappend obs "    LAYER $layer_name ;" "     RECT  $die_rect ;"
   }
 
-  # Metal5 is blocked between the reserved tracks, each of which keeps the
-  # bus wire and its spacing open. Any block shape that still reaches into
-  # that room is blocked too, so the abstract stays true of the layout.
+  # Metal5 is blocked between the reserved tracks, and each reserved track
+  # keeps room for the bus wire and the layer's spacing on either side. The
+  # blockage is marked as of the layer's least width, so that the chip's
+  # router keeps only that spacing to it, not the one to wide metal. Any
+  # block shape that still reaches into the room is blocked too, so the
+  # abstract stays true of the layout.
   set reserved [$tech findLayer $::RESERVED_LAYER]
-  set open_half [expr {[ord::microns_to_dbu $::RESERVED_WIRE_WIDTH] / 2 + [ord::microns_to_dbu $::RESERVED_SPACING]}]
+  set open_half [expr {[ord::microns_to_dbu $::RESERVED_WIRE_WIDTH] / 2 + [$reserved getSpacing]}]
   set centres [rules_reserved_track_centres]
   set track_pitch [expr {$::RESERVED_EVERY * [$reserved getPitch]}]
   set first_centre [lindex $centres 0]
-  lappend obs "    LAYER $::RESERVED_LAYER ;"
+  lappend obs [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" $::RESERVED_LAYER [ord::dbu_to_microns [$reserved getWidth]]]
   set low [$die yMin]
   foreach centre $centres {
     set high [expr {$centre - $open_half}]
@@ -198,7 +201,7 @@ proc write_layout_views {layout_file views_dir} {
   }
   dict for {corner scale} $::corner_capacitance {
     set spef [string map [list $unit_line "*C_UNIT $scale PF"] $text]
-    set channel [open $views_dir/$::DESIGN_NAME.[dict get $::corner_names $corner].spef w]
+    set channel [open $views_dir/${::DESIGN_NAME}_[dict get $::corner_names $corner].spef w]
     puts -nonewline $channel $spef
     close $channel
   }
@@ -217,7 +220,7 @@ proc write_timing_views {layout_file views_dir corner} {
   }
   read_layout $layout_file
   set corner_name [dict get $::corner_names $corner]
-  set spef $views_dir/$::DESIGN_NAME.$corner_name.spef
+  set spef $views_dir/${::DESIGN_NAME}_$corner_name.spef
   if {[routed_nets] > 0} {
     if {![file exists $spef]} {
       error "no $spef, so the layout views must be written first"
