@@ -11,6 +11,10 @@ class fcm_stimulus;
   bit        full_pins;
   bit        allow_match;
   int        addr_jump_percent;
+  int        loop_percent;
+  int        decision_percent;
+  int        depth_limit;
+  int        body_limit;
 
   function new(fcm_model target);
     model = target;
@@ -19,6 +23,10 @@ class fcm_stimulus;
     full_pins = 1'b1;
     allow_match = 1'b1;
     addr_jump_percent = 0;
+    loop_percent = 14;
+    decision_percent = 8;
+    depth_limit = 3;
+    body_limit = 5;
   endfunction
 
   function bit [31:0] random32();
@@ -121,9 +129,9 @@ class fcm_stimulus;
       choice = random_below(100);
       if (last && ends_here >= 2) begin
         gen_vector();
-      end else if (choice < 14 && depth < 3) begin
+      end else if (choice < loop_percent && depth < depth_limit) begin
         gen_loop(depth, last ? ends_here : 0);
-      end else if (choice < 22 && allow_match) begin
+      end else if (choice < loop_percent + decision_percent && allow_match) begin
         gen_decision_loop(last ? ends_here : 0);
       end else begin
         gen_vector();
@@ -136,7 +144,7 @@ class fcm_stimulus;
     int k;
     k = random_below(3);
     index = put(seq_loop(OP_LOOP, k, 1));
-    gen_items(random_below(6), depth + 1, outer_ends + 1);
+    gen_items(random_below(body_limit + 1), depth + 1, outer_ends + 1);
     set_length(index, model.stream.size() - index);
   endfunction
 
@@ -1807,8 +1815,42 @@ module haro_fcm_tb;
     reg_write(REG_STATUS, 32'h08);
     reg_check_model(REG_STATUS);
 
-    // one loop more than the stack holds
+    // loops ending together above levels held in the stack memory
     plan_mode = PLAN_RANDOM;
+    begin_pattern();
+    put_next(2);
+    for (int level = 0; level < 6; level++)
+      headers[level] = put(seq_loop(OP_LOOP, 0, 1));
+    void'(put(seq_loop(OP_LOOP, 2, 12)));
+    void'(put(seq_loop(OP_LOOP, 3, 11)));
+    void'(put(seq_loop(OP_LOOP, 2, 8)));
+    put_next(1);
+    void'(put(seq_loop(OP_LOOP, 0, 5)));
+    void'(put(seq_repeat(1)));
+    put_next(1);
+    void'(put_flat_loop(OP_LOOP, 1, 2));
+    put_next(3);
+    for (int level = 5; level >= 0; level--) begin
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+    end
+    put_next(6);
+    run_pattern(1'b1);
+
+    // dense random nests
+    stimulus.loop_percent = 30;
+    stimulus.decision_percent = 15;
+    stimulus.depth_limit = 5;
+    stimulus.body_limit = 3;
+    match_fail_issues = -1;
+    branch_fail_passes = -1;
+    begin_pattern();
+    while (model.stream.size() - pattern_start < 400)
+      gen_items(20, 0, 0);
+    put_next(8);
+    run_pattern(1'b1);
+
+    // one loop more than the stack holds
     begin_pattern();
     put_next(3);
     for (int level = 0; level < 67; level++)
