@@ -247,7 +247,7 @@ runs, repeats and loops, also those entered from the stream, issue one
 vector every cycle.
 
 ``PIN_DELAY[p]`` is the round trip of pin p in cycles, 1 to ``ALIGN_DEPTH``
-(32). For the vector seen at ``pch_`` in cycle n, the block samples pin p's
+(24). For the vector seen at ``pch_`` in cycle n, the block samples pin p's
 comparator bits at edge n + ``PIN_DELAY[p]``, so the formatter drives them
 in cycle n + ``PIN_DELAY[p]`` - 1. With ``PIN_DELAY[p]`` = 1 the bits
 belong in the same cycle as the vector.

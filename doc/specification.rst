@@ -32,7 +32,7 @@ vector clock, 115 MHz (8.70 ns)     ``clk_vec``
 register-port clock, 50 MHz         ``clk_cfg``, asynchronous to ``clk_vec``
 resets, active low, one per domain  ``rst_vec_n``, ``rst_cfg_n``
 modes                               ``func``, ``shift``
-sizing parameter                    ``ALIGN_DEPTH``, 24 to 40, set to 32
+sizing parameter                    ``ALIGN_DEPTH``, 24 to 40, set to 24
 =================================== ======================================
 
 Ports are grouped by prefix, one interface to a prefix. The full list is in
@@ -324,10 +324,13 @@ Alignment depth and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``PIN_DELAY[p]`` counts the cycles from pin p's output register to its
-capture register, so the round trip that depth 32 absorbs is
-32 x 8.70 ns = 278.4 ns, from the edge that launches ``pch_`` to the edge
+capture register, so the round trip that depth 24 absorbs is
+24 x 8.70 ns = 208.8 ns, from the edge that launches ``pch_`` to the edge
 that samples ``pch_cmp_``. At the accepted range of depths this is
-24 x 8.70 = 208.8 ns to 40 x 8.70 = 348.0 ns.
+208.8 ns to 40 x 8.70 = 348.0 ns, and the planned depth of 32 would have
+absorbed 278.4 ns. Synthesis put depth 32 at 35,162 cells and depth 24 at
+29,950, the nearest to the planned 30,000 (the synthesis record in runs/),
+so the depth is 24.
 
 Three fixed stages lie between issue and the read of the fail slots
 (issue to output register, capture to compare, compare to slot), so
@@ -335,14 +338,14 @@ Three fixed stages lie between issue and the read of the fail slots
 and the tag line are indexed by the cycle in which the vector is seen at
 ``pch_``. A tag is written one edge after that cycle and read D + 2 cycles
 after it, for a largest delay D, so the entry is written again only after
-``ALIGN_DEPTH`` + 2 = 34 cycles, and that is the number of entries. Sizing
-them for ``ALIGN_DEPTH`` alone would absorb only 29 cycles (252 ns).
+``ALIGN_DEPTH`` + 2 = 26 cycles, and that is the number of entries. Sizing
+them for ``ALIGN_DEPTH`` alone would absorb only 21 cycles (183 ns).
 
 Depth sets flops in three places. Each alignment line holds five bits a
 vector (valid, expect-low and expect-high under mask, watch and epoch), so
-the 16 lines take 16 x 5 x 32 = 2,560 flops. The fail slots take
-16 x 34 = 544 and the tag line (24-bit address and valid) 25 x 34 = 850,
-about 4,000 flops at depth 32. Each step of depth adds
+the 16 lines take 16 x 5 x 24 = 1,920 flops. The fail slots take
+16 x 26 = 416 and the tag line (24-bit address and valid) 25 x 26 = 650,
+about 3,000 flops at depth 24. Each step of depth adds
 16 x 5 + 16 + 25 = 121 flops.
 
 Bitmap read-modify-write
@@ -468,7 +471,7 @@ The south band is 300 um high and the full width. It holds the 16 pin
 slices in pin order from the west, 1,860 / 16 = 116 um each, with
 ``fcm_match`` and ``fcm_fail_align`` in the middle of its north side and the
 registers near the west edge. A slice's alignment line is
-5 x 32 = 160 scan flops, 160 x 63.5 = 10,200 um², or 29% of the slice's
+5 x 24 = 120 scan flops, 120 x 63.5 = 7,620 um², or 22% of the slice's
 116 x 300 = 34,900 um² before its logic, the padding and the common units.
 This is where placement is tightest.
 

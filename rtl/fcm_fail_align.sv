@@ -4,7 +4,7 @@
 // and DUT address. All slots of a vector are read with its tag after the
 // largest pin delay in use, so results leave in issue order, one a cycle.
 module fcm_fail_align #(
-  parameter int ALIGN_DEPTH = 32
+  parameter int ALIGN_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 // bits that the formatter returns for that vector, and the compare register
 // takes the fail bit one cycle after capture.
 module fcm_pin_slice #(
-  parameter int ALIGN_DEPTH = 32
+  parameter int ALIGN_DEPTH = 24
 ) (
   input  logic       clk,
   input  logic       rst_n,

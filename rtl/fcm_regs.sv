@@ -3,7 +3,7 @@
 // reads that wait for the bitmap's port. PIN_DELAY writes land in a shadow
 // that is copied into use only while the block is idle.
 module fcm_regs #(
-  parameter int ALIGN_DEPTH = 32
+  parameter int ALIGN_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Haro-FCM top: per-pin fail capture and pattern compare for 16 pins
 module haro_fcm #(
-  parameter int ALIGN_DEPTH = 32
+  parameter int ALIGN_DEPTH = 24
 ) (
   // vector clock domain
   input  logic        clk_vec,

@@ -12,7 +12,7 @@ package fcm_model_pkg;
   localparam int RECORD_SLOTS = 512;
   localparam int STACK_LEVELS = 66;
   localparam int HISTORY = 128;
-  localparam int ALIGN_DEPTH = 32;
+  localparam int ALIGN_DEPTH = 24;
   localparam int COUNT_LIMIT = 65535;
 
   localparam int OP_NEXT = 0;

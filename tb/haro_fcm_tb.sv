@@ -1195,6 +1195,7 @@ module haro_fcm_tb;
     bit aborted;
     bit completed_before;
     longint requests_before;
+    realtime ack_time;
 
     note($sformatf("%s against rst_vec_n %0.1f ns after the request", write ? "write" : "read", offset));
     old_value = 32'h0100 + round;
@@ -1219,21 +1220,23 @@ module haro_fcm_tb;
 
     access_open = 1'b1;
     cfg_access(write, REG_LOOP_COUNT + 3, new_value, rdata, aborted);
+    // keep this access's acknowledge time, since the reset thread's own read moves it
+    ack_time = master_ack_time;
     access_open = 1'b0;
     wait (reset_thread_done);
     if (aborted)
       error("access aborted by rst_vec_n");
-    completed_before = master_ack_time < reset_time;
+    completed_before = ack_time < reset_time;
     if (!write) begin
       if (rdata != (completed_before ? old_value : 32'h0))
         error($sformatf("read with rst_vec_n %0.1f ns after the request, acknowledged %0.1f ns after it: %h, expected %h",
-                        offset, master_ack_time - reset_time, rdata, completed_before ? old_value : 32'h0));
+                        offset, ack_time - reset_time, rdata, completed_before ? old_value : 32'h0));
     end else if (!completed_before) begin
       model.write_register(REG_LOOP_COUNT + 3, new_value);
     end
     reg_check(REG_LOOP_COUNT + 3, (write && !completed_before) ? new_value : 32'h0,
               $sformatf("write with rst_vec_n %0.1f ns after the request, acknowledged %0.1f ns after it",
-                        offset, master_ack_time - reset_time));
+                        offset, ack_time - reset_time));
     finish_pattern();
   endtask
 
