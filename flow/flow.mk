@@ -77,3 +77,81 @@ place-image: $(PNR_DIR)/2_place.def
 .PHONY: scan-shift
 scan-shift: $(PNR_DIR)/2_place.v
 	SCAN_SHIFT_DIR=$(PNR_DIR)/scan_shift scripts/scan_shift $(PNR_DIR)/2_place.v $(PNR_DIR)/2_place.log
+
+# Clock tree and timing repair at both corners
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(FUNC_SDC) \
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/cts.tcl) tools/tools.mk
+
+$(PNR_DIR)/3_cts.sha256: FORCE $(PNR_DIR)/2_place.odb
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(PNR_DIR)/3_cts.sha256
+	$(pnr_run) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
+		|| { tail -30 $(PNR_DIR)/3_cts.log; rm -f $<; exit 1; }
+	grep -E '^cts:' $(PNR_DIR)/3_cts.log || true
+
+.PHONY: cts
+cts: $(PNR_DIR)/3_cts.odb
+
+# Global route, antenna repair and detailed route
+# Detailed routing takes its own thread count, and nothing else of the flow
+# runs beside it.
+ROUTE_CORES ?= 8
+export ROUTE_CORES
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(FUNC_SDC) \
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/route.tcl) tools/tools.mk
+
+$(PNR_DIR)/4_route.sha256: FORCE $(PNR_DIR)/3_cts.odb
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def &: $(PNR_DIR)/4_route.sha256
+	$(pnr_run) flow/route.tcl > $(PNR_DIR)/4_route.log 2>&1 \
+		|| { tail -30 $(PNR_DIR)/4_route.log; rm -f $<; exit 1; }
+	grep -E '^route:' $(PNR_DIR)/4_route.log || true
+
+.PHONY: route
+route: $(PNR_DIR)/4_route.odb
+
+# Fill, final database, DEF, netlist and the merged GDS
+FINAL_DIR ?= build/final
+export FINAL_DIR := $(abspath $(FINAL_DIR))
+FINISH_INPUTS := $(PNR_DIR)/4_route.odb \
+	$(wildcard flow/settings.tcl flow/finish.tcl scripts/gds_merge.py) tools/tools.mk
+
+$(PNR_DIR)/5_final.sha256: FORCE $(PNR_DIR)/4_route.odb
+	$(call content_stamp,$(FINISH_INPUTS))
+
+$(PNR_DIR)/5_final.odb &: $(PNR_DIR)/5_final.sha256
+	$(pnr_run) flow/finish.tcl > $(PNR_DIR)/5_final.log 2>&1 \
+		|| { tail -30 $(PNR_DIR)/5_final.log; rm -f $<; exit 1; }
+	grep -E '^(finish|gds_merge):' $(PNR_DIR)/5_final.log || true
+
+.PHONY: finish
+finish: $(PNR_DIR)/5_final.odb
+
+# Scripted ECO on the routed database
+# It rewrites the final DEF, netlist and GDS when it changes anything.
+ECO_INPUTS := $(PNR_DIR)/5_final.odb $(FUNC_SDC) $(SHIFT_SDC) \
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/eco.tcl scripts/gds_merge.py) tools/tools.mk
+
+$(PNR_DIR)/6_eco.sha256: FORCE $(PNR_DIR)/5_final.odb
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(PNR_DIR)/6_eco.odb &: $(PNR_DIR)/6_eco.sha256
+	$(pnr_run) flow/eco.tcl > $(PNR_DIR)/6_eco.log 2>&1 \
+		|| { tail -30 $(PNR_DIR)/6_eco.log; rm -f $<; exit 1; }
+	grep -E '^(eco|gds_merge):' $(PNR_DIR)/6_eco.log || true
+
+.PHONY: eco final
+eco: $(PNR_DIR)/6_eco.odb
+final: eco
+
+# Pictures of the routed and final layouts
+.PHONY: route-image final-image
+route-image: $(PNR_DIR)/4_route.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(PNR_DIR)/4_route.png \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+final-image: eco
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_IMAGE=$(FINAL_DIR)/$(TOP).png \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl

@@ -1,0 +1,133 @@
+# Clock tree stage of haro_fcm
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set threads 4
+if {[info exists ::env(NUM_CORES)]} {
+  set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
+
+set sdc_file $ROOT_DIR/constraints/haro_fcm_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set reports_dir $RESULTS_DIR/reports
+file mkdir $reports_dir
+
+# Corners and placement
+define_corners slow fast
+foreach lib $SLOW_LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+  read_liberty -corner fast $lib
+}
+read_db $RESULTS_DIR/2_place.odb
+read_sdc $sdc_file
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+source $FLOW_DIR/rules.tcl
+rules_padding
+rules_clock_trunks
+
+set block [ord::get_db_block]
+
+# Clock trees
+# Every clock pin of the SRAMs is a sink of the register tree, so the
+# macros see the registers' insertion delay. The skew bound keeps the
+# builder from trading skew for slack, which would move the port budgets.
+# The kit's Liberty limits every net to a fanout of 8, clock nets included.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set root_buffer sg13g2_buf_16
+clock_tree_synthesis \
+  -buf_list $tree_buffers \
+  -root_buf $root_buffer \
+  -sink_clustering_size 8 \
+  -max_skew 0.30 \
+  -apply_ndr none
+
+# Clocks with no tree
+# The builder may leave a small clock unbuffered. Each clock port gets one
+# buffer then, so every clock pin sits behind a cell of the tree.
+foreach clock_port {clk_vec clk_cfg} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set buffered 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] in $tree_buffers} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell $root_buffer \
+      -buffer_name ${clock_port}_root_buffer -net_name ${clock_port}_root
+    puts "cts: $clock_port had no tree, root buffer added"
+  }
+}
+
+# Propagated clocks and port budgets
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Timing repair at both corners
+# The SRAM inputs ask for up to 1.05 ns of hold at the slow corner, and a
+# register reaches them in about 0.2 ns, so hold repair puts delay cells on
+# every macro input. The margin covers the gap between our estimate and
+# extracted parasitics.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.10
+
+# Legal places
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Results
+write_db $RESULTS_DIR/3_cts.odb
+write_def $RESULTS_DIR/3_cts.def
+
+# Reports
+estimate_parasitics -placement
+set clock_report $reports_dir/3_cts_clock.rpt
+set channel [open $clock_report w]
+close $channel
+foreach corner {slow fast} {
+  foreach clock {clk_vec clk_cfg} {
+    set before [file size $clock_report]
+    report_clock_latency -corner $corner -clock $clock -digits 3 >> $clock_report
+    set channel [open $clock_report]
+    seek $channel $before
+    set text [read $channel]
+    close $channel
+    if {[regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $text -> early late skew]} {
+      puts "cts: $clock at $corner, latency $early to $late ns, skew $skew ns"
+    }
+  }
+}
+report_clock_skew -digits 3 >> $clock_report
+
+set setup_report $reports_dir/3_cts_setup.rpt
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+puts [format "cts: setup WNS %.3f ns at slow, at %s" [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]]
+report_worst_slack -max -digits 3 > $setup_report
+report_tns -max -digits 3 >> $setup_report
+report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $setup_report
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} -digits 3 >> $setup_report
+
+set hold_report $reports_dir/3_cts_hold.rpt
+set channel [open $hold_report w]
+foreach corner {slow fast} {
+  set worst [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  set line [format "hold WNS %.3f ns at %s, at %s" [expr {[$worst slack] * 1e9}] $corner [get_full_name [$worst pin]]]
+  puts $channel $line
+  puts "cts: $line"
+}
+close $channel
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay min -group_path_count 20 -format end >> $hold_report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/3_cts_electrical.rpt
+report_design_area > $reports_dir/3_cts_area.rpt

@@ -1,0 +1,138 @@
+# ECO stage of haro_fcm: last timing, electrical and DRC repairs on the routed database
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set threads 4
+if {[info exists ::env(NUM_CORES)]} {
+  set threads $::env(NUM_CORES)
+}
+set route_threads 8
+if {[info exists ::env(ROUTE_CORES)]} {
+  set route_threads $::env(ROUTE_CORES)
+}
+set_thread_count $threads
+
+set sdc_file $ROOT_DIR/constraints/haro_fcm_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set final_dir $ROOT_DIR/build/final
+if {[info exists ::env(FINAL_DIR)]} {
+  set final_dir $::env(FINAL_DIR)
+}
+set reports_dir $RESULTS_DIR/reports
+file mkdir $reports_dir
+
+# Corners and the finished layout
+define_corners slow fast
+foreach lib $SLOW_LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+  read_liberty -corner fast $lib
+}
+read_db $RESULTS_DIR/5_final.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+source $FLOW_DIR/rules.tcl
+rules_padding
+rules_clock_trunks
+
+# Parasitics of the routed wires
+set spef_file $RESULTS_DIR/6_eco.spef
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
+  write_spef $::spef_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef_file
+  }
+}
+
+# Open items, each a count with the worst slack
+# Hold counts as open below a margin, because this extraction read 15 ps
+# more hold slack than sign-off did on the first routed layout.
+set hold_margin 0.05
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+proc open_items {label} {
+  set items {}
+  set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+  set setup [expr {[$worst slack] * 1e9}]
+  lappend items setup [expr {$setup < 0.0}]
+  puts [format "eco: %s, setup WNS %.3f ns at slow, at %s" $label $setup [get_full_name [$worst pin]]]
+  foreach corner {slow fast} {
+    set worst [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    set hold [expr {[$worst slack] * 1e9}]
+    lappend items hold_$corner [expr {$hold < $::hold_margin}]
+    puts [format "eco: %s, hold WNS %.3f ns at %s, at %s" $label $hold $corner [get_full_name [$worst pin]]]
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+  lappend items electrical $electrical
+  puts "eco: $label, $electrical slew, capacitance and fanout violations"
+  set drc_report $::reports_dir/6_eco_drc_$label.rpt
+  drt::check_drc -output_file $drc_report
+  set channel [open $drc_report]
+  set drc [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  lappend items drc $drc
+  puts "eco: $label, $drc router DRC violations"
+  return $items
+}
+
+extract_routed
+set before [open_items before]
+set open 0
+foreach {item count} $before {
+  incr open $count
+}
+
+if {$open == 0} {
+  puts "eco: nothing to repair"
+  write_db $RESULTS_DIR/6_eco.odb
+  exit 0
+}
+
+# Repair round
+# Fill comes out first so that repair has room, and every net whose pins
+# moved is routed again from fresh global routes.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+set_thread_count $route_threads
+detailed_route \
+  -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER \
+  -output_drc $reports_dir/6_eco_drc.rpt \
+  -verbose 1
+set_thread_count $threads
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Results
+write_db $RESULTS_DIR/6_eco.odb
+write_def $final_dir/$DESIGN_NAME.def
+write_verilog -remove_cells $fill_cells $final_dir/$DESIGN_NAME.v
+
+set merge_args [list --def $final_dir/$DESIGN_NAME.def --top $DESIGN_NAME \
+  --map $PLATFORM_DIR/sg13g2.map --out $final_dir/$DESIGN_NAME.gds \
+  --lef $TECH_LEF --lef $SC_LEF --gds $KIT_REF/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach master $SRAM_MASTERS {
+  lappend merge_args --lef $KIT_REF/sg13g2_sram/lef/$master.lef --gds $KIT_REF/sg13g2_sram/gds/$master.gds
+}
+puts [exec $::env(PYTHON_EXE) $ROOT_DIR/scripts/gds_merge.py {*}$merge_args 2>@1]
+
+extract_routed
+set after [open_items after]

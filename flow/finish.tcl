@@ -1,0 +1,34 @@
+# Finishing stage of haro_fcm: fill, final database, DEF, netlist and GDS
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set final_dir $ROOT_DIR/build/final
+if {[info exists ::env(FINAL_DIR)]} {
+  set final_dir $::env(FINAL_DIR)
+}
+file mkdir $final_dir
+
+read_db $RESULTS_DIR/4_route.odb
+
+# Fill cells
+# The kit's decap cells break Metal1 spacing (M1.b) beside some cells, so
+# the rows get plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Results
+write_db $RESULTS_DIR/5_final.odb
+write_def $final_dir/$DESIGN_NAME.def
+write_verilog -remove_cells $fill_cells $final_dir/$DESIGN_NAME.v
+
+# GDS from the kit's own cell and SRAM layouts
+set merge_args [list --def $final_dir/$DESIGN_NAME.def --top $DESIGN_NAME \
+  --map $PLATFORM_DIR/sg13g2.map --out $final_dir/$DESIGN_NAME.gds \
+  --lef $TECH_LEF --lef $SC_LEF --gds $KIT_REF/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach master $SRAM_MASTERS {
+  lappend merge_args --lef $KIT_REF/sg13g2_sram/lef/$master.lef --gds $KIT_REF/sg13g2_sram/gds/$master.gds
+}
+puts [exec $::env(PYTHON_EXE) $ROOT_DIR/scripts/gds_merge.py {*}$merge_args 2>@1]
+puts "finish: $final_dir/$DESIGN_NAME.def, .v and .gds written"
