@@ -417,6 +417,14 @@ pipeline, record registers and register file add about 2,500 more. At
 cells adds 0.18 mm² of core. The outline is fixed at RTL freeze from the
 area that synthesis measures, and the positions below move with it.
 
+Measured outline. At depth 24 the scan netlist holds 616,871 um² of cells
+(the floorplan check on a placement of commit 7266b4f). The core at 56% is
+then (616,871 + 828,957) / 0.56 = 2,581,836 um², and a 3:2 outline of that
+area is 1,967.9 x 1,311.9 um. Rounded to whole sites (0.48 um) and rows
+(3.78 um) it is 4,100 sites by 347 rows, 1,968.00 x 1,311.66 um, which
+gives 56.0%. The die adds the margin of the floorplan settings on each
+side.
+
 Macros stay in R0 or MX, so that their Metal4 supply pins stay vertical,
 and every pin edge faces logic. Any two macros are at least 10 um apart,
 because the kit's Metal2 and NWell shapes reach the macro edge and

@@ -43,11 +43,10 @@ set IO_PLACER_V Metal2
 set IO_PLACER_H Metal3
 
 # floorplan
-# The core is fixed at RTL freeze from the measured cell area. Until then it
-# stays at the size that gives 56% with 0.46 mm2 of cells beside the
-# 0.829 mm2 of macros.
-set CORE_WIDTH 1860
-set CORE_HEIGHT 1240
+# 56% of the measured scan-netlist cells plus the macros, at 3:2, in whole
+# sites and rows; derived in the specification's floorplan section
+set CORE_WIDTH 1968.00
+set CORE_HEIGHT 1311.66
 set CORE_MARGIN 10
 
 # reserved Metal5 tracks for the chip's vector bus

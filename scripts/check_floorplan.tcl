@@ -13,7 +13,7 @@ if {[info exists ::env(FLOORPLAN_DEF)]} {
 
 # The specification's targets
 set target_utilization 56.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
 set logic_depth_um 50.0
 set chain_clocks {clk_vec clk_vec clk_vec clk_vec clk_vec clk_vec clk_vec clk_cfg}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
