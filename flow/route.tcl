@@ -65,6 +65,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
+# Legalizing the hold cells moves their neighbours and reroutes them, which
+# took up to 60 ps of the margin, so hold is repaired once more on the legal
+# places.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin 20
 check_placement -verbose
