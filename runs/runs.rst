@@ -18,4 +18,6 @@ run        commit   stage reached  WNS      TNS      hold     overflow   DRC   a
 place-1    608fec8  placement      0.940    0.000    -0.289   -          -     2.306, 66.9% -            place-first
 synth-32   2febe18  synthesis      0.002    -        -        -          -     -            -            synthesis
 synth-24   2febe18  synthesis      0.005    -        -        -          -     -            -            synthesis
+route-1    none     ECO            0.852    0.000    0.048    0 (1825)   0     2.306, 70.1% 42, 0, 0     route-first
+route-2    976ee12  ECO            0.470    0.000    0.069    0          0     2.306, 65.5% 3, 0, 0      route-first
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
