@@ -5,7 +5,7 @@
 // Every streamed vector is numbered and written into the loop buffer through
 // a one-entry queue per macro, which also serves replays of vectors not yet
 // written. Loop records are pushed when their first vector is decoded, the
-// top four stack levels are kept in registers with the rest in the stack
+// top six stack levels are kept in registers with the rest in the stack
 // SRAM, and the next fetch index is chosen from precomputed candidates by
 // the match decision of the same cycle.
 module fcm_seq (
@@ -70,7 +70,7 @@ module fcm_seq (
   output logic         stack_overflow_set
 );
 
-  localparam int LEVELS = 4;
+  localparam int LEVELS = 6;
   localparam int MAX_DEPTH = 66;
 
   localparam logic [2:0] OP_REPEAT = 3'd1;
@@ -159,6 +159,7 @@ module fcm_seq (
   logic [6:0]   in_flight;
   logic         refill_issue;
   logic         evict;
+  logic         push_leaves;
   logic         land;
   logic         landed;
   logic         land_refused;
@@ -228,6 +229,7 @@ module fcm_seq (
   logic         jump_top;
   logic         jump_second;
   logic [1:0]   pops;
+  logic [1:0]   leaving;
   logic         open_after;
   logic         push_now;
 
@@ -374,6 +376,7 @@ module fcm_seq (
       jump_top = !new_exit && new_at_end;
       jump_second = new_exit && new_shared && top_again;
       pops = !new_exit ? 2'd0 : (new_shared && !top_again) ? 2'd2 : 2'd1;
+      leaving = pops;
       body_watch = s1_pushes_watch && !new_exit;
       timeout_now = new_exit && s1_op == OP_MATCH;
     end else begin
@@ -382,6 +385,7 @@ module fcm_seq (
       jump_top = !top_exit && at_end;
       jump_second = top_exit && shared_end && second_again;
       pops = !top_exit ? 2'd0 : (shared_end && !second_again) ? 2'd2 : 2'd1;
+      leaving = !may_exit ? 2'd0 : (shared_end && !second_again) ? 2'd2 : 2'd1;
       body_watch = (top_match || top_branch) && !top_exit;
       timeout_now = top_match && at_end && !top_again && !match_kept && !match_now;
     end
@@ -594,12 +598,21 @@ module fcm_seq (
   assign watch_open = !watch_opening && ((held != 3'd0 && level[0].kind != KIND_LOOP) || (iss_valid && iss_match_hold));
 
   // loop stack spill and refill
-  assign evict = held == 3'(LEVELS) && s1_wants_push;
+
+  // A loop that already ends at the fetch where it is pushed spills nothing,
+  // because the level pushed down would be the one the next loop end needs.
+  // That fetch is sure to go ahead when no repeat holds the issue register.
+  assign push_leaves = s1_pushes && new_exit && iss_left == 16'd0 && (!candidate_stay.stream || head_valid);
+  assign evict = held == 3'(LEVELS) && s1_wants_push && !push_leaves;
+
+  // A refill is read as soon as the loop ends that this fetch may take would
+  // leave room for it, without the late match inputs, so the read is already
+  // on its way when two loops end together. If the loops go on after all, it
+  // finds no room and is dropped.
   assign in_flight = {6'd0, refill_good[0]} + {6'd0, refill_good[1]};
   assign refill_issue = !evict
                      && stored > in_flight
-                     && held < 3'(LEVELS)
-                     && {4'd0, held} + in_flight <= 7'(LEVELS);
+                     && {4'd0, held} + in_flight + {6'd0, s1_pushes} < 7'(LEVELS) + {5'd0, leaving};
   assign land = refill_wait[1] && refill_good[1] && !evict;
 
   assign lstate_wr_en = evict;
@@ -629,7 +642,7 @@ module fcm_seq (
   assign level_base = held + {2'd0, push_now} - {2'd0, evict};
   assign removed = fetch ? pops : 2'd0;
   assign kept_levels = level_base - {1'b0, removed};
-  assign landed = land && (level_base != 3'(LEVELS) || removed != 2'd0);
+  assign landed = land && kept_levels < 3'(LEVELS);
   assign land_refused = land && !landed;
   assign stored_after_spill = stored + {6'd0, evict};
 
