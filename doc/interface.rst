@@ -196,7 +196,13 @@ on one vector. A ``BRANCH`` body has at least two vectors, and a one-vector
 ``BRANCH`` runs as ``NEXT``. Up to 66 loops of two or more vectors can be
 open at once; the 67th sets ``STACK_OVERFLOW`` and is run as ``NEXT``.
 One-vector ``LOOP`` and ``MATCH`` loops are held in the issue register and
-do not count towards that limit. A pattern that breaks the
+do not count towards that limit.
+
+Loop ends run at one vector a cycle with one exception. The innermost six
+open loops are held in registers and the rest are read back from the loop
+stack one a cycle, so four or more vectors in a row that each end two
+loops, with loops waiting in the stack, leave a cycle without a vector at
+``pch_``. The vectors and their order are unchanged. A pattern that breaks the
 other rules gives unspecified vectors at ``pch_``, and the logging still
 matches what was issued.
 

@@ -155,10 +155,16 @@ entered straight from the stream therefore issues without a gap, and a
 single-port macro never sees two accesses in one cycle. A one-vector repeat
 holds the issue register.
 
-The top four levels of the loop stack (count, return index and start DUT
-address) are held in registers. ``u_lstate`` keeps the levels below them
-and refills the register levels on pops, so no branch decision and no loop
-end waits for an SRAM read. At most 66 loops are open at once, as
+The top six levels of the loop stack (count, return index and start DUT
+address) are held in registers, where the plan had two. ``u_lstate`` keeps
+the levels below them and refills the register levels one read a cycle,
+issued as soon as the loop ends that the next fetch may take would leave
+room, so no branch decision and no single loop end waits for an SRAM read.
+Two register levels were not enough: two loops ending together, followed
+by more loop ends within the three cycles of a refill, left the fetch
+waiting for the stack memory. One read a cycle still brings back only one
+level a cycle, so a run of four vectors that each end two loops leaves one
+cycle without a vector, as "Haro-FCM interface, Sequencing field" notes. At most 66 loops are open at once, as
 "Haro-FCM interface, Sequencing field" states. Because the loop buffer holds vectors only, a
 replayed vector's DUT address is rebuilt as its loop's start address plus
 its offset in the loop. A streamed loop body whose addresses do not step by
