@@ -225,7 +225,10 @@ Loop behaviour:
 - ``BRANCH``: the fail flag is cleared when the loop starts and at every
   jump back. At the end of each pass the sequencer jumps back to the start
   if the fail flag is set, up to ``LOOP_COUNT[k]`` + 1 passes, else it goes
-  on after the body.
+  on after the body. The flag collects the decisions from the cycle of the
+  jump-back fetch to the end-of-pass decision, so a body shorter than
+  ``PIN_DELAY`` + 5 vectors never sees its own compares in time and runs
+  once.
 
 Register values are read when the loop's first vector enters the
 sequencer, so a later write affects only later loops.
@@ -286,17 +289,23 @@ The sequencer uses the decision of cycle c for the fetch at edge c + 1.
 - ``BRANCH``: the fail flag is the OR of fail(c) over the cycles since the
   last clear, including the cycle of the end-of-pass fetch decision.
 
+Every pin counts in the decision, so a masked pin whose compare is watched
+takes part and passes. When the vector that a decision would fetch next is
+still on its way in the stream, the decision is taken again in each cycle
+until it arrives, and the matches and fails of the waiting cycles are kept
+(a kept match, or the branch fail flag).
+
 So from the sampling edge of a captured pin state to the first vector of a
 taken exit at ``pch_`` there are five cycles (three for a one-vector body).
 
 Fail logging
 ------------
 
-Every issued vector gives one result: its 16 fail bits, its DUT address and
-its loop-buffer index. Results reach the logging in issue order, a fixed
-number of cycles after issue (``COMPARE_LATENCY``, which the block derives
-from the largest ``PIN_DELAY`` in use). A cycle in which nothing was issued
-gives no result.
+Every issued vector gives one result: its 16 fail bits and its DUT
+address. Results reach the logging in issue order, a fixed number of
+cycles after issue. That number, ``COMPARE_LATENCY``, is the largest
+``PIN_DELAY`` in use plus 3, counted from the cycle in which the vector is
+seen at ``pch_``. A cycle in which nothing was issued gives no result.
 
 A result fails when any of its 16 fail bits is 1. Each failing result:
 
@@ -416,7 +425,16 @@ acknowledged.
 
 ``IDLE`` is 1 when no vector is waiting or in flight, no loop is open, and
 the logging (results, bitmap updates, records still to be written) has
-drained. Records waiting on ``frec_`` do not hold it low.
+drained. Records waiting on ``frec_`` do not hold it low, and neither does
+a clear sweep. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
+while ``IDLE`` is 1; written during a pattern, which results use the new
+value is not specified.
+
+The record buffer counts a record as waiting until its transfer on
+``frec_``, including the one offered on ``frec_data``, so
+``RECORD_LEVEL`` reads 512 when the buffer is full and the 513th record is
+dropped. Out of reset and outside a clear, ``vec_ready`` is 1 whenever the
+input FIFO has room.
 
 ``CLEAR`` holds ``vec_ready`` low, waits for ``IDLE``, then writes zero to
 all 1,024 bitmap words and the 16 fail counters, with ``CLEARING`` set from
