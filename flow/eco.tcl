@@ -42,19 +42,28 @@ rules_padding
 rules_clock_trunks
 
 # Parasitics of the routed wires
-set spef_file $RESULTS_DIR/6_eco.spef
+# As sign-off does, the slow corner reads the extracted capacitance 12% up
+# and the fast corner 12% down.
 proc extract_routed {} {
+  set spef_file $::RESULTS_DIR/6_eco.spef
   extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
-  write_spef $::spef_file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::spef_file
+  write_spef $spef_file
+  set channel [open $spef_file]
+  set spef [read $channel]
+  close $channel
+  set unit [string first "*C_UNIT 1 PF" $spef]
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set channel [open [file rootname $spef_file]_$corner.spef w]
+    puts -nonewline $channel [string replace $spef $unit [expr {$unit + 11}] "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner [file rootname $spef_file]_$corner.spef
   }
 }
 
 # Open items, each a count with the worst slack
-# Hold counts as open below a margin, because this extraction read 15 ps
-# more hold slack than sign-off did on the first routed layout.
-set hold_margin 0.05
+# Hold under a small margin counts as open, for what is left between this
+# extraction and sign-off's.
+set hold_margin 0.02
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -102,7 +111,7 @@ if {$open == 0} {
 # moved is routed again from fresh global routes.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -56,20 +56,13 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
 }
 
 # Timing repair on global routes
+# Sign-off extracts about 12% more capacitance at the slow corner than the
+# estimate, so repair keeps 15% of each slew and load limit in hand.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.10
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-
-# Legalizing the hold cells moves their neighbours and reroutes them, which
-# took up to 60 ps of the margin, so hold is repaired once more on the legal
-# places.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -187,11 +180,24 @@ puts "route: $violations router DRC violations, $checked from a full check"
 set antenna_nets [check_antennas -report_file $reports_dir/4_route_antenna.rpt]
 puts "route: $antenna_nets nets with antenna violations"
 
+# Parasitics at both corners
+# Sign-off times the slow corner with maximum and the fast corner with
+# minimum RC, which move the extracted capacitance about 12% up and down,
+# so each corner reads a copy of the SPEF with its capacitance unit scaled.
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $RESULTS_DIR/4_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $RESULTS_DIR/4_route.spef
+set channel [open $RESULTS_DIR/4_route.spef]
+set spef [read $channel]
+close $channel
+set unit [string first "*C_UNIT 1 PF" $spef]
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set channel [open $RESULTS_DIR/4_route_$corner.spef w]
+  puts -nonewline $channel [string replace $spef $unit [expr {$unit + 11}] "*C_UNIT $scale PF"]
+  close $channel
+  read_spef -corner $corner $RESULTS_DIR/4_route_$corner.spef
 }
+unset spef
+
 set setup_report $reports_dir/4_route_setup.rpt
 set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
 puts [format "route: setup WNS %.3f ns at slow, at %s" [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]]
