@@ -57,15 +57,20 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
 
 # Timing repair on global routes
 # Sign-off extracts about 12% more capacitance at the slow corner than the
-# estimate, so repair keeps 15% of each slew and load limit in hand.
-estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.10
+# estimate, so repair keeps 15% of each slew and load limit in hand. Repair
+# runs twice, because a buffer that it puts on one side of an SRAM strip
+# for a load on the other side only shows its detour round the strip once
+# the changed nets are routed again.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 0.10
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+}
 
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin 20
