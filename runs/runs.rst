@@ -20,4 +20,6 @@ synth-32   2febe18  synthesis      0.002    -        -        -          -     -
 synth-24   2febe18  synthesis      0.005    -        -        -          -     -            -            synthesis
 route-1    none     ECO            0.852    0.000    0.048    0 (1825)   0     2.306, 70.1% 42, 0, 0     route-first
 route-2    976ee12  ECO            0.470    0.000    0.069    0          0     2.306, 65.5% 3, 0, 0      route-first
+route-3    3b1b4a7  ECO            0.887    0.000    0.062    0 (971)    0     2.581, 58.6% 3, 0, 0      route-corners
+route-4    none     ECO            0.658    0.000    0.070    0 (971)    0     2.581, 58.6% 3, 0, 0      route-corners
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
