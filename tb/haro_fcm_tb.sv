@@ -365,6 +365,8 @@ module haro_fcm_tb;
   bit        offering = 1'b0;
   int        offer_position = 0;
   int        stall_percent = 0;
+  int        pause_position = -1;
+  int        pause_left = 0;
   bit        vec_ready_seen = 1'b0;
   int        frec_mode = FREC_OPEN;
   bit        frec_valid_seen = 1'b0;
@@ -532,7 +534,11 @@ module haro_fcm_tb;
         vec_valid = 1'b0;
       end
       if (!vec_valid) begin
-        if (offering && offer_position < model.stream.size() && random_below(100) >= stall_percent) begin
+        if (offering && offer_position == pause_position && pause_left > 0) begin
+          pause_left--;
+          vec_data = {random32(), random32()};
+          vec_addr = 24'(random32());
+        end else if (offering && offer_position < model.stream.size() && random_below(100) >= stall_percent) begin
           vec_valid = 1'b1;
           vec_data = model.stream[offer_position].data;
           vec_addr = model.stream[offer_position].addr;
@@ -1507,6 +1513,16 @@ module haro_fcm_tb;
       put_next(10);
       run_pattern(1'b1);
     end
+
+    // With equal delays and pin 2 alone failing, every compare cycle holds
+    // one failing pin, so the loop runs to its timeout. Its compares pass
+    // through every slot of pin 2's alignment line, and a watch bit lost in
+    // any of them ends the loop early.
+    for (int p = 0; p < PINS; p++)
+      delays[p] = 6;
+    setup_delays(delays);
+    match_fail_pins = 16'h0004;
+    match_case(4, 1000, 1'b0, 0);
     check_counters();
     check_bitmap(1, 2);
   endtask
@@ -1840,6 +1856,60 @@ module haro_fcm_tb;
     put_next(6);
     run_pattern(1'b1);
 
+    // three double loop ends in a row, twelve loops open
+    begin_pattern();
+    put_next(2);
+    for (int level = 0; level < 12; level++)
+      headers[level] = put(seq_loop(OP_LOOP, (level == 0) ? 5 : 0, 1));
+    put_next(1);
+    for (int level = 11; level >= 6; level -= 2) begin
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+      set_length(headers[level - 1], model.stream.size() - headers[level - 1]);
+    end
+    put_next(2);
+    for (int level = 5; level >= 0; level--) begin
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+    end
+    put_next(6);
+    run_pattern(1'b1);
+
+    // full nest, loops ending in pairs on every other vector
+    begin_pattern();
+    put_next(2);
+    for (int level = 0; level < 66; level++)
+      headers[level] = put(seq_loop(OP_LOOP, (level == 0) ? 5 : 0, 1));
+    for (int level = 65; level >= 1; level -= 2) begin
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+      set_length(headers[level - 1], model.stream.size() - headers[level - 1]);
+      if (level > 1)
+        void'(put(16'h0000));
+    end
+    put_next(6);
+    run_pattern(1'b1);
+
+    // The stream pauses right after a two-vector loop that runs once inside
+    // six others, so the loop opens onto a full set of register levels while
+    // the fetch after its end waits for the stream.
+    begin_pattern();
+    put_next(2);
+    for (int level = 0; level < 6; level++)
+      headers[level] = put(seq_loop(OP_LOOP, (level == 0) ? 5 : 0, 1));
+    put_next(1);
+    void'(put_flat_loop(OP_LOOP, 0, 2));
+    pause_position = model.stream.size();
+    pause_left = 30;
+    put_next(2);
+    for (int level = 5; level >= 0; level--) begin
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+    end
+    put_next(6);
+    run_pattern(1'b0);
+    pause_position = -1;
+
     // dense random nests
     stimulus.loop_percent = 30;
     stimulus.decision_percent = 15;
@@ -1877,6 +1947,8 @@ module haro_fcm_tb;
     int delays[PINS];
     int counts[8] = '{1, 2, 1, 0, 0, 0, 0, 0};
     bit [23:0] addr;
+    int target;
+    int passes;
 
     bring_up();
     for (int p = 0; p < PINS; p++)
@@ -1915,11 +1987,40 @@ module haro_fcm_tb;
     put_next(2);
     addr = stimulus.next_addr;
     void'(put(seq_repeat(8191)));
-    fail_at_addr[addr] = 16'h0101;
+    fail_at_addr[addr] = 16'h4101;
     put_next(2);
     addr = stimulus.next_addr;
     void'(put(seq_loop(OP_LOOP, 7, 1)));
-    fail_at_addr[addr] = 16'h8001;
+    fail_at_addr[addr] = 16'hC801;
+    put_next(2);
+    run_pattern(1'b1);
+    fail_at_addr.delete();
+    check_counters();
+
+    // RECORD_COUNT past 65,535 after idle cycles
+    // The count is brought to exactly 65,535 and the next record comes in a
+    // later pattern, because the carry into the upper half must outlast
+    // cycles without a record. Pins 11 and 14 pass 131,072 fails on the way.
+    target = 65535 - int'(model.records_written);
+    passes = target / 1024;
+    reg_write(REG_LOOP_COUNT + 6, passes - 1);
+    begin_pattern();
+    stimulus.next_addr = 24'h40_0000;
+    put_next(2);
+    for (int i = 0; i < target % 1024 + 1024; i++)
+      fail_at_addr[stimulus.next_addr + i] = 16'h4800;
+    put_next(target % 1024);
+    void'(put_flat_loop(OP_LOOP, 6, 1024));
+    put_next(2);
+    run_pattern(1'b1);
+    reg_check_model(REG_RECORD_COUNT);
+
+    begin_pattern();
+    put_next(4);
+    for (int i = 0; i < 3; i++) begin
+      fail_at_addr[stimulus.next_addr] = 16'h4801;
+      void'(put(16'h0000));
+    end
     put_next(2);
     run_pattern(1'b1);
     fail_at_addr.delete();
