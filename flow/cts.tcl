@@ -39,12 +39,16 @@ set block [ord::get_db_block]
 # macros see the registers' insertion delay. The skew bound keeps the
 # builder from trading skew for slack, which would move the port budgets.
 # The kit's Liberty limits every net to a fanout of 8, clock nets included.
+# Leaf clusters stay under 80 um across: the builder measures straight
+# lines, and a leaf that took registers on both sides of an SRAM strip was
+# routed round it, with 355 ps of clock slew at the far register.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
 clock_tree_synthesis \
   -buf_list $tree_buffers \
   -root_buf $root_buffer \
   -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 80 \
   -max_skew 0.30 \
   -apply_ndr none
 
