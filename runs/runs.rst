@@ -22,4 +22,7 @@ route-1    none     ECO            0.852    0.000    0.048    0 (1825)   0     2
 route-2    976ee12  ECO            0.470    0.000    0.069    0          0     2.306, 65.5% 3, 0, 0      route-first
 route-3    3b1b4a7  ECO            0.887    0.000    0.062    0 (971)    0     2.581, 58.6% 3, 0, 0      route-corners
 route-4    none     ECO            0.658    0.000    0.070    0 (971)    0     2.581, 58.6% 3, 0, 0      route-corners
+route-5    cc8d5b5  global route   -0.558   -        -        0 (1311)   -     2.581, -     -            route-strips
+route-6    none     ECO            0.324    0.000    0.080    0 (1311)   0     2.581, 59.4% 3, 0, 0      route-strips
+route-7    none     ECO            0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 3, 0, 0      route-strips
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
