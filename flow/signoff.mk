@@ -2,6 +2,7 @@
 
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_RUN ?= signoff
 PROJECT_CHECKS_DIR ?= build/project_checks
 FINAL_NETLIST = $(VIEWS_DIR)/$(TOP).v
@@ -29,7 +30,8 @@ signoff: synth final views
 	exit $$failed
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 \
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 \
 		|| { tail -40 $(SIGNOFF_OUT).log; exit 1; }
 	tail -40 $(SIGNOFF_OUT).log
 
