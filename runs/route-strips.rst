@@ -55,6 +55,12 @@ sign-off clock skew, port skew               -             0.345, 0.244  0.201, 
 clock trunk shapes (rule script)             -             3             3
 ============================================ ============= ============= =============
 
+Route-8 is ``make final`` at commit 2fa07fb, written to ``build/final``.
+It is route-7 again, figure for figure, and it is the layout that we hand
+on: sign-off's five checks pass with 0.644 ns of setup slack (func, slow)
+and 0.085 ns of hold slack (func, fast), a mean ``clk_vec`` latency of
+1.51 ns at slow and a skew of 0.20 ns.
+
 The real cure lies in placement: read registers at the pin edge of the
 macro, as the specification asks, and the logic that feeds the loop-buffer
 addresses on one side of the strip. Our stages only pay the detours.

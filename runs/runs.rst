@@ -25,4 +25,5 @@ route-4    none     ECO            0.658    0.000    0.070    0 (971)    0     2
 route-5    cc8d5b5  global route   -0.558   -        -        0 (1311)   -     2.581, -     -            route-strips
 route-6    none     ECO            0.324    0.000    0.080    0 (1311)   0     2.581, 59.4% 3, 0, 0      route-strips
 route-7    none     ECO            0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 3, 0, 0      route-strips
+route-8    2fa07fb  ECO            0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 3, 0, 0      route-strips
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
