@@ -145,3 +145,11 @@ puts [exec $::env(PYTHON_EXE) $ROOT_DIR/scripts/gds_merge.py {*}$merge_args 2>@1
 
 extract_routed
 set after [open_items after]
+set open 0
+foreach {item count} $after {
+  incr open $count
+}
+if {$open > 0} {
+  puts "eco: items left open after the repair round, see $reports_dir"
+  exit 1
+}
