@@ -61,6 +61,11 @@ on: sign-off's five checks pass with 0.644 ns of setup slack (func, slow)
 and 0.085 ns of hold slack (func, fast), a mean ``clk_vec`` latency of
 1.51 ns at slow and a skew of 0.20 ns.
 
+The ECO stage now fails when its repair round leaves an item open. Run on
+a copy of route-8's finished database with ``ECO_HOLD_MARGIN=0.30``, it
+put in 7,628 hold cells, routed them without a marker, reached 0.188 ns
+of hold at the fast corner and stopped with exit status 1, as it should.
+
 The real cure lies in placement: read registers at the pin edge of the
 macro, as the specification asks, and the logic that feeds the loop-buffer
 addresses on one side of the strip. Our stages only pay the detours.
