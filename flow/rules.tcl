@@ -149,6 +149,16 @@ proc rules_count_clock_trunks {} {
     }
     incr trunks
 
+    # the block's own clock pin needs access too
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pin_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+      }
+    }
+
     set shapes [odb::new_dbWireShapeItr]
     set shape [odb::new_dbShape]
     $shapes begin $wire
