@@ -31,11 +31,12 @@ Verdict
 ========================================== ================ =====================================
 item                                       result           cause
 ========================================== ================ =====================================
-bench ``test=vec_reset``                   fail (open)      an acknowledge in flight when
-                                                            ``rst_vec_n`` asserts came after the
-                                                            reset with the old read data
+bench ``test=vec_reset``                   fail (open)      a bench fault: the reset thread's
+                                                            own read moved the acknowledge time
+                                                            that the test compared (fixed in
+                                                            the bench at 7266b4f)
 coverage, mutants                          error            both need every bench run to pass
-gatesim ``vec_reset`` on both netlists     fail             the same fault, in the gates
+gatesim ``vec_reset`` on both netlists     fail             the same bench fault
 gatesim ``nested`` on both netlists        fail             netlist from the RTL of 789e2f4,
                                                             before the loop-end fix
 rtl registers and macros                   925 of 7,074     the same stale netlist (``u_seq``)
@@ -106,8 +107,9 @@ the clock.
 Next run
 --------
 
-The fault behind ``vec_reset`` and the loop-end fault behind ``nested``
-are fixed in the RTL since, and from route-2 on only three clock trunk
+The bench fault behind ``vec_reset`` and the loop-end fault behind
+``nested`` are fixed since, the first in the bench and the second in the
+RTL, and from route-2 on only three clock trunk
 shapes at the ``clk_vec`` port are left of the 42. The next run is ``make signoff`` from a clean checkout, which
 synthesizes the current RTL and rebuilds the layout before the sign-off, so
 the rtl and gatesim checks compare a netlist of the same RTL. Coverage and
