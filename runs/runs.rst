@@ -5,9 +5,12 @@ Each row is one run of the flow or of sign-off, with the commit it was made
 from and the furthest stage it reached. Timing figures are in ns, from the
 worst mode and corner of that stage (setup at slow, hold at fast), and a
 dash marks a figure the stage does not give. Overflow is the global
-router's, and the DRC count is the detailed router's or, from sign-off on,
-the kit's deck. Area is the core area in mm² with the utilization as the
-specification counts it. The rule counts are the clock-trunk, padding and
+router's count of edges short of real tracks, with the tracks over its
+adjusted capacity in brackets. The DRC count is the detailed router's or,
+from sign-off on, the kit's deck. Area is the core area in mm² with the
+utilization: as the specification counts it (scan-netlist cells and
+macros) for placement runs, and as sign-off counts it (every placed cell,
+clock tree and repair buffers included) from the clock tree on. The rule counts are the clock-trunk, padding and
 reserved-track violations from the rule script, and every one must be
 zero. A run that decided something has its own record in this folder,
 named in the last column.
@@ -26,4 +29,8 @@ route-5    cc8d5b5  global route   -0.558   -        -        0 (1311)   -     2
 route-6    none     ECO            0.324    0.000    0.080    0 (1311)   0     2.581, 59.4% 3, 0, 0      route-strips
 route-7    none     ECO            0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 3, 0, 0      route-strips
 route-8    2fa07fb  ECO            0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 3, 0, 0      route-strips
+place-2    d11dcac  placement      0.894    0.000    -0.288   -          -     2.581, 56.0% -            -
+sign-1     3a8f5b7  sign-off       0.852    0.000    0.048    -          0     2.306, 70.1% 42, 0, 0     signoff-first
+sign-2     da41090  sign-off       0.324    0.000    0.080    -          0     2.581, 59.4% 3, 0, 0      signoff-clean
+sign-3     0032220  sign-off       0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 0, 0, 0      signoff-final
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
