@@ -14,8 +14,18 @@ What is seen at the ports and registers, with the cycle timing that a
 testbench needs, is given in "Haro-FCM interface", and this document does
 not repeat it. Every derived figure here shows its derivation. Figures from
 the SRAMs come from the slow (1.08 V, 125 C) and fast (1.32 V, -55 C)
-Liberty files shipped with the macros. No figure in this document has been
-measured yet.
+Liberty files shipped with the macros. A measured figure names the run or
+commit that made it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 94f257a, the last change to ``rtl/``. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. At freeze every testbench run passes on the RTL
+and on both netlists, the runs cover 99.3% of the RTL's lines and branches,
+and they catch 30 of 30 mutants over all modules and 17 of 20 in control
+logic (run signoff-final at commit 0032220, which gave SIGNOFF PASS).
 
 Level and names
 ---------------
@@ -429,7 +439,11 @@ then (616,871 + 828,957) / 0.56 = 2,581,836 um², and a 3:2 outline of that
 area is 1,967.9 x 1,311.9 um. Rounded to whole sites (0.48 um) and rows
 (3.78 um) it is 4,100 sites by 347 rows, 1,968.00 x 1,311.66 um, which
 gives 56.0%. The die adds the margin of the floorplan settings on each
-side.
+side, 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and
+south, for a die of 1,988.16 x 1,334.34 um. The frozen RTL, with its
+six-level loop stack, holds 633,117 um² of scan-netlist cells, which is
+56.6% of this core (floorplan check of run signoff-final). That lies within
+the check's one point, so the outline stands as derived.
 
 Macros stay in R0 or MX, so that their Metal4 supply pins stay vertical,
 and every pin edge faces logic. Any two macros are at least 10 um apart,
