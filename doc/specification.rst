@@ -17,16 +17,6 @@ the SRAMs come from the slow (1.08 V, 125 C) and fast (1.32 V, -55 C)
 Liberty files shipped with the macros. A measured figure names the run or
 commit that made it.
 
-RTL freeze
-----------
-
-The RTL is frozen at commit 94f257a, the last change to ``rtl/``. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. At freeze every testbench run passes on the RTL
-and on both netlists, the runs cover 99.3% of the RTL's lines and branches,
-and they catch 30 of 30 mutants over all modules and 17 of 20 in control
-logic (run signoff-final at commit 0032220, which gave SIGNOFF PASS).
-
 Level and names
 ---------------
 
@@ -658,3 +648,13 @@ stream, and prints ``FIGURE vectors_per_cycle`` (vectors issued at
 ``pch_``), ``FIGURE compares_per_cycle``, ``FIGURE records_per_cycle`` and
 ``FIGURE bitmap_updates_per_cycle``. Each is its count divided by the
 cycles from the first event to the last, and each must be 1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 94f257a, the last change to ``rtl/``. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. At freeze every testbench run passes on the RTL
+and on both netlists, the runs cover 99.3% of the RTL's lines and branches,
+and they catch 30 of 30 mutants over all modules and 17 of 20 in control
+logic (run signoff-final at commit 0032220, which gave SIGNOFF PASS).
