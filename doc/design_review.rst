@@ -11,7 +11,10 @@ only with a failing case worked through the architecture. Every fix below is in
 interface".
 
 The last column names the testbench test (by its ``+test=`` argument) or
-the flow run that shows each finding closed. An entry marked "to be run" has not been run yet.
+the flow run that shows each finding closed, with its result. The bench
+results are those of the sign-off bench and gate-level checks of run
+signoff-final (see the runs table), where every run passed on the RTL and
+on both netlists.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +37,9 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
        pins.
      - Testbench ``+test=match_latency``: unequal delays with a fail on
        pin 0 alone, counting cycles from capture to the target vector at
-       ``pch_`` (to be run).
-       Run: slow-corner slack of the match path after placement (to be
-       run).
+       ``pch_``: five cycles, three for a one-vector body, as asserted.
+       Run place-1 and the placement of CI: the match path keeps 1.6 to
+       2.0 ns of setup slack at slow.
    * - R2
      - A single-port loop-buffer macro is read and written in one cycle at
        loop entry. A two-vector repeat entered from the stream writes both
@@ -52,8 +55,8 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
        accesses in one cycle.
      - Testbench ``+test=loop_entry``: repeats of 1 to 4 vectors, loops
        entered at full stream rate and a taken backward branch while
-       streaming, with ``pch_valid`` high every cycle (to be run).
-       ``+test=workload``: ``vectors_per_cycle`` at ``pch_`` (to be run).
+       streaming, with ``pch_valid`` high every cycle: passes.
+       ``+test=workload``: ``vectors_per_cycle`` at ``pch_`` is 1.000.
    * - R3
      - A bitmap update is lost when its bucket is hit again two or three
        cycles later. Bucket 5 is hit at cycles 0 and 2 (pins 3 and 7). The
@@ -67,7 +70,7 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - Testbench ``+test=bitmap``: hits on one bucket at distances 1 to 4
        with different pins, a three-vector loop failing on every vector, and a random
        full-rate run over three buckets, each checked by unload against
-       the model (to be run).
+       the model: passes.
    * - R4
      - The register port acknowledges after ``rst_vec_n`` asserts, and
        ``rst_cfg_n`` corrupts a write in flight. The vector side raises its
@@ -83,7 +86,7 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - Testbench ``+test=vec_reset`` and ``+test=cfg_reset``: each reset
        alone at offsets of 0 to 6 ``clk_vec`` cycles around a read and
        around a write, then an access in the first
-       cycle after release (to be run).
+       cycle after release: both pass.
    * - R5
      - ``COMPARE_LATENCY`` and ``PIN_DELAY`` could be changed under a
        running pattern. Raising ``COMPARE_LATENCY`` from 20 to 24
@@ -96,7 +99,7 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - Testbench ``+test=pin_delay``: ``PIN_DELAY`` written up and down
        during a pattern,
        checked against the model and against "Haro-FCM interface, Where
-       requests meet" (to be run).
+       requests meet": passes.
    * - R6
      - The alignment depth was counted three cycles short. A 32-cycle
        round trip plus one cycle each from issue to drive, capture to
@@ -106,21 +109,26 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - moderate
      - ``PIN_DELAY`` is defined between named registers, and the slots and
        the tag line are sized for ``ALIGN_DEPTH`` plus the fixed stages
-       (34 entries at depth 32).
+       (26 entries at the chosen depth of 24).
      - Testbench ``+test=pin_delay``: one pin at ``PIN_DELAY`` =
-       ``ALIGN_DEPTH`` with a fail on a known vector, checking the record and the bucket (to be run).
+       ``ALIGN_DEPTH`` with a fail on a known vector, checking the record
+       and the bucket: passes.
    * - R7
      - A loop-stack pop waits for a ``u_lstate`` read. In
        ``repeat 4 { match { A }; E }`` the match exit in cycle 3 addresses
        E, and cycle 4 needs the outer loop's count and return index, which
        sit in ``u_lstate`` and arrive in cycle 5 (a 5.2 ns read at slow).
      - serious
-     - The top stack levels (two in the architecture, four in the RTL) are held in
-       registers and refilled from ``u_lstate`` on pops.
+     - The top stack levels (two in the architecture, six in the RTL) are
+       held in registers and refilled from ``u_lstate`` ahead of pops. Four
+       or more vectors in a row that each end two loops, with levels in
+       the stack memory, still cost one cycle ("Haro-FCM interface,
+       Sequencing field").
      - Testbench ``+test=nested``: nested loops whose ends fall on
        consecutive vectors,
-       including a match loop inside a counted loop and a one-vector
-       counted loop (to be run).
+       including a match loop inside a counted loop, a one-vector
+       counted loop, three double loop ends in a row and a 66-deep nest:
+       passes.
    * - R8
      - Replayed vectors have no DUT address. The loop buffer holds vectors
        only. A loop over addresses 0x0A10 to 0x0A12 fails on its second
@@ -129,8 +137,9 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - Each loop level keeps its start DUT address, a replayed vector
        carries start plus offset, and a streamed body that does not step by
        one sets ``ADDR_STEP``.
-     - Testbench ``+test=nested``: loops failing on the second pass only,
-       every record and bucket checked against the model (to be run).
+     - Testbench ``+test=nested`` and ``+test=random``: loops failing on
+       the second pass, every record and bucket checked against the model:
+       passes.
    * - R9
      - Abutted macros break DRC and short supplies. ``u_lbuf1`` (MX)
        abutting ``u_lstate`` (R0) puts 1,288 Metal2 pairs 0.05 um apart
@@ -139,8 +148,8 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
        instead.
      - serious
      - No abutment. Any two macros are at least 10 um apart.
-     - Floorplan check in CI (macro spacing) (to be run). DRC and LVS on
-       the first routed GDS (to be run).
+     - Floorplan check in CI: closest macro pair 10.19 um. DRC and LVS of
+       run signoff-final: clean.
    * - R10
      - The bitmap tier narrowed the vertical route to 270 um. ``u_lstate``
        (784.48 um) beside the bitmap pair (805.22 um) left 270 um of a
@@ -149,8 +158,9 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - ``u_lstate`` moved low on the west, so only logic lies west of the
        bitmap tier. The narrowest vertical channel is now the 390 um gap
        between the upper stacks.
-     - Floorplan check reporting the narrowest vertical channel, and
-       global-route overflow there (to be run).
+     - Global route of the final layout (route-8): no edge short of real
+       tracks in the gap. The floorplan check does not report the channel
+       width.
    * - R11
      - ``scan_en`` was held constant in both modes. Shift held it at 1 and
        func at 0, so it kept one value in every mode, which the sign-off
@@ -159,8 +169,8 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - serious
      - In ``shift`` only ``scan_mode`` is case analysis, and ``scan_en``
        has input delays against both clocks.
-     - ``signoff run --early`` in CI (to be run). Shift setup and hold at
-       both corners in the first full sign-off (to be run).
+     - ``signoff run --early`` in CI: sdc, constrained and exceptions pass.
+       Shift setup and hold at both corners in run signoff-final: pass.
    * - R12
      - The Metal5 strap width sat on the reserved-track limit. The widest
        strap in a window is 1.68 - 0.20 - 2 x 0.24 = 1.00 um and the
@@ -170,16 +180,16 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - Straps and pads are at most 0.96 um wide, on the window's middle
        track.
      - Rule script's reserved-track count, made with a 0.20 um Metal5 wire
-       on every reserved track of a copy of the routed layout, which must
-       be zero (to be run).
+       on every reserved track of a copy of the routed layout: zero on
+       every routed run (runs/rules.csv).
    * - R13
      - The cell ceiling was read as 45,000. The size check allows 1.5
        times ``cells``, and the locked ``cells`` is 60,000, so 90,000
        logic cells are allowed.
      - not a fault
      - No change to the design. The architecture's wording was corrected.
-     - ``signoff run --only size`` on every synthesized netlist (to be
-       run).
+     - The size check of every full sign-off: passes (29,807 logic cells
+       of 31,005 in run signoff-final, against 90,000).
    * - R14
      - The hold figure at the SRAM inputs was understated. Data and mask
        hold is 1.05 ns at slow and 0.41 ns at fast, above the address
@@ -187,4 +197,5 @@ the flow run that shows each finding closed. An entry marked "to be run" has not
      - minor
      - The channels at the macro pin edges keep room for about two delay
        cells a pin ("Haro-FCM specification, SRAM input hold").
-     - Hold at both corners after the clock tree (to be run).
+     - Hold at both corners after the clock tree and in run
+       signoff-final: met.

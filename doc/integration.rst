@@ -13,12 +13,10 @@ specification".
 Outline
 -------
 
-The outline is fixed at RTL freeze from the measured cell area at 56%
-utilization. The planning core is about 1,860 x 1,240 um, a 3:2 landscape
-rectangle, and the final size is the one in the LEF abstract. The cell
-area is likely to come out above the planning figure ("Haro-FCM
-specification, Floorplan" estimates a core of about 1,960 x 1,310 um), so
-until then the chip floorplan should reserve about 2.0 x 1.35 mm.
+The outline was fixed at RTL freeze from the measured cell area at 56%
+utilization ("Haro-FCM specification, Floorplan"). The core is
+1,968.00 x 1,311.66 um and the die 1,988.16 x 1,334.34 um, with the origin
+at the die's south-west corner. The LEF abstract gives the same size.
 
 Ports and edges
 ---------------
@@ -92,8 +90,8 @@ The ``clk_vec`` tree inside the block has an insertion delay of at most
 Liberty view once the block is routed. The chip must balance its own tree
 so that the formatters' clock edge and the block's mean register arrival
 coincide, which in practice means the block's ``clk_vec`` pin is fed about
-one insertion delay earlier than the formatters. No figure has been
-measured yet.
+one insertion delay earlier than the formatters. The measured figures of
+the routed block are in the README's table of results.
 
 Resets
 ~~~~~~
