@@ -8,7 +8,10 @@ under mask, and logs the fails as count-plus-address records and as a
 1,024-bucket bitmap with a fail counter per pin. It runs at 115 MHz at the
 slow corner, with about 30,000 standard cells and seven SRAM macros.
 
-![Haro-FCM layout](doc/layout.png)
+![Haro-FCM routed layout](doc/layout.png)
+
+The picture is the routed layout of run signoff-final (commit 0032220),
+drawn by `scripts/layout_image.tcl` from the final DEF.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
@@ -17,38 +20,58 @@ notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-No run has measured any of these yet. Each figure will name the run and
-commit that made it.
+Every figure comes from run signoff-final, a `make signoff` from a clean
+checkout of commit 0032220 (record in `runs/signoff-final.rst`, figures in
+`runs/signoff.csv`), unless the row says otherwise.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| `clk_vec` setup slack at 8.70 ns, slow corner, every mode | ≥ 0 ns | not measured yet | | |
-| hold slack, fast corner, every mode | ≥ 0 ns | not measured yet | | |
-| `clk_cfg` setup slack at 20 ns | ≥ 0 ns | not measured yet | | |
-| `clk_vec` insertion delay | ≤ 2.7 ns | not measured yet | | |
-| `clk_vec` skew | ≤ 0.6 ns | not measured yet | | |
-| utilization on the outline fixed at RTL freeze | 56% | not measured yet | | |
-| static IR drop on each rail | ≤ 3% | not measured yet | | |
-| manufacturability rule violations (trunks, padding, reserved tracks) | 0, 0, 0 | not measured yet | | |
-| DRC and LVS on the GDS | clean | not measured yet | | |
-| synthesized cells | about 30,000, at most 90,000 | not measured yet | | |
-| vectors, compares, records and bitmap updates per cycle | 1 each | not measured yet | | |
-| cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | not measured yet | | |
+| target | specification | measured |
+|---|---|---|
+| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 0.644 ns |
+| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.095 ns |
+| hold slack, fast corner, every mode | ≥ 0 ns | 0.085 ns |
+| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.602 / 0.707 ns (own script) |
+| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.199 / 0.140 ns (own script) |
+| utilization, scan-netlist cells and macros over the core | 56% | 56.6% on the 1,968.00 x 1,311.66 um core |
+| static IR drop on each rail | ≤ 3% | 0.111% (1.33 mV) |
+| manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 |
+| DRC (main and extra rules) and LVS | clean | clean |
+| logic cells | about 30,000, at most 90,000 | 29,807 (31,005 with buffers and ties) |
+| vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`) |
+| cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 5, or 3 for a one-vector body (`+test=match_latency`) |
+| lines and branches covered | 90% | 99.3%, 99.3% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 |
 
 ## Status
 
-Closed: the interface and the specification, and the design review, whose
-fourteen findings are each fixed in the specification or answered there.
+Signed off: run signoff-final gave SIGNOFF PASS, and every own check of
+`make signoff` passed (scan shift through all eight chains, the four-state
+reset check, clock insertion and skew, the rule counts, the floorplan and
+scan check). The RTL is frozen at commit 94f257a, and the outline was fixed
+at freeze (see "Haro-FCM specification, Floorplan" and "RTL freeze").
 
-Open: every target above. The design is not signed off.
+Open, and listed with their reasons in "Haro-FCM specification" and the
+run records:
+
+- Four or more vectors in a row that each end two loops, with loops
+  waiting in the stack memory, cost one cycle without a vector at `pch_`.
+- Three control mutants survive: two in the high halves of the 24-bit fail
+  counters, which no short run reaches, and one in pin 15's slot epoch,
+  which random runs show no effect of but no proof covers.
+- A `CLEAR` written while a loop body is still arriving on the stream holds
+  the stream and waits for reset ("Haro-FCM interface, Registers").
+- The loop-buffer read registers of `u_lbuf1` sit south of the macro while
+  its pins face north, so its DOUT bits detour round the strip. Timing
+  meets with 0.64 ns to spare, and the placement was left as it is.
 
 ## Building and testing
 
-`make ci` runs what continuous integration runs: the testbench through the
-sign-off command, synthesis, the flow through global placement, the
-equivalence check of the placed netlist, the early sign-off checks and the
-floorplan check. `make signoff` rebuilds from a clean checkout to GDS and
-runs the whole sign-off, outside CI.
+`make ci` runs what continuous integration runs: the testbench with
+coverage and mutants through the sign-off command, synthesis, the flow
+through placement, the equivalence check of the placed netlist, the early
+sign-off checks and the floorplan and scan check. `make signoff` rebuilds
+from a clean checkout to GDS and the hand-off views (LEF, Liberty per
+corner, netlist, SPEF, SDC) and runs the whole sign-off and the project's
+own checks, outside CI.
 
 Required tools:
 
@@ -56,4 +79,5 @@ Required tools:
 - the synthesis, layout, simulation and equivalence tools, whose versions
   and use by step are listed in [tools/README.rst](tools/README.rst)
 - the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow platform in
-  `$FLOW_HOME`, used where they are installed.
+  `$FLOW_HOME`, used where they are installed, with OpenROAD and KLayout
+  for pictures and the GDS merge
