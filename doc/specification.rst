@@ -156,7 +156,7 @@ single-port macro never sees two accesses in one cycle. A one-vector repeat
 holds the issue register.
 
 The top six levels of the loop stack (count, return index and start DUT
-address) are held in registers, where the plan had two. ``u_lstate`` keeps
+address) are held in registers, where the architecture had two. ``u_lstate`` keeps
 the levels below them and refills the register levels one read a cycle,
 issued as soon as the loop ends that the next fetch may take would leave
 room, so no branch decision and no single loop end waits for an SRAM read.

@@ -86,7 +86,7 @@ registers on each ``clk_vec`` chain, 71 on ``clk_cfg``), the scan_en tree
     check_floorplan: utilization: FAIL (66.9%: cells 712983 um2, macros 828957 um2, core 1860 x 1240 um)
 
 The scan flops alone take 465,000 um2 (7,327 at 63.5 um2), two thirds of
-the cell area, where the plan counted 0.46 mm2 for all cells. At 56% the
+the cell area, where the architecture counted 0.46 mm2 for all cells. At 56% the
 core needs 2.75 mm2, about 2,030 x 1,355 um, unless the register count
 comes down. After repair the placed cells reach 68.7%. ``scripts/scan_shift``
 shifted 3,000 random bits through every chain of the placed netlist from a

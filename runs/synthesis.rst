@@ -53,13 +53,13 @@ cell counts include the seven SRAM macros, and the cell area leaves their
      - 0.690
      - 0.03
 
-Depth 24 comes nearest the planned 30,000 cells, so we have asked for the
-top's default to move from 32 to 24. The block then absorbs a pin round
+Depth 24 comes nearest the planned 30,000 cells, so the top's default
+moved from 32 to 24 at commit 7266b4f. The block then absorbs a pin round
 trip of up to 24 cycles (209 ns) in place of 278 ns, which is inside the
 range the architects accept. The size check allows 90,000 logic cells and
 passed at depth 32 (``signoff run --only size``, 34,959 cells counted).
 
-Note that the cell area is larger than the plan's 0.46 mm². At depth 32 the
+Note that the cell area is larger than the architecture's 0.46 mm². At depth 32 the
 placed design held 0.713 mm² of cells after the scan swap and the scan
 enable tree, and the floorplan check read 66.8% on the 1,860 x 1,240 um
 core against the 56% target. Depth 24 brings the synthesized area down by
