@@ -2,40 +2,22 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-set threads 4
-if {[info exists ::env(NUM_CORES)]} {
-  set threads $::env(NUM_CORES)
-}
-set route_threads 8
-if {[info exists ::env(ROUTE_CORES)]} {
-  set route_threads $::env(ROUTE_CORES)
-}
+set threads [setting NUM_CORES 4]
+set route_threads [setting ROUTE_CORES 8]
 set_thread_count $threads
 
-set sdc_file $ROOT_DIR/constraints/haro_fcm_func.sdc
-if {[info exists ::env(SDC_FILE)]} {
-  set sdc_file $::env(SDC_FILE)
-}
-set final_dir $ROOT_DIR/build/final
-if {[info exists ::env(FINAL_DIR)]} {
-  set final_dir $::env(FINAL_DIR)
-}
+set sdc_file [setting SDC_FILE $ROOT_DIR/constraints/haro_fcm_func.sdc]
+set final_dir [setting FINAL_DIR $ROOT_DIR/build/final]
 set reports_dir $RESULTS_DIR/reports
 file mkdir $reports_dir
 
 # Corners and the finished layout
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-  read_liberty -corner slow $lib
-}
-foreach lib $FAST_LIB_FILES {
-  read_liberty -corner fast $lib
-}
+read_corners
 read_db $RESULTS_DIR/5_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $PLATFORM_DIR/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $DONT_USE_CELLS
 
 source $FLOW_DIR/rules.tcl
 rules_padding
@@ -135,13 +117,7 @@ write_db $RESULTS_DIR/6_eco.odb
 write_def $final_dir/$DESIGN_NAME.def
 write_verilog -remove_cells $fill_cells $final_dir/$DESIGN_NAME.v
 
-set merge_args [list --def $final_dir/$DESIGN_NAME.def --top $DESIGN_NAME \
-  --map $PLATFORM_DIR/sg13g2.map --out $final_dir/$DESIGN_NAME.gds \
-  --lef $TECH_LEF --lef $SC_LEF --gds $KIT_REF/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach master $SRAM_MASTERS {
-  lappend merge_args --lef $KIT_REF/sg13g2_sram/lef/$master.lef --gds $KIT_REF/sg13g2_sram/gds/$master.gds
-}
-puts [exec $::env(PYTHON_EXE) $ROOT_DIR/scripts/gds_merge.py {*}$merge_args 2>@1]
+write_final_gds $final_dir
 
 extract_routed
 set after [open_items after]

@@ -2,10 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-set final_dir $ROOT_DIR/build/final
-if {[info exists ::env(FINAL_DIR)]} {
-  set final_dir $::env(FINAL_DIR)
-}
+set final_dir [setting FINAL_DIR $ROOT_DIR/build/final]
 file mkdir $final_dir
 
 read_db $RESULTS_DIR/4_route.odb
@@ -24,11 +21,5 @@ write_def $final_dir/$DESIGN_NAME.def
 write_verilog -remove_cells $fill_cells $final_dir/$DESIGN_NAME.v
 
 # GDS from the kit's own cell and SRAM layouts
-set merge_args [list --def $final_dir/$DESIGN_NAME.def --top $DESIGN_NAME \
-  --map $PLATFORM_DIR/sg13g2.map --out $final_dir/$DESIGN_NAME.gds \
-  --lef $TECH_LEF --lef $SC_LEF --gds $KIT_REF/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach master $SRAM_MASTERS {
-  lappend merge_args --lef $KIT_REF/sg13g2_sram/lef/$master.lef --gds $KIT_REF/sg13g2_sram/gds/$master.gds
-}
-puts [exec $::env(PYTHON_EXE) $ROOT_DIR/scripts/gds_merge.py {*}$merge_args 2>@1]
+write_final_gds $final_dir
 puts "finish: $final_dir/$DESIGN_NAME.def, .v and .gds written"

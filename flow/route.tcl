@@ -2,36 +2,21 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-set threads 4
-if {[info exists ::env(NUM_CORES)]} {
-  set threads $::env(NUM_CORES)
-}
-set route_threads 8
-if {[info exists ::env(ROUTE_CORES)]} {
-  set route_threads $::env(ROUTE_CORES)
-}
+set threads [setting NUM_CORES 4]
+set route_threads [setting ROUTE_CORES 8]
 set_thread_count $threads
 
-set sdc_file $ROOT_DIR/constraints/haro_fcm_func.sdc
-if {[info exists ::env(SDC_FILE)]} {
-  set sdc_file $::env(SDC_FILE)
-}
+set sdc_file [setting SDC_FILE $ROOT_DIR/constraints/haro_fcm_func.sdc]
 set reports_dir $RESULTS_DIR/reports
 file mkdir $reports_dir
 
 # Corners and clock tree
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-  read_liberty -corner slow $lib
-}
-foreach lib $FAST_LIB_FILES {
-  read_liberty -corner fast $lib
-}
+read_corners
 read_db $RESULTS_DIR/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $PLATFORM_DIR/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $DONT_USE_CELLS
 
 source $FLOW_DIR/rules.tcl
 rules_padding

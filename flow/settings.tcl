@@ -78,3 +78,35 @@ set TOP_STRIPE_WIDTH 2.2
 set TOP_STRIPE_PITCH 75.6
 set TOP_STRIPE_OFFSET 18.9
 set MACRO_STRAP_WINDOWS 8
+
+# shared by the stages
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::SLOW_LIB_FILES {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+  }
+}
+
+# GDS from the kit's own cell and SRAM layouts
+proc write_final_gds {final_dir} {
+  set kit $::KIT_REF
+  set merge_args [list --def $final_dir/$::DESIGN_NAME.def --top $::DESIGN_NAME \
+    --map $::PLATFORM_DIR/sg13g2.map --out $final_dir/$::DESIGN_NAME.gds \
+    --lef $::TECH_LEF --lef $::SC_LEF --gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+  foreach master $::SRAM_MASTERS {
+    lappend merge_args --lef $kit/sg13g2_sram/lef/$master.lef --gds $kit/sg13g2_sram/gds/$master.gds
+  }
+  puts [exec $::env(PYTHON_EXE) $::ROOT_DIR/scripts/gds_merge.py {*}$merge_args 2>@1]
+}
