@@ -88,3 +88,12 @@ writes the epoch of a slot that is marked invalid at the same edge, and
 random runs showed no difference at the ports, but no proof was made. Four
 or more vectors in a row that each end two loops, with loops waiting in the
 stack memory, still cost one cycle at ``pch_``, as the interface states.
+
+Flow scripts after the sign-off
+-------------------------------
+
+Commit d434c2e moved the stages' setting lookups, corner loading, don't-use
+list and GDS merge into procedures of the flow settings. ``make signoff``
+in a clean clone of that commit rebuilt a final DEF byte for byte equal to
+the one signed off here (the GDS differs in its header's time stamp), so
+the figures above stand for it.
