@@ -2,3 +2,4 @@ run,commit,layout,clock_trunks,padding,reserved_tracks
 signoff-first,3a8f5b7,build/final/haro_fcm.def,42,0,0
 signoff-second,da41090,build/final/haro_fcm.def,3,0,0
 signoff-final,0032220,build/final/haro_fcm.def,0,0,0
+signoff-refactor,d434c2e,build/final/haro_fcm.def,0,0,0

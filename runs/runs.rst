@@ -33,4 +33,5 @@ place-2    d11dcac  placement      0.894    0.000    -0.288   -          -     2
 sign-1     3a8f5b7  sign-off       0.852    0.000    0.048    -          0     2.306, 70.1% 42, 0, 0     signoff-first
 sign-2     da41090  sign-off       0.324    0.000    0.080    -          0     2.581, 59.4% 3, 0, 0      signoff-clean
 sign-3     0032220  sign-off       0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 0, 0, 0      signoff-final
+sign-4     d434c2e  sign-off       0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 0, 0, 0      signoff-final
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

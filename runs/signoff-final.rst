@@ -95,5 +95,6 @@ Flow scripts after the sign-off
 Commit d434c2e moved the stages' setting lookups, corner loading, don't-use
 list and GDS merge into procedures of the flow settings. ``make signoff``
 in a clean clone of that commit rebuilt a final DEF byte for byte equal to
-the one signed off here (the GDS differs in its header's time stamp), so
-the figures above stand for it.
+the one signed off here (the GDS differs in its header's time stamp). The
+whole sign-off of that build (sign-4 in the runs table) again gave SIGNOFF
+PASS with the same 18 recorded figures, and every own check passed.
