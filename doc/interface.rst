@@ -227,8 +227,8 @@ Loop behaviour:
   if the fail flag is set, up to ``LOOP_COUNT[k]`` + 1 passes, else it goes
   on after the body. The flag collects the decisions from the cycle of the
   jump-back fetch to the end-of-pass decision, so a body shorter than
-  ``PIN_DELAY`` + 5 vectors never sees its own compares in time and runs
-  once.
+  L + 6 vectors (L of its first compared vector, see "Match decision")
+  never sees its own decisions in time and runs once.
 
 Register values are read when the loop's first vector enters the
 sequencer, so a later write affects only later loops.
@@ -243,6 +243,10 @@ start address of a loop is the address of its first vector, itself
 rebuilt when that vector was replayed. When a vector in the first pass of a
 loop body arrives with a ``vec_addr`` other than the start address plus its
 distance, ``ADDR_STEP`` is set, and the replays use the rebuilt addresses.
+
+A vector is replayed only inside an open loop, whose start address is
+kept with the loop. The sequencing field has no jump or call to another
+index, so no vector is reached from outside the loop that holds it.
 
 Issue and compare timing
 ------------------------
@@ -268,16 +272,30 @@ Reads return the value written, clamped to 1 to ``ALIGN_DEPTH``.
 Match decision
 --------------
 
-The decision looks at one registered compare for each pin in each cycle.
-In cycle c the compare of pin p belongs to the vector seen at ``pch_`` in
-cycle c - ``PIN_DELAY[p]`` - 1. A compare is watched when its vector was
-fetched inside the body of the innermost open ``MATCH`` or ``BRANCH`` loop,
-in the pass that the loop is in now or an earlier one, and the loop is
-still open.
+The sequencer decides on whole vectors. The compared pins of a vector are
+those with mask 0 and at least one expected level set, which are the pins
+on which it can fail. Its decision delay L is the largest ``PIN_DELAY``
+among its compared pins. A vector seen at ``pch_`` in cycle n with at
+least one compared pin is decided in cycle n + L + 2, once the compare of
+its slowest compared pin has been registered and collected with the
+others. It passes when none of its compared pins fails, and fails
+otherwise. A vector without a compared pin is never decided, and a masked
+pin, or one with both expected levels 0, takes no part.
 
-- match(c) is true when at least one pin has a watched compare in cycle c,
-  and no watched compare in cycle c fails.
-- fail(c) is true when some watched compare in cycle c fails.
+A decision is watched when its vector was fetched inside the body of the
+innermost open ``MATCH`` or ``BRANCH`` loop, in the pass that the loop is
+in now or an earlier one, and the loop is still open in the cycle of the
+decision.
+
+- match(c) is true when some watched vector passes in cycle c.
+- fail(c) is true when some watched vector fails in cycle c.
+
+Several vectors can be decided in one cycle, when a later vector's
+compared pins are faster than an earlier one's. For example, with
+``PIN_DELAY`` 4 on pin 0 and 5 on pin 1, a vector V0 seen at ``pch_`` in
+cycle n that expects high on both pins is decided in cycle n + 7, and
+fails if either pin is low. A following V1 that masks both pins is
+never decided, so a match loop of V0 and V1 runs on while pin 1 stays low.
 
 The sequencer uses the decision of cycle c for the fetch at edge c + 1.
 
@@ -289,14 +307,14 @@ The sequencer uses the decision of cycle c for the fetch at edge c + 1.
 - ``BRANCH``: the fail flag is the OR of fail(c) over the cycles since the
   last clear, including the cycle of the end-of-pass fetch decision.
 
-Every pin counts in the decision, so a masked pin whose compare is watched
-takes part and passes. When the vector that a decision would fetch next is
-still on its way in the stream, the decision is taken again in each cycle
-until it arrives, and the matches and fails of the waiting cycles are kept
-(a kept match, or the branch fail flag).
+When the vector that a decision would fetch next is still on its way in
+the stream, the decision is taken again in each cycle until it arrives,
+and the matches and fails of the waiting cycles are kept (a kept match,
+or the branch fail flag).
 
-So from the sampling edge of a captured pin state to the first vector of a
-taken exit at ``pch_`` there are five cycles (three for a one-vector body).
+So from the sampling edge of the slowest compared pin of the deciding
+vector to the first vector of a taken exit at ``pch_`` there are six
+cycles (four for a one-vector body).
 
 Fail logging
 ------------
@@ -315,13 +333,23 @@ A result fails when any of its 16 fail bits is 1. Each failing result:
   ``(address >> BMAP_SHIFT) mod 1,024``;
 - joins the compactor.
 
-The compactor folds a run of consecutive failing results with the same DUT
-address and the same fail bits into one record. The run ends at the first
-result that differs or passes, at a cycle without a result, or when the
-count reaches 65,535, and its record is then written to the record buffer.
-So a repeat or a one-vector loop that fails the same way every time gives
-one record, and a loop that fails on changing addresses gives one record a
-vector.
+The compactor keeps up to four open records, each a DUT address, fail
+bits and a count. A failing result whose address and fail bits equal
+those of an open record with a count below 65,535 adds one to that count.
+Any other failing result opens a new record with count 1, and when four
+are already open, the oldest of them is written to the record buffer in
+the same cycle to make room. In a cycle without a result, the oldest open
+record, if there is one, is written. A passing result changes nothing.
+Records are therefore written in the order in which they were opened, at
+most one a cycle, and the last ones leave within four cycles after the
+last result of a pattern.
+
+For example, a 100-vector loop run 1,000 times at full rate, whose
+vectors 10 and 60 fail the same way on every pass, gives two records with
+count 1,000. A repeat or a one-vector loop that fails the same way every
+time gives one record. A loop with more than four failing vectors, or one
+that fails on changing addresses or pins, gives one record a failing
+vector, because each new record pushes out the oldest.
 
 Fail record (``frec_data``):
 
@@ -341,9 +369,12 @@ Fail record (``frec_data``):
 
 The record buffer holds 512 records and drains them in order on ``frec_``.
 A record is ready to drain in the second cycle after it is written. When
-the buffer is full, a new record is dropped, ``RECORD_DROPS`` counts it and
-``RECORD_OVERFLOW`` is set. With ``frec_ready`` held at 1 the drain keeps
-up with one record a cycle.
+the buffer is full, a record to be written is dropped, ``RECORD_DROPS``
+counts it and ``RECORD_OVERFLOW`` is set. With ``frec_ready`` held at 1
+the drain keeps up with one record a cycle. The vectors are never held
+back for a full buffer, because a pause at ``pch_`` would change the DUT's
+timing, so a fail memory controller that stalls ``frec_`` for longer than
+the buffer lasts loses records, and only their number is kept.
 
 Registers
 ---------
@@ -421,7 +452,7 @@ acknowledged.
      - ``BITMAP[b]``
      - RO
      - 
-     - bits 15:0, bucket b = 0 to 1,023
+     - bits 15:0, bucket b = 0 to 1,023; bit 31 ``BUSY``
 
 ``IDLE`` is 1 when no vector is waiting or in flight, no loop is open, and
 the logging (results, bitmap updates, records still to be written) has
@@ -433,18 +464,28 @@ value is not specified.
 The record buffer counts a record as waiting until its transfer on
 ``frec_``, including the one offered on ``frec_data``, so
 ``RECORD_LEVEL`` reads 512 when the buffer is full and the 513th record is
-dropped. Out of reset and outside a clear, ``vec_ready`` is 1 whenever the
-input FIFO has room.
+dropped. Out of reset and outside a clear sweep, ``vec_ready`` is 1
+whenever the input FIFO has room.
 
-``CLEAR`` holds ``vec_ready`` low, waits for ``IDLE``, then writes zero to
-all 1,024 bitmap words and the 16 fail counters, with ``CLEARING`` set from
-the write until the sweep ends, and then lets ``vec_ready`` rise again. A
-``CLEAR`` written while ``CLEARING`` is 1 is ignored. The bitmap is not
-cleared by reset, so a pattern starts with a ``CLEAR``.
+A ``BITMAP[b]`` read needs a cycle in which the read port of the bucket's
+memory is free of bitmap updates. It takes the first such cycle within
+eight cycles of the request reaching the ``clk_vec`` side. If none comes,
+the read is acknowledged with ``BUSY`` set and bits 15:0 zero, and the
+bucket is not read. While no fails are being logged, every read is served
+with ``BUSY`` 0. So a read during a pattern that fails into one memory at
+full rate returns ``BUSY`` instead of holding the register port, and the
+host reads the bitmap again once ``IDLE`` is 1.
 
-Note that ``CLEAR`` belongs between patterns. Written while a loop body is
-still arriving on the stream, it holds the stream, the loop stays open, and
-the block waits until ``rst_vec_n``.
+``CLEAR`` waits, with the stream still open, for the first cycle in which
+``IDLE`` is 1, and at once if it already is. From that cycle on, the
+sequencer takes no vector from the input FIFO and ``vec_ready`` falls.
+Zero is written to all 1,024 bitmap words in 512 cycles and to the 16
+fail counters, and then the stream resumes. A vector that is accepted
+while ``vec_ready`` falls waits in the FIFO until the sweep ends.
+``CLEARING`` is 1 from the write until the sweep ends, and a ``CLEAR``
+written while ``CLEARING`` is 1 is ignored. A stream that never pauses
+keeps the block busy, so its ``CLEAR`` waits until the stream stops. The
+bitmap is not cleared by reset, so a pattern starts with a ``CLEAR``.
 
 Register handshake
 ------------------
@@ -473,13 +514,20 @@ Where requests meet
      - each update sees every earlier one, so the word is the OR of all
        fail bits logged to the bucket
    * - bitmap read (``BITMAP[b]``) while results are logged
-     - the order is free: the word read holds every update logged more
-       than ``COMPARE_LATENCY`` + 8 cycles before the request reached the
-       ``clk_vec`` side, and may hold later ones
+     - either ``BUSY``, as given under "Registers", or a word that holds
+       every update logged more than ``COMPARE_LATENCY`` + 8 cycles
+       before the request reached the ``clk_vec`` side, and may hold
+       later ones; an update never waits for a read
    * - ``CLEAR`` while a pattern runs
-     - the clear waits for ``IDLE``; the stream is held off meanwhile
+     - the clear waits, with the stream open, for the first cycle in
+       which ``IDLE`` is 1, and the stream is held off during the sweep
    * - ``FAIL_COUNT`` read while results are logged
-     - the order is free in the same way as a bitmap read
+     - the order is free: the value holds every fail logged more than
+       ``COMPARE_LATENCY`` + 8 cycles before the request reached the
+       ``clk_vec`` side, and may hold later ones
+   * - record buffer full while results are logged
+     - the vectors go on, and each record to be written is dropped and
+       counted until the drain makes room
    * - record write against drain
      - records leave in the order written; a record written at edge n is
        first offered on ``frec_`` in cycle n + 2 or later
