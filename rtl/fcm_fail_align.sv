@@ -1,8 +1,10 @@
-// Brings the 16 pin results of one vector together for logging. Each pin
-// writes its registered fail bit into a slot picked by the cycle in which
-// its vector was seen at pch_, and a tag ring holds that vector's valid
-// and DUT address. All slots of a vector are read with its tag after the
-// largest pin delay in use, so results leave in issue order, one a cycle.
+// Brings the 16 pin results of one vector together, for logging and for the
+// match decision. Each pin writes its registered fail bit into a slot picked
+// by the cycle in which its vector was seen at pch_, and a tag ring holds
+// that vector's valid, DUT address and decision state. All slots of a vector
+// are read with its tag after the largest pin delay in use, so results leave
+// in issue order, one a cycle, while each vector is decided as soon as its
+// slowest compared pin has written.
 module fcm_fail_align #(
   parameter int ALIGN_DEPTH = 24
 ) (
@@ -13,7 +15,12 @@ module fcm_fail_align #(
   input  logic [95:0] pin_delay,
 
   input  logic        iss_valid,
+  input  logic [15:0] iss_exp_lo,
+  input  logic [15:0] iss_exp_hi,
+  input  logic [15:0] iss_mask,
   input  logic [23:0] iss_addr,
+  input  logic        iss_watch,
+  input  logic        iss_epoch,
 
   input  logic [15:0] cmp_valid,
   input  logic [15:0] cmp_fail,
@@ -21,6 +28,10 @@ module fcm_fail_align #(
   output logic        res_valid,
   output logic [15:0] res_fail,
   output logic [23:0] res_addr,
+
+  // watched ring entries decided in this cycle, by epoch
+  output logic [1:0][ALIGN_DEPTH+1:0] decide_now,
+  output logic [ALIGN_DEPTH+1:0]      decide_fail,
 
   output logic [5:0]  compare_latency,
   output logic        idle
@@ -43,26 +54,54 @@ module fcm_fail_align #(
     return diff[PTR_W-1:0];
   endfunction
 
+  function automatic logic [5:0] larger(input logic [5:0] a, input logic [5:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Decision delay of the issued vector
+  // The largest delay among its compared pins, taken by groups of four in
+  // the issue cycle and finished in the tag cycle. Every delay in use is at
+  // least 1, so 0 marks a vector without a compared pin.
+  logic [15:0] compared;
+  logic [5:0]  compared_delay [16];
+  logic [5:0]  group_decide [4];
+
+  assign compared = {16{iss_valid}} & ~iss_mask & (iss_exp_lo | iss_exp_hi);
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      compared_delay[p] = compared[p] ? pin_delay[p*6 +: 6] : 6'd0;
+    end
+  end
+
   // Tag register in step with pch_
   logic        tag_valid;
   logic [23:0] tag_addr;
+  logic        tag_watch;
+  logic        tag_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= 1'b0;
       tag_addr <= '0;
+      tag_watch <= 1'b0;
+      tag_epoch <= 1'b0;
+      for (int g = 0; g < 4; g++) begin
+        group_decide[g] <= '0;
+      end
     end else begin
       tag_valid <= iss_valid;
       tag_addr <= iss_addr;
+      tag_watch <= iss_valid & iss_watch;
+      tag_epoch <= iss_epoch;
+      for (int g = 0; g < 4; g++) begin
+        group_decide[g] <= larger(larger(compared_delay[g*4], compared_delay[g*4+1]), larger(compared_delay[g*4+2], compared_delay[g*4+3]));
+      end
     end
   end
 
   // Largest delay in use, by groups of four pins. Delays change only while
   // idle, so the extra register costs nothing.
-  function automatic logic [5:0] larger(input logic [5:0] a, input logic [5:0] b);
-    return (a > b) ? a : b;
-  endfunction
-
   logic [5:0] group_max [4];
   logic [5:0] max_delay;
 
@@ -103,14 +142,39 @@ module fcm_fail_align #(
     end
   end
 
+  // Decision time
+  // A vector seen at pch_ in cycle n is decided in cycle n + L + 2, L its
+  // decision delay. Its entry keeps ring_clock(n) + L, and the one-hot for
+  // cycle c is taken in cycle c - 1 where ring_clock - 1 equals that. The
+  // counter wraps at 64 with no modulo on the tag path, which is enough for
+  // an entry that lives SLOTS cycles.
+  logic [5:0]       decide_delay;
+  logic [PTR_W-1:0] ring_clock;
+  logic [PTR_W-1:0] decide_at;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_clock <= '0;
+    end else begin
+      ring_clock <= ring_clock + 1'b1;
+    end
+  end
+
+  assign decide_delay = larger(larger(group_decide[0], group_decide[1]), larger(group_decide[2], group_decide[3]));
+  assign decide_at = ring_clock + decide_delay;
+
   // Tag ring, one clock gate per entry
   logic [SLOTS-1:0] ring_valid;
   logic [23:0]      ring_addr [SLOTS];
+  logic [SLOTS-1:0] ring_epoch;
+  logic [PTR_W-1:0] ring_decide [SLOTS];
 
   for (genvar i = 0; i < SLOTS; i++) begin : gen_tag
-    logic        entry_clk;
-    logic        entry_valid;
-    logic [23:0] entry_addr;
+    logic             entry_clk;
+    logic             entry_valid;
+    logic [23:0]      entry_addr;
+    logic             entry_epoch;
+    logic [PTR_W-1:0] entry_decide;
 
     fcm_clock_gate u_gate (
       .clk(clk),
@@ -123,14 +187,20 @@ module fcm_fail_align #(
       if (!rst_n) begin
         entry_valid <= 1'b0;
         entry_addr <= '0;
+        entry_epoch <= 1'b0;
+        entry_decide <= '0;
       end else begin
         entry_valid <= tag_valid;
         entry_addr <= tag_addr;
+        entry_epoch <= tag_epoch;
+        entry_decide <= decide_at;
       end
     end
 
     assign ring_valid[i] = entry_valid;
     assign ring_addr[i] = entry_addr;
+    assign ring_epoch[i] = entry_epoch;
+    assign ring_decide[i] = entry_decide;
   end
 
   // Pin fail slots
@@ -143,10 +213,84 @@ module fcm_fail_align #(
       end
     end else begin
       for (int p = 0; p < 16; p++) begin
-        if (cmp_valid[p]) begin
-          fail_slot[p][pin_slot[p]] <= cmp_fail[p];
+        for (int i = 0; i < SLOTS; i++) begin
+          if (cmp_valid[p] && pin_slot[p] == PTR_W'(i)) begin
+            fail_slot[p][i] <= cmp_fail[p];
+          end
         end
       end
+    end
+  end
+
+  // Epochs
+  // A new match loop drops the watch bits of the one before it. Two loops
+  // back then share one epoch value, so their decisions cannot mix.
+  logic last_epoch;
+  logic new_epoch;
+
+  assign new_epoch = iss_valid & iss_watch & (iss_epoch != last_epoch);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_epoch <= 1'b0;
+    end else if (iss_valid && iss_watch) begin
+      last_epoch <= iss_epoch;
+    end
+  end
+
+  // Vector decisions
+  // Each entry ORs the fail bits that its vector's pins write, from the tag
+  // write on. No pin writes an entry's slot before then, and pins that do
+  // not compare write 0, so in the decision cycle the OR is the vector's
+  // fail. The entry is watched only with a compared pin.
+  logic [PTR_W-1:0]      decide_clock;
+  logic [SLOTS-1:0]      fail_hit;
+  logic [SLOTS-1:0]      watched;
+  logic [SLOTS-1:0]      watched_next;
+  logic [SLOTS-1:0]      fail_next;
+  logic [1:0][SLOTS-1:0] decide_next;
+
+  assign decide_clock = ring_clock - 1'b1;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      fail_hit[i] = 1'b0;
+      for (int p = 0; p < 16; p++) begin
+        if (cmp_valid[p] && cmp_fail[p] && pin_slot[p] == PTR_W'(i)) begin
+          fail_hit[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // An entry is never decided in the cycle after its tag write, so that
+  // cycle's one-hot is left at 0. The entry still holds the vector before
+  // it when the one-hot is taken.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (cycle_slot == PTR_W'(i)) begin
+        watched_next[i] = tag_watch && decide_delay != 6'd0 && !(new_epoch && tag_epoch != iss_epoch);
+        fail_next[i] = 1'b0;
+        decide_next[0][i] = 1'b0;
+        decide_next[1][i] = 1'b0;
+      end else begin
+        watched_next[i] = watched[i] && !(new_epoch && ring_epoch[i] != iss_epoch);
+        fail_next[i] = decide_fail[i] | fail_hit[i];
+        decide_next[0][i] = watched_next[i] && ring_decide[i] == decide_clock && !ring_epoch[i];
+        decide_next[1][i] = watched_next[i] && ring_decide[i] == decide_clock && ring_epoch[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watched <= '0;
+      decide_fail <= '0;
+      decide_now <= '0;
+    end else begin
+      watched <= watched_next;
+      decide_fail <= fail_next;
+      decide_now <= decide_next;
     end
   end
 

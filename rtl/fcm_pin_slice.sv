@@ -18,8 +18,6 @@ module fcm_pin_slice #(
   input  logic       iss_exp_lo,
   input  logic       iss_exp_hi,
   input  logic       iss_mask,
-  input  logic       iss_watch,
-  input  logic       iss_epoch,
 
   // pin channel
   output logic       pch_exp_lo,
@@ -30,16 +28,12 @@ module fcm_pin_slice #(
 
   // registered compare
   output logic       cmp_valid,
-  output logic       cmp_fail,
-  output logic       cmp_watch,
-  output logic       cmp_epoch
+  output logic       cmp_fail
 );
 
   localparam int SLOT_BITS = $clog2(ALIGN_DEPTH);
 
   logic                   out_valid;
-  logic                   out_watch;
-  logic                   out_epoch;
   logic                   capture_lo;
   logic                   capture_hi;
   logic [SLOT_BITS-1:0]          write_slot;
@@ -48,26 +42,17 @@ module fcm_pin_slice #(
   logic [ALIGN_DEPTH-1:0] slot_valid;
   logic [ALIGN_DEPTH-1:0] slot_lo;
   logic [ALIGN_DEPTH-1:0] slot_hi;
-  logic [ALIGN_DEPTH-1:0] slot_watch;
-  logic [ALIGN_DEPTH-1:0] slot_epoch;
   logic                   line_clk;
-  logic                   last_epoch;
-  logic                   new_epoch;
-  logic [ALIGN_DEPTH-1:0] slot_stale;
 
   // output register, idle drives nothing and masks the pin
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_watch <= 1'b0;
-      out_epoch <= 1'b0;
       pch_exp_lo <= 1'b0;
       pch_exp_hi <= 1'b0;
       pch_mask <= 1'b1;
     end else begin
       out_valid <= iss_valid;
-      out_watch <= iss_valid & iss_watch;
-      out_epoch <= iss_epoch;
       pch_exp_lo <= iss_valid & iss_exp_lo;
       pch_exp_hi <= iss_valid & iss_exp_hi;
       pch_mask <= !iss_valid | iss_mask;
@@ -84,20 +69,6 @@ module fcm_pin_slice #(
       capture_hi <= pch_cmp_hi;
     end
   end
-
-  // A new match loop drops the watch bits of the one before it. Two loops
-  // back then share one epoch value, so their compares cannot mix.
-  assign new_epoch = iss_valid & iss_watch & (iss_epoch != last_epoch);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_epoch <= 1'b0;
-    end else if (iss_valid && iss_watch) begin
-      last_epoch <= iss_epoch;
-    end
-  end
-
-  assign slot_stale = {ALIGN_DEPTH{new_epoch}} & (slot_epoch ^ {ALIGN_DEPTH{iss_epoch}});
 
   // line pointers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,10 +93,9 @@ module fcm_pin_slice #(
   end
 
   // The expectation slots are clocked only in cycles that carry a vector
-  // or drop an epoch.
   fcm_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (out_valid | new_epoch),
+    .enable      (out_valid),
     .test_enable (test_enable),
     .gated_clk   (line_clk)
   );
@@ -134,14 +104,6 @@ module fcm_pin_slice #(
     if (out_valid) begin
       slot_lo[write_slot] <= pch_exp_lo & !pch_mask;
       slot_hi[write_slot] <= pch_exp_hi & !pch_mask;
-      slot_epoch[write_slot] <= out_epoch;
-    end
-    for (int j = 0; j < ALIGN_DEPTH; j++) begin
-      if (out_valid && write_slot == SLOT_BITS'(j)) begin
-        slot_watch[j] <= out_watch & !(new_epoch & (out_epoch != iss_epoch));
-      end else if (slot_stale[j]) begin
-        slot_watch[j] <= 1'b0;
-      end
     end
   end
 
@@ -150,13 +112,9 @@ module fcm_pin_slice #(
     if (!rst_n) begin
       cmp_valid <= 1'b0;
       cmp_fail <= 1'b0;
-      cmp_watch <= 1'b0;
-      cmp_epoch <= 1'b0;
     end else begin
       cmp_valid <= slot_valid[read_slot];
       cmp_fail <= slot_valid[read_slot] & ((slot_lo[read_slot] & !capture_lo) | (slot_hi[read_slot] & !capture_hi));
-      cmp_watch <= slot_valid[read_slot] & slot_watch[read_slot] & !slot_stale[read_slot];
-      cmp_epoch <= slot_epoch[read_slot];
     end
   end
 

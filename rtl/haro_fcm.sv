@@ -208,8 +208,6 @@ module haro_fcm #(
   // Pin slices
   logic [15:0] cmp_valid;
   logic [15:0] cmp_fail;
-  logic [15:0] cmp_watch;
-  logic [15:0] cmp_epoch;
 
   for (genvar p = 0; p < 16; p++) begin : gen_pin
     fcm_pin_slice #(
@@ -223,37 +221,24 @@ module haro_fcm #(
       .iss_exp_lo(iss_exp_lo[p]),
       .iss_exp_hi(iss_exp_hi[p]),
       .iss_mask(iss_mask[p]),
-      .iss_watch(iss_watch),
-      .iss_epoch(iss_epoch),
       .pch_exp_lo(pch_exp_lo[p]),
       .pch_exp_hi(pch_exp_hi[p]),
       .pch_mask(pch_mask[p]),
       .pch_cmp_lo(pch_cmp_lo[p]),
       .pch_cmp_hi(pch_cmp_hi[p]),
       .cmp_valid(cmp_valid[p]),
-      .cmp_fail(cmp_fail[p]),
-      .cmp_watch(cmp_watch[p]),
-      .cmp_epoch(cmp_epoch[p])
+      .cmp_fail(cmp_fail[p])
     );
   end
 
-  fcm_match u_match (
-    .cmp_valid(cmp_valid),
-    .cmp_fail(cmp_fail),
-    .cmp_watch(cmp_watch),
-    .cmp_epoch(cmp_epoch),
-    .cur_epoch(cur_epoch),
-    .watch_open(watch_open),
-    .match_now(match_now),
-    .fail_now(fail_now)
-  );
-
-  // Result alignment
-  logic        res_valid;
-  logic [15:0] res_fail;
-  logic [23:0] res_addr;
-  logic [5:0]  compare_latency;
-  logic        align_idle;
+  // Result alignment and vector decisions
+  logic                        res_valid;
+  logic [15:0]                 res_fail;
+  logic [23:0]                 res_addr;
+  logic [1:0][ALIGN_DEPTH+1:0] decide_now;
+  logic [ALIGN_DEPTH+1:0]      decide_fail;
+  logic [5:0]                  compare_latency;
+  logic                        align_idle;
 
   fcm_fail_align #(
     .ALIGN_DEPTH(ALIGN_DEPTH)
@@ -263,14 +248,32 @@ module haro_fcm #(
     .test_enable(scan_en),
     .pin_delay(pin_delay),
     .iss_valid(iss_valid),
+    .iss_exp_lo(iss_exp_lo),
+    .iss_exp_hi(iss_exp_hi),
+    .iss_mask(iss_mask),
     .iss_addr(iss_addr),
+    .iss_watch(iss_watch),
+    .iss_epoch(iss_epoch),
     .cmp_valid(cmp_valid),
     .cmp_fail(cmp_fail),
     .res_valid(res_valid),
     .res_fail(res_fail),
     .res_addr(res_addr),
+    .decide_now(decide_now),
+    .decide_fail(decide_fail),
     .compare_latency(compare_latency),
     .idle(align_idle)
+  );
+
+  fcm_match #(
+    .SLOTS(ALIGN_DEPTH + 2)
+  ) u_match (
+    .decide_now(decide_now),
+    .decide_fail(decide_fail),
+    .cur_epoch(cur_epoch),
+    .watch_open(watch_open),
+    .match_now(match_now),
+    .fail_now(fail_now)
   );
 
   // Record buffer
