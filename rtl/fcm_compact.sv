@@ -1,8 +1,10 @@
-// Folds runs of identical failing results into count-plus-address records.
-// A run grows while each result fails with the same fail bits and DUT
-// address, and its record moves to a record register when the run ends.
-// That register writes the record buffer one cycle later, or drops the
-// record when the buffer is full.
+// Folds repeated failing results into count-plus-address records. Up to
+// four open records are kept in age order, so each fail that repeats on
+// every pass of a loop body adds to its own record. A failing result that
+// matches no open record opens a new one, pushing the oldest out to the
+// record register when all four are open, and the oldest also leaves in any
+// cycle without a result. The record register writes the record buffer one
+// cycle later, or drops the record when the buffer is full.
 module fcm_compact (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,33 +26,69 @@ module fcm_compact (
   output logic        idle
 );
 
-  // Open run
-  logic        run_valid;
-  logic [23:0] run_addr;
-  logic [15:0] run_fail;
-  logic [15:0] run_count;
+  localparam int OPEN = 4;
 
-  logic result_fails;
-  logic run_extends;
-  logic run_ends;
+  typedef struct packed {
+    logic        valid;
+    logic        saturated;
+    logic [23:0] addr;
+    logic [15:0] fail;
+    logic [15:0] count;
+  } record_t;
+
+  // Open records, oldest in entry 0
+  record_t         open_record [OPEN];
+  logic [OPEN-1:0] open_valid;
+  logic [OPEN-1:0] hit;
+  logic            result_fails;
+  logic            insert;
+  logic            evict;
+  record_t         incoming;
+
+  // An equal record that has saturated no longer matches, so at most one
+  // entry hits. The saturated bit is kept as a register to keep the count's
+  // carry chain out of the compare.
+  always_comb begin
+    for (int i = 0; i < OPEN; i++) begin
+      open_valid[i] = open_record[i].valid;
+      hit[i] = res_valid && open_record[i].valid && !open_record[i].saturated
+            && open_record[i].addr == res_addr && open_record[i].fail == res_fail;
+    end
+  end
 
   assign result_fails = res_valid && res_fail != '0;
-  assign run_extends = run_valid && result_fails && res_addr == run_addr && res_fail == run_fail && run_count != 16'hFFFF;
-  assign run_ends = run_valid && !run_extends;
+  assign insert = result_fails && hit == '0;
+  assign evict = res_valid ? insert && open_valid[OPEN-1] : open_valid[0];
+  assign incoming = '{valid: 1'b1, saturated: 1'b0, addr: res_addr, fail: res_fail, count: 16'd1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_valid <= 1'b0;
-      run_addr <= '0;
-      run_fail <= '0;
-      run_count <= '0;
-    end else if (run_extends) begin
-      run_count <= run_count + 1'b1;
-    end else begin
-      run_valid <= result_fails;
-      run_addr <= res_addr;
-      run_fail <= res_fail;
-      run_count <= 16'd1;
+  // Queue shift, fill and count
+  for (genvar i = 0; i < OPEN; i++) begin : gen_open
+    record_t above;
+    logic    first_free;
+
+    if (i == OPEN - 1) begin : gen_top
+      assign above = insert ? incoming : '0;
+    end else begin : gen_below
+      assign above = open_record[i + 1];
+    end
+
+    if (i == 0) begin : gen_first
+      assign first_free = !open_valid[0];
+    end else begin : gen_next
+      assign first_free = !open_valid[i] && open_valid[i - 1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_record[i] <= '0;
+      end else if (evict) begin
+        open_record[i] <= above;
+      end else if (insert && first_free) begin
+        open_record[i] <= incoming;
+      end else if (hit[i]) begin
+        open_record[i].count <= open_record[i].count + 1'b1;
+        open_record[i].saturated <= open_record[i].count == 16'hFFFE;
+      end
     end
   end
 
@@ -67,10 +105,10 @@ module fcm_compact (
       rec_fail <= '0;
       rec_count <= '0;
     end else begin
-      rec_valid <= run_ends;
-      rec_addr <= run_addr;
-      rec_fail <= run_fail;
-      rec_count <= run_count;
+      rec_valid <= evict;
+      rec_addr <= open_record[0].addr;
+      rec_fail <= open_record[0].fail;
+      rec_count <= open_record[0].count;
     end
   end
 
@@ -123,6 +161,14 @@ module fcm_compact (
   assign record_count = {count_high, count_low};
   assign record_drops = {drops_high, drops_low};
 
-  assign idle = !run_valid && !rec_valid;
+  assign idle = open_valid == '0 && !rec_valid;
+
+  // Entries fill from the bottom, so the valid bits stay a thermometer.
+  a_queue_packed: assert property (
+    @(posedge clk) (open_valid[OPEN-1:1] != '0) |-> (open_valid[OPEN-1:1] & ~open_valid[OPEN-2:0]) == '0
+  );
+  a_one_hit: assert property (
+    @(posedge clk) (hit != '0) |-> $onehot(hit)
+  );
 
 endmodule
