@@ -2,8 +2,9 @@
 // fail bits into the word of its bucket by read, capture, merge and write
 // stages, with bucket bit 0 picking the macro. An update whose bucket is
 // still in flight skips its read and merges the newest word from the write
-// stage or the last two written words instead. Register reads use a free
-// port A cycle, and CLEAR waits for idle and sweeps both macros.
+// stage or the last two written words instead. Register reads take a free
+// port A cycle or give up with BUSY after eight, and CLEAR waits for idle
+// and sweeps both macros.
 module fcm_bitmap (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,6 +22,7 @@ module fcm_bitmap (
   input  logic             read_req,
   input  logic [9:0]       read_bucket,
   output logic             read_done,
+  output logic             read_busy,
   output logic [15:0]      read_data,
 
   output logic [383:0]     fail_count,
@@ -217,20 +219,40 @@ module fcm_bitmap (
     end
   end
 
-  // Register reads take port A when no update reads that macro
+  // Register reads take port A when no update reads that macro, and give
+  // up after eight cycles, so updates never wait
+  logic        read_pending;
+  logic        port_free;
+  logic [2:0]  read_wait;
   logic        reg_read;
+  logic        read_give_up;
   logic        reg_collide;
   logic        rr1_valid;
+  logic        rr1_busy;
   logic        rr1_macro;
   logic        rr1_collide;
   logic [15:0] rr1_word;
   logic        rr2_valid;
+  logic        rr2_busy;
   logic        rr2_macro;
   logic        rr2_collide;
   logic [15:0] rr2_word;
 
-  assign reg_read = read_req && !rr1_valid && !rr2_valid && !(rd_read && rd_bucket[0] == read_bucket[0]);
+  assign read_pending = read_req && !rr1_valid && !rr2_valid;
+  assign port_free = !(rd_read && rd_bucket[0] == read_bucket[0]);
+  assign reg_read = read_pending && port_free;
+  assign read_give_up = read_pending && !port_free && read_wait == 3'd7;
   assign reg_collide = bmap_wr_en[read_bucket[0]] && bmap_wr_addr[read_bucket[0]] == read_bucket[9:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wait <= '0;
+    end else if (read_pending) begin
+      read_wait <= read_wait + 1'b1;
+    end else begin
+      read_wait <= '0;
+    end
+  end
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -241,7 +263,7 @@ module fcm_bitmap (
         bmap_rd_en[m] = reg_read && read_bucket[0] == m[0];
         bmap_rd_addr[m] = read_bucket[9:1];
       end
-      bmap_rdata_used[m] = (cap_read && cap_bucket[0] == m[0]) || (rr1_valid && rr1_macro == m[0] && !rr1_collide);
+      bmap_rdata_used[m] = (cap_read && cap_bucket[0] == m[0]) || (rr1_valid && !rr1_busy && rr1_macro == m[0] && !rr1_collide);
     end
   end
 
@@ -249,19 +271,23 @@ module fcm_bitmap (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rr1_valid <= 1'b0;
+      rr1_busy <= 1'b0;
       rr1_macro <= 1'b0;
       rr1_collide <= 1'b0;
       rr1_word <= '0;
       rr2_valid <= 1'b0;
+      rr2_busy <= 1'b0;
       rr2_macro <= 1'b0;
       rr2_collide <= 1'b0;
       rr2_word <= '0;
     end else begin
-      rr1_valid <= reg_read;
+      rr1_valid <= reg_read || read_give_up;
+      rr1_busy <= read_give_up;
       rr1_macro <= read_bucket[0];
       rr1_collide <= reg_collide;
       rr1_word <= bmap_wdata[read_bucket[0]];
       rr2_valid <= rr1_valid;
+      rr2_busy <= rr1_busy;
       rr2_macro <= rr1_macro;
       rr2_collide <= rr1_collide;
       rr2_word <= rr1_word;
@@ -269,7 +295,17 @@ module fcm_bitmap (
   end
 
   assign read_done = rr2_valid;
-  assign read_data = rr2_collide ? rr2_word : dout[rr2_macro];
+  assign read_busy = rr2_busy;
+
+  always_comb begin
+    if (rr2_busy) begin
+      read_data = '0;
+    end else if (rr2_collide) begin
+      read_data = rr2_word;
+    end else begin
+      read_data = dout[rr2_macro];
+    end
+  end
 
   // Fail counters, holding at the top. Each is split into halves with a
   // registered carry, which keeps the carry chain to 12 bits.

@@ -1,7 +1,8 @@
 // Register file of the vector domain. An access arrives from the register
 // port as a request held until done, which is immediate except for BITMAP
-// reads that wait for the bitmap's port. PIN_DELAY writes land in a shadow
-// that is copied into use only while the block is idle.
+// reads, which wait up to eight cycles for the bitmap's port and may end
+// with BUSY. PIN_DELAY writes land in a shadow that is copied into use only
+// while the block is idle.
 module fcm_regs #(
   parameter int ALIGN_DEPTH = 24
 ) (
@@ -34,6 +35,7 @@ module fcm_regs #(
   output logic         bmap_read_req,
   output logic [9:0]   bmap_read_bucket,
   input  logic         bmap_read_done,
+  input  logic         bmap_read_busy,
   input  logic [15:0]  bmap_read_data,
 
   output logic         clear_start,
@@ -163,7 +165,7 @@ module fcm_regs #(
   always_comb begin
     reg_rdata = '0;
     if (is_bitmap) begin
-      reg_rdata = {16'd0, bmap_read_data};
+      reg_rdata = {bmap_read_busy, 15'd0, bmap_read_data};
     end else if (is_loop_count) begin
       reg_rdata = {16'd0, loop_count[reg_addr[2:0]*16 +: 16]};
     end else if (is_pin_delay) begin

@@ -349,6 +349,7 @@ module haro_fcm #(
   logic             bmap_read_req;
   logic [9:0]       bmap_read_bucket;
   logic             bmap_read_done;
+  logic             bmap_read_busy;
   logic [15:0]      bmap_read_data;
   logic [3:0]       bmap_shift;
   logic [383:0]     fail_count;
@@ -375,6 +376,7 @@ module haro_fcm #(
     .read_req(bmap_read_req),
     .read_bucket(bmap_read_bucket),
     .read_done(bmap_read_done),
+    .read_busy(bmap_read_busy),
     .read_data(bmap_read_data),
     .fail_count(fail_count),
     .idle(bitmap_idle),
@@ -446,6 +448,7 @@ module haro_fcm #(
     .bmap_read_req(bmap_read_req),
     .bmap_read_bucket(bmap_read_bucket),
     .bmap_read_done(bmap_read_done),
+    .bmap_read_busy(bmap_read_busy),
     .bmap_read_data(bmap_read_data),
     .clear_start(clear_start),
     .idle_now(idle_now),
