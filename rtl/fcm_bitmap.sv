@@ -4,7 +4,7 @@
 // still in flight skips its read and merges the newest word from the write
 // stage or the last two written words instead. Register reads take a free
 // port A cycle or give up with BUSY after eight, and CLEAR waits for idle
-// and sweeps both macros.
+// with the stream open, then holds the stream while it sweeps both macros.
 module fcm_bitmap (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +17,7 @@ module fcm_bitmap (
   input  logic             clear_start,
   input  logic             idle_now,
   output logic             stream_hold,
+  output logic             sweeping,
   output logic             clearing,
 
   input  logic             read_req,
@@ -173,7 +174,7 @@ module fcm_bitmap (
   logic [8:0]   sweep_addr;
   logic         sweep_start;
 
-  assign sweep_start = clear_state == CLEAR_WAIT && idle_now;
+  assign sweep_start = idle_now && (clear_state == CLEAR_WAIT || (clear_state == CLEAR_OFF && clear_start));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,7 +183,9 @@ module fcm_bitmap (
     end else begin
       case (clear_state)
         CLEAR_OFF: begin
-          if (clear_start) begin
+          if (sweep_start) begin
+            clear_state <= CLEAR_SWEEP;
+          end else if (clear_start) begin
             clear_state <= CLEAR_WAIT;
           end
         end
@@ -201,7 +204,12 @@ module fcm_bitmap (
     end
   end
 
-  assign stream_hold = clear_state != CLEAR_OFF;
+  // The stream stays open while CLEAR waits. From the first idle cycle on,
+  // vec_ready falls and the stream head is kept from the sequencer, so no
+  // result can meet the sweep. The head gate takes the registered state only,
+  // because the idle cycle itself has an empty FIFO.
+  assign sweeping = clear_state == CLEAR_SWEEP;
+  assign stream_hold = sweep_start || sweeping;
   assign clearing = clear_state != CLEAR_OFF;
 
   // Port B: update writes, or the sweep on both macros
@@ -354,6 +362,11 @@ module fcm_bitmap (
   );
   a_skip_has_copy: assert property (
     @(posedge clk) (mrg_valid && !mrg_read) |-> (hit_wr || hit_last || hit_older)
+  );
+
+  // The sweep owns port B, so no result may arrive while it runs.
+  a_sweep_alone: assert property (
+    @(posedge clk) sweeping |-> !res_valid && !wr_valid
   );
 
 endmodule

@@ -68,6 +68,7 @@ module haro_fcm #(
 
   // Vector input
   logic        stream_hold;
+  logic        sweeping;
   logic        head_valid;
   logic [63:0] head_data;
   logic [23:0] head_addr;
@@ -88,6 +89,11 @@ module haro_fcm #(
     .head_pop(head_pop),
     .empty(stream_empty)
   );
+
+  // The clear sweep keeps the stream head from the sequencer
+  logic        seq_head_valid;
+
+  assign seq_head_valid = head_valid && !sweeping;
 
   // Sequencer and its memories
   logic         lbuf0_rd_en;
@@ -132,7 +138,7 @@ module haro_fcm #(
   fcm_seq u_seq (
     .clk(clk_vec),
     .rst_n(rst_vec_sync_n),
-    .head_valid(head_valid),
+    .head_valid(seq_head_valid),
     .head_data(head_data),
     .head_addr(head_addr),
     .head_pop(head_pop),
@@ -372,6 +378,7 @@ module haro_fcm #(
     .clear_start(clear_start),
     .idle_now(idle_now),
     .stream_hold(stream_hold),
+    .sweeping(sweeping),
     .clearing(clearing),
     .read_req(bmap_read_req),
     .read_bucket(bmap_read_bucket),
