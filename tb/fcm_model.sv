@@ -3,7 +3,7 @@
 // The model follows the vector path one clk_vec cycle at a time, in the
 // timing of the cycles seen at pch_. For each cycle it predicts the vector
 // that the sequencer must issue from the stream, the loop buffer and the
-// match decisions of earlier cycles, and it logs the result of each issued
+// decisions on earlier vectors, and it logs the result of each issued
 // vector into expected records, bitmap words, fail counters and status bits.
 package fcm_model_pkg;
 
@@ -14,6 +14,7 @@ package fcm_model_pkg;
   localparam int HISTORY = 128;
   localparam int ALIGN_DEPTH = 24;
   localparam int COUNT_LIMIT = 65535;
+  localparam int OPEN_RECORDS = 4;
 
   localparam int OP_NEXT = 0;
   localparam int OP_REPEAT = 1;
@@ -55,6 +56,7 @@ package fcm_model_pkg;
     int        loop_pass;
     int        loop_issue;
     int        loop_id;
+    bit        replay;
     bit [15:0] cmp_lo;
     bit [15:0] cmp_hi;
     bit [15:0] fail;
@@ -65,6 +67,13 @@ package fcm_model_pkg;
     bit [15:0] fail;
     int        count;
   } record_t;
+
+  // a failing result as the order rule of register reads sees it
+  typedef struct {
+    longint    cycle;
+    int        bucket;
+    bit [15:0] fail;
+  } stamp_t;
 
   function automatic bit [15:0] seq_of(bit [63:0] data);
     return data[63:48];
@@ -120,18 +129,31 @@ package fcm_model_pkg;
     bit        bitmap_touched[BUCKETS];
     bit        bitmap_known;
     int        fail_count[PINS];
-    bit        run_active;
-    record_t   run;
+    record_t   open_records[$];
     record_t   expected[$];
     int unsigned records_written;
     int unsigned records_dropped;
     int unsigned records_drained;
     bit        hold_drain;
 
-    // burst checking
+    // burst checking; a held stream excuses a gap
+    bit        stream_held;
     bit        strict;
     int        strict_from;
     bit        exhausted;
+
+    // failing results since start_order_log, for reads during traffic
+    bit        order_log;
+    stamp_t    stamps[$];
+    bit [15:0] order_bitmap[BUCKETS];
+    int        order_count[PINS];
+    longint    last_issue;
+
+    // counts of the rules exercised
+    longint    folds;
+    longint    shared_decisions;
+    longint    undecided;
+    int        due[longint];
 
     // counts for the figures
     longint    issues;
@@ -199,13 +221,18 @@ package fcm_model_pkg;
         history[i].cycle = -1;
         history[i].valid = 1'b0;
       end
-      run_active = 1'b0;
+      open_records.delete();
+      due.delete();
       expected.delete();
+      order_log = 1'b0;
+      stamps.delete();
+      last_issue = -1;
       records_written = 0;
       records_dropped = 0;
       records_drained = 0;
       hold_drain = 1'b0;
       bitmap_known = 1'b0;
+      stream_held = 1'b0;
       strict = 1'b0;
       strict_from = 0;
       exhausted = 1'b0;
@@ -251,6 +278,38 @@ package fcm_model_pkg;
       for (int p = 0; p < PINS; p++)
         fail_count[p] = 0;
       bitmap_known = 1'b1;
+      if (order_log)
+        start_order_log();
+    endfunction
+
+    // Reads during traffic
+
+    function void start_order_log();
+      order_log = 1'b1;
+      stamps.delete();
+      for (int b = 0; b < BUCKETS; b++)
+        order_bitmap[b] = bitmap[b];
+      for (int p = 0; p < PINS; p++)
+        order_count[p] = fail_count[p];
+    endfunction
+
+    // Bitmap word of a bucket with the results of the vectors issued before cycle c.
+    function bit [15:0] bitmap_before(int bucket, longint c);
+      bit [15:0] word;
+      word = order_bitmap[bucket];
+      foreach (stamps[i])
+        if (stamps[i].cycle < c && stamps[i].bucket == bucket)
+          word |= stamps[i].fail;
+      return word;
+    endfunction
+
+    function int fail_count_before(int p, longint c);
+      int count;
+      count = order_count[p];
+      foreach (stamps[i])
+        if (stamps[i].cycle < c && stamps[i].fail[p])
+          count++;
+      return count;
     endfunction
 
     // Expected register contents, where the model knows them.
@@ -314,22 +373,37 @@ package fcm_model_pkg;
       stack_overflow = saved_stack_overflow;
     endfunction
 
-    // Watched compares of loop 'id' in cycle c: any at all, and any failing.
-    function void decide(longint c, int id, output bit watched, output bit failed);
+    // Compared pins of a vector, and its decision delay L (0 when it has none).
+    function int decision_delay(issue_t entry);
+      bit [15:0] compared;
+      int largest;
+      compared = ~entry.mask & (entry.exp_lo | entry.exp_hi);
+      largest = 0;
+      for (int p = 0; p < PINS; p++)
+        if (compared[p] && pin_delay[p] > largest)
+          largest = pin_delay[p];
+      return largest;
+    endfunction
+
+    // Watched vectors of loop 'id' decided in cycle c: any passing, any failing.
+    function void decide(longint c, int id, output bit passed, output bit failed);
       issue_t entry;
-      longint source;
-      watched = 1'b0;
+      int delay;
+      passed = 1'b0;
       failed = 1'b0;
-      for (int p = 0; p < PINS; p++) begin
-        source = c - pin_delay[p] - 1;
-        if (source < 0)
+      for (longint n = c - ALIGN_DEPTH - 2; n <= c - 3; n++) begin
+        if (n < 0)
           continue;
-        entry = history[source % HISTORY];
-        if (entry.cycle != source || !entry.valid || entry.watch != id)
+        entry = history[n % HISTORY];
+        if (entry.cycle != n || !entry.valid || entry.watch != id)
           continue;
-        watched = 1'b1;
-        if (entry.fail[p])
+        delay = decision_delay(entry);
+        if (delay == 0 || n + delay + 2 != c)
+          continue;
+        if (entry.fail != 0)
           failed = 1'b1;
+        else
+          passed = 1'b1;
       end
     endfunction
 
@@ -339,7 +413,7 @@ package fcm_model_pkg;
     function void fold(longint n);
       int top;
       longint limit;
-      bit watched;
+      bit passed;
       bit failed;
       top = stack.size() - 1;
       if (top < 0)
@@ -348,8 +422,8 @@ package fcm_model_pkg;
         return;
       limit = n - ((stack[top].first == stack[top].last) ? 2 : 4);
       for (longint c = stack[top].folded_to + 1; c <= limit; c++) begin
-        decide(c, stack[top].id, watched, failed);
-        if (stack[top].kind == OP_MATCH && watched && !failed)
+        decide(c, stack[top].id, passed, failed);
+        if (stack[top].kind == OP_MATCH && passed)
           stack[top].flag = 1'b1;
         if (stack[top].kind == OP_BRANCH && failed)
           stack[top].flag = 1'b1;
@@ -462,8 +536,9 @@ package fcm_model_pkg;
       if (!jumped) begin
         if (op == OP_REPEAT) begin
           repeat_left = int'(seq[12:0]);
-        end else if (op == OP_LOOP || op == OP_MATCH || op == OP_BRANCH) begin
-          if (stack.size() >= STACK_LEVELS) begin
+        end else if ((op == OP_LOOP || op == OP_MATCH || op == OP_BRANCH) && !(op == OP_BRANCH && seq[9:0] == 0)) begin
+          // one-vector loops sit in the issue register and take no stack level
+          if (seq[9:0] != 0 && stack.size() >= STACK_LEVELS) begin
             stack_overflow = 1'b1;
           end else begin
             if (loop_count_busy[seq[12:10]])
@@ -513,6 +588,7 @@ package fcm_model_pkg;
       entry.loop_pass = 0;
       entry.loop_issue = 0;
       entry.loop_id = 0;
+      entry.replay = 1'b0;
       entry.cmp_lo = '0;
       entry.cmp_hi = '0;
       entry.fail = '0;
@@ -522,7 +598,7 @@ package fcm_model_pkg;
           error($sformatf("cycle %0d: idle pch_ shows exp_lo %h exp_hi %h mask %h", n, exp_lo, exp_hi, mask));
         check_gap(n);
         history[n % HISTORY] = entry;
-        log_result(1'b0, '0, '0);
+        log_result(1'b0, '0, '0, n);
         return;
       end
 
@@ -543,6 +619,8 @@ package fcm_model_pkg;
 
       entry.addr = addr;
       entry.position = position;
+      entry.replay = !from_stream;
+      last_issue = n;
       top = stack.size() - 1;
       if (top >= 0) begin
         entry.loop_kind = stack[top].kind;
@@ -555,8 +633,28 @@ package fcm_model_pkg;
             entry.watch = stack[top].id;
         end
       end
+      count_decision(entry);
       issues++;
       history[n % HISTORY] = entry;
+    endfunction
+
+    // Watched vectors without a compared pin, and cycles in which two
+    // watched vectors are due for decision.
+    function void count_decision(issue_t entry);
+      longint cycle;
+      longint oldest;
+      while (due.first(oldest) && oldest < entry.cycle)
+        due.delete(oldest);
+      if (entry.watch == 0)
+        return;
+      if (decision_delay(entry) == 0) begin
+        undecided++;
+        return;
+      end
+      cycle = entry.cycle + decision_delay(entry) + 2;
+      due[cycle] = due.exists(cycle) ? due[cycle] + 1 : 1;
+      if (due[cycle] == 2)
+        shared_decisions++;
     endfunction
 
     // A cycle without an issue is wrong while the sequencer replays, and
@@ -576,7 +674,7 @@ package fcm_model_pkg;
       exhausted = 1'b0;
       if (!from_stream)
         error($sformatf("cycle %0d: no vector issued while position %0d is replayed", n, position));
-      else if (strict && position > strict_from)
+      else if (strict && position > strict_from && !stream_held)
         error($sformatf("cycle %0d: no vector issued in a full-rate stream (position %0d)", n, position));
     endfunction
 
@@ -608,7 +706,7 @@ package fcm_model_pkg;
       entry.cmp_hi = cmp_hi;
       entry.fail = ~entry.mask & ((entry.exp_lo & ~cmp_lo) | (entry.exp_hi & ~cmp_hi));
       history[n % HISTORY] = entry;
-      log_result(1'b1, entry.fail, entry.addr);
+      log_result(1'b1, entry.fail, entry.addr, n);
       if (entry.fail != 0) begin
         if (failing_results == 0)
           first_failing = n;
@@ -636,13 +734,20 @@ package fcm_model_pkg;
 
     // Logging
 
-    function void log_result(bit valid, bit [15:0] fail, bit [23:0] addr);
+    function void log_result(bit valid, bit [15:0] fail, bit [23:0] addr, longint n);
       int bucket;
-      if (!valid || fail == 0) begin
-        if (run_active)
-          emit();
+      int match;
+      stamp_t stamp;
+      record_t fresh;
+
+      // a cycle without a result writes the oldest open record
+      if (!valid) begin
+        if (open_records.size() > 0)
+          emit(open_records.pop_front());
         return;
       end
+      if (fail == 0)
+        return;
 
       for (int p = 0; p < PINS; p++)
         if (fail[p] && fail_count[p] < 24'hFF_FFFF)
@@ -650,23 +755,32 @@ package fcm_model_pkg;
       bucket = int'((addr >> bmap_shift) & 24'h3FF);
       bitmap[bucket] |= fail;
       bitmap_touched[bucket] = 1'b1;
-
-      if (run_active && run.addr == addr && run.fail == fail) begin
-        run.count++;
-        if (run.count == COUNT_LIMIT)
-          emit();
-      end else begin
-        if (run_active)
-          emit();
-        run.addr = addr;
-        run.fail = fail;
-        run.count = 1;
-        run_active = 1'b1;
+      if (order_log) begin
+        stamp.cycle = n;
+        stamp.bucket = bucket;
+        stamp.fail = fail;
+        stamps.push_back(stamp);
       end
+
+      // fold into an open record, else open one and push out the oldest
+      match = -1;
+      foreach (open_records[i])
+        if (match < 0 && open_records[i].addr == addr && open_records[i].fail == fail && open_records[i].count < COUNT_LIMIT)
+          match = i;
+      if (match >= 0) begin
+        folds++;
+        open_records[match].count++;
+        return;
+      end
+      if (open_records.size() == OPEN_RECORDS)
+        emit(open_records.pop_front());
+      fresh.addr = addr;
+      fresh.fail = fail;
+      fresh.count = 1;
+      open_records.push_back(fresh);
     endfunction
 
-    function void emit();
-      run_active = 1'b0;
+    function void emit(record_t record);
       if (records_written - records_drained >= RECORD_SLOTS) begin
         if (!hold_drain)
           error("bench: the record buffer may fill while records drain, so drops cannot be predicted");
@@ -675,7 +789,7 @@ package fcm_model_pkg;
         return;
       end
       records_written++;
-      expected.push_back(run);
+      expected.push_back(record);
     endfunction
 
     // A record taken from frec_.

@@ -15,10 +15,16 @@ class fcm_stimulus;
   int        decision_percent;
   int        depth_limit;
   int        body_limit;
+  int        idle_pin_percent;
+  int        sparse_percent;
 
   function new(fcm_model target);
     model = target;
     state = 32'h2545_F491;
+    defaults();
+  endfunction
+
+  function void defaults();
     next_addr = 24'h00_1000;
     full_pins = 1'b1;
     allow_match = 1'b1;
@@ -27,6 +33,8 @@ class fcm_stimulus;
     decision_percent = 8;
     depth_limit = 3;
     body_limit = 5;
+    idle_pin_percent = 0;
+    sparse_percent = 0;
   endfunction
 
   function bit [31:0] random32();
@@ -63,7 +71,27 @@ class fcm_stimulus;
     return {mask, hi, lo};
   endfunction
 
+  // a vector that cannot fail: every pin masked, or drive only
+  function bit [47:0] pins_idle();
+    if (random_below(2) == 0)
+      return {16'hFFFF, 16'(random32()), 16'(random32())};
+    return {16'(random32()), 16'h0000, 16'h0000};
+  endfunction
+
+  // one or two compared pins, so that vectors differ in decision delay
+  function bit [47:0] pins_sparse();
+    bit [15:0] compared;
+    bit [15:0] lo;
+    compared = (16'h1 << random_below(PINS)) | ((random_below(2) == 0) ? (16'h1 << random_below(PINS)) : 16'h0);
+    lo = 16'(random32());
+    return {~compared, ~lo | 16'(random32()), lo};
+  endfunction
+
   function bit [47:0] pins();
+    if (idle_pin_percent > 0 && random_below(100) < idle_pin_percent)
+      return pins_idle();
+    if (sparse_percent > 0 && random_below(100) < sparse_percent)
+      return pins_sparse();
     return full_pins ? pins_full() : pins_mixed();
   endfunction
 
@@ -99,6 +127,13 @@ class fcm_stimulus;
     stream_entry_t entry;
     entry = model.stream[index];
     entry.data[57:48] = 10'(length - 1);
+    model.stream[index] = entry;
+  endfunction
+
+  function void set_fields(int index, bit [47:0] fields);
+    stream_entry_t entry;
+    entry = model.stream[index];
+    entry.data[47:0] = fields;
     model.stream[index] = entry;
   endfunction
 
@@ -168,6 +203,7 @@ module haro_fcm_tb;
   localparam int PLAN_ROTATE = 1;
   localparam int PLAN_RANDOM = 2;
   localparam int PLAN_SECOND_PASS = 3;
+  localparam int PLAN_REPLAY = 4;
 
   localparam int FREC_OPEN = 0;
   localparam int FREC_RANDOM = 1;
@@ -344,12 +380,23 @@ module haro_fcm_tb;
     return model.errors;
   endfunction
 
+  string failed_tests = "";
+  int    errors_before_test = 0;
+
+  // Name a test that had errors, once it ends or the run stops in it.
+  function automatic void close_test();
+    if (total_errors() > errors_before_test && current_test != "")
+      failed_tests = (failed_tests == "") ? current_test : {failed_tests, ",", current_test};
+    errors_before_test = total_errors();
+  endfunction
+
   task automatic finish_test();
     finishing = 1'b1;
+    close_test();
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors in test %s", total_errors(), test_name);
+      $display("BENCH FAIL %0d errors in test %s", total_errors(), failed_tests);
     end
     $finish;
   endtask
@@ -384,7 +431,24 @@ module haro_fcm_tb;
   bit [15:0] fail_at_addr[bit [23:0]];
 
   bit        clear_pending = 1'b0;
-  bit        clear_seen_low = 1'b0;
+
+  // failing pins fixed by address, for the first issues only where a limit is set
+  int        fail_issue_limit[bit [23:0]];
+  int        addr_issues[bit [23:0]];
+  longint    addr_cycle[bit [23:0]];
+  int        sticky_percent = 0;
+
+  // CLEAR sweep
+  int        sweep_cycles = 0;
+  longint    sweep_start = -1;
+  int        sweeps_done = 0;
+  int        sweep_waits = 0;
+  longint    offer_cycle[int];
+
+  // records taken from frec_
+  bit        capture_records = 1'b0;
+  bit [63:0] captured[$];
+  longint    captured_cycle[$];
 
   // figures
   bit        measuring = 1'b0;
@@ -405,6 +469,8 @@ module haro_fcm_tb;
   bit        exit_marker_armed = 1'b0;
 
   int        probe_issue = 0;
+  bit [23:0] probe_addr = '0;
+  int        probe_count = 0;
 
   // The source side and the model go into reset with the block.
   function automatic void vec_reset_assert();
@@ -416,6 +482,10 @@ module haro_fcm_tb;
     vec_ready_seen = 1'b0;
     frec_valid_seen = 1'b0;
     clear_pending = 1'b0;
+    sweep_cycles = 0;
+    offer_cycle.delete();
+    addr_issues.delete();
+    addr_cycle.delete();
   endfunction
 
   // Fail plan for the vector issued in the given history entry
@@ -447,8 +517,11 @@ module haro_fcm_tb;
     int limit;
     able = ~entry.mask & (entry.exp_lo | entry.exp_hi);
 
-    if (fail_at_addr.exists(entry.addr))
+    if (fail_at_addr.exists(entry.addr)) begin
+      if (fail_issue_limit.exists(entry.addr) && addr_issues[entry.addr] > fail_issue_limit[entry.addr])
+        return '0;
       return fail_at_addr[entry.addr];
+    end
 
     if (entry.watch != 0 && entry.loop_kind == OP_MATCH) begin
       limit = (match_fail_issues >= 0) ? match_fail_issues : int'(mix(entry.loop_id) % 10);
@@ -469,9 +542,16 @@ module haro_fcm_tb;
     case (plan_mode)
       PLAN_ROTATE:
         return rotate_pins(entry, able);
-      PLAN_RANDOM:
+      PLAN_RANDOM: begin
+        // Some addresses fail the same way at every issue, so that replays fold.
+        if (int'(mix(32'(entry.addr) ^ 32'h5bd1_e995) % 100) < sticky_percent)
+          return (mix(32'(entry.addr)) % 3 == 0) ? '0 : 16'(mix(32'(entry.addr) + 32'h1234)) & able;
         if (random_below(100) < plan_percent)
           return 16'(random32()) & 16'(random32() | random32());
+      end
+      PLAN_REPLAY:
+        if (entry.replay)
+          return rotate_pins(entry, able);
       PLAN_SECOND_PASS:
         if (entry.loop_kind == OP_LOOP && entry.loop_pass == 2)
           return rotate_pins(entry, able);
@@ -479,6 +559,33 @@ module haro_fcm_tb;
         ;
     endcase
     return '0;
+  endfunction
+
+  // First cycles of a sweep: the block must be idle, with no loop open and
+  // no vector left waiting but one taken while vec_ready fell.
+  function automatic void sweep_begins();
+    int position;
+    sweep_start = vcycle - 2;
+    if (model.stack.size() != 0)
+      error($sformatf("cycle %0d: the clear sweep starts with %0d loops open", sweep_start, model.stack.size()));
+    position = model.head;
+    if (position < offer_position + int'(vec_valid)) begin
+      if (!offer_cycle.exists(position) || offer_cycle[position] < sweep_start - 3)
+        error($sformatf("cycle %0d: the CLEAR held the stream while position %0d, offered in cycle %0d, was still to be issued",
+                        sweep_start, position, offer_cycle.exists(position) ? offer_cycle[position] : -1));
+      else if (position < offer_position)
+        sweep_waits++;
+    end
+  endfunction
+
+  function automatic void sweep_ends();
+    note($sformatf("clear sweep from cycle %0d, vec_ready low for %0d cycles", sweep_start, sweep_cycles));
+    if (sweep_cycles < 508 || sweep_cycles > 530)
+      error($sformatf("cycle %0d: the clear sweep held vec_ready low for %0d cycles, expected about 512", vcycle, sweep_cycles));
+    model.clear_logs();
+    clear_pending = 1'b0;
+    sweep_cycles = 0;
+    sweeps_done++;
   endfunction
 
   // Vector side, once a cycle. Outputs are read and inputs driven at the
@@ -542,6 +649,7 @@ module haro_fcm_tb;
           vec_valid = 1'b1;
           vec_data = model.stream[offer_position].data;
           vec_addr = model.stream[offer_position].addr;
+          offer_cycle[offer_position] = vcycle;
         end else begin
           vec_data = {random32(), random32()};
           vec_addr = 24'(random32());
@@ -549,21 +657,33 @@ module haro_fcm_tb;
       end
       vec_ready_seen = ready_now;
 
-      // vec_ready stays low from a CLEAR until the sweep ends
+      // A CLEAR leaves the stream open until the block is idle, then the
+      // sweep holds vec_ready low with nothing issued.
+      model.stream_held = 1'b0;
       if (clear_pending) begin
-        if (ready_now)
-          clear_pending = 1'b0;
-        if (ready_now && !clear_seen_low)
-          error("vec_ready high right after the CLEAR write was acknowledged");
-        clear_seen_low = 1'b1;
-        if (!clear_pending)
-          model.clear_logs();
+        if (!ready_now && !valid_now) begin
+          sweep_cycles++;
+          if (sweep_cycles == 3)
+            sweep_begins();
+        end else if (sweep_cycles >= 3 && valid_now) begin
+          error($sformatf("cycle %0d: vector issued during the clear sweep", vcycle));
+        end else if (sweep_cycles >= 3) begin
+          sweep_ends();
+        end else begin
+          sweep_cycles = 0;
+        end
+        model.stream_held = !ready_now;
       end
 
       // issue check and comparator plan
       model.observe(vcycle, valid_now, exp_lo_now, exp_hi_now, mask_now);
       if (valid_now) begin
         entry = model.history[vcycle % HISTORY];
+        if (addr_issues.exists(entry.addr))
+          addr_issues[entry.addr]++;
+        else
+          addr_issues[entry.addr] = 1;
+        addr_cycle[entry.addr] = vcycle;
         want = plan(entry);
         model.apply_compare(vcycle, want, 16'(random32()), 16'(random32()));
         if (trace)
@@ -573,7 +693,9 @@ module haro_fcm_tb;
         if (exit_marker_armed && entry.addr == exit_marker_addr && exit_cycle < 0)
           exit_cycle = vcycle;
         if (probe_issue > 0 && entry.watch != 0 && entry.loop_issue == probe_issue && capture_edge < 0)
-          capture_edge = vcycle + model.pin_delay[0];
+          capture_edge = vcycle + model.decision_delay(entry);
+        if (probe_count > 0 && entry.addr == probe_addr && addr_issues[probe_addr] == probe_count && capture_edge < 0)
+          capture_edge = vcycle + model.decision_delay(entry);
         if (measuring) begin
           if (vector_first < 0)
             vector_first = vcycle;
@@ -613,6 +735,10 @@ module haro_fcm_tb;
       // record stream
       if (frec_valid_seen && frec_ready_driven) begin
         model.drain(vcycle, frec_data_seen);
+        if (capture_records) begin
+          captured.push_back(frec_data_seen);
+          captured_cycle.push_back(vcycle);
+        end
         if (measuring) begin
           if (record_first < 0)
             record_first = vcycle;
@@ -649,6 +775,8 @@ module haro_fcm_tb;
   bit        master_aborted = 1'b0;
   realtime   master_request_time = 0;
   realtime   master_ack_time = 0;
+  longint    master_request_cycle = 0;
+  longint    master_ack_cycle = 0;
   bit        ack_seen = 1'b0;
   bit        vec_reset_at_cfg_edge = 1'b0;
   longint    cfg_accesses = 0;
@@ -690,6 +818,7 @@ module haro_fcm_tb;
             cfg_addr = master_addr;
             cfg_wdata = master_wdata;
             master_request_time = $realtime;
+            master_request_cycle = vcycle;
             master_state = 1;
             cfg_accesses++;
           end
@@ -698,6 +827,7 @@ module haro_fcm_tb;
           if (cfg_ack === 1'b1) begin
             master_rdata = cfg_rdata;
             master_ack_time = $realtime - CFG_PERIOD / 2.0;
+            master_ack_cycle = vcycle;
             cfg_req = 1'b0;
             cfg_we = random32() & 1;
             cfg_addr = 12'(random32());
@@ -770,14 +900,14 @@ module haro_fcm_tb;
           busy = request_addr >= REG_LOOP_COUNT && request_addr < REG_LOOP_COUNT + 8;
           if (busy)
             model.loop_count_busy[request_addr - REG_LOOP_COUNT] = 1'b1;
+          if (request_addr == REG_CTRL && request_data[0] && !clear_pending) begin
+            clear_pending = 1'b1;
+            sweep_cycles = 0;
+          end
           master_access(1'b1, request_addr, request_data, rdata, aborted);
           if (aborted)
             error($sformatf("write to %h aborted", request_addr));
           model.write_register(request_addr, request_data);
-          if (request_addr == REG_CTRL && request_data[0]) begin
-            clear_seen_low = 1'b0;
-            clear_pending = 1'b1;
-          end
           if (busy) begin
             repeat (5) @(negedge clk_vec);
             model.loop_count_busy[request_addr - REG_LOOP_COUNT] = 1'b0;
@@ -796,12 +926,24 @@ module haro_fcm_tb;
       endcase
       request_rdata = rdata;
       request_aborted = aborted;
+      served_asked = master_request_cycle;
+      served_answered = master_ack_cycle;
+      served_took = master_ack_time - master_request_time;
       request_pending = 1'b0;
     end
   end
 
+  // The tests and the reader of traffic reads share the port, one at a time.
+  bit        serve_busy = 1'b0;
+  longint    served_asked = 0;
+  longint    served_answered = 0;
+  real       served_took = 0.0;
+
   task automatic serve(input int kind, input bit we, input bit [11:0] addr, input bit [31:0] data,
                        input string what, output bit [31:0] rdata, output bit aborted);
+    while (serve_busy)
+      @(negedge clk_cfg);
+    serve_busy = 1'b1;
     request_kind = kind;
     request_we = we;
     request_addr = addr;
@@ -811,6 +953,7 @@ module haro_fcm_tb;
     wait (!request_pending);
     rdata = request_rdata;
     aborted = request_aborted;
+    serve_busy = 1'b0;
   endtask
 
   task automatic cfg_access(input bit we, input bit [11:0] addr, input bit [31:0] wdata,
@@ -882,13 +1025,13 @@ module haro_fcm_tb;
       waited++;
     end
     if (clear_pending) begin
-      error("vec_ready did not rise after CLEAR");
+      error("no clear sweep within 20,000 cycles of the CLEAR write");
       clear_pending = 1'b0;
       model.clear_logs();
     end
     reg_read(REG_STATUS, status);
     if (status[1])
-      error($sformatf("STATUS %h still shows CLEARING after vec_ready rose", status));
+      error($sformatf("STATUS %h still shows CLEARING after the sweep", status));
   endtask
 
   // Patterns
@@ -1008,6 +1151,121 @@ module haro_fcm_tb;
     reg_check_model(REG_RECORD_COUNT);
     reg_check_model(REG_RECORD_DROPS);
     reg_check_model(REG_RECORD_LEVEL);
+  endtask
+
+  // Reads during traffic
+
+  localparam int READ_ANY = 0;
+  localparam int READ_BUSY = 1;
+  localparam int READ_SERVED = 2;
+
+  real       access_limit = 0.0;
+  int        traffic_reads = 0;
+  int        traffic_busy = 0;
+
+  // The longest idle access, plus the eight cycles that a bitmap read may
+  // wait for its memory and one cycle of each clock for synchronizer phase.
+  task automatic measure_access();
+    bit [31:0] rdata;
+    bit aborted;
+    real longest;
+    longest = 0.0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      serve(SERVE_READ, 1'b0, REG_ID, '0, "", rdata, aborted);
+      if (served_took > longest)
+        longest = served_took;
+      wait_vec(1 + i);
+    end
+    access_limit = longest + 9.0 * vec_period + CFG_PERIOD;
+    note($sformatf("register access %0.1f ns at most when idle, %0.1f ns allowed during traffic", longest, access_limit));
+  endtask
+
+  // A read that may meet logging. BITMAP and FAIL_COUNT must hold every
+  // update logged more than COMPARE_LATENCY + 8 cycles before the request
+  // reached clk_vec, and no update of a vector issued after the acknowledge.
+  // Results are logged COMPARE_LATENCY cycles after issue, so the bench
+  // requires only the vectors issued 2 COMPARE_LATENCY + 8 cycles before the
+  // request rose.
+  task automatic traffic_read(input bit [11:0] addr, input int expect_busy);
+    bit [31:0] rdata;
+    bit aborted;
+    longint asked;
+    longint answered;
+    longint floor;
+    real took;
+    bit [15:0] lower;
+    bit [15:0] upper;
+    int bucket;
+    int low_count;
+    int high_count;
+
+    serve(SERVE_READ, 1'b0, addr, '0, "", rdata, aborted);
+    asked = served_asked;
+    answered = served_answered;
+    took = served_took;
+    traffic_reads++;
+    if (access_limit > 0.0 && took > access_limit)
+      error($sformatf("read of %h in cycles %0d to %0d took %0.1f ns, more than %0.1f ns", addr, asked, answered, took, access_limit));
+    floor = asked - 2 * (model.max_delay() + 3) - 8;
+
+    if (addr >= REG_BITMAP && addr < REG_BITMAP + BUCKETS) begin
+      bucket = int'(addr - REG_BITMAP);
+      if (rdata == 32'h8000_0000) begin
+        traffic_busy++;
+        if (expect_busy == READ_SERVED)
+          error($sformatf("BITMAP[%0d] read in cycles %0d to %0d returned BUSY while its memory had free cycles", bucket, asked, answered));
+        return;
+      end
+      if (expect_busy == READ_BUSY)
+        error($sformatf("BITMAP[%0d] read in cycles %0d to %0d returned %h, expected BUSY", bucket, asked, answered, rdata));
+      if (!model.bitmap_known || !model.order_log)
+        return;
+      lower = model.bitmap_before(bucket, floor);
+      upper = model.bitmap_before(bucket, answered + 1);
+      if (rdata[31:16] != 0 || (rdata[15:0] & lower) != lower || (rdata[15:0] & ~upper) != 0)
+        error($sformatf("BITMAP[%0d] read in cycles %0d to %0d returned %h, expected all of %h and nothing beyond %h",
+                        bucket, asked, answered, rdata, lower, upper));
+    end else if (addr >= REG_FAIL_COUNT && addr < REG_FAIL_COUNT + PINS) begin
+      if (!model.order_log)
+        return;
+      low_count = model.fail_count_before(int'(addr - REG_FAIL_COUNT), floor);
+      high_count = model.fail_count_before(int'(addr - REG_FAIL_COUNT), answered + 1);
+      if (rdata < low_count || rdata > high_count)
+        error($sformatf("FAIL_COUNT[%0d] read in cycles %0d to %0d returned %0d, expected %0d to %0d",
+                        addr - REG_FAIL_COUNT, asked, answered, rdata, low_count, high_count));
+    end else if (addr == REG_ID) begin
+      if (rdata != ID_VALUE)
+        error($sformatf("ID read during traffic returned %h", rdata));
+    end
+  endtask
+
+  // Random reads while a pattern runs
+  bit reader_on = 1'b0;
+  bit reader_active = 1'b0;
+
+  initial begin
+    bit [11:0] addr;
+    int choice;
+    forever begin
+      wait (reader_on);
+      reader_active = 1'b1;
+      choice = random_below(10);
+      if (choice < 4)
+        addr = REG_BITMAP + 12'((model.last_addr >> model.bmap_shift) & 24'h3FF);
+      else if (choice < 8)
+        addr = REG_BITMAP + 12'(random_below(BUCKETS));
+      else
+        addr = REG_FAIL_COUNT + 12'(random_below(PINS));
+      traffic_read(addr, READ_ANY);
+      reader_active = 1'b0;
+      wait_vec(random_range(0, 12));
+    end
+  end
+
+  task automatic stop_reader();
+    reader_on = 1'b0;
+    wait (!reader_active);
   endtask
 
   // Longer steps run in a process of their own, for the same reason as
@@ -1407,7 +1665,9 @@ module haro_fcm_tb;
     check_bitmap(1, 4);
   endtask
 
-  // Match exit latency with unequal delays and a fail on pin 0 alone
+  // Match exit latency with unequal delays and a fail on pin 0 alone. The
+  // latency runs from the sampling edge of the slowest compared pin of the
+  // first passing vector.
 
   task automatic match_case(input int length, input int fail_issues, input bit mask_others, input int expect_latency);
     bit [47:0] fields;
@@ -1475,7 +1735,7 @@ module haro_fcm_tb;
 
   task automatic test_match_latency();
     int delays[PINS];
-    int counts[8] = '{20, 3, 4, 0, 0, 0, 0, 0};
+    int counts[8] = '{60, 3, 4, 0, 0, 0, 0, 0};
 
     bring_up();
     delays[0] = 2;
@@ -1487,11 +1747,11 @@ module haro_fcm_tb;
     stimulus.full_pins = 1'b1;
     match_fail_pins = 16'h0001;
 
-    match_case(4, 6, 1'b0, 5);
-    match_case(4, 0, 1'b0, 5);
-    match_case(3, 13, 1'b1, 5);
-    match_case(1, 5, 1'b0, 3);
-    match_case(1, 0, 1'b1, 3);
+    match_case(4, 6, 1'b0, 6);
+    match_case(4, 0, 1'b0, 6);
+    match_case(3, 13, 1'b1, 6);
+    match_case(1, 5, 1'b0, 4);
+    match_case(1, 0, 1'b1, 4);
     match_case(12, 2, 1'b0, 0);
     match_case(2, 1000, 1'b0, 0);
     wait_idle();
@@ -1514,10 +1774,9 @@ module haro_fcm_tb;
       run_pattern(1'b1);
     end
 
-    // With equal delays and pin 2 alone failing, every compare cycle holds
-    // one failing pin, so the loop runs to its timeout. Its compares pass
-    // through every slot of pin 2's alignment line, and a watch bit lost in
-    // any of them ends the loop early.
+    // With equal delays and pin 2 alone failing, every vector fails, so the
+    // loop runs to its timeout. Its compares pass through every slot of the
+    // alignment line, and a watch bit lost in any of them ends the loop early.
     for (int p = 0; p < PINS; p++)
       delays[p] = 6;
     setup_delays(delays);
@@ -2104,11 +2363,12 @@ module haro_fcm_tb;
     reg_write(REG_LOOP_COUNT + 6, 3);
     finish_pattern();
 
-    // CLEAR while a pattern runs: the stream is held off, then logging starts afresh
+    // CLEAR while a pattern runs: the stream stays open to the end of the
+    // pattern, and the sweep then clears all of its logging
     begin_pattern();
     stimulus.next_addr = 24'h05_0000;
     put_next(500);
-    start_pattern(1'b0);
+    start_pattern(1'b1);
     while (model.head <= pattern_start + 150)
       @(negedge clk_vec);
     clear_logs(1'b0);
@@ -2134,7 +2394,7 @@ module haro_fcm_tb;
     reg_check_model(REG_STATUS);
   endtask
 
-  // Random programs
+  // Random programs, with BITMAP and FAIL_COUNT reads during traffic
 
   task automatic test_random();
     int delays[PINS];
@@ -2142,6 +2402,7 @@ module haro_fcm_tb;
     bit stalls;
 
     bring_up();
+    measure_access();
     stalls = (seed % 2) == 0;
     /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
@@ -2156,144 +2417,899 @@ module haro_fcm_tb;
       reg_write(REG_BMAP_SHIFT, random_range(0, 3));
       plan_mode = PLAN_RANDOM;
       plan_percent = 35;
+      sticky_percent = 50;
       match_fail_issues = -1;
       match_fail_pins = '0;
       branch_fail_passes = -1;
       branch_fail_pins = '0;
       stimulus.full_pins = random_below(2);
+      stimulus.idle_pin_percent = 8;
+      stimulus.sparse_percent = 25;
       frec_mode = stalls ? FREC_RANDOM : FREC_OPEN;
       stall_percent = stalls ? 20 : 0;
-      stimulus.allow_match = !stalls;
       stimulus.addr_jump_percent = 5;
 
       begin_pattern();
       while (model.stream.size() - pattern_start < 700)
         gen_items(20, 0, 0);
       put_next(8);
-      run_pattern(!stalls);
+      model.start_order_log();
+      start_pattern(!stalls);
+      reader_on = 1'b1;
+      finish_pattern();
+      stop_reader();
       check_counters();
       check_bitmap(2, 4);
     end
+    $display("random: %0d reads during traffic, %0d of them BUSY", traffic_reads, traffic_busy);
+    $display("random: %0d results folded, %0d cycles with two loop vectors due for decision, %0d loop vectors with no compared pin",
+             model.folds, model.shared_decisions, model.undecided);
   endtask
 
-  // One process a test, so that each stays small when compiled
-  string test_names[11] = '{"workload", "vec_reset", "cfg_reset", "match_latency", "loop_entry", "bitmap", "pin_delay", "nested", "records", "registers", "random"};
-  bit test_known = 1'b0;
-  bit test_go = 1'b0;
+  // Helpers of the directed tests
 
-  initial begin
-    wait (test_go);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_test();
+  function automatic bit [47:0] fields_of(bit [15:0] lo, bit [15:0] hi, bit [15:0] mask);
+    return {mask, hi, lo};
+  endfunction
+
+  function automatic int issues_of(bit [23:0] addr);
+    return addr_issues.exists(addr) ? addr_issues[addr] : 0;
+  endfunction
+
+  function automatic void expect_issues(bit [23:0] addr, int want, string what);
+    if (issues_of(addr) != want)
+      error($sformatf("%s: address %h issued %0d times, expected %0d", what, addr, issues_of(addr), want));
+  endfunction
+
+  // STATUS as the model sees it, then MATCH_TIMEOUT against the test's own expectation
+  task automatic expect_timeout(input bit want, input string what);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[4] != want)
+      error($sformatf("%s: STATUS %h, MATCH_TIMEOUT expected %0d", what, status, want));
+    reg_check_model(REG_STATUS);
+    reg_write(REG_STATUS, 32'h10);
+  endtask
+
+  function automatic bit [63:0] record_of(bit [23:0] addr, bit [15:0] fail, int count);
+    return {8'h00, 16'(count), fail, addr};
+  endfunction
+
+  function automatic void expect_records(bit [63:0] want[$], string what);
+    if (captured.size() != want.size())
+      error($sformatf("%s: %0d records on frec_, expected %0d", what, captured.size(), want.size()));
+    foreach (want[i])
+      if (i < captured.size() && captured[i] != want[i])
+        error($sformatf("%s: record %0d is %h, expected %h", what, i, captured[i], want[i]));
+  endfunction
+
+  // Whole-vector match decisions
+
+  task automatic test_match_vector();
+    int delays[PINS];
+    int counts[8] = '{20, 2, 3, 0, 0, 0, 0, 0};
+    bit [23:0] v0;
+    bit [23:0] first;
+    bit [23:0] after;
+    bit [47:0] second;
+    int fail_position;
+    int slow_position;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = 1;
+    delays[0] = 4;
+    delays[1] = 5;
+    delays[2] = 8;
+    delays[3] = 5;
+    setup_delays(delays);
+    setup_counts(counts);
+    plan_mode = PLAN_QUIET;
+    stimulus.full_pins = 1'b1;
+
+    // V0 expects high on pins 0 and 1 and V1 masks both, while pin 1 stays
+    // low: V0 fails every pass and V1 is never decided, so the loop times
+    // out. V1 masks every pin, then drives the other pins only.
+    /*verilator unroll_disable*/
+    for (int variant = 0; variant < 2; variant++) begin
+      addr_issues.delete();
+      begin_pattern();
+      put_next(20);
+      v0 = stimulus.next_addr;
+      second = (variant == 0) ? fields_of(16'h0000, 16'h0000, 16'hFFFF) : fields_of(16'h0000, 16'h0000, 16'h0003);
+      void'(put_at(seq_loop(OP_MATCH, 0, 2), v0, fields_of(16'h0000, 16'h0003, 16'hFFFC)));
+      void'(put_at(16'h0000, v0 + 1, second));
+      fail_at_addr[v0] = 16'h0002;
+      stimulus.next_addr = v0 + 2;
+      put_next(20);
+      run_pattern(1'b1);
+      expect_issues(v0, 21, "V0 with pin 1 low");
+      expect_timeout(1'b1, "V0 with pin 1 low");
     end
+
+    // Both pins high from the fourth pass on: the vector after the body is
+    // at pch_ six cycles after the sampling edge of pin 1.
+    addr_issues.delete();
+    begin_pattern();
+    put_next(20);
+    v0 = stimulus.next_addr;
+    void'(put_at(seq_loop(OP_MATCH, 0, 2), v0, fields_of(16'h0000, 16'h0003, 16'hFFFC)));
+    void'(put_at(16'h0000, v0 + 1, fields_of(16'h0000, 16'h0000, 16'hFFFF)));
+    fail_at_addr[v0] = 16'h0002;
+    fail_issue_limit[v0] = 3;
+    stimulus.next_addr = v0 + 2;
+    exit_marker_addr = stimulus.next_addr;
+    put_next(20);
+    probe_addr = v0;
+    probe_count = 4;
+    capture_edge = -1;
+    exit_cycle = -1;
+    exit_marker_armed = 1'b1;
+    run_pattern(1'b1);
+    exit_marker_armed = 1'b0;
+    probe_count = 0;
+    $display("match_vector: exit at pch_ %0d cycles after the sampling edge of pin 1", exit_cycle - capture_edge);
+    if (capture_edge < 0 || exit_cycle - capture_edge != 6)
+      error($sformatf("match exit %0d cycles after the sampling edge of pin 1, expected 6", exit_cycle - capture_edge));
+    expect_timeout(1'b0, "V0 passing in pass 4");
+
+    // Masked and drive-only vectors never decide: with V0 failing, and
+    // also in a body that holds only such vectors.
+    /*verilator unroll_disable*/
+    for (int variant = 0; variant < 2; variant++) begin
+      addr_issues.delete();
+      begin_pattern();
+      put_next(20);
+      first = stimulus.next_addr;
+      if (variant == 0) begin
+        void'(put_at(seq_loop(OP_MATCH, 0, 3), first, fields_of(16'h0000, 16'h0003, 16'hFFFC)));
+        fail_at_addr[first] = 16'h0002;
+      end else begin
+        void'(put_at(seq_loop(OP_MATCH, 0, 3), first, fields_of(16'h0000, 16'h0000, 16'h0000)));
+      end
+      void'(put_at(16'h0000, first + 1, fields_of(16'hFFFF, 16'hFFFF, 16'hFFFF)));
+      void'(put_at(16'h0000, first + 2, fields_of(16'h0000, 16'h0000, 16'h5A5A)));
+      stimulus.next_addr = first + 3;
+      put_next(20);
+      run_pattern(1'b1);
+      expect_issues(first, 21, "body of masked and drive-only vectors");
+      expect_timeout(1'b1, "body of masked and drive-only vectors");
+    end
+
+    // Two vectors decided in one cycle: W0 to W2 compare pin 2 (PIN_DELAY 8)
+    // and always fail, W3 compares pin 3 (PIN_DELAY 5) three vectors later
+    // and passes from its sixth issue on. W3 and W0 of one pass are decided
+    // together, and W3's pass ends the loop.
+    addr_issues.delete();
+    begin_pattern();
+    put_next(20);
+    first = stimulus.next_addr;
+    void'(put_at(seq_loop(OP_MATCH, 0, 4), first, fields_of(16'h0000, 16'h0004, 16'hFFFB)));
+    void'(put_at(16'h0000, first + 1, fields_of(16'h0004, 16'h0000, 16'hFFFB)));
+    void'(put_at(16'h0000, first + 2, fields_of(16'h0000, 16'h0004, 16'hFFFB)));
+    void'(put_at(16'h0000, first + 3, fields_of(16'h0000, 16'h0008, 16'hFFF7)));
+    for (int i = 0; i < 3; i++)
+      fail_at_addr[first + i] = 16'h0004;
+    fail_at_addr[first + 3] = 16'h0008;
+    fail_issue_limit[first + 3] = 5;
+    stimulus.next_addr = first + 4;
+    exit_marker_addr = stimulus.next_addr;
+    put_next(20);
+    probe_addr = first + 3;
+    probe_count = 6;
+    capture_edge = -1;
+    exit_cycle = -1;
+    exit_marker_armed = 1'b1;
+    run_pattern(1'b1);
+    exit_marker_armed = 1'b0;
+    probe_count = 0;
+    if (capture_edge < 0 || exit_cycle - capture_edge != 6)
+      error($sformatf("match exit %0d cycles after the sampling edge of W3's pin 3, expected 6", exit_cycle - capture_edge));
+    expect_timeout(1'b0, "W3 passing with W0 failing in one cycle");
+
+    // BRANCH, twelve vectors on pin 4 (PIN_DELAY 1), failing in the first
+    // pass at one position. The end-of-pass fetch takes the decisions up to
+    // cycle n + 8, so a fail at position 5 jumps back and one at 6 is too late.
+    /*verilator unroll_disable*/
+    for (fail_position = 5; fail_position <= 6; fail_position++) begin
+      addr_issues.delete();
+      begin_pattern();
+      put_next(20);
+      first = stimulus.next_addr;
+      void'(put_at(seq_loop(OP_BRANCH, 1, 12), first, fields_of(16'h0000, 16'h0010, 16'hFFEF)));
+      for (int i = 1; i < 12; i++)
+        void'(put_at(16'h0000, first + i, fields_of(16'h0010, 16'h0000, 16'hFFEF)));
+      fail_at_addr[first + fail_position] = 16'h0010;
+      fail_issue_limit[first + fail_position] = 1;
+      stimulus.next_addr = first + 12;
+      put_next(20);
+      run_pattern(1'b1);
+      expect_issues(first, (fail_position == 5) ? 2 : 1, $sformatf("BRANCH failing at position %0d", fail_position));
+    end
+
+    // BRANCH with unequal delays. A failing slow vector (pin 2, L = 8) at the
+    // start jumps back from a body of 16 and is too late for a body of 13. A
+    // slow vector at position 3 of 16 is too late, and a fast one at 9 is in
+    // time. Two vectors decided together, one passing, still jump back.
+    /*verilator unroll_disable*/
+    for (int variant = 0; variant < 5; variant++) begin
+      int length;
+      int want;
+      length = (variant == 1) ? 13 : 16;
+      addr_issues.delete();
+      begin_pattern();
+      put_next(20);
+      first = stimulus.next_addr;
+      for (int i = 0; i < length; i++)
+        void'(put_at((i == 0) ? seq_loop(OP_BRANCH, 1, length) : 16'h0000, first + i, fields_of(16'h0000, 16'h0000, 16'hFFFF)));
+      case (variant)
+        0, 1: slow_position = 0;
+        2: slow_position = 3;
+        default: slow_position = 0;
+      endcase
+      stimulus.set_fields(model.stream.size() - length + slow_position, fields_of(16'h0000, 16'h0004, 16'hFFFB));
+      if (variant == 3) begin
+        stimulus.set_fields(model.stream.size() - length + 9, fields_of(16'h0010, 16'h0000, 16'hFFEF));
+        fail_at_addr[first + 9] = 16'h0010;
+        fail_issue_limit[first + 9] = 1;
+      end else if (variant == 4) begin
+        stimulus.set_fields(model.stream.size() - length + 3, fields_of(16'h0000, 16'h0008, 16'hFFF7));
+        fail_at_addr[first + 3] = 16'h0008;
+        fail_issue_limit[first + 3] = 1;
+      end else begin
+        fail_at_addr[first + slow_position] = 16'h0004;
+        fail_issue_limit[first + slow_position] = 1;
+      end
+      stimulus.next_addr = first + length;
+      put_next(20);
+      run_pattern(1'b1);
+      want = (variant == 0 || variant == 3 || variant == 4) ? 2 : 1;
+      expect_issues(first, want, $sformatf("BRANCH with unequal delays, case %0d", variant));
+    end
+
+    check_counters();
+    check_bitmap(1, 2);
+  endtask
+
+  // Record buffer full while vectors go on
+
+  task automatic test_record_full();
+    int delays[PINS];
+    int counts[8] = '{2, 1, 3, 0, 0, 0, 0, 0};
+    bit [31:0] level;
+    bit [31:0] drops;
+    bit [31:0] last_level;
+    longint gaps;
+    longint released;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = random_range(1, 4);
+    setup_delays(delays);
+    setup_counts(counts);
+    stimulus.full_pins = 1'b1;
+    plan_mode = PLAN_ROTATE;
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      frec_mode = FREC_HELD;
+      model.hold_drain = 1'b1;
+      begin_pattern();
+      put_next(40);
+      while (model.stream.size() - pattern_start < 640) begin
+        put_next(random_range(5, 20));
+        void'(put_flat_loop(OP_LOOP, random_below(3), random_range(2, 6)));
+        void'(put(seq_repeat(random_range(1, 3))));
+      end
+      put_next(10);
+      start_pattern(1'b1);
+
+      // RECORD_LEVEL climbs to 512 and stays there, while pch_valid never drops
+      last_level = 0;
+      gaps = 0;
+      while (!model.exhausted) begin
+        reg_read(REG_RECORD_LEVEL, level);
+        if (level < last_level || level > RECORD_SLOTS)
+          error($sformatf("RECORD_LEVEL reads %0d after %0d with the drain held", level, last_level));
+        last_level = level;
+        reg_read(REG_RECORD_DROPS, drops);
+        if (drops > model.records_dropped)
+          error($sformatf("RECORD_DROPS reads %0d, more than the %0d dropped so far", drops, model.records_dropped));
+      end
+      finish_pattern();
+      if (model.records_written - model.records_drained != RECORD_SLOTS || model.records_dropped == 0)
+        error($sformatf("bench: the pattern left %0d records in the buffer and dropped %0d",
+                        model.records_written - model.records_drained, model.records_dropped));
+      reg_check(REG_RECORD_LEVEL, RECORD_SLOTS, "RECORD_LEVEL with the buffer full");
+      reg_check_model(REG_RECORD_DROPS);
+      reg_check_model(REG_RECORD_COUNT);
+      reg_read(REG_STATUS, level);
+      if (!level[2])
+        error($sformatf("STATUS %h without RECORD_OVERFLOW after drops", level));
+      reg_check_model(REG_STATUS);
+      $display("record_full: %0d records kept, %0d dropped in all", RECORD_SLOTS, model.records_dropped);
+
+      // the 512 kept records leave in order, one a cycle
+      frec_mode = FREC_OPEN;
+      model.hold_drain = 1'b0;
+      released = vcycle;
+      while (model.expected.size() > 0 && vcycle < released + 2000)
+        @(negedge clk_vec);
+      if (model.expected.size() > 0 || vcycle - released > RECORD_SLOTS + 6)
+        error($sformatf("the full buffer took %0d cycles to drain, %0d records left", vcycle - released, model.expected.size()));
+      wait_drained();
+      reg_check_model(REG_RECORD_LEVEL);
+      reg_write(REG_STATUS, 32'h04);
+      reg_check_model(REG_STATUS);
+    end
+    check_counters();
+  endtask
+
+  // Bitmap reads against logging, and CLEAR during a pattern
+
+  task automatic test_bitmap_busy();
+    int delays[PINS];
+    int counts[8] = '{1, 2, 29, 0, 0, 0, 0, 0};
+    bit [23:0] base;
+    int index;
+    int bucket;
+    int busy_before;
+    longint issued;
+    longint ends;
+    int idle_after;
+    int touched[$];
+    bit clear_done;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = 3;
+    setup_delays(delays);
+    setup_counts(counts);
+    measure_access();
+    stimulus.full_pins = 1'b1;
+    plan_mode = PLAN_ROTATE;
+    match_fail_issues = 1 << 30;
+    reg_write(REG_BMAP_SHIFT, 0);
+
+    // A MATCH loop of 1,024 vectors that never matches. The first pass is
+    // streamed on even addresses, so every cycle fails into memory 0 alone
+    // (even buckets). Replays rebuild consecutive addresses, so in the second
+    // pass each memory has a free cycle in two.
+    begin_pattern();
+    put_next(8);
+    base = 24'h12_0000;
+    index = put_at(seq_loop(OP_MATCH, 0, 1024), base, pins_full());
+    for (int i = 1; i < 1024; i++)
+      void'(put_at(16'h0000, base + 24'(2 * i), pins_full()));
+    stimulus.next_addr = 24'h13_0000;
+    put_next(8);
+    model.start_order_log();
+    start_pattern(1'b1);
+
+    while (model.head < index + 80)
+      @(negedge clk_vec);
+    busy_before = traffic_busy;
+    while (model.head < index + 1024 - 80 && !model.exhausted) begin
+      traffic_read(REG_BITMAP + 12'(2 * random_below(512)), READ_BUSY);
+      traffic_read(REG_BITMAP + 12'(2 * random_below(512) + 1), READ_SERVED);
+      traffic_read(REG_ID, READ_ANY);
+      traffic_read(REG_FAIL_COUNT + 12'(random_below(PINS)), READ_ANY);
+    end
+    $display("bitmap_busy: %0d BUSY reads in the first pass", traffic_busy - busy_before);
+    while (!(model.stack.size() > 0 && model.stack[model.stack.size() - 1].pass == 2) && !model.exhausted)
+      @(negedge clk_vec);
+    issued = model.issues;
+    while (model.issues < issued + 80 && !model.exhausted)
+      @(negedge clk_vec);
+    while (model.issues < issued + 1024 - 80 && !model.exhausted) begin
+      traffic_read(REG_BITMAP + 12'(random_below(BUCKETS)), READ_SERVED);
+      traffic_read(REG_BITMAP + 12'(((base + (model.issues - issued)) & 24'h3FF) ^ 24'h1), READ_SERVED);
+    end
+    finish_pattern();
+    expect_timeout(1'b1, "MATCH loop failing into one memory");
+    reg_write(REG_STATUS, 32'h08);
+    check_bitmap(1, 4);
+    check_counters();
+
+    // no fails logged: every read is served at once
+    plan_mode = PLAN_QUIET;
+    begin_pattern();
+    stimulus.next_addr = 24'h14_0000;
+    put_next(4);
+    void'(put_flat_loop(OP_LOOP, 2, 20));
+    put_next(4);
+    start_pattern(1'b1);
+    wait_vec(20);
+    while (!model.exhausted && model.stack.size() > 0)
+      traffic_read(REG_BITMAP + 12'(random_below(BUCKETS)), READ_SERVED);
+    finish_pattern();
+
+    // CLEAR while a loop body still arrives on the stream: the stream stays
+    // open, the loop completes, and the sweep follows at idle and clears all
+    // that the pattern logged
+    plan_mode = PLAN_ROTATE;
+    stall_percent = 60;
+    begin_pattern();
+    stimulus.next_addr = 24'h15_0100;
+    put_next(6);
+    index = put_flat_loop(OP_LOOP, 1, 120);
+    put_next(6);
+    for (int i = 0; i < 132; i++)
+      touched.push_back(int'((24'h15_0100 + i) & 24'h3FF));
+    start_pattern(1'b0);
+    while (model.head < index + 30 && !model.exhausted)
+      @(negedge clk_vec);
+    issued = model.issues;
+    clear_logs(1'b1);
+    if (model.issues < issued + 100)
+      error($sformatf("only %0d vectors issued between the CLEAR write and the sweep", model.issues - issued));
+    finish_pattern();
+    stall_percent = 0;
+    check_counters();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++)
+      check_bucket(touched[random_below(touched.size())]);
+
+    // A second pattern is offered around the cycle in which the first one
+    // leaves the block idle, which a first round without it measures. It is
+    // taken before the sweep, as vec_ready falls, or after the sweep.
+    idle_after = 0;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 12; round++) begin
+      begin_pattern();
+      stimulus.next_addr = 24'h16_0000 + 24'(round * 64);
+      put_next(60);
+      start_pattern(1'b1);
+      clear_done = 1'b0;
+      fork
+        begin
+          clear_logs(1'b0);
+          clear_done = 1'b1;
+        end
+      join_none
+      while (!model.exhausted)
+        @(negedge clk_vec);
+      ends = model.last_issue;
+      if (round > 0) begin
+        while (vcycle < ends + idle_after - 7 + round)
+          @(negedge clk_vec);
+        begin_pattern();
+        put_next(3);
+        start_pattern(1'b0);
+      end
+      wait (clear_done);
+      if (round == 0)
+        idle_after = int'(sweep_start - ends);
+      finish_pattern();
+      if (round > 0) begin
+        note($sformatf("last vector of the first pattern in cycle %0d, next offered in cycle %0d and issued in cycle %0d, sweep from cycle %0d",
+                       ends, offer_cycle[pattern_start], addr_cycle[stimulus.next_addr - 3], sweep_start));
+        for (int i = 0; i < 3; i++)
+          check_bucket(int'((stimulus.next_addr - 1 - i) & 24'h3FF));
+      end
+    end
+    $display("bitmap_busy: idle %0d cycles after the last vector, %0d sweeps, %0d of them with a vector taken as vec_ready fell",
+             idle_after, sweeps_done, sweep_waits);
+    check_counters();
+  endtask
+
+  // Compactor: four open records
+
+  task automatic test_fold();
+    int delays[PINS];
+    int counts[8] = '{11, 3, 4, 0, 0, 0, 0, 0};
+    bit [23:0] base;
+    bit [23:0] last;
+    bit [63:0] want[$];
+    int failing[6] = '{0, 1, 2, 4, 5, 7};
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = 1 + (p % 6);
+    setup_delays(delays);
+    setup_counts(counts);
+    stimulus.full_pins = 1'b1;
+    plan_mode = PLAN_QUIET;
+    capture_records = 1'b1;
+
+    // A 100-vector loop run 12 times whose vectors 10 and 60 fail the same
+    // way on every pass gives two records with count 12.
+    captured.delete();
+    begin_pattern();
+    put_next(6);
+    base = stimulus.next_addr;
+    void'(put_flat_loop(OP_LOOP, 0, 100));
+    put_next(6);
+    fail_at_addr[base + 10] = 16'h0401;
+    fail_at_addr[base + 60] = 16'h8010;
+    run_pattern(1'b1);
+    want = '{record_of(base + 10, 16'h0401, 12), record_of(base + 60, 16'h8010, 12)};
+    expect_records(want, "100-vector loop failing on vectors 10 and 60");
+
+    // six failing vectors in a loop of eight, four passes: one record a fail
+    captured.delete();
+    want.delete();
+    begin_pattern();
+    put_next(3);
+    base = stimulus.next_addr;
+    void'(put_flat_loop(OP_LOOP, 1, 8));
+    put_next(3);
+    foreach (failing[i])
+      fail_at_addr[base + failing[i]] = 16'h0100 << i;
+    run_pattern(1'b1);
+    for (int pass = 0; pass < 4; pass++)
+      foreach (failing[i])
+        want.push_back(record_of(base + failing[i], 16'h0100 << i, 1));
+    expect_records(want, "loop with six failing vectors");
+
+    // Records leave in opening order: three folded records of a loop, then
+    // E opens the fourth and F pushes out the first. The rest are written
+    // in the cycles without a result at the end of the pattern.
+    captured.delete();
+    want.delete();
+    begin_pattern();
+    put_next(3);
+    base = stimulus.next_addr;
+    void'(put_flat_loop(OP_LOOP, 2, 5));
+    fail_at_addr[base] = 16'h0003;
+    fail_at_addr[base + 2] = 16'h0030;
+    fail_at_addr[base + 4] = 16'h0300;
+    last = stimulus.next_addr;
+    put_next(2);
+    fail_at_addr[last] = 16'h3000;
+    fail_at_addr[last + 1] = 16'h0005;
+    run_pattern(1'b1);
+    want = '{record_of(base, 16'h0003, 5), record_of(base + 2, 16'h0030, 5), record_of(base + 4, 16'h0300, 5),
+             record_of(last, 16'h3000, 1), record_of(last + 1, 16'h0005, 1)};
+    expect_records(want, "records in opening order");
+    if (captured_cycle.size() > 0 && captured_cycle[captured_cycle.size() - 1] > model.last_issue + model.max_delay() + 3 + 10)
+      error($sformatf("the last record left in cycle %0d, the last vector was issued in cycle %0d",
+                      captured_cycle[captured_cycle.size() - 1], model.last_issue));
+
+    // One address failing the same way at two stream vectors folds while its
+    // record is open, and opens a new one once a cycle without a result has
+    // written the record.
+    /*verilator unroll_disable*/
+    for (int pause = 0; pause < 3; pause++) begin
+      longint gap;
+      captured.delete();
+      want.delete();
+      begin_pattern();
+      put_next(3);
+      base = 24'h2A_0000 + 24'(pause * 16);
+      void'(put_at(16'h0000, base, pins_full()));
+      void'(put_at(16'h0000, base + 1, pins_full()));
+      pause_position = model.stream.size();
+      pause_left = pause;
+      void'(put_at(16'h0000, base, pins_full()));
+      fail_at_addr[base] = 16'h0081;
+      fail_at_addr[base + 1] = 16'h0042;
+      stimulus.next_addr = base + 2;
+      put_next(3);
+      run_pattern(pause == 0);
+      pause_position = -1;
+      gap = addr_cycle[base] - addr_cycle[base + 1] - 1;
+      if (pause > 0 && gap == 0)
+        error("bench: the stream pause left no cycle without a vector");
+      if (gap == 0)
+        want = '{record_of(base, 16'h0081, 2), record_of(base + 1, 16'h0042, 1)};
+      else
+        want = '{record_of(base, 16'h0081, 1), record_of(base + 1, 16'h0042, 1), record_of(base, 16'h0081, 1)};
+      expect_records(want, $sformatf("one address twice, %0d cycles between", gap));
+    end
+
+    capture_records = 1'b0;
+    check_counters();
+    check_bitmap(1, 2);
+  endtask
+
+  // Replayed DUT addresses
+
+  task automatic test_replay_addr();
+    int delays[PINS];
+    int counts[8] = '{1, 2, 1, 2, 0, 0, 0, 0};
+    int outer;
+
+    bring_up();
+    for (int p = 0; p < PINS; p++)
+      delays[p] = random_range(1, 8);
+    setup_delays(delays);
+    setup_counts(counts);
+    reg_write(REG_BMAP_SHIFT, 2);
+    stimulus.full_pins = 1'b1;
+    plan_mode = PLAN_REPLAY;
+    branch_fail_passes = 2;
+    match_fail_issues = 9;
+
+    // Loops that start far from the vectors before them, failing on their
+    // replays. The BRANCH body runs past the top of the address space.
+    begin_pattern();
+    stimulus.next_addr = 24'h00_1000;
+    put_next(6);
+    stimulus.next_addr = 24'hFF_FFF6;
+    void'(put_flat_loop(OP_BRANCH, 3, 36));
+    stimulus.next_addr = 24'h3C_0000;
+    outer = put(seq_loop(OP_LOOP, 1, 1));
+    put_next(2);
+    void'(put_flat_loop(OP_LOOP, 0, 3));
+    put_next(1);
+    void'(put_flat_loop(OP_LOOP, 2, 2));
+    set_length(outer, model.stream.size() - outer);
+    stimulus.next_addr = 24'h00_2000;
+    put_next(4);
+    stimulus.next_addr = 24'h55_5555;
+    void'(put_flat_loop(OP_MATCH, 1, 6));
+    stimulus.next_addr = 24'h80_0000;
+    outer = put(seq_loop(OP_LOOP, 3, 1));
+    void'(put_flat_loop(OP_LOOP, 1, 4));
+    set_length(outer, model.stream.size() - outer);
+    stimulus.next_addr = 24'h00_3000;
+    put_next(6);
+    run_pattern(1'b1);
+    reg_check_model(REG_STATUS);
+    reg_write(REG_STATUS, 32'h10);
+    check_bitmap(1, 4);
+
+    // A body whose streamed addresses do not step by one sets ADDR_STEP, and
+    // its replays carry rebuilt addresses. In the nest, the inner loop's
+    // first vector is far off, so its start is rebuilt in the outer replays.
+    begin_pattern();
+    put_next(3);
+    void'(put_at(seq_loop(OP_LOOP, 1, 4), 24'h60_0000, pins_full()));
+    void'(put_at(16'h0000, 24'h60_0007, pins_full()));
+    void'(put_at(16'h0000, 24'h60_0002, pins_full()));
+    void'(put_at(16'h0000, 24'h60_0003, pins_full()));
+    stimulus.next_addr = 24'h61_0000;
+    outer = put(seq_loop(OP_LOOP, 1, 1));
+    put_next(1);
+    stimulus.next_addr = 24'h62_0000;
+    void'(put_flat_loop(OP_LOOP, 0, 3));
+    put_next(1);
+    set_length(outer, model.stream.size() - outer);
+    put_next(4);
+    run_pattern(1'b1);
+    reg_check_model(REG_STATUS);
+    reg_write(REG_STATUS, 32'h08);
+    reg_check_model(REG_STATUS);
+    check_bitmap(1, 4);
+    check_counters();
+  endtask
+
+  // Loop ends replayed from the loop buffer
+
+  task automatic test_replay_ends();
+    int counts[8];
+    int outer;
+    int inner;
+
+    bring_up();
+    stimulus.full_pins = 1'b1;
+    plan_mode = PLAN_ROTATE;
+
+    // vectors 0 to 5 in an outer loop, 2 and 3 in an inner one
+    /*verilator unroll_disable*/
+    for (int combination = 0; combination < 9; combination++) begin
+      counts = '{combination % 3 + 1, combination / 3, 0, 0, 0, 0, 0, 0};
+      setup_counts(counts);
+      begin_pattern();
+      put_next(3);
+      outer = put(seq_loop(OP_LOOP, 0, 6));
+      put_next(1);
+      void'(put_flat_loop(OP_LOOP, 1, 2));
+      put_next(2);
+      put_next(4);
+      run_pattern(1'b1);
+    end
+
+    // a two-vector loop at the end of a three-vector outer loop, a one-vector
+    // loop at the end of a two-vector one, and a two-vector loop in the middle
+    counts = '{2, 1, 2, 0, 0, 0, 0, 0};
+    setup_counts(counts);
+    begin_pattern();
+    put_next(3);
+    outer = put(seq_loop(OP_LOOP, 0, 3));
+    void'(put_flat_loop(OP_LOOP, 1, 2));
+    outer = put(seq_loop(OP_LOOP, 2, 2));
+    void'(put(seq_loop(OP_LOOP, 1, 1)));
+    outer = put(seq_loop(OP_LOOP, 0, 4));
+    void'(put_flat_loop(OP_LOOP, 1, 2));
+    put_next(1);
+    outer = put(seq_loop(OP_LOOP, 2, 3));
+    inner = put(seq_loop(OP_LOOP, 0, 2));
+    void'(put(seq_repeat(2)));
+    put_next(4);
+    run_pattern(1'b1);
+    check_counters();
+    check_bitmap(2, 2);
+  endtask
+
+  // One process a test, so that each stays small when compiled. A run
+  // takes a comma-separated list of tests, each from a fresh reset.
+  string test_names[17] = '{"workload", "vec_reset", "cfg_reset", "match_latency", "loop_entry", "bitmap", "pin_delay", "nested", "records", "registers", "random", "match_vector", "record_full", "bitmap_busy", "fold", "replay_addr", "replay_ends"};
+  int    active_test = -1;
+  string current_test = "";
+  int    test_count = 0;
+
+  initial forever begin
+    wait (active_test == 0);
+    test_workload();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "vec_reset") begin
-      test_vec_reset();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 1);
+    test_vec_reset();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "cfg_reset") begin
-      test_cfg_reset();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 2);
+    test_cfg_reset();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "match_latency") begin
-      test_match_latency();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 3);
+    test_match_latency();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "loop_entry") begin
-      test_loop_entry();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 4);
+    test_loop_entry();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "bitmap") begin
-      test_bitmap();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 5);
+    test_bitmap();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "pin_delay") begin
-      test_pin_delay();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 6);
+    test_pin_delay();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "nested") begin
-      test_nested();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 7);
+    test_nested();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "records") begin
-      test_records();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 8);
+    test_records();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "registers") begin
-      test_registers();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 9);
+    test_registers();
+    active_test = -1;
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "random") begin
-      test_random();
-      finish_test();
-    end
+  initial forever begin
+    wait (active_test == 10);
+    test_random();
+    active_test = -1;
   end
 
+  initial forever begin
+    wait (active_test == 11);
+    test_match_vector();
+    active_test = -1;
+  end
 
-  // Watchdog
+  initial forever begin
+    wait (active_test == 12);
+    test_record_full();
+    active_test = -1;
+  end
+
+  initial forever begin
+    wait (active_test == 13);
+    test_bitmap_busy();
+    active_test = -1;
+  end
+
+  initial forever begin
+    wait (active_test == 14);
+    test_fold();
+    active_test = -1;
+  end
+
+  initial forever begin
+    wait (active_test == 15);
+    test_replay_addr();
+    active_test = -1;
+  end
+
+  initial forever begin
+    wait (active_test == 16);
+    test_replay_ends();
+    active_test = -1;
+  end
+
+  function automatic void bench_defaults();
+    stimulus.defaults();
+    plan_mode = PLAN_QUIET;
+    plan_percent = 30;
+    sticky_percent = 0;
+    match_fail_issues = 0;
+    match_fail_pins = '0;
+    branch_fail_passes = 0;
+    branch_fail_pins = '0;
+    fail_at_addr.delete();
+    fail_issue_limit.delete();
+    frec_mode = FREC_OPEN;
+    stall_percent = 0;
+    pause_position = -1;
+    pause_left = 0;
+    probe_issue = 0;
+    exit_marker_armed = 1'b0;
+    measuring = 1'b0;
+    capture_records = 1'b0;
+    captured.delete();
+    captured_cycle.delete();
+    access_limit = 0.0;
+    model.hold_drain = 1'b0;
+  endfunction
+
+  // Watchdog, for each test of the run
 
   initial begin
-    #(3_000_000);
-    $display("ERROR watchdog: test %s still running at %0.1f ns", test_name, $realtime);
+    wait (test_count > 0);
+    #(3_000_000.0 * test_count);
+    $display("ERROR watchdog: test %s still running at %0.1f ns", current_test, $realtime);
     $display("BENCH FAIL watchdog");
     $finish;
   end
 
   initial begin
+    string list;
+    string name;
+    int    index;
+    int    chosen[$];
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     trace = $test$plusargs("trace");
     stimulus.state = mix(32'(seed) ^ 32'h9E37_79B9) | 32'h1;
     $display("test %s seed %0d", test_name, seed);
-    foreach (test_names[i])
-      if (test_names[i] == test_name)
-        test_known = 1'b1;
-    if (!test_known) begin
-      error($sformatf("no test named %s", test_name));
-      finish_test();
+
+    list = {test_name, ","};
+    name = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] != ",") begin
+        name = {name, string'(list[i])};
+        continue;
+      end
+      index = -1;
+      foreach (test_names[t])
+        if (test_names[t] == name)
+          index = t;
+      if (index < 0) begin
+        current_test = name;
+        error($sformatf("no test named %s", name));
+        finish_test();
+      end
+      chosen.push_back(index);
+      name = "";
     end
-    test_go = 1'b1;
+    test_count = chosen.size();
+
+    foreach (chosen[i]) begin
+      bench_defaults();
+      current_test = test_names[chosen[i]];
+      active_test = chosen[i];
+      wait (active_test < 0);
+      close_test();
+    end
+    current_test = "";
+    finish_test();
   end
 
 endmodule
