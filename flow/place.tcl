@@ -189,11 +189,11 @@ foreach corner {slow fast} {
 
 # Match path and SRAM reads by name
 set macros [get_cells -quiet *u_macro]
-set match_starts [get_cells -quiet gen_pin*u_pin*cmp_*]
+set match_starts [get_cells -quiet u_fail_align*decide_*]
 set loop_buffer_address [get_pins -quiet u_lbuf*u_macro/A_ADDR*]
 set path_report $reports_dir/2_place_paths.rpt
 set channel [open $path_report w]
-puts $channel "match path, compare registers to the loop-buffer address pins"
+puts $channel "match path, decision registers to the loop-buffer address pins"
 close $channel
 if {[llength $match_starts] && [llength $loop_buffer_address]} {
   set worst [lindex [find_timing_paths -from $match_starts -to $loop_buffer_address -path_delay max -corner slow] 0]
@@ -205,7 +205,7 @@ if {[llength $match_starts] && [llength $loop_buffer_address]} {
     -digits 3 >> $path_report
 } else {
   set channel [open $path_report a]
-  puts $channel "no compare registers or loop-buffer address pins found"
+  puts $channel "no decision registers or loop-buffer address pins found"
   close $channel
 }
 foreach macro $macros {
