@@ -2134,11 +2134,14 @@ module haro_fcm_tb;
     put_next(6);
     run_pattern(1'b1);
 
-    // full nest, loops ending in pairs on every other vector
+    // Full nest, loops ending in pairs on every other vector. One-vector
+    // loops inside all 66 levels take no level, so they still loop.
     begin_pattern();
     put_next(2);
     for (int level = 0; level < 66; level++)
       headers[level] = put(seq_loop(OP_LOOP, (level == 0) ? 5 : 0, 1));
+    void'(put(seq_loop(OP_LOOP, 2, 1)));
+    void'(put(seq_loop(OP_MATCH, 4, 1)));
     for (int level = 65; level >= 1; level -= 2) begin
       void'(put(16'h0000));
       set_length(headers[level], model.stream.size() - headers[level]);
@@ -2148,6 +2151,7 @@ module haro_fcm_tb;
     end
     put_next(6);
     run_pattern(1'b1);
+    reg_check_model(REG_STATUS);
 
     // The stream pauses right after a two-vector loop that runs once inside
     // six others, so the loop opens onto a full set of register levels while
@@ -2204,7 +2208,7 @@ module haro_fcm_tb;
 
   task automatic test_records();
     int delays[PINS];
-    int counts[8] = '{1, 2, 1, 0, 0, 0, 0, 0};
+    int counts[8] = '{1, 2, 1, 0, 0, 2, 0, 0};
     bit [23:0] addr;
     int target;
     int passes;
@@ -2239,18 +2243,24 @@ module haro_fcm_tb;
     reg_write(REG_STATUS, 32'h04);
     reg_check_model(REG_STATUS);
 
-    // folding up to the count limit
+    // Folding up to the count limit, with a one-vector loop of 65,536 run
+    // three times by an outer loop. Every pin fails here and in the next
+    // pattern, so that each fail counter passes 262,144 and sets bit 6 of
+    // its upper half.
     plan_mode = PLAN_QUIET;
     reg_write(REG_LOOP_COUNT + 7, 32'hFFFF);
     begin_pattern();
     put_next(2);
     addr = stimulus.next_addr;
     void'(put(seq_repeat(8191)));
-    fail_at_addr[addr] = 16'h4101;
+    fail_at_addr[addr] = 16'hFFFF;
     put_next(2);
     addr = stimulus.next_addr;
+    void'(put(seq_loop(OP_LOOP, 5, 2)));
+    fail_at_addr[addr] = 16'h0410;
+    addr = stimulus.next_addr;
     void'(put(seq_loop(OP_LOOP, 7, 1)));
-    fail_at_addr[addr] = 16'hC801;
+    fail_at_addr[addr] = 16'hFFFF;
     put_next(2);
     run_pattern(1'b1);
     fail_at_addr.delete();
@@ -2259,7 +2269,7 @@ module haro_fcm_tb;
     // RECORD_COUNT past 65,535 after idle cycles
     // The count is brought to exactly 65,535 and the next record comes in a
     // later pattern, because the carry into the upper half must outlast
-    // cycles without a record. Pins 11 and 14 pass 131,072 fails on the way.
+    // cycles without a record.
     target = 65535 - int'(model.records_written);
     passes = target / 1024;
     reg_write(REG_LOOP_COUNT + 6, passes - 1);
@@ -2267,7 +2277,7 @@ module haro_fcm_tb;
     stimulus.next_addr = 24'h40_0000;
     put_next(2);
     for (int i = 0; i < target % 1024 + 1024; i++)
-      fail_at_addr[stimulus.next_addr + i] = 16'h4800;
+      fail_at_addr[stimulus.next_addr + i] = 16'hFFFF;
     put_next(target % 1024);
     void'(put_flat_loop(OP_LOOP, 6, 1024));
     put_next(2);
@@ -2280,6 +2290,9 @@ module haro_fcm_tb;
       fail_at_addr[stimulus.next_addr] = 16'h4801;
       void'(put(16'h0000));
     end
+    for (int p = 0; p < PINS; p++)
+      if (model.fail_count[p] < 262144)
+        error($sformatf("bench: FAIL_COUNT[%0d] reached only %0d", p, model.fail_count[p]));
     put_next(2);
     run_pattern(1'b1);
     fail_at_addr.delete();
@@ -3079,8 +3092,6 @@ module haro_fcm_tb;
 
   task automatic test_replay_ends();
     int counts[8];
-    int outer;
-    int inner;
 
     bring_up();
     stimulus.full_pins = 1'b1;
@@ -3093,7 +3104,7 @@ module haro_fcm_tb;
       setup_counts(counts);
       begin_pattern();
       put_next(3);
-      outer = put(seq_loop(OP_LOOP, 0, 6));
+      void'(put(seq_loop(OP_LOOP, 0, 6)));
       put_next(1);
       void'(put_flat_loop(OP_LOOP, 1, 2));
       put_next(2);
@@ -3101,21 +3112,22 @@ module haro_fcm_tb;
       run_pattern(1'b1);
     end
 
-    // a two-vector loop at the end of a three-vector outer loop, a one-vector
-    // loop at the end of a two-vector one, and a two-vector loop in the middle
+    // A two-vector loop at the end of a three-vector outer loop, a one-vector
+    // loop at the end of a two-vector one, a two-vector loop in the middle of
+    // a four-vector one, and two loops that end on a REPEAT.
     counts = '{2, 1, 2, 0, 0, 0, 0, 0};
     setup_counts(counts);
     begin_pattern();
     put_next(3);
-    outer = put(seq_loop(OP_LOOP, 0, 3));
+    void'(put(seq_loop(OP_LOOP, 0, 3)));
     void'(put_flat_loop(OP_LOOP, 1, 2));
-    outer = put(seq_loop(OP_LOOP, 2, 2));
+    void'(put(seq_loop(OP_LOOP, 2, 2)));
     void'(put(seq_loop(OP_LOOP, 1, 1)));
-    outer = put(seq_loop(OP_LOOP, 0, 4));
+    void'(put(seq_loop(OP_LOOP, 0, 4)));
     void'(put_flat_loop(OP_LOOP, 1, 2));
     put_next(1);
-    outer = put(seq_loop(OP_LOOP, 2, 3));
-    inner = put(seq_loop(OP_LOOP, 0, 2));
+    void'(put(seq_loop(OP_LOOP, 2, 3)));
+    void'(put(seq_loop(OP_LOOP, 0, 2)));
     void'(put(seq_repeat(2)));
     put_next(4);
     run_pattern(1'b1);
