@@ -31,15 +31,15 @@ on both netlists.
        at 32. A match masked to pin 0 compares at cycle 1, waits 30 cycles
        in its slot, and the target vector reaches ``pch_`` at cycle 36.
      - serious
-     - The decision merges the 16 registered compares directly, and the
-       slots serve logging only. That gives five cycles for every pin. The
-       path now runs about 2.3 mm, from pin 15 to the loop-buffer address
-       pins.
+     - The first fix merged the 16 registered compares directly, which
+       gave five cycles for every pin but mixed vectors (S1 below). Each
+       vector is now decided as soon as its slowest compared pin is in,
+       which gives six cycles from that pin's sampling edge, whatever the
+       other delays.
      - Testbench ``+test=match_latency``: unequal delays with a fail on
        pin 0 alone, counting cycles from capture to the target vector at
-       ``pch_``: five cycles, three for a one-vector body, as asserted.
-       Run place-1 and the placement of CI: the match path keeps 1.6 to
-       2.0 ns of setup slack at slow.
+       ``pch_``: six cycles, four for a one-vector body, as asserted. Run
+       place-3: the match path keeps 2.41 ns of setup slack at slow.
    * - R2
      - A single-port loop-buffer macro is read and written in one cycle at
        loop entry. A two-vector repeat entered from the stream writes both

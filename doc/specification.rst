@@ -129,8 +129,8 @@ instance               module                                job
 ``u_vec_in``           ``fcm_vec_in``                        skid buffer and 4-entry FIFO behind ``vec_``, registered ``vec_ready``
 ``u_seq``              ``fcm_seq``                           program counter, repeats, loops, branches, loop stack, write queue, issue register
 ``gen_pin[p].u_pin``   ``fcm_pin_slice``                     output registers, comparator capture, alignment line, compare under mask, one per pin
-``u_match``            ``fcm_match``                         watch, 16-pin merge and match and fail decision
-``u_fail_align``       ``fcm_fail_align``                    per-pin fail slots and the vector tag line
+``u_match``            ``fcm_match``                         merge of the vectors decided in a cycle into match and fail
+``u_fail_align``       ``fcm_fail_align``                    per-pin fail slots, the vector tag line and each vector's decision
 ``u_compact``          ``fcm_compact``                       folds repeated fails into records, writes the record buffer
 ``u_frec_out``         ``fcm_frec_out``                      drains the record buffer onto ``frec_``
 ``u_bitmap``           ``fcm_bitmap``                        bucket mapping, read-modify-write with forwarding, fail counters, clear sweep, unload
@@ -171,12 +171,21 @@ its offset in the loop. A streamed loop body whose addresses do not step by
 one sets ``ADDR_STEP``.
 
 Each pin slice delays its expected data by ``PIN_DELAY[p]`` and compares it
-with the captured comparator bits. The registered compares of all 16 pins
-feed the decision directly. For logging, each fail bit also goes into a
-per-pin slot indexed by vector, and the slots are read ``COMPARE_LATENCY``
-cycles after issue, with the vector's tag (DUT address and loop-buffer
-index) from the tag line. The records, the bitmap and the counters thus see
-the 16 results of one vector in one cycle. ``PIN_DELAY`` takes effect from
+with the captured comparator bits. Each fail bit goes into a per-pin slot
+indexed by vector, and the slots are read ``COMPARE_LATENCY`` cycles after
+issue, with the vector's tag (valid and DUT address) from the tag line. The
+records, the bitmap and the counters thus see the 16 results of one vector
+in one cycle.
+
+The match decision is taken per vector in the same structure. Each tag
+entry also keeps the vector's watch bit and epoch, a fail bit that ORs the
+pin fails written for it, and the cycle in which its slowest compared pin
+is in (its decision delay L, the largest ``PIN_DELAY`` among the pins with
+mask 0 and an expected level, taken from the issue register). In that
+cycle the entry is decided, and ``fcm_match`` merges the entries decided in
+the cycle. The first design merged the 16 registered compares directly,
+and with unequal delays each pin's term belonged to a different vector, so
+a loop could exit on a vector that never matched. ``PIN_DELAY`` takes effect from
 a shadow register only while ``STATUS.IDLE`` is 1, and the hardware derives
 ``COMPARE_LATENCY`` from the largest ``PIN_DELAY`` in use.
 
@@ -238,6 +247,8 @@ F + 3, so it is seen at ``pch_`` in cycle F + 3.
 ``fcm_seq``'s issue register drives ``iss_valid``, ``iss_exp_lo[15:0]``,
 ``iss_exp_hi[15:0]``, ``iss_mask[15:0]``, ``iss_addr[23:0]``,
 ``iss_index[9:0]``, ``iss_watch`` and ``iss_epoch``, valid in cycle F + 2.
+The pin slices take the expectations and the mask, and the fail alignment
+takes the whole issue register.
 ``fcm_seq`` also owns the ``pch_valid`` output register, which is
 ``iss_valid`` registered.
 
@@ -251,12 +262,11 @@ port                                                dir    meaning
 =================================================== ====== =====================================================
 ``clk``, ``rst_n``, ``test_enable``                 in     
 ``pin_delay[5:0]``                                  in     this pin's ``PIN_DELAY`` in use, 1 to ``ALIGN_DEPTH``
-``iss_valid``, ``iss_watch``, ``iss_epoch``         in     from the issue register
+``iss_valid``                                       in     from the issue register
 ``iss_exp_lo``, ``iss_exp_hi``, ``iss_mask``        in     this pin's bit of the issue register
 ``pch_exp_lo``, ``pch_exp_hi``, ``pch_mask``        out    registered, 0, 0 and 1 when nothing is issued
 ``pch_cmp_lo``, ``pch_cmp_hi``                      in     comparator bits
 ``cmp_valid``, ``cmp_fail``                         out    registered compare
-``cmp_watch``, ``cmp_epoch``                        out    registered with the compare
 =================================================== ====== =====================================================
 
 For the vector loaded into the output register at edge n, the slice
@@ -270,10 +280,14 @@ is 1 only for an issued vector.
 Decision and vector input
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``fcm_match`` is combinational. It takes ``cmp_valid[15:0]``,
-``cmp_fail[15:0]``, ``cmp_watch[15:0]``, ``cmp_epoch[15:0]``,
-``cur_epoch`` and ``watch_open``, and gives ``match_now`` and
-``fail_now``. ``fcm_seq`` uses them in cycle c for the fetch at edge c + 1.
+``fcm_fail_align`` gives, for each of its 26 tag entries,
+``decide_now[e][i]`` (a watched entry of epoch e decided in this cycle,
+from a register) and ``decide_fail[i]`` (its fail bit). ``fcm_match`` is
+combinational. It takes these with ``cur_epoch`` and ``watch_open``, and
+gives ``match_now`` (a watched vector of the current epoch passes) and
+``fail_now`` (one fails). ``fcm_seq`` uses them in cycle c for the fetch at
+edge c + 1. A new watched loop clears the watch of the entries of the
+other epoch, so loops two apart, which share an epoch value, cannot mix.
 
 ``fcm_vec_in`` has the ports ``clk``, ``rst_n``, ``hold``, ``vec_valid``,
 ``vec_ready``, ``vec_data[63:0]``, ``vec_addr[23:0]``, ``head_valid``,
@@ -294,7 +308,7 @@ signal                                              direction    meaning
 ``stack_overflow_set``                              to logging   one-cycle pulse
 ``loop_count[127:0]``                               to vector    ``LOOP_COUNT[k]`` at k*16 +: 16
 ``pin_delay[95:0]``                                 to vector    ``PIN_DELAY`` in use, pin p at p*6 +: 6, always 1 to ``ALIGN_DEPTH``
-``stream_hold``                                     to vector    to ``fcm_vec_in.hold``, for ``CLEAR``
+``stream_hold``                                     to vector    to ``fcm_vec_in.hold`` and the gate on the stream head, during the ``CLEAR`` sweep
 =================================================== ============ =====================================================
 
 The register file applies the ``PIN_DELAY`` shadow only while the block is
@@ -303,28 +317,30 @@ idle, so ``pin_delay`` never changes under a pattern.
 Pipeline
 --------
 
-The match decision runs in one cycle from the 16 registered compares,
-through watch and mask, the 16-pin merge and the branch select, to the
-loop-buffer address pins. The table follows one captured pin state to the
-first vector of a taken exit at ``pch_``, counted from the edge that
-samples the comparator bits.
+The match decision runs in one cycle from the decision registers in the
+tag line, through the merge over the entries and the branch select, to
+the loop-buffer address pins. The table follows the state of a vector's
+slowest compared pin to the first vector of a taken exit at ``pch_``,
+counted from the edge that samples the comparator bits.
 
 ===== ========================================================
 edge  stage
 ===== ========================================================
 0     comparator bits sampled into the capture register
-1     compare register (``cmp_``), decision in the cycle after
-2     loop-buffer macro takes the new address (the fetch)
-3     DOUT flop at the macro
-4     issue register
-5     output register, vector seen at ``pch_``
+1     compare register (``cmp_``)
+2     fail slot and the entry's fail bit, decision in the cycle after
+3     loop-buffer macro takes the new address (the fetch)
+4     DOUT flop at the macro
+5     issue register
+6     output register, vector seen at ``pch_``
 ===== ========================================================
 
-That is five cycles for every pin, whatever its ``PIN_DELAY``, against the
-specification's limit of seven. A one-vector body held in the issue
-register leaves after three. When unmasked pins have different delays,
-each pin's term in cycle c belongs to a different vector, as "Haro-FCM
-interface, Match decision" defines.
+That is six cycles for every vector, whatever the delays of its pins,
+against the specification's limit of seven. A one-vector body held in the
+issue register leaves after four. Collecting the vector's pins costs the
+one cycle over the first design's five, and the merge now starts from
+registers next to the sequencer's side of the band, not from the 16 pin
+slices spread along it.
 
 Alignment depth and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,12 +363,13 @@ after it, for a largest delay D, so the entry is written again only after
 ``ALIGN_DEPTH`` + 2 = 26 cycles, and that is the number of entries. Sizing
 them for ``ALIGN_DEPTH`` alone would absorb only 21 cycles (183 ns).
 
-Depth sets flops in three places. Each alignment line holds five bits a
-vector (valid, expect-low and expect-high under mask, watch and epoch), so
-the 16 lines take 16 x 5 x 24 = 1,920 flops. The fail slots take
-16 x 26 = 416 and the tag line (24-bit address and valid) 25 x 26 = 650,
-about 3,000 flops at depth 24. Each step of depth adds
-16 x 5 + 16 + 25 = 121 flops.
+Depth sets flops in three places. Each alignment line holds three bits a
+vector (valid, expect-low and expect-high under mask), so the 16 lines
+take 16 x 3 x 24 = 1,152 flops. The fail slots take 16 x 26 = 416. A tag
+entry holds 24 bits of address, valid, epoch, six bits of decision time,
+and the watch, fail and two decided bits, 36 in all, so the tag line takes
+36 x 26 = 936. That is about 2,500 flops at depth 24, and each step of
+depth adds 16 x 3 + 16 + 36 = 100 flops.
 
 Bitmap read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,6 +379,45 @@ bucket hit again one, two or three cycles after an earlier update takes
 the newest merged word from the merge stage, the write stage or the last
 two written words. A port A read of a bucket that port B writes at the same
 edge is therefore never used, and every update sees every earlier one.
+
+Updates own port A. A ``BITMAP`` register read takes port A only in a
+cycle in which no update reads that macro, and it waits at most eight
+cycles for one. A read that finds no free cycle is acknowledged with
+``BUSY`` and does not touch the macro. We chose this over a read that
+waits, because a pattern that fails at full rate into distinct buckets
+of one macro keeps port A busy in every cycle, and a waiting read would
+then hold the register port, and with it every other register access,
+until the pattern ends. Giving the read priority instead would lose the
+old word of an update.
+
+``CLEAR`` waits for the block to be idle with the stream still open. In
+the first idle cycle the fail counters are zeroed and the sweep starts.
+During the sweep the sequencer's view of the stream head is gated off
+and ``vec_ready`` falls, so no vector is issued and no update meets the
+sweep on port B. A vector that the stream delivers while ``vec_ready``
+falls stays in the input FIFO. An earlier version held the stream while
+it waited for idle, which deadlocked when a loop body was still arriving.
+
+Compactor
+~~~~~~~~~
+
+The compactor keeps four open records in a queue ordered by age, each a
+DUT address, 16 fail bits and a 16-bit count. A failing result is compared
+with all four in its cycle. On a hit with a count below 65,535 the count
+goes up. Otherwise the result opens a record at the young end, and when
+the queue is full, the oldest record moves to the record register, which
+writes the buffer in the next cycle (or drops the record when the buffer
+is full). In a cycle without a result the oldest record moves out the
+same way. Records therefore leave in the order in which they were opened,
+one a cycle at most, which keeps the buffer's single write port enough.
+
+Four records fold a loop whose failing vectors fail the same way on every
+pass, as long as no more than four distinct (address, fail bits) pairs
+are open at once. A loop with more failing vectors than that writes one
+record a fail, because each new record pushes out the oldest. The vectors
+are never held back for a full record buffer, since a pause at ``pch_``
+would change the DUT's timing. Records that find the buffer full are
+dropped and counted.
 
 Resets
 ------
@@ -525,28 +581,28 @@ carry about two delay cells, and the channels keep room for them (about
 Match path
 ~~~~~~~~~~
 
-The longest decision path runs from the compare register of pin 15 at the
-east end of the band (x about 1,800, y about 150) to the address pins of the
-loop-buffer macros, which lie 388 to 407 um from the macro's west edge, in
-the channel at y about 1,010. Its Manhattan length is
-(1,800 - 400) + (1,010 - 150) = 2,260 um, about 2.3 mm. ``fcm_match`` in
-the middle of the band lies inside that box and adds nothing.
+The decision path starts at the decision registers of the tag line in
+``fcm_fail_align``. In the placement of run place-3 they sit around
+x 420, y 230 um, and the address pins of the loop-buffer macros lie 388 to
+407 um from the macro's west edge, in the channel at y about 1,010. The
+path is therefore about (1,010 - 230) + 20 = 800 um long. The first
+design started it at the compare register of pin 15, at the east end of
+the band, 2.3 mm away.
 
 ``sg13g2_buf_4`` at slow has about 0.20 ns of intrinsic delay and drives
 about 1.1 kΩ (the slope of its delay table). On Metal4 (0.63 Ω/um,
 0.166 fF/um in the platform's RC settings) an 800 um segment carries
-0.13 pF, so a stage takes about
-0.20 + 1.1 kΩ x 0.14 pF + 0.5 x 0.50 kΩ x 0.13 pF = 0.39 ns, and three
-stages cover 2.3 mm in about 1.2 ns. On the platform's average signal RC
-the same length takes about 1.7 ns.
+0.13 pF, so one stage takes about
+0.20 + 1.1 kΩ x 0.14 pF + 0.5 x 0.50 kΩ x 0.13 pF = 0.39 ns, and on the
+platform's average signal RC the length takes about 0.6 ns.
 
-The cycle leaves 8.70 - 0.26 - 1.05 x 0.45 = 7.97 ns after the compare
+The cycle leaves 8.70 - 0.26 - 1.05 x 0.45 = 7.97 ns after the decision
 register's clock to output, with the address setup counted as zero. Less
-1.05 x 1.7 ns of wire, about 6.2 ns remain for the watch, merge and branch
-select logic, about 30 gate delays at the slow corner. The path has margin
-on paper. What can break it is placement that spreads the decision logic
-along the path, and hold at the address pins, which needs the same delay
-cells as above on the short paths.
+1.05 x 0.6 ns of wire, about 7.3 ns remain for the merge over 26 entries
+and both epochs, the epoch select and the branch select. Run place-3 gave
+the path 2.41 ns of slack at slow, where the first design had 1.99 ns.
+Hold at the address pins needs the same delay cells as the short paths
+above.
 
 Ports and clock
 ~~~~~~~~~~~~~~~
@@ -638,7 +694,7 @@ derate                         5% early and late on cells and nets
 static IR drop                 3% of the supply on each rail
 utilization                    56% at the start, outline about 3:2, fixed at RTL freeze
 cells                          planned 30,000, size check at 1.5 x 60,000 = 90,000
-match latency                  at most 7 cycles from a sampled pin state to ``pch_`` (5 planned)
+match latency                  at most 7 cycles from a sampled pin state to ``pch_`` (6 built)
 throughput                     1 vector, 1 compare, 1 record and 1 bitmap update a cycle
 manufacturability rules        zero violations of each on the routed database
 ============================== ==============================================================
@@ -648,6 +704,49 @@ stream, and prints ``FIGURE vectors_per_cycle`` (vectors issued at
 ``pch_``), ``FIGURE compares_per_cycle``, ``FIGURE records_per_cycle`` and
 ``FIGURE bitmap_updates_per_cycle``. Each is its count divided by the
 cycles from the first event to the last, and each must be 1.
+
+Verification
+------------
+
+The self-checking testbench drives the ports from a pattern plan and
+compares every output with the reference model, which is written from
+"Haro-FCM interface". Each run below is selected by its ``+test=``
+argument, and the sign-off bench runs them all on the RTL and on both
+netlists.
+
+================== ==========================================================
+run                what it shows
+================== ==========================================================
+``workload``       sustained full-rate pattern with repeats and loops, every
+                   vector failing, and the four throughput figures
+``vec_reset``      ``rst_vec_n`` alone in mid-traffic, then a transfer in the
+                   first cycle after release
+``cfg_reset``      ``rst_cfg_n`` alone around reads and writes
+``match_latency``  cycles from the sampling edge to the exit vector at ``pch_``
+``loop_entry``     loops and repeats entered straight from the stream
+``bitmap``         hits on one bucket at distances 1 to 4, unload
+``pin_delay``      ``PIN_DELAY`` writes during a pattern, depth 24 on one pin
+``nested``         loop ends on consecutive vectors, up to the stack memory
+``records``        folding, drain order and back-pressure on ``frec_``
+``registers``      every register, sticky bits, ``CLEAR``
+``random``         random patterns and register traffic (two seeds)
+``match_vector``   the match decision per vector with unequal pin delays
+``record_full``    a record buffer held full while fails go on
+``bitmap_busy``    ``BITMAP`` reads and ``CLEAR`` during full-rate fails
+``fold``           loops with several failing vectors in the open records
+``replay_addr``    DUT addresses of replayed vectors in branch and nested loops
+``replay_ends``    nested loop ends replayed from the loop buffer
+================== ==========================================================
+
+Jumps and calls to another loop-buffer index are not built. A vector
+reached that way would have no open loop to take its DUT address from.
+If they are added, the sequencer must keep a table of loop-buffer index
+and DUT address, with an entry at each break in the streamed address
+step, look each target up there, and set a sticky status bit when a
+target lies outside the table. The test for them streams vectors 10 to 13
+at addresses 0x1000 to 0x1003, jumps to vector 10 from vector 200 at
+0x8000, and expects the fail of vector 10 in the record and bucket of
+0x1000.
 
 RTL freeze
 ----------
