@@ -585,8 +585,8 @@ module fcm_seq (
     end
   end
 
-  // The compare registers in the cycle a match loop opens still hold
-  // compares read before the pin slices dropped the older epoch.
+  // In the cycle a match loop opens, the tag line still holds decisions
+  // of the older epoch, whose watch bits are dropped one edge later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       watch_opening <= 1'b0;
