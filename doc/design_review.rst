@@ -199,3 +199,109 @@ on both netlists.
        cells a pin ("Haro-FCM specification, SRAM input hold").
      - Hold at both corners after the clock tree and in run
        signoff-final: met.
+
+Second review
+-------------
+
+A second review read the architecture and the requirements again, after
+the block had been signed off, and worked six cases through them. The
+table keeps each case that held for the architecture, what the design did
+with it, and the test that shows the outcome. Each test was first run on
+the design as it stood (commit 61ea394). The "covered by" results are
+those of the sign-off bench of run signoff-review, where every run passed
+on the RTL and on both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - S1
+     - The match decision merged compares of different vectors. In a
+       two-vector match loop, V0 expects high on pins 0 and 1 and V1 masks
+       both, with ``PIN_DELAY`` 4 and 5. The DUT holds pin 1 low. V0's
+       pass on pin 0 arrives with V1's masked pin 1, and the loop exits
+       though V0 never matched. The architecture's direct merge did this,
+       and so did the RTL.
+     - serious
+     - Fixed. Each vector is decided once its slowest compared pin is in,
+       from a tag entry that ORs its pins' fails. A vector without a
+       compared pin decides nothing. The exit takes six cycles from the
+       sampling edge of that pin, within the limit of seven.
+     - ``+test=match_vector``: the loop runs to ``MATCH_TIMEOUT``, and
+       with both pins high it exits six cycles after pin 1's sampling
+       edge. It failed on commit 61ea394 (early exit).
+   * - S2
+     - No rule for a full record buffer. With ``frec_ready`` held low the
+       buffer fills, and results already in flight arrive whatever the
+       sequencer does. The architecture says neither drop nor stop.
+     - moderate
+     - Already handled. The interface document drops and counts records
+       that find the buffer full and sets ``RECORD_OVERFLOW``. The vectors
+       never stop, because a pause at ``pch_`` would change the DUT's
+       timing. The rule is now stated at the ports.
+     - ``+test=record_full``: no gap in ``pch_valid``, ``RECORD_LEVEL``
+       reaches 512, ``RECORD_DROPS`` exact, the 512 kept records drain in
+       order. It passed on commit 61ea394 too.
+   * - S3
+     - A bitmap read during a run could hang the register port. A match
+       loop that fails every cycle into distinct buckets of one macro keeps
+       its read port busy, so the unload read waited and ``cfg_ack`` did
+       not rise until the pattern ended. The RTL gave updates priority, so
+       no update was lost, but the port was held.
+     - serious
+     - Fixed. A ``BITMAP`` read takes a free read cycle within eight
+       cycles or answers ``BUSY`` without touching the macro. ``CLEAR``
+       already waited for idle, and now waits with the stream open, which
+       also removes the deadlock of a ``CLEAR`` written while a loop body
+       was arriving.
+     - ``+test=bitmap_busy``: ``BUSY`` in bounded time, other registers
+       served, exact words once idle, and a ``CLEAR`` during a loop body
+       completes. It failed on commit 61ea394 (read held 8.3 us, then the
+       ``CLEAR`` deadlock).
+   * - S4
+     - The compactor had no storage for folding a loop with several failing
+       vectors. A 100-vector loop run 1,000 times whose vectors 10 and 60
+       fail on every pass gave 2,000 records, because the RTL folded only
+       consecutive equal results.
+     - moderate
+     - Fixed. Four open records in age order fold on equal address and
+       fail bits. A new record pushes out the oldest, and the oldest is
+       written in every cycle without a result, so records leave in
+       opening order at one a cycle.
+     - ``+test=fold``: two records of count 12 for a 12-pass loop, one
+       record a fail for six failing vectors, opening order. It failed on
+       commit 61ea394 (one record a pass).
+   * - S5
+     - Vectors reached by a branch or call have no DUT address. The
+       architecture lists calls, and a call target streamed outside any
+       loop has no loop start to count from.
+     - moderate
+     - Not built. The sequencing field has no jump or call to another
+       index, so every replay lies inside an open loop and takes its
+       loop's start address. The rule for jumps and calls, an address
+       table with an overflow bit, is in "Haro-FCM specification,
+       Verification", with the test they would need.
+     - ``+test=replay_addr``: branch and nested loops that start far from
+       the vectors before them, failing on replays, every record and
+       bucket checked. Its addresses agreed on commit 61ea394.
+   * - S6
+     - Replayed loop ends are decoded too late. On the second pass of an
+       outer loop over vectors 0 to 5 with an inner loop over 2 and 3,
+       the end of the inner loop would be seen one cycle too late if it
+       were decoded from the replayed vector.
+     - serious
+     - Already handled. A loop is described by its first vector (kind,
+       counter and length), so its end index is known once that vector
+       is decoded, before the body's last vector is fetched. Every stack
+       level keeps its end index, and the sequencer compares the fetch
+       index with the end index of the top levels and of a loop just
+       decoded, so no loop end waits for the field of the vector that
+       ends it.
+     - ``+test=replay_ends``: nine loop-count pairs of that shape and
+       tighter ones at one vector a cycle. It passed on commit 61ea394
+       too.

@@ -456,7 +456,11 @@ acknowledged.
 
 ``IDLE`` is 1 when no vector is waiting or in flight, no loop is open, and
 the logging (results, bitmap updates, records still to be written) has
-drained. Records waiting on ``frec_`` do not hold it low, and neither does
+drained. A loop whose body ends with the last vector streamed so far stays
+open until the next vector arrives, because the sequencer closes it with
+the fetch that follows it. A pattern that ends on a loop end therefore
+keeps ``IDLE`` at 0, and a ``CLEAR`` waiting, until the pattern fetch
+unit sends one more vector, such as a plain ``NEXT`` vector. Records waiting on ``frec_`` do not hold it low, and neither does
 a clear sweep. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
 while ``IDLE`` is 1; written during a pattern, which results use the new
 value is not specified.
@@ -515,16 +519,16 @@ Where requests meet
        fail bits logged to the bucket
    * - bitmap read (``BITMAP[b]``) while results are logged
      - either ``BUSY``, as given under "Registers", or a word that holds
-       every update logged more than ``COMPARE_LATENCY`` + 8 cycles
-       before the request reached the ``clk_vec`` side, and may hold
-       later ones; an update never waits for a read
+       every update whose result reached the logging more than 8 cycles
+       before the request reached the ``clk_vec`` side (so every vector
+       seen at ``pch_`` more than ``COMPARE_LATENCY`` + 8 cycles before),
+       and may hold later ones; an update never waits for a read
    * - ``CLEAR`` while a pattern runs
      - the clear waits, with the stream open, for the first cycle in
        which ``IDLE`` is 1, and the stream is held off during the sweep
    * - ``FAIL_COUNT`` read while results are logged
-     - the order is free: the value holds every fail logged more than
-       ``COMPARE_LATENCY`` + 8 cycles before the request reached the
-       ``clk_vec`` side, and may hold later ones
+     - the order is free in the same way as a bitmap read, without
+       ``BUSY``
    * - record buffer full while results are logged
      - the vectors go on, and each record to be written is dropped and
        counted until the drain makes room

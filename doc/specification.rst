@@ -487,9 +487,12 @@ area is 1,967.9 x 1,311.9 um. Rounded to whole sites (0.48 um) and rows
 gives 56.0%. The die adds the margin of the floorplan settings on each
 side, 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and
 south, for a die of 1,988.16 x 1,334.34 um. The frozen RTL, with its
-six-level loop stack, holds 633,117 um² of scan-netlist cells, which is
-56.6% of this core (floorplan check of run signoff-final). That lies within
-the check's one point, so the outline stands as derived.
+six-level loop stack, held 633,117 um² of scan-netlist cells, which is
+56.6% of this core (floorplan check of run signoff-final). The changes of
+the second review (see "Haro-FCM design review") took the watch bits out
+of the 16 alignment lines and added the open records, and the RTL now
+holds 597,166 um², 55.2% (floorplan check of run place-3). Both lie within
+the check's one point, so the outline stands as derived at freeze.
 
 Macros stay in R0 or MX, so that their Metal4 supply pins stay vertical,
 and every pin edge faces logic. Any two macros are at least 10 um apart,
@@ -710,33 +713,42 @@ Verification
 
 The self-checking testbench drives the ports from a pattern plan and
 compares every output with the reference model, which is written from
-"Haro-FCM interface". Each run below is selected by its ``+test=``
-argument, and the sign-off bench runs them all on the RTL and on both
-netlists.
+"Haro-FCM interface". Each test below is selected by its name in the
+``+test=`` argument. The sign-off bench takes at most 12 runs, so some
+runs take a comma-separated list of tests, each started from a fresh
+reset, and every test can also run alone. The sign-off bench runs all 12
+on the RTL and on both netlists.
 
 ================== ==========================================================
-run                what it shows
+test               what it shows
 ================== ==========================================================
 ``workload``       sustained full-rate pattern with repeats and loops, every
                    vector failing, and the four throughput figures
 ``vec_reset``      ``rst_vec_n`` alone in mid-traffic, then a transfer in the
                    first cycle after release
 ``cfg_reset``      ``rst_cfg_n`` alone around reads and writes
+``registers``      every register, sticky bits, ``CLEAR``
 ``match_latency``  cycles from the sampling edge to the exit vector at ``pch_``
 ``loop_entry``     loops and repeats entered straight from the stream
+``nested``         loop ends on consecutive vectors, up to the stack memory
 ``bitmap``         hits on one bucket at distances 1 to 4, unload
 ``pin_delay``      ``PIN_DELAY`` writes during a pattern, depth 24 on one pin
-``nested``         loop ends on consecutive vectors, up to the stack memory
-``records``        folding, drain order and back-pressure on ``frec_``
-``registers``      every register, sticky bits, ``CLEAR``
-``random``         random patterns and register traffic (two seeds)
-``match_vector``   the match decision per vector with unequal pin delays
+``records``        folding, drain order, back-pressure on ``frec_``, fail
+                   counters past 262,144
+``random``         random patterns and register traffic (seeds 1 and 2)
+``match_vector``   the decision per vector with unequal pin delays, masked
+                   and drive-only vectors, two decisions in one cycle
 ``record_full``    a record buffer held full while fails go on
 ``bitmap_busy``    ``BITMAP`` reads and ``CLEAR`` during full-rate fails
 ``fold``           loops with several failing vectors in the open records
-``replay_addr``    DUT addresses of replayed vectors in branch and nested loops
+``replay_addr``    DUT addresses of replayed vectors in branch and nested
+                   loops, and ``ADDR_STEP``
 ``replay_ends``    nested loop ends replayed from the loop buffer
 ================== ==========================================================
+
+The runs are ``workload``; ``vec_reset,cfg_reset,registers``;
+``match_latency,loop_entry,nested``; ``bitmap,pin_delay,records``; the
+two random seeds; and one run for each of the last six tests.
 
 Jumps and calls to another loop-buffer index are not built. A vector
 reached that way would have no open loop to take its DUT address from.
@@ -751,9 +763,14 @@ at addresses 0x1000 to 0x1003, jumps to vector 10 from vector 200 at
 RTL freeze
 ----------
 
-The RTL is frozen at commit 94f257a, the last change to ``rtl/``. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. At freeze every testbench run passes on the RTL
-and on both netlists, the runs cover 99.3% of the RTL's lines and branches,
-and they catch 30 of 30 mutants over all modules and 17 of 20 in control
+The RTL was frozen at commit 94f257a, and the outline with it. From there
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. At freeze every testbench run passed on the RTL and
+on both netlists, the runs covered 99.3% of the RTL's lines and branches,
+and they caught 30 of 30 mutants over all modules and 17 of 20 in control
 logic (run signoff-final at commit 0032220, which gave SIGNOFF PASS).
+
+The second review changed the RTL for its cases S1, S3 and S4 (commits
+c4326ed, ef04fa5, 9a6c7d3 and 0749702, merged at 4e32d2b). The outline
+fixed at freeze was kept. Commit 28610c5 changed only a comment, and
+synthesis gives the same netlist byte for byte.
