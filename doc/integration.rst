@@ -172,3 +172,7 @@ What the chip must provide
   through ``scan_in`` and ``scan_out``.
 - A ``CLEAR`` write before the first pattern after power-up, because the
   bitmap is not cleared by reset.
+- Host software that ends each pattern with a plain ``NEXT`` vector, so
+  that a loop ending the pattern closes and ``STATUS.IDLE`` rises, and
+  that unloads the bitmap once ``IDLE`` is 1. A ``BITMAP`` read during a
+  pattern may answer ``BUSY`` (bit 31), and is then repeated.
