@@ -42,6 +42,32 @@ proc extract_routed {} {
   }
 }
 
+# Input ports that meet logic with no buffer
+# Setup repair at placement may take out a port's input buffer where only
+# a maximum delay times the port, as it did for rst_vec_n. A delay cell
+# from hold repair serves as the buffer too. scan_mode is held by case
+# analysis in every mode, so it never switches.
+set block [ord::get_db_block]
+set held_ports {scan_mode}
+proc unbuffered_inputs {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [string match clk_* $name] || $name in $::held_ports || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        lappend ports $name
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 # Open items, each a count with the worst slack
 # Hold under a small margin counts as open, for what is left between this
 # extraction and sign-off's.
@@ -72,6 +98,9 @@ proc open_items {label} {
   close $channel
   lappend items drc $drc
   puts "eco: $label, $drc router DRC violations"
+  set ports [unbuffered_inputs]
+  lappend items ports [llength $ports]
+  puts "eco: $label, [llength $ports] input ports without a buffer: $ports"
   return $items
 }
 
@@ -93,6 +122,11 @@ if {$open == 0} {
 # moved is routed again from fresh global routes.
 remove_fillers
 global_route -start_incremental
+foreach port [unbuffered_inputs] {
+  set net [[$block findBTerm $port] getNet]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer]
+  set_dont_touch $buffer
+}
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
