@@ -13,7 +13,7 @@ interface".
 The last column names the testbench test (by its ``+test=`` argument) or
 the flow run that shows each finding closed, with its result. The bench
 results are those of the sign-off bench and gate-level checks of run
-signoff-final (see the runs table), where every run passed on the RTL and
+sign-6 at commit 9cfcea4 (see the runs table), where every run passed on the RTL and
 on both netlists.
 
 .. list-table::
@@ -149,7 +149,7 @@ on both netlists.
      - serious
      - No abutment. Any two macros are at least 10 um apart.
      - Floorplan check in CI: closest macro pair 10.19 um. DRC and LVS of
-       run signoff-final: clean.
+       run sign-6: clean.
    * - R10
      - The bitmap tier narrowed the vertical route to 270 um. ``u_lstate``
        (784.48 um) beside the bitmap pair (805.22 um) left 270 um of a
@@ -170,7 +170,7 @@ on both netlists.
      - In ``shift`` only ``scan_mode`` is case analysis, and ``scan_en``
        has input delays against both clocks.
      - ``signoff run --early`` in CI: sdc, constrained and exceptions pass.
-       Shift setup and hold at both corners in run signoff-final: pass.
+       Shift setup and hold at both corners in run sign-6: pass.
    * - R12
      - The Metal5 strap width sat on the reserved-track limit. The widest
        strap in a window is 1.68 - 0.20 - 2 x 0.24 = 1.00 um and the
@@ -188,8 +188,8 @@ on both netlists.
        logic cells are allowed.
      - not a fault
      - No change to the design. The architecture's wording was corrected.
-     - The size check of every full sign-off: passes (29,807 logic cells
-       of 31,005 in run signoff-final, against 90,000).
+     - The size check of every full sign-off: passes (28,248 logic cells
+       of 29,240 in run sign-6, against 90,000).
    * - R14
      - The hold figure at the SRAM inputs was understated. Data and mask
        hold is 1.05 ns at slow and 0.41 ns at fast, above the address
@@ -198,7 +198,7 @@ on both netlists.
      - The channels at the macro pin edges keep room for about two delay
        cells a pin ("Haro-FCM specification, SRAM input hold").
      - Hold at both corners after the clock tree and in run
-       signoff-final: met.
+       sign-6: met.
 
 Second review
 -------------
@@ -208,7 +208,7 @@ the block had been signed off, and worked six cases through them. The
 table keeps each case that held for the architecture, what the design did
 with it, and the test that shows the outcome. Each test was first run on
 the design as it stood (commit 61ea394). The "covered by" results are
-those of the sign-off bench of run signoff-review, where every run passed
+those of the sign-off bench of run sign-6 (commit 9cfcea4), where every run passed
 on the RTL and on both netlists.
 
 .. list-table::

@@ -3,3 +3,5 @@ signoff-first,3a8f5b7,build/final/haro_fcm.def,42,0,0
 signoff-second,da41090,build/final/haro_fcm.def,3,0,0
 signoff-final,0032220,build/final/haro_fcm.def,0,0,0
 signoff-refactor,d434c2e,build/final/haro_fcm.def,0,0,0
+signoff-review-1,8429a5f,build/final/haro_fcm.def,0,0,0
+signoff-review-2,9cfcea4,build/final/haro_fcm.def,0,0,0

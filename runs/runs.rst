@@ -34,4 +34,10 @@ sign-1     3a8f5b7  sign-off       0.852    0.000    0.048    -          0     2
 sign-2     da41090  sign-off       0.324    0.000    0.080    -          0     2.581, 59.4% 3, 0, 0      signoff-clean
 sign-3     0032220  sign-off       0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 0, 0, 0      signoff-final
 sign-4     d434c2e  sign-off       0.644    0.000    0.085    0 (1280)   0     2.581, 59.3% 0, 0, 0      signoff-final
+place-3    8a0a917  placement      -1.432   -974.687 -0.279   -          -     2.581, 55.2% -            signoff-review
+route-9    8a0a917  ECO            0.672    0.000    0.044    18 (2784)  0     2.581, -     -            signoff-review
+sign-5     8429a5f  sign-off       0.673    0.000    0.038    18 (2784)  0     2.581, 58.2% 0, 0, 0      signoff-review
+route-10   none     global route   -1.062   -        0.100    1 (2598)   -     2.581, -     -            signoff-review
+route-11   9cfcea4  ECO            0.672    0.000    0.063    18 (2784)  0     2.581, -     -            signoff-review
+sign-6     9cfcea4  sign-off       0.673    0.000    0.069    18 (2784)  0     2.581, 58.2% 0, 0, 0      signoff-review
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
