@@ -80,3 +80,14 @@ min = 1.0
 [[goal]]
 figure = "bench_bitmap_updates_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: die 1,988.16 x 1,334.34 um, from 56% utilization at 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 2652000
+max = 2653700
+
+[[goal]]
+figure = "die_width_um"
+min = 1988.0
+max = 1988.4
