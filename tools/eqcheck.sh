@@ -77,7 +77,7 @@ constants: {scan_en: 0, scan_mode: 0}
 reset: {rst_vec_n: 0, rst_cfg_n: 0}
 reset_cycles: 4
 $hints
-threads: 4
+threads: ${NUM_CORES:-4}
 budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'

@@ -4,7 +4,7 @@ lassign $argv out_dir top sdc macros parameters
 set rtl_files [lrange $argv 5 end]
 file mkdir $out_dir
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 # Libraries, slow corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

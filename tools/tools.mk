@@ -20,6 +20,6 @@ equiv_command = $(EQUIV_SCRIPT) $(1) $(2) $(TOP) $(SYNTH_DIR)/stages "$(MACROS)"
 
 # Four-state simulation without timing checks; the words after it are the
 # top module and its sources
-sim_four_state = $(SIM_EXE) sim -nospecify --threads 4 --top
+sim_four_state = $(SIM_EXE) sim -nospecify --threads $(or $(NUM_CORES),4) --top
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(EQUIV_SCRIPT)
