@@ -26,6 +26,7 @@ module fcm_regs #(
   input  logic         addr_step_set,
   input  logic         match_timeout_set,
   input  logic         stack_overflow_set,
+  input  logic         issue_gap_set,
   input  logic [31:0]  record_count,
   input  logic [31:0]  record_drops,
   input  logic [9:0]   record_level,
@@ -72,11 +73,11 @@ module fcm_regs #(
 
   // Idle and status
   logic       status_idle;
-  logic [3:0] sticky;
-  logic [3:0] sticky_set;
+  logic [4:0] sticky;
+  logic [4:0] sticky_set;
 
   assign idle_now = seq_idle && align_idle && compact_idle && bitmap_idle;
-  assign sticky_set = {stack_overflow_set, match_timeout_set, addr_step_set, record_overflow_set};
+  assign sticky_set = {issue_gap_set, stack_overflow_set, match_timeout_set, addr_step_set, record_overflow_set};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,7 +86,7 @@ module fcm_regs #(
     end else begin
       status_idle <= idle_now;
       if (reg_write && is_status) begin
-        sticky <= (sticky & ~reg_wdata[5:2]) | sticky_set;
+        sticky <= (sticky & ~reg_wdata[6:2]) | sticky_set;
       end else begin
         sticky <= sticky | sticky_set;
       end
@@ -175,7 +176,7 @@ module fcm_regs #(
     end else begin
       case (reg_addr)
         12'h000: reg_rdata = BLOCK_ID;
-        12'h002: reg_rdata = {26'd0, sticky, clearing, status_idle};
+        12'h002: reg_rdata = {25'd0, sticky, clearing, status_idle};
         12'h003: reg_rdata = {28'd0, bmap_shift};
         12'h004: reg_rdata = record_count;
         12'h005: reg_rdata = record_drops;

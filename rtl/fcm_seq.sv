@@ -67,7 +67,8 @@ module fcm_seq (
   output logic         seq_idle,
   output logic         addr_step_set,
   output logic         match_timeout_set,
-  output logic         stack_overflow_set
+  output logic         stack_overflow_set,
+  output logic         issue_gap_set
 );
 
   localparam int LEVELS = 6;
@@ -685,11 +686,14 @@ module fcm_seq (
       addr_step_set <= 1'b0;
       match_timeout_set <= 1'b0;
       stack_overflow_set <= 1'b0;
+      issue_gap_set <= 1'b0;
     end else begin
       addr_step_set <= advance && s0_valid && s0_streamed && s0_addr != s0_expected && (s0_check || push_now);
       match_timeout_set <= (fetch && timeout_now)
                         || (iss_valid && iss_match_hold && iss_left == 16'd0 && !match_now);
       stack_overflow_set <= advance && s1_overflow;
+      // fetch held for the stack memory alone
+      issue_gap_set <= advance && stack_wait && (!chosen.stream || head_valid);
     end
   end
 

@@ -134,6 +134,7 @@ module haro_fcm #(
   logic         addr_step_set;
   logic         match_timeout_set;
   logic         stack_overflow_set;
+  logic         issue_gap_set;
 
   fcm_seq u_seq (
     .clk(clk_vec),
@@ -178,7 +179,8 @@ module haro_fcm #(
     .seq_idle(seq_idle),
     .addr_step_set(addr_step_set),
     .match_timeout_set(match_timeout_set),
-    .stack_overflow_set(stack_overflow_set)
+    .stack_overflow_set(stack_overflow_set),
+    .issue_gap_set(issue_gap_set)
   );
 
   sram_sp_512x64 u_lbuf0 (
@@ -450,6 +452,7 @@ module haro_fcm #(
     .addr_step_set(addr_step_set),
     .match_timeout_set(match_timeout_set),
     .stack_overflow_set(stack_overflow_set),
+    .issue_gap_set(issue_gap_set),
     .record_count(record_count),
     .record_drops(record_drops),
     .record_level(record_level),
