@@ -120,10 +120,11 @@ on both netlists.
        sit in ``u_lstate`` and arrive in cycle 5 (a 5.2 ns read at slow).
      - serious
      - The top stack levels (two in the architecture, six in the RTL) are
-       held in registers and refilled from ``u_lstate`` ahead of pops. Four
-       or more vectors in a row that each end two loops, with levels in
-       the stack memory, still cost one cycle ("Haro-FCM interface,
-       Sequencing field").
+       held in registers and refilled from ``u_lstate`` ahead of pops.
+       Closings that outrun one read a cycle, such as four vectors in a
+       row that each end two loops with levels in the stack memory, still
+       cost one cycle each, which sets ``STATUS.ISSUE_GAP`` ("Haro-FCM
+       interface, Sequencing field" gives the rule).
      - Testbench ``+test=nested``: nested loops whose ends fall on
        consecutive vectors,
        including a match loop inside a counted loop, a one-vector

@@ -176,3 +176,6 @@ What the chip must provide
   that a loop ending the pattern closes and ``STATUS.IDLE`` rises, and
   that unloads the bitmap once ``IDLE`` is 1. A ``BITMAP`` read during a
   pattern may answer ``BUSY`` (bit 31), and is then repeated.
+- Host software that reads ``STATUS.ISSUE_GAP`` after each pattern, since
+  a set bit means that a wait for the loop stack memory moved the DUT's
+  timing by a cycle, and clears it by writing 1.

@@ -198,13 +198,73 @@ open at once; the 67th sets ``STACK_OVERFLOW`` and is run as ``NEXT``.
 One-vector ``LOOP`` and ``MATCH`` loops are held in the issue register and
 do not count towards that limit.
 
-Loop ends run at one vector a cycle with one exception. The innermost six
-open loops are held in registers and the rest are read back from the loop
-stack one a cycle, so four or more vectors in a row that each end two
-loops, with loops waiting in the stack, leave a cycle without a vector at
-``pch_``. The vectors and their order are unchanged. A pattern that breaks the
-other rules gives unspecified vectors at ``pch_``, and the logging still
-matches what was issued.
+Loop ends run at one vector a cycle with one exception, which
+``STATUS.ISSUE_GAP`` records. The innermost six open loops are held in
+registers and the rest wait in the loop stack memory. A loop that closes
+frees its register level. While loops wait in the memory and a level is
+free, the sequencer reads one of them back in every cycle, starting in the
+cycle that decides the closing, and each read fills a level three cycles
+after it starts. The fetch after a vector at which two loops end and the
+inner one closes needs both loops in registers, whether the outer one then
+closes as well or runs again. When the outer one still waits in the
+memory, the fetch waits one cycle, so a cycle without a vector follows
+that vector at ``pch_``, and ``ISSUE_GAP`` is set. The vectors and their
+order are unchanged.
+
+Whether a fetch waits follows from a count kept over the cycles of the
+fetch, which runs three cycles ahead of ``pch_``. The count starts at 0.
+In each cycle it goes up by the number of loops that close at the vector
+fetched in the cycle before, and down by one for a loop of two or more
+vectors whose first vector was fetched two cycles before. It then goes
+down by one for the read, but never below 0. The fetch after a vector V at
+which two loops end and the inner one closes waits if the count is 3 or
+more in the cycle that fetches V and loops still wait in the memory.
+
+A cycle fetches nothing while it waits, while the stream has no vector
+ready, and in the n extra cycles of a vector that is issued n extra times
+(``REPEAT``, or a one-vector loop). Those n cycles follow the cycle that
+fetches the second vector after the repeated one, and a wait that falls on
+the first of them leaves no gap.
+
+The table shows runs of ``LOOP`` ends fetched one a cycle, each starting
+with more than six loops open. D is a vector at which two loops close, S
+one at which a single loop closes, N one at which no loop ends, and X one
+at which two loops end, the inner one closes and the outer one runs again.
+D' is a D whose inner loop is a two-vector loop that opened at the vector
+before.
+
+================ ===================================== ==============================
+vectors in a row count in the cycle that fetches each  cycles without a vector
+================ ===================================== ==============================
+D D D            0 1 2                                 none
+D D D D          0 1 2 3                               one, after the fourth
+D D D D D        0 1 2 3 (wait) 3                      two, after the fourth and fifth
+D D D X          0 1 2 3                               one, after X
+D D S D D        0 1 2 2 3                             one, after the fifth
+D D N D D        0 1 2 1 2                             none
+D D D N D D      0 1 2 3 2 3                           one, after the sixth
+D' D D D         0 0 1 2                               none
+================ ===================================== ==============================
+
+Three cases differ from the count. The fetch after the second vector of a
+two-vector loop in its first pass never waits, because that loop is not
+yet on the stack. While the innermost loop is a ``MATCH`` loop at its last
+vector or after its first pass, or a ``BRANCH`` loop at its last vector,
+the sequencer starts reads as if it ended, so a gap can come later than
+the count says, or not at all. A loop whose first vector follows a
+repeated vector, opened while six loops are held in registers, can move
+one of them to the memory while the repeat is issued, which adds one to
+the count.
+
+The pattern rule is to keep the count below 3 in the cycle that fetches
+each vector at which two loops end and the inner one closes, while loops
+wait in the memory. For loop ends on consecutive vectors this allows at
+most three vectors in a row that each close two loops, and a vector
+between them that closes a single loop does not reset the count. A pattern
+that breaks the rule gives the same vectors in the same order at ``pch_``,
+with one cycle without a vector for each wait, and sets ``ISSUE_GAP``. A
+pattern that breaks the other rules gives unspecified vectors at ``pch_``,
+and the logging still matches what was issued.
 
 Loop behaviour:
 
@@ -257,7 +317,8 @@ the loop buffer) at edge F is seen at ``pch_`` in cycle F + 3, with
 ``pch_exp_lo`` and ``pch_exp_hi`` 0 and ``pch_mask`` all ones. The
 sequencer fetches one vector a cycle while the stream keeps up, so straight
 runs, repeats and loops, also those entered from the stream, issue one
-vector every cycle.
+vector every cycle. The only other cycles without a vector are the waits
+for the loop stack memory given under "Sequencing field".
 
 ``PIN_DELAY[p]`` is the round trip of pin p in cycles, 1 to ``ALIGN_DEPTH``
 (24). For the vector seen at ``pch_`` in cycle n, the block samples pin p's
@@ -406,8 +467,8 @@ acknowledged.
      - RO, W1C
      - 0x1
      - bit 0 ``IDLE``, 1 ``CLEARING``, 2 ``RECORD_OVERFLOW``, 3
-       ``ADDR_STEP``, 4 ``MATCH_TIMEOUT``, 5 ``STACK_OVERFLOW``; bits 2 to 5
-       are sticky and cleared by writing 1
+       ``ADDR_STEP``, 4 ``MATCH_TIMEOUT``, 5 ``STACK_OVERFLOW``, 6
+       ``ISSUE_GAP``; bits 2 to 6 are sticky and cleared by writing 1
    * - 0x003
      - ``BMAP_SHIFT``
      - RW
@@ -464,6 +525,16 @@ unit sends one more vector, such as a plain ``NEXT`` vector. Records waiting on 
 a clear sweep. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
 while ``IDLE`` is 1; written during a pattern, which results use the new
 value is not specified.
+
+``ISSUE_GAP`` is set in every cycle in which the sequencer holds back a
+fetch only because it waits for the loop stack memory, that is, the issue
+register would take a new vector and the next vector is ready from the
+stream head or the loop buffer. Each such cycle is a cycle without a vector
+at ``pch_`` that the stream did not cause, and nothing else sets the bit.
+It reads 1 from the second cycle after the wait, before the cycle without
+a vector reaches ``pch_``, and so before ``IDLE`` rises at the end of the
+pattern. A sticky bit that is set in the cycle of a write that clears it
+stays set.
 
 The record buffer counts a record as waiting until its transfer on
 ``frec_``, including the one offered on ``frec_data``, so

@@ -163,8 +163,13 @@ room, so no branch decision and no single loop end waits for an SRAM read.
 Two register levels were not enough: two loops ending together, followed
 by more loop ends within the three cycles of a refill, left the fetch
 waiting for the stack memory. One read a cycle still brings back only one
-level a cycle, so a run of four vectors that each end two loops leaves one
-cycle without a vector, as "Haro-FCM interface, Sequencing field" notes. At most 66 loops are open at once, as
+level a cycle, and a fetch after a vector at which two loops end and the
+inner one closes needs both levels. When closings outrun the reads, for
+example in four vectors in a row that each end two loops, that fetch waits
+a cycle and leaves a cycle without a vector at ``pch_``. "Haro-FCM
+interface, Sequencing field" gives the exact rule. We keep the wait and
+record it in the sticky bit ``STATUS.ISSUE_GAP``, so that the host knows
+that the DUT's timing moved. At most 66 loops are open at once, as
 "Haro-FCM interface, Sequencing field" states. Because the loop buffer holds vectors only, a
 replayed vector's DUT address is rebuilt as its loop's start address plus
 its offset in the loop. A streamed loop body whose addresses do not step by
@@ -306,6 +311,7 @@ signal                                              direction    meaning
 ``seq_idle``                                        to logging   no vector waiting in ``fcm_vec_in``, none in fetch, issue or output, no loop open
 ``addr_step_set``, ``match_timeout_set``            to logging   one-cycle pulses for the sticky status bits
 ``stack_overflow_set``                              to logging   one-cycle pulse
+``issue_gap_set``                                   to logging   one-cycle pulse, a cycle after a fetch waited only for the stack memory
 ``loop_count[127:0]``                               to vector    ``LOOP_COUNT[k]`` at k*16 +: 16
 ``pin_delay[95:0]``                                 to vector    ``PIN_DELAY`` in use, pin p at p*6 +: 6, always 1 to ``ALIGN_DEPTH``
 ``stream_hold``                                     to vector    to ``fcm_vec_in.hold`` and the gate on the stream head, during the ``CLEAR`` sweep
@@ -774,3 +780,22 @@ The second review changed the RTL for its cases S1, S3 and S4 (commits
 c4326ed, ef04fa5, 9a6c7d3 and 0749702, merged at 4e32d2b). The outline
 fixed at freeze was kept. Commit 28610c5 changed only a comment, and
 synthesis gives the same netlist byte for byte.
+
+After run sign-6 the RTL changed once more, for a design review finding
+that a wait for the loop stack memory left a cycle without a vector at
+``pch_``, which moves the DUT's timing, and that the host could not see it.
+Commit a525ffd adds ``STATUS.ISSUE_GAP``. The sequencer registers a pulse
+from its existing wait, advance and stream terms, and the register file
+keeps it as a fifth sticky bit. The change adds two flops and a few gates
+and leaves the vectors, the wait and the fetch and match logic as they
+were. Synthesis of commit a525ffd gave 28,887 cells, 6,153 of them
+registers, against 29,247 and 6,151 for commit 6422210 before it, and its
+estimate of the layout meets the clock by 0.10 ns (0.04 ns before). The
+360 fewer cells come from a different mapping and sizing across the whole
+netlist, not from the change. The equivalence check of that netlist
+against the RTL passes. The sign-off bench, coverage and mutant checks on
+this RTL pass with 99.4% of lines and 99.1% of branches covered and 30 of
+30 mutants caught (19 of 20 in control logic). Its tests read ``STATUS``
+at the end of each pattern with bit 6 at 0, so none of them makes the
+fetch wait, and a test that sets the bit is still to be added. The
+outline is unchanged, and the layout has not been rebuilt from this RTL.

@@ -52,13 +52,16 @@ scan check). The RTL was frozen at commit 94f257a with the outline. A
 second review of the architecture then changed the match decision, the
 compactor and the bitmap's register reads, on the same outline (see
 "Haro-FCM design review, Second review" and "Haro-FCM specification, RTL
-freeze").
+freeze"). After run sign-6 the RTL gained the status bit `ISSUE_GAP`, and
+the layout and sign-off have not been rerun on it.
 
 Open, and listed with their reasons in "Haro-FCM specification" and the
 run records:
 
-- Four or more vectors in a row that each end two loops, with loops
-  waiting in the stack memory, cost one cycle without a vector at `pch_`.
+- Loop ends that outrun the stack memory's one read a cycle, such as four
+  or more vectors in a row that each end two loops with loops waiting in
+  the memory, cost one cycle without a vector at `pch_` each, which sets
+  `STATUS.ISSUE_GAP` ("Haro-FCM interface, Sequencing field").
 - A loop that ends on the last vector streamed so far stays open until
   the next vector arrives, so `IDLE` stays 0 and a `CLEAR` waits until
   then ("Haro-FCM interface, Registers").
