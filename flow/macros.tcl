@@ -50,7 +50,7 @@ set macro_x(u_lbuf0) $core_x0
 set macro_y(u_lbuf0) [snap_down [expr {$core_y1 - $height(u_lbuf0)}] $window_origin $window_pitch]
 set macro_orient(u_lbuf0) R0
 set macro_x(u_lbuf1) $core_x0
-set macro_y(u_lbuf1) [snap_down [expr {$macro_y(u_lbuf0) - $channel - $height(u_lbuf1)}] $window_origin $window_pitch]
+set macro_y(u_lbuf1) [snap_down [expr {$macro_y(u_lbuf0) - [dbu $LOOP_CHANNEL] - $height(u_lbuf1)}] $window_origin $window_pitch]
 set macro_orient(u_lbuf1) MX
 set macro_x(u_lstate) $core_x0
 set macro_y(u_lstate) [snap_up [expr {$core_y0 + [dbu [expr {$SOUTH_BAND_HEIGHT + $LSTATE_ABOVE_BAND}]]}] \
@@ -104,3 +104,13 @@ foreach name $placed {
 # rows around the macros
 lassign $MACRO_PLACE_HALO halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Halos as placement blockages
+# Without rows under it, a halo is still free room to global placement and
+# repair, which then put cells there that legalization has to move far.
+foreach name $placed {
+  set box [$macro($name) getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max($core_x0, [$box xMin] - [dbu $halo_x])}] [expr {max($core_y0, [$box yMin] - [dbu $halo_y])}] \
+    [expr {min($core_x1, [$box xMax] + [dbu $halo_x])}] [expr {min($core_y1, [$box yMax] + [dbu $halo_y])}]
+}

@@ -40,6 +40,107 @@ set block [ord::get_db_block]
 source $FLOW_DIR/rules.tcl
 rules_padding
 
+# Read registers at their SRAM pins
+# A DOUT pin leaves 1.3 ns or less for its wire to the register, so each
+# register that a DOUT pin drives alone is placed at its pin, in two rows by
+# the pin's order along the edge, and kept there through global placement.
+set pin_registers {}
+set halo_x [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]]
+set halo_y [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 1]]
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set faces_south [expr {[$macro getOrient] eq "R0"}]
+  set pins {}
+  foreach term [$macro getITerms] {
+    set net [$term getNet]
+    if {![string match *DOUT* [[$term getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $term]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      continue
+    }
+    lassign [$term getAvgXY] found pin_x pin_y
+    lappend pins [list $pin_x [[lindex $loads 0] getInst]]
+  }
+  set order 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin pin_x register
+    set width [[$register getMaster] getWidth]
+    set row [expr {$order % 2}]
+    if {$faces_south} {
+      set y [expr {[$core yMin] + int(floor(([$box yMin] - $halo_y - [$core yMin]) / double($row_height))) * $row_height}]
+      set y [expr {$y - (1 + $row) * $row_height}]
+    } else {
+      set y [expr {[$core yMin] + int(ceil(([$box yMax] + $halo_y - [$core yMin]) / double($row_height))) * $row_height}]
+      set y [expr {$y + $row * $row_height}]
+    }
+    set x [expr {[$core xMin] + int(round(($pin_x - $width / 2 - [$core xMin]) / double($site_width))) * $site_width}]
+    set x [expr {max([$box xMin] - $halo_x, min($x, [$box xMax] + $halo_x - $width))}]
+    if {![dict exists $row_orient $y]} {
+      error "place: no row at y [ord::dbu_to_microns $y] for [$register getName]"
+    }
+    $register setOrient [dict get $row_orient $y]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend pin_registers $register
+    incr order
+  }
+}
+puts "place: [llength $pin_registers] read registers placed at their SRAM pins"
+
+# Anchors for the sequencer's two sides
+# Global placement counts wire straight through a macro, so it put the fetch
+# select under u_lbuf1 and the stack pointer's logic under u_lstate, on the
+# far side from the pins they drive. Stage 0 and the fetch index are spread
+# along the middle of the loop-buffer channel, and the stack pointer along
+# the edge of u_lstate, until global placement has put the logic round them.
+proc anchor_registers {block pattern macro_box y rows row_orient} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x0 [expr {[$macro_box xMin] + [ord::microns_to_dbu 50]}]
+  set x1 [expr {[$macro_box xMax] - [ord::microns_to_dbu 70]}]
+  set per_row [expr {int(ceil([llength $registers] / double($rows)))}]
+  set order 0
+  foreach inst $registers {
+    set row_y [expr {$y + ($order / $per_row) * 2 * $row_height}]
+    set x [expr {$x0 + ($order % $per_row) * ($x1 - $x0) / max(1, $per_row - 1)}]
+    set x [expr {[$macro_box xMin] + ($x - [$macro_box xMin]) / $site_width * $site_width}]
+    $inst setOrient [dict get $row_orient $row_y]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    incr order
+  }
+  return $registers
+}
+
+set upper_box [[$block findInst u_lbuf0.u_macro] getBBox]
+set lower_box [[$block findInst u_lbuf1.u_macro] getBBox]
+set channel_y [expr {[$core yMin] + ([$upper_box yMin] + [$lower_box yMax] - 2 * [$core yMin]) / 2 / $row_height * $row_height - 2 * $row_height}]
+set anchors [anchor_registers $block {^u_seq\.(fetch_index|s0_data)} $lower_box $channel_y 3 $row_orient]
+set stack_box [[$block findInst u_lstate.u_macro] getBBox]
+set stack_y [expr {[$core yMin] + int(ceil(([$stack_box yMax] + $halo_y - [$core yMin]) / double($row_height))) * $row_height + 3 * $row_height}]
+lappend anchors {*}[anchor_registers $block {^u_seq\.stored} $stack_box $stack_y 1 $row_orient]
+lappend pin_registers {*}$anchors
+puts "place: [llength $anchors] sequencer registers anchored by the loop buffers and the stack memory"
+
 # First global placement
 # The cells need 55 to 57% of the room beside the macros. A target of 0.60
 # spreads them little, which keeps the one-cycle match path short, and
@@ -52,6 +153,14 @@ source $FLOW_DIR/scan_stitch.tcl
 
 # Port buffers
 buffer_ports
+
+# Setup repair once took rst_vec_n's port buffer out, which left the port
+# driving its loads directly, so the reset ports' buffers are kept.
+foreach port {rst_vec_n rst_cfg_n} {
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
+    [$term getInst] setDoNotTouch 1
+  }
+}
 
 # scan_en buffer tree
 # Left to fanout repair, scan_en became a chain of eleven buffers, 3.5 ns
@@ -123,7 +232,11 @@ global_connect
 puts "place: scan_en tree of $tree_buffers buffers in $level levels"
 
 # Timing-driven placement from the stitched places
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density -overflow 0.03
+
+foreach register $pin_registers {
+  $register setPlacementStatus PLACED
+}
 
 # Electrical repair
 estimate_parasitics -placement
@@ -135,7 +248,81 @@ repair_design
 # at the slow one.
 repair_timing -setup -repair_tns 100
 
+# Cells over a macro
+# Global placement counts wire straight through a macro and leaves some
+# cells over one, and legalization takes each to the nearest free row, often
+# on the far side of the strip from its nets. Each goes instead to the side
+# where the other pins of its nets lie, scan pins aside, since the chains
+# follow the places.
+proc move_off_macros {block halo} {
+  lassign $halo halo_x halo_y
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    }
+  }
+  set over {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach macro_box $boxes {
+      lassign $macro_box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        dict set over $inst $macro_box
+        break
+      }
+    }
+  }
+
+  dict for {inst macro_box} $over {
+    lassign $macro_box x0 y0 x1 y1
+    set north 0
+    set south 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$term getMTerm] getName] in {SCD SCE}
+          || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || [dict exists $over [$other getInst]]
+            || [[$other getMTerm] getName] in {SCD SCE}} {
+          continue
+        }
+        lassign [$other getAvgXY] found other_x other_y
+        if {$other_y > ($y0 + $y1) / 2} {
+          incr north
+        } else {
+          incr south
+        }
+      }
+    }
+    set box [$inst getBBox]
+    $inst setLocation [$box xMin] [expr {$north >= $south ? $y1 : $y0 - [$box dy]}]
+  }
+  return [dict size $over]
+}
+
 # Legal places
+# Repair runs once more on the legal places, so that legalization moves only
+# the cells of that last round and the timing after it stays close.
+set halo_dbu [list [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]] [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 1]]]
+puts "place: [move_off_macros $block $halo_dbu] cells moved off the macros to the side of their nets"
+detailed_placement
+estimate_parasitics -placement
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+puts [format "place: setup WNS %.3f ns at slow after the first legalization" [expr {[$worst slack] * 1e9}]]
+repair_timing -setup -repair_tns 100
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+puts [format "place: setup WNS %.3f ns at slow after the last repair" [expr {[$worst slack] * 1e9}]]
+puts "place: [move_off_macros $block $halo_dbu] cells moved off the macros to the side of their nets"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
