@@ -11,7 +11,7 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # Every step runs even when an earlier one failed, and steps.txt records
 # the outcome of each, so one run lists all the work that is left.
-PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan
+PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan strip-detour
 
 .PHONY: signoff signoff-run project-checks
 signoff: synth final views
@@ -79,3 +79,27 @@ clock-latency: clock-latency-faults
 record-rules: $(FINAL_LAYOUT)
 	LAYOUT_TCL='$(layout_tcl)' RULES_RECORD_DIR=$(PROJECT_CHECKS_DIR)/rules \
 		scripts/record_rules $(SIGNOFF_RUN) $(FINAL_LAYOUT)
+
+# Loop-buffer and stack SRAM connections that run round a strip
+# The check must first reject a copy of the layout with one read-data load
+# moved to the far side of u_lbuf1.
+STRIP_DIR := $(PROJECT_CHECKS_DIR)/strip_detour
+strip_detour = LAYOUT_DEF=$(1) $(layout_tcl) scripts/strip_detour.tcl
+
+.PHONY: strip-detour strip-detour-faults
+strip-detour-faults: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(STRIP_DIR)
+	LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def FAULTS_DEF=$(STRIP_DIR)/faults.def \
+		$(layout_tcl) tests/cases/strip_detour_fault.tcl > $(STRIP_DIR)/faults_make.log 2>&1 \
+		|| { tail -20 $(STRIP_DIR)/faults_make.log; exit 1; }
+	$(call strip_detour,$(STRIP_DIR)/faults.def) > $(STRIP_DIR)/faults.log 2>&1 || true
+	grep -q '^strip_detour: crossing, u_lbuf1/A_DOUT\[0\] register' $(STRIP_DIR)/faults.log \
+		|| { echo "the strip check missed the load moved under u_lbuf1"; tail -5 $(STRIP_DIR)/faults.log; exit 1; }
+	grep -q '^strip_detour: FAIL' $(STRIP_DIR)/faults.log
+	echo "the strip check found the load moved under u_lbuf1"
+
+strip-detour: strip-detour-faults
+	$(call strip_detour,$(FINAL_DIR)/$(TOP).def) > $(STRIP_DIR)/final.log 2>&1 \
+		|| { grep '^strip_detour:' $(STRIP_DIR)/final.log || tail -20 $(STRIP_DIR)/final.log; exit 1; }
+	grep '^strip_detour:' $(STRIP_DIR)/final.log
+	grep -q '^strip_detour: PASS' $(STRIP_DIR)/final.log

@@ -1,7 +1,8 @@
-# Routed length over pin-to-pin length of the loop-buffer and stack SRAM
-# connections: each DIN and ADDR pin back through buffers and delay cells to
-# its logic driver, and each DOUT pin to its register and on to that
-# register's loads
+# Loop-buffer and stack SRAM connections that run round a strip: each DIN
+# and ADDR pin back through buffers and delay cells to its logic driver, and
+# each DOUT pin to its register and on to that register's logic loads. Two
+# ends on either side of a macro, within its width, fail the check; the
+# routed length over the pin-to-pin length is listed for the worst ones.
 
 set layout_def $::env(LAYOUT_DEF)
 set macro_names [expr {[info exists ::env(DETOUR_MACROS)] ? $::env(DETOUR_MACROS) : "u_lbuf0 u_lbuf1 u_lstate"}]
@@ -9,9 +10,10 @@ set pin_pattern {^A_(DOUT|ADDR|DIN)\[}
 set repeater_pattern {^sg13g2_(buf|dlygate|inv)}
 set detour_limit 2.0
 
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef] {
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS {
   read_lef $lef
 }
 read_def $layout_def
