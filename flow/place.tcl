@@ -248,81 +248,20 @@ repair_design
 # at the slow one.
 repair_timing -setup -repair_tns 100
 
-# Cells over a macro
-# Global placement counts wire straight through a macro and leaves some
-# cells over one, and legalization takes each to the nearest free row, often
-# on the far side of the strip from its nets. Each goes instead to the side
-# where the other pins of its nets lie, scan pins aside, since the chains
-# follow the places.
-proc move_off_macros {block halo} {
-  lassign $halo halo_x halo_y
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-    }
-  }
-  set over {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach macro_box $boxes {
-      lassign $macro_box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        dict set over $inst $macro_box
-        break
-      }
-    }
-  }
-
-  dict for {inst macro_box} $over {
-    lassign $macro_box x0 y0 x1 y1
-    set north 0
-    set south 0
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$term getMTerm] getName] in {SCD SCE}
-          || [llength [$net getITerms]] > 40} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || [dict exists $over [$other getInst]]
-            || [[$other getMTerm] getName] in {SCD SCE}} {
-          continue
-        }
-        lassign [$other getAvgXY] found other_x other_y
-        if {$other_y > ($y0 + $y1) / 2} {
-          incr north
-        } else {
-          incr south
-        }
-      }
-    }
-    set box [$inst getBBox]
-    $inst setLocation [$box xMin] [expr {$north >= $south ? $y1 : $y0 - [$box dy]}]
-  }
-  return [dict size $over]
-}
-
 # Legal places
 # Repair runs once more on the legal places, so that legalization moves only
 # the cells of that last round and the timing after it stays close.
-set halo_dbu [list [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]] [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 1]]]
-puts "place: [move_off_macros $block $halo_dbu] cells moved off the macros to the side of their nets"
+proc report_setup {when} {
+  estimate_parasitics -placement
+  set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+  puts [format "place: setup WNS %.3f ns at slow %s, at %s" [expr {[$worst slack] * 1e9}] $when [get_full_name [$worst pin]]]
+}
+
+report_setup "after the first repair"
 detailed_placement
-estimate_parasitics -placement
-set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
-puts [format "place: setup WNS %.3f ns at slow after the first legalization" [expr {[$worst slack] * 1e9}]]
+report_setup "after the first legalization"
 repair_timing -setup -repair_tns 100
-set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
-puts [format "place: setup WNS %.3f ns at slow after the last repair" [expr {[$worst slack] * 1e9}]]
-puts "place: [move_off_macros $block $halo_dbu] cells moved off the macros to the side of their nets"
+report_setup "after the last repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
