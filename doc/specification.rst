@@ -497,35 +497,68 @@ the check's one point, so the outline stands as derived at freeze.
 Macros stay in R0 or MX, so that their Metal4 supply pins stay vertical,
 and every pin edge faces logic. Any two macros are at least 10 um apart,
 because the kit's Metal2 and NWell shapes reach the macro edge and
-abutment breaks DRC and shorts the supplies. For the planning outline, with
+abutment breaks DRC and shorts the supplies. On the fixed outline, with
 the origin at the core's south-west corner:
 
 ============== ======= ============= ===================== ==================
 instance       orient  pins face     x (um)                y (um)
 ============== ======= ============= ===================== ==================
-``u_lbuf0``    R0      south         0 to 784.48           1,048.66 to 1,240
-``u_lbuf1``    MX      north         0 to 784.48           787.32 to 978.66
-``u_lstate``   MX      north         0 to 784.48           400.00 to 464.36
-``u_frbuf0``   R0      south         1,174.51 to 1,860     1,020.23 to 1,240
-``u_frbuf1``   MX      north         1,174.51 to 1,860     730.46 to 950.23
-``u_bmap0``    R0      south         1,044.78 to 1,447.39  500.69 to 720.46
-``u_bmap1``    R0      south         1,457.39 to 1,860     500.69 to 720.46
+``u_lbuf0``    R0      south         0 to 784.48           1,119.30 to 1,310.64
+``u_lbuf1``    MX      north         0 to 784.48           727.86 to 919.20
+``u_lstate``   MX      north         0 to 784.48           400.26 to 464.62
+``u_frbuf0``   R0      south         1,282.08 to 1,967.57  1,090.74 to 1,310.51
+``u_frbuf1``   MX      north         1,282.08 to 1,967.57  800.10 to 1,019.87
+``u_bmap0``    R0      south         1,152.48 to 1,555.09  569.94 to 789.71
+``u_bmap1``    R0      south         1,565.28 to 1,967.89  569.94 to 789.71
 ============== ======= ============= ===================== ==================
 
-The west stack has a 70 um channel between ``u_lbuf0`` and ``u_lbuf1``
-(978.66 to 1,048.66), which both pin edges face. It holds the loop-buffer
-DOUT flops and the write queue. Note that ``u_lbuf1``'s pin edge faces this
-channel, not the sequencer below it. The sequencer fills the 323 um
-between ``u_lbuf1`` and ``u_lstate`` (464.36 to 787.32), which
-``u_lstate``'s pin edge faces, and its address select for the loop buffer
-reaches the channel around the east end of ``u_lbuf1``. ``u_lstate`` sits
-100 um above the south band.
+Loop-buffer corner
+~~~~~~~~~~~~~~~~~~
+
+The two loop-buffer macros are read in turn, one vector a cycle, and both
+take their address from the same fetch select. Each read lands in a DOUT
+register, and stage 0 picks one of the two DOUT registers, the write queue
+or the stream head. Both pin edges therefore face one channel, and the
+read stage sits in it: 2 x 64 DOUT registers, 2 x 64 write-queue
+registers, the 64-bit stage 0 and the fetch index with its select. The
+stack memory ``u_lstate`` faces the region below ``u_lbuf1``, which holds
+the stack side of the sequencer (the six register levels and the stack
+pointer), stage 1 and the issue register.
+
+The channel is sized from that content. The read stage holds about 450
+scan flops (28,600 um² at 63.5 um² each). The fetch and stage-0 selects,
+the two delay cells on each of the 2 x 73 data and address inputs for
+their hold time (4,800 um², see "SRAM input hold") and the tie cells of the
+two macros' unused pins add about 27,000 um², so placement measured
+56,000 um² in the channel, and the clock tree and repair bring it to
+62,500 um². The 128 read bits and 128 write bits cross the channel to
+and from the macro pins, so we keep the cells to about 45% of the room:
+62,500 / 0.45 / 784.48 = 177 um of rows, plus a 7.56 um halo at each
+macro, gives a channel of 192 um, and we use 200 um (919.20 to 1,119.30).
+The region between ``u_lbuf1`` and ``u_lstate`` is then 263 um high
+(464.62 to 727.86). Both macros' DOUT pins lie 11.24 um apart, narrower
+than a scan flop (16.8 um), so the flow places the DOUT registers at
+their pins in two rows along each pin edge.
+
+The first layout had a 70 um channel with ``u_lbuf1`` facing it and the
+sequencer, stage 0 included, below ``u_lbuf1``. Every read bit then went
+from its DOUT register round the east end of the 784 um strip, and so did
+the fetch select to the address pins. Global placement counts wire
+straight through a macro, so it also left the stack pointer's logic under
+``u_lstate``, on the far side from its address pins. The flow now anchors
+stage 0 and the fetch index in the channel and the stack pointer along the
+pin edge of ``u_lstate`` while global placement runs, and checks the
+finished layout for any loop-buffer or stack connection with ends on both
+sides of a macro (see "Haro-FCM design review").
+
+Record buffer, bitmap, gap and band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The east stack has a 70 um channel between ``u_frbuf0`` and ``u_frbuf1``
-(950.23 to 1,020.23) for the record buffer's write and read registers,
+(1,019.87 to 1,090.74) for the record buffer's write and read registers,
 with the ``frec_`` ports on the east edge at that channel. The bitmap pair
 sits 10 um under ``u_frbuf1`` with 10 um between the two macros, so the
-tier is 2 x 402.61 + 10 = 815.22 um wide. Its pins face the 200.7 um
+tier is 2 x 402.61 + 10 = 815.22 um wide. Its pins face the 270 um
 between it and the south band, where the bitmap pipeline is placed.
 
 The east channel is the tightest edge for pins. Its 66 ``frec_`` pins at
@@ -534,15 +567,15 @@ two Metal3 tracks (0.96 um) each, with a pitch's room at both ends, take
 leaves less than that (70 - 2 x 7.56 = 54.9 um for a 7.56 um halo), so the
 pins either reach past the halos along the channel or the channel grows to
 about 80 um. The other edges have room to spare. The north gap takes the 90
-``vec_`` pins at 0.84 um in 76 um of its 390 um, and the west edge the 100
+``vec_`` pins at 0.84 um in 76 um of its 498 um, and the west edge the 100
 ``cfg_``, ``scan_``, clock and reset pins at 0.96 um in 97 um of the
 400 um below ``u_lstate``.
 
-The gap between the stacks is 1,860 - 784.48 - 685.49 = 390.03 um wide
-from y = 787.32 upwards. It is the vertical route for the whole block, with
-the ``vec_`` ports on the north edge and ``fcm_vec_in`` below them. At the
-bitmap tier only logic lies to its west (1,044.78 um), because ``u_lstate``
-ends at y = 464.36, below the tier.
+The gap between the stacks is 1,282.08 - 784.48 = 497.60 um wide from
+y = 727.86 upwards. It is the vertical route for the whole
+block, with the ``vec_`` ports on the north edge and ``fcm_vec_in`` below
+them. At the bitmap tier only logic lies to its west (1,152.48 um),
+because ``u_lstate`` ends at y = 464.62, below the tier.
 
 The south band is 300 um high and the full width. It holds the 16 pin
 slices in pin order from the west, 1,860 / 16 = 116 um each, with
