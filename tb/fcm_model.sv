@@ -15,6 +15,8 @@ package fcm_model_pkg;
   localparam int ALIGN_DEPTH = 24;
   localparam int COUNT_LIMIT = 65535;
   localparam int OPEN_RECORDS = 4;
+  localparam int REGISTER_LEVELS = 6;
+  localparam int STACK_WAIT_CYCLES = 16;
 
   localparam int OP_NEXT = 0;
   localparam int OP_REPEAT = 1;
@@ -121,6 +123,14 @@ package fcm_model_pkg;
     bit        stack_overflow;
     bit        record_overflow;
 
+    // ISSUE_GAP from the cycles without a vector that the stream did not cause
+    bit        issue_gap;
+    bit        issue_gap_known;
+    longint    deep_cycle;
+    longint    earliest_issue[int];
+    longint    gap_cycles;
+    longint    last_gap_cycle;
+
     // issue history by cycle
     issue_t    history[HISTORY];
 
@@ -179,6 +189,8 @@ package fcm_model_pkg;
     function new();
       error_limit = 10;
       errors = 0;
+      gap_cycles = 0;
+      last_gap_cycle = -1;
       now = 0.0;
       next_id = 0;
       for (int b = 0; b < BUCKETS; b++) begin
@@ -207,6 +219,10 @@ package fcm_model_pkg;
       match_timeout = 1'b0;
       stack_overflow = 1'b0;
       record_overflow = 1'b0;
+      issue_gap = 1'b0;
+      issue_gap_known = 1'b1;
+      deep_cycle = -1;
+      earliest_issue.delete();
       for (int p = 0; p < PINS; p++) begin
         pin_delay[p] = 1;
         pin_delay_shadow[p] = 1;
@@ -246,6 +262,10 @@ package fcm_model_pkg;
         if (data[3]) addr_step = 1'b0;
         if (data[4]) match_timeout = 1'b0;
         if (data[5]) stack_overflow = 1'b0;
+        if (data[6]) begin
+          issue_gap = 1'b0;
+          issue_gap_known = 1'b1;
+        end
       end else if (addr == 12'h003) begin
         bmap_shift = int'(data[3:0]);
       end else if (addr >= 12'h008 && addr <= 12'h00F) begin
@@ -323,6 +343,7 @@ package fcm_model_pkg;
         value[3] = addr_step;
         value[4] = match_timeout;
         value[5] = stack_overflow;
+        value[6] = issue_gap;
       end else if (addr == 12'h003) begin
         value = bmap_shift;
       end else if (addr == 12'h004) begin
@@ -593,6 +614,9 @@ package fcm_model_pkg;
       entry.cmp_hi = '0;
       entry.fail = '0;
 
+      if (open_levels() > REGISTER_LEVELS)
+        deep_cycle = n;
+
       if (!valid) begin
         if (exp_lo != 16'h0 || exp_hi != 16'h0 || mask != 16'hFFFF)
           error($sformatf("cycle %0d: idle pch_ shows exp_lo %h exp_hi %h mask %h", n, exp_lo, exp_hi, mask));
@@ -616,6 +640,9 @@ package fcm_model_pkg;
       if (exp_lo != data[15:0] || exp_hi != data[31:16] || mask != data[47:32])
         error($sformatf("cycle %0d: pch_ shows exp_lo %h exp_hi %h mask %h, expected position %0d with %h %h %h",
                         n, exp_lo, exp_hi, mask, position, data[15:0], data[31:16], data[47:32]));
+
+      if (from_stream && (!earliest_issue.exists(position) || n < earliest_issue[position]))
+        error($sformatf("bench: position %0d issued in cycle %0d, before it can have arrived", position, n));
 
       entry.addr = addr;
       entry.position = position;
@@ -657,8 +684,29 @@ package fcm_model_pkg;
         shared_decisions++;
     endfunction
 
-    // A cycle without an issue is wrong while the sequencer replays, and
-    // in a strict burst also while it takes the stream.
+    // Open loops of two or more vectors, which are the ones that take a level
+    function int open_levels();
+      int count;
+      count = 0;
+      foreach (stack[i])
+        if (stack[i].last != stack[i].first)
+          count++;
+      return count;
+    endfunction
+
+    // Levels beyond the six in registers wait in the stack memory. They are
+    // taken as possibly still on their way back for STACK_WAIT_CYCLES after
+    // the last cycle with more than six loops open.
+    function bit stack_wait_possible(longint n);
+      return deep_cycle >= 0 && n - deep_cycle <= STACK_WAIT_CYCLES;
+    endfunction
+
+    // A cycle without an issue while the sequencer replays, or while it
+    // takes a strict burst from the stream, was not caused by the stream.
+    // Only a wait for the stack memory may leave it, and it sets ISSUE_GAP.
+    // In a stream with pauses, a gap before a vector that may have arrived
+    // cannot be told from such a wait when one is possible, so ISSUE_GAP is
+    // then unknown until it is cleared.
     function void check_gap(longint n);
       int position;
       bit [23:0] addr;
@@ -672,10 +720,16 @@ package fcm_model_pkg;
         return;
       end
       exhausted = 1'b0;
-      if (!from_stream)
-        error($sformatf("cycle %0d: no vector issued while position %0d is replayed", n, position));
-      else if (strict && position > strict_from && !stream_held)
-        error($sformatf("cycle %0d: no vector issued in a full-rate stream (position %0d)", n, position));
+      if (!from_stream || (strict && position > strict_from && !stream_held)) begin
+        if (!stack_wait_possible(n))
+          error($sformatf("cycle %0d: no vector issued while position %0d is %s, with no loop in the stack memory",
+                          n, position, from_stream ? "streamed at full rate" : "replayed"));
+        issue_gap = 1'b1;
+        gap_cycles++;
+        last_gap_cycle = n;
+      end else if (!stream_held && stack_wait_possible(n) && earliest_issue.exists(position) && n >= earliest_issue[position]) begin
+        issue_gap_known = 1'b0;
+      end
     endfunction
 
     // Comparator bits for the vector issued in cycle n, failing the

@@ -382,9 +382,13 @@ module haro_fcm_tb;
 
   string failed_tests = "";
   int    errors_before_test = 0;
+  int    status_unchecked = 0;
 
   // Name a test that had errors, once it ends or the run stops in it.
   function automatic void close_test();
+    if (status_unchecked > 0 && current_test != "")
+      $display("%s: ISSUE_GAP left unchecked in %0d STATUS reads", current_test, status_unchecked);
+    status_unchecked = 0;
     if (total_errors() > errors_before_test && current_test != "")
       failed_tests = (failed_tests == "") ? current_test : {failed_tests, ",", current_test};
     errors_before_test = total_errors();
@@ -650,6 +654,8 @@ module haro_fcm_tb;
           vec_data = model.stream[offer_position].data;
           vec_addr = model.stream[offer_position].addr;
           offer_cycle[offer_position] = vcycle;
+          // taken at the next edge at the soonest, and fetched then at pch_ three cycles later
+          model.earliest_issue[offer_position] = vcycle + 4;
         end else begin
           vec_data = {random32(), random32()};
           vec_addr = 24'(random32());
@@ -868,6 +874,16 @@ module haro_fcm_tb;
     aborted = master_aborted;
   endtask
 
+  // STATUS as the model predicts it, with ISSUE_GAP taken from the read
+  // where the model could not decide it. Such reads are counted.
+  function automatic bit [31:0] status_known(bit [31:0] rdata, bit [31:0] want);
+    if (model.issue_gap_known)
+      return want;
+    status_unchecked++;
+    want[6] = rdata[6];
+    return want;
+  endfunction
+
   // Requests from the tests are served by one process, which keeps each
   // call site down to a few statements.
   localparam int SERVE_RAW = 0;
@@ -920,6 +936,8 @@ module haro_fcm_tb;
           want = request_data;
           if (request_kind == SERVE_MODEL && !model.read_value(request_addr, want))
             want = rdata;
+          if (request_kind == SERVE_MODEL && request_addr == REG_STATUS)
+            want = status_known(rdata, want);
           if (request_kind != SERVE_READ && rdata != want)
             error($sformatf("%s: register %h reads %h, expected %h", request_what, request_addr, rdata, want));
         end
@@ -1005,7 +1023,7 @@ module haro_fcm_tb;
     end
     model.take_shadow();
     void'(model.read_value(REG_STATUS, want));
-    if (status != want)
+    if (status != status_known(status, want))
       error($sformatf("STATUS reads %h at idle, expected %h", status, want));
   endtask
 
@@ -1428,6 +1446,7 @@ module haro_fcm_tb;
 
     check_counters();
     check_bitmap(8, 4);
+    expect_issue_gap(1'b0, "end of the workload");
   endtask
 
   // rst_vec_n in mid-traffic
@@ -2457,6 +2476,7 @@ module haro_fcm_tb;
     $display("random: %0d reads during traffic, %0d of them BUSY", traffic_reads, traffic_busy);
     $display("random: %0d results folded, %0d cycles with two loop vectors due for decision, %0d loop vectors with no compared pin",
              model.folds, model.shared_decisions, model.undecided);
+    expect_issue_gap(1'b0, "end of the random programs");
   endtask
 
   // Helpers of the directed tests
@@ -3135,9 +3155,157 @@ module haro_fcm_tb;
     check_bitmap(2, 2);
   endtask
 
+  // Loop ends in pairs beneath loops in the stack memory
+
+  // ISSUE_GAP against the test's own expectation
+  task automatic expect_issue_gap(input bit want, input string what);
+    bit [31:0] status;
+    if (!model.issue_gap_known)
+      error($sformatf("bench: %s: a stream pause beside a deep nest leaves ISSUE_GAP undecided", what));
+    else if (model.issue_gap != want)
+      error($sformatf("bench: %s: the cycles seen at pch_ give ISSUE_GAP %0d, the test expects %0d", what, model.issue_gap, want));
+    reg_read(REG_STATUS, status);
+    if (status[6] != want)
+      error($sformatf("%s: STATUS %h, ISSUE_GAP expected %0d", what, status, want));
+  endtask
+
+  // 'open' nested loops of two or more vectors, closed by one or two runs
+  // of vectors that each end two of them, one plain vector between the
+  // runs, and then one a vector. Level 0 counts with LOOP_COUNT[5], the
+  // others with LOOP_COUNT[0]. Returns the position of the first vector
+  // that ends two.
+  function automatic int put_pair_ends(int open, int first_run, int second_run);
+    int headers[66];
+    int level;
+    int first_end;
+    put_next(2);
+    for (level = 0; level < open; level++)
+      headers[level] = put(seq_loop(OP_LOOP, (level == 0) ? 5 : 0, 1));
+    put_next(1);
+    first_end = model.stream.size();
+    level = open - 1;
+    for (int i = 0; i < first_run + second_run; i++) begin
+      if (i == first_run)
+        put_next(1);
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+      set_length(headers[level - 1], model.stream.size() - headers[level - 1]);
+      level -= 2;
+    end
+    put_next(2);
+    while (level >= 0) begin
+      void'(put(16'h0000));
+      set_length(headers[level], model.stream.size() - headers[level]);
+      level--;
+    end
+    put_next(6);
+    return first_end;
+  endfunction
+
+  // One pattern at full rate. The vectors are checked one by one against
+  // the model, and their number against the length of the stream and the
+  // second pass of level 0. A gap must lie between the first vector that
+  // ends two loops and the second plain vector after the last run.
+  task automatic gap_case(input int open, input int first_run, input int second_run, input int passes,
+                          input int least, input int most, input string what);
+    int first_end;
+    int run_vectors;
+    int body;
+    longint issues_before;
+    longint gaps_before;
+    longint gaps;
+    bit [23:0] first_addr;
+    bit [23:0] after_addr;
+
+    begin_pattern();
+    first_end = put_pair_ends(open, first_run, second_run);
+    run_vectors = first_run + second_run + ((second_run > 0) ? 1 : 0);
+    body = model.stream.size() - pattern_start - 8;
+    first_addr = model.stream[first_end].addr;
+    after_addr = model.stream[first_end + run_vectors + 1].addr;
+    issues_before = model.issues;
+    gaps_before = model.gap_cycles;
+    run_pattern(1'b1);
+
+    gaps = model.gap_cycles - gaps_before;
+    $display("issue_gap: %s, %0d cycles without a vector", what, gaps);
+    if (model.issues - issues_before != model.stream.size() - pattern_start + (passes - 1) * body)
+      error($sformatf("%s: %0d vectors issued, expected %0d", what, model.issues - issues_before,
+                      model.stream.size() - pattern_start + (passes - 1) * body));
+    if (gaps < least || gaps > most)
+      error($sformatf("%s: %0d cycles without a vector, expected %0d to %0d", what, gaps, least, most));
+    if (!model.issue_gap_known)
+      error($sformatf("bench: %s: ISSUE_GAP undecided in a full-rate stream", what));
+    if (passes == 1 && gaps > 0 && !(model.last_gap_cycle > addr_cycle[first_addr] && model.last_gap_cycle < addr_cycle[after_addr]))
+      error($sformatf("%s: cycle %0d without a vector, outside cycles %0d to %0d of the loop ends",
+                      what, model.last_gap_cycle, addr_cycle[first_addr], addr_cycle[after_addr]));
+  endtask
+
+  task automatic test_issue_gap();
+    int counts[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int outer;
+
+    bring_up();
+    setup_counts(counts);
+    stimulus.full_pins = 1'b1;
+    plan_mode = PLAN_ROTATE;
+
+    // three in a row leave no gap
+    gap_case(12, 3, 0, 1, 0, 0, "twelve loops, three pair ends");
+    gap_case(40, 3, 0, 1, 0, 0, "forty loops, three pair ends");
+    expect_issue_gap(1'b0, "three pair ends");
+
+    // four in a row leave one, which sets ISSUE_GAP until it is cleared
+    gap_case(12, 4, 0, 1, 1, 1, "twelve loops, four pair ends");
+    expect_issue_gap(1'b1, "four pair ends");
+    reg_write(REG_STATUS, 32'h3C);
+    expect_issue_gap(1'b1, "four pair ends, bits 2 to 5 cleared");
+    reg_write(REG_STATUS, 32'h40);
+    expect_issue_gap(1'b0, "four pair ends, bit 6 cleared");
+    reg_check_model(REG_STATUS);
+
+    // once in each pass of level 0, the second pass replayed
+    counts[5] = 1;
+    setup_counts(counts);
+    gap_case(12, 4, 0, 2, 2, 2, "twelve loops run twice, four pair ends");
+    expect_issue_gap(1'b1, "four pair ends in two passes");
+    reg_write(REG_STATUS, 32'h40);
+    counts[5] = 0;
+    setup_counts(counts);
+
+    // a pause of the stream inside a streamed loop body is not counted
+    begin_pattern();
+    put_next(2);
+    outer = put(seq_loop(OP_LOOP, 0, 1));
+    void'(put_flat_loop(OP_LOOP, 0, 3));
+    pause_position = model.stream.size();
+    pause_left = 12;
+    put_next(3);
+    set_length(outer, model.stream.size() - outer);
+    put_next(4);
+    run_pattern(1'b0);
+    pause_position = -1;
+    if (addr_cycle[model.stream[outer + 4].addr] - addr_cycle[model.stream[outer + 3].addr] < 2)
+      error("bench: the stream pause left no cycle without a vector");
+    expect_issue_gap(1'b0, "stream pause inside a loop");
+
+    // Longer runs and runs one vector apart, held only to what the cycles
+    // at pch_ show
+    gap_case(24, 5, 0, 1, 1, 1000, "24 loops, five pair ends");
+    reg_check_model(REG_STATUS);
+    reg_write(REG_STATUS, 32'h40);
+    gap_case(20, 3, 3, 1, 0, 1000, "twenty loops, two runs of three pair ends");
+    reg_check_model(REG_STATUS);
+    reg_write(REG_STATUS, 32'h40);
+    expect_issue_gap(1'b0, "after clearing");
+
+    check_counters();
+    check_bitmap(1, 2);
+  endtask
+
   // One process a test, so that each stays small when compiled. A run
   // takes a comma-separated list of tests, each from a fresh reset.
-  string test_names[17] = '{"workload", "vec_reset", "cfg_reset", "match_latency", "loop_entry", "bitmap", "pin_delay", "nested", "records", "registers", "random", "match_vector", "record_full", "bitmap_busy", "fold", "replay_addr", "replay_ends"};
+  string test_names[18] = '{"workload", "vec_reset", "cfg_reset", "match_latency", "loop_entry", "bitmap", "pin_delay", "nested", "records", "registers", "random", "match_vector", "record_full", "bitmap_busy", "fold", "replay_addr", "replay_ends", "issue_gap"};
   int    active_test = -1;
   string current_test = "";
   int    test_count = 0;
@@ -3241,6 +3409,12 @@ module haro_fcm_tb;
   initial forever begin
     wait (active_test == 16);
     test_replay_ends();
+    active_test = -1;
+  end
+
+  initial forever begin
+    wait (active_test == 17);
+    test_issue_gap();
     active_test = -1;
   end
 
