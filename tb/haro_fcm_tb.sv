@@ -416,8 +416,7 @@ module haro_fcm_tb;
   bit        offering = 1'b0;
   int        offer_position = 0;
   int        stall_percent = 0;
-  int        pause_position = -1;
-  int        pause_left = 0;
+  int        pause_cycles[int];
   bit        vec_ready_seen = 1'b0;
   int        frec_mode = FREC_OPEN;
   bit        frec_valid_seen = 1'b0;
@@ -645,8 +644,8 @@ module haro_fcm_tb;
         vec_valid = 1'b0;
       end
       if (!vec_valid) begin
-        if (offering && offer_position == pause_position && pause_left > 0) begin
-          pause_left--;
+        if (offering && pause_cycles.exists(offer_position) && pause_cycles[offer_position] > 0) begin
+          pause_cycles[offer_position]--;
           vec_data = {random32(), random32()};
           vec_addr = 24'(random32());
         end else if (offering && offer_position < model.stream.size() && random_below(100) >= stall_percent) begin
@@ -2181,8 +2180,7 @@ module haro_fcm_tb;
       headers[level] = put(seq_loop(OP_LOOP, (level == 0) ? 5 : 0, 1));
     put_next(1);
     void'(put_flat_loop(OP_LOOP, 0, 2));
-    pause_position = model.stream.size();
-    pause_left = 30;
+    pause_cycles[model.stream.size()] = 30;
     put_next(2);
     for (int level = 5; level >= 0; level--) begin
       void'(put(16'h0000));
@@ -2190,7 +2188,7 @@ module haro_fcm_tb;
     end
     put_next(6);
     run_pattern(1'b0);
-    pause_position = -1;
+    pause_cycles.delete();
 
     // dense random nests
     stimulus.loop_percent = 30;
@@ -3012,15 +3010,14 @@ module haro_fcm_tb;
       base = 24'h2A_0000 + 24'(pause * 16);
       void'(put_at(16'h0000, base, pins_full()));
       void'(put_at(16'h0000, base + 1, pins_full()));
-      pause_position = model.stream.size();
-      pause_left = pause;
+      pause_cycles[model.stream.size()] = pause;
       void'(put_at(16'h0000, base, pins_full()));
       fail_at_addr[base] = 16'h0081;
       fail_at_addr[base + 1] = 16'h0042;
       stimulus.next_addr = base + 2;
       put_next(3);
       run_pattern(pause == 0);
-      pause_position = -1;
+      pause_cycles.delete();
       gap = addr_cycle[base] - addr_cycle[base + 1] - 1;
       if (pause > 0 && gap == 0)
         error("bench: the stream pause left no cycle without a vector");
@@ -3244,6 +3241,9 @@ module haro_fcm_tb;
   task automatic test_issue_gap();
     int counts[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
     int outer;
+    int first_end;
+    int trailing;
+    longint gaps_before;
 
     bring_up();
     setup_counts(counts);
@@ -3278,16 +3278,49 @@ module haro_fcm_tb;
     put_next(2);
     outer = put(seq_loop(OP_LOOP, 0, 1));
     void'(put_flat_loop(OP_LOOP, 0, 3));
-    pause_position = model.stream.size();
-    pause_left = 12;
+    pause_cycles[model.stream.size()] = 12;
     put_next(3);
     set_length(outer, model.stream.size() - outer);
     put_next(4);
     run_pattern(1'b0);
-    pause_position = -1;
+    pause_cycles.delete();
     if (addr_cycle[model.stream[outer + 4].addr] - addr_cycle[model.stream[outer + 3].addr] < 2)
       error("bench: the stream pause left no cycle without a vector");
     expect_issue_gap(1'b0, "stream pause inside a loop");
+
+    // The stream pauses after four pair ends, so it has no vector for the
+    // fetch that waits on the stack memory, and ISSUE_GAP stays 0.
+    begin_pattern();
+    first_end = put_pair_ends(12, 4, 0);
+    pause_cycles[first_end + 4] = 30;
+    run_pattern(1'b0);
+    pause_cycles.delete();
+    if (addr_cycle[model.stream[first_end + 4].addr] - addr_cycle[model.stream[first_end + 3].addr] < 20)
+      error("bench: the stream pause after the pair ends left fewer than 20 cycles without a vector");
+    expect_issue_gap(1'b0, "four pair ends before a stream pause");
+
+    // The same with level 0 run twice. Only the replayed second pass waits
+    // on the stack memory alone, and the stream is paused again meanwhile,
+    // because a replay does not need it.
+    counts[5] = 1;
+    setup_counts(counts);
+    begin_pattern();
+    first_end = put_pair_ends(12, 4, 0);
+    pause_cycles[first_end + 4] = 30;
+    trailing = model.stream.size() - 6;
+    pause_cycles[trailing] = 80;
+    gaps_before = model.gap_cycles;
+    run_pattern(1'b0);
+    pause_cycles.delete();
+    if (offer_cycle[trailing] < model.last_gap_cycle)
+      error("bench: the stream was offering again before the replay reached its gap");
+    if (model.gap_cycles - gaps_before != 1)
+      error($sformatf("four pair ends replayed after a stream pause: %0d cycles without a vector in the replay, expected 1",
+                      model.gap_cycles - gaps_before));
+    expect_issue_gap(1'b1, "four pair ends replayed after a stream pause");
+    reg_write(REG_STATUS, 32'h40);
+    counts[5] = 0;
+    setup_counts(counts);
 
     // Longer runs and runs one vector apart, held only to what the cycles
     // at pch_ show
@@ -3431,8 +3464,7 @@ module haro_fcm_tb;
     fail_issue_limit.delete();
     frec_mode = FREC_OPEN;
     stall_percent = 0;
-    pause_position = -1;
-    pause_left = 0;
+    pause_cycles.delete();
     probe_issue = 0;
     exit_marker_armed = 1'b0;
     measuring = 1'b0;
