@@ -45,6 +45,7 @@ rules_padding
 # register that a DOUT pin drives alone is placed at its pin, in two rows by
 # the pin's order along the edge, and kept there through global placement.
 set pin_registers {}
+set read_side {}
 set halo_x [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]]
 set halo_y [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 1]]
 set core [$block getCoreArea]
@@ -95,6 +96,7 @@ foreach macro [$block getInsts] {
     $register setLocation $x $y
     $register setPlacementStatus FIRM
     lappend pin_registers $register
+    dict set read_side $register [expr {$faces_south ? -1 : 1}]
     incr order
   }
 }
@@ -238,6 +240,51 @@ foreach register $pin_registers {
   $register setPlacementStatus PLACED
 }
 
+# Read-data loads on the registers' side
+# The first select after a DOUT register also feeds logic beyond the strip,
+# and global placement, which counts wire straight through a macro, may put
+# it there. Such a load goes back into the channel beside its register, so
+# only the select's output crosses.
+proc keep_read_loads {block read_side} {
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend strips [$inst getBBox]
+    }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  dict for {register side} $read_side {
+    lassign [$register getLocation] register_x register_y
+    set nets [list [[$register findITerm Q] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach term [$net getITerms] {
+        set load [$term getInst]
+        if {$load eq $register || ![$term isInputSignal] || [[$term getMTerm] getName] in {SCD SCE}
+            || [$load getPlacementStatus] in {FIRM LOCKED}} {
+          continue
+        }
+        lassign [$load getLocation] load_x load_y
+        foreach strip $strips {
+          if {$register_x > [$strip xMin] && $register_x < [$strip xMax] && $load_x > [$strip xMin] && $load_x < [$strip xMax]
+              && min($register_y, $load_y) < [$strip yMin] && max($register_y, $load_y) > [$strip yMax]} {
+            $load setLocation $load_x [expr {$register_y + $side * 3 * $row_height}]
+            incr moved
+            break
+          }
+        }
+        # on through buffers that repair put after the register
+        if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm [expr {[$load findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+        }
+      }
+    }
+  }
+  return $moved
+}
+puts "place: [keep_read_loads $block $read_side] read-data loads moved back beside their registers"
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
@@ -249,17 +296,23 @@ repair_design
 repair_timing -setup -repair_tns 100
 
 # Legal places
-# Repair runs once more on the legal places, so that legalization moves only
-# the cells of that last round and the timing after it stays close.
+# Repair runs twice more on legal places, and the read-data loads go back
+# into the channel before the first two legalizations, so the last
+# legalization moves only the cells of the last repair.
 proc report_setup {when} {
   estimate_parasitics -placement
   set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
   puts [format "place: setup WNS %.3f ns at slow %s, at %s" [expr {[$worst slack] * 1e9}] $when [get_full_name [$worst pin]]]
 }
 
+puts "place: [keep_read_loads $block $read_side] read-data loads moved back beside their registers"
 report_setup "after the first repair"
 detailed_placement
 report_setup "after the first legalization"
+repair_timing -setup -repair_tns 100
+puts "place: [keep_read_loads $block $read_side] read-data loads moved back beside their registers"
+detailed_placement
+report_setup "after the second legalization"
 repair_timing -setup -repair_tns 100
 report_setup "after the last repair"
 detailed_placement

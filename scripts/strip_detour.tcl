@@ -202,7 +202,7 @@ foreach row [lrange $rows 0 [expr {[info exists ::env(DETOUR_ROWS)] ? $::env(DET
   puts [format "strip_detour: %-30s %-34s routed %7.1f um, pins %7.1f um apart, ratio %.2f" $label $net $routed $reach $ratio]
 }
 puts "strip_detour: [llength $crossings] connections have ends on both sides of a macro"
-foreach crossing [lrange $crossings 0 19] {
+foreach crossing $crossings {
   puts "strip_detour: crossing, $crossing"
 }
 puts "strip_detour: [expr {[llength $crossings] ? "FAIL" : "PASS"}]"
