@@ -8,13 +8,8 @@ set views_dir $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 file mkdir $views_dir
 
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# The kit ships one set of extraction rules, so the max and min RC corners
-# scale its capacitance by 12% up and down, the spread sign-off uses.
-set corner_capacitance {slow 1.12 fast 0.88}
 set corner_libraries [dict create slow $SLOW_LIB_FILES fast $FAST_LIB_FILES]
-set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set corner_names {typ typ_1p20V_25C slow slow_1p08V_125C fast fast_1p32V_m40C}
 
 proc read_layout {layout_file} {
   if {[file extension $layout_file] eq ".odb"} {
@@ -183,13 +178,26 @@ proc write_layout_views {layout_file views_dir} {
   }
   write_verilog -remove_cells $physical_only $views_dir/$::DESIGN_NAME.v
   puts "views: netlist, leaving out [llength $physical_only] masters with no signal pin"
+}
 
-  # Parasitics
+# Parasitics
+# The kit ships one set of extraction rules. Sign-off extracts the nominal
+# corner with them in OpenROAD, with the technology LEF's via resistance,
+# and makes its max and min RC corners by scaling the capacitance by 12% up
+# and down, resistance unchanged. We write the same three files. This step
+# runs in OpenROAD, because the layout tool's own extraction gave 3% more
+# capacitance in total than sign-off's, and 28% more on one net in twenty.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_capacitance {typ 1.00 slow 1.12 fast 0.88}
+
+proc write_parasitics {layout_file views_dir} {
+  read_layout $layout_file
   set routed [routed_nets]
   if {$routed == 0} {
     puts "views: the layout is not routed, so no SPEF is written and the timing views use placement estimates"
     return
   }
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::extraction_rules
   set nominal $views_dir/nominal.spef
   write_spef $nominal
@@ -206,7 +214,7 @@ proc write_layout_views {layout_file views_dir} {
     close $channel
   }
   file delete $nominal
-  puts "views: SPEF of $routed routed nets at [dict keys $::corner_capacitance]"
+  puts "views: SPEF of $routed routed nets at [dict keys $::corner_capacitance], capacitance scaled by [dict values $::corner_capacitance]"
 }
 
 # Timing views
@@ -223,7 +231,7 @@ proc write_timing_views {layout_file views_dir corner} {
   set spef $views_dir/${::DESIGN_NAME}_$corner_name.spef
   if {[routed_nets] > 0} {
     if {![file exists $spef]} {
-      error "no $spef, so the layout views must be written first"
+      error "no $spef, so the parasitics must be written first"
     }
     read_spef $spef
   } else {
@@ -269,6 +277,9 @@ proc write_constraints {layout_file views_dir mode} {
 switch -- $step {
   layout {
     write_layout_views $layout_file $views_dir
+  }
+  parasitics {
+    write_parasitics $layout_file $views_dir
   }
   slow -
   fast {
