@@ -47,3 +47,34 @@ VIEW_FILES := $(LAYOUT_VIEWS) $(PARASITIC_VIEWS) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/
 .PHONY: views
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES) $(FINAL_DIR)/$(TOP).gds
+
+# Port timing of the Liberty views against the routed netlist
+# The comparison must first reject a slow view with one clock-to-output
+# arc made 50 ps slower.
+PORT_TIMING_DIR := $(VIEWS_DIR)/port_timing
+PORT_TIMING_CORNERS := slow fast
+sta_run = $(1) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/port_timing_compare.tcl
+corner_view = $(VIEWS_DIR)/$(TOP)_$(filter $(1)_%,$(VIEWS_CORNERS)).$(2)
+
+$(PORT_TIMING_DIR)/netlist_%.tsv: $(VIEWS_DIR)/$(TOP).v $(PARASITIC_VIEWS) scripts/port_timing_compare.tcl
+	mkdir -p $(@D)
+	$(call sta_run,PORT_TIMING_STEP=measure PORT_TIMING_DIR=$(@D) PORT_TIMING_VIEW=netlist PORT_TIMING_CORNER=$* \
+		PORT_TIMING_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+		PORT_TIMING_SPEF=$(call corner_view,$*,spef)) > $(@D)/netlist_$*.log 2>&1 \
+		|| { tail -20 $(@D)/netlist_$*.log; rm -f $@; exit 1; }
+
+$(PORT_TIMING_DIR)/liberty_%.tsv: $(VIEWS_DIR)/$(TOP).v $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) scripts/port_timing_compare.tcl
+	mkdir -p $(@D)
+	$(call sta_run,PORT_TIMING_STEP=measure PORT_TIMING_DIR=$(@D) PORT_TIMING_VIEW=liberty PORT_TIMING_CORNER=$* \
+		PORT_TIMING_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+		PORT_TIMING_LIBERTY=$(call corner_view,$*,lib)) > $(@D)/liberty_$*.log 2>&1 \
+		|| { tail -20 $(@D)/liberty_$*.log; rm -f $@; exit 1; }
+
+.PHONY: port-timing port-timing-faults
+port-timing-faults: $(PORT_TIMING_DIR)/netlist_slow.tsv $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
+	PORT_TIMING_DIR=$(PORT_TIMING_DIR)/faults tests/cases/port_timing_slow_arc.sh \
+		$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib $(PORT_TIMING_DIR)/netlist_slow.tsv $(VIEWS_DIR)/$(TOP).v
+
+port-timing: port-timing-faults $(PORT_TIMING_CORNERS:%=$(PORT_TIMING_DIR)/netlist_%.tsv) \
+		$(PORT_TIMING_CORNERS:%=$(PORT_TIMING_DIR)/liberty_%.tsv)
+	$(call sta_run,PORT_TIMING_STEP=compare PORT_TIMING_DIR=$(PORT_TIMING_DIR) PORT_TIMING_CORNERS="$(PORT_TIMING_CORNERS)")
