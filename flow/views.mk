@@ -78,3 +78,31 @@ port-timing-faults: $(PORT_TIMING_DIR)/netlist_slow.tsv $(VIEWS_DIR)/$(TOP)_slow
 port-timing: port-timing-faults $(PORT_TIMING_CORNERS:%=$(PORT_TIMING_DIR)/netlist_%.tsv) \
 		$(PORT_TIMING_CORNERS:%=$(PORT_TIMING_DIR)/liberty_%.tsv)
 	$(call sta_run,PORT_TIMING_STEP=compare PORT_TIMING_DIR=$(PORT_TIMING_DIR) PORT_TIMING_CORNERS="$(PORT_TIMING_CORNERS)")
+
+# LEF abstract read back against the layout
+# The check must first reject a copy with one pin moved, Metal3 opened, a
+# reserved track blocked and a shape on TopMetal2.
+LEF_CHECK_DIR := $(VIEWS_DIR)/lef_check
+lef_check_run = $(1) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_lef_abstract.tcl
+
+.PHONY: lef-check lef-check-faults
+lef-check-faults: $(VIEWS_DIR)/$(TOP).lef
+	mkdir -p $(LEF_CHECK_DIR)
+	tclsh tests/cases/lef_abstract_faults.tcl $(VIEWS_DIR)/$(TOP).lef $(LEF_CHECK_DIR)/faults.lef
+	$(call lef_check_run,LEF_ABSTRACT=$(LEF_CHECK_DIR)/faults.lef LEF_LAYOUT=$(VIEWS_LAYOUT)) \
+		> $(LEF_CHECK_DIR)/faults.log 2>&1 || true
+	for check in pin_positions lower_layers reserved_tracks top_metal2; do \
+		grep -q "^check_lef_abstract: $$check: FAIL" $(LEF_CHECK_DIR)/faults.log \
+			|| { echo "the LEF check missed the fault in $$check"; tail -20 $(LEF_CHECK_DIR)/faults.log; exit 1; }; \
+	done
+	grep -q '^check_lef_abstract: FAIL' $(LEF_CHECK_DIR)/faults.log
+	echo "the LEF check found every fault put into $(LEF_CHECK_DIR)/faults.lef"
+
+lef-check: lef-check-faults
+	$(call lef_check_run,LEF_ABSTRACT=$(VIEWS_DIR)/$(TOP).lef LEF_LAYOUT=$(VIEWS_LAYOUT)) \
+		> $(LEF_CHECK_DIR)/abstract.log 2>&1 || true
+	grep '^check_lef_abstract:' $(LEF_CHECK_DIR)/abstract.log || tail -20 $(LEF_CHECK_DIR)/abstract.log
+	grep -q '^check_lef_abstract: PASS' $(LEF_CHECK_DIR)/abstract.log
+
+.PHONY: views-check
+views-check: lef-check port-timing
