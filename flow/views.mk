@@ -106,3 +106,27 @@ lef-check: lef-check-faults
 
 .PHONY: views-check
 views-check: lef-check port-timing
+
+# Hand-off folder
+# Everything comes from the final database and its views, with this
+# database's rule counts, the table of every recorded run's counts and
+# the two view checks. The manifest names the commit.
+HANDOFF_DIR := build/handoff
+HANDOFF_DATABASE ?= $(PNR_DIR)/6_eco.odb
+
+.PHONY: handoff
+handoff: views views-check
+	@test -f $(HANDOFF_DATABASE) || { echo "no final database $(HANDOFF_DATABASE)"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	LAYOUT_TCL='$(PNR_EXE) -no_init -threads $(NUM_CORES) -exit' RULES_RECORD_DIR=$(VIEWS_DIR)/rules \
+		RULES_TABLE=$(HANDOFF_DIR)/compliance.csv scripts/record_rules handoff $(VIEWS_LAYOUT)
+	cp $(VIEWS_LAYOUT) $(HANDOFF_DIR)/$(TOP).def
+	cp $(HANDOFF_DATABASE) $(HANDOFF_DIR)/$(TOP).odb
+	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	cp flow/rules.tcl flow/settings.tcl $(HANDOFF_DIR)/
+	cp runs/rules.csv $(HANDOFF_DIR)/compliance_runs.csv
+	cp $(PORT_TIMING_DIR)/port_timing.txt $(HANDOFF_DIR)/
+	grep '^check_lef_abstract:' $(LEF_CHECK_DIR)/abstract.log > $(HANDOFF_DIR)/lef_check.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)
