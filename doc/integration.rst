@@ -2,119 +2,197 @@ Haro-FCM integration notes
 ==========================
 
 Haro-FCM is one flat hard block, ``haro_fcm``, placed once in the tester
-chip and serving all 16 pins. It sits with its south edge against the pin
-formatters, takes vectors from the pattern fetch unit on its north edge,
-sends fail records to the fail memory controller on its east edge, and is
-configured through a register port on its west edge. The chip's vector
-bus may cross over it on Metal5 and TopMetal2. The functional behaviour is
-in "Haro-FCM interface", and the block's own design in "Haro-FCM
-specification".
+chip and serving all 16 pins. Its south edge abuts the pin formatters, its
+north edge takes vectors and DUT addresses from the pattern fetch unit, its
+east edge sends fail records to the fail memory controller, and its west
+edge carries the register port, scan, the second clock and both resets.
+The chip's vector bus crosses over it on reserved Metal5 tracks. This note
+gives what the chip needs from the hand-off views alone. The behaviour at
+the ports is specified in "Haro-FCM interface".
+
+Figures come from run handoff-1, which built the views and ran their checks
+on the routed database of run base-1 (see "Hand-off views and their checks"
+among the run records), unless a figure names another run. Run base-1 built
+the layout again from the RTL and flow of run sign-6, the last whole
+sign-off, and sign-off's slack check gives it the same setup and hold slack
+(0.673 and 0.069 ns). That RTL came before the status bit ``ISSUE_GAP``,
+and the views are built again by ``make handoff`` from the final database.
 
 Outline
 -------
 
-The outline was fixed at RTL freeze from the measured cell area at 56%
-utilization ("Haro-FCM specification, Floorplan"). The core is
-1,968.00 x 1,311.66 um and the die 1,988.16 x 1,334.34 um, with the origin
-at the die's south-west corner. The LEF abstract gives the same size.
+The die is 1,988.16 x 1,334.34 um, with its origin at the south-west
+corner, and the LEF abstract has the same size with ``FOREIGN haro_fcm 0 0``.
+The core sits 10.08 um inside the die on the east and west and 11.34 um on
+the north and south. The outline was fixed at RTL freeze ("Haro-FCM
+specification, Floorplan"). The pin order below holds with the block
+placed in R0.
 
-Ports and edges
----------------
+Pins
+----
 
-Every port is a digital pin on the block edge given below, in the order
-given. Pin layers and exact positions are in the LEF abstract.
+Every signal pin sits on the die edge. Positions run west to east on the
+south and north edges and south to north on the east and west edges, in um
+from the block's origin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 84
+   :widths: 8 8 6 20 58
 
    * - edge
+     - layer
      - pins
-     - ports, in order
+     - position
+     - order
    * - south
+     - Metal2
      - 82
-     - Per pin p from the west end, ``pch_exp_lo[p]``, ``pch_exp_hi[p]``,
-       ``pch_mask[p]``, ``pch_cmp_lo[p]`` and ``pch_cmp_hi[p]``, with
-       ``clk_vec`` and ``pch_valid`` at the middle, between pin 7 and pin 8.
+     - x 69.60 to 1,918.08
+     - for each pin p from 0 to 15: ``pch_exp_lo[p]``, ``pch_exp_hi[p]``,
+       ``pch_mask[p]``, ``pch_cmp_lo[p]``, ``pch_cmp_hi[p]``, with
+       ``clk_vec`` (x 994.08) and ``pch_valid`` between pin 7 and pin 8
    * - north
+     - Metal2
      - 90
-     - ``vec_valid``, ``vec_ready``, ``vec_data[63:0]``, ``vec_addr[23:0]``,
-       in the gap between the two macro stacks.
+     - x 808.32 to 1,278.24
+     - ``vec_valid``, ``vec_ready``, ``vec_data[0]`` to ``[63]``,
+       ``vec_addr[0]`` to ``[23]``
    * - east
+     - Metal3
      - 66
-     - ``frec_valid``, ``frec_ready``, ``frec_data[63:0]``, at the channel
-       between the two record-buffer macros in the upper east corner.
+     - y 1,039.08 to 1,093.68
+     - ``frec_valid``, ``frec_ready``, ``frec_data[0]`` to ``[63]``
    * - west
+     - Metal3
      - 100
-     - From the south, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``, ``cfg_req``, ``cfg_ack``, ``cfg_we``,
-       ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``,
-       ``clk_cfg``, ``rst_cfg_n`` and ``rst_vec_n``, all below the loop
-       stack.
+     - y 20.58 to 394.80
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``, ``cfg_req``, ``cfg_ack``, ``cfg_we``,
+       ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata`` (each from bit 0),
+       ``clk_cfg``, ``rst_cfg_n``, ``rst_vec_n``
 
-The south edge follows the formatters' pin order so that each formatter
-abuts its own five pins. Every output comes straight from a flop, and every
-input goes to a flop near its pin.
+The south edge follows the formatters' pin order, so each formatter abuts
+its own five pins. Every output is driven by a flop with only buffers or
+an inverter between them, and ``frec_data[63:56]`` are constant 0. The
+exact pin shapes are in the LEF abstract.
 
-Timing at the ports
--------------------
+Port timing
+-----------
 
-The block's budgets assume an input driven by ``sg13g2_buf_4`` or
-stronger and an output load of at most 10 fF on ``pch_`` and 20 fF on the
-other ports. The chip owns the outside share of each cycle.
+The specification gives each interface an outside share of the cycle,
+counted from the mean arrival of the block's clock at its registers. The
+chip drives every input with ``sg13g2_buf_4`` or stronger and loads each
+output with at most 10 fF on ``pch_`` and 20 fF on the other ports. The
+least outside delay, for hold, is 0 ns on every interface.
 
-=========== =========== =========================== =============================
-interface   clock       outside share, in and out   minimum outside delay (hold)
-=========== =========== =========================== =============================
-``pch_``    ``clk_vec`` 3.1 ns                      0 ns
-``vec_``    ``clk_vec`` 3.9 ns                      0 ns
-``frec_``   ``clk_vec`` 4.3 ns                      0 ns
-``cfg_``    ``clk_cfg`` 10 ns                       0 ns
-=========== =========== =========================== =============================
+=========== =========== ========== ============================================
+interface   clock       period     outside share, in and out
+=========== =========== ========== ============================================
+``pch_``    ``clk_vec`` 8.70 ns    3.1 ns
+``vec_``    ``clk_vec`` 8.70 ns    3.9 ns
+``frec_``   ``clk_vec`` 8.70 ns    4.3 ns
+``cfg_``    ``clk_cfg`` 20 ns      10 ns
+=========== =========== ========== ============================================
 
-These shares count from the mean arrival of the clock at the block's port
-registers, not from the clock pin. The Liberty view gives the block's
-arcs from the clock pin, so the chip times the boundary with that view and
-its own clock tree together.
+The Liberty view counts from the clock pin instead. Each input has a setup
+and a hold arc against its clock pin, and each output a clock-to-output
+arc, with the block's clock tree inside every arc. The table gives the
+worst arc of each interface, at the slews and loads above and with the
+clock pin driven by ``sg13g2_buf_4``. A negative setup arc means that data
+may arrive after the clock edge at the pin.
 
-Clocks and insertion delay
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+=========== ============== ============= ================= =================
+interface   setup, slow    hold, fast    output max, slow  output min, fast
+=========== ============== ============= ================= =================
+``pch_``    -0.249 ns      0.477 ns      3.011 ns          0.816 ns
+``vec_``    0.987 ns       0.452 ns      2.958 ns          1.007 ns
+``frec_``   1.383 ns       0.467 ns      3.073 ns          0.828 ns
+``cfg_``    1.762 ns       -0.016 ns     1.541 ns          0.467 ns
+=========== ============== ============= ================= =================
 
-``clk_vec`` (8.70 ns, 115 MHz) enters at the middle of the south edge and
-``clk_cfg`` (20 ns, 50 MHz) on the west edge. The two are asynchronous,
-and every crossing is synchronized inside the block. In scan shift both
-run at 40 ns.
+For example, with the block's ``clk_vec`` pin fed 1.543 ns ahead of the
+formatters' clock at slow (see below), a ``pch_cmp_`` bit may reach its pin
+up to 8.70 - 0.26 + 0.249 - 1.543 = 7.15 ns after the formatters' edge,
+against the 3.1 ns that the budget grants. At fast the pin is fed 0.658 ns
+ahead, and the bit must hold for 0.477 + 0.05 = 0.53 ns after the pin's
+edge, which the formatters' edge alone covers by 0.13 ns.
 
-The ``clk_vec`` tree inside the block has an insertion delay of at most
-2.7 ns and a skew of at most 0.6 ns. The measured insertion delay is in the
-Liberty view once the block is routed. The chip must balance its own tree
-so that the formatters' clock edge and the block's mean register arrival
-coincide, which in practice means the block's ``clk_vec`` pin is fed about
-one insertion delay earlier than the formatters. The measured figures of
-the routed block are in the README's table of results.
+The view's setup and hold arcs already hold the block's own 5% derate,
+early and late. Its clock-to-output and clock tree arcs are nominal, so
+the chip applies its own cell derate to the block instance as to any
+cell, and no check derate. Timed in this way in a wrapper of our own, the
+view agrees with the routed netlist and its SPEF within 12 ps on every
+port at both corners, but one, which "How the views were made" lists.
+
+Clock balancing
+~~~~~~~~~~~~~~~
+
+``clk_vec`` (8.70 ns) enters at the middle of the south edge and
+``clk_cfg`` (20 ns) on the west edge. The two are asynchronous, every
+crossing between them is synchronized inside the block, and no path joins
+them through the ports. In scan shift both run at 40 ns.
+
+The chip balances its tree so that the block's mean register arrival
+coincides with the formatters' clock edge, which means feeding the block's
+``clk_vec`` pin one mean insertion delay earlier. The view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest
+and the latest register, SRAM clock pins included, at the nominal delay.
+The table gives the routed netlist's figures, with the clock pin driven by
+``sg13g2_buf_4`` as above.
+
+=================================== ================ ================
+figure, from the clock pin          slow             fast
+=================================== ================ ================
+``clk_vec`` mean register arrival   1.543 ns         0.658 ns
+``clk_vec`` earliest to latest      1.263-1.715 ns   0.529-0.719 ns
+``clk_cfg`` mean register arrival   0.532 ns         0.222 ns
+``clk_cfg`` earliest to latest      0.524-0.541 ns   0.217-0.226 ns
+=================================== ================ ================
+
+The specification limits the ``clk_vec`` insertion delay to 2.7 ns and its
+skew to 0.6 ns. Our clock script read 1.709 ns and 0.233 ns at slow in run
+sign-6.
 
 Resets
 ~~~~~~
 
 ``rst_vec_n`` and ``rst_cfg_n`` are active low and may be asserted and
 released at any time, independently of each other and of the clocks. Each
-is synchronized inside the block. A reset of either domain alone is
-allowed in mid-traffic, and its effect at the ports is given in "Haro-FCM
-interface, Resets". In functional use ``scan_mode`` and ``scan_en`` must be
-held at 0.
+is asserted asynchronously and released through a two-flop synchronizer
+in its own domain, and a reset of either domain alone is allowed in
+mid-traffic ("Haro-FCM interface, Resets"). Inside the block each reset
+pin reaches its synchronizer flops within 0.26 ns at slow, and the
+block's constraints allow 5.0 ns with the flops' recovery time, which
+leaves 4.5 ns. The chip treats both pins as asynchronous inputs, with no
+hold check and a maximum delay of 4.5 ns from its reset source to the
+pin, clock latency ignored.
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+The block has full scan in eight chains. Chains 0 to 6 are on ``clk_vec``
+(868 or 869 flops each) and chain 7 on ``clk_cfg`` (71 flops), each from
+``scan_in[k]`` to ``scan_out[k]``. In functional use ``scan_mode`` and
+``scan_en`` must be held at 0. In test, ``scan_mode`` at 1 takes each
+reset straight from its pin past its synchronizer, so the tester holds
+both resets off while shifting, and ``scan_en`` at 1 opens every clock
+gate. The tester shifts both clocks at 25 MHz. The SRAMs are not in the
+chains, and their BIST pins are tied off inside the block.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the
-SRAM arrays. Its supply pins are the vertical TopMetal1 stripes of its grid,
-and the chip connects to them from TopMetal2. TopMetal2 carries no block
-shape at all.
+SRAM arrays. Its supply pins are the TopMetal1 stripes of its grid, 2.20 um
+wide and the full height of the die, 26 of each net, alternating every
+37.80 um from ``VSS`` at x 27.88 um. The chip connects to them from
+TopMetal2. No block shape lies on TopMetal2.
 
-The block's static IR-drop budget is 3% of the supply on each rail,
-measured from its TopMetal1 pins. The chip's drop down to those pins adds
-to it, so the chip grid needs its own share of the chip-level IR budget
-on top of the block's 3%.
+The requirements give the block 3% of the supply as static IR drop on each
+rail, measured from its TopMetal1 pins. The chip's own drop down to those
+pins adds to it, so the chip grid keeps its drop within the chip's IR
+limit less the block's 3%. Run sign-6 measured 0.127% (1.52 mV) inside the
+block at 41.0 mW of workload power.
 
 Reserved Metal5 tracks
 ----------------------
@@ -122,60 +200,134 @@ Reserved Metal5 tracks
 One Metal5 track in four is kept free of block wiring and grid across the
 whole block, for the chip's vector bus. Metal5 is horizontal at the
 technology LEF's 0.42 um pitch, so the reserved tracks lie at
-y = 1.68 k um from the block's origin, for every whole k inside the outline.
+y = 1.68 k um from the block's origin, 795 of them inside the outline.
 
-============================ ===================================
-item                         value
-============================ ===================================
-reserved track pitch         1.68 um (4 x 0.42 um)
-reserved track positions     y = 1.68 k um from the block origin
-bus wire width               0.20 um, centred on the track
-block shapes on Metal5       at most 0.96 um wide, on window middles
-spacing kept to a bus wire   at least 0.24 um
-============================ ===================================
+=================================== =======================================
+item                                value
+=================================== =======================================
+reserved track pitch                1.68 um (4 x 0.42 um)
+reserved track positions            y = 1.68 k um, k = 0 to 794
+bus wire width                      0.20 um, centred on the track
+block shapes on Metal5              at most 0.96 um wide, on window middles
+spacing kept to a bus wire          at least 0.24 um
+open band in the LEF abstract       0.31 um each side of the track centre
+=================================== =======================================
 
-The block's compliance counts include a check on a copy of its routed
-layout with a 0.20 um wire on every reserved track, which must show no
-spacing fault. A chip bus on other positions or wider wires is not covered
-by that check.
+In the abstract, Metal5 is blocked everywhere outside the open bands, and
+the blockages are marked ``DESIGNRULEWIDTH 0.20``, so the chip's router
+keeps only the 0.21 um minimum spacing to them. A bus on other positions
+or with wider wires is not covered by the block's checks.
 
-Hand-off views
---------------
+Host software
+-------------
 
-=============================== ===============================================
-view                            use
-=============================== ===============================================
-routed database, as DEF         chip assembly and ECOs
-GDS                             merge into the chip layout
-LEF abstract                    chip floorplan and routing
-Liberty, slow and fast          chip timing, with the insertion delay in its arcs
-Verilog netlist                 chip netlist and gate-level simulation
-SPEF                            chip timing with the block's parasitics
-SDC, ``func`` and ``shift``     the block's own constraints, for reference
-rule script                     the three manufacturability rules and their counts
-compliance counts               one line per run in "Haro-FCM runs"
-=============================== ===============================================
+The chip's host must keep these rules ("Haro-FCM interface, Registers"):
 
-What the chip must provide
---------------------------
+- Write ``CLEAR`` before the first pattern after power-up, because reset
+  does not clear the bitmap.
+- End each pattern with a plain ``NEXT`` vector. A loop that ends on the
+  last vector streamed stays open until the next vector arrives, so
+  ``STATUS.IDLE`` stays 0 and a ``CLEAR`` waits until then.
+- Unload the bitmap once ``IDLE`` is 1. A ``BITMAP`` read during a pattern
+  may answer with ``BUSY`` (bit 31) and bits 15:0 zero, and is then
+  repeated.
+- Put at most three vectors in a row that each end two loops while loops
+  wait in the stack memory, where a vector between them that ends a single
+  loop does not reset the count ("Haro-FCM interface, Sequencing field"
+  gives the exact rule). A fourth leaves one cycle without a vector at
+  ``pch_``, which moves the DUT's timing by a cycle, and sets the sticky
+  ``STATUS`` bit 6, ``ISSUE_GAP``. The host reads ``STATUS`` after each
+  pattern and clears the bit by writing 1.
 
-- ``clk_vec`` and ``clk_cfg`` at the edges above, with the chip tree
-  balanced against the block's insertion delay.
-- The formatters abutting the south edge in pin order, meeting the 3.1 ns
-  outside share with the loads above.
-- ``VDD`` and ``VSS`` on TopMetal1 from TopMetal2, within the chip's share
-  of the IR budget.
-- The vector bus only on the reserved Metal5 tracks over the block, with
-  0.20 um wires, and nothing else on Metal5 or below over the block.
-- ``scan_mode`` and ``scan_en`` held at 0 outside test, and in test a
-  25 MHz shift clock on both clock pins with the eight chains connected
-  through ``scan_in`` and ``scan_out``.
-- A ``CLEAR`` write before the first pattern after power-up, because the
-  bitmap is not cleared by reset.
-- Host software that ends each pattern with a plain ``NEXT`` vector, so
-  that a loop ending the pattern closes and ``STATUS.IDLE`` rises, and
-  that unloads the bitmap once ``IDLE`` is 1. A ``BITMAP`` read during a
-  pattern may answer ``BUSY`` (bit 31), and is then repeated.
-- Host software that reads ``STATUS.ISSUE_GAP`` after each pattern, since
-  a set bit means that a wait for the loop stack memory moved the DUT's
-  timing by a cycle, and clears it by writing 1.
+Known limits
+------------
+
+=========================================== ===========================================
+limit                                       figure
+=========================================== ===========================================
+longest pin round trip (``PIN_DELAY``)      24 cycles, 208.8 ns
+open loops of two or more vectors           66, and the 67th sets ``STACK_OVERFLOW``
+vectors ending two loops in a row           3 with loops in the stack memory
+record buffer                               512 records, then drops counted in
+                                            ``RECORD_DROPS``
+record count, fail counters                 65,535 a record, 16,777,215 a pin
+cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-6)
+throughput                                  1 vector, compare, record and bitmap update
+                                            a cycle (sign-6)
+setup and hold slack at sign-off            0.673 ns at slow, 0.069 ns at fast (sign-6)
+jumps and calls to another index            not built
+=========================================== ===========================================
+
+How the views were made
+-----------------------
+
+``make handoff`` builds ``build/handoff/`` from the final routed database.
+``MANIFEST.txt`` lists every file with its size and sha256 and names the
+commit, marked dirty when tracked files differ from it.
+
+=================================== ===============================================
+file                                use
+=================================== ===============================================
+``haro_fcm.def``, ``haro_fcm.odb``  routed database, as DEF and in the layout tool's own format
+``haro_fcm.gds``                    merge into the chip layout
+``haro_fcm.lef``                    chip floorplan and routing
+``haro_fcm_slow_1p08V_125C.lib``,   chip timing, mode ``func``
+``haro_fcm_fast_1p32V_m40C.lib``
+``haro_fcm.v``                      chip netlist and gate-level simulation
+``haro_fcm_*.spef``                 parasitics at the typical, max and min RC corners
+``haro_fcm_func.sdc``,              the block's own constraints, as read on the layout
+``haro_fcm_shift.sdc``
+``rules.tcl``, ``settings.tcl``     the rule script as used, with its settings
+``compliance.csv``                  this database's rule counts
+``compliance_runs.csv``             the rule counts of every recorded run
+``port_timing.txt``,                the two view checks below
+``lef_check.txt``
+=================================== ===============================================
+
+Parasitics
+~~~~~~~~~~
+
+The kit ships one set of extraction rules. We extract the nominal corner
+with them in OpenROAD, with the technology LEF's via resistance, and write
+the max RC corner (slow) with the capacitance scaled by 1.12 and the min
+RC corner (fast) by 0.88, resistance unchanged. That is
+how sign-off builds its RC corners, and our three files hold the same
+values as its own (handoff-1). The layout tool's own extraction gave 3%
+more capacitance in total, so it is not used for the views.
+
+Liberty
+~~~~~~~
+
+Each corner's view is written by the layout tool in a session of its own,
+from the SPEF of its RC corner and the ``func`` constraints without
+``set_driving_cell``. The view holds the port arcs, pin loads and limits of
+mode ``func`` with ``scan_mode`` at 0. It leaves out the following, which
+the chip constrains itself:
+
+- The reset ports' maximum delay and their missing hold check. The view
+  gives ``rst_vec_n`` and ``rst_cfg_n`` setup arcs against the clocks
+  instead. The chip constrains them as under "Resets".
+- The crossings between ``clk_vec`` and ``clk_cfg``, which lie inside the
+  block. The chip declares the two clocks asynchronous at the block.
+- Every other exception of the block's constraints, and mode ``shift``.
+  For scan the chip times the block from its netlist and SPEF with
+  ``haro_fcm_shift.sdc``, or keeps 10 ns in and out on the 40 ns clocks.
+
+Checks
+~~~~~~
+
+``make views-check`` runs two checks of our own, each first on a copy with
+known faults, which it must reject.
+
+- The LEF abstract is read back with the technology LEF against the routed
+  DEF. All 340 pins match the DEF shape for shape, Metal1 to Metal4 are
+  blocked over the whole die, the 795 reserved tracks are open with their
+  spacing and the windows between them blocked, and TopMetal2 is empty.
+- The port timing of the Liberty views is compared with the routed
+  netlist and its SPEF, both in the wrapper with the block's port
+  constraints. 1,176 figures agree within the larger of 20 ps and 2% of
+  the path, but one. The hold arc of ``vec_valid`` at slow is 36 ps larger
+  in the view, because the layout tool's timer, which writes the view,
+  gives one ``sg13g2_a22oi_1`` on that path 29 ps less delay than OpenSTA.
+  The view errs on the safe side there, and the difference is listed in
+  the check with a bound of 40 ps.
