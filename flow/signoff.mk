@@ -11,7 +11,7 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # Every step runs even when an earlier one failed, and steps.txt records
 # the outcome of each, so one run lists all the work that is left.
-PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan strip-detour
+PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan strip-detour views-check
 
 .PHONY: signoff signoff-run project-checks
 signoff: synth final views
