@@ -624,27 +624,30 @@ Match path
 ~~~~~~~~~~
 
 The decision path starts at the decision registers of the tag line in
-``fcm_fail_align``. In the placement of run place-3 they sit around
-x 420, y 230 um, and the address pins of the loop-buffer macros lie 388 to
-407 um from the macro's west edge, in the channel at y about 1,010. The
-path is therefore about (1,010 - 230) + 20 = 800 um long. The first
-design started it at the compare register of pin 15, at the east end of
-the band, 2.3 mm away.
+``fcm_fail_align``. In the placement of run route-14 they sit around
+x 950, y 510 um, in the gap above the band. The address pins of the two
+loop-buffer macros lie 388 to 407 um from the macros' west edge, on the
+two pin edges of the channel (y 919 and 1,119), and the fetch select sits
+in the channel between them. The path runs up the gap, into the channel's
+east end and along it, about (950 - 400) + (1,119 - 510) = 1,160 um to
+the farther macro. The first design started it at the compare register of
+pin 15, at the east end of the band, 2.3 mm away.
 
 ``sg13g2_buf_4`` at slow has about 0.20 ns of intrinsic delay and drives
 about 1.1 kΩ (the slope of its delay table). On Metal4 (0.63 Ω/um,
 0.166 fF/um in the platform's RC settings) an 800 um segment carries
 0.13 pF, so one stage takes about
 0.20 + 1.1 kΩ x 0.14 pF + 0.5 x 0.50 kΩ x 0.13 pF = 0.39 ns, and on the
-platform's average signal RC the length takes about 0.6 ns.
+platform's average signal RC 1,160 um take about 0.9 ns.
 
 The cycle leaves 8.70 - 0.26 - 1.05 x 0.45 = 7.97 ns after the decision
 register's clock to output, with the address setup counted as zero. Less
-1.05 x 0.6 ns of wire, about 7.3 ns remain for the merge over 26 entries
-and both epochs, the epoch select and the branch select. Run place-3 gave
-the path 2.41 ns of slack at slow, where the first design had 1.99 ns.
-Hold at the address pins needs the same delay cells as the short paths
-above.
+1.05 x 0.9 ns of wire, about 7.0 ns remain for the merge over 26 entries
+and both epochs, the epoch select and the branch select. The placement of
+run route-14 gave the path 2.80 ns of slack at slow, where run place-3,
+with the fetch select below ``u_lbuf1``, gave 2.41 ns and the first design
+1.99 ns. Hold at the address pins needs the same delay cells as the short
+paths above.
 
 Ports and clock
 ~~~~~~~~~~~~~~~
