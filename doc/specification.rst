@@ -786,11 +786,21 @@ test               what it shows
 ``replay_addr``    DUT addresses of replayed vectors in branch and nested
                    loops, and ``ADDR_STEP``
 ``replay_ends``    nested loop ends replayed from the loop buffer
+``issue_gap``      runs of double loop ends with loops in the stack memory,
+                   the cycles without a vector at ``pch_`` and
+                   ``STATUS.ISSUE_GAP``, with and without stream pauses
 ================== ==========================================================
 
 The runs are ``workload``; ``vec_reset,cfg_reset,registers``;
 ``match_latency,loop_entry,nested``; ``bitmap,pin_delay,records``; the
-two random seeds; and one run for each of the last six tests.
+two random seeds; one run for each of ``match_vector``, ``record_full``,
+``bitmap_busy``, ``fold`` and ``replay_addr``; and
+``replay_ends,issue_gap``. Every test reads ``STATUS`` at the end of each
+pattern and compares ``ISSUE_GAP`` with the gaps that the bench saw at
+``pch_`` while it kept the stream full. In one pattern of ``nested`` the
+stream pauses next to more than six open loops, where the bench can't tell
+a wait from a late stream vector, so four ``STATUS`` reads there leave bit
+6 unchecked and say so.
 
 Jumps and calls to another loop-buffer index are not built. A vector
 reached that way would have no open loop to take its DUT address from.
@@ -831,7 +841,6 @@ estimate of the layout meets the clock by 0.10 ns (0.04 ns before). The
 netlist, not from the change. The equivalence check of that netlist
 against the RTL passes. The sign-off bench, coverage and mutant checks on
 this RTL pass with 99.4% of lines and 99.1% of branches covered and 30 of
-30 mutants caught (19 of 20 in control logic). Its tests read ``STATUS``
-at the end of each pattern with bit 6 at 0, so none of them makes the
-fetch wait, and a test that sets the bit is still to be added. The
-outline is unchanged, and the layout has not been rebuilt from this RTL.
+30 mutants caught (19 of 20 in control logic). The test ``issue_gap``
+fails on the RTL before commit a525ffd (STATUS reads 0x01 where 0x41 is
+expected) and passes on it. The outline is unchanged.
