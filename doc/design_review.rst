@@ -306,3 +306,96 @@ on the RTL and on both netlists.
      - ``+test=replay_ends``: nine loop-count pairs of that shape and
        tighter ones at one vector a cycle. It passed on commit 61ea394
        too.
+
+Review of the changed floorplan
+-------------------------------
+
+The loop-buffer corner was redesigned after run sign-6 (a 200 um channel
+that holds the read stage) and the sequencer gained ``STATUS.ISSUE_GAP``,
+so both were reviewed as the first architecture was. One reviewer saw only
+the requirements and the changed sections of "Haro-FCM specification"
+(vector path and loop stack, Floorplan, Timing budgets) and "Haro-FCM
+interface" (pattern rules, the loop-stack wait, ``STATUS``), worked
+concrete cases through them against the kit's LEF and Liberty data, and
+reported only faults with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - finding and failing case
+     - severity
+     - outcome
+   * - F1
+     - A cycle without a vector at ``pch_`` breaks "one vector per cycle".
+       With eight or more loops open, four vectors in a row that each close
+       two loops (D D D D) leave one such cycle, and D D D D D two.
+     - serious
+     - Open, as a deviation. The requirements put the loop stack in one
+       64x64 SRAM, and one single-port read a cycle brings back one level,
+       while each D takes two. No finite number of register levels covers
+       a long run of D (up to 33 with 66 loops open), so the gap is kept,
+       stated as a pattern rule, and recorded by ``ISSUE_GAP``. The
+       integration notes tell the host to check it after each pattern.
+   * - F2
+     - The wait rule was not exact. Read literally, a one-vector loop that
+       closes added one to the count, although it holds no stack level,
+       and the ``MATCH``, ``BRANCH`` and repeat exceptions said only that
+       a gap "can" come.
+     - moderate
+     - Fixed in the text. The count takes only loops of two or more
+       vectors, and the exceptions now bound what can happen: a wait only
+       after a vector where two loops end and the inner one closes, while
+       loops wait in the memory, one cycle long, and always recorded by
+       ``ISSUE_GAP``.
+   * - F3
+     - The rule's summary allowed "at most three vectors in a row that each
+       close two loops", but D D D X and D D S D D wait too, and a wait on
+       a repeat's extra cycle leaves no gap and sets no bit, which the text
+       said it would.
+     - moderate
+     - Fixed in the text: each D adds one, S and X nothing, N takes one
+       away, and a D or X fetched at a count of 3 waits. A wait on a
+       repeat cycle is stated as leaving no gap and no bit.
+   * - F4
+     - The match-path budget left out the two delay cells on each address
+       pin, about 1.2 ns at slow.
+     - minor
+     - Fixed in the text: about 5.8 ns remain for the logic. The measured
+       slack (2.80 ns at placement of run route-14) already included them.
+   * - F5
+     - Pin pitches were swapped: east and west pins sit on Metal3 at
+       0.42 um, north and south on Metal2 at 0.48 um.
+     - minor
+     - Fixed in the text. The ``frec_`` pins take 56.3 um of the 70.87 um
+       channel, and every edge still fits.
+   * - F6
+     - The gap between the stacks is 368 um, not 497.6 um, beside
+       ``u_lbuf1`` and the bitmap tier, and the decision registers at
+       y 510 um are not in it.
+     - minor
+     - Fixed in the text.
+   * - F7
+     - The band slice used the planning width (116 um); on the fixed
+       outline it is 123 um.
+     - minor
+     - Fixed in the text (21% of a slice for its alignment line).
+   * - F8
+     - The loop-buffer address pins span 376 to 407 um, not 388 to 407 um.
+     - minor
+     - Fixed in the text.
+   * - F9
+     - "About 450 scan flops" in the read stage did not match its list,
+       which makes 320.
+     - minor
+     - Fixed in the text: 320 flops of the read stage and about 150 of
+       stage 1 and the issue register beside them. The channel size rests
+       on the measured area and does not change.
+   * - F10
+     - The limit of 66 open loops is the old 2 + 64; six register levels
+       and 64 words could hold 70.
+     - minor
+     - Left as it is. 66 is the documented limit and what the RTL
+       enforces, and it is below the capacity.
+

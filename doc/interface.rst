@@ -213,8 +213,8 @@ order are unchanged.
 
 Whether a fetch waits follows from a count kept over the cycles of the
 fetch, which runs three cycles ahead of ``pch_``. The count starts at 0.
-In each cycle it goes up by the number of loops that close at the vector
-fetched in the cycle before, and down by one for a loop of two or more
+In each cycle it goes up by the number of loops of two or more vectors
+that close at the vector fetched in the cycle before, and down by one for a loop of two or more
 vectors whose first vector was fetched two cycles before. It then goes
 down by one for the read, but never below 0. The fetch after a vector V at
 which two loops end and the inner one closes waits if the count is 3 or
@@ -250,21 +250,30 @@ Three cases differ from the count. The fetch after the second vector of a
 two-vector loop in its first pass never waits, because that loop is not
 yet on the stack. While the innermost loop is a ``MATCH`` loop at its last
 vector or after its first pass, or a ``BRANCH`` loop at its last vector,
-the sequencer starts reads as if it ended, so a gap can come later than
+the sequencer starts reads as if it ended, so a wait can come later than
 the count says, or not at all. A loop whose first vector follows a
 repeated vector, opened while six loops are held in registers, can move
 one of them to the memory while the repeat is issued, which adds one to
-the count.
+the count. In these cases the count gives no exact prediction, but a wait
+still comes only after a vector at which two loops end and the inner one
+closes, while loops wait in the memory, and lasts one cycle.
+
+A wait that falls on one of the extra cycles of a repeated vector leaves
+no cycle without a vector and does not set ``ISSUE_GAP``. Every other wait
+leaves exactly one cycle without a vector at ``pch_`` and sets
+``ISSUE_GAP``, so the bit records every gap that the stream did not cause,
+whatever the count predicts.
 
 The pattern rule is to keep the count below 3 in the cycle that fetches
 each vector at which two loops end and the inner one closes, while loops
-wait in the memory. For loop ends on consecutive vectors this allows at
-most three vectors in a row that each close two loops, and a vector
-between them that closes a single loop does not reset the count. A pattern
-that breaks the rule gives the same vectors in the same order at ``pch_``,
-with one cycle without a vector for each wait, and sets ``ISSUE_GAP``. A
-pattern that breaks the other rules gives unspecified vectors at ``pch_``,
-and the logging still matches what was issued.
+wait in the memory. For loop ends fetched one a cycle, each D adds one to
+the count, S and X add nothing and N takes one away, and a D or X fetched
+with a count of 3 waits. So three D in a row never wait, but D D D X and
+D D S D D do. A pattern that breaks the rule gives the same vectors in the
+same order at ``pch_``, with the cycles without a vector described above,
+and those set ``ISSUE_GAP``. A pattern that breaks the other rules gives
+unspecified vectors at ``pch_``, and the logging still matches what was
+issued.
 
 Loop behaviour:
 

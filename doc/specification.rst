@@ -531,13 +531,14 @@ stack memory ``u_lstate`` faces the region below ``u_lbuf1``, which holds
 the stack side of the sequencer (the six register levels and the stack
 pointer), stage 1 and the issue register.
 
-The channel is sized from that content. The read stage holds about 450
-scan flops (28,600 um² at 63.5 um² each). The fetch and stage-0 selects,
-the two delay cells on each of the 2 x 73 data and address inputs for
-their hold time (4,800 um², see "SRAM input hold") and the tie cells of the
-two macros' unused pins add about 27,000 um², so placement measured
-56,000 um² in the channel, and the clock tree and repair bring it to
-62,500 um². The 128 read bits and 128 write bits cross the channel to
+The channel is sized from that content. The read stage holds 2 x 64 DOUT,
+2 x 64 write-queue and 64 stage-0 registers, 320 scan flops or 20,300 um²
+at 63.5 um² each, and placement puts about 150 more of stage 1 and the
+issue register beside them. The fetch and stage-0 selects, the two delay
+cells on each of the 2 x 73 data and address inputs for their hold time
+(4,800 um², see "SRAM input hold") and the tie cells of the two macros'
+unused pins add the rest, so placement measured 56,000 um² in the channel,
+and the clock tree and repair bring it to 62,500 um². The 128 read bits and 128 write bits cross the channel to
 and from the macro pins, so we keep the cells to about 45% of the room:
 62,500 / 0.45 / 784.48 = 177 um of rows, plus a 7.56 um halo at each
 macro, gives a channel of 192 um, and we use 200 um (919.20 to 1,119.30).
@@ -567,28 +568,32 @@ sits 10 um under ``u_frbuf1`` with 10 um between the two macros, so the
 tier is 2 x 402.61 + 10 = 815.22 um wide. Its pins face the 270 um
 between it and the south band, where the bitmap pipeline is placed.
 
-The east channel is the tightest edge for pins. Its 66 ``frec_`` pins at
-two Metal3 tracks (0.96 um) each, with a pitch's room at both ends, take
-67 x 0.96 = 64.3 um of the 70 um. A placement halo beside the two macros
-leaves less than that (70 - 2 x 7.56 = 54.9 um for a 7.56 um halo), so the
-pins either reach past the halos along the channel or the channel grows to
-about 80 um. The other edges have room to spare. The north gap takes the 90
-``vec_`` pins at 0.84 um in 76 um of its 498 um, and the west edge the 100
-``cfg_``, ``scan_``, clock and reset pins at 0.96 um in 97 um of the
+Pins on the east and west edges sit on Metal3, which is horizontal with a
+0.42 um pitch, and pins on the north and south edges on Metal2, vertical
+with a 0.48 um pitch, each two tracks apart. The east channel is the
+tightest edge for pins. Its 66 ``frec_`` pins at 0.84 um each, with a
+pitch's room at both ends, take 67 x 0.84 = 56.3 um of the 70.87 um. The
+placement halos beside the two macros leave 70.87 - 2 x 7.56 = 55.75 um of
+rows, so the outermost pins reach just past the halos along the channel.
+The other edges have room to spare. The north gap takes the 90 ``vec_``
+pins at 0.96 um in 86.4 um of its 497.6 um, and the west edge the 100
+``cfg_``, ``scan_``, clock and reset pins at 0.84 um in 84 um of the
 400 um below ``u_lstate``.
 
 The gap between the stacks is 1,282.08 - 784.48 = 497.60 um wide from
-y = 727.86 upwards. It is the vertical route for the whole
-block, with the ``vec_`` ports on the north edge and ``fcm_vec_in`` below
-them. At the bitmap tier only logic lies to its west (1,152.48 um),
-because ``u_lstate`` ends at y = 464.62, below the tier.
+y = 800.10 upwards, and between ``u_lbuf1`` and the bitmap tier (y 727.86
+to 789.71) it narrows to 1,152.48 - 784.48 = 368.0 um, which is still 766
+tracks a vertical layer. It is the vertical route for the whole block,
+with the ``vec_`` ports on the north edge and ``fcm_vec_in`` below them.
+Below ``u_lbuf1`` only logic lies west of the bitmap tier, because
+``u_lstate`` ends at y = 464.62.
 
 The south band is 300 um high and the full width. It holds the 16 pin
-slices in pin order from the west, 1,860 / 16 = 116 um each, with
+slices in pin order from the west, 1,968 / 16 = 123 um each, with
 ``fcm_match`` and ``fcm_fail_align`` in the middle of its north side and the
 registers near the west edge. A slice's alignment line is
-5 x 24 = 120 scan flops, 120 x 63.5 = 7,620 um², or 22% of the slice's
-116 x 300 = 34,900 um² before its logic, the padding and the common units.
+5 x 24 = 120 scan flops, 120 x 63.5 = 7,620 um², or 21% of the slice's
+123 x 300 = 36,900 um² before its logic, the padding and the common units.
 This is where placement is tightest.
 
 Timing budgets
@@ -625,8 +630,9 @@ Match path
 
 The decision path starts at the decision registers of the tag line in
 ``fcm_fail_align``. In the placement of run route-14 they sit around
-x 950, y 510 um, in the gap above the band. The address pins of the two
-loop-buffer macros lie 388 to 407 um from the macros' west edge, on the
+x 950, y 510 um, above the band and east of ``u_lstate``. The address pins
+of the two loop-buffer macros lie 376 to 407 um from the macros' west
+edge, on the
 two pin edges of the channel (y 919 and 1,119), and the fetch select sits
 in the channel between them. The path runs up the gap, into the channel's
 east end and along it, about (950 - 400) + (1,119 - 510) = 1,160 um to
@@ -642,12 +648,13 @@ platform's average signal RC 1,160 um take about 0.9 ns.
 
 The cycle leaves 8.70 - 0.26 - 1.05 x 0.45 = 7.97 ns after the decision
 register's clock to output, with the address setup counted as zero. Less
-1.05 x 0.9 ns of wire, about 7.0 ns remain for the merge over 26 entries
-and both epochs, the epoch select and the branch select. The placement of
+1.05 x 0.9 ns of wire and about 1.2 ns for the two delay cells that each
+address pin carries for its hold time (see "SRAM input hold"), about
+5.8 ns remain for the merge over 26 entries and both epochs, the epoch
+select and the branch select. The placement of
 run route-14 gave the path 2.80 ns of slack at slow, where run place-3,
 with the fetch select below ``u_lbuf1``, gave 2.41 ns and the first design
-1.99 ns. Hold at the address pins needs the same delay cells as the short
-paths above.
+1.99 ns.
 
 Ports and clock
 ~~~~~~~~~~~~~~~
