@@ -40,4 +40,10 @@ sign-5     8429a5f  sign-off       0.673    0.000    0.038    18 (2784)  0     2
 route-10   none     global route   -1.062   -        0.100    1 (2598)   -     2.581, -     -            signoff-review
 route-11   9cfcea4  ECO            0.672    0.000    0.063    18 (2784)  0     2.581, -     -            signoff-review
 sign-6     9cfcea4  sign-off       0.673    0.000    0.069    18 (2784)  0     2.581, 58.2% 0, 0, 0      signoff-review
+base-1     6422210  ECO            0.672    0.000    0.063    18 (2784)  0     2.581, -     -            loop-buffer-corner
+route-12   58e2ee9  ECO            1.084    0.000    0.072    0 (55)     0     2.581, -     -            loop-buffer-corner
+route-12v  none     ECO            1.211    0.000    -        0 (55)     0     2.581, -     -            loop-buffer-corner
+route-13   7af4704  ECO            1.300    0.000    0.064    0          0     2.581, -     -            loop-buffer-corner
+route-14   b1ed2fb  ECO            1.210    0.000    0.066    0 (70)     0     2.581, -     -            loop-buffer-corner
+sign-7     2d42cc4  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      loop-buffer-corner
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
