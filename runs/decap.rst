@@ -6,8 +6,9 @@ kit's decap cells were said to break Metal1 spacing (M1.b) beside some
 cells. No run had shown that, so we tried it on the layout of run base-1
 (``make final`` at commit 6422210). Decap-1 puts the decap into base-1's
 finished rows after routing, and decap-2 puts it in before detailed
-routing with the new ``flow/decap.tcl``. Both ran by hand from copies of
-the stage scripts, so their rows in the table of runs name no commit.
+routing with the new ``flow/decap.tcl``. Both ran by hand, decap-2 from
+copies of the stage scripts, so their rows in the table of runs name no
+commit.
 
 Decap after routing
 -------------------
@@ -71,14 +72,13 @@ target capacitance, which puts the first cells beside the instances with
 the largest IR drop, then connects the supplies and checks the placement.
 The router's checker sees the decap's Metal1. Moving 20 placed
 ``sg13g2_decap_8`` 0.96 um west into their neighbours on decap-2's routed
-database raised its count from 0 to 13 ``Metal Spacing`` markers, each
-between VDD or VSS and a signal net. A pad beside a decap is therefore
+database raised its count from 0 to 13 Metal1 markers (4 of spacing and
+9 shorts), each between VDD or VSS and a signal net. A pad beside a decap is therefore
 drawn with the spacing.
 
-``insert_decap`` refuses to run while fill or decap is in the rows
-(DPL-0054). The kit's LEF classes the decap cells as ``CORE SPACER``, so
-the ECO stage's ``remove_fillers`` takes them out with the fill before its
-repair round. The ECO stage must call the procedure again before its
+``insert_decap`` refuses to run while fill or decap is in the rows. The
+kit's LEF classes the decap cells as ``CORE SPACER``, so the ECO stage's
+``remove_fillers`` takes them out with the fill before its repair round. The ECO stage must call the procedure again before its
 detailed route, and decap-2 did so.
 
 The cells' capacitance comes from the kit's transistor netlists in
