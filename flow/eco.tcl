@@ -133,6 +133,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# Decap goes back in, since removing the fill took it out too
+source $FLOW_DIR/decap.tcl
+insert_block_decap
+
 set_thread_count $route_threads
 detailed_route \
   -bottom_routing_layer $MIN_ROUTING_LAYER \
@@ -149,7 +153,7 @@ check_placement -verbose
 # Results
 write_db $RESULTS_DIR/6_eco.odb
 write_def $final_dir/$DESIGN_NAME.def
-write_verilog -remove_cells $fill_cells $final_dir/$DESIGN_NAME.v
+write_verilog -remove_cells [concat $fill_cells [dict keys $DECAP_CELLS]] $final_dir/$DESIGN_NAME.v
 
 write_final_gds $final_dir
 

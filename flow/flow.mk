@@ -99,7 +99,7 @@ cts: $(PNR_DIR)/3_cts.odb
 ROUTE_CORES ?= 8
 export ROUTE_CORES
 ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(FUNC_SDC) \
-	$(wildcard flow/settings.tcl flow/rules.tcl flow/route.tcl) tools/tools.mk
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/route.tcl flow/decap.tcl) tools/tools.mk
 
 $(PNR_DIR)/4_route.sha256: FORCE $(PNR_DIR)/3_cts.odb
 	$(call content_stamp,$(ROUTE_INPUTS))
@@ -116,7 +116,7 @@ route: $(PNR_DIR)/4_route.odb
 FINAL_DIR ?= build/final
 export FINAL_DIR := $(abspath $(FINAL_DIR))
 FINISH_INPUTS := $(PNR_DIR)/4_route.odb \
-	$(wildcard flow/settings.tcl flow/finish.tcl scripts/gds_merge.py) tools/tools.mk
+	$(wildcard flow/settings.tcl flow/finish.tcl flow/decap.tcl scripts/gds_merge.py) tools/tools.mk
 
 $(PNR_DIR)/5_final.sha256: FORCE $(PNR_DIR)/4_route.odb
 	$(call content_stamp,$(FINISH_INPUTS))
@@ -132,7 +132,7 @@ finish: $(PNR_DIR)/5_final.odb
 # Scripted ECO on the routed database
 # It rewrites the final DEF, netlist and GDS when it changes anything.
 ECO_INPUTS := $(PNR_DIR)/5_final.odb $(FUNC_SDC) $(SHIFT_SDC) \
-	$(wildcard flow/settings.tcl flow/rules.tcl flow/eco.tcl scripts/gds_merge.py) tools/tools.mk
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/eco.tcl flow/decap.tcl scripts/gds_merge.py) tools/tools.mk
 
 $(PNR_DIR)/6_eco.sha256: FORCE $(PNR_DIR)/5_final.odb
 	$(call content_stamp,$(ECO_INPUTS))

@@ -79,6 +79,10 @@ if {$global_route_setup < -0.435} {
   exit 1
 }
 
+# Decap
+source $FLOW_DIR/decap.tcl
+insert_block_decap
+
 # Detailed route
 set_thread_count $route_threads
 set drc_report $reports_dir/4_route_drc.rpt
