@@ -462,6 +462,46 @@ bypass of ``fcm_reset_sync``, and ``scan_en`` at 1 opens every clock gate
 through its test enable. The SRAMs are not in the chains. Their BIST pins
 are tied off, so they are tested only through the functional paths.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``fcm_clock_gate``, which holds one
+``sg13g2_slgcp_1``. Its latch takes GATE or SCE while CLK is low and passes
+CLK while it holds 1. The top ties the test enable (SCE) to ``scan_en``,
+so in ``shift`` every gated register is clocked and shifts with its chain.
+The plain ``sg13g2_lgcp_1`` has no test enable and would need an OR gate in
+front of GATE.
+
+=============================================== ===== =============== =========
+gate                                            count registers each  registers
+=============================================== ===== =============== =========
+``gen_pin[p].u_pin.u_line_gate``                16    48              768
+``u_fail_align.gen_tag[i].u_gate``              26    32              832
+``u_regs.gen_loop_count[k].u_gate``             8     16              128
+``u_frec_out.u_load_gate``                      1     56              56
+total                                           51                    1,784
+=============================================== ===== =============== =========
+
+The kit's Liberty marks ``sg13g2_slgcp_1`` ``dont_use`` and ``dont_touch``,
+and ``sg13g2_lgcp_1`` ``dont_use``, and gives no reason. Neither do its
+release notes or datasheets. We place the gates by hand, synthesis keeps
+them, and the layout stages never choose the cell for repair. Sign-off
+times the cell's own setup and hold checks of GATE and SCE against the
+rising edge of CLK among its setup and hold items. On run base-1 the worst
+slack in ``func`` was (see ``runs/clock-gates.rst``):
+
+====== ============ =========== =========== ==========
+corner GATE setup   GATE hold   SCE setup   SCE hold
+====== ============ =========== =========== ==========
+slow   2.550 ns     1.018 ns    3.671 ns    1.369 ns
+fast   3.563 ns     0.365 ns    5.252 ns    0.512 ns
+====== ============ =========== =========== ==========
+
+The flag leaves open whether it only keeps synthesis from mapping logic
+onto an integrated gate or marks a fault in the cell. The cell passes the
+kit's DRC and LVS in every sign-off run, but its timing tables have not
+been checked against a transistor-level simulation.
+
 Floorplan
 ---------
 
@@ -725,6 +765,19 @@ own files. It only tightens the kit, so the kit's decks still apply.
   (0.48 um) of padding on each side. The cells are found by query, and the
   padding is not counted in utilization.
 - Reserved tracks. Metal5 blockages cover the reserved tracks.
+
+Decoupling capacitance goes into the free rows after global routing and
+before the detailed route, placed by the IR drop map so that the first
+cells land beside the hungriest logic. The workload's 41.0 mW at 1.2 V and
+115 MHz switches about 248 pF a cycle, and about nine times that, 2,200 pF,
+holds the rail within 10% while one cycle's charge comes from the decap
+alone. That takes about 68,000 ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+cells (33.8 and 17.1 fF at the slow corner, measured from the kit's cell
+netlists by ``scripts/decap_capacitance``). The router then draws its via
+pads with the decap's Metal1 in view. Decap placed as fill after routing
+could meet a via pad that reaches over a free site, which is how the kit's
+decap cells can break M1.b, although a trial on run base-1's layout gave
+no such marker (``runs/decap.rst``). The rest of the rows get plain fill.
 
 The same script counts each rule's violations on every routed run. The
 reserved-track count is made on a copy of the routed layout with a 0.20 um
