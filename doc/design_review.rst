@@ -307,6 +307,86 @@ on the RTL and on both netlists.
        tighter ones at one vector a cycle. It passed on commit 61ea394
        too.
 
+Closure on the fixed outline
+----------------------------
+
+After run sign-6 the layout and its records were read again, and six
+weaknesses were taken up, each with a run or a test that shows it. The
+runs are listed in "Haro-FCM runs"; the layout ones are recorded in
+``runs/loop-buffer-corner.rst`` and ``runs/decap.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The loop-buffer read path crossed ``u_lbuf1``. Its pins faced a
+       70 um channel while stage 0 and the fetch select sat below it, so
+       read data and address selects ran round the 784 um strip. Run
+       route-10 lost 1.06 ns at global route, and run route-11's layout
+       has 64 SRAM connections with ends on both sides of a macro.
+     - serious
+     - Fixed. A 200 um channel, derived in "Haro-FCM specification,
+       Loop-buffer corner", holds the read stage. The flow places the
+       DOUT registers at their pins, anchors stage 0, the fetch index and
+       the stack pointer during global placement, and keeps the first
+       select after each DOUT register beside it.
+     - ``make strip-detour``: 0 connections across a macro in route-14
+       (64 in route-11), worst ratio 6.87. The route-10 change (reset
+       buffers kept) is now in the flow, and route-14 reaches 1.101 ns at
+       global route.
+   * - C2
+     - Legalization undid repair. Place-3's repair reached +0.94 ns and the
+       report after legalization read -1.43 ns.
+     - moderate
+     - Fixed by the floorplan above and by two more repair rounds on legal
+       places. The halos are placement blockages, but the placer was seen
+       to ignore them.
+     - Route-14: +1.200 ns after the last repair, +1.204 ns after the last
+       legalization. The first legalization still loses 0.07 ns (0.29 ns
+       in route-12).
+   * - C3
+     - Global route left 18 edges over their real tracks at the mouth of
+       the loop-buffer channel, and the detailed route started anyway.
+     - moderate
+     - Fixed. The read stage no longer leaves the channel, so the read
+       data and stage 0 stop crowding its mouth.
+     - Route-14: 0 edges short of real tracks (70 tracks over the adjusted
+       capacity on 56 edges).
+   * - C4
+     - No decoupling capacitance, with a comment that the kit's decap
+       breaks M1.b and no run that showed it.
+     - moderate
+     - Fixed. 2,200 pF of decap goes in before the detailed route. Decap
+       as fill after routing gave no M1.b marker on base-1's layout; the
+       risk is a router via pad over a free site.
+     - Runs decap-1 and decap-2 (``runs/decap.rst``); every sign-off run
+       from sign-8 on has the decap.
+   * - C5
+     - The clock gates use ``sg13g2_slgcp_1``, which the kit marks
+       ``dont_use``, with no reason written down.
+     - minor
+     - Written down in "Haro-FCM specification, Clock gates": the scan
+       test enable, the gating slack at both corners, and what the flag
+       leaves open.
+     - ``runs/clock-gates.rst``, run base-1.
+   * - C6
+     - A gap at ``pch_`` that the host can't see: four or more vectors in
+       a row that each end two loops, with loops in the stack memory, leave
+       a cycle without a vector.
+     - serious
+     - Made a pattern rule with a sticky ``STATUS.ISSUE_GAP`` (commit
+       a525ffd), with the exact rule in "Haro-FCM interface, Sequencing
+       field". The gap itself stays (see F1).
+     - ``+test=issue_gap``: no gap for three double ends, one for four,
+       two for five, the bit and its clearing; it fails on the RTL before
+       a525ffd. Every test compares the bit with the gaps it saw.
+
 Review of the changed floorplan
 -------------------------------
 

@@ -77,7 +77,9 @@ Run sign-7 was ``make signoff`` on that layout in the working tree at
 commit 2d42cc4, as a dry run before the decap change. Every sign-off check
 passed but ``record``, which compared with run sign-6's figures (setup
 1.394 ns against 0.673 ns), and every own check passed, the strip check
-included.
+included. Run sign-8 repeated it at commit 15c3772 with the decap in
+(``runs/decap.rst``), with the same result and figures; DRC and LVS passed
+with the 68,368 decap cells, and the run took 23.5 minutes.
 
 Results
 -------
@@ -96,6 +98,7 @@ route-12v    none     1.041     0.000    1.046    0 (55)      0        -       0
 route-13     7af4704  1.204     0.000    1.282    0           0        0.064   35, -         55.2%
 route-14     b1ed2fb  1.204     0.000    1.101    0 (70)      0        0.066   0, 6.87       55.2%
 sign-7       2d42cc4  1.394     -        -        -           0        0.076   0, 6.87       55.2%
+sign-8       15c3772  1.394     -        -        -           0        0.076   0, 6.87       55.2%
 ============ ======== ========= ======== ======== =========== ======== ======= ============= =======
 
 Route-12 is the new floorplan on the RTL of sign-6. Route-12v is route-12

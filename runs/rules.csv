@@ -5,4 +5,5 @@ signoff-final,0032220,build/final/haro_fcm.def,0,0,0
 signoff-refactor,d434c2e,build/final/haro_fcm.def,0,0,0
 signoff-review-1,8429a5f,build/final/haro_fcm.def,0,0,0
 signoff-review-2,9cfcea4,build/final/haro_fcm.def,0,0,0
-signoff,94e3727,build/final/haro_fcm.def,0,0,0
+sign-7,2d42cc4,build/final/haro_fcm.def,0,0,0
+sign-8,15c3772,build/final/haro_fcm.def,0,0,0

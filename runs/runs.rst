@@ -46,4 +46,5 @@ route-12v  none     ECO            1.211    0.000    -        0 (55)     0     2
 route-13   7af4704  ECO            1.300    0.000    0.064    0          0     2.581, -     -            loop-buffer-corner
 route-14   b1ed2fb  ECO            1.210    0.000    0.066    0 (70)     0     2.581, -     -            loop-buffer-corner
 sign-7     2d42cc4  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      loop-buffer-corner
+sign-8     15c3772  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      loop-buffer-corner
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
