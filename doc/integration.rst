@@ -10,13 +10,11 @@ The chip's vector bus crosses over it on reserved Metal5 tracks. This note
 gives what the chip needs from the hand-off views alone. The behaviour at
 the ports is specified in "Haro-FCM interface".
 
-Figures come from run handoff-1, which built the views and ran their checks
-on the routed database of run base-1 (see "Hand-off views and their checks"
-among the run records), unless a figure names another run. Run base-1 built
-the layout again from the RTL and flow of run sign-6, the last whole
-sign-off, and sign-off's slack check gives it the same setup and hold slack
-(0.673 and 0.069 ns). That RTL came before the status bit ``ISSUE_GAP``,
-and the views are built again by ``make handoff`` from the final database.
+Figures come from run handoff-2, which built the views with
+``make handoff`` and ran their checks on the routed database of run sign-9,
+a whole sign-off from a clean checkout of commit 7414368 (see "Hand-off
+views and their checks" among the run records), unless a figure names
+another run.
 
 Outline
 -------
@@ -121,7 +119,7 @@ The view's setup and hold arcs already hold the block's own 5% derate,
 early and late. Its clock-to-output and clock tree arcs are nominal, so
 the chip applies its own cell derate to the block instance as to any
 cell, and no check derate. Timed in this way in a wrapper of our own, the
-view agrees with the routed netlist and its SPEF within 12 ps on every
+view agrees with the routed netlist and its SPEF within 19 ps on every
 port at both corners, but one, which "How the views were made" lists.
 
 Clock balancing
@@ -143,15 +141,15 @@ The table gives the routed netlist's figures, with the clock pin driven by
 =================================== ================ ================
 figure, from the clock pin          slow             fast
 =================================== ================ ================
-``clk_vec`` mean register arrival   1.543 ns         0.658 ns
-``clk_vec`` earliest to latest      1.263-1.715 ns   0.529-0.719 ns
-``clk_cfg`` mean register arrival   0.532 ns         0.222 ns
-``clk_cfg`` earliest to latest      0.524-0.541 ns   0.217-0.226 ns
+``clk_vec`` mean register arrival   1.345 ns         0.559 ns
+``clk_vec`` earliest to latest      1.069-1.494 ns   0.444-0.659 ns
+``clk_cfg`` mean register arrival   0.487 ns         0.204 ns
+``clk_cfg`` earliest to latest      0.479-0.495 ns   0.199-0.209 ns
 =================================== ================ ================
 
 The specification limits the ``clk_vec`` insertion delay to 2.7 ns and its
-skew to 0.6 ns. Our clock script read 1.709 ns and 0.233 ns at slow in run
-sign-6.
+skew to 0.6 ns. Our clock script read 1.487 ns and 0.238 ns at slow in run
+sign-9.
 
 Resets
 ~~~~~~
@@ -161,11 +159,11 @@ released at any time, independently of each other and of the clocks. Each
 is asserted asynchronously and released through a two-flop synchronizer
 in its own domain, and a reset of either domain alone is allowed in
 mid-traffic ("Haro-FCM interface, Resets"). Inside the block each reset
-pin reaches its synchronizer flops within 0.26 ns at slow, and the
-block's constraints allow 5.0 ns with the flops' recovery time, which
-leaves 4.5 ns. The chip treats both pins as asynchronous inputs, with no
-hold check and a maximum delay of 4.5 ns from its reset source to the
-pin, clock latency ignored.
+pin reaches its synchronizer flops within 0.48 ns at slow, through a port
+buffer, and the block's constraints allow 5.0 ns with the flops' recovery
+time (4.70 ns), which leaves 4.2 ns. The chip treats both pins as
+asynchronous inputs, with no hold check and a maximum delay of 4.2 ns from
+its reset source to the pin, clock latency ignored.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~
@@ -191,8 +189,10 @@ TopMetal2. No block shape lies on TopMetal2.
 The requirements give the block 3% of the supply as static IR drop on each
 rail, measured from its TopMetal1 pins. The chip's own drop down to those
 pins adds to it, so the chip grid keeps its drop within the chip's IR
-limit less the block's 3%. Run sign-6 measured 0.127% (1.52 mV) inside the
-block at 41.0 mW of workload power.
+limit less the block's 3%. Run sign-9 measured 0.137% (1.64 mV) inside the
+block at 41.1 mW of workload power. The block holds 2,200 pF of decap
+cells in its free rows ("Haro-FCM specification, Power grid and
+manufacturability rules").
 
 Reserved Metal5 tracks
 ----------------------
@@ -247,14 +247,18 @@ limit                                       figure
 =========================================== ===========================================
 longest pin round trip (``PIN_DELAY``)      24 cycles, 208.8 ns
 open loops of two or more vectors           66, and the 67th sets ``STACK_OVERFLOW``
-vectors ending two loops in a row           3 with loops in the stack memory
+vectors ending two loops in a row           3 with loops in the stack memory, by the
+                                            count rule of "Haro-FCM interface,
+                                            Sequencing field"; each wait leaves one
+                                            cycle without a vector and sets
+                                            ``ISSUE_GAP``
 record buffer                               512 records, then drops counted in
                                             ``RECORD_DROPS``
 record count, fail counters                 65,535 a record, 16,777,215 a pin
-cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-6)
+cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-9)
 throughput                                  1 vector, compare, record and bitmap update
-                                            a cycle (sign-6)
-setup and hold slack at sign-off            0.673 ns at slow, 0.069 ns at fast (sign-6)
+                                            a cycle (sign-9)
+setup and hold slack at sign-off            1.394 ns at slow, 0.076 ns at fast (sign-9)
 jumps and calls to another index            not built
 =========================================== ===========================================
 
@@ -292,7 +296,8 @@ with them in OpenROAD, with the technology LEF's via resistance, and write
 the max RC corner (slow) with the capacitance scaled by 1.12 and the min
 RC corner (fast) by 0.88, resistance unchanged. That is
 how sign-off builds its RC corners, and our three files hold the same
-values as its own (handoff-1). The layout tool's own extraction gave 3%
+values as its own, line for line but the date (handoff-2). Neither scales
+the resistance. The layout tool's own extraction gave 3%
 more capacitance in total, so it is not used for the views.
 
 Liberty

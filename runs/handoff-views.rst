@@ -157,3 +157,24 @@ not the whole sign-off. Base-1's RTL does not yet hold the ``ISSUE_GAP``
 status bit that the integration notes describe. The final closure will
 change the layout, and ``make handoff`` then builds and checks everything
 again from the new database.
+
+Run handoff-2
+-------------
+
+Run handoff-2 was ``make handoff NUM_CORES=4`` in the clean checkout of
+commit 7414368 right after run sign-9 had signed that layout off, so the
+views come from the routed database with the 200 um loop-buffer channel,
+the decap and the RTL with ``STATUS.ISSUE_GAP``. It took 8 s on top of the
+views that ``make signoff`` had already built and checked::
+
+    handoff_manifest: 18 files from commit 74143683a1ef (dirty) in build/handoff/MANIFEST.txt
+
+The tree was dirty only in ``runs/signoff.csv`` and ``runs/rules.csv``,
+which the recording sign-off and the rule count write. The pins are the
+same as handoff-1's, position for position. The LEF check passed on all
+its items (340 pins, 795 reserved tracks open). The slow and fast SPEF
+equal sign-off's parasitics of sign-9 line for line but the date. The
+port-timing comparison passed with 1,176 figures, the listed ``vec_valid``
+hold at slow at 36 ps again and the largest other difference 18 ps
+(``vec_valid`` hold at fast, within its 20 ps). The clock pins' earliest
+and latest arrival in the view agree with the netlist within 7 ps.
