@@ -7,3 +7,4 @@ signoff-review-1,8429a5f,build/final/haro_fcm.def,0,0,0
 signoff-review-2,9cfcea4,build/final/haro_fcm.def,0,0,0
 sign-7,2d42cc4,build/final/haro_fcm.def,0,0,0
 sign-8,15c3772,build/final/haro_fcm.def,0,0,0
+sign-9,7414368,build/final/haro_fcm.def,0,0,0

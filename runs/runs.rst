@@ -13,7 +13,9 @@ macros) for placement runs, and as sign-off counts it (every placed cell,
 clock tree and repair buffers included) from the clock tree on. The rule counts are the clock-trunk, padding and
 reserved-track violations from the rule script, and every one must be
 zero. A run that decided something has its own record in this folder,
-named in the last column.
+named in the last column. Decap-1 ran the kit's deck without its extra
+and density rules, and its 3,072 markers are off-grid pins inside the
+kit's single-port SRAM layouts, which base-1's GDS has as well.
 
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
 run        commit   stage reached  WNS      TNS      hold     overflow   DRC   area         rules        record
@@ -47,4 +49,10 @@ route-13   7af4704  ECO            1.300    0.000    0.064    0          0     2
 route-14   b1ed2fb  ECO            1.210    0.000    0.066    0 (70)     0     2.581, -     -            loop-buffer-corner
 sign-7     2d42cc4  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      loop-buffer-corner
 sign-8     15c3772  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      loop-buffer-corner
+decap-1    none     finish         -        -        -        18 (2784)  3072  2.581, -     0, 0, 0      decap
+decap-2    none     ECO            0.673    0.000    0.063    18 (2784)  0     2.581, -     0, 0, 0      decap
+gates-1    6422210  sign-off slack 0.673    0.000    0.069    -          -     2.581, -     -            clock-gates
+handoff-1  f3521f2  hand-off views 0.673    0.000    0.069    -          -     2.581, -     0, 0, 0      handoff-views
+sign-9     7414368  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      signoff-closure
+handoff-2  7414368  hand-off views 1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      handoff-views
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

@@ -10,7 +10,7 @@ slow corner, with about 30,000 standard cells and seven SRAM macros.
 
 ![Haro-FCM routed layout](doc/layout.png)
 
-The picture is the routed layout of run sign-6 (commit 9cfcea4), drawn by
+The picture is the routed layout of run sign-9 (commit 7414368), drawn by
 `scripts/layout_image.tcl` from the final DEF at 800 pixels and reduced to
 256 colours.
 
@@ -21,23 +21,24 @@ notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Every figure comes from run sign-6, a `make signoff` from a clean checkout
-of commit 9cfcea4 (record in `runs/signoff-review.rst`, figures in
+Every figure comes from run sign-9, a `make signoff` from a clean checkout
+of commit 7414368 (record in `runs/signoff-closure.rst`, figures in
 `runs/signoff.csv`), unless the row says otherwise. Later commits change
 only documents and records.
 
 | target | specification | measured |
 |---|---|---|
-| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 0.673 ns |
-| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.103 ns |
-| hold slack, fast corner, every mode | ≥ 0 ns | 0.069 ns |
-| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.709 / 0.712 ns (own script) |
-| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.233 / 0.082 ns (own script) |
-| utilization, scan-netlist cells and macros over the core | 56% at freeze | 55.2% on the 1,968.00 x 1,311.66 um core fixed at freeze (56.6% at freeze) |
-| static IR drop on each rail | ≤ 3% | 0.127% (1.52 mV) |
+| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 1.394 ns |
+| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.905 ns |
+| hold slack, fast corner, every mode | ≥ 0 ns | 0.076 ns |
+| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.487 / 0.654 ns (own script) |
+| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.238 / 0.146 ns (own script) |
+| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed (locked goals on die area and width pass) |
+| utilization, scan-netlist cells and macros over the core | 56% at freeze | 55.2% on the 1,968.00 x 1,311.66 um core |
+| static IR drop on each rail | ≤ 3% | 0.137% (1.64 mV) |
 | manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 |
 | DRC (main and extra rules) and LVS | clean | clean |
-| logic cells | about 30,000, at most 90,000 | 28,248 (29,240 with buffers and ties) |
+| logic cells | about 30,000, at most 90,000 | 27,924 (28,880 with buffers and ties) |
 | vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`) |
 | cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) |
 | lines and branches covered | 90% | 99.4%, 99.1% |
@@ -45,23 +46,37 @@ only documents and records.
 
 ## Status
 
-Signed off: run sign-6 gave SIGNOFF PASS, and every own check of
-`make signoff` passed (scan shift through all eight chains, the four-state
-reset check, clock insertion and skew, the rule counts, the floorplan and
-scan check). The RTL was frozen at commit 94f257a with the outline. A
-second review of the architecture then changed the match decision, the
-compactor and the bitmap's register reads, on the same outline (see
-"Haro-FCM design review, Second review" and "Haro-FCM specification, RTL
-freeze"). After run sign-6 the RTL gained the status bit `ISSUE_GAP`, and
-the layout and sign-off have not been rerun on it.
+Signed off: run sign-9 gave SIGNOFF PASS with the locked outline goals, and
+every own check of `make signoff` passed (scan shift through all eight
+chains, the four-state reset check, clock insertion and skew, the rule
+counts, the floorplan and scan check, the check for SRAM connections
+across a macro, and the LEF abstract and port-timing checks of the
+hand-off views). The RTL was frozen at commit 94f257a with the outline;
+the changes since then, each with its reason, are listed in "Haro-FCM
+specification, RTL freeze".
 
-Open, and listed with their reasons in "Haro-FCM specification" and the
-run records:
+Closed since run sign-6 (see "Haro-FCM design review, Closure on the fixed
+outline"):
 
-- Loop ends that outrun the stack memory's one read a cycle, such as four
-  or more vectors in a row that each end two loops with loops waiting in
-  the memory, cost one cycle without a vector at `pch_` each, which sets
-  `STATUS.ISSUE_GAP` ("Haro-FCM interface, Sequencing field").
+- The loop-buffer corner now holds its read stage in a 200 um channel, and
+  no loop-buffer or stack SRAM connection crosses a macro (64 did).
+- Legalization after the last placement repair changes setup by 0.004 ns,
+  and global routing leaves no edge short of real tracks.
+- The reset ports' buffers are kept out of repair at placement, and that
+  variant reaches global route with 1.101 ns of setup slack.
+- 2,200 pF of decap goes in before the detailed route, with DRC clean.
+- The clock-gate cell that the kit marks `dont_use` is documented with its
+  gating slack.
+- A cycle without a vector at `pch_` from the loop stack memory sets the
+  sticky `STATUS.ISSUE_GAP`, and the pattern rule is exact.
+
+Open, and listed with their reasons in "Haro-FCM specification", "Haro-FCM
+design review" and the run records:
+
+- Loop ends that outrun the stack memory's one read a cycle still leave a
+  cycle without a vector at `pch_` (design review F1). The requirements
+  put the loop stack in one 64x64 SRAM, so the gap is a pattern rule
+  ("Haro-FCM interface, Sequencing field") rather than removed.
 - A loop that ends on the last vector streamed so far stays open until
   the next vector arrives, so `IDLE` stays 0 and a `CLEAR` waits until
   then ("Haro-FCM interface, Registers").
@@ -69,11 +84,15 @@ run records:
   as full, which only a run with over 16.7 million fails on the pin shows.
 - Jumps and calls to another loop-buffer index are not built. The rule
   that they would need is in "Haro-FCM specification, Verification".
-- The loop-buffer read registers of `u_lbuf1` sit south of the macro while
-  its pins face north, so its DOUT bits detour round the strip, and the
-  placement is sensitive to small changes ahead of its repair
-  (`runs/signoff-review.rst`). Timing meets with 0.67 ns to spare, and
-  the placement was left as it is.
+- The placer ignores placement blockages, so the halo blockages change
+  nothing at global placement, and 19 scan-chain links cross a macro
+  (`runs/loop-buffer-corner.rst`).
+- The Liberty view asks 36 ps more hold on `vec_valid` at slow than the
+  routed netlist, a difference of the timers, listed in the port-timing
+  check (`runs/handoff-views.rst`).
+- The kit gives no reason for marking the clock-gate cell `dont_use`, and
+  its timing tables were not checked against a transistor-level
+  simulation ("Haro-FCM specification, Clock gates").
 
 ## Building and testing
 
@@ -83,7 +102,11 @@ through placement, the equivalence check of the placed netlist, the early
 sign-off checks and the floorplan and scan check. `make signoff` rebuilds
 from a clean checkout to GDS and the hand-off views (LEF, Liberty per
 corner, netlist, SPEF, SDC) and runs the whole sign-off and the project's
-own checks, outside CI.
+own checks, outside CI. `make handoff` then gathers the routed database,
+GDS, LEF, Liberty, netlist, SPEF at each RC corner, SDC of each mode, the
+rule script and this layout's rule counts into `build/handoff/`, with a
+manifest of sizes, sha256 and the commit ("Haro-FCM integration notes, How
+the views were made").
 
 Required tools:
 
