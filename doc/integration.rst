@@ -14,7 +14,9 @@ Figures come from run handoff-2, which built the views with
 ``make handoff`` and ran their checks on the routed database of run sign-9,
 a whole sign-off from a clean checkout of commit 7414368 (see "Hand-off
 views and their checks" among the run records), unless a figure names
-another run.
+another run. Release 1.0 is commit 8a4966c, whose release run (release-1)
+and hand-off folder (handoff-3) gave the same figures and the same views
+("Release 1.0" among the run records).
 
 Outline
 -------

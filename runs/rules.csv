@@ -8,3 +8,4 @@ signoff-review-2,9cfcea4,build/final/haro_fcm.def,0,0,0
 sign-7,2d42cc4,build/final/haro_fcm.def,0,0,0
 sign-8,15c3772,build/final/haro_fcm.def,0,0,0
 sign-9,7414368,build/final/haro_fcm.def,0,0,0
+sign-10,8a4966c,build/final/haro_fcm.def,0,0,0

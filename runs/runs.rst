@@ -55,4 +55,7 @@ gates-1    6422210  sign-off slack 0.673    0.000    0.069    -          -     2
 handoff-1  f3521f2  hand-off views 0.673    0.000    0.069    -          -     2.581, -     0, 0, 0      handoff-views
 sign-9     7414368  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      signoff-closure
 handoff-2  7414368  hand-off views 1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      handoff-views
+sign-10    8a4966c  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      release-1
+release-1  8a4966c  release        1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      release-1
+handoff-3  8a4966c  hand-off views 1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      release-1
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

@@ -94,6 +94,17 @@ design review" and the run records:
   its timing tables were not checked against a transistor-level
   simulation ("Haro-FCM specification, Clock gates").
 
+## Release 1.0
+
+Release 1.0 is commit 8a4966c. A clean checkout of it gave SIGNOFF PASS in
+`make signoff` (run sign-10, every own check passing) and in
+`signoff run signoff/haro_fcm.toml --release` (run release-1, nothing
+pending), and `make handoff` built the hand-off folder from that layout
+(run handoff-3), with the figures of the table above
+(`runs/release-1.rst`). What is closed and what stays open is listed under
+"Status"; nothing of sign-off is open. The views and their use are
+described in "Haro-FCM integration notes".
+
 ## Building and testing
 
 `make ci` runs what continuous integration runs: the testbench with
