@@ -903,4 +903,6 @@ against the RTL passes. The sign-off bench, coverage and mutant checks on
 this RTL pass with 99.4% of lines and 99.1% of branches covered and 30 of
 30 mutants caught (19 of 20 in control logic). The test ``issue_gap``
 fails on the RTL before commit a525ffd (STATUS reads 0x01 where 0x41 is
-expected) and passes on it. The outline is unchanged.
+expected) and passes on it. The outline is unchanged, and run sign-9
+signed this RTL off on the layout of commit 7414368, as did release 1.0
+(commit 8a4966c).
