@@ -2316,6 +2316,83 @@ module haro_fcm_tb;
     check_counters();
   endtask
 
+  // Fail counters across the carry into the upper half and up to the top
+
+  function automatic void expect_fail_counts(int even, int odd, string what);
+    for (int p = 0; p < PINS; p++)
+      if (model.fail_count[p] != ((p % 2 == 0) ? even : odd))
+        error($sformatf("bench: FAIL_COUNT[%0d] is %h in the model %s, the pattern meant %h",
+                        p, model.fail_count[p], what, (p % 2 == 0) ? even : odd));
+  endfunction
+
+  // One vector failing the given pins in each of its issues, as a
+  // one-vector loop when it is issued more than once
+  task automatic fail_pattern(input int issues, input bit [15:0] pins);
+    if (issues > 1)
+      reg_write(REG_LOOP_COUNT, issues - 1);
+    begin_pattern();
+    put_next(2);
+    fail_at_addr[stimulus.next_addr] = pins;
+    void'(put((issues > 1) ? seq_loop(OP_LOOP, 0, 1) : 16'h0000));
+    put_next(2);
+    run_pattern(1'b1);
+    fail_at_addr.delete();
+    check_counters();
+  endtask
+
+  // Every count comes from real fails. The top takes 16,777,215 of them,
+  // about 146 ms of clk_vec, so this test is too long for the runs of the
+  // sign-off bench and is run on its own.
+  task automatic test_counter_top();
+    bring_up();
+    stimulus.full_pins = 1'b1;
+    plan_mode = PLAN_QUIET;
+
+    // low half full, then its carry on even pins first
+    fail_pattern(4095, 16'hFFFF);
+    expect_fail_counts(24'h000FFF, 24'h000FFF, "with the low half full");
+    fail_pattern(1, 16'h5555);
+    expect_fail_counts(24'h001000, 24'h000FFF, "at the first carry");
+    fail_pattern(1, 16'hFFFF);
+    expect_fail_counts(24'h001001, 24'h001000, "after the first carry");
+
+    // 255 passes of a passing vector and a 65,536-fail loop, then 57,342 more
+    reg_write(REG_LOOP_COUNT + 1, 254);
+    reg_write(REG_LOOP_COUNT + 2, 16'hFFFF);
+    reg_write(REG_LOOP_COUNT + 3, 57341);
+    begin_pattern();
+    put_next(2);
+    void'(put(seq_loop(OP_LOOP, 1, 2)));
+    fail_at_addr[stimulus.next_addr] = 16'hFFFF;
+    void'(put(seq_loop(OP_LOOP, 2, 1)));
+    put_next(2);
+    fail_at_addr[stimulus.next_addr] = 16'hFFFF;
+    void'(put(seq_loop(OP_LOOP, 3, 1)));
+    put_next(2);
+    run_pattern(1'b1);
+    fail_at_addr.delete();
+    check_counters();
+    expect_fail_counts(24'hFFEFFF, 24'hFFEFFE, "below the last carry");
+
+    // last carry, the top upper half, and the top
+    fail_pattern(1, 16'hFFFF);
+    expect_fail_counts(24'hFFF000, 24'hFFEFFF, "at the last carry");
+    fail_pattern(1, 16'hFFFF);
+    expect_fail_counts(24'hFFF001, 24'hFFF000, "after the last carry");
+    fail_pattern(4093, 16'hFFFF);
+    expect_fail_counts(24'hFFFFFE, 24'hFFFFFD, "below the top");
+    fail_pattern(1, 16'hFFFF);
+    expect_fail_counts(24'hFFFFFF, 24'hFFFFFE, "at the top");
+    fail_pattern(5, 16'hFFFF);
+    expect_fail_counts(24'hFFFFFF, 24'hFFFFFF, "holding at the top");
+
+    // CLEAR from the top, then counting again
+    clear_logs(1'b1);
+    check_counters();
+    fail_pattern(1, 16'hFFFF);
+    expect_fail_counts(1, 1, "after CLEAR");
+  endtask
+
   // Registers, CLEAR and BMAP_SHIFT
 
   task automatic test_registers();
@@ -3338,7 +3415,7 @@ module haro_fcm_tb;
 
   // One process a test, so that each stays small when compiled. A run
   // takes a comma-separated list of tests, each from a fresh reset.
-  string test_names[18] = '{"workload", "vec_reset", "cfg_reset", "match_latency", "loop_entry", "bitmap", "pin_delay", "nested", "records", "registers", "random", "match_vector", "record_full", "bitmap_busy", "fold", "replay_addr", "replay_ends", "issue_gap"};
+  string test_names[19] = '{"workload", "vec_reset", "cfg_reset", "match_latency", "loop_entry", "bitmap", "pin_delay", "nested", "records", "registers", "random", "match_vector", "record_full", "bitmap_busy", "fold", "replay_addr", "replay_ends", "issue_gap", "counter_top"};
   int    active_test = -1;
   string current_test = "";
   int    test_count = 0;
@@ -3451,6 +3528,12 @@ module haro_fcm_tb;
     active_test = -1;
   end
 
+  initial forever begin
+    wait (active_test == 18);
+    test_counter_top();
+    active_test = -1;
+  end
+
   function automatic void bench_defaults();
     stimulus.defaults();
     plan_mode = PLAN_QUIET;
@@ -3477,9 +3560,12 @@ module haro_fcm_tb;
 
   // Watchdog, for each test of the run
 
+  longint watchdog_cycles = 0;
+
   initial begin
     wait (test_count > 0);
     #(3_000_000.0 * test_count);
+    #(real'(watchdog_cycles) * vec_period);
     $display("ERROR watchdog: test %s still running at %0.1f ns", current_test, $realtime);
     $display("BENCH FAIL watchdog");
     $finish;
@@ -3515,6 +3601,8 @@ module haro_fcm_tb;
         finish_test();
       end
       chosen.push_back(index);
+      if (name == "counter_top")
+        watchdog_cycles += 17_000_000;
       name = "";
     end
     test_count = chosen.size();
