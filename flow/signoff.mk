@@ -74,10 +74,12 @@ clock-latency: clock-latency-faults
 		|| { grep '^clock_latency:' $(PROJECT_CHECKS_DIR)/clock_latency/final.log || tail -20 $(PROJECT_CHECKS_DIR)/clock_latency/final.log; exit 1; }
 	grep '^clock_latency:' $(PROJECT_CHECKS_DIR)/clock_latency/final.log
 
-# Manufacturability rule counts, added to the runs' table
+# Manufacturability rule counts
+# The row goes to a table under build/, so that a sign-off run changes no
+# tracked file, and is copied into runs/rules.csv with the run's record.
 .PHONY: record-rules
 record-rules: $(FINAL_LAYOUT)
-	LAYOUT_TCL='$(layout_tcl)' RULES_RECORD_DIR=$(PROJECT_CHECKS_DIR)/rules \
+	LAYOUT_TCL='$(layout_tcl)' RULES_RECORD_DIR=$(PROJECT_CHECKS_DIR)/rules RULES_TABLE=$(PROJECT_CHECKS_DIR)/rules.csv \
 		scripts/record_rules $(SIGNOFF_RUN) $(FINAL_LAYOUT)
 
 # Loop-buffer and stack SRAM connections that run round a strip
