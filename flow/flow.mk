@@ -28,7 +28,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # Placement, scan stitching and placed timing
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) \
-	$(wildcard flow/settings.tcl flow/rules.tcl flow/place.tcl flow/scan_stitch.tcl) tools/tools.mk
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl) tools/tools.mk
 
 $(PNR_DIR)/2_place.sha256: FORCE $(PNR_DIR)/1_floorplan.odb
 	$(call content_stamp,$(PLACE_INPUTS))
@@ -62,10 +62,37 @@ check-floorplan-faults: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 	grep -q '^check_floorplan: FAIL' $(CHECK_DIR)/faults_check.log
 	echo "the floorplan check found every fault put into $(CHECK_DIR)/faults.def"
 
-check-floorplan: check-floorplan-faults
+check-floorplan: check-floorplan-faults port-placement
 	PLACED_DEF=$(PNR_DIR)/2_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
 		$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECK_DIR)/floorplan.log
 	grep -q '^check_floorplan: PASS' $(CHECK_DIR)/floorplan.log
+
+# Port registers at their ports and pin slices in their columns
+# The check must first reject a copy of the layout with pch_mask[15]'s
+# register and one register of pin slice 3 moved away.
+PORT_LAYOUT ?= $(PNR_DIR)/2_place.def
+PORT_CHECK_DIR ?= $(CHECK_DIR)/port_placement
+port_check = LAYOUT_DEF=$(1) openroad -no_init -no_splash -exit scripts/port_placement.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+.PHONY: port-placement port-placement-faults
+port-placement-faults: $(PORT_LAYOUT)
+	mkdir -p $(PORT_CHECK_DIR)
+	LAYOUT_DEF=$(PORT_LAYOUT) FAULTS_DEF=$(PORT_CHECK_DIR)/faults.def \
+		openroad -no_init -no_splash -exit tests/cases/port_placement_fault.tcl > $(PORT_CHECK_DIR)/faults_make.log 2>&1 \
+		|| { tail -20 $(PORT_CHECK_DIR)/faults_make.log; exit 1; }
+	$(call port_check,$(PORT_CHECK_DIR)/faults.def) > $(PORT_CHECK_DIR)/faults.log || true
+	grep -q '^port_placement:   pch_mask\[15\]: ' $(PORT_CHECK_DIR)/faults.log \
+		|| { echo "the port placement check missed the moved register of pch_mask[15]"; tail -5 $(PORT_CHECK_DIR)/faults.log; exit 1; }
+	grep -q '^port_placement:   slice 3: ' $(PORT_CHECK_DIR)/faults.log \
+		|| { echo "the port placement check missed the register moved out of slice 3"; tail -5 $(PORT_CHECK_DIR)/faults.log; exit 1; }
+	grep -q '^port_placement: FAIL' $(PORT_CHECK_DIR)/faults.log
+	echo "the port placement check found both faults put into $(PORT_CHECK_DIR)/faults.def"
+
+port-placement: port-placement-faults
+	$(call port_check,$(PORT_LAYOUT)) > $(PORT_CHECK_DIR)/check.log || true
+	grep -E '^port_placement: ([a-z_]+ +[0-9]+ ports|[a-z_]+ reaches|FAIL|PASS|  )' $(PORT_CHECK_DIR)/check.log \
+		|| tail -20 $(PORT_CHECK_DIR)/check.log
+	grep -q '^port_placement: PASS' $(PORT_CHECK_DIR)/check.log
 
 # Picture of the placed layout
 .PHONY: place-image

@@ -143,6 +143,9 @@ lappend anchors {*}[anchor_registers $block {^u_seq\.stored} $stack_box $stack_y
 lappend pin_registers {*}$anchors
 puts "place: [llength $anchors] sequencer registers anchored by the loop buffers and the stack memory"
 
+# Port registers and pin slices
+source $FLOW_DIR/port_registers.tcl
+
 # First global placement
 # The cells need 55 to 57% of the room beside the macros. A target of 0.60
 # spreads them little, which keeps the one-cycle match path short, and

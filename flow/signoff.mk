@@ -11,7 +11,7 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # Every step runs even when an earlier one failed, and steps.txt records
 # the outcome of each, so one run lists all the work that is left.
-PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan strip-detour views-check
+PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan port-placement-final strip-detour views-check
 
 .PHONY: signoff signoff-run project-checks
 signoff: synth final views
@@ -81,6 +81,12 @@ clock-latency: clock-latency-faults
 record-rules: $(FINAL_LAYOUT)
 	LAYOUT_TCL='$(layout_tcl)' RULES_RECORD_DIR=$(PROJECT_CHECKS_DIR)/rules RULES_TABLE=$(PROJECT_CHECKS_DIR)/rules.csv \
 		scripts/record_rules $(SIGNOFF_RUN) $(FINAL_LAYOUT)
+
+# Port registers and pin slices on the final layout
+.PHONY: port-placement-final
+port-placement-final: $(FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory port-placement PORT_LAYOUT=$(FINAL_DIR)/$(TOP).def \
+		PORT_CHECK_DIR=$(PROJECT_CHECKS_DIR)/port_placement
 
 # Loop-buffer and stack SRAM connections that run round a strip
 # The check must first reject a copy of the layout with one read-data load
