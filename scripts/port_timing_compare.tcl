@@ -294,9 +294,11 @@ proc interface_of {port} {
 }
 
 # Differences that stay listed, each with the largest value it may reach
-# and its cause
+# and its cause. A listed difference must leave the view on the safe side,
+# with less slack than the routed netlist.
 set listed {
-  {slow vec_valid hold} {0.040 "the layout tool's timer, which writes the view, gives one sg13g2_a22oi_1 on the hold path 29 ps less delay than OpenSTA, so the view asks 36 ps more hold"}
+  {slow vec_valid hold} {0.050 "the layout tool's timer, which writes the view, gives the sg13g2_a22oi_1 of the enable mux on the hold path 26 ps less delay and a faster output slew than OpenSTA, so the view asks up to 42 ps more hold"}
+  {fast vec_valid hold} {0.030 "the same sg13g2_a22oi_1 arc is 13 ps faster in the layout tool's timer at fast, so the view asks up to 21 ps more hold"}
 }
 
 proc compare {} {
@@ -344,7 +346,7 @@ proc compare {} {
         set state over
         if {[dict exists $::listed [list $corner $port $name]]} {
           lassign [dict get $::listed [list $corner $port $name]] bound reason
-          if {abs($difference) <= $bound} {
+          if {abs($difference) <= $bound && $difference < 0} {
             set state listed
           }
         }
