@@ -631,10 +631,61 @@ Below ``u_lbuf1`` only logic lies west of the bitmap tier, because
 The south band is 300 um high and the full width. It holds the 16 pin
 slices in pin order from the west, 1,968 / 16 = 123 um each, with
 ``fcm_match`` and ``fcm_fail_align`` in the middle of its north side and the
-registers near the west edge. A slice's alignment line is
-5 x 24 = 120 scan flops, 120 x 63.5 = 7,620 um², or 21% of the slice's
-123 x 300 = 36,900 um² before its logic, the padding and the common units.
-This is where placement is tightest.
+registers near the west edge.
+
+A slice holds 85 registers and one clock gate. The alignment line is
+3 x 24 = 72 of them (expected low and high bit and a valid bit for each of
+the 24 slots), and the write pointer, the three ``pch_`` output registers,
+the two capture registers and the three compare registers make up the
+rest. Synthesized alone at depth 24 the slice is 361 cells and 7,071 um²
+with plain flops, and 8,300 um² once its flops are scan flops (63.5 um²
+each). That is 22% of its 123 x 300 = 36,900 um² column. The slice gets the
+lower 125 um of its column (15,400 um², 54% with its own cells), and the
+band's upper 175 um is left to the fail counters, the alignment and the
+match logic.
+
+Port registers and pin slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before global placement the flow puts every register that a port reaches
+alone on the free sites nearest that port's pin, in pin order along each
+edge, and keeps it there while global placement runs. That covers the
+``pch_``, ``vec_`` and ``cfg_`` data ports, ``pch_valid`` and the
+``cfg_ack`` and ``cfg_rdata`` outputs. ``vec_valid``, ``cfg_req`` and
+``frec_ready`` are enables that reach a whole bus of registers. Where all
+of them are placed but one, as for ``vec_valid`` and its valid register,
+that one goes to the pin as well. The record stream's data registers are
+the DOUT registers of the record buffer, which stay at their SRAM pins
+(see "SRAM read path"), so ``frec_data`` is launched along the east
+channel.
+
+Each slice's other 80 registers are then put on a grid in its own column,
+six to a row on every other row from the fifth row up, and placement fills
+the rows between them with the slice's logic. Each unused record bit
+(``frec_data[63:56]``) gets its own tie cell on the free site nearest its
+pin, and the tie cell and its net are kept out of repair.
+
+The flow's port placement check (``make port-placement``, also run on the
+routed layout by ``make signoff``) measures, for every ``pch_``, ``vec_``,
+``frec_`` and ``cfg_`` port, the distance from the port to the nearest
+register that the port reaches through logic (scan inputs left out), and
+lists the farthest one for the enables. For each slice it measures how far
+any of its registers lies outside its column or above the band. The limits
+are these.
+
+======================== ========== =====================================================
+item                     limit      derivation
+======================== ========== =====================================================
+``pch_``, ``vec_``       60 um      11.34 um of die margin, up to three rows (11.34 um) and two register widths with padding (2 x 17.76 um) aside, rounded up
+``cfg_``                 60 um      10.08 um of margin and three register widths (53.3 um) into the core, rounded up
+``frec_``                750 um     the record buffer is 685.5 um long, plus 10.08 um of margin, 35 um of the channel's height and two rows of DOUT registers
+constant ports           30 um      10.08 um of margin, the 7.56 um halo and the two DOUT rows along each macro (7.56 um), plus a row, rounded up
+slice register           10 um      outside its column's x range or above the band's 300 um
+======================== ========== =====================================================
+
+A register far from its port shows up in sign-off timing only when its
+path misses, so this check keeps the pins' clock-to-output, setup and hold
+alike across the 16 pins even where the paths have slack.
 
 Timing budgets
 --------------
@@ -715,7 +766,7 @@ inside share is 8.70 - 0.26 - budget, which is 5.34 ns for ``pch_``,
 4.54 ns for ``vec_`` and 4.14 ns for ``frec_``, and 20 - 0.26 - 10 =
 9.74 ns for ``cfg_``. The registers on port paths must also lie close to
 the mean clock arrival, so they are placed at their ports and not spread
-along the tree.
+along the tree (see "Port registers and pin slices").
 
 Power grid and manufacturability rules
 --------------------------------------
