@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Before-and-after table of two sign-off builds, as reStructuredText."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+TOP = "haro_fcm"
+
+
+class Missing(Exception):
+    pass
+
+
+def read_text(path):
+    if not path.is_file():
+        raise Missing(f"no {path}")
+    return path.read_text()
+
+
+def report(build):
+    return json.loads(read_text(build / "signoff" / TOP / "report.json"))
+
+
+def figure(data, name):
+    if name not in data["figures"]:
+        raise Missing(f"no figure {name} in the sign-off report")
+    return data["figures"][name]
+
+
+def check_status(data, name):
+    if name not in data["checks"]:
+        raise Missing(f"no check {name} in the sign-off report")
+    return data["checks"][name]["status"]
+
+
+def port_slack(build, corner, side):
+    """Worst slack of the paths that start or end at a pch_ port."""
+    path = build / "signoff" / TOP / "timing" / "func" / corner / "sta.tsv"
+    worst = None
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != side:
+            continue
+        if len(fields) < 7:
+            raise Missing(f"short slack line in {path}: {line}")
+        if fields[5].startswith("pch_") or fields[6].startswith("pch_"):
+            slack = float(fields[4])
+            worst = slack if worst is None else min(worst, slack)
+    if worst is None:
+        raise Missing(f"no pch_ paths in {path}")
+    return worst
+
+
+def liberty_spread(build, corner, ports, kind):
+    """Spread over the 16 pins of one figure of the Liberty view."""
+    path = build / "views" / "port_timing" / f"liberty_{corner}.tsv"
+    values = {}
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        match = re.fullmatch(r"(pch_\w+)\[(\d+)\]", fields[0])
+        if match and match.group(1) in ports and fields[1] == kind:
+            if fields[2] == "none":
+                raise Missing(f"{fields[0]} has no {kind} in {path}")
+            values[fields[0]] = float(fields[2])
+    if len(values) != 16 * len(ports):
+        raise Missing(f"{len(values)} {kind} figures of {ports} in {path}, not {16 * len(ports)}")
+    return max(values.values()) - min(values.values()), min(values.values()), max(values.values())
+
+
+def rebuffers(build):
+    netlist = read_text(build / "final" / f"{TOP}.v")
+    return len(re.findall(r"^\s*sg13g2_\w+\s+rebuffer\d+\s*\(", netlist, re.M))
+
+
+def rule_counts(build):
+    text = read_text(build / "project_checks" / "rules" / "rules.txt")
+    counts = dict(line.split() for line in text.splitlines() if line.strip())
+    return "/".join(counts[rule] for rule in ("clock_trunks", "padding", "reserved_tracks"))
+
+
+def rows(build):
+    data = report(build)
+    outputs = ("pch_exp_lo", "pch_exp_hi", "pch_mask")
+    inputs = ("pch_cmp_lo", "pch_cmp_hi")
+    table = [
+        ("setup slack, func, slow (ns)", f"{figure(data, 'setup_slack_func_slow_1p08V_125C_ns'):.3f}"),
+        ("setup slack, func, fast (ns)", f"{figure(data, 'setup_slack_func_fast_1p32V_m40C_ns'):.3f}"),
+        ("setup slack, shift, slow (ns)", f"{figure(data, 'setup_slack_shift_slow_1p08V_125C_ns'):.3f}"),
+        ("hold slack, func, slow (ns)", f"{figure(data, 'hold_slack_func_slow_1p08V_125C_ns'):.3f}"),
+        ("hold slack, func, fast (ns)", f"{figure(data, 'hold_slack_func_fast_1p32V_m40C_ns'):.3f}"),
+        ("worst pch\\_ setup slack, slow (ns)", f"{port_slack(build, 'slow_1p08V_125C', 'max'):.3f}"),
+        ("worst pch\\_ hold slack, fast (ns)", f"{port_slack(build, 'fast_1p32V_m40C', 'min'):.3f}"),
+    ]
+    for corner in ("slow", "fast"):
+        for label, ports, kind in (("clock to output", outputs, "output_late"),
+                                   ("input setup", inputs, "setup_arc"),
+                                   ("input hold", inputs, "hold_arc")):
+            spread, low, high = liberty_spread(build, corner, ports, kind)
+            table.append((f"{label} over the 16 pins, {corner} view (ns)",
+                          f"{spread:.3f} ({low:.3f} to {high:.3f})"))
+    table += [
+        ("wire length (mm)", f"{figure(data, 'wire_length_um') / 1000:.1f}"),
+        ("logic cells", f"{figure(data, 'logic_cells'):,}"),
+        ("placed cells", f"{figure(data, 'placed_cells'):,}"),
+        ("repair buffers (rebuffer)", f"{rebuffers(build):,}"),
+        ("power (mW)", f"{figure(data, 'power_mw'):.1f}"),
+        ("IR drop (%)", f"{figure(data, 'ir_drop_pct'):.3f}"),
+        ("rule counts (trunks/padding/tracks)", rule_counts(build)),
+        ("DRC violations", f"{figure(data, 'drc_violations')}"),
+        ("LVS", check_status(data, "lvs")),
+        ("verdict", data["verdict"]),
+    ]
+    return table
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("before", type=Path, help="build folder of the earlier run")
+    parser.add_argument("after", type=Path, help="build folder of the later run")
+    parser.add_argument("--names", nargs=2, default=("before", "after"))
+    args = parser.parse_args()
+    try:
+        before = rows(args.before)
+        after = rows(args.after)
+    except (Missing, KeyError, ValueError) as error:
+        print(f"release_compare: FAIL, {error}", file=sys.stderr)
+        return 1
+    header = ("figure", *args.names)
+    body = [(label, value, dict(after)[label]) for label, value in before]
+    widths = [max(len(row[i]) for row in (header, *body)) for i in range(3)]
+    rule = " ".join("=" * width for width in widths)
+    print(rule)
+    print(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in body:
+        print(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
