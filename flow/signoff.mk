@@ -11,7 +11,7 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # Every step runs even when an earlier one failed, and steps.txt records
 # the outcome of each, so one run lists all the work that is left.
-PROJECT_CHECKS := scan-shift-final reset-xcheck clock-latency record-rules check-floorplan port-placement-final strip-detour views-check
+PROJECT_CHECKS := scan-shift-final reset-xcheck counter-top clock-latency record-rules check-floorplan port-placement-final strip-detour views-check
 
 .PHONY: signoff signoff-run project-checks
 signoff: synth final views
@@ -60,6 +60,21 @@ reset-xcheck: reset-xcheck-faults $(SYNTH_DIR)/$(TOP).v $(FINAL_NETLIST)
 		scripts/reset_xcheck synth $(SYNTH_DIR)/$(TOP).v
 	SIM_COMMAND='$(sim_four_state)' RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/final \
 		scripts/reset_xcheck final $(FINAL_NETLIST)
+
+# Fail counters to the top, testbench test counter_top on the RTL
+# The test needs 16.8 million clk_vec cycles, far beyond the sign-off bench's
+# time, so it runs here on its own. It runs in four states because the
+# simulator's two-state build of this testbench falls back to a slower form
+# and took longer.
+# counter-top-mutant shows it failing on an RTL copy with control mutant 105.
+# It doubles the time, so make signoff leaves it out.
+.PHONY: counter-top counter-top-mutant
+counter-top:
+	SIM_COMMAND='$(sim_four_state)' COUNTER_TOP_DIR=$(PROJECT_CHECKS_DIR)/counter_top/rtl \
+		scripts/counter_top
+
+counter-top-mutant:
+	SIM_COMMAND='$(sim_four_state)' tests/cases/counter_top_mutant_105.sh $(PROJECT_CHECKS_DIR)/counter_top/mutant_105
 
 # clk_vec insertion delay and skew on the routed layout
 # The script must first fail on limits set below what it measures.
