@@ -849,6 +849,9 @@ test               what it shows
 ``issue_gap``      runs of double loop ends with loops in the stack memory,
                    the cycles without a vector at ``pch_`` and
                    ``STATUS.ISSUE_GAP``, with and without stream pauses
+``counter_top``    every fail counter taken by real fails across the carry
+                   into its upper half to 16,777,215, where it holds (run
+                   alone, outside the sign-off bench)
 ================== ==========================================================
 
 The runs are ``workload``; ``vec_reset,cfg_reset,registers``;
@@ -861,6 +864,14 @@ pattern and compares ``ISSUE_GAP`` with the gaps that the bench saw at
 stream pauses next to more than six open loops, where the bench can't tell
 a wait from a late stream vector, so four ``STATUS`` reads there leave bit
 6 unchecked and say so.
+
+``counter_top`` is not one of the 12 runs. The counters need 16.8 million
+``clk_vec`` cycles (146 ms) to reach the top, which takes about three
+minutes in the sign-off bench's build, while sign-off allows 40 s for all
+runs together and repeats them for every mutant and on both netlists. The
+test runs alone on the RTL instead, in four-state simulation, as the
+``counter-top`` step of ``make signoff``. No shorter test reaches the last
+carry, so this is the test that catches a counter that stops at 0xFFF000.
 
 Jumps and calls to another loop-buffer index are not built. A vector
 reached that way would have no open loop to take its DUT address from.

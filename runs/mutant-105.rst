@@ -93,6 +93,42 @@ pin 8 (register 0x028)::
     ERROR 146010940.0 ns: model: register 028 reads 00fff000, expected 00ffffff
     BENCH FAIL 4 errors in test counter_top
 
+Since then ``make counter-top`` runs the test alone on the RTL of
+``design.json`` as a step of ``make signoff``, on 4 threads with the kit's
+cell and SRAM models. The step passes only when the last line of the run is
+``BENCH PASS`` and no line reports an error. A crash, a missing log line or
+the time-out of 1,500 s fails it.
+
+We measured both forms of the simulator first. The two-state build falls
+back to a slower form for this testbench (the RTL alone builds in the fast
+form), and it took 504 s of CPU on one thread, where the four-state run took
+318 s on four threads. So the step runs in four states. Both passed. The
+machine was shared with other jobs, so wall times of the step varied from
+248 s to 394 s (the latter for a pass before the step's messages were
+reworded).
+
+``make counter-top-mutant`` copies the RTL into a folder under build/, which
+is not tracked, applies the mutant of line 327 as above, and runs
+the same step on the copy. It expects the step to fail with a bench verdict
+and the wrong count of register 0x028. It is not part of ``make signoff``,
+because it would add another five minutes.
+
+=================================== =========== ===============================
+run, commit 0f62e93                 wall time   result
+=================================== =========== ===============================
+``make counter-top``                248 s       ``BENCH PASS``, step passed
+``make counter-top-mutant``         306 s       ``BENCH FAIL``, 4 errors, step
+                                                failed as expected
+=================================== =========== ===============================
+
+The step failed on the mutant copy with the same four errors as the
+sign-off bench's build above::
+
+    ERROR 145960740.0 ns: model: register 028 reads 00fff000, expected 00fff001
+    ...
+    BENCH FAIL 4 errors in test counter_top
+    counter_top: FAIL after 305 s, last line 'BENCH FAIL 4 errors in test counter_top'
+
 Sign-off check
 --------------
 
@@ -120,6 +156,7 @@ What is still open
 
 Mutant 105 still survives in the sign-off mutant check, because that check
 runs only the runs of ``design.json`` and ``counter_top`` is too long to be
-one of them. It is caught only when ``counter_top`` is run by hand. The
-test has not been run on the netlists or with the four-state simulator,
-and the specification's list of tests does not name it yet.
+one of them. It is caught by the ``counter-top`` step of ``make signoff``,
+which adds about five minutes to it, and by nothing in CI. The test has not
+been run on the netlists. ``make signoff`` as a whole has not been run with
+the new step.
