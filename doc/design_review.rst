@@ -479,3 +479,76 @@ reported only faults with a failing case.
      - Left as it is. 66 is the documented limit and what the RTL
        enforces, and it is below the capacity.
 
+
+Ports and pin slices
+--------------------
+
+Release 1.0's final layout and netlist were read for the positions of the
+port registers and the pin slices. Five findings were taken up for
+release 1.1, each with its run or test. The layout runs are recorded in
+``runs/ports-and-slices.rst`` and the release in ``runs/release-1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The pin slices were not in pin order and their port registers were
+       not at their ports. Slice centroids lay up to 1,188 um from their
+       columns, ``pch_mask[15]``'s register 1.48 mm from its port, and the
+       median ``pch_`` port 231 um from its register, so the 16 pins'
+       clock-to-output spread over 1.152 ns in the slow view. The
+       specification's slice budget counted 120 flops, where the netlist
+       has 85 and a clock gate.
+     - serious
+     - Fixed. Port registers go on the free sites nearest their pins and
+       each slice's other registers on a grid in its column before global
+       placement. The band budget is derived again from the slice's
+       content ("Haro-FCM specification, Record buffer, bitmap, gap and
+       band").
+     - ``make port-placement`` (median ``pch_`` distance 25 um, every
+       slice register in its column, 249 misses on sign-10's layout) and
+       the spread of 0.257 ns in sign-11 and the release runs.
+   * - P2
+     - ``fcm_vec_in``'s registers averaged 235 um below the north edge,
+       and the farthest ``vec_`` input ran 534 um to its register.
+     - moderate
+     - Fixed for the input registers, which sit about 20 um from the
+       edge. The four-entry queue is left to placement, and the figure and
+       its reason are in "Haro-FCM specification, Port registers and pin
+       slices".
+     - ``make port-placement``: worst ``vec_`` port 35 um from its
+       register.
+   * - P3
+     - The constant outputs ``frec_data[63:56]`` came from one tie cell
+       795 um from their pins, through a chain of repair buffers.
+     - minor
+     - Fixed. Each has its own tie cell beside its pin, kept out of
+       repair.
+     - ``make port-placement``: constant ports within 27 um of their tie
+       cells.
+   * - P4
+     - Release 1.0's hand-off manifest read "dirty", because
+       ``make signoff`` appended its rule counts to ``runs/rules.csv``.
+     - moderate
+     - Fixed. The row goes to ``build/project_checks/rules.csv`` and is
+       copied into ``runs/rules.csv`` with the run's record.
+     - The release runs of 1.1, after which ``git status`` showed no
+       changed tracked file and the manifest named a clean commit.
+   * - P5
+     - Control mutant 105 (pin 8's low counter half held as full)
+       survived since run sign-6.
+     - minor
+     - A test that catches it, ``+test=counter_top``, which counts every
+       pin to the top by real fails. It takes about four minutes, against
+       the 40 s that the sign-off bench allows all its runs, so it runs as
+       a step of ``make signoff`` and the mutant still survives in
+       sign-off's own count. A backdoor preset of the counters is refused
+       by sign-off's design check.
+     - ``make counter-top`` and ``make counter-top-mutant``
+       (``runs/mutant-105.rst``).

@@ -10,13 +10,22 @@ The chip's vector bus crosses over it on reserved Metal5 tracks. This note
 gives what the chip needs from the hand-off views alone. The behaviour at
 the ports is specified in "Haro-FCM interface".
 
-Figures come from run handoff-2, which built the views with
-``make handoff`` and ran their checks on the routed database of run sign-9,
-a whole sign-off from a clean checkout of commit 7414368 (see "Hand-off
-views and their checks" among the run records), unless a figure names
-another run. Release 1.0 is commit 8a4966c, whose release run (release-1)
-and hand-off folder (handoff-3) gave the same figures and the same views
-("Release 1.0" among the run records).
+Figures come from release 1.1, commit cf4299b: run handoff-4 built the
+views with ``make handoff`` and ran their checks on the routed database of
+run sign-12, a whole sign-off from a clean checkout of that commit ("Release
+1.1" among the run records), unless a figure names another run.
+
+Release 1.1 keeps the RTL, the outline, the macro places and every pin of
+release 1.0 (commit 8a4966c). The LEF abstract's pins have the same
+shapes, layers and places, and only their antenna figures changed. The
+layout inside changed: the port registers now sit at their pins and each
+pin slice in its own column of the south band ("Haro-FCM specification,
+Port registers and pin slices"). So the netlist, the SPEF, the GDS and the
+Liberty views are new, and the two SDC views differ from 1.0's only in the
+register whose clock pin names the port budgets' reference. The pins'
+arcs are now alike. Over the 16 pins, clock-to-output in the slow view
+spreads over 0.257 ns (1.152 ns in 1.0), input setup over 0.093 ns
+(0.437 ns) and input hold over 0.105 ns (0.345 ns).
 
 Outline
 -------
@@ -73,7 +82,8 @@ from the block's origin.
 
 The south edge follows the formatters' pin order, so each formatter abuts
 its own five pins. Every output is driven by a flop with only buffers or
-an inverter between them, and ``frec_data[63:56]`` are constant 0. The
+an inverter between them, and ``frec_data[63:56]`` are constant 0, each
+from its own tie cell beside its pin. The
 exact pin shapes are in the LEF abstract.
 
 Port timing
@@ -97,32 +107,34 @@ interface   clock       period     outside share, in and out
 The Liberty view counts from the clock pin instead. Each input has a setup
 and a hold arc against its clock pin, and each output a clock-to-output
 arc, with the block's clock tree inside every arc. The table gives the
-worst arc of each interface, at the slews and loads above and with the
-clock pin driven by ``sg13g2_buf_4``. A negative setup arc means that data
-may arrive after the clock edge at the pin.
+worst arc of each interface as the port-timing check reads it from the
+view, at the slews and loads above and with the clock pin driven by
+``sg13g2_buf_4``. A negative setup arc means that data may arrive after
+the clock edge at the pin.
 
 =========== ============== ============= ================= =================
 interface   setup, slow    hold, fast    output max, slow  output min, fast
 =========== ============== ============= ================= =================
-``pch_``    -0.249 ns      0.477 ns      3.011 ns          0.816 ns
-``vec_``    0.987 ns       0.452 ns      2.958 ns          1.007 ns
-``frec_``   1.383 ns       0.467 ns      3.073 ns          0.828 ns
-``cfg_``    1.762 ns       -0.016 ns     1.541 ns          0.467 ns
+``pch_``    -0.281 ns      0.313 ns      2.698 ns          0.769 ns
+``vec_``    1.212 ns       0.368 ns      2.311 ns          0.826 ns
+``frec_``   1.248 ns       0.409 ns      3.105 ns          0.822 ns
+``cfg_``    2.140 ns       0.001 ns      1.381 ns          0.401 ns
 =========== ============== ============= ================= =================
 
-For example, with the block's ``clk_vec`` pin fed 1.543 ns ahead of the
+For example, with the block's ``clk_vec`` pin fed 1.504 ns ahead of the
 formatters' clock at slow (see below), a ``pch_cmp_`` bit may reach its pin
-up to 8.70 - 0.26 + 0.249 - 1.543 = 7.15 ns after the formatters' edge,
-against the 3.1 ns that the budget grants. At fast the pin is fed 0.658 ns
-ahead, and the bit must hold for 0.477 + 0.05 = 0.53 ns after the pin's
-edge, which the formatters' edge alone covers by 0.13 ns.
+up to 8.70 - 0.26 + 0.281 - 1.504 = 7.22 ns after the formatters' edge,
+against the 3.1 ns that the budget grants. At fast the pin is fed 0.631 ns
+ahead, and the bit must hold for 0.313 + 0.05 = 0.36 ns after the pin's
+edge, which the formatters' edge alone covers by 0.27 ns.
 
 The view's setup and hold arcs already hold the block's own 5% derate,
 early and late. Its clock-to-output and clock tree arcs are nominal, so
 the chip applies its own cell derate to the block instance as to any
 cell, and no check derate. Timed in this way in a wrapper of our own, the
-view agrees with the routed netlist and its SPEF within 19 ps on every
-port at both corners, but one, which "How the views were made" lists.
+view agrees with the routed netlist and its SPEF within 20 ps or 2% of the
+path on every port at both corners, but ``vec_valid``'s hold, which "How
+the views were made" lists.
 
 Clock balancing
 ~~~~~~~~~~~~~~~
@@ -143,15 +155,16 @@ The table gives the routed netlist's figures, with the clock pin driven by
 =================================== ================ ================
 figure, from the clock pin          slow             fast
 =================================== ================ ================
-``clk_vec`` mean register arrival   1.345 ns         0.559 ns
-``clk_vec`` earliest to latest      1.069-1.494 ns   0.444-0.659 ns
-``clk_cfg`` mean register arrival   0.487 ns         0.204 ns
-``clk_cfg`` earliest to latest      0.479-0.495 ns   0.199-0.209 ns
+``clk_vec`` mean register arrival   1.504 ns         0.631 ns
+``clk_vec`` earliest to latest      1.324-1.664 ns   0.541-0.736 ns
+``clk_cfg`` mean register arrival   0.481 ns         0.203 ns
+``clk_cfg`` earliest to latest      0.474-0.495 ns   0.199-0.212 ns
 =================================== ================ ================
 
 The specification limits the ``clk_vec`` insertion delay to 2.7 ns and its
-skew to 0.6 ns. Our clock script read 1.487 ns and 0.238 ns at slow in run
-sign-9.
+skew to 0.6 ns. Our clock script read 1.649 ns and 0.235 ns at slow in run
+sign-12. The tree is 0.16 ns deeper than in release 1.0, so the chip feeds
+``clk_vec`` that much earlier.
 
 Resets
 ~~~~~~
@@ -191,8 +204,8 @@ TopMetal2. No block shape lies on TopMetal2.
 The requirements give the block 3% of the supply as static IR drop on each
 rail, measured from its TopMetal1 pins. The chip's own drop down to those
 pins adds to it, so the chip grid keeps its drop within the chip's IR
-limit less the block's 3%. Run sign-9 measured 0.137% (1.64 mV) inside the
-block at 41.1 mW of workload power. The block holds 2,200 pF of decap
+limit less the block's 3%. Run sign-12 measured 0.148% (1.77 mV) inside the
+block at 41.3 mW of workload power. The block holds 2,200 pF of decap
 cells in its free rows ("Haro-FCM specification, Power grid and
 manufacturability rules").
 
@@ -257,10 +270,10 @@ vectors ending two loops in a row           3 with loops in the stack memory, by
 record buffer                               512 records, then drops counted in
                                             ``RECORD_DROPS``
 record count, fail counters                 65,535 a record, 16,777,215 a pin
-cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-9)
+cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-12)
 throughput                                  1 vector, compare, record and bitmap update
-                                            a cycle (sign-9)
-setup and hold slack at sign-off            1.394 ns at slow, 0.076 ns at fast (sign-9)
+                                            a cycle (sign-12)
+setup and hold slack at sign-off            1.242 ns at slow, 0.085 ns at fast (sign-12)
 jumps and calls to another index            not built
 =========================================== ===========================================
 
@@ -298,7 +311,8 @@ with them in OpenROAD, with the technology LEF's via resistance, and write
 the max RC corner (slow) with the capacitance scaled by 1.12 and the min
 RC corner (fast) by 0.88, resistance unchanged. That is
 how sign-off builds its RC corners, and our three files hold the same
-values as its own, line for line but the date (handoff-2). Neither scales
+values as its own, line for line but the date (handoff-2, on release 1.0's
+layout). Neither scales
 the resistance. The layout tool's own extraction gave 3%
 more capacitance in total, so it is not used for the views.
 
@@ -333,8 +347,9 @@ known faults, which it must reject.
 - The port timing of the Liberty views is compared with the routed
   netlist and its SPEF, both in the wrapper with the block's port
   constraints. 1,176 figures agree within the larger of 20 ps and 2% of
-  the path, but one. The hold arc of ``vec_valid`` at slow is 36 ps larger
-  in the view, because the layout tool's timer, which writes the view,
-  gives one ``sg13g2_a22oi_1`` on that path 29 ps less delay than OpenSTA.
-  The view errs on the safe side there, and the difference is listed in
-  the check with a bound of 40 ps.
+  the path, but two. The view asks 42 ps more hold on ``vec_valid`` than
+  the routed netlist at slow and 20.4 ps more at fast, because the layout
+  tool's timer, which writes the view, gives the ``sg13g2_a22oi_1`` of the
+  enable mux on that path 26 ps (slow) and 13 ps (fast) less delay than
+  OpenSTA. The view errs on the safe side there, and the check lists the
+  two differences with bounds of 50 ps and 30 ps, on the safe side only.

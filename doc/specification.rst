@@ -659,6 +659,13 @@ the DOUT registers of the record buffer, which stay at their SRAM pins
 (see "SRAM read path"), so ``frec_data`` is launched along the east
 channel.
 
+``fcm_vec_in`` thus holds its 89 input registers about 20 um from the
+north edge. Its four-entry queue (352 registers) is left to placement,
+which puts it between them and the sequencer, so the unit's registers
+average 174 um below the edge in run sign-11. ``frec_ready`` decrements
+the record buffer's level counter, which it shares with the writer in the
+band, so that input reaches 1.66 mm into the die. Both paths have slack.
+
 Each slice's other 80 registers are then put on a grid in its own column,
 six to a row on every other row from the fifth row up, and placement fills
 the rows between them with the slice's logic. Each unused record bit

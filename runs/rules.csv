@@ -9,3 +9,5 @@ sign-7,2d42cc4,build/final/haro_fcm.def,0,0,0
 sign-8,15c3772,build/final/haro_fcm.def,0,0,0
 sign-9,7414368,build/final/haro_fcm.def,0,0,0
 sign-10,8a4966c,build/final/haro_fcm.def,0,0,0
+sign-11,10aa731-dirty,build/final/haro_fcm.def,0,0,0
+sign-12,cf4299b,build/final/haro_fcm.def,0,0,0

@@ -58,4 +58,9 @@ handoff-2  7414368  hand-off views 1.394    0.000    0.076    0 (70)     0     2
 sign-10    8a4966c  sign-off       1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      release-1
 release-1  8a4966c  release        1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      release-1
 handoff-3  8a4966c  hand-off views 1.394    0.000    0.076    0 (70)     0     2.581, 58.0% 0, 0, 0      release-1
+route-15   10aa731  ECO            1.229    0.000    0.075    0 (45)     0     2.581, -     -            ports-and-slices
+sign-11    10aa731  sign-off       1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      ports-and-slices
+sign-12    cf4299b  sign-off       1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
+release-2  cf4299b  release        1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
+handoff-4  cf4299b  hand-off views 1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

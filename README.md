@@ -10,9 +10,10 @@ slow corner, with about 30,000 standard cells and seven SRAM macros.
 
 ![Haro-FCM routed layout](doc/layout.png)
 
-The picture is the routed layout of run sign-9 (commit 7414368), drawn by
-`scripts/layout_image.tcl` from the final DEF at 800 pixels and reduced to
-256 colours.
+The picture is the routed layout of release 1.1, drawn by
+`scripts/layout_image.tcl` from the final DEF of run sign-11, which is byte
+for byte that of run sign-12 (commit cf4299b), then scaled to 800 pixels
+and reduced to 256 colours.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
@@ -21,21 +22,22 @@ notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Every figure comes from run sign-9, a `make signoff` from a clean checkout
-of commit 7414368 (record in `runs/signoff-closure.rst`, figures in
-`runs/signoff.csv`), unless the row says otherwise. Later commits change
-only documents and records.
+Every figure comes from run sign-12, a `make signoff` from a clean checkout
+of commit cf4299b, release 1.1 (record in `runs/release-1.1.rst`), unless
+the row says otherwise. Later commits change only documents and records.
 
 | target | specification | measured |
 |---|---|---|
-| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 1.394 ns |
-| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.905 ns |
-| hold slack, fast corner, every mode | ≥ 0 ns | 0.076 ns |
-| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.487 / 0.654 ns (own script) |
-| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.238 / 0.146 ns (own script) |
+| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 1.242 ns |
+| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.781 ns |
+| hold slack, fast corner, every mode | ≥ 0 ns | 0.085 ns |
+| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.649 / 0.723 ns (own script) |
+| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.235 / 0.140 ns (own script) |
+| port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | median `pch_` port 25 um from its register, every slice register in its column (own script) |
+| spread over the 16 pins in the slow Liberty view | none given | clock-to-output 0.257 ns, input setup 0.093 ns, hold 0.105 ns |
 | outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed (locked goals on die area and width pass) |
 | utilization, scan-netlist cells and macros over the core | 56% at freeze | 55.2% on the 1,968.00 x 1,311.66 um core |
-| static IR drop on each rail | ≤ 3% | 0.137% (1.64 mV) |
+| static IR drop on each rail | ≤ 3% | 0.148% (1.77 mV) |
 | manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 |
 | DRC (main and extra rules) and LVS | clean | clean |
 | logic cells | about 30,000, at most 90,000 | 27,924 (28,880 with buffers and ties) |
@@ -46,14 +48,28 @@ only documents and records.
 
 ## Status
 
-Signed off: run sign-9 gave SIGNOFF PASS with the locked outline goals, and
-every own check of `make signoff` passed (scan shift through all eight
-chains, the four-state reset check, clock insertion and skew, the rule
-counts, the floorplan and scan check, the check for SRAM connections
-across a macro, and the LEF abstract and port-timing checks of the
-hand-off views). The RTL was frozen at commit 94f257a with the outline;
+Signed off: run sign-12 gave SIGNOFF PASS with the locked outline goals,
+and every own check of `make signoff` passed (scan shift through all eight
+chains, the four-state reset check, the fail counters taken to the top,
+clock insertion and skew, the rule counts, the floorplan and scan check,
+the port and slice placement check, the check for SRAM connections across
+a macro, and the LEF abstract and port-timing checks of the hand-off
+views). The RTL was frozen at commit 94f257a with the outline;
 the changes since then, each with its reason, are listed in "Haro-FCM
 specification, RTL freeze".
+
+Closed in release 1.1 (see "Haro-FCM design review, Ports and pin
+slices"):
+
+- Every register on a port path sits at its pin, and each pin slice in its
+  own 123 um column of the south band, in pin order. A new check, run in
+  CI and in `make signoff`, measures both against limits derived in the
+  specification.
+- The constant record bits each have a tie cell beside their pin.
+- `make signoff` and `make handoff` change no tracked file, so the hand-off
+  manifest names a clean commit.
+- The test `counter_top` takes every fail counter to the top and catches
+  control mutant 105, as a step of `make signoff`.
 
 Closed since run sign-6 (see "Haro-FCM design review, Closure on the fixed
 outline"):
@@ -80,29 +96,61 @@ design review" and the run records:
 - A loop that ends on the last vector streamed so far stays open until
   the next vector arrives, so `IDLE` stays 0 and a `CLEAR` waits until
   then ("Haro-FCM interface, Registers").
-- One control mutant survives: the low half of pin 8's fail counter held
-  as full, which only a run with over 16.7 million fails on the pin shows.
+- One control mutant survives in sign-off's count: the low half of pin 8's
+  fail counter held as full, which only a run with over 16.7 million fails
+  on the pin shows. `make counter-top` catches it in about four minutes,
+  too long for the sign-off bench's 40 s, and a backdoor preset is refused
+  by sign-off's design check (`runs/mutant-105.rst`).
+- The worst setup path is now the record buffer's read into its DOUT
+  registers, 1.242 ns at slow against 1.394 ns in release 1.0. The clock
+  tree is 0.16 ns deeper, and the SRAM clock pins no longer arrive ahead of
+  the registers (`runs/ports-and-slices.rst`).
+- `frec_ready` reaches the record buffer's level counter 1.66 mm into the
+  die, and `fcm_vec_in`'s queue lies 174 um below the north edge. Both
+  have slack ("Haro-FCM specification, Port registers and pin slices").
 - Jumps and calls to another loop-buffer index are not built. The rule
   that they would need is in "Haro-FCM specification, Verification".
 - The placer ignores placement blockages, so the halo blockages change
-  nothing at global placement, and 19 scan-chain links cross a macro
-  (`runs/loop-buffer-corner.rst`).
-- The Liberty view asks 36 ps more hold on `vec_valid` at slow than the
-  routed netlist, a difference of the timers, listed in the port-timing
-  check (`runs/handoff-views.rst`).
+  nothing at global placement, and 19 scan-chain links crossed a macro in
+  run route-14, not counted again since (`runs/loop-buffer-corner.rst`).
+- The Liberty view asks 42 ps (slow) and 20 ps (fast) more hold on
+  `vec_valid` than the routed netlist, a difference of the timers, listed
+  in the port-timing check (`runs/ports-and-slices.rst`).
 - The kit gives no reason for marking the clock-gate cell `dont_use`, and
   its timing tables were not checked against a transistor-level
   simulation ("Haro-FCM specification, Clock gates").
 
+## Release 1.1
+
+Release 1.1 is commit cf4299b (tag v1.1), a layout revision of release
+1.0 with the same RTL, outline, macro places, pins and locked limits. A
+clean checkout of it gave SIGNOFF PASS in `make signoff` (run sign-12,
+every own check passing, the port and slice placement check and the
+counter test included) and in `signoff run signoff/haro_fcm.toml
+--release` (run release-2, nothing pending), and `make handoff` built the
+hand-off folder with a manifest that names the commit clean (run
+handoff-4). `runs/release-1.1.rst` holds the runs and a before-and-after
+table against release 1.0.
+
+What changed from 1.0: the port registers sit at their pins and the pin
+slices in their columns, which brings the 16 pins' clock-to-output
+spread in the slow view from 1.152 to 0.257 ns; the constant record bits
+have their own tie cells; the rule counts of `make signoff` go under
+`build/`; and `make signoff` runs `counter_top` and the new placement
+check. The worst setup slack fell from 1.394 to 1.242 ns (see "Status"),
+and the Liberty views, netlist, SPEF and GDS are new, with the same pins
+("Haro-FCM integration notes").
+
 ## Release 1.0
 
-Release 1.0 is commit 8a4966c. A clean checkout of it gave SIGNOFF PASS in
+Release 1.0 is commit 8a4966c (tag v1.0), and it still builds from it. A
+clean checkout of it gave SIGNOFF PASS in
 `make signoff` (run sign-10, every own check passing) and in
 `signoff run signoff/haro_fcm.toml --release` (run release-1, nothing
 pending), and `make handoff` built the hand-off folder from that layout
-(run handoff-3), with the figures of the table above
-(`runs/release-1.rst`). What is closed and what stays open is listed under
-"Status"; nothing of sign-off is open. The views and their use are
+(run handoff-3), with setup slack 1.394 ns and hold slack 0.076 ns
+(`runs/release-1.rst`). Its hand-off manifest reads "dirty" only because
+its `make signoff` appended a row to `runs/rules.csv`. The views and their use are
 described in "Haro-FCM integration notes".
 
 ## Building and testing
@@ -110,7 +158,7 @@ described in "Haro-FCM integration notes".
 `make ci` runs what continuous integration runs: the testbench with
 coverage and mutants through the sign-off command, synthesis, the flow
 through placement, the equivalence check of the placed netlist, the early
-sign-off checks and the floorplan and scan check. `make signoff` rebuilds
+sign-off checks, and the floorplan, scan and port placement checks. `make signoff` rebuilds
 from a clean checkout to GDS and the hand-off views (LEF, Liberty per
 corner, netlist, SPEF, SDC) and runs the whole sign-off and the project's
 own checks, outside CI. `make handoff` then gathers the routed database,
