@@ -94,8 +94,13 @@ The pins' arcs are now alike, and the worst ``pch_`` slack rose by
 0.58 ns at slow. Setup slack fell by 0.152 ns, on the record buffer's read
 into its DOUT registers, because the SRAM clock pins no longer arrive
 ahead of the registers (``runs/ports-and-slices.rst``). That is within
-the record check's 2% of the period, and after these runs the figures
-in ``runs/signoff.csv`` were renewed from this layout (run record-1). The
+the record check's 2% of the period. After these runs, run record-1
+(``signoff run signoff/haro_fcm.toml --record --out build/signoff/record
+-j 8`` in the same clone, 27 minutes, SIGNOFF PASS with 29 checks) wrote
+this layout's figures to ``runs/signoff.csv``, which later runs are
+compared with::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared The
 placed cells rose by 151, counted by instance name in the final DEFs: 148
 more clock tree buffers, 249 more hold delay cells, 214 fewer repair
 buffers and 100 fewer port buffers, with the logic cells unchanged. The rule row of sign-12 was copied from

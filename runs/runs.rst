@@ -63,4 +63,5 @@ sign-11    10aa731  sign-off       1.242    0.000    0.085    0 (45)     0     2
 sign-12    cf4299b  sign-off       1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
 release-2  cf4299b  release        1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
 handoff-4  cf4299b  hand-off views 1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
+record-1   cf4299b  sign-off       1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

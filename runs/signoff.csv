@@ -4,16 +4,16 @@ haro_fcm,bench_compares_per_cycle,1
 haro_fcm,bench_cycles,4605
 haro_fcm,bench_records_per_cycle,1
 haro_fcm,bench_vectors_per_cycle,1
-haro_fcm,cell_area_um2,668650
+haro_fcm,cell_area_um2,668626
 haro_fcm,core_area_um2,2.58135e+06
 haro_fcm,die_area_um2,2.65288e+06
 haro_fcm,excepted_endpoints,33564
 haro_fcm,exceptions,14
-haro_fcm,hold_slack_ns,0.075727
+haro_fcm,hold_slack_ns,0.084661
 haro_fcm,max_delays_ns,33.7
 haro_fcm,period_ns,8.7
-haro_fcm,power_mw,41.1028
-haro_fcm,setup_slack_ns,1.39368
+haro_fcm,power_mw,41.3417
+haro_fcm,setup_slack_ns,1.24225
 haro_fcm,synth_cells,28880
 haro_fcm,timed_endpoints,46693
-haro_fcm,wire_length_um,2.36603e+06
+haro_fcm,wire_length_um,2.3931e+06

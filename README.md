@@ -23,8 +23,9 @@ notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 ## Targets and results
 
 Every figure comes from run sign-12, a `make signoff` from a clean checkout
-of commit cf4299b, release 1.1 (record in `runs/release-1.1.rst`), unless
-the row says otherwise. Later commits change only documents and records.
+of commit cf4299b, release 1.1 (record in `runs/release-1.1.rst`, figures
+in `runs/signoff.csv` from run record-1 on the same layout), unless the row
+says otherwise. Later commits change only documents and records.
 
 | target | specification | measured |
 |---|---|---|
