@@ -85,12 +85,14 @@ def rows(build):
     data = report(build)
     outputs = ("pch_exp_lo", "pch_exp_hi", "pch_mask")
     inputs = ("pch_cmp_lo", "pch_cmp_hi")
-    table = [
-        ("setup slack, func, slow (ns)", f"{figure(data, 'setup_slack_func_slow_1p08V_125C_ns'):.3f}"),
-        ("setup slack, func, fast (ns)", f"{figure(data, 'setup_slack_func_fast_1p32V_m40C_ns'):.3f}"),
-        ("setup slack, shift, slow (ns)", f"{figure(data, 'setup_slack_shift_slow_1p08V_125C_ns'):.3f}"),
-        ("hold slack, func, slow (ns)", f"{figure(data, 'hold_slack_func_slow_1p08V_125C_ns'):.3f}"),
-        ("hold slack, func, fast (ns)", f"{figure(data, 'hold_slack_func_fast_1p32V_m40C_ns'):.3f}"),
+    corners = (("slow", "slow_1p08V_125C"), ("typical", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C"))
+    table = []
+    for check in ("setup", "hold"):
+        for mode in ("func", "shift"):
+            for label, corner in corners:
+                value = figure(data, f"{check}_slack_{mode}_{corner}_ns")
+                table.append((f"{check} slack, {mode}, {label} (ns)", f"{value:.3f}"))
+    table += [
         ("worst pch\\_ setup slack, slow (ns)", f"{port_slack(build, 'slow_1p08V_125C', 'max'):.3f}"),
         ("worst pch\\_ hold slack, fast (ns)", f"{port_slack(build, 'fast_1p32V_m40C', 'min'):.3f}"),
     ]
