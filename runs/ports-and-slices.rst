@@ -91,10 +91,17 @@ The table compares it with run sign-10, release 1.0, as
 figure                                           sign-10                  sign-11
 ================================================ ======================== ========================
 setup slack, func, slow (ns)                     1.394                    1.242
+setup slack, func, typical (ns)                  2.464                    2.506
 setup slack, func, fast (ns)                     3.051                    3.072
 setup slack, shift, slow (ns)                    6.904                    6.781
+setup slack, shift, typical (ns)                 8.081                    8.012
+setup slack, shift, fast (ns)                    8.724                    8.699
 hold slack, func, slow (ns)                      0.227                    0.254
+hold slack, func, typical (ns)                   0.136                    0.153
 hold slack, func, fast (ns)                      0.076                    0.085
+hold slack, shift, slow (ns)                     0.227                    0.254
+hold slack, shift, typical (ns)                  0.136                    0.153
+hold slack, shift, fast (ns)                     0.076                    0.085
 worst pch\_ setup slack, slow (ns)               3.574                    4.149
 worst pch\_ hold slack, fast (ns)                0.096                    0.126
 clock to output over the 16 pins, slow view (ns) 1.152 (2.058 to 3.209)   0.257 (2.096 to 2.353)
