@@ -192,7 +192,8 @@ start index s. L is at most 1,024.
 
 Pattern rules. Loops nest. A ``MATCH`` or ``BRANCH`` body holds only
 ``NEXT`` vectors, so these loops are always innermost. At most two loops end
-on one vector. A ``BRANCH`` body has at least two vectors, and a one-vector
+on one vector, except on the last vector of a pattern whose next vector is
+sent only once ``IDLE`` is 1 (see "End of a pattern"). A ``BRANCH`` body has at least two vectors, and a one-vector
 ``BRANCH`` runs as ``NEXT``. Up to 66 loops of two or more vectors can be
 open at once; the 67th sets ``STACK_OVERFLOW`` and is run as ``NEXT``.
 One-vector ``LOOP`` and ``MATCH`` loops are held in the issue register and
@@ -301,6 +302,46 @@ Loop behaviour:
 
 Register values are read when the loop's first vector enters the
 sequencer, so a later write affects only later loops.
+
+End of a pattern
+----------------
+
+A loop closes once its last pass has been fetched, whether or not another
+vector has been streamed. The sequencer decides the end of a pass in the
+cycle after it fetches the pass's last vector. When the vector that the
+sequencer would go on with is the next one from the stream and the input
+FIFO holds none, the loops that end there close in that cycle without a
+fetch. So with the last vector of the pattern seen at ``pch_`` in cycle n,
+its loops close at edge n - 2, and ``IDLE`` then rises as given under
+"Registers", with no further vector. Where that vector is a ``REPEAT`` or
+a one-vector loop, the close waits until its last issue leaves the issue
+register, and n is the cycle of that last issue.
+
+A vector that comes later continues the pattern as a straight vector. It
+belongs to none of the loops that have closed and to every loop still
+open. A vector transferred at ``vec_`` at edge n - 4 or earlier is fetched
+with the close and seen at ``pch_`` in cycle n + 1, with no cycle between.
+A vector transferred at edge T = n - 3 or later, in the cycle of the close
+or after it, is seen at ``pch_`` in cycle T + 5, as is any vector that
+reaches an empty sequencer. When it arrives in an enclosing loop's first
+pass, its ``vec_addr`` is checked for ``ADDR_STEP`` against the address
+that would follow the closed loop's body.
+
+A loop that ends early (a ``MATCH`` loop whose match decision is true)
+closes in the same way when the vector after its body has not been
+streamed yet. The match and timeout outcomes are those given under "Loop
+behaviour", and ``MATCH_TIMEOUT`` is set in the cycle after the close.
+
+More than two loops may end on the last vector of a pattern when the next
+vector is sent only once ``IDLE`` is 1. The sequencer then closes two of
+them and decides the next one in the following cycle, as at any end of a
+pass, so an outer loop with passes left runs again. A vector that reaches
+the input FIFO before all those loops have closed breaks the pattern rule
+above, and the vectors that follow at ``pch_`` are unspecified.
+
+Releases 1.0 and 1.1 closed a loop only with the fetch that follows it,
+so a pattern that ended on a loop end kept ``IDLE`` at 0 until the pattern
+fetch unit sent one more vector.
 
 DUT addresses
 -------------
@@ -526,12 +567,15 @@ acknowledged.
 
 ``IDLE`` is 1 when no vector is waiting or in flight, no loop is open, and
 the logging (results, bitmap updates, records still to be written) has
-drained. A loop whose body ends with the last vector streamed so far stays
-open until the next vector arrives, because the sequencer closes it with
-the fetch that follows it. A pattern that ends on a loop end therefore
-keeps ``IDLE`` at 0, and a ``CLEAR`` waiting, until the pattern fetch
-unit sends one more vector, such as a plain ``NEXT`` vector. Records waiting on ``frec_`` do not hold it low, and neither does
-a clear sweep. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
+drained. Records waiting on ``frec_`` do not hold it low, and neither
+does a clear sweep.
+
+After the last vector of a pattern, seen at ``pch_`` in cycle n, ``IDLE``
+is 1 from cycle n + 28 (``ALIGN_DEPTH`` + 4), or from cycle n + 5 plus the
+largest ``PIN_DELAY[p]`` in use if that is later. This holds whether or not
+that vector ends loops, and needs no further vector (see "End of a
+pattern"). A ``CLEAR`` that is waiting starts in the cycle before, so
+``vec_ready`` is 0 from cycle n + 28 as well. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
 while ``IDLE`` is 1; written during a pattern, which results use the new
 value is not specified.
 
@@ -606,6 +650,14 @@ Where requests meet
    * - ``CLEAR`` while a pattern runs
      - the clear waits, with the stream open, for the first cycle in
        which ``IDLE`` is 1, and the stream is held off during the sweep
+   * - vector at ``vec_`` against the close of loops on the last vector
+     - a vector transferred at edge n - 4 or earlier is fetched with the
+       close and seen in cycle n + 1; one transferred at edge n - 3 or
+       later is seen in cycle T + 5; either way it continues the pattern
+       as a straight vector, and ``IDLE`` does not rise before it
+   * - ``CLEAR`` written in the cycle of the close
+     - the clear waits for ``IDLE`` as any clear during a pattern does,
+       and starts so that ``vec_ready`` is 0 from cycle n + 28
    * - ``FAIL_COUNT`` read while results are logged
      - the order is free in the same way as a bitmap read, without
        ``BUSY``
@@ -641,6 +693,15 @@ While ``rst_cfg_n`` alone is low, ``cfg_ack`` is 0 and ``cfg_req`` is not
 sampled. The vector side runs on with its configuration. A request that
 had already reached the vector side completes there once, with the address
 and data that the master gave, and no acknowledge for it is given.
+
+A ``rst_vec_n`` pulse during the last pass of a pattern ends the pattern
+there. The loop stack is cleared, ``STATUS`` reads its reset value 0x1, and
+a ``CLEAR`` that was waiting for ``IDLE`` is dropped, while a ``CLEAR``
+request still pending at the register agent completes after the reset
+and runs at once. A ``rst_cfg_n`` pulse alone during the last pass leaves
+the pattern to end as given under "End of a pattern": ``IDLE`` rises in
+cycle n + 28, and a ``CLEAR`` that had reached the vector side before the
+reset runs then.
 
 After either reset the block takes transfers again from the first cycle in
 which its synchronized reset is released. A transfer offered in the first

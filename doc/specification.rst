@@ -175,6 +175,21 @@ replayed vector's DUT address is rebuilt as its loop's start address plus
 its offset in the loop. A streamed loop body whose addresses do not step by
 one sets ``ADDR_STEP``.
 
+A loop closes once its last pass has been fetched. The sequencer decides
+the end of a pass in the cycle after it fetches the pass's last vector, and
+normally pops the loops that end there with the fetch of the vector that
+follows. When that vector is the next one from the stream and the input
+FIFO is empty, release 1.2 pops them in that cycle without a fetch
+(``close_now`` in ``fcm_seq``). The fetch index then points at the last
+streamed vector, so the next streamed vector is fetched as a straight
+vector, and a one-bit flag makes that vector's expected DUT address the one
+the closed loop would have gone on with. Releases 1.0 and 1.1 popped only
+with a fetch, so a pattern that ended on a loop end kept the loop open, and
+``IDLE`` low, until one more vector arrived. Because a close without a
+fetch frees the decision for the next cycle, a third loop that ends on the
+same last vector is decided in the cycle after, which "Haro-FCM interface,
+End of a pattern" allows when the stream stays empty.
+
 Each pin slice delays its expected data by ``PIN_DELAY[p]`` and compares it
 with the captured comparator bits. Each fail bit goes into a per-pin slot
 indexed by vector, and the slots are read ``COMPARE_LATENCY`` cycles after
