@@ -192,8 +192,8 @@ start index s. L is at most 1,024.
 
 Pattern rules. Loops nest. A ``MATCH`` or ``BRANCH`` body holds only
 ``NEXT`` vectors, so these loops are always innermost. At most two loops end
-on one vector, except on the last vector of a pattern whose next vector is
-sent only once ``IDLE`` is 1 (see "End of a pattern"). A ``BRANCH`` body has at least two vectors, and a one-vector
+on one vector, except on the last vector of a pattern as given under "End
+of a pattern". One-vector loops do not count here. A ``BRANCH`` body has at least two vectors, and a one-vector
 ``BRANCH`` runs as ``NEXT``. Up to 66 loops of two or more vectors can be
 open at once; the 67th sets ``STACK_OVERFLOW`` and is run as ``NEXT``.
 One-vector ``LOOP`` and ``MATCH`` loops are held in the issue register and
@@ -223,8 +223,9 @@ more in the cycle that fetches V and loops still wait in the memory.
 
 A cycle fetches nothing while it waits, while the stream has no vector
 ready, and in the n extra cycles of a vector that is issued n extra times
-(``REPEAT``, or a one-vector loop). Those n cycles follow the cycle that
-fetches the second vector after the repeated one, and a wait that falls on
+(``REPEAT``, or a one-vector loop). For a vector fetched at edge F, those
+are cycles F + 2 to F + n + 1, which follow the cycle that fetches the
+second vector after it when the stream keeps up, and a wait that falls on
 the first of them leaves no gap.
 
 The table shows runs of ``LOOP`` ends fetched one a cycle, each starting
@@ -263,7 +264,8 @@ A wait that falls on one of the extra cycles of a repeated vector leaves
 no cycle without a vector and does not set ``ISSUE_GAP``. Every other wait
 leaves exactly one cycle without a vector at ``pch_`` and sets
 ``ISSUE_GAP``, so the bit records every gap that the stream did not cause,
-whatever the count predicts.
+whatever the count predicts, apart from the one cycle given under "End of
+a pattern" for more than two loops that end on a pattern's last vector.
 
 The pattern rule is to keep the count below 3 in the cycle that fetches
 each vector at which two loops end and the inner one closes, while loops
@@ -308,36 +310,55 @@ End of a pattern
 
 A loop closes once its last pass has been fetched, whether or not another
 vector has been streamed. The sequencer decides the end of a pass in the
-cycle after it fetches the pass's last vector. When the vector that the
-sequencer would go on with is the next one from the stream and the input
-FIFO holds none, the loops that end there close in that cycle without a
-fetch. So with the last vector of the pattern seen at ``pch_`` in cycle n,
-its loops close at edge n - 2, and ``IDLE`` then rises as given under
-"Registers", with no further vector. Where that vector is a ``REPEAT`` or
-a one-vector loop, the close waits until its last issue leaves the issue
-register, and n is the cycle of that last issue.
+cycle after it fetches the pass's last vector. When the vector that it
+would go on with is the next one from the stream and the input FIFO holds
+none, the loops that end there close at the next edge without a fetch.
 
-A vector that comes later continues the pattern as a straight vector. It
-belongs to none of the loops that have closed and to every loop still
-open. A vector transferred at ``vec_`` at edge n - 4 or earlier is fetched
-with the close and seen at ``pch_`` in cycle n + 1, with no cycle between.
-A vector transferred at edge T = n - 3 or later, in the cycle of the close
-or after it, is seen at ``pch_`` in cycle T + 5, as is any vector that
-reaches an empty sequencer. When it arrives in an enclosing loop's first
-pass, its ``vec_addr`` is checked for ``ADDR_STEP`` against the address
-that would follow the closed loop's body.
+Let the last vector streamed so far be fetched at edge F, and so be seen
+at ``pch_`` first in cycle f = F + 3 and last in cycle n (n = f unless it
+is a ``REPEAT`` or a one-vector loop, which the issue register holds for
+its extra issues). The loops that end on it are decided in cycle F and
+close at edge F + 1 = f - 2. Where a loop to close still waits in the loop
+stack memory, or a fetch would wait for it as given under "Sequencing
+field", the close waits in the same way, and two loops close at most in one
+edge. ``IDLE`` then rises as given under "Registers", with no further
+vector.
 
-A loop that ends early (a ``MATCH`` loop whose match decision is true)
+A vector W that comes later is fetched as a straight vector. It belongs to
+none of the loops that have closed and to every loop still open.
+
+- W transferred at ``vec_`` at edge f - 4 or earlier reaches the FIFO in
+  time for the decision in cycle F, is fetched with the close at edge
+  f - 2, and is seen in cycle n + 1, unless that fetch waits for the stack
+  memory.
+- W transferred at edge T = f - 3 or later, from the cycle that decides the
+  close on, finds the loops closed and is seen in cycle T + 5, or in cycle
+  n + 1 if that is later, as is any vector that reaches an empty sequencer.
+- W is checked for ``ADDR_STEP`` only when a loop is still open in its
+  first pass, against the address that would follow the closed loop's
+  body. With no loop open, nothing is checked.
+- If W is transferred at edge n + 27 or earlier, ``IDLE`` does not rise
+  before it, and W continues the same pattern. If it comes later,
+  ``IDLE`` has risen, a waiting ``CLEAR`` and new ``PIN_DELAY`` values have
+  taken effect, and W starts a new pattern.
+
+A loop that ends early, a ``MATCH`` loop whose match decision is true,
 closes in the same way when the vector after its body has not been
-streamed yet. The match and timeout outcomes are those given under "Loop
-behaviour", and ``MATCH_TIMEOUT`` is set in the cycle after the close.
+streamed yet. The outcome of a ``MATCH`` or ``BRANCH`` loop is decided
+once, in the cycle after the fetch of its pass's last vector, as under
+"Loop behaviour". A match of that cycle counts, so the loop ends without
+``MATCH_TIMEOUT``. ``MATCH_TIMEOUT`` of a loop that times out is set as at
+a fetch. Decisions of later cycles are no longer watched, because the
+loop has closed (see "Match decision").
 
-More than two loops may end on the last vector of a pattern when the next
-vector is sent only once ``IDLE`` is 1. The sequencer then closes two of
-them and decides the next one in the following cycle, as at any end of a
-pass, so an outer loop with passes left runs again. A vector that reaches
-the input FIFO before all those loops have closed breaks the pattern rule
-above, and the vectors that follow at ``pch_`` are unspecified.
+More than two loops may end on the last vector of a pattern, provided the
+stream stays empty until the last of them has closed. The sequencer closes
+two of them at edge f - 2 and decides the next one in the following
+cycle, as at any end of a pass. An outer loop that runs again then starts
+its next pass after one cycle without a vector at ``pch_``, which does not
+set ``ISSUE_GAP``. A vector that reaches the input FIFO before the last of
+those loops has closed breaks the pattern rule, and the vectors that follow
+at ``pch_`` are unspecified. Waiting until ``IDLE`` is 1 always avoids it.
 
 Releases 1.0 and 1.1 closed a loop only with the fetch that follows it,
 so a pattern that ended on a loop end kept ``IDLE`` at 0 until the pattern
@@ -419,9 +440,10 @@ The sequencer uses the decision of cycle c for the fetch at edge c + 1.
   last clear, including the cycle of the end-of-pass fetch decision.
 
 When the vector that a decision would fetch next is still on its way in
-the stream, the decision is taken again in each cycle until it arrives,
-and the matches and fails of the waiting cycles are kept (a kept match,
-or the branch fail flag).
+the stream and the decision closes no loop, it is taken again in each
+cycle until the vector arrives, and the matches and fails of the waiting
+cycles are kept (a kept match, or the branch fail flag). A decision that
+closes loops closes them at once, as given under "End of a pattern".
 
 So from the sampling edge of the slowest compared pin of the deciding
 vector to the first vector of a taken exit at ``pch_`` there are six
@@ -570,12 +592,15 @@ the logging (results, bitmap updates, records still to be written) has
 drained. Records waiting on ``frec_`` do not hold it low, and neither
 does a clear sweep.
 
-After the last vector of a pattern, seen at ``pch_`` in cycle n, ``IDLE``
-is 1 from cycle n + 28 (``ALIGN_DEPTH`` + 4), or from cycle n + 5 plus the
-largest ``PIN_DELAY[p]`` in use if that is later. This holds whether or not
-that vector ends loops, and needs no further vector (see "End of a
-pattern"). A ``CLEAR`` that is waiting starts in the cycle before, so
-``vec_ready`` is 0 from cycle n + 28 as well. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
+After the last vector of a pattern, seen at ``pch_`` for the last time in
+cycle n, ``IDLE`` is 1 from cycle n + 28 (``ALIGN_DEPTH`` + 4), or from
+cycle n + 5 plus the largest ``PIN_DELAY[p]`` in use if that is later,
+provided no vector is transferred at ``vec_`` at edge n + 27 or earlier.
+This holds whether or not that vector ends loops, and needs no further
+vector (see "End of a pattern"). Call this cycle the idle cycle. A
+``CLEAR`` that is waiting starts its sweep then, so ``vec_ready`` is 0 from
+the idle cycle on, and a vector offered in the cycle before is taken and
+waits in the FIFO until the sweep ends. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
 while ``IDLE`` is 1; written during a pattern, which results use the new
 value is not specified.
 
@@ -651,13 +676,13 @@ Where requests meet
      - the clear waits, with the stream open, for the first cycle in
        which ``IDLE`` is 1, and the stream is held off during the sweep
    * - vector at ``vec_`` against the close of loops on the last vector
-     - a vector transferred at edge n - 4 or earlier is fetched with the
-       close and seen in cycle n + 1; one transferred at edge n - 3 or
-       later is seen in cycle T + 5; either way it continues the pattern
-       as a straight vector, and ``IDLE`` does not rise before it
-   * - ``CLEAR`` written in the cycle of the close
+     - a vector transferred at edge f - 4 or earlier is fetched with the
+       close and seen in cycle n + 1; one transferred at edge f - 3 or
+       later is seen in cycle T + 5 or n + 1, whichever is later; either
+       way it is a straight vector, and ``IDLE`` does not rise before it
+   * - ``CLEAR`` reaching the ``clk_vec`` side at the close
      - the clear waits for ``IDLE`` as any clear during a pattern does,
-       and starts so that ``vec_ready`` is 0 from cycle n + 28
+       and starts in the idle cycle given under "Registers"
    * - ``FAIL_COUNT`` read while results are logged
      - the order is free in the same way as a bitmap read, without
        ``BUSY``
@@ -695,13 +720,17 @@ had already reached the vector side completes there once, with the address
 and data that the master gave, and no acknowledge for it is given.
 
 A ``rst_vec_n`` pulse during the last pass of a pattern ends the pattern
-there. The loop stack is cleared, ``STATUS`` reads its reset value 0x1, and
-a ``CLEAR`` that was waiting for ``IDLE`` is dropped, while a ``CLEAR``
-request still pending at the register agent completes after the reset
-and runs at once. A ``rst_cfg_n`` pulse alone during the last pass leaves
-the pattern to end as given under "End of a pattern": ``IDLE`` rises in
-cycle n + 28, and a ``CLEAR`` that had reached the vector side before the
-reset runs then.
+there. The loop stack is cleared and ``STATUS`` reads its reset value 0x1.
+A ``CLEAR`` whose access had been acknowledged before the reset is
+dropped. A ``CLEAR`` request that was still pending, or whose acknowledge
+was cancelled by the reset, completes once after the reset, as given
+above, and its sweep starts at once, since the block is idle. A vector
+offered in the first cycle after the reset is taken as usual, because the
+request needs several cycles to cross, and the sweep then waits for
+``IDLE`` as during a pattern. A ``rst_cfg_n`` pulse alone during the last
+pass leaves the pattern to end as given under "End of a pattern": ``IDLE``
+rises in the idle cycle given under "Registers", and a ``CLEAR`` that had
+reached the vector side before the reset runs then.
 
 After either reset the block takes transfers again from the first cycle in
 which its synchronized reset is released. A transfer offered in the first
