@@ -332,8 +332,13 @@ none of the loops that have closed and to every loop still open.
   f - 2, and is seen in cycle n + 1, unless that fetch waits for the stack
   memory.
 - W transferred at edge T = f - 3 or later, from the cycle that decides the
-  close on, finds the loops closed and is seen in cycle T + 5, or in cycle
-  n + 1 if that is later, as is any vector that reaches an empty sequencer.
+  close on, finds the loops closed and is seen in cycle T + 5, as is any
+  vector that reaches an empty sequencer. Where the last vector is a
+  ``REPEAT`` or a one-vector loop, the fetch also pauses during its extra
+  issues. W is then seen in cycle n + 1 if transferred at edge f - 4 or
+  earlier, and otherwise in cycle T + 5 or after one or two cycles without
+  a vector behind the last issue, whichever is later. That one or two is
+  not specified.
 - W is checked for ``ADDR_STEP`` only when a loop is still open in its
   first pass, against the address that would follow the closed loop's
   body. With no loop open, nothing is checked.
@@ -351,14 +356,18 @@ once, in the cycle after the fetch of its pass's last vector, as under
 a fetch. Decisions of later cycles are no longer watched, because the
 loop has closed (see "Match decision").
 
-More than two loops may end on the last vector of a pattern, provided the
-stream stays empty until the last of them has closed. The sequencer closes
-two of them at edge f - 2 and decides the next one in the following
-cycle, as at any end of a pass. An outer loop that runs again then starts
-its next pass after one cycle without a vector at ``pch_``, which does not
-set ``ISSUE_GAP``. A vector that reaches the input FIFO before the last of
-those loops has closed breaks the pattern rule, and the vectors that follow
-at ``pch_`` are unspecified. Waiting until ``IDLE`` is 1 always avoids it.
+More than two loops, and up to 30, may end on the last vector of a
+pattern, provided the stream stays empty until the last of them has
+closed. The sequencer closes two of them at edge f - 2 and decides the
+next one in the following cycle, as at any end of a pass, and the vectors
+at ``pch_`` are those of the pattern. With three such loops, an outer loop
+that runs again starts its next pass after one cycle without a vector at
+``pch_``. With more, or where some of them wait in the stack memory, an
+outer loop that runs again starts after one or more such cycles, and their
+number is not specified. None of these cycles sets ``ISSUE_GAP``. A vector
+that reaches the input FIFO before the last of those loops has closed
+breaks the pattern rule, and the vectors that follow at ``pch_`` are
+unspecified. Waiting until ``IDLE`` is 1 always avoids it.
 
 Releases 1.0 and 1.1 closed a loop only with the fetch that follows it,
 so a pattern that ended on a loop end kept ``IDLE`` at 0 until the pattern
@@ -389,7 +398,9 @@ the loop buffer) at edge F is seen at ``pch_`` in cycle F + 3, with
 sequencer fetches one vector a cycle while the stream keeps up, so straight
 runs, repeats and loops, also those entered from the stream, issue one
 vector every cycle. The only other cycles without a vector are the waits
-for the loop stack memory given under "Sequencing field".
+for the loop stack memory given under "Sequencing field", and those before
+an outer loop runs again where more than two loops end on a pattern's last
+vector, given under "End of a pattern".
 
 ``PIN_DELAY[p]`` is the round trip of pin p in cycles, 1 to ``ALIGN_DEPTH``
 (24). For the vector seen at ``pch_`` in cycle n, the block samples pin p's
@@ -593,9 +604,10 @@ drained. Records waiting on ``frec_`` do not hold it low, and neither
 does a clear sweep.
 
 After the last vector of a pattern, seen at ``pch_`` for the last time in
-cycle n, ``IDLE`` is 1 from cycle n + 28 (``ALIGN_DEPTH`` + 4), or from
-cycle n + 5 plus the largest ``PIN_DELAY[p]`` in use if that is later,
-provided no vector is transferred at ``vec_`` at edge n + 27 or earlier.
+cycle n, ``IDLE`` is 1 from the latest of cycles n + 28 (``ALIGN_DEPTH`` +
+4), n + 5 + D and m + 11 + D, where D is the largest ``PIN_DELAY[p]`` in use
+and m is the cycle at ``pch_`` of the last vector that fails, provided no
+vector is transferred at ``vec_`` at edge n + 27 or earlier.
 This holds whether or not that vector ends loops, and needs no further
 vector (see "End of a pattern"). Call this cycle the idle cycle. A
 ``CLEAR`` that is waiting starts its sweep then, so ``vec_ready`` is 0 from
