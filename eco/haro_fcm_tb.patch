@@ -62,7 +62,7 @@
      offering = 1'b1;
    endtask
  
-@@ -3413,9 +3422,660 @@
+@@ -3413,9 +3422,671 @@
      check_bitmap(1, 2);
    endtask
  
@@ -631,6 +631,17 @@
 +    end_case("loop ending on a one-vector MATCH loop timing out", 1'b1, 0, 32'h11);
 +    expect_issues(first + 2, 15, "loop ending on a one-vector MATCH loop timing out");
 +
++    // A BRANCH loop failing in its first pass only. The last fails of that
++    // pass are decided in the second, so it runs three times.
++    branch_fail_passes = 1;
++    branch_fail_pins = '0;
++    begin_pattern();
++    put_next(12);
++    first = stimulus.next_addr;
++    void'(put_flat_loop(OP_BRANCH, 4, 12));
++    end_case("BRANCH loop failing in its first pass", 1'b1, 0, 32'h1);
++    expect_issues(first, 3, "BRANCH loop failing in its first pass");
++
 +    // two, three and four loops ending on the last vector; an outer loop with
 +    // passes left runs again a cycle later
 +    begin_pattern();
@@ -724,7 +735,7 @@
    int    active_test = -1;
    string current_test = "";
    int    test_count = 0;
-@@ -3534,6 +4194,24 @@
+@@ -3534,6 +4205,24 @@
      active_test = -1;
    end
  
