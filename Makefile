@@ -4,7 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := synth
 
-design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(or $(2),design.json)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 TOP := $(call design_field,["top"])
 RTL_FILES := $(call design_field,["files"])
 MACROS := $(call design_field,["macros"])
@@ -44,6 +44,39 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
+
+# Release 1.2 sources
+# Release 1.1's rtl/ and tb/ stay as they were frozen, so the flow still
+# rebuilds its database. The ECO's changes are patches in eco/, applied in
+# the order of their names to a copy of both folders, and eco/design.json
+# names the patched copies.
+ECO1_DIR := build/eco1
+ECO1_SRC_DIR := $(ECO1_DIR)/src
+ECO1_DESIGN := eco/design.json
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL_FILES := $(call design_field,["files"],$(ECO1_DESIGN))
+ECO1_BENCH_FILES := $(call design_field,["bench"]["files"],$(ECO1_DESIGN))
+
+$(ECO1_SRC_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/* tb/*)) $(ECO1_PATCHES) $(ECO1_DESIGN))
+
+# A patch must apply exactly, without fuzz, or the copy is not made.
+$(ECO1_SRC_DIR)/patched: $(ECO1_SRC_DIR)/inputs.sha256
+	rm -rf $(ECO1_SRC_DIR)/rtl $(ECO1_SRC_DIR)/tb $@
+	cp -r rtl tb $(ECO1_SRC_DIR)/
+	for patch in $(ECO1_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(ECO1_SRC_DIR) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch; \
+	done
+	for file in $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES); do \
+	    test -f $$file || { echo "$(ECO1_DESIGN) names $$file, which the patched copy lacks"; exit 1; }; \
+	done
+	touch $@
+
+$(ECO1_RTL_FILES) $(ECO1_BENCH_FILES): $(ECO1_SRC_DIR)/patched ;
+
+.PHONY: eco-source
+eco-source: $(ECO1_SRC_DIR)/patched
 
 # Layout stages, hand-off views and the full sign-off
 ifneq ($(wildcard flow/flow.mk),)
