@@ -491,6 +491,7 @@ for {set i 0} {$i < [llength $chain_clocks]} {incr i} {
     lappend problems "chain $i ends on the synchronizer first stage $last"
   }
   lappend lengths $length
+  puts "check_floorplan: chain $i on $wanted_clock, $length registers"
 }
 dict for {name clock} $scan_flops {
   if {![dict exists $chained $name]} {

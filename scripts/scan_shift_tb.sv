@@ -113,7 +113,7 @@ module scan_shift_tb;
         $display("scan_shift: chain %0d passes nothing", i);
         errors++;
       end else if (expected[i] >= 0 && length[i] != expected[i]) begin
-        $display("scan_shift: chain %0d holds %0d registers, the stitching gave %0d", i, length[i], expected[i]);
+        $display("scan_shift: chain %0d holds %0d registers, the chain log gives %0d", i, length[i], expected[i]);
         errors++;
       end else if (steady[i]) begin
         $display("scan_shift: chain %0d, %0d registers, inverting, %0d bits intact", i, length[i], PATTERN);

@@ -8,7 +8,7 @@ work=${1:-build/reset_xcheck/faults}
 rm -rf "$work"
 mkdir -p "$work/rtl"
 
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 copies=()
 for file in "${files[@]}"; do
     cp "$file" "$work/rtl/"
