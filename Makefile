@@ -10,7 +10,6 @@ RTL_FILES := $(call design_field,["files"])
 MACROS := $(call design_field,["macros"])
 FUNC_SDC := constraints/haro_fcm_func.sdc
 SHIFT_SDC := constraints/haro_fcm_shift.sdc
-SIGNOFF_CONFIG := signoff/haro_fcm.toml
 
 SYNTH_DIR := build/synth
 EQUIV_DIR := build/eq
@@ -78,13 +77,56 @@ $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES): $(ECO1_SRC_DIR)/patched ;
 .PHONY: eco-source
 eco-source: $(ECO1_SRC_DIR)/patched
 
+# Release under sign-off
+# Release 1.1 is the layout of the flow's stages, release 1.2 the functional
+# ECO on 1.1's routed database (flow/eco1.mk). RELEASE picks the one that the
+# sign-off steps, the hand-off views and the hand-off folder read. PNR_DIR
+# and FINAL_DIR stay release 1.1's, because the ECO starts from them. The
+# ECO's layout has no stitching log, so its scan chains are checked against
+# the lengths that the floorplan check traces in it.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+RELEASE_DIR := build
+RELEASE_DESIGN := design.json
+RELEASE_SOURCES :=
+SIGNOFF_CONFIG := signoff/haro_fcm.toml
+RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RELEASE_DATABASE := build/pnr/6_eco.odb
+RELEASE_FINAL_DIR := build/final
+RELEASE_LAYOUT_TARGET := final
+RELEASE_CHAIN_LOG := build/pnr/2_place.log
+else ifeq ($(RELEASE),1.2)
+RELEASE_DIR := $(ECO1_DIR)
+RELEASE_DESIGN := $(ECO1_DESIGN)
+RELEASE_SOURCES := $(ECO1_SRC_DIR)/patched
+SIGNOFF_CONFIG := signoff/haro_fcm_eco1.toml
+RELEASE_SYNTH_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
+RELEASE_DATABASE := $(ECO1_DIR)/pnr/7_eco1.odb
+RELEASE_FINAL_DIR := $(ECO1_DIR)/final
+RELEASE_LAYOUT_TARGET := eco1-final
+CHECK_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
+CHECK_DIR := $(ECO1_DIR)/project_checks/floorplan
+RELEASE_CHAIN_LOG := $(CHECK_DIR)/floorplan.log
+else
+$(error RELEASE is 1.1 or 1.2, not '$(RELEASE)')
+endif
+RELEASE_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+
 # Layout stages, hand-off views and the full sign-off
 ifneq ($(wildcard flow/flow.mk),)
-include $(wildcard flow/flow.mk flow/views.mk flow/signoff.mk)
+include $(wildcard flow/flow.mk flow/eco1.mk flow/views.mk flow/signoff.mk)
 else
 .PHONY: place check-floorplan
 place check-floorplan:
 	@echo "flow/flow.mk is missing, so there is no layout to build or check"
+	@exit 1
+endif
+
+ifeq ($(wildcard flow/eco1.mk),)
+.PHONY: eco1-final
+eco1-final:
+	@echo "flow/eco1.mk is missing, so there is no release 1.2 layout to build"
 	@exit 1
 endif
 

@@ -41,19 +41,24 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(PNR_DIR)
 .PHONY: place
 place: $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v
 
-# Floorplan and scan targets of the placed design
-# The check must first reject a copy of the placed layout with known faults
-# put in, each of which it has to name.
+# Floorplan and scan targets of a layout, the placed one unless CHECK_LAYOUT
+# names another
+# The check must first reject a copy with known faults put in, each of which
+# it has to name. floorplan.log gives scripts/scan_shift the chain lengths of
+# a layout that has no stitching log, so an old one is removed first.
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-CHECK_DIR := $(PNR_DIR)/check
+CHECK_LAYOUT ?= $(PNR_DIR)/2_place.def
+CHECK_FLOORPLAN ?= $(PNR_DIR)/1_floorplan.def
+CHECK_DIR ?= $(PNR_DIR)/check
 
 .PHONY: check-floorplan check-floorplan-faults
-check-floorplan-faults: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
+check-floorplan-faults: $(CHECK_LAYOUT) $(CHECK_FLOORPLAN)
 	mkdir -p $(CHECK_DIR)
-	PLACED_DEF=$(PNR_DIR)/2_place.def FAULTS_DEF=$(CHECK_DIR)/faults.def \
+	rm -f $(CHECK_DIR)/floorplan.log
+	PLACED_DEF=$(CHECK_LAYOUT) FAULTS_DEF=$(CHECK_DIR)/faults.def \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/faults.log 2>&1 \
 		|| { tail -20 $(CHECK_DIR)/faults.log; exit 1; }
-	PLACED_DEF=$(CHECK_DIR)/faults.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	PLACED_DEF=$(CHECK_DIR)/faults.def FLOORPLAN_DEF=$(CHECK_FLOORPLAN) \
 		$(FLOORPLAN_CHECK) > $(CHECK_DIR)/faults_check.log 2>&1 || true
 	for check in macro_keepout macro_orientation pin_sides pin_order scan_chains scan_enable routing_layers; do \
 		grep -q "^check_floorplan: $$check: FAIL" $(CHECK_DIR)/faults_check.log \
@@ -63,14 +68,14 @@ check-floorplan-faults: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 	echo "the floorplan check found every fault put into $(CHECK_DIR)/faults.def"
 
 check-floorplan: check-floorplan-faults port-placement
-	PLACED_DEF=$(PNR_DIR)/2_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	PLACED_DEF=$(CHECK_LAYOUT) FLOORPLAN_DEF=$(CHECK_FLOORPLAN) \
 		$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB' | tee $(CHECK_DIR)/floorplan.log
 	grep -q '^check_floorplan: PASS' $(CHECK_DIR)/floorplan.log
 
 # Port registers at their ports and pin slices in their columns
 # The check must first reject a copy of the layout with pch_mask[15]'s
 # register and one register of pin slice 3 moved away.
-PORT_LAYOUT ?= $(PNR_DIR)/2_place.def
+PORT_LAYOUT ?= $(CHECK_LAYOUT)
 PORT_CHECK_DIR ?= $(CHECK_DIR)/port_placement
 port_check = LAYOUT_DEF=$(1) openroad -no_init -no_splash -exit scripts/port_placement.tcl 2>&1 | grep -v '^\[INFO ODB'
 

@@ -1,35 +1,48 @@
 # Full sign-off of haro_fcm and the project's own checks, included by the top-level Makefile
 
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN ?= signoff
-PROJECT_CHECKS_DIR ?= build/project_checks
+PROJECT_CHECKS_DIR ?= $(RELEASE_DIR)/project_checks
 FINAL_NETLIST = $(VIEWS_DIR)/$(TOP).v
 FINAL_LAYOUT = $(VIEWS_LAYOUT)
 layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
+# Both releases, each with the same steps
 # Every step runs even when an earlier one failed, and steps.txt records
-# the outcome of each, so one run lists all the work that is left.
-PROJECT_CHECKS := scan-shift-final reset-xcheck counter-top clock-latency record-rules check-floorplan port-placement-final strip-detour views-check
+# the outcome of each, so one run lists all the work that is left. Only a
+# release whose layout could not be built skips its checks, which are then
+# recorded as failed, so that no check reads an older layout.
+# check-floorplan comes first, because its chain trace gives scan-shift-final
+# the chain lengths of the ECO's layout.
+SIGNOFF_RELEASES := 1.1 1.2
+SIGNOFF_STEPS := build/project_checks/steps.txt
+PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check
 
-.PHONY: signoff signoff-run project-checks
+.PHONY: signoff release-layout signoff-run project-checks
 signoff: synth final views
-	@mkdir -p $(PROJECT_CHECKS_DIR)
-	@: > $(PROJECT_CHECKS_DIR)/steps.txt
+	@mkdir -p $(dir $(SIGNOFF_STEPS))
+	@: > $(SIGNOFF_STEPS)
 	@failed=0; \
-	for step in signoff-run $(PROJECT_CHECKS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "PASS $$step" >> $(PROJECT_CHECKS_DIR)/steps.txt; \
-	    else \
-	        echo "FAIL $$step" >> $(PROJECT_CHECKS_DIR)/steps.txt; failed=1; \
-	    fi; \
+	for release in $(SIGNOFF_RELEASES); do \
+	    for step in release-layout signoff-run $(PROJECT_CHECKS); do \
+	        echo "=== release $$release: $$step"; \
+	        if grep -q "^FAIL $$release release-layout" $(SIGNOFF_STEPS); then \
+	            echo "FAIL $$release $$step (no layout)" >> $(SIGNOFF_STEPS); failed=1; \
+	        elif $(MAKE) --no-print-directory RELEASE=$$release $$step; then \
+	            echo "PASS $$release $$step" >> $(SIGNOFF_STEPS); \
+	        else \
+	            echo "FAIL $$release $$step" >> $(SIGNOFF_STEPS); failed=1; \
+	        fi; \
+	    done; \
 	done; \
-	cat $(PROJECT_CHECKS_DIR)/steps.txt; \
+	cat $(SIGNOFF_STEPS); \
 	exit $$failed
 
-signoff-run:
+release-layout: $(RELEASE_LAYOUT_TARGET) views
+
+signoff-run: $(RELEASE_SOURCES)
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 \
 		|| { tail -40 $(SIGNOFF_OUT).log; exit 1; }
@@ -45,19 +58,20 @@ project-checks:
 # Scan shift through every chain of the routed netlist
 .PHONY: scan-shift-final
 scan-shift-final: $(FINAL_NETLIST)
-	SCAN_SHIFT_DIR=$(PROJECT_CHECKS_DIR)/scan_shift scripts/scan_shift $(FINAL_NETLIST) $(PNR_DIR)/2_place.log
+	SCAN_SHIFT_DIR=$(PROJECT_CHECKS_DIR)/scan_shift scripts/scan_shift $(FINAL_NETLIST) $(RELEASE_CHAIN_LOG)
 
 # Control outputs known after reset, on the RTL and on both netlists
 # The check must first reject an RTL copy whose cfg_ack has no reset.
 .PHONY: reset-xcheck reset-xcheck-faults
-reset-xcheck-faults:
-	SIM_COMMAND='$(sim_four_state)' tests/cases/reset_xcheck_ack_unreset.sh $(PROJECT_CHECKS_DIR)/reset_xcheck/faults
+reset-xcheck-faults: $(RELEASE_SOURCES)
+	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(RELEASE_DESIGN) \
+		tests/cases/reset_xcheck_ack_unreset.sh $(PROJECT_CHECKS_DIR)/reset_xcheck/faults
 
-reset-xcheck: reset-xcheck-faults $(SYNTH_DIR)/$(TOP).v $(FINAL_NETLIST)
-	SIM_COMMAND='$(sim_four_state)' RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/rtl \
+reset-xcheck: reset-xcheck-faults $(RELEASE_SYNTH_NETLIST) $(FINAL_NETLIST)
+	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(RELEASE_DESIGN) RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/rtl \
 		scripts/reset_xcheck rtl
 	SIM_COMMAND='$(sim_four_state)' RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/synth \
-		scripts/reset_xcheck synth $(SYNTH_DIR)/$(TOP).v
+		scripts/reset_xcheck synth $(RELEASE_SYNTH_NETLIST)
 	SIM_COMMAND='$(sim_four_state)' RESET_XCHECK_DIR=$(PROJECT_CHECKS_DIR)/reset_xcheck/final \
 		scripts/reset_xcheck final $(FINAL_NETLIST)
 
@@ -69,12 +83,13 @@ reset-xcheck: reset-xcheck-faults $(SYNTH_DIR)/$(TOP).v $(FINAL_NETLIST)
 # counter-top-mutant shows it failing on an RTL copy with control mutant 105.
 # It doubles the time, so make signoff leaves it out.
 .PHONY: counter-top counter-top-mutant
-counter-top:
-	SIM_COMMAND='$(sim_four_state)' COUNTER_TOP_DIR=$(PROJECT_CHECKS_DIR)/counter_top/rtl \
+counter-top: $(RELEASE_SOURCES)
+	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(RELEASE_DESIGN) COUNTER_TOP_DIR=$(PROJECT_CHECKS_DIR)/counter_top/rtl \
 		scripts/counter_top
 
-counter-top-mutant:
-	SIM_COMMAND='$(sim_four_state)' tests/cases/counter_top_mutant_105.sh $(PROJECT_CHECKS_DIR)/counter_top/mutant_105
+counter-top-mutant: $(RELEASE_SOURCES)
+	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(RELEASE_DESIGN) \
+		tests/cases/counter_top_mutant_105.sh $(PROJECT_CHECKS_DIR)/counter_top/mutant_105
 
 # clk_vec insertion delay and skew on the routed layout
 # The script must first fail on limits set below what it measures.
@@ -99,8 +114,8 @@ record-rules: $(FINAL_LAYOUT)
 
 # Port registers and pin slices on the final layout
 .PHONY: port-placement-final
-port-placement-final: $(FINAL_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory port-placement PORT_LAYOUT=$(FINAL_DIR)/$(TOP).def \
+port-placement-final: $(FINAL_LAYOUT)
+	$(MAKE) --no-print-directory port-placement PORT_LAYOUT=$(FINAL_LAYOUT) \
 		PORT_CHECK_DIR=$(PROJECT_CHECKS_DIR)/port_placement
 
 # Loop-buffer and stack SRAM connections that run round a strip
@@ -110,9 +125,9 @@ STRIP_DIR := $(PROJECT_CHECKS_DIR)/strip_detour
 strip_detour = LAYOUT_DEF=$(1) $(layout_tcl) scripts/strip_detour.tcl
 
 .PHONY: strip-detour strip-detour-faults
-strip-detour-faults: $(FINAL_DIR)/$(TOP).def
+strip-detour-faults: $(FINAL_LAYOUT)
 	mkdir -p $(STRIP_DIR)
-	LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def FAULTS_DEF=$(STRIP_DIR)/faults.def \
+	LAYOUT_DEF=$(FINAL_LAYOUT) FAULTS_DEF=$(STRIP_DIR)/faults.def \
 		$(layout_tcl) tests/cases/strip_detour_fault.tcl > $(STRIP_DIR)/faults_make.log 2>&1 \
 		|| { tail -20 $(STRIP_DIR)/faults_make.log; exit 1; }
 	$(call strip_detour,$(STRIP_DIR)/faults.def) > $(STRIP_DIR)/faults.log 2>&1 || true
@@ -122,7 +137,7 @@ strip-detour-faults: $(FINAL_DIR)/$(TOP).def
 	echo "the strip check found the load moved under u_lbuf1"
 
 strip-detour: strip-detour-faults
-	$(call strip_detour,$(FINAL_DIR)/$(TOP).def) > $(STRIP_DIR)/final.log 2>&1 \
+	$(call strip_detour,$(FINAL_LAYOUT)) > $(STRIP_DIR)/final.log 2>&1 \
 		|| { grep '^strip_detour:' $(STRIP_DIR)/final.log || tail -20 $(STRIP_DIR)/final.log; exit 1; }
 	grep '^strip_detour:' $(STRIP_DIR)/final.log
 	grep -q '^strip_detour: PASS' $(STRIP_DIR)/final.log

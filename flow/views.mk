@@ -1,8 +1,7 @@
 # Hand-off views of haro_fcm, included by the top-level Makefile
 
-VIEWS_DIR ?= build/views
-FINAL_DIR ?= build/final
-VIEWS_LAYOUT ?= $(FINAL_DIR)/$(TOP).def
+VIEWS_DIR ?= $(RELEASE_DIR)/views
+VIEWS_LAYOUT ?= $(RELEASE_LAYOUT)
 VIEWS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 RC_CORNERS := typ_1p20V_25C $(VIEWS_CORNERS)
 
@@ -11,9 +10,9 @@ views_run = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) 
 	|| { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $(VIEWS_DIR)/inputs.sha256; exit 1; }; \
 	grep '^views:' $(VIEWS_DIR)/$(1).log
 
-# The flow's last stage writes the final layout, and its content decides
-# whether the views are written again.
-VIEWS_AFTER ?= final
+# The release's last stage writes the final layout, and its content
+# decides whether the views are written again.
+VIEWS_AFTER ?= $(RELEASE_LAYOUT_TARGET)
 
 $(VIEWS_DIR)/inputs.sha256: FORCE | $(VIEWS_AFTER)
 	$(call content_stamp,$(VIEWS_LAYOUT) flow/views.tcl flow/settings.tcl flow/rules.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk)
@@ -46,7 +45,7 @@ VIEW_FILES := $(LAYOUT_VIEWS) $(PARASITIC_VIEWS) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/
 
 .PHONY: views
 views: $(VIEW_FILES)
-	ls -l $(VIEW_FILES) $(FINAL_DIR)/$(TOP).gds
+	ls -l $(VIEW_FILES) $(RELEASE_FINAL_DIR)/$(TOP).gds
 
 # Port timing of the Liberty views against the routed netlist
 # The comparison must first reject a slow view with one clock-to-output
@@ -108,11 +107,11 @@ lef-check: lef-check-faults
 views-check: lef-check port-timing
 
 # Hand-off folder
-# Everything comes from the final database and its views, with this
-# database's rule counts, the table of every recorded run's counts and
+# Everything comes from the release's final database and its views, with
+# this database's rule counts, the table of every recorded run's counts and
 # the two view checks. The manifest names the commit.
-HANDOFF_DIR := build/handoff
-HANDOFF_DATABASE ?= $(PNR_DIR)/6_eco.odb
+HANDOFF_DIR := $(RELEASE_DIR)/handoff
+HANDOFF_DATABASE ?= $(RELEASE_DATABASE)
 
 .PHONY: handoff
 handoff: views views-check
@@ -123,7 +122,7 @@ handoff: views views-check
 		RULES_TABLE=$(HANDOFF_DIR)/compliance.csv scripts/record_rules handoff $(VIEWS_LAYOUT)
 	cp $(VIEWS_LAYOUT) $(HANDOFF_DIR)/$(TOP).def
 	cp $(HANDOFF_DATABASE) $(HANDOFF_DIR)/$(TOP).odb
-	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
+	cp $(RELEASE_FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
 	cp flow/rules.tcl flow/settings.tcl $(HANDOFF_DIR)/
 	cp runs/rules.csv $(HANDOFF_DIR)/compliance_runs.csv
