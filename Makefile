@@ -90,6 +90,7 @@ RELEASE_DIR := build
 RELEASE_DESIGN := design.json
 RELEASE_SOURCES :=
 SIGNOFF_CONFIG := signoff/haro_fcm.toml
+BENCH_OUT := build/signoff/bench
 RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 RELEASE_DATABASE := build/pnr/6_eco.odb
 RELEASE_FINAL_DIR := build/final
@@ -100,6 +101,7 @@ RELEASE_DIR := $(ECO1_DIR)
 RELEASE_DESIGN := $(ECO1_DESIGN)
 RELEASE_SOURCES := $(ECO1_SRC_DIR)/patched
 SIGNOFF_CONFIG := signoff/haro_fcm_eco1.toml
+BENCH_OUT := build/signoff/bench_eco1
 RELEASE_SYNTH_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
 RELEASE_DATABASE := $(ECO1_DIR)/pnr/7_eco1.odb
 RELEASE_FINAL_DIR := $(ECO1_DIR)/final
@@ -146,9 +148,14 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(EQUIV_NETLIST)
 eq: $(EQUIV_DIR)/passed
 
 # Sign-off checks
-.PHONY: bench early early-synth
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
+# bench-eco1 runs the bench checks of release 1.2 on the patched RTL and
+# testbench, and fails when a patch does not apply.
+.PHONY: bench bench-eco1 early early-synth
+bench: $(RELEASE_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BENCH_OUT)
+
+bench-eco1:
+	$(MAKE) --no-print-directory bench RELEASE=1.2
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -161,7 +168,7 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # records the outcome of each. A failed step that has its own row in the
 # list of open items counts as open, as sign-off treats its listed misses,
 # so work can land while the miss is on record.
-CI_STEPS := bench synth place eq early check-floorplan
+CI_STEPS := bench bench-eco1 synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 .PHONY: ci
