@@ -280,9 +280,11 @@ jumps and calls to another index            not built
 How the views were made
 -----------------------
 
-``make handoff`` builds ``build/handoff/`` from the final routed database.
-``MANIFEST.txt`` lists every file with its size and sha256 and names the
-commit, marked dirty when tracked files differ from it.
+``make handoff`` builds ``build/handoff/`` from release 1.1's final routed
+database, and ``make handoff RELEASE=1.2`` builds ``build/eco1/handoff/``
+from the database of the functional ECO. ``MANIFEST.txt`` lists every file
+with its size and sha256 and names the commit, marked dirty when tracked
+files differ from it.
 
 =================================== ===============================================
 file                                use
