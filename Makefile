@@ -4,13 +4,12 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := synth
 
-design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(or $(2),design.json)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 TOP := $(call design_field,["top"])
 RTL_FILES := $(call design_field,["files"])
 MACROS := $(call design_field,["macros"])
 FUNC_SDC := constraints/haro_fcm_func.sdc
 SHIFT_SDC := constraints/haro_fcm_shift.sdc
-SIGNOFF_CONFIG := signoff/haro_fcm.toml
 
 SYNTH_DIR := build/synth
 EQUIV_DIR := build/eq
@@ -45,13 +44,91 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
+# Release 1.2 sources
+# Release 1.1's rtl/ and tb/ stay as they were frozen, so the flow still
+# rebuilds its database. The ECO's changes are patches in eco/, applied in
+# the order of their names to a copy of both folders, and eco/design.json
+# names the patched copies.
+ECO1_DIR := build/eco1
+ECO1_SRC_DIR := $(ECO1_DIR)/src
+ECO1_DESIGN := eco/design.json
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL_FILES := $(call design_field,["files"],$(ECO1_DESIGN))
+ECO1_BENCH_FILES := $(call design_field,["bench"]["files"],$(ECO1_DESIGN))
+
+$(ECO1_SRC_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/* tb/*)) $(ECO1_PATCHES) $(ECO1_DESIGN))
+
+# A patch must apply exactly, without fuzz, or the copy is not made.
+$(ECO1_SRC_DIR)/patched: $(ECO1_SRC_DIR)/inputs.sha256
+	rm -rf $(ECO1_SRC_DIR)/rtl $(ECO1_SRC_DIR)/tb $@
+	cp -r rtl tb $(ECO1_SRC_DIR)/
+	for patch in $(ECO1_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(ECO1_SRC_DIR) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch; \
+	done
+	for file in $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES); do \
+	    test -f $$file || { echo "$(ECO1_DESIGN) names $$file, which the patched copy lacks"; exit 1; }; \
+	done
+	touch $@
+
+$(ECO1_RTL_FILES) $(ECO1_BENCH_FILES): $(ECO1_SRC_DIR)/patched ;
+
+.PHONY: eco-source
+eco-source: $(ECO1_SRC_DIR)/patched
+
+# Release under sign-off
+# Release 1.1 is the layout of the flow's stages, release 1.2 the functional
+# ECO on 1.1's routed database (flow/eco1.mk). RELEASE picks the one that the
+# sign-off steps, the hand-off views and the hand-off folder read. PNR_DIR
+# and FINAL_DIR stay release 1.1's, because the ECO starts from them. The
+# ECO's layout has no stitching log, so its scan chains are checked against
+# the lengths that the floorplan check traces in it.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+RELEASE_DIR := build
+RELEASE_DESIGN := design.json
+RELEASE_SOURCES :=
+SIGNOFF_CONFIG := signoff/haro_fcm.toml
+BENCH_OUT := build/signoff/bench
+RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RELEASE_DATABASE := build/pnr/6_eco.odb
+RELEASE_FINAL_DIR := build/final
+RELEASE_LAYOUT_TARGET := final
+RELEASE_CHAIN_LOG := build/pnr/2_place.log
+else ifeq ($(RELEASE),1.2)
+RELEASE_DIR := $(ECO1_DIR)
+RELEASE_DESIGN := $(ECO1_DESIGN)
+RELEASE_SOURCES := $(ECO1_SRC_DIR)/patched
+SIGNOFF_CONFIG := signoff/haro_fcm_eco1.toml
+BENCH_OUT := build/signoff/bench_eco1
+RELEASE_SYNTH_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
+RELEASE_DATABASE := $(ECO1_DIR)/pnr/7_eco1.odb
+RELEASE_FINAL_DIR := $(ECO1_DIR)/final
+RELEASE_LAYOUT_TARGET := eco1-final
+CHECK_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
+CHECK_DIR := $(ECO1_DIR)/project_checks/floorplan
+RELEASE_CHAIN_LOG := $(CHECK_DIR)/floorplan.log
+else
+$(error RELEASE is 1.1 or 1.2, not '$(RELEASE)')
+endif
+RELEASE_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+
 # Layout stages, hand-off views and the full sign-off
 ifneq ($(wildcard flow/flow.mk),)
-include $(wildcard flow/flow.mk flow/views.mk flow/signoff.mk)
+include $(wildcard flow/flow.mk flow/eco1.mk flow/views.mk flow/signoff.mk)
 else
 .PHONY: place check-floorplan
 place check-floorplan:
 	@echo "flow/flow.mk is missing, so there is no layout to build or check"
+	@exit 1
+endif
+
+ifeq ($(wildcard flow/eco1.mk),)
+.PHONY: eco1-final
+eco1-final:
+	@echo "flow/eco1.mk is missing, so there is no release 1.2 layout to build"
 	@exit 1
 endif
 
@@ -71,9 +148,14 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 | $(EQUIV_NETLIST)
 eq: $(EQUIV_DIR)/passed
 
 # Sign-off checks
-.PHONY: bench early early-synth
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
+# bench-eco1 runs the bench checks of release 1.2 on the patched RTL and
+# testbench, and fails when a patch does not apply.
+.PHONY: bench bench-eco1 early early-synth
+bench: $(RELEASE_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BENCH_OUT)
+
+bench-eco1:
+	$(MAKE) --no-print-directory bench RELEASE=1.2
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -86,7 +168,7 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # records the outcome of each. A failed step that has its own row in the
 # list of open items counts as open, as sign-off treats its listed misses,
 # so work can land while the miss is on record.
-CI_STEPS := bench synth place eq early check-floorplan
+CI_STEPS := bench bench-eco1 synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 .PHONY: ci
