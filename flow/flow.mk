@@ -44,14 +44,14 @@ place: $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v
 # Floorplan and scan targets of the placed design
 # The check must first reject a copy of the placed layout with known faults
 # put in, each of which it has to name.
-FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+FLOORPLAN_CHECK := $(pnr_run) scripts/check_floorplan.tcl
 CHECK_DIR := $(PNR_DIR)/check
 
 .PHONY: check-floorplan check-floorplan-faults
 check-floorplan-faults: $(PNR_DIR)/2_place.def $(PNR_DIR)/1_floorplan.def
 	mkdir -p $(CHECK_DIR)
 	PLACED_DEF=$(PNR_DIR)/2_place.def FAULTS_DEF=$(CHECK_DIR)/faults.def \
-		openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/faults.log 2>&1 \
+		$(pnr_run) tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/faults.log 2>&1 \
 		|| { tail -20 $(CHECK_DIR)/faults.log; exit 1; }
 	PLACED_DEF=$(CHECK_DIR)/faults.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
 		$(FLOORPLAN_CHECK) > $(CHECK_DIR)/faults_check.log 2>&1 || true
@@ -72,13 +72,13 @@ check-floorplan: check-floorplan-faults port-placement
 # register and one register of pin slice 3 moved away.
 PORT_LAYOUT ?= $(PNR_DIR)/2_place.def
 PORT_CHECK_DIR ?= $(CHECK_DIR)/port_placement
-port_check = LAYOUT_DEF=$(1) openroad -no_init -no_splash -exit scripts/port_placement.tcl 2>&1 | grep -v '^\[INFO ODB'
+port_check = LAYOUT_DEF=$(1) $(pnr_run) scripts/port_placement.tcl 2>&1 | grep -v '^\[INFO ODB'
 
 .PHONY: port-placement port-placement-faults
 port-placement-faults: $(PORT_LAYOUT)
 	mkdir -p $(PORT_CHECK_DIR)
 	LAYOUT_DEF=$(PORT_LAYOUT) FAULTS_DEF=$(PORT_CHECK_DIR)/faults.def \
-		openroad -no_init -no_splash -exit tests/cases/port_placement_fault.tcl > $(PORT_CHECK_DIR)/faults_make.log 2>&1 \
+		$(pnr_run) tests/cases/port_placement_fault.tcl > $(PORT_CHECK_DIR)/faults_make.log 2>&1 \
 		|| { tail -20 $(PORT_CHECK_DIR)/faults_make.log; exit 1; }
 	$(call port_check,$(PORT_CHECK_DIR)/faults.def) > $(PORT_CHECK_DIR)/faults.log || true
 	grep -q '^port_placement:   pch_mask\[15\]: ' $(PORT_CHECK_DIR)/faults.log \

@@ -53,6 +53,8 @@ views: $(VIEW_FILES)
 # arc made 50 ps slower.
 PORT_TIMING_DIR := $(VIEWS_DIR)/port_timing
 PORT_TIMING_CORNERS := slow fast
+
+# OpenSTA, the timer of sign-off's own timing sessions
 sta_run = $(1) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/port_timing_compare.tcl
 corner_view = $(VIEWS_DIR)/$(TOP)_$(filter $(1)_%,$(VIEWS_CORNERS)).$(2)
 
@@ -83,7 +85,7 @@ port-timing: port-timing-faults $(PORT_TIMING_CORNERS:%=$(PORT_TIMING_DIR)/netli
 # The check must first reject a copy with one pin moved, Metal3 opened, a
 # reserved track blocked and a shape on TopMetal2.
 LEF_CHECK_DIR := $(VIEWS_DIR)/lef_check
-lef_check_run = $(1) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_lef_abstract.tcl
+lef_check_run = $(1) $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit scripts/check_lef_abstract.tcl
 
 .PHONY: lef-check lef-check-faults
 lef-check-faults: $(VIEWS_DIR)/$(TOP).lef
