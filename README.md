@@ -174,5 +174,6 @@ Required tools:
 - the synthesis, layout, simulation and equivalence tools, whose versions
   and use by step are listed in [tools/README.rst](tools/README.rst)
 - the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow platform in
-  `$FLOW_HOME`, used where they are installed, with OpenROAD and KLayout
-  for pictures and the GDS merge
+  `$FLOW_HOME`, used where they are installed, with OpenROAD for pictures
+  and the hand-off SPEF, OpenSTA for the port timing comparison and KLayout
+  for the GDS merge
