@@ -107,8 +107,9 @@ the record check's 2% of the period. After these runs, run record-1
 this layout's figures to ``runs/signoff.csv``, which later runs are
 compared with::
 
-    N/A   record       18 figures were written to runs/signoff.csv, not compared The
-placed cells rose by 151, counted by instance name in the final DEFs: 148
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+The placed cells rose by 151, counted by instance name in the final DEFs: 148
 more clock tree buffers, 249 more hold delay cells, 214 fewer repair
 buffers and 100 fewer port buffers, with the logic cells unchanged. The rule row of sign-12 was copied from
 ``build/project_checks/rules.csv`` into ``runs/rules.csv``.
