@@ -552,3 +552,184 @@ release 1.1, each with its run or test. The layout runs are recorded in
        by sign-off's design check.
      - ``make counter-top`` and ``make counter-top-mutant``
        (``runs/mutant-105.rst``).
+
+Review of the end-of-pattern rule
+---------------------------------
+
+Release 1.2 closes a loop once its last pass has been fetched, without
+waiting for another vector. The changed sequencer rule got the same review
+as the architecture: one reviewer, given only the requirements and the
+changed sections of "Haro-FCM interface" and "Haro-FCM specification",
+worked the end cases, loops in the stack memory, a ``CLEAR`` and each reset
+at the close through the text, and reported 18 faults, each with a failing
+case. Every fix is in "Haro-FCM interface", mostly under "End of a
+pattern". The testbench, written from the text by another hand than the
+RTL, then found three more places where the RTL differed from the text
+(E19 to E21). The tests named are in the release 1.2 testbench
+(``eco/haro_fcm_tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A ``BRANCH`` loop whose pass ends on the last streamed vector with a
+       fail decided one cycle after the end-of-pass decision: "Match
+       decision" retook the decision while the next vector was on its way
+       and ran the loop again, "End of a pattern" closed it.
+     - high
+     - A decision that closes loops closes them at once. Only a decision
+       that closes none is taken again while the stream is empty.
+     - ``+test=pattern_end``: a ``BRANCH`` loop failing in its first pass,
+       ``MATCH`` loops that match in a later pass and time out.
+   * - E2
+     - Four vectors in a row that each close two loops, with loops in the
+       stack memory, the last one streamed: the close waits for the memory,
+       so the next vector cannot follow "with no cycle between".
+     - high
+     - The close waits for the stack memory as a fetch does, and the
+       no-gap rule holds unless that fetch waits.
+     - ``+test=pattern_end``: eight and twelve nested loops ending on the
+       last vector.
+   * - E3
+     - Forty loops ending on the last vector: 34 wait in the memory, read
+       back one a cycle, so ``IDLE`` cannot rise at n + 28.
+     - high
+     - At most 30 loops may end on a pattern's last vector.
+     - ``+test=pattern_end_limits``.
+   * - E4
+     - Three loops ending on the last vector, the outer one running again:
+       one cycle without a vector that ``ISSUE_GAP`` did not record,
+       against "Issue and compare timing".
+     - high
+     - Stated in "End of a pattern" and in "Issue and compare timing":
+       one such cycle with three loops, one or more with more loops, none
+       setting ``ISSUE_GAP``.
+     - ``+test=pattern_end``: three loops, one cycle before each pass of
+       the outer loop, ``ISSUE_GAP`` 0.
+   * - E5
+     - The rule for a vector after more than two loops end together read
+       "send only once ``IDLE`` is 1" in one section and "before all have
+       closed" in another.
+     - high
+     - One rule: a vector that reaches the FIFO before the last of them has
+       closed breaks the pattern rule; waiting for ``IDLE`` avoids it.
+     - Not tested: the outcome of a broken pattern rule is unspecified.
+   * - E6
+     - A last vector that is a ``REPEAT``: the text closed the loops both
+       after its last issue and at edge n - 2.
+     - high
+     - f (first issue) and n (last issue) are both defined. The loops
+       close at edge f - 2; a later vector's cycle is given for this case,
+       with one or two cycles left open.
+     - ``+test=pattern_end`` (``REPEAT`` and one-vector loop at the end),
+       ``+test=pattern_end_limits`` (a vector behind them).
+   * - E7
+     - ``PIN_DELAY`` 24: several rows gave ``IDLE`` and the ``CLEAR`` at
+       n + 28, the ``IDLE`` paragraph at n + 29.
+     - high
+     - The idle cycle is defined once, under "Registers", and every other
+       row refers to it.
+     - ``+test=pattern_end``: ``PIN_DELAY`` 24, ``IDLE`` at n + 29.
+   * - E8
+     - A ``CLEAR`` waiting and a vector transferred at edge n + 27: either
+       the sweep starts with a vector in the FIFO or ``vec_ready`` does not
+       fall at n + 28.
+     - high
+     - The idle cycle holds only when no vector is transferred at edge
+       n + 27 or earlier; such a vector continues the pattern.
+     - ``+test=pattern_end``: vectors at edges n - 7 to n + 1; the
+       n + 27 case has no directed test.
+   * - E9
+     - A ``CLEAR`` whose acknowledge is cancelled by ``rst_vec_n``: one rule
+       replays the request, another dropped the waiting clear.
+     - high
+     - Stated: an acknowledged clear is dropped, a pending or cancelled one
+       completes once after the reset and sweeps at once.
+     - ``+test=pattern_end_reset``: ``CLEAR`` pending at the agent during
+       ``rst_vec_n``.
+   * - E10
+     - The extra cycles of a repeated vector were anchored to a later fetch,
+       which a stream pause moves.
+     - high
+     - They are cycles F + 2 to F + n + 1 of a vector fetched at edge F.
+     - ``+test=issue_gap``, ``+test=pattern_end``.
+   * - E11
+     - A ``PIN_DELAY`` write in the shadow and a vector at edge n + 27 or
+       n + 28: whether the new delays apply to it.
+     - medium
+     - Covered by E8: up to edge n + 27 the vector continues the pattern
+       with the old delays; later, ``IDLE`` has risen and it starts a new
+       pattern with the new ones.
+     - No directed test.
+   * - E12
+     - A ``CLEAR`` pending across ``rst_vec_n`` and a vector in the first
+       cycle after it: which goes first.
+     - medium
+     - The vector is taken first, since the request needs several cycles
+       to cross; the sweep then waits for ``IDLE``.
+     - ``+test=pattern_end_reset``: a transfer in the first cycle after
+       ``rst_vec_n``.
+   * - E13
+     - A ``MATCH`` loop whose match is decided in the cycle of the
+       end-of-pass decision: timeout or not.
+     - medium
+     - That match counts; the loop ends without ``MATCH_TIMEOUT``.
+     - No directed test of that exact cycle.
+   * - E14
+     - ``ADDR_STEP`` after a close with no loop open (the next pattern
+       starts at another address).
+     - medium
+     - Nothing is checked with no loop open.
+     - ``+test=pattern_end``: the next pattern after each clear, with
+       ``STATUS`` compared.
+   * - E15
+     - "Loops still wait in the memory" is ambiguous for a read already on
+       its way, in the count rule of "Sequencing field".
+     - medium
+     - Left: the wording is release 1.1's and unchanged. ``ISSUE_GAP``
+       records every such wait, whatever the count predicts.
+     - ``+test=issue_gap``.
+   * - E16
+     - "The cycle of the close" meant both cycle f - 3 and f - 2.
+     - low
+     - The text names the cycle that decides the close (f - 3) and the
+       edge of the close (f - 2); the ``CLEAR`` row speaks of the write
+       reaching the ``clk_vec`` side.
+     - ``+test=pattern_end``: vectors at edges f - 4 and f - 3.
+   * - E17
+     - Whether one-vector loops count among the loops that end on a
+       vector.
+     - low
+     - They do not.
+     - ``+test=pattern_end``: a one-vector loop at the end.
+   * - E18
+     - "Continues the pattern" was used for a vector that comes after
+       ``IDLE`` has risen.
+     - low
+     - Such a vector starts a new pattern.
+     - ``+test=pattern_end``: the next pattern after each clear.
+   * - E19
+     - Testbench: ``IDLE`` came later than the text's n + 5 + D when the
+       last vectors fail (n + 35 at ``PIN_DELAY`` 24).
+     - high
+     - The idle cycle also counts m + 11 + D for the last failing vector
+       m; release 1.1 behaves the same on a plain pattern end.
+     - ``+test=pattern_end_limits``.
+   * - E20
+     - Testbench: with more than 30 loops ending on the last vector,
+       ``IDLE`` rose later than n + 28.
+     - high
+     - The limit of 30 (E3).
+     - ``+test=pattern_end_limits``.
+   * - E21
+     - Testbench: a vector behind a repeated last vector came one or two
+       cycles later than the text said.
+     - medium
+     - The text gives the bound and leaves the one or two open (E6).
+     - ``+test=pattern_end_limits``.
