@@ -894,49 +894,62 @@ runs take a comma-separated list of tests, each started from a fresh
 reset, and every test can also run alone. The sign-off bench runs all 12
 on the RTL and on both netlists.
 
-================== ==========================================================
-test               what it shows
-================== ==========================================================
-``workload``       sustained full-rate pattern with repeats and loops, every
-                   vector failing, and the four throughput figures
-``vec_reset``      ``rst_vec_n`` alone in mid-traffic, then a transfer in the
-                   first cycle after release
-``cfg_reset``      ``rst_cfg_n`` alone around reads and writes
-``registers``      every register, sticky bits, ``CLEAR``
-``match_latency``  cycles from the sampling edge to the exit vector at ``pch_``
-``loop_entry``     loops and repeats entered straight from the stream
-``nested``         loop ends on consecutive vectors, up to the stack memory
-``bitmap``         hits on one bucket at distances 1 to 4, unload
-``pin_delay``      ``PIN_DELAY`` writes during a pattern, depth 24 on one pin
-``records``        folding, drain order, back-pressure on ``frec_``, fail
-                   counters past 262,144
-``random``         random patterns and register traffic (seeds 1 and 2)
-``match_vector``   the decision per vector with unequal pin delays, masked
-                   and drive-only vectors, two decisions in one cycle
-``record_full``    a record buffer held full while fails go on
-``bitmap_busy``    ``BITMAP`` reads and ``CLEAR`` during full-rate fails
-``fold``           loops with several failing vectors in the open records
-``replay_addr``    DUT addresses of replayed vectors in branch and nested
-                   loops, and ``ADDR_STEP``
-``replay_ends``    nested loop ends replayed from the loop buffer
-``issue_gap``      runs of double loop ends with loops in the stack memory,
-                   the cycles without a vector at ``pch_`` and
-                   ``STATUS.ISSUE_GAP``, with and without stream pauses
-``counter_top``    every fail counter taken by real fails across the carry
-                   into its upper half to 16,777,215, where it holds (run
-                   alone, outside the sign-off bench)
-================== ==========================================================
+======================== ==========================================================
+test                     what it shows
+======================== ==========================================================
+``workload``             sustained full-rate pattern with repeats and loops, every
+                         vector failing, and the four throughput figures
+``vec_reset``            ``rst_vec_n`` alone in mid-traffic, then a transfer in the
+                         first cycle after release
+``cfg_reset``            ``rst_cfg_n`` alone around reads and writes
+``registers``            every register, sticky bits, ``CLEAR``
+``match_latency``        cycles from the sampling edge to the exit vector at ``pch_``
+``loop_entry``           loops and repeats entered straight from the stream
+``nested``               loop ends on consecutive vectors, up to the stack memory
+``bitmap``               hits on one bucket at distances 1 to 4, unload
+``pin_delay``            ``PIN_DELAY`` writes during a pattern, depth 24 on one pin
+``records``              folding, drain order, back-pressure on ``frec_``, fail
+                         counters past 262,144
+``random``               random patterns and register traffic (seeds 1 and 2)
+``match_vector``         the decision per vector with unequal pin delays, masked
+                         and drive-only vectors, two decisions in one cycle
+``record_full``          a record buffer held full while fails go on
+``bitmap_busy``          ``BITMAP`` reads and ``CLEAR`` during full-rate fails
+``fold``                 loops with several failing vectors in the open records
+``replay_addr``          DUT addresses of replayed vectors in branch and nested
+                         loops, and ``ADDR_STEP``
+``replay_ends``          nested loop ends replayed from the loop buffer
+``issue_gap``            runs of double loop ends with loops in the stack memory,
+                         the cycles without a vector at ``pch_`` and
+                         ``STATUS.ISSUE_GAP``, with and without stream pauses
+``pattern_end``          release 1.2: patterns that end on each kind of loop end
+                         (a ``REPEAT``, a one-vector loop, ``MATCH`` loops that
+                         match or time out, a ``BRANCH`` loop, two to twelve
+                         loops ending together, loops in the stack memory), each
+                         with ``IDLE`` in its exact cycle, a waiting ``CLEAR`` and
+                         the next pattern; vectors around the close
+``pattern_end_reset``    release 1.2: each reset alone during the last pass,
+                         with an access in the first cycle after it
+``pattern_end_limits``   release 1.2: 30 loops ending on the last vector, a
+                         failing last vector at ``PIN_DELAY`` 20 and 24, vectors
+                         behind a repeated last vector
+``counter_top``          every fail counter taken by real fails across the carry
+                         into its upper half to 16,777,215, where it holds (run
+                         alone, outside the sign-off bench)
+======================== ==========================================================
 
 The runs are ``workload``; ``vec_reset,cfg_reset,registers``;
 ``match_latency,loop_entry,nested``; ``bitmap,pin_delay,records``; the
 two random seeds; one run for each of ``match_vector``, ``record_full``,
 ``bitmap_busy``, ``fold`` and ``replay_addr``; and
-``replay_ends,issue_gap``. Every test reads ``STATUS`` at the end of each
-pattern and compares ``ISSUE_GAP`` with the gaps that the bench saw at
+``replay_ends,issue_gap``, which release 1.2 extends to
+``replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits``.
+Every test reads ``STATUS`` at the end of each pattern and compares ``ISSUE_GAP`` with the gaps that the bench saw at
 ``pch_`` while it kept the stream full. In one pattern of ``nested`` the
 stream pauses next to more than six open loops, where the bench can't tell
-a wait from a late stream vector, so four ``STATUS`` reads there leave bit
-6 unchecked and say so.
+a wait from a late stream vector, so in release 1.1's bench four ``STATUS``
+reads there leave bit 6 unchecked and say so. Release 1.2's bench takes the
+edge of every transfer from the ports and checks them too.
 
 ``counter_top`` is not one of the 12 runs. The counters need 16.8 million
 ``clk_vec`` cycles (146 ms) to reach the top, which takes about three
