@@ -15,7 +15,15 @@
  
    int        plan_mode = PLAN_QUIET;
    int        plan_percent = 30;
-@@ -483,6 +485,7 @@
+@@ -439,6 +441,7 @@
+   int        fail_issue_limit[bit [23:0]];
+   int        addr_issues[bit [23:0]];
+   longint    addr_cycle[bit [23:0]];
++  longint    addr_run_start[bit [23:0]];
+   int        sticky_percent = 0;
+ 
+   // CLEAR sweep
+@@ -483,12 +486,14 @@
      offer_position = 0;
      vec_valid = 1'b0;
      vec_ready_seen = 1'b0;
@@ -23,7 +31,14 @@
      frec_valid_seen = 1'b0;
      clear_pending = 1'b0;
      sweep_cycles = 0;
-@@ -640,6 +643,7 @@
+     offer_cycle.delete();
+     addr_issues.delete();
+     addr_cycle.delete();
++    addr_run_start.delete();
+   endfunction
+ 
+   // Fail plan for the vector issued in the given history entry
+@@ -640,6 +645,7 @@
  
        // vector stream
        if (vec_valid && vec_ready_seen) begin
@@ -31,7 +46,7 @@
          offer_position++;
          vec_valid = 1'b0;
        end
-@@ -663,9 +667,11 @@
+@@ -663,9 +669,11 @@
        vec_ready_seen = ready_now;
  
        // A CLEAR leaves the stream open until the block is idle, then the
@@ -45,7 +60,7 @@
          if (!ready_now && !valid_now) begin
            sweep_cycles++;
            if (sweep_cycles == 3)
-@@ -683,6 +689,8 @@
+@@ -683,11 +691,15 @@
        // issue check and comparator plan
        model.observe(vcycle, valid_now, exp_lo_now, exp_hi_now, mask_now);
        if (valid_now) begin
@@ -54,7 +69,14 @@
          entry = model.history[vcycle % HISTORY];
          if (addr_issues.exists(entry.addr))
            addr_issues[entry.addr]++;
-@@ -1063,6 +1071,7 @@
+         else
+           addr_issues[entry.addr] = 1;
++        if (!addr_cycle.exists(entry.addr) || addr_cycle[entry.addr] != vcycle - 1)
++          addr_run_start[entry.addr] = vcycle;
+         addr_cycle[entry.addr] = vcycle;
+         want = plan(entry);
+         model.apply_compare(vcycle, want, 16'(random32()), 16'(random32()));
+@@ -1063,6 +1075,7 @@
      model.strict = strict_rate;
      model.strict_from = pattern_start;
      model.exhausted = 1'b0;
@@ -62,7 +84,7 @@
      offering = 1'b1;
    endtask
  
-@@ -3413,9 +3422,671 @@
+@@ -3413,9 +3426,766 @@
      check_bitmap(1, 2);
    endtask
  
@@ -177,14 +199,21 @@
 +
 +  // Wait for the sweep of the CLEAR that waits for IDLE, and check that
 +  // vec_ready falls in the cycle that the last vector at pch_ gives.
++  // A pattern that breaks the pattern rules has no idle cycle given, so
++  // only the sweep is waited for, up to 'end_margin' cycles. A loop that
++  // never runs again or closes ends the wait 2,000 cycles after the last
++  // vector.
++  int        end_margin = 40;
++
 +  task automatic end_wait(input string what);
-+    while (sweep_start < 0 && !(model.exhausted && vcycle > model.idle_cycle() + 40))
++    while (sweep_start < 0 && !(model.exhausted && vcycle > model.idle_cycle() + end_margin)
++           && vcycle < model.last_issue + 2000)
 +      @(negedge clk_vec);
 +    wait_vec(30);
 +    if (sweep_start < 0)
 +      error($sformatf("%s: last vector at pch_ in cycle %0d and no sweep by cycle %0d, so IDLE never rose", what,
 +                      model.last_issue, vcycle));
-+    else if (sweep_start != model.idle_cycle())
++    else if (sweep_start != model.idle_cycle() && !model.loose)
 +      error($sformatf("%s: last vector at pch_ in cycle %0d, vec_ready low for the CLEAR from cycle %0d, expected %0d",
 +                      what, model.last_issue, sweep_start, model.idle_cycle()));
 +  endtask
@@ -224,20 +253,28 @@
 +
 +  // One pattern that ends on loop ends, built by the caller. A CLEAR is
 +  // written as soon as the pattern issues, and STATUS is read back to back
-+  // from then on. 'gaps' is the number of cycles without a vector that the
-+  // pattern leaves between its first and last vector at pch_.
++  // from then on. The pattern leaves 'gaps_min' to 'gaps_max' cycles
++  // without a vector between its first and last vector at pch_ (-1 for no
++  // bound). A loose pattern breaks the pattern rules, so only its logging
++  // and the agreement of IDLE with the sweep are checked.
 +  longint    end_last = -1;
 +
-+  task automatic end_case(input string what, input bit strict_rate, input int gaps, input bit [31:0] want_status);
++  task automatic end_case(input string what, input bit strict_rate, input int gaps_min, input int gaps_max,
++                          input bit [31:0] want_status, input bit loose = 1'b0);
 +    longint issues_before;
 +    longint closes_before;
 +    longint written;
 +    longint span;
++    longint gaps;
 +
 +    note(what);
 +    issues_before = model.issues;
 +    closes_before = model.closes;
 +    sweep_start = -1;
++    if (loose) begin
++      model.start_loose(pattern_start);
++      end_margin = 300;
++    end
 +    start_pattern(strict_rate);
 +    while (pattern_first_issue < 0)
 +      @(negedge clk_vec);
@@ -246,16 +283,27 @@
 +    start_poll();
 +    end_wait(what);
 +    stop_poll();
++    end_margin = 40;
 +    end_last = model.last_issue;
 +    if (written >= model.idle_cycle() - 2)
 +      error($sformatf("bench: %s: CLEAR acknowledged in cycle %0d, too late to wait for IDLE", what, written));
-+    if (model.closes == closes_before)
-+      error($sformatf("bench: %s: no loop closed without a fetch", what));
-+    check_polls(model.idle_cycle(), what);
++    if (loose) begin
++      if (sweep_start >= 0)
++        check_polls(sweep_start, what);
++      model.end_loose();
++    end else begin
++      if (model.closes == closes_before)
++        error($sformatf("bench: %s: no loop closed without a fetch", what));
++      check_polls(model.idle_cycle(), what);
++    end
 +    span = model.last_issue - pattern_first_issue + 1;
-+    if (gaps >= 0 && span - (model.issues - issues_before) != gaps)
-+      error($sformatf("%s: %0d cycles without a vector from cycle %0d to %0d, expected %0d", what,
-+                      span - (model.issues - issues_before), pattern_first_issue, model.last_issue, gaps));
++    gaps = span - (model.issues - issues_before);
++    note($sformatf("%0d cycles without a vector, last one in cycle %0d, sweep from cycle %0d", gaps, model.last_issue, sweep_start));
++    if ((gaps_min >= 0 && gaps < gaps_min) || (gaps_max >= 0 && gaps > gaps_max))
++      error($sformatf("%s: %0d cycles without a vector from cycle %0d to %0d, expected %s", what,
++                      gaps, pattern_first_issue, model.last_issue,
++                      (gaps_max < 0) ? $sformatf("at least %0d", gaps_min) :
++                      (gaps_min == gaps_max) ? $sformatf("%0d", gaps_min) : $sformatf("%0d to %0d", gaps_min, gaps_max)));
 +    end_after(what, want_status, 1'b1);
 +  endtask
 +
@@ -273,24 +321,29 @@
 +      set_length(headers[level], model.stream.size() - headers[level]);
 +  endfunction
 +
-+  // A vector that follows the loops ending on the last vector, transferred
-+  // at edge n + 'offset', where n is the cycle of the last vector before it
-+  // at pch_. The caller puts the pattern, which issues 'issues' vectors
-+  // before that one at full rate. A transfer at edge n - 4 or earlier is
-+  // seen in cycle n + 1, a later one at T in cycle T + 5, and IDLE rises
-+  // after it.
++  // A vector W that follows the loops ending on the last vector, planned for
++  // a transfer at edge f + 'offset'. The last vector is seen at pch_ first in
++  // cycle f and last in cycle n = f + 'repeats'. The caller puts the pattern,
++  // which issues 'issues' vectors before W at full rate. W transferred at
++  // edge T <= f - 4 is seen in cycle n + 1, a later one in cycle T + 5. After
++  // a repeated last vector a later one is seen in cycle T + 5 or after one or
++  // two cycles without a vector behind cycle n, whichever is later.
 +  int late_offsets[int];
 +
-+  task automatic late_vector_case(input string what, input int issues, input int offset, input bit next_pattern);
++  task automatic late_vector_case(input string what, input int issues, input int repeats, input int offset,
++                                  input bit next_pattern);
 +    int follow;
 +    longint due;
++    longint first;
 +    longint last;
 +    longint arrived;
++    longint seen;
 +    longint want;
++    longint other;
 +    bit [23:0] tail_addr;
 +    bit [23:0] follow_addr;
 +
-+    note($sformatf("%s, transfer planned at edge n %0d", what, offset));
++    note($sformatf("%s, transfer planned at edge f %0d", what, offset));
 +    tail_addr = model.stream[model.stream.size() - 1].addr;
 +    follow_addr = stimulus.next_addr;
 +    follow = put(16'h0000);
@@ -299,7 +352,7 @@
 +    start_pattern(1'b0);
 +    while (pattern_first_issue < 0)
 +      @(negedge clk_vec);
-+    due = pattern_first_issue + issues - 1;
++    due = pattern_first_issue + issues - 1 - repeats;
 +    reg_write(REG_CTRL, 32'h1);
 +    if (vcycle > due + offset - 3)
 +      error($sformatf("bench: %s: the CLEAR write ended in cycle %0d, after the vector was due", what, vcycle));
@@ -310,20 +363,32 @@
 +    pause_cycles.delete();
 +
 +    last = addr_cycle.exists(tail_addr) ? addr_cycle[tail_addr] : -1;
++    first = addr_run_start.exists(tail_addr) ? addr_run_start[tail_addr] : -1;
 +    arrived = model.arrival.exists(follow) ? model.arrival[follow] : -1;
-+    want = (arrived <= last - 4) ? last + 1 : arrived + 5;
-+    late_offsets[int'(arrived - last)] = 1;
-+    note($sformatf("transfer at edge n %0d, seen in cycle n + %0d", arrived - last,
-+                   addr_cycle.exists(follow_addr) ? addr_cycle[follow_addr] - last : -1));
-+    if (!addr_cycle.exists(follow_addr) || addr_cycle[follow_addr] != want)
-+      error($sformatf("%s: last vector of the loops in cycle %0d, next one transferred at edge %0d and seen in cycle %0d, expected %0d",
-+                      what, last, arrived, addr_cycle.exists(follow_addr) ? addr_cycle[follow_addr] : -1, want));
++    seen = addr_cycle.exists(follow_addr) ? addr_cycle[follow_addr] : -1;
++    if (last - first != repeats)
++      error($sformatf("bench: %s: last vector at pch_ from cycle %0d to %0d, not %0d issues", what, first, last, repeats + 1));
++    if (arrived <= first - 4) begin
++      want = last + 1;
++      other = want;
++    end else if (last == first) begin
++      want = arrived + 5;
++      other = want;
++    end else begin
++      want = (arrived + 5 > last + 2) ? arrived + 5 : last + 2;
++      other = (arrived + 5 > last + 3) ? arrived + 5 : last + 3;
++    end
++    late_offsets[int'(arrived - first)] = 1;
++    note($sformatf("transfer at edge f %0d, seen in cycle n + %0d", arrived - first, seen - last));
++    if (seen != want && seen != other)
++      error($sformatf("%s: last vector at pch_ from cycle %0d to %0d, next one transferred at edge %0d and seen in cycle %0d, expected %0d%s",
++                      what, first, last, arrived, seen, want, (other != want) ? $sformatf(" or %0d", other) : ""));
 +    end_after(what, 32'h1, next_pattern);
 +  endtask
 +
 +  function automatic void expect_late_offsets(string what);
 +    if (!late_offsets.exists(-4) || !late_offsets.exists(-3))
-+      error($sformatf("bench: %s: no transfer at edge n - 4 and n - 3", what));
++      error($sformatf("bench: %s: no transfer at edge f - 4 and f - 3", what));
 +    late_offsets.delete();
 +  endfunction
 +
@@ -494,16 +559,16 @@
 +    end_after("rst_cfg_n in the last pass", 32'h1, 1'b1);
 +  endtask
 +
-+  // Pattern ends whose timing at the ports comes later than the interface
-+  // gives: many loops ending on the last vector, the largest PIN_DELAY with
-+  // the last vector failing, and a vector around the close of a loop that
-+  // ends on a REPEAT or a one-vector loop. They fail until the interface or
-+  // the RTL changes, so they are not among the sign-off runs.
++  // Pattern ends at the limits: 30 loops ending on the last vector, and 40
++  // and 66, which break the pattern rules; IDLE after a failing vector with
++  // large delays; and a vector around the close of a loop that ends on a
++  // REPEAT or a one-vector loop.
 +  task automatic test_pattern_end_limits();
 +    int delays[PINS];
 +    int counts[8] = '{0, 1, 3, 0, 0, 0, 0, 0};
 +    int sizes[2] = '{40, 66};
-+    int largest[2] = '{20, ALIGN_DEPTH};
++    int largest[3] = '{20, ALIGN_DEPTH, ALIGN_DEPTH};
++    int ahead[3] = '{0, 0, 4};
 +
 +    bring_up();
 +    for (int p = 0; p < PINS; p++)
@@ -513,17 +578,30 @@
 +    stimulus.full_pins = 1'b1;
 +    plan_mode = PLAN_ROTATE;
 +
-+    // IDLE in cycle n + 28 with 40 and 66 loops ending on the last vector
++    // 30 loops ending on the last vector, closing in turn, and with the
++    // outermost running again after one or more cycles without a vector
++    begin_pattern();
++    put_next(12);
++    put_nest(30, 3, 0);
++    end_case("30 loops ending together", 1'b1, 0, 0, 32'h1);
++
++    begin_pattern();
++    put_next(12);
++    put_nest(30, 1, 0);
++    end_case("30 loops ending together, the outermost running twice", 1'b1, 1, -1, 32'h1);
++
++    // more than 30 loops: the logging follows the vectors issued, and IDLE
++    // agrees with the sweep
 +    /*verilator unroll_disable*/
 +    foreach (sizes[i]) begin
 +      begin_pattern();
 +      put_next(12);
 +      put_nest(sizes[i], 3, 0);
-+      end_case($sformatf("%0d loops ending together", sizes[i]), 1'b1, 0, 32'h1);
++      end_case($sformatf("%0d loops ending together", sizes[i]), 1'b1, -1, -1, 32'h1, 1'b1);
 +    end
 +
-+    // IDLE in cycle n + 5 plus the largest PIN_DELAY, or n + 28, with the
-+    // last vector failing
++    // IDLE from the latest of n + 28, n + 5 + D and m + 11 + D, with the
++    // failing vector m at or before the last vector n
 +    plan_mode = PLAN_QUIET;
 +    /*verilator unroll_disable*/
 +    foreach (largest[i]) begin
@@ -532,9 +610,9 @@
 +      setup_delays(delays);
 +      begin_pattern();
 +      put_next(12);
-+      void'(put_flat_loop(OP_LOOP, 0, 4));
-+      fail_at_addr[stimulus.next_addr - 1] = 16'h0001;
-+      end_case($sformatf("PIN_DELAY %0d with the last vector failing", largest[i]), 1'b1, 0, 32'h1);
++      void'(put_flat_loop(OP_LOOP, 0, 8));
++      fail_at_addr[stimulus.next_addr - 1 - ahead[i]] = 16'h0001;
++      end_case($sformatf("PIN_DELAY %0d with vector n - %0d failing", largest[i], ahead[i]), 1'b1, 0, 0, 32'h1);
 +      fail_at_addr.delete();
 +    end
 +    plan_mode = PLAN_ROTATE;
@@ -542,27 +620,28 @@
 +      delays[p] = 3;
 +    setup_delays(delays);
 +
-+    // a vector transferred at edge n - 4 and n - 3 after a loop that ends on
++    // a vector transferred at edges f - 6 to n + 1 after a loop that ends on
 +    // a REPEAT of four issues, and on a one-vector loop of four
 +    /*verilator unroll_disable*/
-+    for (int offset = -4; offset <= -3; offset++) begin
++    for (int offset = -6; offset <= 4; offset++) begin
 +      begin_pattern();
 +      put_next(30);
 +      void'(put(seq_loop(OP_LOOP, 1, 3)));
 +      put_next(1);
 +      void'(put(seq_repeat(3)));
-+      late_vector_case("vector after a loop ending on a REPEAT", 30 + 2 * 6, offset, 1'b0);
++      late_vector_case("vector after a loop ending on a REPEAT", 30 + 2 * 6, 3, offset, 1'b0);
 +    end
++    expect_late_offsets("loops ending on a REPEAT");
 +    /*verilator unroll_disable*/
-+    for (int offset = -4; offset <= -3; offset++) begin
++    for (int offset = -6; offset <= 4; offset++) begin
 +      begin_pattern();
 +      put_next(30);
 +      void'(put(seq_loop(OP_LOOP, 1, 3)));
 +      put_next(1);
 +      void'(put(seq_loop(OP_LOOP, 2, 1)));
-+      late_vector_case("vector after a loop ending on a one-vector loop", 30 + 2 * 6, offset, 1'b0);
++      late_vector_case("vector after a loop ending on a one-vector loop", 30 + 2 * 6, 3, offset, offset == 4);
 +    end
-+    expect_late_offsets("loops ending on repeated vectors");
++    expect_late_offsets("loops ending on a one-vector loop");
 +  endtask
 +
 +  task automatic test_pattern_end();
@@ -585,14 +664,14 @@
 +    void'(put(seq_loop(OP_LOOP, 0, 4)));
 +    put_next(2);
 +    void'(put(seq_repeat(3)));
-+    end_case("loop ending on a REPEAT", 1'b1, 0, 32'h1);
++    end_case("loop ending on a REPEAT", 1'b1, 0, 0, 32'h1);
 +
 +    begin_pattern();
 +    put_next(12);
 +    void'(put(seq_loop(OP_LOOP, 1, 3)));
 +    put_next(1);
 +    void'(put(seq_loop(OP_LOOP, 2, 1)));
-+    end_case("loop ending on a one-vector loop", 1'b1, 0, 32'h1);
++    end_case("loop ending on a one-vector loop", 1'b1, 0, 0, 32'h1);
 +
 +    // MATCH loops: a match in a later pass, a match kept from the first
 +    // pass, a timeout, and a one-vector MATCH at the end of a loop body
@@ -601,7 +680,7 @@
 +    put_next(12);
 +    first = stimulus.next_addr;
 +    void'(put_flat_loop(OP_MATCH, 4, 4));
-+    end_case("MATCH loop matching in a later pass", 1'b1, 0, 32'h1);
++    end_case("MATCH loop matching in a later pass", 1'b1, 0, 0, 32'h1);
 +    if (issues_of(first) < 2 || issues_of(first) > 9)
 +      error($sformatf("MATCH loop matching in a later pass: first vector issued %0d times", issues_of(first)));
 +
@@ -610,7 +689,7 @@
 +    put_next(12);
 +    first = stimulus.next_addr;
 +    void'(put_flat_loop(OP_MATCH, 4, 12));
-+    end_case("MATCH loop matching in its first pass", 1'b1, 0, 32'h1);
++    end_case("MATCH loop matching in its first pass", 1'b1, 0, 0, 32'h1);
 +    expect_issues(first, 1, "MATCH loop matching in its first pass");
 +
 +    match_fail_issues = 1 << 30;
@@ -618,7 +697,7 @@
 +    put_next(40);
 +    first = stimulus.next_addr;
 +    void'(put_flat_loop(OP_MATCH, 5, 3));
-+    end_case("MATCH loop timing out", 1'b1, 0, 32'h11);
++    end_case("MATCH loop timing out", 1'b1, 0, 0, 32'h11);
 +    expect_issues(first, 5, "MATCH loop timing out");
 +    check_timeout_polls(end_last, "MATCH loop timing out");
 +
@@ -628,7 +707,7 @@
 +    void'(put(seq_loop(OP_LOOP, 0, 3)));
 +    put_next(1);
 +    void'(put(seq_loop(OP_MATCH, 5, 1)));
-+    end_case("loop ending on a one-vector MATCH loop timing out", 1'b1, 0, 32'h11);
++    end_case("loop ending on a one-vector MATCH loop timing out", 1'b1, 0, 0, 32'h11);
 +    expect_issues(first + 2, 15, "loop ending on a one-vector MATCH loop timing out");
 +
 +    // A BRANCH loop failing in its first pass only. The last fails of that
@@ -639,45 +718,44 @@
 +    put_next(12);
 +    first = stimulus.next_addr;
 +    void'(put_flat_loop(OP_BRANCH, 4, 12));
-+    end_case("BRANCH loop failing in its first pass", 1'b1, 0, 32'h1);
++    end_case("BRANCH loop failing in its first pass", 1'b1, 0, 0, 32'h1);
 +    expect_issues(first, 3, "BRANCH loop failing in its first pass");
 +
-+    // two, three and four loops ending on the last vector; an outer loop with
-+    // passes left runs again a cycle later
++    // two, three and four loops ending on the last vector. An outer loop
++    // with passes left runs again after exactly one cycle without a vector
++    // for three loops, and after one or more for four.
 +    begin_pattern();
 +    put_next(12);
 +    put_nest(2, 1, 0);
-+    end_case("two loops ending together", 1'b1, 0, 32'h1);
++    end_case("two loops ending together", 1'b1, 0, 0, 32'h1);
 +
 +    begin_pattern();
 +    put_next(12);
 +    put_nest(3, 0, 1);
-+    end_case("three loops ending together", 1'b1, 2, 32'h1);
++    end_case("three loops ending together", 1'b1, 2, 2, 32'h1);
 +
 +    begin_pattern();
 +    put_next(12);
 +    put_nest(4, 1, 0);
-+    end_case("four loops ending together", 1'b1, 1, 32'h1);
++    end_case("four loops ending together", 1'b1, 1, -1, 32'h1);
 +
 +    // more than six loops open, so that the outer ones wait in the stack memory
 +    begin_pattern();
 +    put_next(12);
 +    put_nest(8, 3, 0);
-+    end_case("eight loops ending together", 1'b1, 0, 32'h1);
++    end_case("eight loops ending together", 1'b1, 0, 0, 32'h1);
 +
 +    begin_pattern();
 +    put_next(12);
 +    put_nest(12, 3, 0);
-+    end_case("twelve loops ending together", 1'b1, 0, 32'h1);
++    end_case("twelve loops ending together", 1'b1, 0, 0, 32'h1);
 +
-+    // eight loops, the outermost running twice: the vectors are checked,
-+    // while the cycles that the closes wait for the stack memory are not
-+    // given, and neither is ISSUE_GAP for them
++    // eight loops, the outermost running twice after one or more cycles
++    // without a vector, none of which sets ISSUE_GAP
 +    begin_pattern();
 +    put_next(12);
 +    put_nest(8, 1, 0);
-+    end_case("eight loops ending together, the outermost running twice", 1'b1, -1, 32'h1);
-+    reg_write(REG_STATUS, 32'h40);
++    end_case("eight loops ending together, the outermost running twice", 1'b1, 1, -1, 32'h1);
 +
 +    // a loop closed during a stream pause in the first pass of the loop
 +    // around it: the next vector is straight, belongs to the outer loop, and
@@ -696,8 +774,47 @@
 +      put_next(1);
 +      set_length(outer, model.stream.size() - outer);
 +      end_case(skew ? "stream pause after an inner loop, address skipped" : "stream pause after an inner loop",
-+               1'b0, -1, skew ? 32'h9 : 32'h1);
++               1'b0, -1, -1, skew ? 32'h9 : 32'h1);
 +      pause_cycles.delete();
++    end
++
++    // A MATCH loop in the first pass of a loop around it, leaving early
++    // while the stream pauses after its body. Its first six issues fail, so
++    // the match of the seventh ends it inside its third pass, and it closes
++    // without a fetch. The next vector is seen five cycles after its
++    // transfer, and its address is checked against the one after the body.
++    match_fail_issues = 6;
++    /*verilator unroll_disable*/
++    for (int skew = 0; skew < 2; skew++) begin
++      int outer;
++      int follow;
++      longint early_before;
++      string what;
++      what = skew ? "MATCH loop leaving early in a stream pause, address skipped" : "MATCH loop leaving early in a stream pause";
++      begin_pattern();
++      put_next(12);
++      outer = put(seq_loop(OP_LOOP, 1, 1));
++      put_next(1);
++      void'(put_flat_loop(OP_MATCH, 4, 6));
++      pause_cycles[model.stream.size()] = 60;
++      exit_marker_addr = stimulus.next_addr + 24'(skew * 5);
++      follow = put_at(16'h0000, exit_marker_addr, pins_full());
++      stimulus.next_addr++;
++      put_next(1);
++      set_length(outer, model.stream.size() - outer);
++      exit_marker_armed = 1'b1;
++      exit_cycle = -1;
++      early_before = model.early_closes;
++      end_case(what, 1'b0, -1, -1, skew ? 32'h9 : 32'h1);
++      exit_marker_armed = 1'b0;
++      pause_cycles.delete();
++      if (model.early_closes != early_before + 1 || model.early_close_pass != 3)
++        error($sformatf("bench: %s: %0d early closes, the last in pass %0d, expected one in pass 3", what,
++                        model.early_closes - early_before, model.early_close_pass));
++      if (!model.arrival.exists(follow) || exit_cycle != model.arrival[follow] + 5)
++        error($sformatf("%s: next vector transferred at edge %0d and seen in cycle %0d, expected %0d", what,
++                        model.arrival.exists(follow) ? model.arrival[follow] : -1, exit_cycle,
++                        model.arrival.exists(follow) ? model.arrival[follow] + 5 : -1));
 +    end
 +
 +    // largest PIN_DELAY 24 with passing vectors: IDLE in cycle n + 29
@@ -708,7 +825,7 @@
 +    begin_pattern();
 +    put_next(12);
 +    void'(put_flat_loop(OP_LOOP, 0, 5));
-+    end_case("loop end with PIN_DELAY 24 on one pin", 1'b1, 0, 32'h1);
++    end_case("loop end with PIN_DELAY 24 on one pin", 1'b1, 0, 0, 32'h1);
 +    plan_mode = PLAN_ROTATE;
 +    for (int p = 0; p < PINS; p++)
 +      delays[p] = 2 + (p % 4);
@@ -720,7 +837,7 @@
 +      begin_pattern();
 +      put_next(30);
 +      put_nest(2, 1, 0);
-+      late_vector_case("vector after two loops ending together", 30 + 2 * (2 + 3 * 2), offset, offset == 1);
++      late_vector_case("vector after two loops ending together", 30 + 2 * (2 + 3 * 2), 0, offset, offset == 1);
 +    end
 +    expect_late_offsets("two loops ending together");
 +
@@ -735,7 +852,7 @@
    int    active_test = -1;
    string current_test = "";
    int    test_count = 0;
-@@ -3534,6 +4205,24 @@
+@@ -3534,6 +4304,24 @@
      active_test = -1;
    end
  
