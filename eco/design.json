@@ -33,7 +33,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=vec_reset,cfg_reset,registers", "+test=match_latency,loop_entry,nested", "+test=bitmap,pin_delay,records", "+test=random +seed=1", "+test=random +seed=2", "+test=match_vector", "+test=record_full", "+test=bitmap_busy", "+test=fold", "+test=replay_addr", "+test=replay_ends,issue_gap"]
+    "plusargs": ["+test=workload", "+test=vec_reset,cfg_reset,registers", "+test=match_latency,loop_entry,nested", "+test=bitmap,pin_delay,records", "+test=random +seed=1", "+test=random +seed=2", "+test=match_vector", "+test=record_full", "+test=bitmap_busy", "+test=fold", "+test=replay_addr", "+test=replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits"]
   },
   "spec": "doc/interface.rst",
   "model": "build/eco1/src/tb/fcm_model.sv",
