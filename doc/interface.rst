@@ -264,8 +264,8 @@ A wait that falls on one of the extra cycles of a repeated vector leaves
 no cycle without a vector and does not set ``ISSUE_GAP``. Every other wait
 leaves exactly one cycle without a vector at ``pch_`` and sets
 ``ISSUE_GAP``, so the bit records every gap that the stream did not cause,
-whatever the count predicts, apart from the one cycle given under "End of
-a pattern" for more than two loops that end on a pattern's last vector.
+whatever the count predicts, apart from the cycles given under "End of a
+pattern" for more than two loops that end on a pattern's last vector.
 
 The pattern rule is to keep the count below 3 in the cycle that fetches
 each vector at which two loops end and the inner one closes, while loops
@@ -342,8 +342,9 @@ none of the loops that have closed and to every loop still open.
 - W is checked for ``ADDR_STEP`` only when a loop is still open in its
   first pass, against the address that would follow the closed loop's
   body. With no loop open, nothing is checked.
-- If W is transferred at edge n + 27 or earlier, ``IDLE`` does not rise
-  before it, and W continues the same pattern. If it comes later,
+- If W is transferred at edge I - 1 or earlier, where I is the idle cycle
+  given under "Registers", ``IDLE`` does not rise before it, and W
+  continues the same pattern. If it comes later,
   ``IDLE`` has risen, a waiting ``CLEAR`` and new ``PIN_DELAY`` values have
   taken effect, and W starts a new pattern.
 
@@ -604,12 +605,13 @@ drained. Records waiting on ``frec_`` do not hold it low, and neither
 does a clear sweep.
 
 After the last vector of a pattern, seen at ``pch_`` for the last time in
-cycle n, ``IDLE`` is 1 from the latest of cycles n + 28 (``ALIGN_DEPTH`` +
-4), n + 5 + D and m + 11 + D, where D is the largest ``PIN_DELAY[p]`` in use
-and m is the cycle at ``pch_`` of the last vector that fails, provided no
-vector is transferred at ``vec_`` at edge n + 27 or earlier.
+cycle n, let I be the latest of cycles n + 28 (``ALIGN_DEPTH`` + 4),
+n + 5 + D and m + 11 + D, where D is the largest ``PIN_DELAY[p]`` in use
+and m is the cycle at ``pch_`` of the last vector that fails. ``IDLE`` is 1
+from cycle I, provided no vector is transferred at ``vec_`` at edge I - 1
+or earlier.
 This holds whether or not that vector ends loops, and needs no further
-vector (see "End of a pattern"). Call this cycle the idle cycle. A
+vector (see "End of a pattern"). Cycle I is the idle cycle. A
 ``CLEAR`` that is waiting starts its sweep then, so ``vec_ready`` is 0 from
 the idle cycle on, and a vector offered in the cycle before is taken and
 waits in the FIFO until the sweep ends. ``CTRL`` reads 0. ``BMAP_SHIFT`` is meant to be written
@@ -690,8 +692,9 @@ Where requests meet
    * - vector at ``vec_`` against the close of loops on the last vector
      - a vector transferred at edge f - 4 or earlier is fetched with the
        close and seen in cycle n + 1; one transferred at edge f - 3 or
-       later is seen in cycle T + 5 or n + 1, whichever is later; either
-       way it is a straight vector, and ``IDLE`` does not rise before it
+       later is seen in cycle T + 5, or behind a repeated last vector as
+       given under "End of a pattern"; either way it is a straight vector,
+       and ``IDLE`` does not rise before it
    * - ``CLEAR`` reaching the ``clk_vec`` side at the close
      - the clear waits for ``IDLE`` as any clear during a pattern does,
        and starts in the idle cycle given under "Registers"
