@@ -641,8 +641,9 @@ RTL, then found three more places where the RTL differed from the text
        the sweep starts with a vector in the FIFO or ``vec_ready`` does not
        fall at n + 28.
      - high
-     - The idle cycle holds only when no vector is transferred at edge
-       n + 27 or earlier; such a vector continues the pattern.
+     - The idle cycle I holds only when no vector is transferred at edge
+       I - 1 or earlier (n + 27 for I = n + 28); such a vector continues
+       the pattern.
      - ``+test=pattern_end``: vectors at edges n - 7 to n + 1; the
        n + 27 case has no directed test.
    * - E9
@@ -663,7 +664,7 @@ RTL, then found three more places where the RTL differed from the text
      - A ``PIN_DELAY`` write in the shadow and a vector at edge n + 27 or
        n + 28: whether the new delays apply to it.
      - medium
-     - Covered by E8: up to edge n + 27 the vector continues the pattern
+     - Covered by E8: up to edge I - 1 the vector continues the pattern
        with the old delays; later, ``IDLE`` has risen and it starts a new
        pattern with the new ones.
      - No directed test.
