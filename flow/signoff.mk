@@ -18,7 +18,7 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 # the chain lengths of the ECO's layout.
 SIGNOFF_RELEASES := 1.1 1.2
 SIGNOFF_STEPS := build/project_checks/steps.txt
-PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check
+PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check release-eq
 
 .PHONY: signoff release-layout signoff-run project-checks
 signoff: synth final views
@@ -54,6 +54,16 @@ project-checks:
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	exit $$failed
+
+# Equivalence with the release's RTL: the placed netlist of release 1.1, as
+# in CI, and the routed netlist of release 1.2's ECO
+.PHONY: release-eq
+release-eq:
+ifeq ($(RELEASE),1.2)
+	$(MAKE) --no-print-directory eco1-eq
+else
+	$(MAKE) --no-print-directory eq
+endif
 
 # Scan shift through every chain of the routed netlist
 .PHONY: scan-shift-final

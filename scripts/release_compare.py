@@ -9,6 +9,14 @@ from pathlib import Path
 
 TOP = "haro_fcm"
 
+# Folders of each release under a build folder: sign-off report, final
+# layout, own checks and hand-off views
+RELEASES = {
+    "1.1": ("signoff/haro_fcm", "final", "project_checks", "views"),
+    "1.2": ("signoff/haro_fcm_eco1", "eco1/final", "eco1/project_checks", "eco1/views"),
+}
+FROZEN = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
+
 
 class Missing(Exception):
     pass
@@ -20,8 +28,17 @@ def read_text(path):
     return path.read_text()
 
 
+class Build:
+    def __init__(self, folder, release):
+        signoff, final, checks, views = RELEASES[release]
+        self.signoff = folder / signoff
+        self.final = folder / final
+        self.checks = folder / checks
+        self.views = folder / views
+
+
 def report(build):
-    return json.loads(read_text(build / "signoff" / TOP / "report.json"))
+    return json.loads(read_text(build.signoff / "report.json"))
 
 
 def figure(data, name):
@@ -38,7 +55,7 @@ def check_status(data, name):
 
 def port_slack(build, corner, side):
     """Worst slack of the paths that start or end at a pch_ port."""
-    path = build / "signoff" / TOP / "timing" / "func" / corner / "sta.tsv"
+    path = build.signoff / "timing" / "func" / corner / "sta.tsv"
     worst = None
     for line in read_text(path).splitlines():
         fields = line.split("\t")
@@ -56,7 +73,7 @@ def port_slack(build, corner, side):
 
 def liberty_spread(build, corner, ports, kind):
     """Spread over the 16 pins of one figure of the Liberty view."""
-    path = build / "views" / "port_timing" / f"liberty_{corner}.tsv"
+    path = build.views / "port_timing" / f"liberty_{corner}.tsv"
     values = {}
     for line in read_text(path).splitlines():
         fields = line.split("\t")
@@ -71,12 +88,12 @@ def liberty_spread(build, corner, ports, kind):
 
 
 def rebuffers(build):
-    netlist = read_text(build / "final" / f"{TOP}.v")
+    netlist = read_text(build.final / f"{TOP}.v")
     return len(re.findall(r"^\s*sg13g2_\w+\s+rebuffer\d+\s*\(", netlist, re.M))
 
 
 def rule_counts(build):
-    text = read_text(build / "project_checks" / "rules" / "rules.txt")
+    text = read_text(build.checks / "rules" / "rules.txt")
     counts = dict(line.split() for line in text.splitlines() if line.strip())
     return "/".join(counts[rule] for rule in ("clock_trunks", "padding", "reserved_tracks"))
 
@@ -115,6 +132,9 @@ def rows(build):
         ("LVS", check_status(data, "lvs")),
         ("verdict", data["verdict"]),
     ]
+    for name in FROZEN:
+        value = data["figures"].get(name)
+        table.append((name.replace("_", " "), "-" if value is None else f"{value:,}"))
     return table
 
 
@@ -123,10 +143,12 @@ def main():
     parser.add_argument("before", type=Path, help="build folder of the earlier run")
     parser.add_argument("after", type=Path, help="build folder of the later run")
     parser.add_argument("--names", nargs=2, default=("before", "after"))
+    parser.add_argument("--releases", nargs=2, default=("1.1", "1.1"), choices=sorted(RELEASES),
+                        help="release of each build, which picks its folders")
     args = parser.parse_args()
     try:
-        before = rows(args.before)
-        after = rows(args.after)
+        before = rows(Build(args.before, args.releases[0]))
+        after = rows(Build(args.after, args.releases[1]))
     except (Missing, KeyError, ValueError) as error:
         print(f"release_compare: FAIL, {error}", file=sys.stderr)
         return 1
