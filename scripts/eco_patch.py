@@ -689,19 +689,24 @@ def main():
                 replacement = realize(new_kept, net)
                 inverted = None
                 count = 0
-                for target, is_inverse in sorted(targets.items()):
+                # A target driven by a buffer or inverter of another target
+                # follows its root, so its tree and places stay as they are.
+                roots = {}
+                for target, is_inverse in targets.items():
+                    instance = old.driver[target][0]
+                    master, pins = old.instances[instance]
+                    feeds = [n for p, n in pins.items() if cells[master]["pins"].get(p) != "output"]
+                    if re.match(r"sg13g2_(buf|dlygate|inv)", master) and feeds and feeds[0] in targets:
+                        continue
+                    roots[target] = is_inverse
+                for target, is_inverse in sorted(roots.items()):
                     if is_inverse and inverted is None:
                         inverted = add_cell("sg13g2_inv_1", {"A": replacement}, "Y")
                     for instance, pin in old.loads.get(target, []):
-                        master = old.instances[instance][0]
-                        output = [n for p, n in old.instances[instance][1].items()
-                                  if cells[master]["pins"].get(p.split("[")[0]) == "output"]
-                        if re.match(r"sg13g2_(buf|dlygate|inv)", master) and output and output[0] in targets:
-                            continue
                         moves.append((instance, pin, target, inverted if is_inverse else replacement))
                         count += 1
                 say(f"  point {net}: {len(targets)} implemented nets ({sum(targets.values())} inverted), "
-                    f"{count} loads moved to {replacement}")
+                    f"{len(roots)} of them roots, {count} loads moved to {replacement}")
 
         # Patched netlist so far, and the registers that still differ
         def patched(extra_rewires):

@@ -26,15 +26,17 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["u_seq.closed*"]
 reason = "u_seq.closed is the register that the ECO adds, a new sink on an existing leaf of the clk_vec tree"
 
-# Size of the change, bounded above the derivation's first estimate of about
-# 270 cells added and 250 removed
+# Size of the change, from the layout stage's own output before the sign-off
+# run: 252 cells of the patch (251 gates and the new register's scan flop
+# and scan-enable buffer), 178 buffers of its repair, 153 cells swept and
+# 1,041 nets routed again, each bound with about 5% in hand
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 450
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 170
 
 [[goal]]
 figure = "cells_moved"
@@ -42,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1100
 
 [[mode]]
 name = "func"
