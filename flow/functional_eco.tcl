@@ -240,6 +240,7 @@ proc nearest_branch {leaf x y} {
   return $best
 }
 
+set new_registers {}
 foreach item $eco_new_registers {
   lassign $item name master data reset output
   set scan_master [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master]
@@ -253,36 +254,7 @@ foreach item $eco_new_registers {
   lassign $centre x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set neighbour [nearest_register $x $y u_seq.]
-  if {$neighbour eq {}} {
-    puts "eco1: FAIL, no register of u_seq to take the clock and chain from"
-    exit 1
-  }
-  foreach pin {CLK RESET_B} {
-    set net [[$neighbour findITerm $pin] getNet]
-    attach [$inst findITerm $pin] $net
-    touch $net
-  }
-  # A branch above the leaves arrives early, so a buffer of the ECO's own
-  # gives the scan enable back the delay of a leaf for hold.
-  set net [nearest_branch [[$neighbour findITerm SCE] getNet] $x $y]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco1_scan_enable]
-  set leaf [odb::dbNet_create $block eco1_scan_enable_net]
-  attach [$buffer findITerm A] $net
-  attach [$buffer findITerm X] $leaf
-  attach [$inst findITerm SCE] $leaf
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend new_insts $buffer
-  touch $net
-  touch $leaf
-  set chain_in [$neighbour findITerm SCD]
-  set previous [$chain_in getNet]
-  $chain_in disconnect
-  attach [$inst findITerm SCD] $previous
-  attach $chain_in [$block findNet $output]
-  touch $previous
-  puts "eco1: $name on [[[$inst findITerm CLK] getNet] getName], ahead of [$neighbour getName] in its chain"
+  lappend new_registers [list $inst $output]
 }
 
 # Nets left without pins
@@ -350,6 +322,44 @@ if {[catch {detailed_placement -max_displacement {60 30}} message]} {
   detailed_placement -max_displacement {60 30}
 }
 puts "eco1: [llength $new_insts] cells placed, [llength $eco_swept] swept, $decap_removed decap cells taken out"
+
+# Clock, reset, scan enable and chain of the new registers, taken once they
+# are legalized, from the nearest register of the same unit whose nets have
+# room under the fan-out limit of 8, so that the clock leaf's wire stays short
+foreach item $new_registers {
+  lassign $item inst output
+  lassign [$inst getLocation] x y
+  set neighbour [nearest_register $x $y u_seq.]
+  if {$neighbour eq {}} {
+    puts "eco1: FAIL, no register of u_seq to take the clock and chain from"
+    exit 1
+  }
+  foreach pin {CLK RESET_B} {
+    set net [[$neighbour findITerm $pin] getNet]
+    attach [$inst findITerm $pin] $net
+    touch $net
+  }
+  # A branch above the leaves arrives early, so a buffer of the ECO's own
+  # gives the scan enable back the delay of a leaf for hold.
+  set net [nearest_branch [[$neighbour findITerm SCE] getNet] $x $y]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco1_scan_enable]
+  set leaf [odb::dbNet_create $block eco1_scan_enable_net]
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm X] $leaf
+  attach [$inst findITerm SCE] $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  touch $net
+  touch $leaf
+  set chain_in [$neighbour findITerm SCD]
+  set previous [$chain_in getNet]
+  $chain_in disconnect
+  attach [$inst findITerm SCD] $previous
+  attach $chain_in [$block findNet $output]
+  touch $previous
+  puts "eco1: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], ahead of [$neighbour getName] in its chain"
+}
 
 set held [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]}}]
 

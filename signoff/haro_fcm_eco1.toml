@@ -27,9 +27,9 @@ except = ["u_seq.closed*"]
 reason = "u_seq.closed is the register that the ECO adds, a new sink on an existing leaf of the clk_vec tree"
 
 # Size of the change, from the layout stage's own output before the sign-off
-# run: 252 cells of the patch (251 gates and the new register's scan flop
-# and scan-enable buffer), 178 buffers of its repair, 153 cells swept and
-# 1,041 nets routed again, each bound with about 5% in hand
+# run: 252 cells of the patch (251 gates and the new register's scan flop,
+# with its scan-enable buffer), 173 buffers of its repair, 153 cells swept
+# and 1,025 nets routed again, each bound with about 5% in hand
 [[goal]]
 figure = "cells_added"
 max = 450
