@@ -17,3 +17,21 @@ haro_fcm,setup_slack_ns,1.24225
 haro_fcm,synth_cells,28880
 haro_fcm,timed_endpoints,46693
 haro_fcm,wire_length_um,2.3931e+06
+haro_fcm_eco1,bench_bitmap_updates_per_cycle,1
+haro_fcm_eco1,bench_compares_per_cycle,1
+haro_fcm_eco1,bench_cycles,4605
+haro_fcm_eco1,bench_records_per_cycle,1
+haro_fcm_eco1,bench_vectors_per_cycle,1
+haro_fcm_eco1,cell_area_um2,671553
+haro_fcm_eco1,core_area_um2,2.58135e+06
+haro_fcm_eco1,die_area_um2,2.65288e+06
+haro_fcm_eco1,excepted_endpoints,33570
+haro_fcm_eco1,exceptions,14
+haro_fcm_eco1,hold_slack_ns,0.084661
+haro_fcm_eco1,max_delays_ns,33.7
+haro_fcm_eco1,period_ns,8.7
+haro_fcm_eco1,power_mw,41.4579
+haro_fcm_eco1,setup_slack_ns,0.520575
+haro_fcm_eco1,synth_cells,29084
+haro_fcm_eco1,timed_endpoints,46701
+haro_fcm_eco1,wire_length_um,2.5049e+06
