@@ -240,9 +240,16 @@ The chip's host must keep these rules ("Haro-FCM interface, Registers"):
 
 - Write ``CLEAR`` before the first pattern after power-up, because reset
   does not clear the bitmap.
-- End each pattern with a plain ``NEXT`` vector. A loop that ends on the
-  last vector streamed stays open until the next vector arrives, so
-  ``STATUS.IDLE`` stays 0 and a ``CLEAR`` waits until then.
+- From release 1.2 on, a pattern may end on any vector, a loop end
+  included. The loops that end on the last vector close without a further
+  vector, and ``STATUS.IDLE`` rises in the idle cycle that "Haro-FCM
+  interface, Registers" gives (28 cycles after the last vector at ``pch_``
+  with the default delays). Releases 1.0 and 1.1 need a plain ``NEXT``
+  vector at the end of every pattern, or ``IDLE`` stays 0 and a ``CLEAR``
+  waits.
+- Send the next pattern once ``IDLE`` is 1 when more than two loops end on
+  a pattern's last vector ("Haro-FCM interface, End of a pattern"), and
+  end no pattern on more than 30 loops.
 - Unload the bitmap once ``IDLE`` is 1. A ``BITMAP`` read during a pattern
   may answer with ``BUSY`` (bit 31) and bits 15:0 zero, and is then
   repeated.

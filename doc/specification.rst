@@ -1003,3 +1003,17 @@ fails on the RTL before commit a525ffd (STATUS reads 0x01 where 0x41 is
 expected) and passes on it. The outline is unchanged, and run sign-9
 signed this RTL off on the layout of commit 7414368, as did release 1.0
 (commit 8a4966c).
+
+Release 1.2 changes the RTL by a patch, ``eco/fcm_seq.patch``, rather than
+in ``rtl/``, so that release 1.1 still builds, and its layout by a
+functional ECO on release 1.1's routed database. The reason is the open
+item of releases 1.0 and 1.1 that a pattern ending on a loop end kept
+``IDLE`` at 0 until one more vector came. The patch adds one register
+(``closed``) and the close without a fetch in ``fcm_seq``. Synthesis of the
+patched RTL gives 29,091 cells, 6,154 of them registers, against 28,887 and
+6,153 for release 1.1's RTL, and its estimate before any repair misses the
+clock by 0.380 ns (0.003 ns for release 1.1's), on the fetch decision that
+the close joins. The routed ECO meets it by 0.521 ns. The tests ``pattern_end``, ``pattern_end_reset``
+and ``pattern_end_limits`` fail on release 1.1's RTL (``IDLE`` never rises)
+and pass on the patched RTL, and the ECO's netlist is proved equal to the
+patched RTL.

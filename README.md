@@ -10,10 +10,12 @@ slow corner, with about 30,000 standard cells and seven SRAM macros.
 
 ![Haro-FCM routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.1, drawn by
-`scripts/layout_image.tcl` from the final DEF of run sign-11, which is byte
-for byte that of run sign-12 (commit cf4299b), then scaled to 800 pixels
-and reduced to 256 colours.
+The picture is the routed layout of release 1.2, drawn by
+`scripts/layout_image.tcl` from the final DEF of run sign-14 (commit
+b666f73), which is byte for byte that of run sign-16 (commit @REL@), then
+scaled to 800 pixels and reduced to 256 colours. The functional ECO of
+release 1.2 changed too few cells to tell it from release 1.1's at this
+size.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
@@ -22,90 +24,88 @@ notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Every figure comes from run sign-12, a `make signoff` from a clean checkout
-of commit cf4299b, release 1.1 (record in `runs/release-1.1.rst`, figures
-in `runs/signoff.csv` from run record-1 on the same layout), unless the row
-says otherwise. Later commits change only documents and records.
+Every figure comes from run sign-16, the release 1.2 half of a `make
+signoff` from a clean checkout of commit @REL@ (record in
+`runs/release-1.2.rst`, figures in `runs/signoff.csv` from run sign-14 on
+the same layout), unless the row says otherwise. Release 1.2 is a
+functional ECO on release 1.1's routed database; the figures of release
+1.1, rebuilt and signed off in the same run (sign-15), are in its section
+below and in the record.
 
 | target | specification | measured |
 |---|---|---|
-| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 1.242 ns |
-| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.781 ns |
+| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 0.521 ns |
+| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.771 ns |
 | hold slack, fast corner, every mode | ≥ 0 ns | 0.085 ns |
-| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.649 / 0.723 ns (own script) |
-| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.235 / 0.140 ns (own script) |
+| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.675 / 0.736 ns (own script) |
+| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.261 / 0.151 ns (own script) |
 | port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | median `pch_` port 25 um from its register, every slice register in its column (own script) |
 | spread over the 16 pins in the slow Liberty view | none given | clock-to-output 0.257 ns, input setup 0.093 ns, hold 0.105 ns |
-| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed (locked goals on die area and width pass) |
+| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed, pins and pin order unchanged from release 1.1 (frozen check) |
 | utilization, scan-netlist cells and macros over the core | 56% at freeze | 55.2% on the 1,968.00 x 1,311.66 um core |
 | static IR drop on each rail | ≤ 3% | 0.148% (1.77 mV) |
 | manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 |
 | DRC (main and extra rules) and LVS | clean | clean |
-| logic cells | about 30,000, at most 90,000 | 27,924 (28,880 with buffers and ties) |
+| logic cells | about 30,000, at most 90,000 | 28,098 in the patched RTL's netlist (29,084 with buffers and ties) |
+| size of the ECO (own goals) | 450 added, 170 removed, 0 moved, 1,100 nets rerouted | 425, 153, 0 and 1,025 |
 | vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`) |
 | cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) |
-| lines and branches covered | 90% | 99.4%, 99.1% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 |
+| `IDLE` after a pattern's last vector at `pch_` | none given | in the idle cycle of "Haro-FCM interface, Registers", with no further vector (`+test=pattern_end`) |
+| lines and branches covered | 90% | @COVERAGE@ |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 |
 
 ## Status
 
-Signed off: run sign-12 gave SIGNOFF PASS with the locked outline goals,
-and every own check of `make signoff` passed (scan shift through all eight
-chains, the four-state reset check, the fail counters taken to the top,
-clock insertion and skew, the rule counts, the floorplan and scan check,
-the port and slice placement check, the check for SRAM connections across
-a macro, and the LEF abstract and port-timing checks of the hand-off
-views). The RTL was frozen at commit 94f257a with the outline;
-the changes since then, each with its reason, are listed in "Haro-FCM
-specification, RTL freeze".
+Signed off: in one `make signoff` from a clean checkout of commit @REL@,
+release 1.1 (run sign-15) and release 1.2 (run sign-16) each gave SIGNOFF
+PASS, and every own check passed on both layouts (scan shift through all
+eight chains, the four-state reset check, the fail counters taken to the
+top, clock insertion and skew, the rule counts, the floorplan and scan
+check, the port and slice placement check, the check for SRAM connections
+across a macro, the LEF abstract and port-timing checks of the hand-off
+views, and the equivalence of each release's netlist with its RTL). The
+RTL was frozen at commit 94f257a with the outline; release 1.2's change is
+the patch `eco/fcm_seq.patch`, applied by make to a copy.
 
-Closed in release 1.1 (see "Haro-FCM design review, Ports and pin
-slices"):
+Closed in release 1.2 (see "Haro-FCM interface, End of a pattern" and
+"Haro-FCM design review, Review of the end-of-pattern rule"):
 
-- Every register on a port path sits at its pin, and each pin slice in its
-  own 123 um column of the south band, in pin order. A new check, run in
-  CI and in `make signoff`, measures both against limits derived in the
-  specification.
-- The constant record bits each have a tie cell beside their pin.
-- `make signoff` and `make handoff` change no tracked file, so the hand-off
-  manifest names a clean commit.
-- The test `counter_top` takes every fail counter to the top and catches
-  control mutant 105, as a step of `make signoff`.
-
-Closed since run sign-6 (see "Haro-FCM design review, Closure on the fixed
-outline"):
-
-- The loop-buffer corner now holds its read stage in a 200 um channel, and
-  no loop-buffer or stack SRAM connection crosses a macro (64 did).
-- Legalization after the last placement repair changes setup by 0.004 ns,
-  and global routing leaves no edge short of real tracks.
-- The reset ports' buffers are kept out of repair at placement, and that
-  variant reaches global route with 1.101 ns of setup slack.
-- 2,200 pF of decap goes in before the detailed route, with DRC clean.
-- The clock-gate cell that the kit marks `dont_use` is documented with its
-  gating slack.
-- A cycle without a vector at `pch_` from the loop stack memory sets the
-  sticky `STATUS.ISSUE_GAP`, and the pattern rule is exact.
+- A loop that ends on the last vector streamed so far closes without a
+  further vector, so a pattern that ends on a loop end reaches `IDLE`, and
+  a waiting `CLEAR` runs, in the idle cycle that the interface gives.
+- The change was made as a functional ECO on release 1.1's routed
+  database: 425 cells added, 153 removed, none moved, pins and outline
+  unchanged, proved equal to the patched RTL by the equivalence tool and by
+  sign-off's `equiv` and `rtl` (`runs/functional-eco.rst`).
+- The own checks of the floorplan, port placement and LEF abstract run in
+  the layout tool; the hand-off SPEF and the port-timing comparison stay in
+  OpenROAD and OpenSTA, for the reasons in [tools/README.rst](tools/README.rst).
 
 Open, and listed with their reasons in "Haro-FCM specification", "Haro-FCM
 design review" and the run records:
 
+- Setup slack at slow fell from 1.242 ns in release 1.1 to 0.521 ns. The
+  worst paths now end at the sequencer's fetch index and expected address,
+  where the close's new logic sits behind release 1.1's decision logic and
+  drives wires to registers placed for release 1.1 (`runs/functional-eco.rst`).
+- The ECO added 112 mm of wire (2,393 to 2,505 mm), because every net that
+  the change touched, and the nets the router moved round them, were
+  routed again from fresh global routes.
+- Control mutant 101 survives in release 1.2's count: the stream term of
+  `push_leaves` in `fcm_seq`, which the close made matter only for where a
+  spilled loop level goes, not for the vectors issued. No test catches it
+  yet. Control mutant 106 (pin 8's counter, 105 in release 1.1) survives in
+  sign-off's count as before and is caught by `make counter-top`
+  (`runs/mutant-105.rst`).
+- "Haro-FCM interface, End of a pattern" leaves open the number of cycles
+  without a vector before an outer loop runs again where four to 30 loops
+  end on a pattern's last vector, and whether a vector behind a repeated
+  last vector waits one or two cycles. Design review findings E8, E11 and
+  E13 have no directed test.
 - Loop ends that outrun the stack memory's one read a cycle still leave a
   cycle without a vector at `pch_` (design review F1). The requirements
   put the loop stack in one 64x64 SRAM, so the gap is a pattern rule
   ("Haro-FCM interface, Sequencing field") rather than removed.
-- A loop that ends on the last vector streamed so far stays open until
-  the next vector arrives, so `IDLE` stays 0 and a `CLEAR` waits until
-  then ("Haro-FCM interface, Registers").
-- One control mutant survives in sign-off's count: the low half of pin 8's
-  fail counter held as full, which only a run with over 16.7 million fails
-  on the pin shows. `make counter-top` catches it in about four minutes,
-  too long for the sign-off bench's 40 s, and a backdoor preset is refused
-  by sign-off's design check (`runs/mutant-105.rst`).
-- The worst setup path is now the record buffer's read into its DOUT
-  registers, 1.242 ns at slow against 1.394 ns in release 1.0. The clock
-  tree is 0.16 ns deeper, and the SRAM clock pins no longer arrive ahead of
-  the registers (`runs/ports-and-slices.rst`).
 - `frec_ready` reaches the record buffer's level counter 1.66 mm into the
   die, and `fcm_vec_in`'s queue lies 174 um below the north edge. Both
   have slack ("Haro-FCM specification, Port registers and pin slices").
@@ -121,9 +121,33 @@ design review" and the run records:
   its timing tables were not checked against a transistor-level
   simulation ("Haro-FCM specification, Clock gates").
 
+## Release 1.2
+
+Release 1.2 is commit @REL@, the first functional change to the released
+block: a pattern that ends on a loop end now reaches `IDLE` with no
+further vector. It is an ECO on release 1.1's routed database, with the
+same outline, macro places, pins and pin order, and the same locked
+limits. Release 1.1's RTL, testbench and flow stay as they were, so make
+still builds release 1.1; the RTL and testbench changes are patches in
+`eco/`, which `make eco-source` applies to a copy, and `flow/eco1.mk` and
+`flow/functional_eco.tcl` derive and apply the layout patch. Its sign-off
+configuration is `signoff/haro_fcm_eco1.toml`, with a `[frozen]` table
+against release 1.1's final layout and goals on the size of the change.
+
+A clean checkout of it gave SIGNOFF PASS for both releases in `make
+signoff` (runs sign-15 and sign-16, every own check passing on both
+layouts), SIGNOFF PASS in `signoff run signoff/haro_fcm_eco1.toml
+--release` (run release-3, nothing pending), and `make handoff RELEASE=1.2`
+built the hand-off folder from the ECO's database with a manifest that
+names the commit clean (run handoff-5). `runs/release-1.2.rst` holds the
+runs and a before-and-after table against release 1.1. The host rule that
+changed, and which views differ from release 1.1's, are in "Haro-FCM
+integration notes".
+
 ## Release 1.1
 
-Release 1.1 is commit cf4299b (tag v1.1), a layout revision of release
+Release 1.1 is commit cf4299b (tag v1.1), and it still builds from every
+later commit (`make signoff` builds it first). It is a layout revision of release
 1.0 with the same RTL, outline, macro places, pins and locked limits. A
 clean checkout of it gave SIGNOFF PASS in `make signoff` (run sign-12,
 every own check passing, the port and slice placement check and the
@@ -157,16 +181,21 @@ described in "Haro-FCM integration notes".
 ## Building and testing
 
 `make ci` runs what continuous integration runs: the testbench with
-coverage and mutants through the sign-off command, synthesis, the flow
-through placement, the equivalence check of the placed netlist, the early
-sign-off checks, and the floorplan, scan and port placement checks. `make signoff` rebuilds
-from a clean checkout to GDS and the hand-off views (LEF, Liberty per
-corner, netlist, SPEF, SDC) and runs the whole sign-off and the project's
-own checks, outside CI. `make handoff` then gathers the routed database,
-GDS, LEF, Liberty, netlist, SPEF at each RC corner, SDC of each mode, the
-rule script and this layout's rule counts into `build/handoff/`, with a
-manifest of sizes, sha256 and the commit ("Haro-FCM integration notes, How
-the views were made").
+coverage and mutants through the sign-off command, on release 1.1's RTL and
+on release 1.2's patched RTL and testbench (`make bench-eco1`), synthesis,
+the flow through placement, the equivalence check of the placed netlist,
+the early sign-off checks, and the floorplan, scan and port placement
+checks. `make signoff` rebuilds from a clean checkout to GDS and the
+hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), first release
+1.1 and then release 1.2's ECO on its routed database, and runs the whole
+sign-off and the project's own checks on both, outside CI;
+`build/project_checks/steps.txt` lists each step of each release. `make
+handoff` then gathers the routed database, GDS, LEF, Liberty, netlist,
+SPEF at each RC corner, SDC of each mode, the rule script and this layout's
+rule counts into `build/handoff/`, with a manifest of sizes, sha256 and the
+commit ("Haro-FCM integration notes, How the views were made"); `make
+handoff RELEASE=1.2` does the same for release 1.2 into
+`build/eco1/handoff/`.
 
 Required tools:
 
@@ -177,3 +206,5 @@ Required tools:
   `$FLOW_HOME`, used where they are installed, with OpenROAD for pictures
   and the hand-off SPEF, OpenSTA for the port timing comparison and KLayout
   for the GDS merge
+- Z3 (`z3`), the SAT solver with which the ECO's patch script proves each
+  net it reuses, and `patch`, which applies the patches of `eco/`
