@@ -26,11 +26,9 @@ last streamed index and the top loop's end index all equal, so the first
 try saw only 14 registers change. Sparse and dense values per register
 field, and the register states of a run of ``tests/cases/eco_trace_tb.sv``
 (patterns ending on each kind of loop end), fixed that. The equivalence
-tool still rejected the patched netlist::
-
-    eqcheck: Found difference for PO: u_lbuf0.u_macro.A_ADDR[8] (index 0)
-    eqcheck: diagnosis: points that differ ... (397): _12786_[1]:data, ...
-    eqcheck: Verdict: NOT-EQUIVALENT (exit 1)
+tool still rejected the patched netlist: it found 397 points that differ,
+the first at the read address of ``u_lbuf0`` (its lines are in
+``tools/logs.rst``).
 
 Equal simulated values had let the patch reuse nets that differ in states
 the patterns never reached, and the SRAM outputs had read 0 in the
