@@ -10,22 +10,30 @@ The chip's vector bus crosses over it on reserved Metal5 tracks. This note
 gives what the chip needs from the hand-off views alone. The behaviour at
 the ports is specified in "Haro-FCM interface".
 
-Figures come from release 1.1, commit cf4299b: run handoff-4 built the
-views with ``make handoff`` and ran their checks on the routed database of
-run sign-12, a whole sign-off from a clean checkout of that commit ("Release
-1.1" among the run records), unless a figure names another run.
+Figures come from release 1.2, commit a838076: run handoff-5 built the
+views with ``make handoff RELEASE=1.2`` from the routed database of run
+sign-16, the release 1.2 half of a whole sign-off from a clean checkout of
+that commit ("Release 1.2" among the run records), unless a figure names
+another run.
 
-Release 1.1 keeps the RTL, the outline, the macro places and every pin of
-release 1.0 (commit 8a4966c). The LEF abstract's pins have the same
-shapes, layers and places, and only their antenna figures changed. The
-layout inside changed: the port registers now sit at their pins and each
-pin slice in its own column of the south band ("Haro-FCM specification,
-Port registers and pin slices"). So the netlist, the SPEF, the GDS and the
-Liberty views are new, and the two SDC views differ from 1.0's only in the
-register whose clock pin names the port budgets' reference. The pins'
-arcs are now alike. Over the 16 pins, clock-to-output in the slow view
-spreads over 0.257 ns (1.152 ns in 1.0), input setup over 0.093 ns
-(0.437 ns) and input hold over 0.105 ns (0.345 ns).
+Release 1.2 is a functional ECO on release 1.1's routed database (commit
+cf4299b): a pattern may now end on a loop end, and ``IDLE`` rises without a
+further vector (see "Host software"). The outline, the macro places and
+every pin are those of release 1.1, and the LEF abstract and both SDC views
+are the same byte for byte. The netlist, the SPEF, the GDS and the DEF are
+new. The Liberty views were written again: every port arc is within 0.5 ps
+of release 1.1's, so the pins' spreads are unchanged, and the clock pin's
+latest insertion grew by 28 ps at slow and 14 ps at fast (see "Clock
+balancing"). A chip built on release 1.1's views needs no change but the
+new files.
+
+Release 1.1 kept the RTL, the outline, the macro places and every pin of
+release 1.0 (commit 8a4966c), with the port registers moved to their pins
+and each pin slice into its own column of the south band ("Haro-FCM
+specification, Port registers and pin slices"). Over the 16 pins,
+clock-to-output in the slow view spreads over 0.257 ns (1.152 ns in 1.0),
+input setup over 0.093 ns (0.437 ns) and input hold over 0.105 ns
+(0.345 ns), in release 1.1 and 1.2 alike.
 
 Outline
 -------
@@ -155,16 +163,17 @@ The table gives the routed netlist's figures, with the clock pin driven by
 =================================== ================ ================
 figure, from the clock pin          slow             fast
 =================================== ================ ================
-``clk_vec`` mean register arrival   1.504 ns         0.631 ns
-``clk_vec`` earliest to latest      1.324-1.664 ns   0.541-0.736 ns
+``clk_vec`` mean register arrival   1.509 ns         0.633 ns
+``clk_vec`` earliest to latest      1.324-1.693 ns   0.541-0.750 ns
 ``clk_cfg`` mean register arrival   0.481 ns         0.203 ns
 ``clk_cfg`` earliest to latest      0.474-0.495 ns   0.199-0.212 ns
 =================================== ================ ================
 
 The specification limits the ``clk_vec`` insertion delay to 2.7 ns and its
-skew to 0.6 ns. Our clock script read 1.649 ns and 0.235 ns at slow in run
-sign-12. The tree is 0.16 ns deeper than in release 1.0, so the chip feeds
-``clk_vec`` that much earlier.
+skew to 0.6 ns. Our clock script read 1.675 ns and 0.261 ns at slow in run
+sign-16 (1.649 and 0.235 ns in release 1.1). The tree is 0.16 ns deeper
+than in release 1.0, and its mean 5 ps later than in release 1.1, so the
+chip feeds ``clk_vec`` that much earlier.
 
 Resets
 ~~~~~~
@@ -204,7 +213,7 @@ TopMetal2. No block shape lies on TopMetal2.
 The requirements give the block 3% of the supply as static IR drop on each
 rail, measured from its TopMetal1 pins. The chip's own drop down to those
 pins adds to it, so the chip grid keeps its drop within the chip's IR
-limit less the block's 3%. Run sign-12 measured 0.148% (1.77 mV) inside the
+limit less the block's 3%. Run sign-16 measured 0.148% (1.77 mV) inside the
 block at 41.3 mW of workload power. The block holds 2,200 pF of decap
 cells in its free rows ("Haro-FCM specification, Power grid and
 manufacturability rules").
@@ -277,10 +286,12 @@ vectors ending two loops in a row           3 with loops in the stack memory, by
 record buffer                               512 records, then drops counted in
                                             ``RECORD_DROPS``
 record count, fail counters                 65,535 a record, 16,777,215 a pin
-cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-12)
+loops ending on a pattern's last vector     30, with the next pattern sent once
+                                            ``IDLE`` is 1 where more than two end there
+cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-16)
 throughput                                  1 vector, compare, record and bitmap update
-                                            a cycle (sign-12)
-setup and hold slack at sign-off            1.242 ns at slow, 0.085 ns at fast (sign-12)
+                                            a cycle (sign-16)
+setup and hold slack at sign-off            0.521 ns at slow, 0.085 ns at fast (sign-16)
 jumps and calls to another index            not built
 =========================================== ===========================================
 

@@ -76,25 +76,27 @@ gaps before the touched nets are routed again, and repair rounds on the
 extracted wires follow until setup keeps 0.1 ns.
 
 These were judged one after another on the routed result, each in under a
-minute (own extraction, capacitance scaled as sign-off does):
+minute (own extraction, capacitance scaled as sign-off does). The flow was
+committed with eco1-4 (d637cd2), eco1-6 (6d33b47) and eco1-8 (b666f73),
+and the other runs were variants that were not kept:
 
-================================================ ========== =====================================
-run                                              setup (ns) what it showed
-================================================ ========== =====================================
-first patch, centroid of all connected cells     -0.559     the close put the 24-bit address
-                                                            adder in front of ``fetch_addr``
-RTL patch takes the exit address from a register -0.294     wide nets pulled new gates to the
-                                                            middle of their loads
-drivers and loads only                           0.183      the result moved by 0.4 ns with any
-                                                            small change
-repair rounds on extracted wires                 0.211      517 cells added, 1,163 nets routed
-                                                            again at sign-off (sign-13)
-no setup repair on global routes                 -2.880     the rounds could not recover it
-loads moved at the root only                     0.276      430 cells added
-register placed beside its leaf's registers      -0.377     legalization moved it 160 um anyway;
-                                                            room taken early moved other cells
-clock leaf chosen after legalization             0.360      kept: 425 cells added, leaf unchanged
-================================================ ========== =====================================
+======= ================================================ ========== =====================================
+run     change                                           setup (ns) what it showed
+======= ================================================ ========== =====================================
+eco1-1  first patch, centroid of all connected cells     -0.559     the close put the 24-bit address
+                                                                    adder in front of ``fetch_addr``
+eco1-2  RTL patch takes the exit address from a register -0.294     wide nets pulled new gates to the
+                                                                    middle of their loads
+eco1-3  drivers and loads only                           0.183      the result moved by 0.4 ns with any
+                                                                    small change
+eco1-4  repair rounds on extracted wires                 0.211      517 cells added, 1,163 nets routed
+                                                                    again at sign-off (sign-13)
+eco1-5  no setup repair on global routes                 -2.880     the rounds could not recover it
+eco1-6  loads moved at the root only                     0.276      430 cells added
+eco1-7  register placed beside its leaf's registers      -0.377     legalization moved it 160 um anyway;
+                                                                    room taken early moved other cells
+eco1-8  clock leaf chosen after legalization             0.360      kept: 425 cells added, leaf unchanged
+======= ================================================ ========== =====================================
 
 The global-route estimate read 359 setup endpoints short where extraction
 then found 52, but without repair on global routes the new gates' long
@@ -104,8 +106,10 @@ wires were beyond what the rounds could mend, so that repair stays, with
 Sign-off of the first full ECO (run sign-13)
 --------------------------------------------
 
-Run sign-13 (``signoff run signoff/haro_fcm_eco1.toml``, the layout with
-loads moved on every copy of ``removed``) passed every check but two::
+Run sign-13 (``signoff run signoff/haro_fcm_eco1.toml`` at commit d637cd2,
+with goals of 400 cells added, 250 removed, none moved and 1,000 nets
+rerouted not yet committed, on the layout of eco1-4, which moved loads on
+every copy of ``removed``) passed every check but two::
 
     FAIL  goals        10 of 12 items passed
             fail cells_added: 517 (at most 400)

@@ -64,4 +64,18 @@ sign-12    cf4299b  sign-off       1.242    0.000    0.085    0 (45)     0     2
 release-2  cf4299b  release        1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
 handoff-4  cf4299b  hand-off views 1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
 record-1   cf4299b  sign-off       1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.1
+eco1-1     none     ECO            -0.559   -        -        -          0     2.581, -     -            functional-eco
+eco1-2     none     ECO            -0.294   -        -        -          0     2.581, -     -            functional-eco
+eco1-3     none     ECO            0.183    -        0.028    -          0     2.581, -     -            functional-eco
+eco1-4     d637cd2  ECO            0.211    -        0.075    -          0     2.581, -     -            functional-eco
+sign-13    d637cd2  sign-off       0.298    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      functional-eco
+eco1-5     none     ECO            -2.880   -        0.075    -          0     2.581, -     -            functional-eco
+eco1-6     6d33b47  ECO            0.276    -        0.075    -          0     2.581, -     -            functional-eco
+eco1-7     none     ECO            -0.377   -        0.075    -          0     2.581, -     -            functional-eco
+eco1-8     b666f73  ECO            0.360    -        0.075    -          0     2.581, -     -            functional-eco
+sign-14    b666f73  sign-off       0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      functional-eco
+sign-15    a838076  sign-off       1.242    0.000    0.085    0 (45)     0     2.581, 58.0% 0, 0, 0      release-1.2
+sign-16    a838076  sign-off       0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.2
+release-3  a838076  release        0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.2
+handoff-5  a838076  hand-off views 0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.2
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

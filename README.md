@@ -12,7 +12,7 @@ slow corner, with about 30,000 standard cells and seven SRAM macros.
 
 The picture is the routed layout of release 1.2, drawn by
 `scripts/layout_image.tcl` from the final DEF of run sign-14 (commit
-b666f73), which is byte for byte that of run sign-16 (commit @REL@), then
+b666f73), which is byte for byte that of run sign-16 (commit a838076), then
 scaled to 800 pixels and reduced to 256 colours. The functional ECO of
 release 1.2 changed too few cells to tell it from release 1.1's at this
 size.
@@ -25,7 +25,7 @@ notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 ## Targets and results
 
 Every figure comes from run sign-16, the release 1.2 half of a `make
-signoff` from a clean checkout of commit @REL@ (record in
+signoff` from a clean checkout of commit a838076 (record in
 `runs/release-1.2.rst`, figures in `runs/signoff.csv` from run sign-14 on
 the same layout), unless the row says otherwise. Release 1.2 is a
 functional ECO on release 1.1's routed database; the figures of release
@@ -51,12 +51,12 @@ below and in the record.
 | vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`) |
 | cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) |
 | `IDLE` after a pattern's last vector at `pch_` | none given | in the idle cycle of "Haro-FCM interface, Registers", with no further vector (`+test=pattern_end`) |
-| lines and branches covered | 90% | @COVERAGE@ |
+| lines and branches covered | 90% | 99.4%, 99.1% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 |
 
 ## Status
 
-Signed off: in one `make signoff` from a clean checkout of commit @REL@,
+Signed off: in one `make signoff` from a clean checkout of commit a838076,
 release 1.1 (run sign-15) and release 1.2 (run sign-16) each gave SIGNOFF
 PASS, and every own check passed on both layouts (scan shift through all
 eight chains, the four-state reset check, the fail counters taken to the
@@ -123,7 +123,7 @@ design review" and the run records:
 
 ## Release 1.2
 
-Release 1.2 is commit @REL@, the first functional change to the released
+Release 1.2 is commit a838076, the first functional change to the released
 block: a pattern that ends on a loop end now reaches `IDLE` with no
 further vector. It is an ECO on release 1.1's routed database, with the
 same outline, macro places, pins and pin order, and the same locked
