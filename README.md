@@ -92,9 +92,10 @@ design review" and the run records:
   the change touched, and the nets the router moved round them, were
   routed again from fresh global routes.
 - Control mutant 101 survives in release 1.2's count: the stream term of
-  `push_leaves` in `fcm_seq`, which the close made matter only for where a
-  spilled loop level goes, not for the vectors issued. No test catches it
-  yet. Control mutant 106 (pin 8's counter, 105 in release 1.1) survives in
+  `push_leaves` in `fcm_seq` held at 0. By our reading of the RTL, since the
+  close that term decides only whether a loop level spills to the stack
+  memory, which could move a later wait for that memory by a cycle; this
+  was not shown by a run, and no test catches the mutant yet. Control mutant 106 (pin 8's counter, 105 in release 1.1) survives in
   sign-off's count as before and is caught by `make counter-top`
   (`runs/mutant-105.rst`).
 - "Haro-FCM interface, End of a pattern" leaves open the number of cycles
