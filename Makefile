@@ -4,17 +4,35 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := synth
 
-design_field = $(shell python3 -c 'import json; value = json.load(open("$(or $(2),design.json)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+# Release under work
+# Releases 1.1 and 1.2 share the flow's stages under build/, release 1.3 has
+# its own RTL, synthesis and layout under build/pwr/ (see "Release under
+# sign-off" below).
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.3)
+DESIGN := pwr/design.json
+FLOW_ROOT := build/pwr
+FLOW_VARIANT := pwr
+else
+DESIGN := design.json
+FLOW_ROOT := build
+FLOW_VARIANT := base
+endif
+export FLOW_VARIANT
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(or $(2),$(DESIGN))"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 TOP := $(call design_field,["top"])
 RTL_FILES := $(call design_field,["files"])
 MACROS := $(call design_field,["macros"])
 FUNC_SDC := constraints/haro_fcm_func.sdc
 SHIFT_SDC := constraints/haro_fcm_shift.sdc
 
-SYNTH_DIR := build/synth
-EQUIV_DIR := build/eq
-PLACED_DEF := build/pnr/2_place.def
-PLACED_NETLIST := build/pnr/2_place.v
+SYNTH_DIR := $(FLOW_ROOT)/synth
+EQUIV_DIR := $(FLOW_ROOT)/eq
+PNR_DIR := $(FLOW_ROOT)/pnr
+FINAL_DIR := $(FLOW_ROOT)/final
+PLACED_DEF := $(PNR_DIR)/2_place.def
+PLACED_NETLIST := $(PNR_DIR)/2_place.v
 
 include tools/tools.mk
 
@@ -31,7 +49,7 @@ endef
 FORCE:
 
 # Synthesis
-SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
+SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
@@ -77,14 +95,44 @@ $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES): $(ECO1_SRC_DIR)/patched ;
 .PHONY: eco-source
 eco-source: $(ECO1_SRC_DIR)/patched
 
+# Release 1.3 sources
+# Release 1.3 gates the clocks of release 1.2's RTL. Its patches in pwr/ go
+# onto a copy of release 1.2's patched RTL, and pwr/design.json names that
+# copy, with release 1.2's testbench unchanged.
+PWR_DIR := build/pwr
+PWR_SRC_DIR := $(PWR_DIR)/src
+PWR_DESIGN := pwr/design.json
+PWR_PATCHES := $(sort $(wildcard pwr/*.patch))
+PWR_RTL_FILES := $(call design_field,["files"],$(PWR_DESIGN))
+
+$(PWR_SRC_DIR)/inputs.sha256: FORCE $(ECO1_SRC_DIR)/patched
+	$(call content_stamp,$(ECO1_RTL_FILES) $(PWR_PATCHES) $(PWR_DESIGN))
+
+$(PWR_SRC_DIR)/patched: $(PWR_SRC_DIR)/inputs.sha256
+	rm -rf $(PWR_SRC_DIR)/rtl $@
+	cp -r $(ECO1_SRC_DIR)/rtl $(PWR_SRC_DIR)/
+	for patch in $(PWR_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(PWR_SRC_DIR) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch; \
+	done
+	for file in $(PWR_RTL_FILES); do \
+	    test -f $$file || { echo "$(PWR_DESIGN) names $$file, which the patched copy lacks"; exit 1; }; \
+	done
+	touch $@
+
+$(PWR_RTL_FILES): $(PWR_SRC_DIR)/patched ;
+
+.PHONY: pwr-source
+pwr-source: $(PWR_SRC_DIR)/patched
+
 # Release under sign-off
 # Release 1.1 is the layout of the flow's stages, release 1.2 the functional
-# ECO on 1.1's routed database (flow/eco1.mk). RELEASE picks the one that the
-# sign-off steps, the hand-off views and the hand-off folder read. PNR_DIR
-# and FINAL_DIR stay release 1.1's, because the ECO starts from them. The
-# ECO's layout has no stitching log, so its scan chains are checked against
-# the lengths that the floorplan check traces in it.
-RELEASE ?= 1.1
+# ECO on 1.1's routed database (flow/eco1.mk), and release 1.3 the flow's
+# stages again on release 1.3's RTL, under build/pwr/. RELEASE picks the one
+# that the sign-off steps, the hand-off views and the hand-off folder read.
+# For release 1.2, PNR_DIR and FINAL_DIR stay release 1.1's, because the ECO
+# starts from them. The ECO's layout has no stitching log, so its scan chains
+# are checked against the lengths that the floorplan check traces in it.
 ifeq ($(RELEASE),1.1)
 RELEASE_DIR := build
 RELEASE_DESIGN := design.json
@@ -109,8 +157,19 @@ RELEASE_LAYOUT_TARGET := eco1-final
 CHECK_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
 CHECK_DIR := $(ECO1_DIR)/project_checks/floorplan
 RELEASE_CHAIN_LOG := $(CHECK_DIR)/floorplan.log
+else ifeq ($(RELEASE),1.3)
+RELEASE_DIR := $(PWR_DIR)
+RELEASE_DESIGN := $(PWR_DESIGN)
+RELEASE_SOURCES := $(PWR_SRC_DIR)/patched
+SIGNOFF_CONFIG := signoff/haro_fcm_pwr.toml
+BENCH_OUT := build/signoff/bench_pwr
+RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RELEASE_DATABASE := $(PNR_DIR)/6_eco.odb
+RELEASE_FINAL_DIR := $(FINAL_DIR)
+RELEASE_LAYOUT_TARGET := final
+RELEASE_CHAIN_LOG := $(PNR_DIR)/2_place.log
 else
-$(error RELEASE is 1.1 or 1.2, not '$(RELEASE)')
+$(error RELEASE is 1.1, 1.2 or 1.3, not '$(RELEASE)')
 endif
 RELEASE_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -150,12 +209,15 @@ eq: $(EQUIV_DIR)/passed
 # Sign-off checks
 # bench-eco1 runs the bench checks of release 1.2 on the patched RTL and
 # testbench, and fails when a patch does not apply.
-.PHONY: bench bench-eco1 early early-synth
+.PHONY: bench bench-eco1 bench-pwr early early-synth
 bench: $(RELEASE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BENCH_OUT)
 
 bench-eco1:
 	$(MAKE) --no-print-directory bench RELEASE=1.2
+
+bench-pwr:
+	$(MAKE) --no-print-directory bench RELEASE=1.3
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -168,7 +230,7 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # records the outcome of each. A failed step that has its own row in the
 # list of open items counts as open, as sign-off treats its listed misses,
 # so work can land while the miss is on record.
-CI_STEPS := bench bench-eco1 synth place eq early check-floorplan
+CI_STEPS := bench bench-eco1 bench-pwr synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 .PHONY: ci
