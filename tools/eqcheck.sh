@@ -73,6 +73,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_vec', 'clk_cfg']
 control_rule: off
+clock_gates: ${EQUIV_CLOCK_GATES:-as_cells}
 constants: {scan_en: 0, scan_mode: 0}
 reset: {rst_vec_n: 0, rst_cfg_n: 0}
 reset_cycles: 4
