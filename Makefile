@@ -125,6 +125,23 @@ $(PWR_RTL_FILES): $(PWR_SRC_DIR)/patched ;
 .PHONY: pwr-source
 pwr-source: $(PWR_SRC_DIR)/patched
 
+# Equivalence of release 1.3 with release 1.2's RTL
+# A netlist of release 1.3 (its synthesis unless PWR_EQ_NETLIST names
+# another) is compared with release 1.2's RTL, each clock gate that release
+# 1.3 adds taken as the enable of the registers behind it. A pass shows that
+# no gate closes in a cycle where one of its registers would change.
+PWR_EQ_NETLIST ?= $(PWR_DIR)/synth/$(TOP).v
+PWR_EQ_DIR ?= $(PWR_DIR)/eq12
+
+.PHONY: pwr-eq12
+pwr-eq12: $(PWR_EQ_NETLIST) $(ECO1_SRC_DIR)/patched
+	rm -f $(PWR_EQ_DIR)/passed
+	mkdir -p $(PWR_EQ_DIR)
+	EQUIV_CLOCK_GATES=as_enables $(EQUIV_SCRIPT) $(PWR_EQ_NETLIST) $(PWR_EQ_DIR) $(TOP) $(PWR_DIR)/synth/stages \
+		"$(MACROS)" $(ECO1_RTL_FILES) > $(PWR_EQ_DIR)/run.log 2>&1 || { tail -20 $(PWR_EQ_DIR)/run.log; exit 1; }
+	tail -3 $(PWR_EQ_DIR)/run.log
+	touch $(PWR_EQ_DIR)/passed
+
 # Release under sign-off
 # Release 1.1 is the layout of the flow's stages, release 1.2 the functional
 # ECO on 1.1's routed database (flow/eco1.mk), and release 1.3 the flow's
