@@ -41,7 +41,7 @@ include tools/tools.mk
 # changes, so a stage reruns on new content and never on a new date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOOL_VERSIONS) flow variant $(FLOW_VARIANT)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
