@@ -9,19 +9,20 @@ FINAL_NETLIST = $(VIEWS_DIR)/$(TOP).v
 FINAL_LAYOUT = $(VIEWS_LAYOUT)
 layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
-# Both releases, each with the same steps
+# Releases under support, each with the same steps
 # Every step runs even when an earlier one failed, and steps.txt records
 # the outcome of each, so one run lists all the work that is left. Only a
 # release whose layout could not be built skips its checks, which are then
 # recorded as failed, so that no check reads an older layout.
 # check-floorplan comes first, because its chain trace gives scan-shift-final
-# the chain lengths of the ECO's layout.
-SIGNOFF_RELEASES := 1.1 1.2
+# the chain lengths of the ECO's layout. Release 1.1's layout is still built,
+# as the start of release 1.2's ECO, but no longer signed off here.
+SIGNOFF_RELEASES := 1.2 1.3
 SIGNOFF_STEPS := build/project_checks/steps.txt
 PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check release-eq
 
 .PHONY: signoff release-layout signoff-run project-checks
-signoff: synth final views
+signoff: synth final
 	@mkdir -p $(dir $(SIGNOFF_STEPS))
 	@: > $(SIGNOFF_STEPS)
 	@failed=0; \
@@ -56,11 +57,16 @@ project-checks:
 	exit $$failed
 
 # Equivalence with the release's RTL: the placed netlist of release 1.1, as
-# in CI, and the routed netlist of release 1.2's ECO
+# in CI, the routed netlist of release 1.2's ECO, and release 1.3's routed
+# netlist both against its own RTL and against release 1.2's, with the new
+# clock gates read as enables
 .PHONY: release-eq
 release-eq:
 ifeq ($(RELEASE),1.2)
 	$(MAKE) --no-print-directory eco1-eq
+else ifeq ($(RELEASE),1.3)
+	$(MAKE) --no-print-directory eq EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory pwr-eq12 PWR_EQ_NETLIST=$(FINAL_DIR)/$(TOP).v PWR_EQ_DIR=$(PWR_DIR)/eq12_final
 else
 	$(MAKE) --no-print-directory eq
 endif

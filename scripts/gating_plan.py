@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Clock-gating plan table from a gated netlist, the workload's gate enable
+rates and the power report of the release before the gates."""
+import argparse
+import collections
+import re
+import sys
+
+GATED_REGISTER_UW = 0.6
+
+
+def parse_netlist(path):
+    text = open(path).read()
+    instance = re.compile(r'^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', re.S | re.M)
+    pin = re.compile(r'\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)')
+    cells = {}
+    loads = collections.defaultdict(list)
+    for match in instance.finditer(text):
+        name = match.group(2).lstrip('\\').strip()
+        pins = {p: n.strip().lstrip('\\') for p, n in pin.findall(match.group(3))}
+        cells[name] = (match.group(1), pins)
+        for p, n in pins.items():
+            loads[n].append((name, p))
+    if not cells:
+        sys.exit(f'gating_plan: no cells read from {path}')
+    return cells, loads
+
+
+def registers_behind(gate, cells, loads):
+    found = []
+    nets = [cells[gate][1]['GCLK']]
+    while nets:
+        net = nets.pop()
+        for name, pin in loads[net]:
+            cell, pins = cells[name]
+            if cell.startswith('sg13g2_sdfrbp') or cell.startswith('sg13g2_dfrbp'):
+                if pin == 'CLK':
+                    found.append(name)
+            elif cell.startswith(('sg13g2_buf', 'sg13g2_inv')) and pin == 'A':
+                nets.append(pins.get('X', pins.get('Y')))
+    return found
+
+
+def read_table(path, key, value):
+    rows = {}
+    with open(path) as table:
+        header = table.readline().rstrip('\n').split('\t')
+        for line in table:
+            fields = dict(zip(header, line.rstrip('\n').split('\t')))
+            rows[fields[key]] = fields[value]
+    return rows
+
+
+def read_q_rates(path, clock_rate):
+    rates = {}
+    pattern = re.compile(r'set "::so::activity\((.*)\.Q\)" \{(\S+) (\S+)\}')
+    for line in open(path):
+        match = pattern.match(line)
+        if match:
+            rates[match.group(1).replace('\\', '')] = float(match.group(2)) / clock_rate
+    return rates
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--netlist', required=True, help='gated netlist (synthesis)')
+    parser.add_argument('--before-netlist', required=True, help='netlist of the release before')
+    parser.add_argument('--rates', required=True, help='table of scripts/gate_activity')
+    parser.add_argument('--power', required=True, help="sign-off's power/instances.tsv of the release before")
+    parser.add_argument('--activity', required=True, help="sign-off's activity/activity.tcl of the release before")
+    parser.add_argument('--clock-mhz', type=float, required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--title', required=True)
+    parser.add_argument('--source', required=True, help='what the figures come from, for the header')
+    args = parser.parse_args()
+
+    cells, loads = parse_netlist(args.netlist)
+    before_cells, _ = parse_netlist(args.before_netlist)
+    existing = {name for name, (cell, _) in before_cells.items() if cell.startswith('sg13g2_slgcp')}
+    power = {name: float(watts) for name, watts in read_table(args.power, 'instance', 'total_w').items()}
+    q_rates = read_q_rates(args.activity, 2 * args.clock_mhz * 1e6)
+    rates = {}
+    for gate, rate in read_table(args.rates, 'gate', 'rate').items():
+        rates[re.sub(r'^[^.]+\.[^.]+\.', '', gate) + '.u_cell'] = float(rate)
+
+    groups = collections.OrderedDict()
+    registers_total = sum(1 for cell, _ in cells.values() if cell.startswith(('sg13g2_sdfrbp', 'sg13g2_dfrbp')))
+    gated_total = 0
+    missing = []
+    for gate in sorted(name for name, (cell, _) in cells.items() if cell.startswith('sg13g2_slgcp')):
+        if gate not in rates:
+            missing.append(gate)
+            continue
+        registers = registers_behind(gate, cells, loads)
+        gated_total += len(registers)
+        key = (gate in existing, re.sub(r'\[\d+\]', '[*]', gate[:-len('.u_cell')]))
+        group = groups.setdefault(key, {'gates': 0, 'registers': 0, 'rates': [], 'power': 0.0,
+                                        'saving': 0.0, 'q': [], 'unknown': 0})
+        group['gates'] += 1
+        group['registers'] += len(registers)
+        group['rates'].append(rates[gate])
+        for register in registers:
+            if register not in power:
+                group['unknown'] += 1
+                continue
+            watts = power[register]
+            group['power'] += watts
+            group['q'].append(q_rates.get(register, 0.0))
+            if not key[0]:
+                clocked = max(watts - GATED_REGISTER_UW * 1e-6, 0.0)
+                group['saving'] += clocked * (1.0 - rates[gate])
+    if missing:
+        sys.exit('gating_plan: no enable rate for ' + ', '.join(missing[:5]))
+
+    lines = [args.title, '=' * len(args.title), '',
+             f'Generated by scripts/gating_plan.py from {args.source}. Do not edit by hand.', '',
+             'One row for each group of clock gates. Registers and their power are release 1.2\'s, from its',
+             'sign-off power report; Q is the mean share of cycles in which a register\'s output toggles; the',
+             'enable rate is the share of the workload\'s clock edges that a gate passes, from the RTL run.',
+             f'The saving assumes that a register keeps {GATED_REGISTER_UW} uW when its clock stops and that the rest',
+             'scales with the edges passed. It leaves out the gates, the enable logic and the clock tree.', '']
+    header = ('gate', 'new', 'gates', 'registers', 'enable rate', 'Q', 'power before (mW)', 'saving (mW)')
+    rows = []
+    total_saving = 0.0
+    for (old, name), group in groups.items():
+        low, high = min(group['rates']), max(group['rates'])
+        rate = f'{low:.3f}' if abs(high - low) < 5e-4 else f'{low:.3f} to {high:.3f}'
+        q = sum(group['q']) / len(group['q']) if group['q'] else 0.0
+        rows.append((f'``{name}``', 'no' if old else 'yes', str(group['gates']), str(group['registers']), rate,
+                     f'{q:.4f}', f'{group["power"] * 1e3:.3f}', '-' if old else f'{group["saving"] * 1e3:.3f}'))
+        total_saving += group['saving']
+    rows.append(('total', '', str(sum(g['gates'] for g in groups.values())), str(gated_total), '', '',
+                 f'{sum(g["power"] for g in groups.values()) * 1e3:.3f}', f'{total_saving * 1e3:.3f}'))
+    widths = [max(len(h), *(len(r[i]) for r in rows)) for i, h in enumerate(header)]
+    rule = ' '.join('=' * w for w in widths)
+    lines += [rule, ' '.join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += [' '.join(c.ljust(w) for c, w in zip(r, widths)).rstrip() for r in rows]
+    lines += [rule, '',
+              f'{gated_total} of {registers_total} registers sit behind a gate.']
+    unknown = sum(g['unknown'] for g in groups.values())
+    if unknown:
+        lines.append(f'{unknown} registers behind a gate have no row in the power report and are left out of the power.')
+    open(args.out, 'w').write('\n'.join(lines) + '\n')
+    print(f'gating_plan: {sum(g["gates"] for g in groups.values())} gates, {gated_total} of {registers_total} '
+          f'registers gated, expected saving {total_saving * 1e3:.2f} mW, table in {args.out}')
+
+
+if __name__ == '__main__':
+    main()
