@@ -156,6 +156,13 @@ global_placement -density $place_density -routability_driven
 # Scan chains
 source $FLOW_DIR/scan_stitch.tcl
 
+# Spare cells of release 1.3
+# They go in after the stitching, so no chain takes the spare flops, and
+# before the incremental placement, which makes room round them.
+if {[setting FLOW_VARIANT base] eq "pwr"} {
+  source $FLOW_DIR/spare_cells.tcl
+}
+
 # Port buffers
 buffer_ports
 
