@@ -432,10 +432,19 @@ proc first_stage {inst} {
 }
 
 # Scan registers
+# Spare flops are named spare_ and have no clock. Each belongs on no chain,
+# and a register with a spare's name but a clock still counts as a scan
+# register, so the name alone hides no unstitched one.
 set scan_flops [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    dict set scan_flops [$inst getName] [clock_source [$inst findITerm CLK]]
+    set clock [clock_source [$inst findITerm CLK]]
+    if {[string match spare_* [$inst getName]] && $clock eq ""} {
+      dict set spare_flops [$inst getName] 1
+    } else {
+      dict set scan_flops [$inst getName] $clock
+    }
   }
 }
 
@@ -467,6 +476,10 @@ for {set i 0} {$i < [llength $chain_clocks]} {incr i} {
     }
     set inst [$next getInst]
     set name [$inst getName]
+    if {[dict exists $spare_flops $name]} {
+      lappend problems "chain $i: spare flop $name is on the chain"
+      break
+    }
     if {[dict exists $chained $name]} {
       lappend problems "chain $i: $name is reached twice"
       break
@@ -508,7 +521,11 @@ foreach inst [$block getInsts] {
 if {$unswapped > 0} {
   lappend problems "$unswapped registers have no scan input"
 }
-verdict scan_chains $problems "([dict size $scan_flops] registers, chain lengths [join $lengths {, }])"
+set spares ""
+if {[dict size $spare_flops] > 0} {
+  set spares ", [dict size $spare_flops] spare flops off the chains"
+}
+verdict scan_chains $problems "([dict size $scan_flops] registers, chain lengths [join $lengths {, }]$spares)"
 
 # Scan enable tree
 set problems {}
@@ -542,7 +559,8 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 }
 set missed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![dict exists $reached [$inst getName]]} {
+  if {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![dict exists $reached [$inst getName]]
+      && ![dict exists $spare_flops [$inst getName]]} {
     incr missed
     if {$missed <= 5} {
       lappend problems "[$inst getName] has SCE off the scan_en tree"
