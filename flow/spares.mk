@@ -1,4 +1,4 @@
-# Spare cells of release 1.3 and their checks, included by the top-level Makefile after flow/signoff.mk
+# Spare cells of release 1.3 and the scan checks around them, included by the top-level Makefile after flow/signoff.mk
 
 # Spare cells go in at placement for FLOW_VARIANT=pwr, so their script
 # joins that stage's inputs there.
@@ -50,3 +50,12 @@ spare-scan-faults: $(CHECK_LAYOUT) $(CHECK_FLOORPLAN)
 	echo "the floorplan check found the clocked register named as a spare"
 
 check-floorplan: spare-scan-faults
+
+# Scan shift with a clock gate that scan cannot open
+# The shift check must fail on a copy of the netlist whose first clock gate
+# has its test enable tied low, before it runs on the netlist itself.
+.PHONY: scan-shift-faults
+scan-shift-faults: $(FINAL_NETLIST)
+	tests/cases/scan_shift_gate_tied.sh $(FINAL_NETLIST) $(RELEASE_CHAIN_LOG) $(PROJECT_CHECKS_DIR)/scan_shift/faults
+
+scan-shift-final: scan-shift-faults
