@@ -161,7 +161,8 @@ puts "place: spare cluster centres settled after $round rounds"
 # Every input goes to a tie cell of its own cluster, at most eight to a tie
 # as the kit's fanout limit asks, and every output stays open. The flop's
 # reset is tied low too, so it holds 0 and never toggles. Spares and their
-# ties are fixed in place and kept out of repair.
+# ties are fixed in place and kept out of repair. A tie's net is named
+# spare_cNN_low_K, because Verilog allows no net with its instance's name.
 set tie_master [$db findMaster $spare_tie]
 set spare_count 0
 for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
@@ -182,7 +183,7 @@ for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
         }
         if {$tie_loads == $tie_fanout} {
           set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
-          set tie_net [odb::dbNet_create $block ${prefix}_tie_$ties]
+          set tie_net [odb::dbNet_create $block ${prefix}_low_$ties]
           [$tie getFirstOutput] connect $tie_net
           place_near $tie $x $y
           $tie setDoNotTouch 1
