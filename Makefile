@@ -133,6 +133,22 @@ pwr-source: $(PWR_SRC_DIR)/patched
 PWR_EQ_NETLIST ?= $(PWR_DIR)/synth/$(TOP).v
 PWR_EQ_DIR ?= $(PWR_DIR)/eq12
 
+# Gating table
+# Enable rates come from the workload test on release 1.3's RTL, registers
+# and their power from release 1.2's sign-off run (make signoff, or
+# make RELEASE=1.2 signoff-run), which has to be there first.
+PWR_PLAN_BEFORE := build/signoff/haro_fcm_eco1
+
+.PHONY: gating-plan
+gating-plan: $(PWR_SRC_DIR)/patched $(PWR_DIR)/synth/$(TOP).v
+	@test -f $(PWR_PLAN_BEFORE)/power/instances.tsv || { echo "no sign-off power report of release 1.2 in $(PWR_PLAN_BEFORE)"; exit 1; }
+	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(PWR_DESIGN) scripts/gate_activity $(PWR_DIR)/plan/gates.tsv
+	python3 scripts/gating_plan.py --netlist $(PWR_DIR)/synth/$(TOP).v --before-netlist $(ECO1_DIR)/final/$(TOP).v \
+		--rates $(PWR_DIR)/plan/gates.tsv --power $(PWR_PLAN_BEFORE)/power/instances.tsv \
+		--activity $(PWR_PLAN_BEFORE)/activity/activity.tcl --clock-mhz 114.943 \
+		--title "Haro-FCM clock-gating table" --source "release 1.3's synthesis and RTL workload run and release 1.2's sign-off power report" \
+		--out doc/clock_gating.rst
+
 .PHONY: pwr-eq12
 pwr-eq12: $(PWR_EQ_NETLIST) $(ECO1_SRC_DIR)/patched
 	rm -f $(PWR_EQ_DIR)/passed
@@ -193,7 +209,7 @@ SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Layout stages, hand-off views and the full sign-off
 ifneq ($(wildcard flow/flow.mk),)
-include $(wildcard flow/flow.mk flow/eco1.mk flow/views.mk flow/signoff.mk)
+include $(wildcard flow/flow.mk flow/eco1.mk flow/views.mk flow/signoff.mk flow/spares.mk)
 else
 .PHONY: place check-floorplan
 place check-floorplan:

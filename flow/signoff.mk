@@ -20,6 +20,9 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 SIGNOFF_RELEASES := 1.2 1.3
 SIGNOFF_STEPS := build/project_checks/steps.txt
 PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check release-eq
+ifeq ($(RELEASE),1.3)
+PROJECT_CHECKS += spare-cells
+endif
 
 .PHONY: signoff release-layout signoff-run project-checks
 signoff: synth final
