@@ -51,7 +51,7 @@ FORCE:
 # Synthesis
 SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_FILES)
 	$(call content_stamp,$(SYNTH_INPUTS))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
