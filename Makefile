@@ -138,6 +138,7 @@ PWR_EQ_DIR ?= $(PWR_DIR)/eq12
 # and their power from release 1.2's sign-off run (make signoff, or
 # make RELEASE=1.2 signoff-run), which has to be there first.
 PWR_PLAN_BEFORE := build/signoff/haro_fcm_eco1
+PWR_PLAN_RUN ?= a sign-off run of release 1.2
 
 .PHONY: gating-plan
 gating-plan: $(PWR_SRC_DIR)/patched $(PWR_DIR)/synth/$(TOP).v
@@ -146,7 +147,7 @@ gating-plan: $(PWR_SRC_DIR)/patched $(PWR_DIR)/synth/$(TOP).v
 	python3 scripts/gating_plan.py --netlist $(PWR_DIR)/synth/$(TOP).v --before-netlist $(ECO1_DIR)/final/$(TOP).v \
 		--rates $(PWR_DIR)/plan/gates.tsv --power $(PWR_PLAN_BEFORE)/power/instances.tsv \
 		--activity $(PWR_PLAN_BEFORE)/activity/activity.tcl --clock-mhz 114.943 \
-		--title "Haro-FCM clock-gating table" --source "release 1.3's synthesis and RTL workload run and release 1.2's sign-off power report" \
+		--title "Haro-FCM clock-gating table" --source "release 1.3's synthesis, the workload test on release 1.3's RTL and the power report of $(PWR_PLAN_RUN)" \
 		--out doc/clock_gating.rst
 
 .PHONY: pwr-eq12

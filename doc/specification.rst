@@ -517,6 +517,123 @@ onto an integrated gate or marks a fault in the cell. The cell passes the
 kit's DRC and LVS in every sign-off run, but its timing tables have not
 been checked against a transistor-level simulation.
 
+Clock gating of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes 41.5 mW on the sign-off workload (run sign-14, on the
+layout of run sign-16). Registers take 23.3 mW of it and the clock tree
+9.9 mW, against 5.5 mW in the SRAMs and 2.8 mW in the other logic. Of its
+6,154 registers, 1,784 sit behind one of the 51 gates above, and 4,613
+change their output in fewer than 1% of the workload's cycles. A register
+clocked every cycle takes about 4.9 uW at the typical corner and one
+behind a closed gate about 0.6 uW, so release 1.3 gates the clocks of the
+registers that hold their value. It keeps release 1.2's function, outline
+and pins, and is built again from synthesis.
+
+Each new gate follows the same rules:
+
+- It is an ``fcm_clock_gate`` on its module's free-running clock, with
+  ``scan_en`` on its test enable, as the 51 gates above. No gate is clocked
+  by another gate.
+- Its enable is the bank's own hold condition inverted: the OR of every
+  condition under which one of its registers can take a new value, such as
+  a write, a shift, a count, a synchronous clear, a ``CLEAR`` sweep or a
+  copy from a shadow. Where that condition is deep, a simpler superset
+  stands in.
+- The registers keep their ``always_ff`` bodies, ``if`` conditions
+  included, and only their clock changes. A gate that stays open therefore
+  changes power, never function.
+- Every new gate on ``clk_vec`` also opens while ``rst_vec_sync_n`` is low,
+  and those on ``clk_cfg`` while ``rst_cfg_sync_n`` is low. The registers
+  reset asynchronously in the netlist, but in simulation a reset that is
+  low from time zero only takes effect at a clock edge.
+- Enables come from registers or shallow logic. None is taken from SRAM
+  read data or from the match decision, because the gate's latch must hold
+  its enable before the rising edge at the gate, which comes earlier in
+  the tree than at the registers.
+- A bank of fewer than about eight registers is left free, unless it
+  shares a neighbour's enable.
+
+The new gates are listed below by unit, with their enables.
+``make pwr-eq12`` proves release 1.3's netlist equal to release 1.2's RTL
+with each gate read as the enable of its registers, which shows that no
+gate closes in a cycle where one of its registers would change. The enable
+rates on the workload and the expected saving of each group are in
+"Haro-FCM clock-gating table".
+
+=============================================== ===== ========= ==============================================================
+gate                                            count registers enable
+=============================================== ===== ========= ==============================================================
+``u_seq.u_stack_gate``                          1     395       a push or spill wanted by stage 1, the loop end reached, a
+                                                                match pass at the top with its first pass done, or a refill
+                                                                landing (``level``, ``held``, ``depth``, ``stored``)
+``u_seq.u_queue_gate``                          1     148       a head vector waiting while the stream may advance
+                                                                (``queue_index``, ``queue_data``)
+``u_seq.u_fetch_data_gate``                     1     64        the issue count at zero or held by a match, with a streamed
+                                                                or queued candidate (``s0_data``)
+``u_seq.u_count_gate``                          1     16        a repeat count left or loaded (``iss_left``)
+``u_seq.u_match_gate``                          1     35        stage 1 pushing a match or branch level
+                                                                (``match_start_addr``, ``match_length``)
+``u_vec_in.u_input_gate``                       1     88        a transfer on the vector port (``input_entry``)
+``u_fail_align.gen_fail_slot[p].u_gate``        16    26 each   a compare of pin p whose fail bit differs from its slot's
+``u_fail_align.u_delay_gate``                   1     30        a new largest delay of a pin group (``group_max``,
+                                                                ``max_delay``)
+``u_fail_align.u_watch_gate``                   1     26        a watched tag coming in, or a watched entry set
+``u_fail_align.u_decide_gate``                  1     52        a watched entry or a decision set (``decide_now``)
+``gen_pin[p].u_pin.u_valid_gate``               16    24 each   the output valid differing from the slot it writes
+                                                                (``slot_valid``)
+``u_compact.gen_open[i].u_gate``                4     58 each   a hit on record i, or a failing result with a free or full
+                                                                queue, or no result with record 0 open
+``u_compact.u_record_gate``                     1     56        the outgoing record differing from record 0
+``u_compact.u_write_gate``                      1     26        a record written (``rec_wr_addr``, ``count_low``)
+``u_compact.u_count_high_gate``                 1     16        a record written with the low count full
+``u_compact.u_drop_gate``                       1     17        a record dropped (``drops_low``)
+``u_compact.u_drops_high_gate``                 1     16        a record dropped with the low drop count full
+``u_bitmap.gen_count[p].u_gate``                16    25 each   a ``CLEAR`` starting or waiting, or a fail of pin p
+                                                                (``count_low``, ``count_high``, ``low_full``)
+``u_bitmap.u_clear_gate``                       1     11        a ``CLEAR`` starting or under way (``clear_state``,
+                                                                ``sweep_addr``)
+``u_regs.u_write_gate``                         1     100       a register write (``delay_shadow``, ``bmap_shift``)
+``u_regs.u_delay_gate``                         1     96        a pin delay differing from its shadow (``pin_delay``)
+``u_cfg_port.u_hold_gate``                      1     29        the agent taking a request (``hold_*``, on ``clk_cfg``)
+``u_cfg_port.u_rdata_gate``                     1     32        the agent waiting with the acknowledge synchronized
+                                                                (``cfg_rdata``, on ``clk_cfg``)
+``u_cfg_port.u_request_gate``                   1     29        the vector side idle with the request synchronized
+                                                                (``reg_we``, ``reg_addr``, ``reg_wdata``)
+``u_cfg_port.u_answer_gate``                    1     32        the vector side busy with the register access done
+                                                                (``cross_rdata``)
+``u_frec_out.u_unread_gate``                    1     10        a record written or read, not both (``unread``)
+``u_frec_out.u_read_gate``                      1     9         a record read (``rd_addr``)
+``u_frec_out.u_level_gate``                     1     10        a record accepted or sent, not both (``record_level``)
+total                                           76    2,775
+=============================================== ===== ========= ==============================================================
+
+With the 51 gates above, release 1.3 has 127 gates and 4,559 of its 6,154
+registers behind them. These banks stay free:
+
+- Registers that load in most cycles: the sequencer's pipeline and address
+  registers (``advance`` is high in 94% of the workload's cycles), the
+  issue and expected-data registers, the pin slices' output, capture and
+  compare registers, the alignment line's slot pointers and tags, and the
+  bitmap's pipeline words.
+- ``u_vec_in.entry``, which shifts at every pop, and a pop follows the
+  match decision. The only early superset, a non-empty queue, is high in
+  97% of the cycles.
+- ``dout0_q``, ``dout1_q`` and ``lstate_q``, which take SRAM read data
+  every cycle, ``match_exit_addr``, whose hold needs an invariant the
+  equivalence proof does not find, and ``u_bitmap.dout``, which follows SRAM
+  reads.
+- ``u_fail_align.group_decide``, whose gate cost 0.4 ns on the
+  ``entry_decide`` path in the synthesis estimate.
+- Banks of fewer than eight registers, such as the sticky status bits and
+  the state machines of the register port.
+
+The gated registers are scan flops like the others. In ``shift``
+``scan_en`` opens every gate, so the chains shift through them. In
+capture ``scan_en`` is 0 and each gate follows its enable, which is the
+function's own hold, so a gated register captures what the function would
+load.
+
 Floorplan
 ---------
 
