@@ -59,3 +59,11 @@ scan-shift-faults: $(FINAL_NETLIST)
 	tests/cases/scan_shift_gate_tied.sh $(FINAL_NETLIST) $(RELEASE_CHAIN_LOG) $(PROJECT_CHECKS_DIR)/scan_shift/faults
 
 scan-shift-final: scan-shift-faults
+
+# Clock gate timing on the final layout
+# A report, not a check: each gate's enable setup slack at the slow corner,
+# its clock arrival and its lead on its registers' mean arrival.
+.PHONY: gate-timing
+gate-timing: $(RELEASE_LAYOUT)
+	GATE_TIMING_LAYOUT=$(RELEASE_LAYOUT) GATE_TIMING_REPORT=$(PROJECT_CHECKS_DIR)/gate_timing/gate_timing.rpt \
+		$(pnr_run) scripts/gate_timing.tcl 2>&1 | grep '^gate_timing:'
