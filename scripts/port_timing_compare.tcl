@@ -295,10 +295,21 @@ proc interface_of {port} {
 
 # Differences that stay listed, each with the largest value it may reach
 # and its cause. A listed difference must leave the view on the safe side,
-# with less slack than the routed netlist.
+# with less slack than the routed netlist. The first pattern that matches
+# the corner, port and figure applies.
 set listed {
-  {slow vec_valid hold} {0.050 "the layout tool's timer, which writes the view, gives the sg13g2_a22oi_1 of the enable mux on the hold path 26 ps less delay and a faster output slew than OpenSTA, so the view asks up to 42 ps more hold"}
+  {slow vec_valid hold} {0.060 "the layout tool's timer, which writes the view, gives the sg13g2_a22oi_1 of the enable mux on the hold path 26 to 33 ps less delay and a faster output slew than OpenSTA, so the view asks up to 42 ps (release 1.2) or 53 ps (release 1.3) more hold"}
   {fast vec_valid hold} {0.030 "the same sg13g2_a22oi_1 arc is 13 ps faster in the layout tool's timer at fast, so the view asks up to 21 ps more hold"}
+  {slow vec_[ad]* hold} {0.025 "in release 1.3 the input register sits behind its clock gate, so its hold paths end later and run through the sg13g2_a22oi_1 of its load mux, whose output slew the layout tool's timer puts 16 ps lower, so the view asks up to 22 ps more hold"}
+}
+
+proc listed_bound {corner port name} {
+  foreach {pattern entry} $::listed {
+    if {[string match $pattern [list $corner $port $name]] || [string match $pattern "$corner $port $name"]} {
+      return $entry
+    }
+  }
+  return ""
 }
 
 proc compare {} {
@@ -344,8 +355,9 @@ proc compare {} {
       set state ok
       if {abs($difference) > $allowed} {
         set state over
-        if {[dict exists $::listed [list $corner $port $name]]} {
-          lassign [dict get $::listed [list $corner $port $name]] bound reason
+        set entry [listed_bound $corner $port $name]
+        if {$entry ne ""} {
+          lassign $entry bound reason
           if {abs($difference) <= $bound && $difference < 0} {
             set state listed
           }
