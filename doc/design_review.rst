@@ -734,3 +734,141 @@ RTL, then found three more places where the RTL differed from the text
      - medium
      - The text gives the bound and leaves the one or two open (E6).
      - ``+test=pattern_end_limits``.
+
+Review of the clock-gating plan
+-------------------------------
+
+Release 1.3 adds 76 clock gates to release 1.2's RTL. Before the gated RTL
+went to layout, one reviewer was given only the requirements, "Haro-FCM
+specification" with the gating plan in "Clock gating of release 1.3", and
+"Haro-FCM clock-gating table", and worked late enables, resets and clears
+under a closed gate, scan, the register port's two clocks and gates in
+series through the text. It reported eight faults, none of them a gate
+that closes while one of its registers must change, and seven cases that
+the documents could not settle (G9). The fixes are in the specification's
+gating section unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The rule kept enables away from SRAM data and the match decision,
+       but not from the fetch decision that release 1.2's close joins,
+       whose estimate missed the clock by 0.380 ns. Thirty loops ending on
+       the last vector pop the stack in cycles without a fetch; if the
+       stack gate's enable took the close or pop term, its path would end
+       at a latch clocked 0.5 ns or more ahead of the 395 registers.
+     - medium
+     - The rule now bars the fetch decision's close, pop and advance
+       terms. None of the sequencer's enables takes them: they start at
+       stage-1 and stream registers. Measured on the routed layout, the
+       worst enable setup slack of any gate at the slow corner is
+       0.992 ns, at the stack gate, whose clock runs 0.809 ns ahead of
+       its 395 registers.
+     - ``make gate-timing`` on run sign-17's layout; sign-off's slack
+       check, which times every gate's GATE setup
+   * - G2
+     - ``frec_ready`` reaches the enables of three ``u_frec_out`` gates and
+       ``vec_valid`` that of ``u_vec_in.u_input_gate``. The port budget is
+       counted at registers near the mean clock arrival, and the latch
+       takes its enable earlier, so a gate placed near the clock's entry
+       could miss with 4.3 ns of input delay on ``frec_ready``.
+     - medium
+     - Kept, and timed: sign-off applies the port budgets to these paths
+       as to any other. The rule now allows a port through at most two
+       gates. At the slow corner the worst slack from ``frec_ready``
+       is 1.715 ns (``u_read_gate``) and from ``vec_valid`` 1.996 ns.
+     - ``make gate-timing`` on run sign-17's layout; sign-off's slack check
+   * - G3
+     - A gate held open is invisible: a mutant, or a stuck-at-1 fault, in
+       an enable term that only widens it passes every test and every
+       capture, so it survives in the mutant count and lowers scan
+       coverage without notice.
+     - medium
+     - No fix in this release: the testbench is locked. It is the nature
+       of a clock enable kept beside the register's own ``if``, and costs
+       power only. Surviving mutants are listed below and in the README;
+       no scan coverage figure is computed for this design.
+     - mutant survivors 19 and 33 of runs sign-17 (listed, not caught)
+   * - G4
+     - The plan did not say where release 1.3's RTL lives. Edited in
+       ``rtl/``, release 1.2's patch would no longer apply, and built from
+       ``rtl/`` alone it would lose release 1.2's close.
+     - medium
+     - Stated in the plan and in "RTL freeze": release 1.3 is ``rtl/``
+       with ``eco/`` and then ``pwr/`` patches applied to a copy, and
+       ``make pwr-eq12``'s reference is release 1.2's patched RTL.
+     - ``make signoff`` building releases 1.1, 1.2 and 1.3 from one
+       checkout (runs sign-18 and sign-19)
+   * - G5
+     - The fixed port lists of "Unit boundaries" have no ``test_enable``
+       on ``fcm_vec_in`` and the other units that now gate a clock.
+     - low
+     - "Unit boundaries" names the five units that gained the input.
+     - sign-off's ``design`` check
+   * - G6
+     - The list of free banks named "the alignment line's tags", but 832
+       of the tag registers sit behind the 26 old gates.
+     - low
+     - Corrected: only the incoming tag and result registers are free.
+     - \-
+   * - G7
+     - The table shows 0.000 mW before for the 128 loop-count registers,
+       below the 0.6 uW that it takes for a gated register, and 29
+       registers for banks whose names suggest 45 bits.
+     - low
+     - Both are right as measured. A register whose gate never opens
+       takes about 8 nW, and 0.6 uW is a conservative figure, now said so.
+       The upper 16 data bits are never stored (``cfg_wdata[31:16]`` is
+       unread), so the banks are 1 + 12 + 16 bits, now listed.
+     - \-
+   * - G8
+     - The reason given for leaving ``dout0_q``, ``dout1_q`` and
+       ``lstate_q`` free ("read data every cycle") is wrong: the loop
+       buffers are read in turn.
+     - low
+     - Restated: the RTL loads them every cycle, a gate on the read of the
+       cycle before would be sound, and the equivalence proof, which sees
+       the SRAM as a box, could not decide it.
+     - \-
+   * - G9
+     - Seven cases the text could not settle: whether ``max_delay`` has an
+       enable of its own, what "a ``CLEAR`` starting" covers, whether
+       ``reg_we`` is a strobe, when the stack gate opens for a refill or
+       an exit under an inner loop, whether the match registers come back
+       at a pop, whether ``CLEAR`` clears the compactor's counters, and
+       the enable logic's area.
+     - \-
+     - The first six are settled for every reachable state by the proof
+       that release 1.3's netlist equals release 1.2's RTL with the gates
+       read as enables. The table now says that ``u_delay_gate`` opens
+       when either stage would change. Synthesis gives 30,912 cells
+       against 29,091 for release 1.2, and the layout meets the fixed
+       outline.
+     - ``make pwr-eq12`` on the synthesis and on the routed netlist of
+       run sign-17
+
+The locked testbench passes on release 1.3's RTL and both netlists, and
+sign-off's mutant check passes, but four mutants survive there (runs
+sign-17 and the bench runs before it drew the same ones). None has a test
+yet, because the testbench is locked for this release:
+
+- 19, in ``fcm_seq``: the reset of the level that feeds the stack memory's
+  write data is dropped. By our reading that level reaches the memory only
+  at a spill with six levels held, six pushes after reset, so its reset
+  value is never written. This was not shown by a run.
+- 33, in a pin slice: ``out_valid`` held at 1 in the enable of the slot
+  valid gate, so a slot's valid bit is no longer cleared after a stream
+  ends. This narrows the enable, unlike G3's case, and changes the
+  registers. By our reading the stale valid bits only mark compares in
+  cycles without a vector, whose tag entries are invalid, so no fail is
+  logged from them. This was not shown by a run.
+- 104 and 109, release 1.2's control mutants 101 and 106 under new
+  numbers (the stream term of ``push_leaves``, and pin 8's counter, which
+  ``make counter-top`` catches).

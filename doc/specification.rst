@@ -216,7 +216,9 @@ The RTL is split between two owners. The vector side holds ``fcm_vec_in``,
 ``fcm_seq``, ``fcm_match``, ``fcm_pin_slice`` and the single-port wrappers.
 The logging side holds the primitives, the two-port wrappers, the fail
 alignment, compactor, record drain, bitmap, registers and the register
-agent. The names below are fixed.
+agent. The names below are fixed, with one addition in release 1.3:
+``fcm_vec_in``, ``fcm_seq``, ``fcm_compact``, ``fcm_bitmap`` and
+``fcm_cfg_port`` gained a ``test_enable`` input for their new clock gates.
 
 Every unit in the ``clk_vec`` domain has the ports ``clk`` and ``rst_n``
 (the synchronized vector reset, asserted asynchronously, active low). A
@@ -528,7 +530,9 @@ change their output in fewer than 1% of the workload's cycles. A register
 clocked every cycle takes about 4.9 uW at the typical corner and one
 behind a closed gate about 0.6 uW, so release 1.3 gates the clocks of the
 registers that hold their value. It keeps release 1.2's function, outline
-and pins, and is built again from synthesis.
+and pins, and is built again from synthesis. Its RTL is release 1.2's
+(``rtl/`` with the patches in ``eco/``) with the patches in ``pwr/`` applied
+on top, so that releases 1.1 and 1.2 still build from their own RTL.
 
 Each new gate follows the same rules:
 
@@ -547,19 +551,24 @@ Each new gate follows the same rules:
   and those on ``clk_cfg`` while ``rst_cfg_sync_n`` is low. The registers
   reset asynchronously in the netlist, but in simulation a reset that is
   low from time zero only takes effect at a clock edge.
-- Enables come from registers or shallow logic. None is taken from SRAM
-  read data or from the match decision, because the gate's latch must hold
-  its enable before the rising edge at the gate, which comes earlier in
-  the tree than at the registers.
+- Enables come from registers, from shallow logic behind them, or from a
+  port through at most two gates. None is taken from SRAM read data, from
+  the fetch decision (the close, pop and advance terms of ``fcm_seq``) or
+  from the match decision, because the gate's latch must hold its enable
+  before the rising edge at the gate, which comes earlier in the tree than
+  at the registers.
 - A bank of fewer than about eight registers is left free, unless it
   shares a neighbour's enable.
 
 The new gates are listed below by unit, with their enables.
-``make pwr-eq12`` proves release 1.3's netlist equal to release 1.2's RTL
-with each gate read as the enable of its registers, which shows that no
-gate closes in a cycle where one of its registers would change. The enable
-rates on the workload and the expected saving of each group are in
-"Haro-FCM clock-gating table".
+``make pwr-eq12`` proves release 1.3's netlist equal to release 1.2's
+patched RTL with each gate read as the enable of its registers, from reset
+and over every reachable state, which shows that no gate closes in a cycle
+where one of its registers would change. The enable rates on the workload
+and the expected saving of each group are in "Haro-FCM clock-gating table".
+That table takes 0.6 uW for a register behind a closed gate, which is
+conservative. A register whose gate never opens on the workload takes
+about 8 nW (the loop counts).
 
 =============================================== ===== ========= ==============================================================
 gate                                            count registers enable
@@ -576,8 +585,8 @@ gate                                            count registers enable
                                                                 (``match_start_addr``, ``match_length``)
 ``u_vec_in.u_input_gate``                       1     88        a transfer on the vector port (``input_entry``)
 ``u_fail_align.gen_fail_slot[p].u_gate``        16    26 each   a compare of pin p whose fail bit differs from its slot's
-``u_fail_align.u_delay_gate``                   1     30        a new largest delay of a pin group (``group_max``,
-                                                                ``max_delay``)
+``u_fail_align.u_delay_gate``                   1     30        the largest delay of a pin group or of all pins about to
+                                                                change (``group_max``, ``max_delay``)
 ``u_fail_align.u_watch_gate``                   1     26        a watched tag coming in, or a watched entry set
 ``u_fail_align.u_decide_gate``                  1     52        a watched entry or a decision set (``decide_now``)
 ``gen_pin[p].u_pin.u_valid_gate``               16    24 each   the output valid differing from the slot it writes
@@ -595,11 +604,13 @@ gate                                            count registers enable
                                                                 ``sweep_addr``)
 ``u_regs.u_write_gate``                         1     100       a register write (``delay_shadow``, ``bmap_shift``)
 ``u_regs.u_delay_gate``                         1     96        a pin delay differing from its shadow (``pin_delay``)
-``u_cfg_port.u_hold_gate``                      1     29        the agent taking a request (``hold_*``, on ``clk_cfg``)
+``u_cfg_port.u_hold_gate``                      1     29        the agent taking a request (``hold_we``, 12 bits of
+                                                                ``hold_addr``, 16 of ``hold_wdata``, on ``clk_cfg``)
 ``u_cfg_port.u_rdata_gate``                     1     32        the agent waiting with the acknowledge synchronized
                                                                 (``cfg_rdata``, on ``clk_cfg``)
 ``u_cfg_port.u_request_gate``                   1     29        the vector side idle with the request synchronized
-                                                                (``reg_we``, ``reg_addr``, ``reg_wdata``)
+                                                                (``reg_we``, 12 bits of ``reg_addr``, 16 of
+                                                                ``reg_wdata``)
 ``u_cfg_port.u_answer_gate``                    1     32        the vector side busy with the register access done
                                                                 (``cross_rdata``)
 ``u_frec_out.u_unread_gate``                    1     10        a record written or read, not both (``unread``)
@@ -614,15 +625,19 @@ registers behind them. These banks stay free:
 - Registers that load in most cycles: the sequencer's pipeline and address
   registers (``advance`` is high in 94% of the workload's cycles), the
   issue and expected-data registers, the pin slices' output, capture and
-  compare registers, the alignment line's slot pointers and tags, and the
-  bitmap's pipeline words.
+  compare registers, the alignment line's slot pointers, its incoming tag
+  and result registers (the 26 tag entries are behind the gates above),
+  and the bitmap's pipeline words.
 - ``u_vec_in.entry``, which shifts at every pop, and a pop follows the
   match decision. The only early superset, a non-empty queue, is high in
   97% of the cycles.
-- ``dout0_q``, ``dout1_q`` and ``lstate_q``, which take SRAM read data
-  every cycle, ``match_exit_addr``, whose hold needs an invariant the
-  equivalence proof does not find, and ``u_bitmap.dout``, which follows SRAM
-  reads.
+- ``dout0_q``, ``dout1_q`` and ``lstate_q``, which the RTL loads from
+  their SRAM's read data every cycle. A gate on the read of the cycle
+  before would be sound, since the macro holds its output between reads,
+  but the equivalence proof sees the macro as a box with free outputs and
+  could not decide it. ``match_exit_addr`` is left for the same reason (its
+  hold needs an invariant the proof does not find), and ``u_bitmap.dout``
+  follows SRAM reads.
 - ``u_fail_align.group_decide``, whose gate cost 0.4 ns on the
   ``entry_decide`` path in the synthesis estimate.
 - Banks of fewer than eight registers, such as the sticky status bits and
@@ -1076,6 +1091,15 @@ test runs alone on the RTL instead, in four-state simulation, as the
 ``counter-top`` step of ``make signoff``. No shorter test reaches the last
 carry, so this is the test that catches a counter that stops at 0xFFF000.
 
+Release 1.3 runs release 1.2's testbench unchanged, with the same 12 runs,
+since its function is release 1.2's. No test was added for the gates.
+What shows that a gate never drops a clock edge that its registers need is
+the proof of ``make pwr-eq12`` (see "Clock gating of release 1.3"). A gate
+that stays open too often changes only power, which no test at the ports
+can see, so mutants in an enable's terms that only widen it survive in
+sign-off's count. Such a survivor in release 1.3's sign-off runs is listed
+in "Haro-FCM design review, Review of the clock-gating plan".
+
 Jumps and calls to another loop-buffer index are not built. A vector
 reached that way would have no open loop to take its DUT address from.
 If they are added, the sequencer must keep a table of loop-buffer index
@@ -1134,3 +1158,16 @@ the close joins. The routed ECO meets it by 0.521 ns. The tests ``pattern_end``,
 and ``pattern_end_limits`` fail on release 1.1's RTL (``IDLE`` never rises)
 and pass on the patched RTL, and the ECO's netlist is proved equal to the
 patched RTL.
+
+Release 1.3 changes the RTL by the patches in ``pwr/``, on top of release
+1.2's, and its reason is a report: release 1.2's sign-off power report,
+which puts 23.3 of 41.5 mW in registers that mostly hold their value (see
+"Clock gating of release 1.3"). The patches add 76 clock gates, a
+``test_enable`` input on five units and the gates' enable logic, and leave
+every register and its next-state logic as they were. Synthesis of the
+gated RTL gives 30,912 cells, 6,154 of them registers, and ``make
+pwr-eq12`` proves the netlist equal to release 1.2's patched RTL with the
+new gates read as enables. The locked testbench passes on the gated RTL;
+it covers 99.1% of its lines and 94.4% of its branches, against 99.4% and
+99.1% for release 1.2, because the ``if`` that each gated register keeps
+in its body has an ``else`` arm that a gated clock no longer reaches.

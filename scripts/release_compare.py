@@ -14,6 +14,7 @@ TOP = "haro_fcm"
 RELEASES = {
     "1.1": ("signoff/haro_fcm", "final", "project_checks", "views"),
     "1.2": ("signoff/haro_fcm_eco1", "eco1/final", "eco1/project_checks", "eco1/views"),
+    "1.3": ("signoff/haro_fcm_pwr", "pwr/final", "pwr/project_checks", "pwr/views"),
 }
 FROZEN = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 
@@ -126,6 +127,12 @@ def rows(build):
         ("placed cells", f"{figure(data, 'placed_cells'):,}"),
         ("repair buffers (rebuffer)", f"{rebuffers(build):,}"),
         ("power (mW)", f"{figure(data, 'power_mw'):.1f}"),
+        ("clock power (mW)", f"{figure(data, 'clock_power_mw'):.2f}"),
+        ("sequential power (mW)", f"{figure(data, 'sequential_power_mw'):.2f}"),
+        ("combinational power (mW)", f"{figure(data, 'combinational_power_mw'):.2f}"),
+        ("macro power (mW)", f"{figure(data, 'macro_power_mw'):.2f}"),
+        ("leakage power (mW)", f"{figure(data, 'leakage_power_mw'):.3f}"),
+        ("workload energy (nJ)", f"{figure(data, 'workload_energy_nj'):,.0f}"),
         ("IR drop (%)", f"{figure(data, 'ir_drop_pct'):.3f}"),
         ("rule counts (trunks/padding/tracks)", rule_counts(build)),
         ("DRC violations", f"{figure(data, 'drc_violations')}"),
