@@ -35,3 +35,21 @@ haro_fcm_eco1,setup_slack_ns,0.520575
 haro_fcm_eco1,synth_cells,29084
 haro_fcm_eco1,timed_endpoints,46701
 haro_fcm_eco1,wire_length_um,2.5049e+06
+haro_fcm_pwr,bench_bitmap_updates_per_cycle,1
+haro_fcm_pwr,bench_compares_per_cycle,1
+haro_fcm_pwr,bench_cycles,4605
+haro_fcm_pwr,bench_records_per_cycle,1
+haro_fcm_pwr,bench_vectors_per_cycle,1
+haro_fcm_pwr,cell_area_um2,706605
+haro_fcm_pwr,core_area_um2,2.58135e+06
+haro_fcm_pwr,die_area_um2,2.65288e+06
+haro_fcm_pwr,excepted_endpoints,34016
+haro_fcm_pwr,exceptions,14
+haro_fcm_pwr,hold_slack_ns,0.080013
+haro_fcm_pwr,max_delays_ns,33.7
+haro_fcm_pwr,period_ns,8.7
+haro_fcm_pwr,power_mw,27.8068
+haro_fcm_pwr,setup_slack_ns,1.13438
+haro_fcm_pwr,synth_cells,30967
+haro_fcm_pwr,timed_endpoints,47005
+haro_fcm_pwr,wire_length_um,2.49501e+06
