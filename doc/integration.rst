@@ -10,14 +10,33 @@ The chip's vector bus crosses over it on reserved Metal5 tracks. This note
 gives what the chip needs from the hand-off views alone. The behaviour at
 the ports is specified in "Haro-FCM interface".
 
-Figures come from release 1.2, commit a838076: run handoff-5 built the
-views with ``make handoff RELEASE=1.2`` from the routed database of run
-sign-16, the release 1.2 half of a whole sign-off from a clean checkout of
-that commit ("Release 1.2" among the run records), unless a figure names
+Figures come from release 1.3, commit f0e3ffe: run handoff-6 built the
+views with ``make handoff RELEASE=1.3`` from the routed database of run
+sign-19, the release 1.3 half of a whole sign-off from a clean checkout of
+that commit ("Release 1.3" among the run records), unless a figure names
 another run.
 
-Release 1.2 is a functional ECO on release 1.1's routed database (commit
-cf4299b): a pattern may now end on a loop end, and ``IDLE`` rises without a
+Release 1.3 has release 1.2's function with 127 clock gates in place of
+51, and was built again from synthesis on release 1.2's outline, pins, pin
+order and constraints. A chip built on release 1.2's views takes release
+1.3's files in their place and balances its clock again:
+
+- The LEF abstract has the same size, pins, pin shapes, obstructions and
+  open Metal5 tracks. Only the pins' antenna figures differ, since the
+  wires behind the pins are new. Both SDC views are written from the same
+  constraints.
+- The Liberty views are new. The block's mean ``clk_vec`` register arrival
+  is 0.16 ns later at slow (1.668 ns) and 0.07 ns later at fast (0.707 ns),
+  so the chip feeds ``clk_vec`` that much earlier, and every port arc moves
+  with it (see "Port timing" and "Clock balancing").
+- Workload power is 27.8 mW, against 41.5 mW for release 1.2 (see
+  "Power").
+- The block carries 288 spare cells for later metal-only fixes (see
+  "Spare cells"). They add no pin and draw no switching power.
+- The netlist, the SPEF, the GDS and the DEF are new.
+
+Release 1.2 (commit a838076) is a functional ECO on release 1.1's routed
+database (commit cf4299b): a pattern may now end on a loop end, and ``IDLE`` rises without a
 further vector (see "Host software"). The outline, the macro places and
 every pin are those of release 1.1, and the LEF abstract and both SDC views
 are the same byte for byte. The netlist, the SPEF, the GDS and the DEF are
@@ -123,17 +142,17 @@ the clock edge at the pin.
 =========== ============== ============= ================= =================
 interface   setup, slow    hold, fast    output max, slow  output min, fast
 =========== ============== ============= ================= =================
-``pch_``    -0.281 ns      0.313 ns      2.698 ns          0.769 ns
-``vec_``    1.212 ns       0.368 ns      2.311 ns          0.826 ns
-``frec_``   1.248 ns       0.409 ns      3.105 ns          0.822 ns
-``cfg_``    2.140 ns       0.001 ns      1.381 ns          0.401 ns
+``pch_``    -0.425 ns      0.384 ns      3.079 ns          0.848 ns
+``vec_``    1.149 ns       0.456 ns      2.332 ns          0.870 ns
+``frec_``   1.142 ns       0.481 ns      3.287 ns          0.909 ns
+``cfg_``    2.423 ns       0.097 ns      1.596 ns          0.482 ns
 =========== ============== ============= ================= =================
 
-For example, with the block's ``clk_vec`` pin fed 1.504 ns ahead of the
+For example, with the block's ``clk_vec`` pin fed 1.668 ns ahead of the
 formatters' clock at slow (see below), a ``pch_cmp_`` bit may reach its pin
-up to 8.70 - 0.26 + 0.281 - 1.504 = 7.22 ns after the formatters' edge,
-against the 3.1 ns that the budget grants. At fast the pin is fed 0.631 ns
-ahead, and the bit must hold for 0.313 + 0.05 = 0.36 ns after the pin's
+up to 8.70 - 0.26 + 0.425 - 1.668 = 7.20 ns after the formatters' edge,
+against the 3.1 ns that the budget grants. At fast the pin is fed 0.707 ns
+ahead, and the bit must hold for 0.384 + 0.05 = 0.43 ns after the pin's
 edge, which the formatters' edge alone covers by 0.27 ns.
 
 The view's setup and hold arcs already hold the block's own 5% derate,
@@ -141,8 +160,9 @@ early and late. Its clock-to-output and clock tree arcs are nominal, so
 the chip applies its own cell derate to the block instance as to any
 cell, and no check derate. Timed in this way in a wrapper of our own, the
 view agrees with the routed netlist and its SPEF within 20 ps or 2% of the
-path on every port at both corners, but ``vec_valid``'s hold, which "How
-the views were made" lists.
+path on every port at both corners, but ``vec_valid``'s hold and, at
+slow, the hold of some ``vec_data`` and ``vec_addr`` bits, which "How the
+views were made" lists.
 
 Clock balancing
 ~~~~~~~~~~~~~~~
@@ -163,17 +183,20 @@ The table gives the routed netlist's figures, with the clock pin driven by
 =================================== ================ ================
 figure, from the clock pin          slow             fast
 =================================== ================ ================
-``clk_vec`` mean register arrival   1.509 ns         0.633 ns
-``clk_vec`` earliest to latest      1.324-1.693 ns   0.541-0.750 ns
-``clk_cfg`` mean register arrival   0.481 ns         0.203 ns
-``clk_cfg`` earliest to latest      0.474-0.495 ns   0.199-0.212 ns
+``clk_vec`` mean register arrival   1.668 ns         0.707 ns
+``clk_vec`` earliest to latest      1.418-1.779 ns   0.602-0.773 ns
+``clk_cfg`` mean register arrival   0.682 ns         0.291 ns
+``clk_cfg`` earliest to latest      0.649-0.701 ns   0.270-0.303 ns
 =================================== ================ ================
 
 The specification limits the ``clk_vec`` insertion delay to 2.7 ns and its
-skew to 0.6 ns. Our clock script read 1.675 ns and 0.261 ns at slow in run
-sign-16 (1.649 and 0.235 ns in release 1.1). The tree is 0.16 ns deeper
-than in release 1.0, and its mean 5 ps later than in release 1.1, so the
-chip feeds ``clk_vec`` that much earlier.
+skew to 0.6 ns. Our clock script read 1.770 ns and 0.205 ns at slow over
+every register, the gated ones included (1.675 and 0.261 ns in release
+1.2). Most registers now sit below a clock gate, which adds its own delay
+to their branch, so the mean arrival is 0.16 ns later than in release 1.2,
+and the chip feeds ``clk_vec`` that much earlier. The ``clk_cfg``
+registers of the register port are gated too, and their mean arrival is
+0.20 ns later.
 
 Resets
 ~~~~~~
@@ -213,10 +236,30 @@ TopMetal2. No block shape lies on TopMetal2.
 The requirements give the block 3% of the supply as static IR drop on each
 rail, measured from its TopMetal1 pins. The chip's own drop down to those
 pins adds to it, so the chip grid keeps its drop within the chip's IR
-limit less the block's 3%. Run sign-16 measured 0.148% (1.77 mV) inside the
-block at 41.3 mW of workload power. The block holds 2,200 pF of decap
+limit less the block's 3%. Run sign-19 measured 0.135% (1.62 mV) inside the
+block at 27.8 mW of workload power (release 1.2: 0.148% at 41.5 mW). Of
+that power, 6.75 mW goes to the clock tree, 12.47 mW to registers, 5.50 mW
+to the SRAMs and 3.09 mW to other logic. The power figure is the workload's
+("Haro-FCM specification, Clock gating of release 1.3"): a pattern that
+keeps more registers changing takes more, up to about release 1.2's figure
+with every gate open. The block holds 2,200 pF of decap
 cells in its free rows ("Haro-FCM specification, Power grid and
 manufacturability rules").
+
+Spare cells
+-----------
+
+Release 1.3 holds 288 spare cells in 24 clusters of 12, for a later fix in
+the metal layers only. Each cluster has two ``sg13g2_nand2_1``, one
+``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_xor2_1``, two
+``sg13g2_inv_1``, one ``sg13g2_buf_2`` and one scan flop
+(``sg13g2_sdfrbpq_1``), with four ``sg13g2_tielo`` cells. Every input is
+tied low, the flops' clock and reset included, and every output is open.
+Their instances are named ``spare_cNN_TYPE_K`` and their ties
+``spare_cNN_tie_K``, so the chip's own checks can leave them out, and they
+are in no scan chain. ``make spare-cells`` lists them with their cluster
+places.
 
 Reserved Metal5 tracks
 ----------------------
@@ -288,19 +331,20 @@ record buffer                               512 records, then drops counted in
 record count, fail counters                 65,535 a record, 16,777,215 a pin
 loops ending on a pattern's last vector     30, with the next pattern sent once
                                             ``IDLE`` is 1 where more than two end there
-cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-16)
+cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-19)
 throughput                                  1 vector, compare, record and bitmap update
-                                            a cycle (sign-16)
-setup and hold slack at sign-off            0.521 ns at slow, 0.085 ns at fast (sign-16)
+                                            a cycle (sign-19)
+setup and hold slack at sign-off            1.134 ns at slow, 0.080 ns at fast (sign-19)
 jumps and calls to another index            not built
 =========================================== ===========================================
 
 How the views were made
 -----------------------
 
-``make handoff`` builds ``build/handoff/`` from release 1.1's final routed
-database, and ``make handoff RELEASE=1.2`` builds ``build/eco1/handoff/``
-from the database of the functional ECO. ``MANIFEST.txt`` lists every file
+``make handoff RELEASE=1.3`` builds ``build/pwr/handoff/`` from release
+1.3's final routed database, ``make handoff RELEASE=1.2``
+``build/eco1/handoff/`` from the database of the functional ECO, and
+``make handoff`` ``build/handoff/`` from release 1.1's. ``MANIFEST.txt`` lists every file
 with its size and sha256 and names the commit, marked dirty when tracked
 files differ from it.
 
@@ -367,9 +411,13 @@ known faults, which it must reject.
 - The port timing of the Liberty views is compared with the routed
   netlist and its SPEF, both in the wrapper with the block's port
   constraints. 1,176 figures agree within the larger of 20 ps and 2% of
-  the path, but two. The view asks 42 ps more hold on ``vec_valid`` than
-  the routed netlist at slow and 20.4 ps more at fast, because the layout
-  tool's timer, which writes the view, gives the ``sg13g2_a22oi_1`` of the
-  enable mux on that path 26 ps (slow) and 13 ps (fast) less delay than
-  OpenSTA. The view errs on the safe side there, and the check lists the
-  two differences with bounds of 50 ps and 30 ps, on the safe side only.
+  the path, but eight, all on the safe side. The view asks 53 ps more hold
+  on ``vec_valid`` than the routed netlist at slow (42 ps in release 1.2)
+  and 14 ps at fast, because the layout tool's timer, which writes the
+  view, gives the ``sg13g2_a22oi_1`` of the enable mux on that path 26 to
+  33 ps (slow) and 13 ps (fast) less delay than OpenSTA. At slow, six
+  ``vec_data`` and ``vec_addr`` bits ask 20.5 to 21.6 ps more hold: their
+  input register now sits behind its clock gate, so their hold paths end
+  there and run through the same cell in the register's load mux. The
+  check lists these differences with bounds of 60 ps, 30 ps and 25 ps, on
+  the safe side only.

@@ -10,117 +10,142 @@ slow corner, with about 30,000 standard cells and seven SRAM macros.
 
 ![Haro-FCM routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2, drawn by
-`scripts/layout_image.tcl` from the final DEF of run sign-14 (commit
-b666f73), which is byte for byte that of run sign-16 (commit a838076), then
-scaled to 800 pixels and reduced to 256 colours. The functional ECO of
-release 1.2 changed too few cells to tell it from release 1.1's at this
-size.
+The picture is the routed layout of release 1.3, drawn by
+`scripts/layout_image.tcl` from the final DEF of run sign-17 (commit
+f0e3ffe's layout, which run sign-19 rebuilt), then scaled to 800 pixels
+and reduced to 256 colours.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
-floorplan and budgets), "Haro-FCM design review" and "Haro-FCM integration
-notes". Runs are listed in "Haro-FCM runs" under `runs/`.
+clock gating, floorplan and budgets), "Haro-FCM clock-gating table",
+"Haro-FCM design review" and "Haro-FCM integration notes". Runs are listed
+in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Every figure comes from run sign-16, the release 1.2 half of a `make
-signoff` from a clean checkout of commit a838076 (record in
-`runs/release-1.2.rst`, figures in `runs/signoff.csv` from run sign-14 on
-the same layout), unless the row says otherwise. Release 1.2 is a
-functional ECO on release 1.1's routed database; the figures of release
-1.1, rebuilt and signed off in the same run (sign-15), are in its section
-below and in the record.
+Every figure comes from run sign-19, the release 1.3 half of a `make
+signoff` from a clean checkout of commit f0e3ffe (record in
+`runs/release-1.3.rst`), unless the row says otherwise. Release 1.3 is
+release 1.2's function with its clocks gated, built again from synthesis
+on release 1.2's outline and pins; release 1.2's figures, signed off in
+the same run (sign-18), are in its section below and in the record.
 
 | target | specification | measured |
 |---|---|---|
-| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 0.521 ns |
-| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.771 ns |
-| hold slack, fast corner, every mode | ≥ 0 ns | 0.085 ns |
-| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.675 / 0.736 ns (own script) |
-| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.261 / 0.151 ns (own script) |
-| port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | median `pch_` port 25 um from its register, every slice register in its column (own script) |
-| spread over the 16 pins in the slow Liberty view | none given | clock-to-output 0.257 ns, input setup 0.093 ns, hold 0.105 ns |
-| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed, pins and pin order unchanged from release 1.1 (frozen check) |
-| utilization, scan-netlist cells and macros over the core | 56% at freeze | 55.2% on the 1,968.00 x 1,311.66 um core |
-| static IR drop on each rail | ≤ 3% | 0.148% (1.77 mV) |
+| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns (own goal: ≥ 0.521 ns, release 1.2's) | 1.134 ns |
+| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.640 ns |
+| hold slack, fast corner, every mode | ≥ 0 ns | 0.080 ns |
+| power on the sign-off workload | own goal: ≤ 33.0 mW, 20% below release 1.2's 41.5 mW | 27.8 mW (clock 6.75, registers 12.47, SRAMs 5.50, other logic 3.09) |
+| clock gating | the design has clock gating | 127 gates, 4,559 of 6,154 registers behind one (51 and 1,784 in release 1.2) |
+| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.770 / 0.764 ns over every register, gated ones included (own script) |
+| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.205 / 0.122 ns (own script) |
+| port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | every limit met (own script) |
+| spread over the 16 pins in the slow Liberty view | none given | clock-to-output 0.249 ns, input setup 0.079 ns, hold 0.092 ns |
+| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed, pins and pin order unchanged from release 1.2 (frozen check) |
+| utilization, scan-netlist cells and macros over the core | 56% at freeze | 56.0% on the 1,968.00 x 1,311.66 um core |
+| static IR drop on each rail | ≤ 3% | 0.135% (1.62 mV) |
 | manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 |
 | DRC (main and extra rules) and LVS | clean | clean |
-| logic cells | about 30,000, at most 90,000 | 28,098 in the patched RTL's netlist (29,084 with buffers and ties) |
-| size of the ECO (own goals) | 450 added, 170 removed, 0 moved, 1,100 nets rerouted | 425, 153, 0 and 1,025 |
+| logic cells | about 30,000, at most 90,000 | 29,855 (30,967 in synthesis, with buffers and ties) |
+| spare cells | about 1% of the logic cells | 288 in 24 clusters, with 96 tie cells (own script) |
 | vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`) |
 | cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) |
-| `IDLE` after a pattern's last vector at `pch_` | none given | in the idle cycle of "Haro-FCM interface, Registers", with no further vector (`+test=pattern_end`) |
-| lines and branches covered | 90% | 99.4%, 99.1% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 |
+| lines and branches covered | 90% | 99.1%, 94.4% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 |
 
 ## Status
 
-Signed off: in one `make signoff` from a clean checkout of commit a838076,
-release 1.1 (run sign-15) and release 1.2 (run sign-16) each gave SIGNOFF
+Signed off: in one `make signoff` from a clean checkout of commit f0e3ffe,
+release 1.2 (run sign-18) and release 1.3 (run sign-19) each gave SIGNOFF
 PASS, and every own check passed on both layouts (scan shift through all
-eight chains, the four-state reset check, the fail counters taken to the
-top, clock insertion and skew, the rule counts, the floorplan and scan
-check, the port and slice placement check, the check for SRAM connections
-across a macro, the LEF abstract and port-timing checks of the hand-off
-views, and the equivalence of each release's netlist with its RTL). The
-RTL was frozen at commit 94f257a with the outline; release 1.2's change is
-the patch `eco/fcm_seq.patch`, applied by make to a copy.
+eight chains after failing with a gate's test enable tied low, the
+four-state reset check, the fail counters taken to the top, clock
+insertion and skew, the rule counts, the floorplan and scan check, the port
+and slice placement check, the check for SRAM connections across a macro,
+the LEF abstract and port-timing checks of the hand-off views, the spare
+cell count on release 1.3, and the equivalence of each release's netlist
+with its RTL, release 1.3's also with release 1.2's RTL, its gates read as
+enables). The RTL was frozen at commit 94f257a with the outline; releases
+1.2 and 1.3 change it only by the patches in `eco/` and `pwr/`, applied by
+make to copies.
 
-Closed in release 1.2 (see "Haro-FCM interface, End of a pattern" and
-"Haro-FCM design review, Review of the end-of-pattern rule"):
+Closed in release 1.3 (see "Haro-FCM specification, Clock gating of release
+1.3" and "Haro-FCM design review, Review of the clock-gating plan"):
 
-- A loop that ends on the last vector streamed so far closes without a
-  further vector, so a pattern that ends on a loop end reaches `IDLE`, and
-  a waiting `CLEAR` runs, in the idle cycle that the interface gives.
-- The change was made as a functional ECO on release 1.1's routed
-  database: 425 cells added, 153 removed, none moved, pins and outline
-  unchanged, proved equal to the patched RTL by the equivalence tool and by
-  sign-off's `equiv` and `rtl` (`runs/functional-eco.rst`).
-- The own checks of the floorplan, port placement and LEF abstract run in
-  the layout tool; the hand-off SPEF and the port-timing comparison stay in
-  OpenROAD and OpenSTA, for the reasons in [tools/README.rst](tools/README.rst).
+- 76 new clock gates, each on its bank's own hold condition, take the
+  workload's power from 41.5 to 27.8 mW, with the setup slack back at
+  1.134 ns, where release 1.2's ECO had left 0.521 ns
+  (`runs/clock-gating.rst`).
+- The layout carries 288 spare cells for metal-only fixes, counted by an
+  own check.
 
 Open, and listed with their reasons in "Haro-FCM specification", "Haro-FCM
 design review" and the run records:
 
-- Setup slack at slow fell from 1.242 ns in release 1.1 to 0.521 ns. The
-  worst paths now end at the sequencer's fetch index and expected address,
-  where the close's new logic sits behind release 1.1's decision logic and
-  drives wires to registers placed for release 1.1 (`runs/functional-eco.rst`).
-- The ECO added 112 mm of wire (2,393 to 2,505 mm), because every net that
-  the change touched, and the nets the router moved round them, were
-  routed again from fresh global routes.
-- Control mutant 101 survives in release 1.2's count: the stream term of
-  `push_leaves` in `fcm_seq` held at 0. By our reading of the RTL, since the
-  close that term decides only whether a loop level spills to the stack
-  memory, which could move a later wait for that memory by a cycle; this
-  was not shown by a run, and no test catches the mutant yet. Control mutant 106 (pin 8's counter, 105 in release 1.1) survives in
-  sign-off's count as before and is caught by `make counter-top`
-  (`runs/mutant-105.rst`).
+- Four mutants survive in sign-off's count on release 1.3, and the locked
+  testbench has no test for them. Two are new with the gates: 19 drops the
+  reset of the stack level that feeds the stack memory's write data, and 33
+  narrows the slot valid gate's enable so that a slot's valid bit is not
+  cleared after a stream ends. By our reading neither reaches a port, which
+  no run has shown. 104 and 109 are release 1.2's control mutants 101 and
+  106 under new numbers: the stream term of `push_leaves` in `fcm_seq` held
+  at 0, which has no test, and pin 8's counter, which `make counter-top`
+  catches (`runs/mutant-105.rst`).
+- Branch coverage fell from 99.1% to 94.4%, since the `if` that each gated
+  register keeps in its body has an `else` arm that the gated clock no
+  longer reaches.
+- A gate held open costs only power and is seen by no test and no scan
+  pattern (finding G3). No scan coverage figure is computed.
+- `dout0_q`, `dout1_q`, `lstate_q` and `match_exit_addr` stay ungated,
+  because the equivalence proof could not decide gates on them, and the
+  vector queue entries because a shift follows the match decision.
+- The port-timing check lists three timer differences, all on the safe side:
+  the Liberty view asks up to 53 ps more hold on `vec_valid` and up to
+  22 ps more on `vec_data` and `vec_addr` at slow than the routed netlist
+  (`runs/clock-gating.rst`).
 - "Haro-FCM interface, End of a pattern" leaves open the number of cycles
   without a vector before an outer loop runs again where four to 30 loops
   end on a pattern's last vector, and whether a vector behind a repeated
   last vector waits one or two cycles. Design review findings E8, E11 and
-  E13 have no directed test.
+  E13 have no directed test, and none could be added while the testbench
+  is locked.
 - Loop ends that outrun the stack memory's one read a cycle still leave a
   cycle without a vector at `pch_` (design review F1). The requirements
   put the loop stack in one 64x64 SRAM, so the gap is a pattern rule
   ("Haro-FCM interface, Sequencing field") rather than removed.
 - `frec_ready` reaches the record buffer's level counter 1.66 mm into the
-  die, and `fcm_vec_in`'s queue lies 174 um below the north edge. Both
-  have slack ("Haro-FCM specification, Port registers and pin slices").
+  die and now also three gate enables, and `fcm_vec_in`'s queue lies
+  below the north edge. Both have slack ("Haro-FCM specification, Port
+  registers and pin slices", finding G2).
 - Jumps and calls to another loop-buffer index are not built. The rule
   that they would need is in "Haro-FCM specification, Verification".
 - The placer ignores placement blockages, so the halo blockages change
-  nothing at global placement, and 19 scan-chain links crossed a macro in
-  run route-14, not counted again since (`runs/loop-buffer-corner.rst`).
-- The Liberty view asks 42 ps (slow) and 20 ps (fast) more hold on
-  `vec_valid` than the routed netlist, a difference of the timers, listed
-  in the port-timing check (`runs/ports-and-slices.rst`).
+  nothing at global placement (`runs/loop-buffer-corner.rst`).
 - The kit gives no reason for marking the clock-gate cell `dont_use`, and
   its timing tables were not checked against a transistor-level
   simulation ("Haro-FCM specification, Clock gates").
+
+## Release 1.3
+
+Release 1.3 is commit f0e3ffe. It is release 1.2's function with 76 more
+clock gates, built again from synthesis on release 1.2's outline, pins,
+pin order and constraints, so that it drops into the chip top in release
+1.2's place. Its RTL is release 1.2's with the patches in `pwr/`, which
+`make pwr-source` applies to a copy, and `RELEASE=1.3` builds it under
+`build/pwr/` with the same flow, which adds the spare cells for this
+release only. Its sign-off configuration is `signoff/haro_fcm_pwr.toml`,
+with a `[frozen]` table against release 1.2's final layout (ports, pins,
+pin order, outline and the grid's top layers) and goals of at most
+33.0 mW and at least 0.521 ns of setup slack.
+
+A clean checkout of it gave SIGNOFF PASS for releases 1.2 and 1.3 in `make
+signoff` (runs sign-18 and sign-19, every own check passing on both
+layouts), SIGNOFF PASS in `signoff run signoff/haro_fcm_pwr.toml
+--release` (run release-4, nothing pending), and `make handoff
+RELEASE=1.3` built the hand-off folder from release 1.3's database with a
+manifest that names the commit clean (run handoff-6). `runs/release-1.3.rst`
+holds the runs and a before-and-after table against release 1.2. What an
+integrator sees change is in "Haro-FCM integration notes".
 
 ## Release 1.2
 
@@ -182,21 +207,26 @@ described in "Haro-FCM integration notes".
 ## Building and testing
 
 `make ci` runs what continuous integration runs: the testbench with
-coverage and mutants through the sign-off command, on release 1.1's RTL and
-on release 1.2's patched RTL and testbench (`make bench-eco1`), synthesis,
-the flow through placement, the equivalence check of the placed netlist,
-the early sign-off checks, and the floorplan, scan and port placement
-checks. `make signoff` rebuilds from a clean checkout to GDS and the
-hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), first release
-1.1 and then release 1.2's ECO on its routed database, and runs the whole
-sign-off and the project's own checks on both, outside CI;
+coverage and mutants through the sign-off command, on release 1.1's RTL, on
+release 1.2's patched RTL and testbench (`make bench-eco1`) and on release
+1.3's gated RTL with that testbench (`make bench-pwr`), synthesis, the flow
+through placement, the equivalence check of the placed netlist, the early
+sign-off checks, and the floorplan, scan and port placement checks. `make
+signoff` rebuilds from a clean checkout to GDS and the hand-off views (LEF,
+Liberty per corner, netlist, SPEF, SDC): release 1.1's layout, release
+1.2's ECO on it and release 1.3's layout, and runs the whole sign-off and
+the project's own checks on releases 1.2 and 1.3, outside CI;
 `build/project_checks/steps.txt` lists each step of each release. `make
-handoff` then gathers the routed database, GDS, LEF, Liberty, netlist,
-SPEF at each RC corner, SDC of each mode, the rule script and this layout's
-rule counts into `build/handoff/`, with a manifest of sizes, sha256 and the
-commit ("Haro-FCM integration notes, How the views were made"); `make
-handoff RELEASE=1.2` does the same for release 1.2 into
-`build/eco1/handoff/`.
+handoff RELEASE=1.3` then gathers the routed database, GDS, LEF, Liberty,
+netlist, SPEF at each RC corner, SDC of each mode, the rule script and this
+layout's rule counts into `build/pwr/handoff/`, with a manifest of sizes,
+sha256 and the commit ("Haro-FCM integration notes, How the views were
+made"); `RELEASE=1.2` and `RELEASE=1.1` do the same for the older releases
+into `build/eco1/handoff/` and `build/handoff/`. `make RELEASE=1.3
+pwr-eq12` proves release 1.3's synthesis equal to release 1.2's RTL with
+the gates read as enables, `make RELEASE=1.3 gating-plan` writes the
+gating table once release 1.2 has been signed off, and `make RELEASE=1.3
+gate-timing` reports each gate's enable timing.
 
 Required tools:
 
@@ -208,4 +238,5 @@ Required tools:
   and the hand-off SPEF, OpenSTA for the port timing comparison and KLayout
   for the GDS merge
 - Z3 (`z3`), the SAT solver with which the ECO's patch script proves each
-  net it reuses, and `patch`, which applies the patches of `eco/`
+  net it reuses, and `patch`, which applies the patches of `eco/` and
+  `pwr/`
