@@ -78,4 +78,9 @@ sign-15    a838076  sign-off       1.242    0.000    0.085    0 (45)     0     2
 sign-16    a838076  sign-off       0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.2
 release-3  a838076  release        0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.2
 handoff-5  a838076  hand-off views 0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.2
+pwr-1      dc193d2  sign-off slack 1.322    0.000    0.063    -          -     2.581, -     -            clock-gating
+pwr-2      99cb036  sign-off       1.386    0.000    0.073    -          -     2.581, 58.2% -            clock-gating
+pwr-3      none     sign-off slack 1.330    0.000    0.047    -          -     2.581, -     -            clock-gating
+pwr-4      00962c1  sign-off       1.276    0.000    0.085    -          0     2.581, 59.2% -            clock-gating
+sign-17    5fa5c90  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      clock-gating
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
