@@ -65,6 +65,8 @@ pwr-4     all 76 gates                                     27.3    1.276   0.085
                                                                                    no row yet
 sign-17   all 76 gates, sequencer gates opening in reset,  27.8    1.134   0.080   SIGNOFF PASS, 30
           ``--record``                                                             checks
+pwr-5     as sign-17, with a skew bound of 0.50 ns in the  27.9    1.355   0.040   power and slack only
+          clock tree (not kept)
 ========= ================================================ ======= ======= ======= =====================
 
 Power and setup come from sign-off (slow corner, ``func``), hold is the
@@ -98,9 +100,14 @@ registers, the gated ones included::
     clock_latency: slow: insertion 1.770 ns (limit 2.700), mean 1.675 ns, skew 0.205 ns (limit 0.600) over 6083 registers
     clock_latency: fast: insertion 0.764 ns (limit 2.700), mean 0.709 ns, skew 0.122 ns (limit 0.600) over 6083 registers
 
-The tree keeps the release's bound on skew (``-max_skew 0.30``) rather than
-its least, and the insertion delay stays 0.93 ns below its limit. We did
-not try a looser bound.
+The tree keeps the release's bound on skew (``-max_skew 0.30``), not its
+least, and the insertion delay stays 0.93 ns below its limit. Run pwr-5
+tried a bound of 0.50 ns on release 1.3's flow, to let the builder spend
+fewer buffers on balancing the gated branches against the free ones. Its
+tree came out with 433 ps of skew and 1.04 to 1.47 ns of latency, but
+power did not fall (27.85 mW, clock power 6.85 mW, against 27.81 and 6.75
+at sign-17), and fast hold slack fell to 0.040 ns. The bound stays at
+0.30 ns.
 
 Spare cells
 -----------

@@ -83,4 +83,5 @@ pwr-2      99cb036  sign-off       1.386    0.000    0.073    -          -     2
 pwr-3      none     sign-off slack 1.330    0.000    0.047    -          -     2.581, -     -            clock-gating
 pwr-4      00962c1  sign-off       1.276    0.000    0.085    -          0     2.581, 59.2% -            clock-gating
 sign-17    5fa5c90  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      clock-gating
+pwr-5      none     sign-off slack 1.355    0.000    0.040    -          -     2.581, -     -            clock-gating
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
