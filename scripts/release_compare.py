@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cell_census import census  # noqa: E402
+
 TOP = "haro_fcm"
 
 # Folders of each release under a build folder: sign-off report, final
@@ -93,6 +96,42 @@ def rebuffers(build):
     return len(re.findall(r"^\s*sg13g2_\w+\s+rebuffer\d+\s*\(", netlist, re.M))
 
 
+def clock_latency(build, corner):
+    """Insertion delay and skew of clk_vec from the own clock check."""
+    text = read_text(build.checks / "clock_latency" / "final" / "clock_latency.rpt")
+    match = re.search(rf"^{corner}: insertion ([0-9.]+) ns .*skew ([0-9.]+) ns .* over (\d+) registers", text, re.M)
+    if not match:
+        raise Missing(f"no {corner} line in the clock check's report of {build.checks}")
+    return match.group(1), match.group(2), match.group(3)
+
+
+def gated_registers(build):
+    """Clock gates, and the registers below them through buffers and inverters."""
+    netlist = read_text(build.final / f"{TOP}.v")
+    cell = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+    pin = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    loads = {}
+    cells = {}
+    for match in cell.finditer(netlist):
+        name = match.group(2).lstrip("\\").strip()
+        pins = {p: n.strip().lstrip("\\") for p, n in pin.findall(match.group(3))}
+        cells[name] = (match.group(1), pins)
+        for p, n in pins.items():
+            loads.setdefault(n, []).append((name, p))
+    gates = [name for name, (master, _) in cells.items() if master.startswith("sg13g2_slgcp")]
+    gated = 0
+    for gate in gates:
+        nets = [cells[gate][1]["GCLK"]]
+        while nets:
+            for load, p in loads.get(nets.pop(), []):
+                master, pins = cells[load]
+                if master.startswith("sg13g2_sdfrbp") and p == "CLK":
+                    gated += 1
+                elif re.match(r"sg13g2_(buf|inv)_", master) and p == "A":
+                    nets.append(pins.get("X", pins.get("Y")))
+    return len(gates), gated
+
+
 def rule_counts(build):
     text = read_text(build.checks / "rules" / "rules.txt")
     counts = dict(line.split() for line in text.splitlines() if line.strip())
@@ -121,7 +160,20 @@ def rows(build):
             spread, low, high = liberty_spread(build, corner, ports, kind)
             table.append((f"{label} over the 16 pins, {corner} view (ns)",
                           f"{spread:.3f} ({low:.3f} to {high:.3f})"))
+    gates, gated = gated_registers(build)
+    cells = census(str(build.final / f"{TOP}.v"))
     table += [
+        ("clock gates", f"{gates}"),
+        ("registers behind a gate", f"{gated:,} of {cells['registers']:,} ({100.0 * gated / cells['registers']:.0f}%)"),
+        ("clock tree buffers", f"{cells['clock tree buffers']:,}"),
+    ]
+    for corner in ("slow", "fast"):
+        insertion, skew, count = clock_latency(build, corner)
+        table.append((f"clk_vec insertion / skew, {corner}, own check (ns)", f"{insertion} / {skew} ({count} registers)"))
+    table += [
+        ("hold buffers", f"{cells['hold buffers']:,}"),
+        ("repair buffers, all kinds", f"{cells['repair buffers']:,}"),
+        ("spare cells and their ties", f"{cells['spare cells and their ties']:,}"),
         ("wire length (mm)", f"{figure(data, 'wire_length_um') / 1000:.1f}"),
         ("logic cells", f"{figure(data, 'logic_cells'):,}"),
         ("placed cells", f"{figure(data, 'placed_cells'):,}"),
