@@ -30,7 +30,11 @@ signoff: synth final
 	@: > $(SIGNOFF_STEPS)
 	@failed=0; \
 	for release in $(SIGNOFF_RELEASES); do \
-	    for step in release-layout signoff-run $(PROJECT_CHECKS); do \
+	    steps=$$($(MAKE) --no-print-directory -s RELEASE=$$release project-check-list) || steps=""; \
+	    if [ -z "$$steps" ]; then \
+	        echo "FAIL $$release project-check-list (no own checks listed)" >> $(SIGNOFF_STEPS); failed=1; \
+	    fi; \
+	    for step in release-layout signoff-run $$steps; do \
 	        echo "=== release $$release: $$step"; \
 	        if grep -q "^FAIL $$release release-layout" $(SIGNOFF_STEPS); then \
 	            echo "FAIL $$release $$step (no layout)" >> $(SIGNOFF_STEPS); failed=1; \
@@ -51,6 +55,12 @@ signoff-run: $(RELEASE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 \
 		|| { tail -40 $(SIGNOFF_OUT).log; exit 1; }
 	tail -40 $(SIGNOFF_OUT).log
+
+# Each release's own checks, which the loop above asks its release for,
+# since release 1.3 adds the spare cell count
+.PHONY: project-check-list
+project-check-list:
+	@echo $(PROJECT_CHECKS)
 
 project-checks:
 	@failed=0; \
