@@ -805,7 +805,7 @@ gating section unless the row says otherwise.
        with ``eco/`` and then ``pwr/`` patches applied to a copy, and
        ``make pwr-eq12``'s reference is release 1.2's patched RTL.
      - ``make signoff`` building releases 1.1, 1.2 and 1.3 from one
-       checkout (runs sign-18 and sign-19)
+       checkout (runs sign-20 and sign-21)
    * - G5
      - The fixed port lists of "Unit boundaries" have no ``test_enable``
        on ``fcm_vec_in`` and the other units that now gate a clock.
@@ -848,7 +848,7 @@ gating section unless the row says otherwise.
      - The first six are settled for every reachable state by the proof
        that release 1.3's netlist equals release 1.2's RTL with the gates
        read as enables. The table now says that ``u_delay_gate`` opens
-       when either stage would change. Synthesis gives 30,912 cells
+       when either stage would change. Synthesis gives 30,967 cells
        against 29,091 for release 1.2, and the layout meets the fixed
        outline.
      - ``make pwr-eq12`` on the synthesis and on the routed netlist of

@@ -10,9 +10,9 @@ The chip's vector bus crosses over it on reserved Metal5 tracks. This note
 gives what the chip needs from the hand-off views alone. The behaviour at
 the ports is specified in "Haro-FCM interface".
 
-Figures come from release 1.3, commit f0e3ffe: run handoff-6 built the
+Figures come from release 1.3, commit 75d022c: run handoff-6 built the
 views with ``make handoff RELEASE=1.3`` from the routed database of run
-sign-19, the release 1.3 half of a whole sign-off from a clean checkout of
+sign-21, the release 1.3 half of a whole sign-off from a clean checkout of
 that commit ("Release 1.3" among the run records), unless a figure names
 another run.
 
@@ -23,8 +23,9 @@ order and constraints. A chip built on release 1.2's views takes release
 
 - The LEF abstract has the same size, pins, pin shapes, obstructions and
   open Metal5 tracks. Only the pins' antenna figures differ, since the
-  wires behind the pins are new. Both SDC views are written from the same
-  constraints.
+  wires behind the pins are new. Both SDC views hold the same
+  constraints; only the register whose clock pin the port budgets are
+  counted from, the one nearest the mean clock arrival, is another.
 - The Liberty views are new. The block's mean ``clk_vec`` register arrival
   is 0.16 ns later at slow (1.668 ns) and 0.07 ns later at fast (0.707 ns),
   so the chip feeds ``clk_vec`` that much earlier, and every port arc moves
@@ -236,7 +237,7 @@ TopMetal2. No block shape lies on TopMetal2.
 The requirements give the block 3% of the supply as static IR drop on each
 rail, measured from its TopMetal1 pins. The chip's own drop down to those
 pins adds to it, so the chip grid keeps its drop within the chip's IR
-limit less the block's 3%. Run sign-19 measured 0.135% (1.62 mV) inside the
+limit less the block's 3%. Run sign-21 measured 0.135% (1.62 mV) inside the
 block at 27.8 mW of workload power (release 1.2: 0.148% at 41.5 mW). Of
 that power, 6.75 mW goes to the clock tree, 12.47 mW to registers, 5.50 mW
 to the SRAMs and 3.09 mW to other logic. The power figure is the workload's
@@ -331,10 +332,10 @@ record buffer                               512 records, then drops counted in
 record count, fail counters                 65,535 a record, 16,777,215 a pin
 loops ending on a pattern's last vector     30, with the next pattern sent once
                                             ``IDLE`` is 1 where more than two end there
-cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-19)
+cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-21)
 throughput                                  1 vector, compare, record and bitmap update
-                                            a cycle (sign-19)
-setup and hold slack at sign-off            1.134 ns at slow, 0.080 ns at fast (sign-19)
+                                            a cycle (sign-21)
+setup and hold slack at sign-off            1.134 ns at slow, 0.080 ns at fast (sign-21)
 jumps and calls to another index            not built
 =========================================== ===========================================
 

@@ -1165,7 +1165,7 @@ which puts 23.3 of 41.5 mW in registers that mostly hold their value (see
 "Clock gating of release 1.3"). The patches add 76 clock gates, a
 ``test_enable`` input on five units and the gates' enable logic, and leave
 every register and its next-state logic as they were. Synthesis of the
-gated RTL gives 30,912 cells, 6,154 of them registers, and ``make
+gated RTL gives 30,967 cells, 6,154 of them registers, and ``make
 pwr-eq12`` proves the netlist equal to release 1.2's patched RTL with the
 new gates read as enables. The locked testbench passes on the gated RTL;
 it covers 99.1% of its lines and 94.4% of its branches, against 99.4% and

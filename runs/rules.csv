@@ -14,3 +14,5 @@ sign-12,cf4299b,build/final/haro_fcm.def,0,0,0
 sign-15,a838076,build/final/haro_fcm.def,0,0,0
 sign-16,a838076,build/eco1/final/haro_fcm.def,0,0,0
 sign-17,5fa5c90,build/pwr/final/haro_fcm.def,0,0,0
+sign-20,75d022c,build/eco1/final/haro_fcm.def,0,0,0
+sign-21,75d022c,build/pwr/final/haro_fcm.def,0,0,0

@@ -84,4 +84,10 @@ pwr-3      none     sign-off slack 1.330    0.000    0.047    -          -     2
 pwr-4      00962c1  sign-off       1.276    0.000    0.085    -          0     2.581, 59.2% -            clock-gating
 sign-17    5fa5c90  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      clock-gating
 pwr-5      none     sign-off slack 1.355    0.000    0.040    -          -     2.581, -     -            clock-gating
+sign-18    f0e3ffe  sign-off       0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.3
+sign-19    f0e3ffe  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.3
+sign-20    75d022c  sign-off       0.521    0.000    0.085    -          0     2.581, 58.1% 0, 0, 0      release-1.3
+sign-21    75d022c  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.3
+release-4  75d022c  release        1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.3
+handoff-6  75d022c  hand-off views 1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.3
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

@@ -12,8 +12,8 @@ slow corner, with about 30,000 standard cells and seven SRAM macros.
 
 The picture is the routed layout of release 1.3, drawn by
 `scripts/layout_image.tcl` from the final DEF of run sign-17 (commit
-f0e3ffe's layout, which run sign-19 rebuilt), then scaled to 800 pixels
-and reduced to 256 colours.
+5fa5c90), which the clean checkouts of runs sign-19 and sign-21 rebuilt
+byte for byte, then scaled to 800 pixels and reduced to 256 colours.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
@@ -23,12 +23,12 @@ in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Every figure comes from run sign-19, the release 1.3 half of a `make
-signoff` from a clean checkout of commit f0e3ffe (record in
+Every figure comes from run sign-21, the release 1.3 half of a `make
+signoff` from a clean checkout of commit 75d022c (record in
 `runs/release-1.3.rst`), unless the row says otherwise. Release 1.3 is
 release 1.2's function with its clocks gated, built again from synthesis
 on release 1.2's outline and pins; release 1.2's figures, signed off in
-the same run (sign-18), are in its section below and in the record.
+the same run (sign-20), are in its section below and in the record.
 
 | target | specification | measured |
 |---|---|---|
@@ -55,8 +55,8 @@ the same run (sign-18), are in its section below and in the record.
 
 ## Status
 
-Signed off: in one `make signoff` from a clean checkout of commit f0e3ffe,
-release 1.2 (run sign-18) and release 1.3 (run sign-19) each gave SIGNOFF
+Signed off: in one `make signoff` from a clean checkout of commit 75d022c,
+release 1.2 (run sign-20) and release 1.3 (run sign-21) each gave SIGNOFF
 PASS, and every own check passed on both layouts (scan shift through all
 eight chains after failing with a gate's test enable tied low, the
 four-state reset check, the fail counters taken to the top, clock
@@ -127,7 +127,7 @@ design review" and the run records:
 
 ## Release 1.3
 
-Release 1.3 is commit f0e3ffe. It is release 1.2's function with 76 more
+Release 1.3 is commit 75d022c. It is release 1.2's function with 76 more
 clock gates, built again from synthesis on release 1.2's outline, pins,
 pin order and constraints, so that it drops into the chip top in release
 1.2's place. Its RTL is release 1.2's with the patches in `pwr/`, which
@@ -139,7 +139,7 @@ pin order, outline and the grid's top layers) and goals of at most
 33.0 mW and at least 0.521 ns of setup slack.
 
 A clean checkout of it gave SIGNOFF PASS for releases 1.2 and 1.3 in `make
-signoff` (runs sign-18 and sign-19, every own check passing on both
+signoff` (runs sign-20 and sign-21, every own check passing on both
 layouts), SIGNOFF PASS in `signoff run signoff/haro_fcm_pwr.toml
 --release` (run release-4, nothing pending), and `make handoff
 RELEASE=1.3` built the hand-off folder from release 1.3's database with a
