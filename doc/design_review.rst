@@ -738,10 +738,11 @@ RTL, then found three more places where the RTL differed from the text
 Review of the clock-gating plan
 -------------------------------
 
-Release 1.3 adds 76 clock gates to release 1.2's RTL. Before the gated RTL
-went to layout, one reviewer was given only the requirements, "Haro-FCM
-specification" with the gating plan in "Clock gating of release 1.3", and
-"Haro-FCM clock-gating table", and worked late enables, resets and clears
+Release 1.3 adds 76 clock gates to release 1.2's RTL. Once the gated RTL
+had been synthesized and proved, and while its first trial layouts ran
+(runs pwr-3 and pwr-4), one reviewer was given only the requirements,
+"Haro-FCM specification" with the gating plan in "Clock gating of release
+1.3", and "Haro-FCM clock-gating table", and worked late enables, resets and clears
 under a closed gate, scan, the register port's two clocks and gates in
 series through the text. It reported eight faults, none of them a gate
 that closes while one of its registers must change, and seven cases that
