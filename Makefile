@@ -6,10 +6,10 @@ SHELL := bash
 
 # Release under work
 # Releases 1.1 and 1.2 share the flow's stages under build/, release 1.3 has
-# its own RTL, synthesis and layout under build/pwr/ (see "Release under
-# sign-off" below).
+# its own RTL, synthesis and layout under build/pwr/, and release 1.4 signs
+# off that layout with a new testbench (see "Release under sign-off" below).
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 DESIGN := pwr/design.json
 FLOW_ROOT := build/pwr
 FLOW_VARIANT := pwr
@@ -125,6 +125,43 @@ $(PWR_RTL_FILES): $(PWR_SRC_DIR)/patched ;
 .PHONY: pwr-source
 pwr-source: $(PWR_SRC_DIR)/patched
 
+# Release 1.4 sources
+# Release 1.4 keeps release 1.3's RTL and layout and extends release 1.2's
+# testbench and model. Its patches in ver/ go onto a copy of release 1.2's
+# patched tb/, and ver/design.json names that copy.
+VER_DIR := build/ver
+VER_SRC_DIR := $(VER_DIR)/src
+VER_DESIGN := ver/design.json
+VER_PATCHES := $(sort $(wildcard ver/*.patch))
+VER_BENCH_FILES := $(call design_field,["bench"]["files"],$(VER_DESIGN))
+
+$(VER_SRC_DIR)/inputs.sha256: FORCE $(ECO1_SRC_DIR)/patched
+	$(call content_stamp,$(ECO1_BENCH_FILES) $(VER_PATCHES) $(VER_DESIGN))
+
+$(VER_SRC_DIR)/patched: $(VER_SRC_DIR)/inputs.sha256 $(PWR_SRC_DIR)/patched
+	rm -rf $(VER_SRC_DIR)/tb $@
+	cp -r $(ECO1_SRC_DIR)/tb $(VER_SRC_DIR)/
+	for patch in $(VER_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(VER_SRC_DIR) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch; \
+	done
+	for file in $(VER_BENCH_FILES); do \
+	    test -f $$file || { echo "$(VER_DESIGN) names $$file, which the patched copy lacks"; exit 1; }; \
+	done
+	touch $@
+
+$(VER_BENCH_FILES): $(VER_SRC_DIR)/patched ;
+
+.PHONY: ver-source
+ver-source: $(VER_SRC_DIR)/patched
+
+# Each new test of release 1.4 against a copy of the RTL or model with the
+# fault it looks for (tests/faults/)
+.PHONY: bench-faults
+bench-faults: $(PWR_SRC_DIR)/patched $(VER_SRC_DIR)/patched
+	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(VER_DESIGN) BENCH_FAULTS_DIR=$(VER_DIR)/bench_faults \
+		scripts/bench_faults $(FAULTS)
+
 # Equivalence of release 1.3 with release 1.2's RTL
 # A netlist of release 1.3 (its synthesis unless PWR_EQ_NETLIST names
 # another) is compared with release 1.2's RTL, each clock gate that release
@@ -165,7 +202,8 @@ pwr-eq12: $(PWR_EQ_NETLIST) $(ECO1_SRC_DIR)/patched
 # stages again on release 1.3's RTL, under build/pwr/. RELEASE picks the one
 # that the sign-off steps, the hand-off views and the hand-off folder read.
 # For release 1.2, PNR_DIR and FINAL_DIR stay release 1.1's, because the ECO
-# starts from them. The ECO's layout has no stitching log, so its scan chains
+# starts from them. Release 1.4 reads release 1.3's layout and views, and
+# keeps its own checks and hand-off folder under build/ver/. The ECO's layout has no stitching log, so its scan chains
 # are checked against the lengths that the floorplan check traces in it.
 ifeq ($(RELEASE),1.1)
 RELEASE_DIR := build
@@ -202,8 +240,20 @@ RELEASE_DATABASE := $(PNR_DIR)/6_eco.odb
 RELEASE_FINAL_DIR := $(FINAL_DIR)
 RELEASE_LAYOUT_TARGET := final
 RELEASE_CHAIN_LOG := $(PNR_DIR)/2_place.log
+else ifeq ($(RELEASE),1.4)
+RELEASE_DIR := $(VER_DIR)
+RELEASE_DESIGN := $(VER_DESIGN)
+RELEASE_SOURCES := $(PWR_SRC_DIR)/patched $(VER_SRC_DIR)/patched
+SIGNOFF_CONFIG := signoff/haro_fcm_ver.toml
+BENCH_OUT := build/signoff/bench_ver
+RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RELEASE_DATABASE := $(PNR_DIR)/6_eco.odb
+RELEASE_FINAL_DIR := $(FINAL_DIR)
+RELEASE_LAYOUT_TARGET := final
+RELEASE_CHAIN_LOG := $(PNR_DIR)/2_place.log
+VIEWS_DIR := $(PWR_DIR)/views
 else
-$(error RELEASE is 1.1, 1.2 or 1.3, not '$(RELEASE)')
+$(error RELEASE is 1.1, 1.2, 1.3 or 1.4, not '$(RELEASE)')
 endif
 RELEASE_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -243,7 +293,7 @@ eq: $(EQUIV_DIR)/passed
 # Sign-off checks
 # bench-eco1 runs the bench checks of release 1.2 on the patched RTL and
 # testbench, and fails when a patch does not apply.
-.PHONY: bench bench-eco1 bench-pwr early early-synth
+.PHONY: bench bench-eco1 bench-pwr bench-ver early early-synth
 bench: $(RELEASE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BENCH_OUT)
 
@@ -252,6 +302,9 @@ bench-eco1:
 
 bench-pwr:
 	$(MAKE) --no-print-directory bench RELEASE=1.3
+
+bench-ver:
+	$(MAKE) --no-print-directory bench RELEASE=1.4
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early

@@ -20,7 +20,7 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 SIGNOFF_RELEASES := 1.2 1.3
 SIGNOFF_STEPS := build/project_checks/steps.txt
 PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check release-eq
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 PROJECT_CHECKS += spare-cells
 endif
 
@@ -77,7 +77,7 @@ project-checks:
 release-eq:
 ifeq ($(RELEASE),1.2)
 	$(MAKE) --no-print-directory eco1-eq
-else ifeq ($(RELEASE),1.3)
+else ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 	$(MAKE) --no-print-directory eq EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory pwr-eq12 PWR_EQ_NETLIST=$(FINAL_DIR)/$(TOP).v PWR_EQ_DIR=$(PWR_DIR)/eq12_final
 else
