@@ -317,7 +317,7 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # records the outcome of each. A failed step that has its own row in the
 # list of open items counts as open, as sign-off treats its listed misses,
 # so work can land while the miss is on record.
-CI_STEPS := bench bench-eco1 bench-pwr synth place eq early check-floorplan
+CI_STEPS := bench bench-eco1 bench-ver bench-faults synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 .PHONY: ci

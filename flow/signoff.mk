@@ -15,13 +15,18 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 # release whose layout could not be built skips its checks, which are then
 # recorded as failed, so that no check reads an older layout.
 # check-floorplan comes first, because its chain trace gives scan-shift-final
-# the chain lengths of the ECO's layout. Release 1.1's layout is still built,
-# as the start of release 1.2's ECO, but no longer signed off here.
-SIGNOFF_RELEASES := 1.2 1.3
+# the chain lengths of the ECO's layout. Releases 1.1 and 1.2 are still built,
+# 1.1 as the start of release 1.2's ECO and 1.2 as the start of release 1.3's
+# frozen table, but no longer signed off here. Release 1.4 signs off release
+# 1.3's layout with its own testbench.
+SIGNOFF_RELEASES := 1.3 1.4
 SIGNOFF_STEPS := build/project_checks/steps.txt
 PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check release-eq
 ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 PROJECT_CHECKS += spare-cells
+endif
+ifeq ($(RELEASE),1.4)
+PROJECT_CHECKS += bench-faults
 endif
 
 .PHONY: signoff release-layout signoff-run project-checks
@@ -29,6 +34,12 @@ signoff: synth final
 	@mkdir -p $(dir $(SIGNOFF_STEPS))
 	@: > $(SIGNOFF_STEPS)
 	@failed=0; \
+	echo "=== release 1.2: eco1-final"; \
+	if $(MAKE) --no-print-directory RELEASE=1.2 eco1-final; then \
+	    echo "PASS 1.2 eco1-final" >> $(SIGNOFF_STEPS); \
+	else \
+	    echo "FAIL 1.2 eco1-final" >> $(SIGNOFF_STEPS); failed=1; \
+	fi; \
 	for release in $(SIGNOFF_RELEASES); do \
 	    steps=$$($(MAKE) --no-print-directory -s RELEASE=$$release project-check-list) || steps=""; \
 	    if [ -z "$$steps" ]; then \

@@ -18,6 +18,7 @@ RELEASES = {
     "1.1": ("signoff/haro_fcm", "final", "project_checks", "views"),
     "1.2": ("signoff/haro_fcm_eco1", "eco1/final", "eco1/project_checks", "eco1/views"),
     "1.3": ("signoff/haro_fcm_pwr", "pwr/final", "pwr/project_checks", "pwr/views"),
+    "1.4": ("signoff/haro_fcm_ver", "pwr/final", "ver/project_checks", "pwr/views"),
 }
 FROZEN = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 
