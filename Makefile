@@ -157,8 +157,11 @@ ver-source: $(VER_SRC_DIR)/patched
 
 # Each new test of release 1.4 against a copy of the RTL or model with the
 # fault it looks for (tests/faults/)
-.PHONY: bench-faults
-bench-faults: $(PWR_SRC_DIR)/patched $(VER_SRC_DIR)/patched
+.PHONY: bench-faults bench-faults-harmless
+bench-faults-harmless: $(PWR_SRC_DIR)/patched $(VER_SRC_DIR)/patched
+	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(VER_DESIGN) tests/cases/bench_faults_harmless.sh $(VER_DIR)/bench_faults/harmless
+
+bench-faults: bench-faults-harmless
 	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(VER_DESIGN) BENCH_FAULTS_DIR=$(VER_DIR)/bench_faults \
 		scripts/bench_faults $(FAULTS)
 
