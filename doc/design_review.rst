@@ -608,10 +608,15 @@ RTL, then found three more places where the RTL differed from the text
        against "Issue and compare timing".
      - high
      - Stated in "End of a pattern" and in "Issue and compare timing":
-       one such cycle with three loops, one or more with more loops, none
-       setting ``ISSUE_GAP``.
+       one such cycle with three loops, and for more the exact number from
+       the loops that close inside the outer one, the innermost loop's
+       pass and the extra issues of a repeated last vector, none setting
+       ``ISSUE_GAP``.
      - ``+test=pattern_end``: three loops, one cycle before each pass of
-       the outer loop, ``ISSUE_GAP`` 0.
+       the outer loop, ``ISSUE_GAP`` 0. Release 1.4's
+       ``+test=pattern_end_gaps``: 2 to 29 loops closing inside the outer
+       one, behind a plain, a repeated and a one-vector last vector, each
+       further pass at its exact cycle, ``ISSUE_GAP`` 0.
    * - E5
      - The rule for a vector after more than two loops end together read
        "send only once ``IDLE`` is 1" in one section and "before all have
@@ -625,10 +630,14 @@ RTL, then found three more places where the RTL differed from the text
        after its last issue and at edge n - 2.
      - high
      - f (first issue) and n (last issue) are both defined. The loops
-       close at edge f - 2; a later vector's cycle is given for this case,
-       with one or two cycles left open.
+       close at edge f - 2. A later vector is seen in cycle n + 2 when
+       transferred at edge f - 3, and in cycle n + 3 or T + 5, whichever is
+       later, from edge f - 2 on.
      - ``+test=pattern_end`` (``REPEAT`` and one-vector loop at the end),
-       ``+test=pattern_end_limits`` (a vector behind them).
+       ``+test=pattern_end_limits`` (a vector behind them). Release 1.4's
+       ``+test=pattern_end_late``: transfers at edges f - 4, f - 3, f - 2,
+       n - 2 and n - 1 behind a ``REPEAT`` of 1 and of 3 and a one-vector
+       loop, each seen in its exact cycle.
    * - E7
      - ``PIN_DELAY`` 24: several rows gave ``IDLE`` and the ``CLEAR`` at
        n + 28, the ``IDLE`` paragraph at n + 29.
@@ -693,9 +702,14 @@ RTL, then found three more places where the RTL differed from the text
      - "Loops still wait in the memory" is ambiguous for a read already on
        its way, in the count rule of "Sequencing field".
      - medium
-     - Left: the wording is release 1.1's and unchanged. ``ISSUE_GAP``
-       records every such wait, whatever the count predicts.
-     - ``+test=issue_gap``.
+     - Fixed in the text: a loop waits in the memory until its read has
+       filled a level, three cycles after the read starts, so a loop whose
+       read is on its way counts. ``ISSUE_GAP`` records every such wait,
+       whatever the count predicts.
+     - ``+test=issue_gap``. Release 1.4's ``+test=pattern_end_gaps``:
+       eight loops, where four pair ends in a row wait for the outermost
+       loop's read, one cycle after the fourth, and three pair ends, a
+       plain vector and one more do not wait.
    * - E16
      - "The cycle of the close" meant both cycle f - 3 and f - 2.
      - low
@@ -732,8 +746,10 @@ RTL, then found three more places where the RTL differed from the text
      - Testbench: a vector behind a repeated last vector came one or two
        cycles later than the text said.
      - medium
-     - The text gives the bound and leaves the one or two open (E6).
-     - ``+test=pattern_end_limits``.
+     - The text now gives the cycle (E6): one cycle without a vector for
+       a transfer at edge f - 3, two from edge f - 2 to n - 2.
+     - ``+test=pattern_end_limits``, and release 1.4's
+       ``+test=pattern_end_late`` at each of these edges.
 
 Review of the clock-gating plan
 -------------------------------

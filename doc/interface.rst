@@ -205,9 +205,14 @@ registers and the rest wait in the loop stack memory. A loop that closes
 frees its register level. While loops wait in the memory and a level is
 free, the sequencer reads one of them back in every cycle, starting in the
 cycle that decides the closing, and each read fills a level three cycles
-after it starts. The fetch after a vector at which two loops end and the
-inner one closes needs both loops in registers, whether the outer one then
-closes as well or runs again. When the outer one still waits in the
+after it starts (a read started in cycle c fills its level at edge c + 3).
+A loop that opens while all six levels are taken moves the outermost of
+them to the memory, unless it closes in that cycle while the fetch goes on,
+and no read starts in a cycle that moves a loop to the memory. A loop
+waits in the memory until its read has filled a level, so a loop whose
+read is already on its way still waits. The fetch after a vector at which
+two loops end and the inner one closes needs both loops in registers,
+whether the outer one then closes as well or runs again. When the outer one still waits in the
 memory, the fetch waits one cycle, so a cycle without a vector follows
 that vector at ``pch_``, and ``ISSUE_GAP`` is set. The vectors and their
 order are unchanged.
@@ -219,7 +224,12 @@ that close at the vector fetched in the cycle before, and down by one for a loop
 vectors whose first vector was fetched two cycles before. It then goes
 down by one for the read, but never below 0. The fetch after a vector V at
 which two loops end and the inner one closes waits if the count is 3 or
-more in the cycle that fetches V and loops still wait in the memory.
+more in the cycle that fetches V and, in the cycle after it, loops still
+wait in the memory. A loop whose read is on its way counts here. For
+example, with eight loops open, the fourth of four such vectors in a row
+waits, because the read of the outermost loop, started two cycles before,
+has not filled its level yet. With a vector at which no loop ends before
+the fourth, both reads have filled their levels in time and nothing waits.
 
 A cycle fetches nothing while it waits, while the stream has no vector
 ready, and in the n extra cycles of a vector that is issued n extra times
@@ -336,9 +346,14 @@ none of the loops that have closed and to every loop still open.
   vector that reaches an empty sequencer. Where the last vector is a
   ``REPEAT`` or a one-vector loop, the fetch also pauses during its extra
   issues. W is then seen in cycle n + 1 if transferred at edge f - 4 or
-  earlier, and otherwise in cycle T + 5 or after one or two cycles without
-  a vector behind the last issue, whichever is later. That one or two is
-  not specified.
+  earlier. Transferred at edge f - 3, it is fetched at edge f - 1 and
+  waits behind the held vector, so it is seen in cycle n + 2, after one
+  cycle without a vector. Transferred at edge f - 2 or later, it is
+  fetched at edge n at the soonest and seen in cycle n + 3 or T + 5,
+  whichever is later, so two cycles without a vector follow the last issue
+  for a transfer up to edge n - 2. For a ``REPEAT`` of 3 seen from cycle
+  f to n = f + 3, a transfer at edge f - 3 gives W in cycle f + 5, and one
+  at edge f - 2 to f + 1 gives it in cycle f + 6.
 - W is checked for ``ADDR_STEP`` only when a loop is still open in its
   first pass, against the address that would follow the closed loop's
   body. With no loop open, nothing is checked.
@@ -361,13 +376,54 @@ More than two loops, and up to 30, may end on the last vector of a
 pattern, provided the stream stays empty until the last of them has
 closed. The sequencer closes two of them at edge f - 2 and decides the
 next one in the following cycle, as at any end of a pass, and the vectors
-at ``pch_`` are those of the pattern. With three such loops, an outer loop
-that runs again starts its next pass after one cycle without a vector at
-``pch_``. With more, or where some of them wait in the stack memory, an
-outer loop that runs again starts after one or more such cycles, and their
-number is not specified. None of these cycles sets ``ISSUE_GAP``. A vector
-that reaches the input FIFO before the last of those loops has closed
-breaks the pattern rule, and the vectors that follow at ``pch_`` are
+at ``pch_`` are those of the pattern.
+
+An outer loop L that runs again starts its next pass after G cycles
+without a vector behind the last issue of the last vector, so its first
+vector is seen in cycle n + G + 1. G follows from the number m of loops of
+two or more vectors that close inside L (m is 2 or more, and L is the
+(m + 1)-th innermost of the loops that end there). The sequencer decides
+at most two loops a cycle, and a decision waits while a loop that it needs
+still waits in the memory, as given under "Sequencing field". With the
+last vector issued once, G is:
+
+- m / 2, rounded down, for m up to 5;
+- m - 3 for m of 6 or more, because L and the loops beyond the sixth
+  come back from the memory one a cycle;
+- m - 2 for m of 6 or more when the innermost of the loops opens in cycle
+  f - 3 (a two-vector loop in its only pass), because it moves a loop to
+  the memory in that cycle and the first read starts a cycle later.
+
+With a repeated last vector (a ``REPEAT``, or a one-vector loop, of r
+extra issues) the sequencer closes two loops at each of edges f - 2 and
+f - 1, decides nothing during the extra issues and goes on in cycle n - 1.
+The reads go on meanwhile, and a read that finds no free level is dropped
+and started again, so G depends on r. G is the larger of m / 2, rounded
+down, and m - c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - innermost of the loops
+     - c
+   * - open before cycle f - 3
+     - 5 when r mod 3 is 1, else 6
+   * - opens in cycle f - 3
+     - 3 for r = 1, 4 for r = 2, and from r = 3 on 5 when r mod 3 is 0,
+       else 6
+
+For example, twelve loops whose innermost runs twice and whose outermost
+runs again give m = 11, so G is 8 behind a plain last vector and 5 behind
+a ``REPEAT`` of 2 (the larger of 5 and 11 - 6).
+
+These values hold in every pass of L, where L and the loops inside it are
+``LOOP`` loops and, in cycle f - 3, six register levels are taken (or every
+open loop is held) and no read of the memory is on its way, as in a pass
+of L in which no other loop closes before the last vector. Otherwise G
+follows from the register levels and reads given under "Sequencing
+field". None of these cycles sets ``ISSUE_GAP``. A vector that reaches
+the input FIFO before the last of those loops has closed breaks the
+pattern rule, and the vectors that follow at ``pch_`` are
 unspecified. Waiting until ``IDLE`` is 1 always avoids it.
 
 Releases 1.0 and 1.1 closed a loop only with the fetch that follows it,
