@@ -66,7 +66,7 @@
       "+test=bitmap_busy",
       "+test=fold",
       "+test=replay_addr",
-      "+test=replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits"
+      "+test=replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits,pattern_end_gaps,pattern_end_late"
     ]
   },
   "spec": "doc/interface.rst",
