@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=vec_reset,cfg_reset,registers",
-      "+test=match_latency,loop_entry,nested",
+      "+test=match_latency,loop_entry,nested,clear_at_idle,delays_at_idle,match_at_pass_end",
       "+test=bitmap,pin_delay,records",
       "+test=random +seed=1",
       "+test=random +seed=2",
