@@ -653,8 +653,13 @@ RTL, then found three more places where the RTL differed from the text
      - The idle cycle I holds only when no vector is transferred at edge
        I - 1 or earlier (n + 27 for I = n + 28); such a vector continues
        the pattern.
-     - ``+test=pattern_end``: vectors at edges n - 7 to n + 1; the
-       n + 27 case has no directed test.
+     - ``+test=pattern_end``: vectors at edges n - 7 to n + 1.
+       ``+test=clear_at_idle``, release 1.4: with I = n + 28 and a
+       ``CLEAR`` waiting, a vector at edge n + 27 is seen in cycle n + 32
+       with no sweep at I, and the sweep starts at its own n + 28. One at
+       edge n + 28 meets the sweep from cycle I in the FIFO, and its fail
+       outlasts the clear. Passes, and fails on copies whose ``IDLE``
+       rises a cycle early or late.
    * - E9
      - A ``CLEAR`` whose acknowledge is cancelled by ``rst_vec_n``: one rule
        replays the request, another dropped the waiting clear.
@@ -676,7 +681,12 @@ RTL, then found three more places where the RTL differed from the text
      - Covered by E8: up to edge I - 1 the vector continues the pattern
        with the old delays; later, ``IDLE`` has risen and it starts a new
        pattern with the new ones.
-     - No directed test.
+     - ``+test=delays_at_idle``, release 1.4: ``PIN_DELAY`` of pins 0
+       and 1 goes from 2 to 7 in the shadow during the pattern, and the
+       bench fails a different pin at each setting's sampling edge. A
+       vector at edge n + 27 fails with the old delays, one at n + 28 with
+       the new ones. Passes, and fails on copies that take the shadow
+       while a vector waits at the input, or a cycle after ``IDLE``.
    * - E12
      - A ``CLEAR`` pending across ``rst_vec_n`` and a vector in the first
        cycle after it: which goes first.
@@ -690,7 +700,11 @@ RTL, then found three more places where the RTL differed from the text
        end-of-pass decision: timeout or not.
      - medium
      - That match counts; the loop ends without ``MATCH_TIMEOUT``.
-     - No directed test of that exact cycle.
+     - ``+test=match_at_pass_end``, release 1.4: a match in the last pass
+       decided in the end-of-pass decision cycle ends the loop without
+       ``MATCH_TIMEOUT``, and one decided a cycle later sets it, for
+       a loop that ends the pattern and for one with vectors after it.
+       Passes, and fails on a copy that ignores the match of that cycle.
    * - E14
      - ``ADDR_STEP`` after a close with no loop open (the next pattern
        starts at another address).
