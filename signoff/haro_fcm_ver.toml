@@ -143,3 +143,84 @@ reason = "bits 63:56 of a fail record are 0 (Haro-FCM interface, Fail logging)"
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register has bits above 15, so writes ignore the upper half of the data (Haro-FCM interface, Registers)"
+
+# Arms that a clock gate no longer clocks
+# Every gate below takes scan_en as its test enable, which is 0 outside scan
+# shift ([[inserted]] above). Where an enable has a reset term, the reset is
+# rst_vec_sync_n from u_rst_vec, which is released at a clk_vec edge, so the
+# enable latched for an edge outside reset is the functional term alone.
+[[coverage.exclude]]
+module = "fcm_compact"
+text = ["if (rec_wr_en) begin"]
+reason = "lines 191 and 203: rec_wr_addr and count_low are clocked by u_write_gate (enable rec_wr_en || !rst_n) and count_high by u_count_high_gate (enable (rec_wr_en && count_low_full) || !rst_n), so out of reset their clocks tick only with rec_wr_en high and neither else arm can be taken"
+
+[[coverage.exclude]]
+module = "fcm_compact"
+text = ["if (count_low_full) begin"]
+reason = "count_high is clocked by u_count_high_gate, enable (rec_wr_en && count_low_full) || !rst_n, so out of reset it ticks only with count_low_full high"
+
+[[coverage.exclude]]
+module = "fcm_compact"
+text = ["if (rec_drop) begin"]
+reason = "lines 231 and 242: drops_low is clocked by u_drop_gate (enable rec_drop || !rst_n) and drops_high by u_drops_high_gate (enable (rec_drop && drops_low_full) || !rst_n), so out of reset both tick only with rec_drop high. The text also takes the if arm of line 242, which the record_drops test reaches"
+
+[[coverage.exclude]]
+module = "fcm_compact"
+text = ["if (drops_low_full) begin"]
+reason = "drops_high is clocked by u_drops_high_gate, enable (rec_drop && drops_low_full) || !rst_n, so out of reset it ticks only with drops_low_full high. The text also takes the if arm, which the record_drops test reaches at the 65,536th drop"
+
+[[coverage.exclude]]
+module = "fcm_frec_out"
+text = ["end else if (!rec_write && rd_en) begin"]
+reason = "unread is clocked by u_unread_gate, enable (rec_write != rd_en) || !rst_n, so out of reset it ticks only when rec_write and rd_en differ, and then one of the two conditions holds"
+
+[[coverage.exclude]]
+module = "fcm_frec_out"
+text = ["if (rd_en) begin"]
+reason = "rd_addr is clocked by u_read_gate, enable rd_en || !rst_n, so out of reset it ticks only with rd_en high"
+
+[[coverage.exclude]]
+module = "fcm_frec_out"
+text = ["end else if (!rec_write && transfer) begin"]
+reason = "record_level is clocked by u_level_gate, enable (rec_write != transfer) || !rst_n, so out of reset it ticks only when rec_write and transfer differ, and then one of the two conditions holds"
+
+[[coverage.exclude]]
+module = "fcm_pin_slice"
+text = ["if (out_valid) begin"]
+reason = "slot_lo and slot_hi are clocked by u_line_gate, enable out_valid, so they tick only with out_valid high"
+
+[[coverage.exclude]]
+module = "fcm_vec_in"
+text = ["if (transfer) begin"]
+reason = "input_entry is clocked by u_input_gate, enable transfer (vec_valid & vec_ready), so it ticks only in a cycle with a transfer"
+
+[[coverage.exclude]]
+module = "fcm_bitmap"
+text = ["end else if (clear_start) begin"]
+reason = "clear_state is clocked by u_clear_gate, enable clear_start || clear_state != CLEAR_OFF || !rst_n, which in CLEAR_OFF out of reset is clear_start alone, so the CLEAR_OFF arm with neither sweep_start nor clear_start is never taken"
+
+[[coverage.exclude]]
+module = "fcm_cfg_port"
+text = ["if (agent_start) begin"]
+reason = "line 120: hold_we, hold_addr and hold_wdata are clocked by u_hold_gate, enable agent_start, so they tick only with agent_start high. The text also takes line 84 of the agent state machine, whose arms are both reached"
+
+[[coverage.exclude]]
+module = "fcm_cfg_port"
+text = ["if (agent_state == AGENT_REQ && ack_synced) begin"]
+reason = "cfg_rdata is clocked by u_rdata_gate, whose enable is agent_state == AGENT_REQ && ack_synced, the if condition itself"
+
+[[coverage.exclude]]
+module = "fcm_cfg_port"
+text = ["if (vec_state == VEC_IDLE && req_synced) begin"]
+reason = "reg_we, reg_addr and reg_wdata are clocked by u_request_gate, enable (vec_state == VEC_IDLE && req_synced) || !rst_vec_n, so out of reset they tick only when the if condition holds"
+
+[[coverage.exclude]]
+module = "fcm_cfg_port"
+text = ["if (vec_state == VEC_BUSY && reg_done) begin"]
+reason = "cross_rdata is clocked by u_answer_gate, enable (vec_state == VEC_BUSY && reg_done) || !rst_vec_n, so out of reset it ticks only when the if condition holds"
+
+# Queued replay
+[[coverage.exclude]]
+module = "fcm_seq"
+text = ["end else if (chosen.queued) begin"]
+reason = "lines 514 and 542: a queued write waits only while its macro is read, and a fetch reads one index a cycle, so the index streamed last can be chosen again from the queue only after a jump away from it and straight back, or an early MATCH exit to it while its loop is still open. The first needs that vector to end one loop and start another of two or more vectors, and the second a MATCH loop still open after the fetch that streamed the vector behind its end, which closes it. Loops nest and a MATCH body holds only NEXT (Haro-FCM interface, Sequencing field), so no legal pattern reaches these arms. A crossing pattern does: a three-vector loop at indices 5 to 7 whose last vector starts a LOOP of 1,023 vectors chooses index 7 from the queue"
