@@ -547,10 +547,13 @@ Each new gate follows the same rules:
 - The registers keep their ``always_ff`` bodies, ``if`` conditions
   included, and only their clock changes. A gate that stays open therefore
   changes power, never function.
-- Every new gate on ``clk_vec`` also opens while ``rst_vec_sync_n`` is low,
-  and those on ``clk_cfg`` while ``rst_cfg_sync_n`` is low. The registers
-  reset asynchronously in the netlist, but in simulation a reset that is
-  low from time zero only takes effect at a clock edge.
+- Every new gate whose registers have a reset also opens while
+  ``rst_vec_sync_n`` is low. These are 71 of the 76 gates, all on
+  ``clk_vec``. The other five (``u_vec_in.u_input_gate``,
+  ``u_seq.u_queue_gate``, ``u_seq.u_fetch_data_gate``,
+  ``u_cfg_port.u_hold_gate`` and ``u_cfg_port.u_rdata_gate``) clock only
+  registers without a reset. "Reset term" below says why the term was
+  added and where it is still needed.
 - Enables come from registers, from shallow logic behind them, or from a
   port through at most two gates. None is taken from SRAM read data, from
   the fetch decision (the close, pop and advance terms of ``fcm_seq``) or
@@ -648,6 +651,87 @@ The gated registers are scan flops like the others. In ``shift``
 capture ``scan_en`` is 0 and each gate follows its enable, which is the
 function's own hold, so a gated register captures what the function would
 load.
+
+Reset term
+^^^^^^^^^^
+
+The registers behind the gates reset asynchronously, so in silicon they
+take their reset values while ``rst_vec_sync_n`` is low, whether their
+clock runs or not. The term was added for the testbench of releases 1.2 and
+1.3, which pulls both resets low 1 ns after time zero, before the first
+clock edge. The two flops of ``fcm_reset_sync`` then go from their start
+value to 0, and ``rst_vec_sync_n`` only falls if they started at 1, or at X
+in four-state simulation. Sign-off's bench runs in two states and starts
+every register at 0, so there the synchronized reset never falls, and a
+register takes its reset value only at a clock edge while reset is low. A
+closed gate withholds that edge, and the term opens it.
+
+Release 1.4's testbench runs both clocks with both resets high for six
+``clk_vec`` cycles, which is three rising edges of ``clk_cfg``, and only
+then pulls the resets low. Each synchronizer holds 1 by then, so every
+synchronized reset falls and clears the registers through their
+asynchronous reset, as at power-up. The bench starts ``clk_cfg`` 52.2 ns
+later in its phase and counts cycles from where the earlier bench started,
+so the clocks meet the first reset exactly as before and every run prints
+the same lines as with release 1.3's bench. The workload keeps its traffic
+and its 4,605 cycles in sign-off's bench. The RTL's assertions are off
+until the first reset falls, because the clocks now run on whatever state
+the design starts in.
+
+We checked the term with a copy of release 1.3's RTL that has it removed
+from all 71 enables. The table gives the runs of the 12 sign-off runs on
+each RTL. A two-state start of zeros is sign-off's bench. Random starts
+use four seeds, and a start of ones sets every register and memory bit,
+as sign-off's gate-level runs do on the netlists.
+
+================ ============= =========================== ===================================
+bench            simulation    release 1.3's RTL           RTL without the term
+================ ============= =========================== ===================================
+release 1.3      four states   12 of 12 pass               12 of 12 pass
+release 1.3      two, zeros    12 of 12 pass               10 of 12 pass
+release 1.3      two, random   12 of 12 pass, each seed    12 of 12 with two seeds, 0 of 12
+                                                           with the other two
+release 1.3      two, ones     12 of 12 pass               12 of 12 pass
+release 1.4      four states   12 of 12 pass               12 of 12 pass
+release 1.4      two, zeros    12 of 12 pass               12 of 12 pass
+release 1.4      two, random   12 of 12 pass, each seed    12 of 12 pass, each seed
+release 1.4      two, ones     12 of 12 pass               12 of 12 pass
+================ ============= =========================== ===================================
+
+From zeros, the two failing runs are ``vec_reset,cfg_reset,registers``
+and ``replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits``.
+Their first tests run with the pin delays as reset, and ``fcm_regs``
+resets the delays and their shadows to 1, not 0. Without the term they stay
+at 0 behind ``u_regs.u_write_gate`` and ``u_regs.u_delay_gate``, and the
+runs fail at ``pch_`` and on ``frec_``. Removing the term from
+``fcm_regs`` alone gives both failures, and removing it from any one of the
+other seven files gives none. A random start that leaves the flops of
+``u_rst_vec`` at 0 gives no falling reset at all, so any gated register
+keeps its random value, and the two failing seeds failed every run. The
+release 1.4 bench with its six cycles cut to none, or to one cycle, which
+leaves the synchronizer at 0, fails the same two runs from zeros. The
+clocks must therefore run for both synchronizer flops before the reset
+falls.
+
+Whether the term is still needed:
+
+- Silicon does not need it. The asynchronous reset acts on its level, with
+  or without a clock.
+- Release 1.4's testbench does not need it. Every run passes without the
+  term in both simulators and from every start above.
+- Gate-level simulation from random states or ones does not need it with
+  release 1.4's testbench, whose reset always falls from 1. With release
+  1.3's testbench it was needed, as the random starts above show. Sign-off's
+  gate-level runs with release 1.4's testbench pass on both netlists from
+  three random starts and from ones. The netlists keep the term, so no
+  gate-level run without it has been made.
+- Scan does not need it. In ``shift`` the resets come from their ports
+  through the bypass of ``fcm_reset_sync`` and ``scan_en`` opens every
+  gate. In capture the term only adds clock edges to registers that their
+  reset already holds.
+
+The RTL keeps the term, since release 1.4 keeps release 1.3's netlist and
+layout. A later release that is synthesized again can leave it out.
 
 Floorplan
 ---------
