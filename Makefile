@@ -165,6 +165,37 @@ bench-faults: bench-faults-harmless
 	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(VER_DESIGN) BENCH_FAULTS_DIR=$(VER_DIR)/bench_faults \
 		scripts/bench_faults $(FAULTS)
 
+# Proof that a sign-off mutant changes no output
+# Each tests/cases/mutant_NUMBER.patch goes onto a copy of release 1.3's RTL,
+# which is synthesized and proved equal to the clean RTL from reset. Both
+# sides first take MUTANT_PROOF_MASK, which passes a memory's data input only
+# while the memory writes, since a macro ignores it in every other cycle.
+# With MUTANT_PROOF_MASK empty the clean RTL is taken as it is.
+MUTANT_PROOFS ?= 19 33
+MUTANT_PROOF_DIR := $(VER_DIR)/mutant_proofs
+MUTANT_PROOF_MASK ?= tests/cases/macro_data_written.patch
+apply_patch = patch -p1 -d $(1) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $(2)
+
+$(MUTANT_PROOF_DIR)/%/proved: SYNTH_DIR = $(@D)/synth
+$(MUTANT_PROOF_DIR)/%/proved: RTL_FILES = $(addprefix $(@D)/mutant/rtl/,$(notdir $(PWR_RTL_FILES)))
+$(MUTANT_PROOF_DIR)/%/proved: tests/cases/mutant_%.patch $(MUTANT_PROOF_MASK) $(PWR_SRC_DIR)/patched FORCE
+	rm -rf $(@D)
+	mkdir -p $(SYNTH_DIR) $(@D)/clean
+	cp -r $(PWR_SRC_DIR)/rtl $(@D)/clean/
+	$(if $(MUTANT_PROOF_MASK),$(call apply_patch,$(@D)/clean,$(MUTANT_PROOF_MASK)))
+	cp -r $(@D)/clean $(@D)/mutant
+	$(call apply_patch,$(@D)/mutant,$<)
+	$(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(EQUIV_SCRIPT) $(SYNTH_DIR)/$(TOP).v $(@D)/eq $(TOP) $(SYNTH_DIR)/stages "$(MACROS)" \
+		$(addprefix $(@D)/clean/rtl/,$(notdir $(PWR_RTL_FILES))) > $(@D)/eq.log 2>&1 \
+		|| { grep -E 'difference|Verdict' $(@D)/eq.log | tail -4; echo "mutant $*: not proved"; exit 1; }
+	grep -m1 Verdict $(@D)/eq.log
+	echo "mutant $*: proved to change no output"
+	touch $@
+
+.PHONY: mutant-proofs
+mutant-proofs: $(foreach number,$(MUTANT_PROOFS),$(MUTANT_PROOF_DIR)/$(number)/proved)
+
 # Equivalence of release 1.3 with release 1.2's RTL
 # A netlist of release 1.3 (its synthesis unless PWR_EQ_NETLIST names
 # another) is compared with release 1.2's RTL, each clock gate that release
