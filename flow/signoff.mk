@@ -120,7 +120,7 @@ reset-xcheck: reset-xcheck-faults $(RELEASE_SYNTH_NETLIST) $(FINAL_NETLIST)
 # time, so it runs here on its own. It runs in four states because the
 # simulator's two-state build of this testbench falls back to a slower form
 # and took longer.
-# counter-top-mutant shows it failing on an RTL copy with control mutant 105.
+# counter-top-mutant shows it failing on an RTL copy with control mutant 109.
 # It doubles the time, so make signoff leaves it out.
 .PHONY: counter-top counter-top-mutant
 counter-top: $(RELEASE_SOURCES)
@@ -129,7 +129,7 @@ counter-top: $(RELEASE_SOURCES)
 
 counter-top-mutant: $(RELEASE_SOURCES)
 	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(RELEASE_DESIGN) \
-		tests/cases/counter_top_mutant_105.sh $(PROJECT_CHECKS_DIR)/counter_top/mutant_105
+		tests/cases/counter_top_mutant_109.sh $(PROJECT_CHECKS_DIR)/counter_top/mutant_109
 
 # clk_vec insertion delay and skew on the routed layout
 # The script must first fail on limits set below what it measures.
