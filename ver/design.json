@@ -65,7 +65,7 @@
       "+test=record_full",
       "+test=bitmap_busy",
       "+test=fold,record_drops",
-      "+test=replay_addr",
+      "+test=replay_addr,stack_spill",
       "+test=replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits,pattern_end_gaps,pattern_end_late"
     ]
   },
