@@ -126,31 +126,33 @@ $(PWR_RTL_FILES): $(PWR_SRC_DIR)/patched ;
 pwr-source: $(PWR_SRC_DIR)/patched
 
 # Release 1.4 sources
-# Release 1.4 keeps release 1.3's RTL and layout and extends release 1.2's
-# testbench and model. Its patches in ver/ go onto a copy of release 1.2's
-# patched tb/, and ver/design.json names that copy.
+# Release 1.4 fixes release 1.3 by a metal-only ECO on its routed database
+# and extends release 1.2's testbench and model. Its patches in ver/ go onto
+# a copy of release 1.3's patched RTL and of release 1.2's patched tb/, and
+# ver/design.json names those copies.
 VER_DIR := build/ver
 VER_SRC_DIR := $(VER_DIR)/src
 VER_DESIGN := ver/design.json
 VER_PATCHES := $(sort $(wildcard ver/*.patch))
+VER_RTL_FILES := $(call design_field,["files"],$(VER_DESIGN))
 VER_BENCH_FILES := $(call design_field,["bench"]["files"],$(VER_DESIGN))
 
-$(VER_SRC_DIR)/inputs.sha256: FORCE $(ECO1_SRC_DIR)/patched
-	$(call content_stamp,$(ECO1_BENCH_FILES) $(VER_PATCHES) $(VER_DESIGN))
+$(VER_SRC_DIR)/inputs.sha256: FORCE $(ECO1_SRC_DIR)/patched $(PWR_SRC_DIR)/patched
+	$(call content_stamp,$(PWR_RTL_FILES) $(ECO1_BENCH_FILES) $(VER_PATCHES) $(VER_DESIGN))
 
-$(VER_SRC_DIR)/patched: $(VER_SRC_DIR)/inputs.sha256 $(PWR_SRC_DIR)/patched
-	rm -rf $(VER_SRC_DIR)/tb $@
-	cp -r $(ECO1_SRC_DIR)/tb $(VER_SRC_DIR)/
+$(VER_SRC_DIR)/patched: $(VER_SRC_DIR)/inputs.sha256
+	rm -rf $(VER_SRC_DIR)/rtl $(VER_SRC_DIR)/tb $@
+	cp -r $(PWR_SRC_DIR)/rtl $(ECO1_SRC_DIR)/tb $(VER_SRC_DIR)/
 	for patch in $(VER_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -p1 -d $(VER_SRC_DIR) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch; \
 	done
-	for file in $(VER_BENCH_FILES); do \
+	for file in $(VER_RTL_FILES) $(VER_BENCH_FILES); do \
 	    test -f $$file || { echo "$(VER_DESIGN) names $$file, which the patched copy lacks"; exit 1; }; \
 	done
 	touch $@
 
-$(VER_BENCH_FILES): $(VER_SRC_DIR)/patched ;
+$(VER_RTL_FILES) $(VER_BENCH_FILES): $(VER_SRC_DIR)/patched ;
 
 .PHONY: ver-source
 ver-source: $(VER_SRC_DIR)/patched

@@ -1,24 +1,24 @@
 {
   "top": "haro_fcm",
   "files": [
-    "build/pwr/src/rtl/fcm_sync.sv",
-    "build/pwr/src/rtl/fcm_reset_sync.sv",
-    "build/pwr/src/rtl/fcm_clock_gate.sv",
-    "build/pwr/src/rtl/sram_sp_512x64.sv",
-    "build/pwr/src/rtl/sram_sp_64x64.sv",
-    "build/pwr/src/rtl/sram_2p_512x32.sv",
-    "build/pwr/src/rtl/sram_2p_512x16.sv",
-    "build/pwr/src/rtl/fcm_vec_in.sv",
-    "build/pwr/src/rtl/fcm_seq.sv",
-    "build/pwr/src/rtl/fcm_match.sv",
-    "build/pwr/src/rtl/fcm_pin_slice.sv",
-    "build/pwr/src/rtl/fcm_fail_align.sv",
-    "build/pwr/src/rtl/fcm_compact.sv",
-    "build/pwr/src/rtl/fcm_frec_out.sv",
-    "build/pwr/src/rtl/fcm_bitmap.sv",
-    "build/pwr/src/rtl/fcm_regs.sv",
-    "build/pwr/src/rtl/fcm_cfg_port.sv",
-    "build/pwr/src/rtl/haro_fcm.sv"
+    "build/ver/src/rtl/fcm_sync.sv",
+    "build/ver/src/rtl/fcm_reset_sync.sv",
+    "build/ver/src/rtl/fcm_clock_gate.sv",
+    "build/ver/src/rtl/sram_sp_512x64.sv",
+    "build/ver/src/rtl/sram_sp_64x64.sv",
+    "build/ver/src/rtl/sram_2p_512x32.sv",
+    "build/ver/src/rtl/sram_2p_512x16.sv",
+    "build/ver/src/rtl/fcm_vec_in.sv",
+    "build/ver/src/rtl/fcm_seq.sv",
+    "build/ver/src/rtl/fcm_match.sv",
+    "build/ver/src/rtl/fcm_pin_slice.sv",
+    "build/ver/src/rtl/fcm_fail_align.sv",
+    "build/ver/src/rtl/fcm_compact.sv",
+    "build/ver/src/rtl/fcm_frec_out.sv",
+    "build/ver/src/rtl/fcm_bitmap.sv",
+    "build/ver/src/rtl/fcm_regs.sv",
+    "build/ver/src/rtl/fcm_cfg_port.sv",
+    "build/ver/src/rtl/haro_fcm.sv"
   ],
   "inc": [],
   "clocks": [
