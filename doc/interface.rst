@@ -207,8 +207,11 @@ free, the sequencer reads one of them back in every cycle, starting in the
 cycle that decides the closing, and each read fills a level three cycles
 after it starts (a read started in cycle c fills its level at edge c + 3).
 A loop that opens while all six levels are taken moves the outermost of
-them to the memory, unless it closes in that cycle while the fetch goes on,
-and no read starts in a cycle that moves a loop to the memory. A loop
+them to the memory, unless it closes in that same cycle, with the fetch or,
+when the stream has no vector ready, without one. No read starts in a
+cycle that moves a loop to the memory. Release 1.3 moved a level to the
+memory when such a loop closed without a fetch, so its reads started one
+cycle later and a fetch behind them could wait one cycle more. A loop
 waits in the memory until its read has filled a level, so a loop whose
 read is already on its way still waits. The fetch after a vector at which
 two loops end and the inner one closes needs both loops in registers,
@@ -382,39 +385,45 @@ An outer loop L that runs again starts its next pass after G cycles
 without a vector behind the last issue of the last vector, so its first
 vector is seen in cycle n + G + 1. G follows from the number m of loops of
 two or more vectors that close inside L (m is 2 or more, and L is the
-(m + 1)-th innermost of the loops that end there). The sequencer decides
-at most two loops a cycle, and a decision waits while a loop that it needs
-still waits in the memory, as given under "Sequencing field". With the
-last vector issued once, G is:
-
-- m / 2, rounded down, for m up to 5;
-- m - 3 for m of 6 or more, because L and the loops beyond the sixth
-  come back from the memory one a cycle;
-- m - 2 for m of 6 or more when the innermost of the loops opens in cycle
-  f - 3 (a two-vector loop in its only pass), because it moves a loop to
-  the memory in that cycle and the first read starts a cycle later.
-
-With a repeated last vector (a ``REPEAT``, or a one-vector loop, of r
-extra issues) the sequencer closes two loops at each of edges f - 2 and
-f - 1, decides nothing during the extra issues and goes on in cycle n - 1.
-The reads go on meanwhile, and a read that finds no free level is dropped
-and started again, so G depends on r. G is the larger of m / 2, rounded
-down, and m - c:
+(m + 1)-th innermost of the loops that end there). G is the larger of
+m / 2, rounded down, and m - c, with c from the table below. The
+sequencer decides at most two loops a cycle, which gives m / 2. A
+decision waits while a loop that it needs still waits in the memory, as
+given under "Sequencing field", and L and the loops beyond the sixth come
+back from the memory one a cycle, which gives m - c.
 
 .. list-table::
    :header-rows: 1
 
    * - innermost of the loops
-     - c
-   * - open before cycle f - 3
+     - c, last vector issued once
+     - c, last vector repeated (r extra issues)
+   * - two vectors, in its only pass
+     - 4
      - 5 when r mod 3 is 1, else 6
-   * - opens in cycle f - 3
-     - 3 for r = 1, 4 for r = 2, and from r = 3 on 5 when r mod 3 is 0,
-       else 6
+   * - two vectors, in a later pass
+     - 3
+     - 5 when r mod 3 is 1, else 6
+   * - three or more vectors
+     - 3
+     - 4 for r = 1, and from r = 2 on 5 when r mod 3 is 2, else 6
 
-For example, twelve loops whose innermost runs twice and whose outermost
-runs again give m = 11, so G is 8 behind a plain last vector and 5 behind
-a ``REPEAT`` of 2 (the larger of 5 and 11 - 6).
+A two-vector loop in its only pass opens in cycle f - 3 and closes in the
+same cycle, so it takes a register level without moving one to the
+memory, and one loop fewer has to come back. With a repeated last vector
+(a ``REPEAT``, or a one-vector loop) the sequencer closes two loops at
+each of edges f - 2 and f - 1, decides nothing during the extra issues and
+goes on in cycle n - 1. The reads go on meanwhile, and a read that finds
+no free level is dropped and started again, so c depends on r. Behind a
+two-vector loop in a later pass, the extra issues of the previous pass's
+copy of the last vector start in the cycle that decides the close, so the
+first read starts a cycle ahead of the decisions, as in the loop's only
+pass.
+
+For example, twelve loops whose innermost is a two-vector loop that runs
+twice and whose outermost runs again give m = 11, so G is 8 behind a plain
+last vector and 5 behind a ``REPEAT`` of 2 (the larger of 5 and 11 - 6).
+With the innermost in its only pass, G is 7 behind a plain last vector.
 
 These values hold in every pass of L, where L and the loops inside it are
 ``LOOP`` loops and, in cycle f - 3, six register levels are taken (or every
