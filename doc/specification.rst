@@ -1149,6 +1149,26 @@ test                     what it shows
 ``pattern_end_limits``   release 1.2: 30 loops ending on the last vector, a
                          failing last vector at ``PIN_DELAY`` 20 and 24, vectors
                          behind a repeated last vector
+``clear_at_idle``        release 1.4: a ``CLEAR`` waiting and a vector transferred
+                         at edge n + 27 and at n + 28, with I = n + 28 (finding E8)
+``delays_at_idle``       release 1.4: new ``PIN_DELAY`` values in the shadow and a
+                         vector at edge n + 27 and at n + 28, with fails that
+                         only one set of delays produces (E11)
+``match_at_pass_end``    release 1.4: a ``MATCH`` loop whose match is decided in
+                         the cycle of the end-of-pass decision, and one cycle
+                         later (E13)
+``record_drops``         release 1.4: ``RECORD_DROPS`` at 65,535 and across the
+                         carry into its upper half
+``stack_spill``          release 1.4: a two-vector loop that closes without a
+                         fetch beside ten open loops, then three and four
+                         double loop ends at full rate, each vector in its
+                         exact cycle and ``ISSUE_GAP`` as the count gives it
+``pattern_end_gaps``     release 1.4: 3 to 30 loops ending on the last vector,
+                         with and without a repeat, each further pass of the
+                         outer loop in its exact cycle; the stack memory wait
+                         with a read on its way
+``pattern_end_late``     release 1.4: a vector behind a repeated last vector,
+                         transferred at each edge from f - 4 to n - 1
 ``counter_top``          every fail counter taken by real fails across the carry
                          into its upper half to 16,777,215, where it holds (run
                          alone, outside the sign-off bench)
@@ -1183,6 +1203,21 @@ that stays open too often changes only power, which no test at the ports
 can see, so mutants in an enable's terms that only widen it survive in
 sign-off's count. Such a survivor in release 1.3's sign-off runs is listed
 in "Haro-FCM design review, Review of the clock-gating plan".
+
+Release 1.4 opens the testbench again and adds the seven tests marked
+above, each to an existing run, so the runs stay 12 and the workload
+stays first with its traffic: ``clear_at_idle``, ``delays_at_idle`` and
+``match_at_pass_end`` join ``match_latency,loop_entry,nested``,
+``record_drops`` joins ``fold``, ``stack_spill`` joins ``replay_addr``, and
+``pattern_end_gaps`` and ``pattern_end_late`` join the last run. Every
+test prints the cycle or edge that it aimed at and checks that it hit it.
+Each new check was first seen to fail on a copy of the RTL or model that
+is wrong in the way it looks for. Those copies are the patches in
+``tests/faults/``, which ``make bench-faults`` applies and runs, and which
+CI runs too. The power-on reset now falls after six ``clk_vec`` cycles of
+running clocks, as at power-up, rather than at time zero (see "Reset term"
+under "Clock gating of release 1.3"), and the design's assertions wait for
+that first reset, since the state before it is random.
 
 Jumps and calls to another loop-buffer index are not built. A vector
 reached that way would have no open loop to take its DUT address from.
@@ -1255,3 +1290,19 @@ new gates read as enables. The locked testbench passes on the gated RTL;
 it covers 99.1% of its lines and 94.4% of its branches, against 99.4% and
 99.1% for release 1.2, because the ``if`` that each gated register keeps
 in its body has an ``else`` arm that a gated clock no longer reaches.
+
+Release 1.4 changes the RTL by one patch, ``ver/fcm_seq.patch``, on top
+of release 1.3's, and its reason is a failing test. ``stack_spill`` fails
+on release 1.3: with six loops in the register levels and more in the
+stack memory, a loop that ends at once is pushed while the stream is
+empty, and its push moves the outermost level to the memory. Release 1.2's
+close without a fetch takes the ending loops in that same cycle, so the
+level was spilled for nothing and has to be read back. The double loop
+ends that follow then wait a cycle where the count of "Haro-FCM
+interface, Sequencing field" gives none, and ``ISSUE_GAP`` is set. The
+term of ``push_leaves`` that held the spill back only when the next
+vector was already in the FIFO dated from release 1.1, where a loop ended
+only with the fetch after it. The patch drops that term, so the push of a
+loop that ends at once never spills. The layout change is a metal-only
+ECO on release 1.3's routed database, built from its spare cells (see
+"Haro-FCM design review, Review of release 1.4's sequencer fix").
