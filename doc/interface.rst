@@ -196,6 +196,10 @@ on one vector, except on the last vector of a pattern as given under "End
 of a pattern". One-vector loops do not count here. A ``BRANCH`` body has at least two vectors, and a one-vector
 ``BRANCH`` runs as ``NEXT``. Up to 66 loops of two or more vectors can be
 open at once; the 67th sets ``STACK_OVERFLOW`` and is run as ``NEXT``.
+Its first vector still moves the outermost register level to the memory
+when six are taken, although nothing is pushed. Double loop ends after it
+can then wait where the count below gives no wait, and such a wait can
+last two cycles, each of which sets ``ISSUE_GAP``.
 One-vector ``LOOP`` and ``MATCH`` loops are held in the issue register and
 do not count towards that limit.
 

@@ -1303,6 +1303,8 @@ interface, Sequencing field" gives none, and ``ISSUE_GAP`` is set. The
 term of ``push_leaves`` that held the spill back only when the next
 vector was already in the FIFO dated from release 1.1, where a loop ended
 only with the fetch after it. The patch drops that term, so the push of a
-loop that ends at once never spills. The layout change is a metal-only
+loop that ends at once no longer spills when the stream is empty. It
+still spills while a ``REPEAT`` or a one-vector loop holds the issue
+register, which "Sequencing field" counts as one of its three exceptions. The layout change is a metal-only
 ECO on release 1.3's routed database, built from its spare cells (see
 "Haro-FCM design review, Review of release 1.4's sequencer fix").
