@@ -903,3 +903,90 @@ yet, because the testbench is locked for this release:
 - 104 and 109, release 1.2's control mutants 101 and 106 under new
   numbers (the stream term of ``push_leaves``, and pin 8's counter, which
   ``make counter-top`` catches).
+
+Review of release 1.4's sequencer fix
+-------------------------------------
+
+Release 1.4 opened the testbench again to close the gaps that the earlier
+releases had listed. One new test, ``stack_spill``, written from "Haro-FCM
+interface, Sequencing field" to catch control mutant 104 of release 1.3,
+failed on release 1.3's RTL (V1). The fix drops one term of the
+sequencer's ``push_leaves``, and the layout change is a metal-only ECO on
+release 1.3's routed database. One reviewer, given only the requirements,
+the changed sections of "Haro-FCM interface" ("Sequencing field", "End of
+a pattern") and of "Haro-FCM specification", and the RTL patch, worked
+pushes with six levels taken and the stream empty, repeats in the issue
+register, ``MATCH`` loops, stream vectors around the close and ``stack_wait``
+through the text, ran about 24,000 cases of the end-of-pattern rule and 40
+random seeds on copies of the bench, and found no case in which the change
+loses, doubles or overwrites a loop level. The reviewer reported the two
+low faults V2 and V3, both already in release 1.3, and five cases the text
+could not settle (V4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - Testbench: ten loops open, six in registers, a two-vector loop that
+       ends with the innermost of them, and the next vector transferred at
+       edge f - 3, so the loops close without a fetch. Three double loop
+       ends follow at full rate. The count gives no wait, but release 1.3
+       waits one cycle after the third and sets ``ISSUE_GAP``, and with
+       four it waits twice. The push of the ending loop spilled a level to
+       the stack memory, because ``push_leaves`` still held the spill back
+       only when the next vector was in the FIFO, a rule from before
+       release 1.2's close without a fetch.
+     - medium
+     - ``ver/fcm_seq.patch`` drops the term. Metal-only ECO on release
+       1.3's routed database: the two loads of the net that carried the
+       old ``push_leaves`` (inverted) move to a net that already carries the
+       new one, proved by a SAT solver, so no spare cell is used and two
+       nets are routed again. "Sequencing field" and "End of a pattern"
+       state the new cycles.
+     - ``+test=stack_spill`` fails on release 1.3's RTL and routed netlist
+       and passes on release 1.4's (``make RELEASE=1.4 ver-netlist-test``);
+       ``+test=pattern_end_gaps`` at the changed cycles; ``make RELEASE=1.4
+       ver-eq``
+   * - V2
+     - 66 loops open, then the first vector of a 67th loop, which runs as
+       ``NEXT``, then three double loop ends. The count gives no wait, but
+       the first vector moves a register level to the memory although
+       nothing is pushed, and the double loop ends wait twice, for two
+       cycles in a row, with two ``ISSUE_GAP`` pulses. The text said that
+       every wait lasts one cycle.
+     - low
+     - Stated in "Sequencing field". The RTL keeps it: the vectors and
+       their order are right, ``STACK_OVERFLOW`` is set, and the change
+       lies outside this release's fix.
+     - Not tested. The reviewer's run on a copy of the bench.
+   * - V3
+     - The specification said that after the fix a loop that ends at once
+       never spills. It still does while a ``REPEAT`` or a one-vector loop
+       holds the issue register, which "Sequencing field" already counts
+       as an exception.
+     - low
+     - The specification's sentence names the exception.
+     - \-
+   * - V4
+     - Cases the text could not settle: whether the 67th loop breaks the
+       pattern rules (V2); the exact waits of a two-vector loop right
+       behind a repeated vector, which measured one wait for repeats of 1
+       and 5 and none for 2, 3, 4, 6 and 7, where the text says only
+       "can"; the G rule when a one-vector ``MATCH`` last vector matches
+       before its last issue, so that its repeats are not known; whether
+       the ECO implements exactly the patch; and one random run of the
+       reviewer's own generator (75% stream stalls, 13 nested loops) that
+       ended with ``MATCH_TIMEOUT`` set by a one-vector ``MATCH`` in the
+       issue register at the end of a pattern, where the bench's model
+       expected none, the same on release 1.3 and 1.4.
+     - \-
+     - The ECO is settled by the equivalence proof. The others are open.
+       The last was not traced to an illegal pattern, an RTL fault or a
+       model fault, and is listed in the README.
+     - ``make RELEASE=1.4 ver-eq``
