@@ -730,8 +730,8 @@ Whether the term is still needed:
   gate. In capture the term only adds clock edges to registers that their
   reset already holds.
 
-The RTL keeps the term, since release 1.4 keeps release 1.3's netlist and
-layout. A later release that is synthesized again can leave it out.
+The RTL keeps the term, since release 1.4 changes release 1.3's layout
+in metal alone. A later release that is synthesized again can leave it out.
 
 Floorplan
 ---------
