@@ -6,8 +6,8 @@ SHELL := bash
 
 # Release under work
 # Releases 1.1 and 1.2 share the flow's stages under build/, release 1.3 has
-# its own RTL, synthesis and layout under build/pwr/, and release 1.4 signs
-# off that layout with a new testbench (see "Release under sign-off" below).
+# its own RTL, synthesis and layout under build/pwr/, and release 1.4 is a
+# metal-only ECO on that layout (see "Release under sign-off" below).
 RELEASE ?= 1.1
 ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 DESIGN := pwr/design.json
@@ -235,12 +235,13 @@ pwr-eq12: $(PWR_EQ_NETLIST) $(ECO1_SRC_DIR)/patched
 # Release under sign-off
 # Release 1.1 is the layout of the flow's stages, release 1.2 the functional
 # ECO on 1.1's routed database (flow/eco1.mk), and release 1.3 the flow's
-# stages again on release 1.3's RTL, under build/pwr/. RELEASE picks the one
-# that the sign-off steps, the hand-off views and the hand-off folder read.
-# For release 1.2, PNR_DIR and FINAL_DIR stay release 1.1's, because the ECO
-# starts from them. Release 1.4 reads release 1.3's layout and views, and
-# keeps its own checks and hand-off folder under build/ver/. The ECO's layout has no stitching log, so its scan chains
-# are checked against the lengths that the floorplan check traces in it.
+# stages again on release 1.3's RTL, under build/pwr/, and release 1.4 the
+# metal-only ECO on release 1.3's routed database (flow/eco2.mk). RELEASE
+# picks the one that the sign-off steps, the hand-off views and the hand-off
+# folder read. For releases 1.2 and 1.4, PNR_DIR and FINAL_DIR stay those of
+# the release they start from. An ECO's layout has no stitching log, so its
+# scan chains are checked against the lengths that the floorplan check
+# traces in it.
 ifeq ($(RELEASE),1.1)
 RELEASE_DIR := build
 RELEASE_DESIGN := design.json
@@ -282,12 +283,13 @@ RELEASE_DESIGN := $(VER_DESIGN)
 RELEASE_SOURCES := $(PWR_SRC_DIR)/patched $(VER_SRC_DIR)/patched
 SIGNOFF_CONFIG := signoff/haro_fcm_ver.toml
 BENCH_OUT := build/signoff/bench_ver
-RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-RELEASE_DATABASE := $(PNR_DIR)/6_eco.odb
-RELEASE_FINAL_DIR := $(FINAL_DIR)
-RELEASE_LAYOUT_TARGET := final
-RELEASE_CHAIN_LOG := $(PNR_DIR)/2_place.log
-VIEWS_DIR := $(PWR_DIR)/views
+RELEASE_SYNTH_NETLIST := $(VER_DIR)/synth/$(TOP).v
+RELEASE_DATABASE := $(VER_DIR)/pnr/7_eco2.odb
+RELEASE_FINAL_DIR := $(VER_DIR)/final
+RELEASE_LAYOUT_TARGET := ver-final
+CHECK_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
+CHECK_DIR := $(VER_DIR)/project_checks/floorplan
+RELEASE_CHAIN_LOG := $(CHECK_DIR)/floorplan.log
 else
 $(error RELEASE is 1.1, 1.2, 1.3 or 1.4, not '$(RELEASE)')
 endif
@@ -296,7 +298,7 @@ SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Layout stages, hand-off views and the full sign-off
 ifneq ($(wildcard flow/flow.mk),)
-include $(wildcard flow/flow.mk flow/eco1.mk flow/views.mk flow/signoff.mk flow/spares.mk)
+include $(wildcard flow/flow.mk flow/eco1.mk flow/eco2.mk flow/views.mk flow/signoff.mk flow/spares.mk)
 else
 .PHONY: place check-floorplan
 place check-floorplan:

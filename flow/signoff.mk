@@ -81,14 +81,16 @@ project-checks:
 	exit $$failed
 
 # Equivalence with the release's RTL: the placed netlist of release 1.1, as
-# in CI, the routed netlist of release 1.2's ECO, and release 1.3's routed
-# netlist both against its own RTL and against release 1.2's, with the new
-# clock gates read as enables
+# in CI, the routed netlists of the ECOs of releases 1.2 and 1.4, and release
+# 1.3's routed netlist both against its own RTL and against release 1.2's,
+# with the new clock gates read as enables
 .PHONY: release-eq
 release-eq:
 ifeq ($(RELEASE),1.2)
 	$(MAKE) --no-print-directory eco1-eq
-else ifneq ($(filter 1.3 1.4,$(RELEASE)),)
+else ifeq ($(RELEASE),1.4)
+	$(MAKE) --no-print-directory ver-eq
+else ifeq ($(RELEASE),1.3)
 	$(MAKE) --no-print-directory eq EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory pwr-eq12 PWR_EQ_NETLIST=$(FINAL_DIR)/$(TOP).v PWR_EQ_DIR=$(PWR_DIR)/eq12_final
 else
