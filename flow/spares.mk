@@ -9,13 +9,20 @@ endif
 # Spares on the final layout
 # 280 spares are 1% of the logic cells. The check must first reject a copy
 # of the layout in which one spare drives a load and one cluster is gone.
+# Release 1.4's ECO starts from the 288 spares of release 1.3 (24 clusters
+# of 12), so exactly those less the ones its patch connects stay free.
 SPARE_MINIMUM := 280
 SPARE_LAYOUT ?= $(RELEASE_LAYOUT)
 SPARE_DIR ?= $(RELEASE_DIR)/project_checks/spare_cells
-spare_check = SPARE_LAYOUT=$(1) SPARE_MINIMUM=$(SPARE_MINIMUM) $(pnr_run) scripts/spare_cells.tcl 2>&1 | grep -v '^\[INFO ODB'
+ifeq ($(RELEASE),1.4)
+SPARE_PATCH := $(VER_DERIVE_DIR)/patch.tcl
+SPARE_ECO := SPARE_PATCH=$(SPARE_PATCH) SPARE_PLACED=288
+endif
+spare_check = SPARE_LAYOUT=$(1) SPARE_MINIMUM=$(SPARE_MINIMUM) $(SPARE_ECO) $(pnr_run) scripts/spare_cells.tcl 2>&1 \
+	| grep -v '^\[INFO ODB'
 
 .PHONY: spare-cells spare-cells-faults
-spare-cells-faults: $(SPARE_LAYOUT)
+spare-cells-faults: $(SPARE_LAYOUT) $(SPARE_PATCH)
 	mkdir -p $(SPARE_DIR)
 	LAYOUT_DEF=$(SPARE_LAYOUT) FAULTS_DEF=$(SPARE_DIR)/faults.def \
 		$(pnr_run) tests/cases/spare_cells_faults.tcl > $(SPARE_DIR)/faults_make.log 2>&1 \
@@ -27,9 +34,11 @@ spare-cells-faults: $(SPARE_LAYOUT)
 	grep -q '^spare_cells:   [0-9]* spares, fewer than $(SPARE_MINIMUM)' $(SPARE_DIR)/faults.log \
 		|| { echo "the spare cell check missed the deleted cluster"; tail -5 $(SPARE_DIR)/faults.log; exit 1; }
 	grep -q '^spare_cells: FAIL' $(SPARE_DIR)/faults.log
+	$(if $(SPARE_ECO),grep -q '^spare_cells:   [0-9]* free spares instead of exactly' $(SPARE_DIR)/faults.log \
+		|| { echo "the spare cell check missed the free spares that the deleted cluster took"; exit 1; })
 	echo "the spare cell check found both faults put into $(SPARE_DIR)/faults.def"
 
-spare-cells: spare-cells-faults
+spare-cells: spare-cells-faults $(SPARE_PATCH)
 	$(call spare_check,$(SPARE_LAYOUT)) > $(SPARE_DIR)/check.log || true
 	grep '^spare_cells:' $(SPARE_DIR)/check.log || tail -20 $(SPARE_DIR)/check.log
 	grep -q '^spare_cells: PASS' $(SPARE_DIR)/check.log

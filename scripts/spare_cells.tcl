@@ -8,6 +8,18 @@ if {![info exists ::env(SPARE_LAYOUT)] || ![info exists ::env(SPARE_MINIMUM)]} {
 }
 set minimum $::env(SPARE_MINIMUM)
 
+# After a metal-only ECO, the spares that its patch connects are counted
+# apart, and the free ones must number exactly SPARE_PLACED less those.
+set used_names {}
+if {[info exists ::env(SPARE_PATCH)]} {
+  namespace eval patch {
+    source $::env(SPARE_PATCH)
+  }
+  foreach item $patch::eco_spares {
+    lappend used_names [lindex $item 0]
+  }
+}
+
 read_lef $TECH_LEF
 read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS {
@@ -27,6 +39,7 @@ set by_type [dict create]
 set by_cluster [dict create]
 set spares 0
 set ties 0
+set used 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} {
@@ -54,6 +67,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [[$inst getMaster] getName]
+  if {$name in $used_names} {
+    incr used
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term isInputSignal] && ($net eq "NULL" || [string match spare_c*_low_* [$net getName]])} {
+        lappend problems "$name is used by the ECO, but its [[$term getMTerm] getName] is not on a signal net"
+      } elseif {[$term isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+        lappend problems "$name is used by the ECO, but its output drives nothing"
+      }
+    }
+    continue
+  }
   dict incr by_type $master
   dict incr by_cluster $cluster
   incr spares
@@ -95,6 +120,17 @@ puts "spare_cells: [dict size $by_cluster] clusters: [join $sizes {, }]"
 puts "spare_cells: $spares spares and $ties tie cells, at least $minimum spares wanted"
 if {$spares < $minimum} {
   lappend problems "$spares spares, fewer than $minimum"
+}
+if {[info exists ::env(SPARE_PLACED)]} {
+  set exact [expr {$::env(SPARE_PLACED) - [llength $used_names]}]
+  puts "spare_cells: $used of the [llength $used_names] spares that the ECO uses found,\
+    exactly $exact free spares wanted ($::env(SPARE_PLACED) placed)"
+  if {$spares != $exact} {
+    lappend problems "$spares free spares instead of exactly $exact"
+  }
+  if {$used != [llength $used_names]} {
+    lappend problems "[expr {[llength $used_names] - $used}] spares that the ECO names are missing"
+  }
 }
 foreach problem [lrange $problems 0 29] {
   puts "spare_cells:   $problem"
