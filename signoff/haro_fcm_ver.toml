@@ -1,5 +1,5 @@
-# Release 1.4, release 1.3's RTL and layout signed off with the extended
-# testbench of "Haro-FCM specification, Verification"
+# Release 1.4, the metal-only ECO on release 1.3's routed layout, signed off
+# with the extended testbench of "Haro-FCM specification, Verification"
 # signoff/haro_fcm.toml leads: modes, macros, inserted scan, port budgets,
 # crossings and allowances are copied from it unchanged, and a change there
 # is made here too.
@@ -8,9 +8,39 @@ design = "ver/design.json"
 patience = 3
 
 [files]
-synth = "build/pwr/synth/haro_fcm.v"
-def = "build/pwr/final/haro_fcm.def"
-gds = "build/pwr/final/haro_fcm.gds"
+synth = "build/ver/synth/haro_fcm.v"
+def = "build/ver/final/haro_fcm.def"
+gds = "build/ver/final/haro_fcm.gds"
+
+# Kept from release 1.3
+# The ECO only moves pins onto other nets and routes those nets again, so
+# every cell, fill included, stays where release 1.3 put it, and the power
+# grid lies on the layers above signal routing.
+[frozen]
+start = "build/pwr/final/haro_fcm.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.4 fixes release 1.3 in metal alone, from the same placement"
+
+# Size of the change, from the derivation and the layout stage before the
+# first sign-off run: two load pins moved from the old push_leaves net to a
+# net that already carries the new function, no spare cell used, and both
+# nets routed again (scripts/layout_changes.py finds no other net changed)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2
 
 [[mode]]
 name = "func"
