@@ -26,7 +26,7 @@ ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 PROJECT_CHECKS += spare-cells
 endif
 ifeq ($(RELEASE),1.4)
-PROJECT_CHECKS += bench-faults
+PROJECT_CHECKS += bench-faults ver-netlist-test
 endif
 
 .PHONY: signoff release-layout signoff-run project-checks
