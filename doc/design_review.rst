@@ -990,3 +990,23 @@ could not settle (V4).
        The last was not traced to an illegal pattern, an RTL fault or a
        model fault, and is listed in the README.
      - ``make RELEASE=1.4 ver-eq``
+
+The gaps that release 1.3's records listed are closed as follows, with the
+tests in release 1.4's testbench:
+
+- The two numbers of "End of a pattern" are stated, and E4, E6, E15 and
+  E21 above name ``pattern_end_gaps`` and ``pattern_end_late``, which
+  check each at its exact cycle.
+- E8, E11 and E13 have the directed tests ``clear_at_idle``,
+  ``delays_at_idle`` and ``match_at_pass_end``.
+- Of release 1.3's surviving mutants, 104 was the fault V1 and is gone with
+  its fix. 109 (108 in release 1.4's draw) stays with ``make
+  counter-top``, since it shows only after 16.8 million cycles. 19 and 33
+  have no test, and the equivalence tool left their proofs undecided, so
+  both stay survivors, harmless only by our reading: each differs from the
+  clean RTL only at a memory's data input while that memory does not
+  write.
+- Of the 21 branches that release 1.3 left uncovered, ``record_drops``
+  reaches 3, and 18 are excluded in ``signoff/haro_fcm_ver.toml`` with
+  their reasons: 16 ``else`` arms that a clock gate's enable rules out and
+  the two arms of a queued replay, which only crossing loops reach.
