@@ -53,3 +53,21 @@ haro_fcm_pwr,setup_slack_ns,1.13438
 haro_fcm_pwr,synth_cells,30967
 haro_fcm_pwr,timed_endpoints,47005
 haro_fcm_pwr,wire_length_um,2.49501e+06
+haro_fcm_ver,bench_bitmap_updates_per_cycle,1
+haro_fcm_ver,bench_compares_per_cycle,1
+haro_fcm_ver,bench_cycles,4605
+haro_fcm_ver,bench_records_per_cycle,1
+haro_fcm_ver,bench_vectors_per_cycle,1
+haro_fcm_ver,cell_area_um2,706605
+haro_fcm_ver,core_area_um2,2.58135e+06
+haro_fcm_ver,die_area_um2,2.65288e+06
+haro_fcm_ver,excepted_endpoints,34016
+haro_fcm_ver,exceptions,14
+haro_fcm_ver,hold_slack_ns,0.080013
+haro_fcm_ver,max_delays_ns,33.7
+haro_fcm_ver,period_ns,8.7
+haro_fcm_ver,power_mw,27.7982
+haro_fcm_ver,setup_slack_ns,1.13438
+haro_fcm_ver,synth_cells,30932
+haro_fcm_ver,timed_endpoints,47005
+haro_fcm_ver,wire_length_um,2.49501e+06
