@@ -14,7 +14,18 @@ Figures come from release 1.3, commit 75d022c: run handoff-6 built the
 views with ``make handoff RELEASE=1.3`` from the routed database of run
 sign-21, the release 1.3 half of a whole sign-off from a clean checkout of
 that commit ("Release 1.3" among the run records), unless a figure names
-another run.
+another run. Release 1.4 changes none of them.
+
+Release 1.4 (commit e5c3816) is a metal-only ECO on release 1.3's routed
+database. It fixes a sequencer fault: after a loop that closed without a
+fetch, double loop ends could wait a cycle and set ``ISSUE_GAP`` where
+"Haro-FCM interface, Sequencing field" gives no wait. Two nets of the
+sequencer are routed again, and no cell is added, removed or moved. The
+LEF abstract and both Liberty views are the same byte for byte as release
+1.3's, and so the port timing and clock figures below hold for both. A
+chip built on release 1.3's views takes release 1.4's netlist, SPEF, GDS
+and DEF in their place and needs no other change. The host rules are
+unchanged.
 
 Release 1.3 has release 1.2's function with 127 clock gates in place of
 51, and was built again from synthesis on release 1.2's outline, pins, pin
@@ -342,8 +353,9 @@ jumps and calls to another index            not built
 How the views were made
 -----------------------
 
-``make handoff RELEASE=1.3`` builds ``build/pwr/handoff/`` from release
-1.3's final routed database, ``make handoff RELEASE=1.2``
+``make handoff RELEASE=1.4`` builds ``build/ver/handoff/`` from release
+1.4's final routed database, ``make handoff RELEASE=1.3``
+``build/pwr/handoff/`` from release 1.3's, ``make handoff RELEASE=1.2``
 ``build/eco1/handoff/`` from the database of the functional ECO, and
 ``make handoff`` ``build/handoff/`` from release 1.1's. ``MANIFEST.txt`` lists every file
 with its size and sha256 and names the commit, marked dirty when tracked

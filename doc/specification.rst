@@ -1305,6 +1305,10 @@ vector was already in the FIFO dated from release 1.1, where a loop ended
 only with the fetch after it. The patch drops that term, so the push of a
 loop that ends at once no longer spills when the stream is empty. It
 still spills while a ``REPEAT`` or a one-vector loop holds the issue
-register, which "Sequencing field" counts as one of its three exceptions. The layout change is a metal-only
-ECO on release 1.3's routed database, built from its spare cells (see
-"Haro-FCM design review, Review of release 1.4's sequencer fix").
+register, which "Sequencing field" counts as one of its three exceptions. Synthesis of the patched RTL gives 30,939 cells, 6,154 of
+them registers, and serves only as the reference of the equivalence
+checks. The layout change is a metal-only ECO on release 1.3's routed
+database: two load pins move from the net that carried the old
+``push_leaves`` to one that already carries the new function, so no spare
+cell is needed (see "Haro-FCM design review, Review of release 1.4's
+sequencer fix" and the record of the verification closure).

@@ -10,10 +10,12 @@ slow corner, with about 30,000 standard cells and seven SRAM macros.
 
 ![Haro-FCM routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.3, drawn by
-`scripts/layout_image.tcl` from the final DEF of run sign-17 (commit
-5fa5c90), which the clean checkouts of runs sign-19 and sign-21 rebuilt
-byte for byte, then scaled to 800 pixels and reduced to 256 colours.
+The picture is the routed layout of release 1.4, drawn by
+`scripts/layout_image.tcl` from the final DEF of the ECO built at commit
+c48bdce (run ver-2's layout, which the clean checkout of run sign-23
+rebuilt byte for byte), then scaled to 800 pixels and reduced to 256
+colours. It differs from release 1.3's layout only in the wires of two
+nets.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
@@ -23,77 +25,110 @@ in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Every figure comes from run sign-21, the release 1.3 half of a `make
-signoff` from a clean checkout of commit 75d022c (record in
-`runs/release-1.3.rst`), unless the row says otherwise. Release 1.3 is
-release 1.2's function with its clocks gated, built again from synthesis
-on release 1.2's outline and pins; release 1.2's figures, signed off in
-the same run (sign-20), are in its section below and in the record.
+Every figure comes from run sign-23, the release 1.4 half of a `make
+signoff` from a clean checkout of commit e5c3816 (record in
+`runs/release-1.4.rst`), unless the row says otherwise. Release 1.4 is
+release 1.3 with one sequencer fault fixed by a metal-only ECO (two nets
+routed again) and signed off with a testbench extended for it; release
+1.3's figures, signed off in the same run (sign-22), are in the record.
 
 | target | specification | measured |
 |---|---|---|
-| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns (own goal: ≥ 0.521 ns, release 1.2's) | 1.134 ns |
+| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 1.134 ns |
 | setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.640 ns |
 | hold slack, fast corner, every mode | ≥ 0 ns | 0.080 ns |
-| power on the sign-off workload | own goal: ≤ 33.0 mW, 20% below release 1.2's 41.5 mW | 27.8 mW (clock 6.75, registers 12.47, SRAMs 5.50, other logic 3.09) |
-| clock gating | the design has clock gating | 127 gates, 4,559 of 6,154 registers behind one (51 and 1,784 in release 1.2) |
-| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.770 / 0.764 ns over every register, gated ones included (own script) |
+| power on the sign-off workload | none given (release 1.3's own goal was ≤ 33.0 mW) | 27.8 mW |
+| clock gating | the design has clock gating | 127 gates, 4,559 of 6,154 registers behind one |
+| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.770 / 0.764 ns over every register (own script) |
 | `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.205 / 0.122 ns (own script) |
 | port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | every limit met (own script) |
-| spread over the 16 pins in the slow Liberty view | none given | clock-to-output 0.249 ns, input setup 0.079 ns, hold 0.092 ns |
-| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed, pins and pin order unchanged from release 1.2 (frozen check) |
-| utilization, scan-netlist cells and macros over the core | 56% at freeze | 56.0% on the 1,968.00 x 1,311.66 um core |
+| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed; every cell, pin and the grid's top layers unchanged from release 1.3 (frozen check) |
+| size of the ECO | own goals: no cell added, removed or moved, at most 2 nets routed again | 0, 0, 0 and 2 |
 | static IR drop on each rail | ≤ 3% | 0.135% (1.62 mV) |
 | manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 |
 | DRC (main and extra rules) and LVS | clean | clean |
-| logic cells | about 30,000, at most 90,000 | 29,855 (30,967 in synthesis, with buffers and ties) |
-| spare cells | about 1% of the logic cells | 288 in 24 clusters, with 96 tie cells (own script) |
+| logic cells | about 30,000, at most 90,000 | 29,738 in the synthesis of the fixed RTL (30,932 with buffers and ties); the layout keeps release 1.3's cells, 39,532 placed |
+| spare cells | about 1% of the logic cells | 288 in 24 clusters, none used by the ECO (own script) |
 | vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`) |
 | cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) |
-| lines and branches covered | 90% | 99.1%, 94.4% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 |
+| lines and branches covered | 90% | 100% and 100% of the counted 832 and 334, with 18 branches excluded; 99.5% and 95.2% of all 879 and 372 without the exclusions (run cov-raw) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 |
+| testbench runs and their time | 12 runs, 40 s | 12 runs, 18.4 s in the sign-off bench |
 
 ## Status
 
-Signed off: in one `make signoff` from a clean checkout of commit 75d022c,
-release 1.2 (run sign-20) and release 1.3 (run sign-21) each gave SIGNOFF
-PASS, and every own check passed on both layouts (scan shift through all
-eight chains after failing with a gate's test enable tied low, the
-four-state reset check, the fail counters taken to the top, clock
-insertion and skew, the rule counts, the floorplan and scan check, the port
-and slice placement check, the check for SRAM connections across a macro,
-the LEF abstract and port-timing checks of the hand-off views, the spare
-cell count on release 1.3, and the equivalence of each release's netlist
-with its RTL, release 1.3's also with release 1.2's RTL, its gates read as
-enables). The RTL was frozen at commit 94f257a with the outline; releases
-1.2 and 1.3 change it only by the patches in `eco/` and `pwr/`, applied by
+Signed off: in one `make signoff` from a clean checkout of commit
+e5c3816, release 1.3 (run sign-22) and release 1.4 (run sign-23) each gave
+SIGNOFF PASS, and every own check passed on both layouts (scan shift
+through all eight chains, the four-state reset check, the fail counters
+taken to the top, clock insertion and skew, the rule counts, the
+floorplan and scan check, the port and slice placement check, the check
+for SRAM connections across a macro, the LEF abstract and port-timing
+checks of the hand-off views, the spare cell count, and the equivalence of
+each release's routed netlist with its RTL; on release 1.4 also every
+testbench fault case and `stack_spill` on both routed netlists). The RTL
+was frozen at commit 94f257a with the outline; releases 1.2, 1.3 and 1.4
+change it only by the patches in `eco/`, `pwr/` and `ver/`, applied by
 make to copies.
 
-Closed in release 1.3 (see "Haro-FCM specification, Clock gating of release
-1.3" and "Haro-FCM design review, Review of the clock-gating plan"):
+Closed in release 1.4 (see "Haro-FCM design review, Review of release
+1.4's sequencer fix" and `runs/verification-closure.rst`):
 
-- 76 new clock gates, each on its bank's own hold condition, take the
-  workload's power from 41.5 to 27.8 mW, with the setup slack back at
-  1.134 ns, where release 1.2's ECO had left 0.521 ns
-  (`runs/clock-gating.rst`).
-- The layout carries 288 spare cells for metal-only fixes, counted by an
-  own check.
+- A new test, `stack_spill`, found that release 1.3 spilled a loop level
+  to the stack memory when a loop that ends at once closed without a
+  fetch, so double loop ends after it waited a cycle, with `ISSUE_GAP`
+  set, where "Haro-FCM interface, Sequencing field" gives no wait. Release
+  1.4 drops the stale term of `push_leaves`, and the ECO moves two load
+  pins onto a net that already carried the fixed function: no cell added
+  and none used from the spares, two nets routed again, the routed netlist
+  proved equal to the fixed RTL, and `stack_spill` failing on release
+  1.3's routed netlist and passing on release 1.4's.
+- "Haro-FCM interface, End of a pattern" now gives the cycles before an
+  outer loop runs again when 3 to 30 loops end on the last vector, and the
+  cycle of a vector behind a repeated last vector, and "Sequencing field"
+  says when a loop waits in the stack memory with its read on its way
+  (finding E15). `pattern_end_gaps` and `pattern_end_late` check each value
+  at its exact cycle.
+- Findings E8, E11 and E13 have the directed tests `clear_at_idle`,
+  `delays_at_idle` and `match_at_pass_end`.
+- Release 1.3's surviving mutants: 104 was the fault and is gone; pin 8's
+  counter (now 108) is caught by `make counter-top`, whose fault case
+  applies the mutant's own text.
+- Coverage: `record_drops` reaches 3 of release 1.3's 21 uncovered
+  branches, and the other 18 are excluded with their reasons.
+- The testbench asserts each reset after six cycles of running clocks, as
+  at power-up. The reset term in release 1.3's gate enables is no longer
+  needed, and stays in the RTL ("Haro-FCM specification, Reset term").
+- Every new check was first seen to fail on an RTL or model copy with the
+  fault it looks for (`make RELEASE=1.4 bench-faults`, 14 copies).
 
 Open, and listed with their reasons in "Haro-FCM specification", "Haro-FCM
 design review" and the run records:
 
-- Four mutants survive in sign-off's count on release 1.3, and the locked
-  testbench has no test for them. Two are new with the gates: 19 drops the
-  reset of the stack level that feeds the stack memory's write data, and 33
-  narrows the slot valid gate's enable so that a slot's valid bit is not
-  cleared after a stream ends. By our reading neither reaches a port, which
-  no run has shown. 104 and 109 are release 1.2's control mutants 101 and
-  106 under new numbers: the stream term of `push_leaves` in `fcm_seq` held
-  at 0, which has no test, and pin 8's counter, which `make counter-top`
-  catches (`runs/mutant-105.rst`).
-- Branch coverage fell from 99.1% to 94.4%, since the `if` that each gated
-  register keeps in its body has an `else` arm that the gated clock no
-  longer reaches.
+- Mutants 19 (the unreset stack level behind the stack memory's write
+  data) and 33 (a pin slice's slot valid bits left set) survive. No port
+  shows them by our reading, and the equivalence tool could not decide
+  either: each differs only at a memory's data input while it does not
+  write, and with that input masked the proofs ran out of time
+  (`make mutant-proofs`).
+- The coverage exclusions name lines by their text, so they also drop 20
+  covered branches and 43 covered lines from the count.
+- The review of the fix left open one random run of the reviewer's own
+  pattern generator that ended with `MATCH_TIMEOUT` set where the bench's
+  model expected none, the same on releases 1.3 and 1.4 (finding V4). It
+  was not traced to an illegal pattern, an RTL fault or a model fault.
+- The first vector of a 67th open loop still spills a level, and the
+  double loop ends after it can wait two cycles (finding V2, stated in the
+  interface). With a repeated last vector the sequencer still drops and
+  restarts reads that find no room, so the cycles before an outer loop
+  runs again depend on the repeat count modulo 3. The rule for those
+  cycles is fitted to simulations of `LOOP` loops, not proved.
+- The queued-replay path of `fcm_seq` is reached by no legal pattern and
+  checked by no run.
+- The slow Liberty view's mean clock arrival is 0.16 ns later than release
+  1.2's, so a chip top that takes release 1.3 or 1.4 in release 1.2's
+  place must rebalance ("Haro-FCM integration notes"). The next layout
+  job should hold insertion delay to the released figure.
 - A gate held open costs only power and is seen by no test and no scan
   pattern (finding G3). No scan coverage figure is computed.
 - `dout0_q`, `dout1_q`, `lstate_q` and `match_exit_addr` stay ungated,
@@ -103,20 +138,14 @@ design review" and the run records:
   the Liberty view asks up to 53 ps more hold on `vec_valid` and up to
   22 ps more on `vec_data` and `vec_addr` at slow than the routed netlist
   (`runs/clock-gating.rst`).
-- "Haro-FCM interface, End of a pattern" leaves open the number of cycles
-  without a vector before an outer loop runs again where four to 30 loops
-  end on a pattern's last vector, and whether a vector behind a repeated
-  last vector waits one or two cycles. Design review findings E8, E11 and
-  E13 have no directed test, and none could be added while the testbench
-  is locked.
 - Loop ends that outrun the stack memory's one read a cycle still leave a
   cycle without a vector at `pch_` (design review F1). The requirements
   put the loop stack in one 64x64 SRAM, so the gap is a pattern rule
   ("Haro-FCM interface, Sequencing field") rather than removed.
 - `frec_ready` reaches the record buffer's level counter 1.66 mm into the
-  die and now also three gate enables, and `fcm_vec_in`'s queue lies
-  below the north edge. Both have slack ("Haro-FCM specification, Port
-  registers and pin slices", finding G2).
+  die and three gate enables, and `fcm_vec_in`'s queue lies below the
+  north edge. Both have slack ("Haro-FCM specification, Port registers and
+  pin slices", finding G2).
 - Jumps and calls to another loop-buffer index are not built. The rule
   that they would need is in "Haro-FCM specification, Verification".
 - The placer ignores placement blockages, so the halo blockages change
@@ -124,6 +153,32 @@ design review" and the run records:
 - The kit gives no reason for marking the clock-gate cell `dont_use`, and
   its timing tables were not checked against a transistor-level
   simulation ("Haro-FCM specification, Clock gates").
+
+## Release 1.4
+
+Release 1.4 is commit e5c3816. It is release 1.3 with the sequencer
+fault that its new testbench found fixed by a metal-only ECO on release
+1.3's routed database, so it drops into the chip top in release 1.3's
+place. Its RTL is release 1.3's with `ver/fcm_seq.patch`, and its
+testbench is release 1.2's with `ver/haro_fcm_tb.patch`; `make
+ver-source` applies both to copies. `flow/eco2.mk` derives the patch
+(`scripts/eco_spares.py`) and applies it (`flow/spare_eco.tcl`), using
+spare cells only where no implemented net already carries the new
+function. Its sign-off configuration is `signoff/haro_fcm_ver.toml`, with
+the locked limits, no power setting, a `[frozen]` table against release
+1.3's final layout (base layers, ports, pins, pin order, outline and
+clock tree) and goals of no cell added, removed or moved and at most two
+nets routed again.
+
+A clean checkout of it gave SIGNOFF PASS for releases 1.3 and 1.4 in `make
+signoff` (runs sign-22 and sign-23, every own check passing on both
+layouts), SIGNOFF PASS in `signoff run signoff/haro_fcm_ver.toml
+--release` (run release-5, nothing pending), and `make handoff
+RELEASE=1.4` built the hand-off folder from release 1.4's database with a
+manifest that names the commit clean (run handoff-7).
+`runs/release-1.4.rst` holds the runs and a before-and-after table against
+release 1.3. The hand-off views that changed are in "Haro-FCM integration
+notes".
 
 ## Release 1.3
 
@@ -209,24 +264,30 @@ described in "Haro-FCM integration notes".
 `make ci` runs what continuous integration runs: the testbench with
 coverage and mutants through the sign-off command, on release 1.1's RTL, on
 release 1.2's patched RTL and testbench (`make bench-eco1`) and on release
-1.3's gated RTL with that testbench (`make bench-pwr`), synthesis, the flow
-through placement, the equivalence check of the placed netlist, the early
-sign-off checks, and the floorplan, scan and port placement checks. `make
-signoff` rebuilds from a clean checkout to GDS and the hand-off views (LEF,
+1.4's RTL and testbench (`make bench-ver`, which extends release 1.3's
+bench on release 1.3's RTL with the fix), every testbench fault case of
+release 1.4 (`make bench-faults`), synthesis, the flow through placement,
+the equivalence check of the placed netlist, the early sign-off checks,
+and the floorplan, scan and port placement checks. `make signoff`
+rebuilds from a clean checkout to GDS and the hand-off views (LEF,
 Liberty per corner, netlist, SPEF, SDC): release 1.1's layout, release
-1.2's ECO on it and release 1.3's layout, and runs the whole sign-off and
-the project's own checks on releases 1.2 and 1.3, outside CI;
-`build/project_checks/steps.txt` lists each step of each release. `make
-handoff RELEASE=1.3` then gathers the routed database, GDS, LEF, Liberty,
-netlist, SPEF at each RC corner, SDC of each mode, the rule script and this
-layout's rule counts into `build/pwr/handoff/`, with a manifest of sizes,
-sha256 and the commit ("Haro-FCM integration notes, How the views were
-made"); `RELEASE=1.2` and `RELEASE=1.1` do the same for the older releases
-into `build/eco1/handoff/` and `build/handoff/`. `make RELEASE=1.3
-pwr-eq12` proves release 1.3's synthesis equal to release 1.2's RTL with
-the gates read as enables, `make RELEASE=1.3 gating-plan` writes the
-gating table once release 1.2 has been signed off, and `make RELEASE=1.3
-gate-timing` reports each gate's enable timing.
+1.2's ECO on it, release 1.3's layout and release 1.4's ECO on it, and
+runs the whole sign-off and the project's own checks on releases 1.3 and
+1.4, outside CI; `build/project_checks/steps.txt` lists each step of each
+release. `make handoff RELEASE=1.4` then gathers the routed database,
+GDS, LEF, Liberty, netlist, SPEF at each RC corner, SDC of each mode, the
+rule script and this layout's rule counts into `build/ver/handoff/`, with
+a manifest of sizes, sha256 and the commit ("Haro-FCM integration notes,
+How the views were made"); `RELEASE=1.3`, `1.2` and `1.1` do the same for
+the older releases into `build/pwr/handoff/`, `build/eco1/handoff/` and
+`build/handoff/`. For release 1.4, `make RELEASE=1.4 ver-eq` proves the
+ECO's routed netlist equal to the fixed RTL, `make RELEASE=1.4
+ver-netlist-test` runs `stack_spill` on both routed netlists, and `make
+mutant-proofs` tries to prove sign-off's surviving mutants harmless. `make
+RELEASE=1.3 pwr-eq12` proves release 1.3's synthesis equal to release
+1.2's RTL with the gates read as enables, `make RELEASE=1.3 gating-plan`
+writes the gating table once release 1.2 has been signed off, and `make
+RELEASE=1.3 gate-timing` reports each gate's enable timing.
 
 Required tools:
 
@@ -237,6 +298,6 @@ Required tools:
   `$FLOW_HOME`, used where they are installed, with OpenROAD for pictures
   and the hand-off SPEF, OpenSTA for the port timing comparison and KLayout
   for the GDS merge
-- Z3 (`z3`), the SAT solver with which the ECO's patch script proves each
-  net it reuses, and `patch`, which applies the patches of `eco/` and
-  `pwr/`
+- Z3 (`z3`), the SAT solver with which the ECOs' patch scripts prove each
+  net they reuse, and `patch`, which applies the patches of `eco/`, `pwr/`
+  and `ver/`
