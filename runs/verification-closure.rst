@@ -130,14 +130,11 @@ fails at ``u_lstate``'s address. ``make RELEASE=1.4 ver-netlist-test`` runs
 ``replay_addr,stack_spill`` on both routed netlists: release 1.3's fails
 with the lines above, release 1.4's passes.
 
-The first sign-off run of the ECO (run ver-1, in a work area whose
-testbench still expected release 1.3's cycles in ``pattern_end_gaps``)
-passed every layout and timing check with the goals of no cell added,
-removed or moved and two nets routed again, and failed bench, coverage,
-mutants and gate-level simulation on that one test, and the record check,
-which had no row yet. Run ver-2 then passed bench, coverage, mutants,
-gate-level simulation, equivalence and the frozen table with the final
-testbench.
+The ECO's own runs, eco2-1 and the first sign-off ver-1, are recorded in
+``runs/metal-eco.rst``. Run ver-2 then passed bench, coverage, mutants,
+gate-level simulation, equivalence and the frozen table with the merged
+testbench, and run ver-3, the whole sign-off with ``--record``, gave
+``SIGNOFF PASS haro_fcm_ver: 30 passed``.
 
 Coverage and mutants
 --------------------
