@@ -21,8 +21,9 @@ database. It fixes a sequencer fault: after a loop that closed without a
 fetch, double loop ends could wait a cycle and set ``ISSUE_GAP`` where
 "Haro-FCM interface, Sequencing field" gives no wait. Two nets of the
 sequencer are routed again, and no cell is added, removed or moved. The
-LEF abstract and both Liberty views are the same byte for byte as release
-1.3's, and so the port timing and clock figures below hold for both. A
+LEF abstract, both SDC views and both Liberty views are the same byte for
+byte as release 1.3's (run sign-23), and so the port timing and clock
+figures below hold for both. The netlist differs in the two moved pins. A
 chip built on release 1.3's views takes release 1.4's netlist, SPEF, GDS
 and DEF in their place and needs no other change. The host rules are
 unchanged.
