@@ -17,8 +17,8 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 # check-floorplan comes first, because its chain trace gives scan-shift-final
 # the chain lengths of the ECO's layout. Releases 1.1 and 1.2 are still built,
 # 1.1 as the start of release 1.2's ECO and 1.2 as the start of release 1.3's
-# frozen table, but no longer signed off here. Release 1.4 signs off release
-# 1.3's layout with its own testbench.
+# frozen table, but no longer signed off here. Release 1.4 is the metal-only
+# ECO on release 1.3's routed layout (flow/eco2.mk).
 SIGNOFF_RELEASES := 1.3 1.4
 SIGNOFF_STEPS := build/project_checks/steps.txt
 PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check release-eq
