@@ -16,3 +16,5 @@ sign-16,a838076,build/eco1/final/haro_fcm.def,0,0,0
 sign-17,5fa5c90,build/pwr/final/haro_fcm.def,0,0,0
 sign-20,75d022c,build/eco1/final/haro_fcm.def,0,0,0
 sign-21,75d022c,build/pwr/final/haro_fcm.def,0,0,0
+sign-22,e5c3816,build/pwr/final/haro_fcm.def,0,0,0
+sign-23,e5c3816,build/ver/final/haro_fcm.def,0,0,0

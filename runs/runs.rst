@@ -90,4 +90,13 @@ sign-20    75d022c  sign-off       0.521    0.000    0.085    -          0     2
 sign-21    75d022c  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.3
 release-4  75d022c  release        1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.3
 handoff-6  75d022c  hand-off views 1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.3
+eco2-1     none     ECO            1.009    0.000    0.071    -          0     2.581, -     0, 0, 0      metal-eco
+ver-1      none     sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      metal-eco
+ver-2      c48bdce  sign-off bench -        -        -        -          -     -            -            verification-closure
+cov-raw    799523c  sign-off bench -        -        -        -          -     -            -            verification-closure
+ver-3      799523c  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      verification-closure
+sign-22    e5c3816  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.4
+sign-23    e5c3816  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.4
+release-5  e5c3816  release        1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.4
+handoff-7  e5c3816  hand-off views 1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.4
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

@@ -53,7 +53,7 @@ routed again) and signed off with a testbench extended for it; release
 | cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) |
 | lines and branches covered | 90% | 100% and 100% of the counted 832 and 334, with 18 branches excluded; 99.5% and 95.2% of all 879 and 372 without the exclusions (run cov-raw) |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 |
-| testbench runs and their time | 12 runs, 40 s | 12 runs, 18.4 s in the sign-off bench |
+| testbench runs and their time | 12 runs, 40 s | 12 runs, 13.3 s in the sign-off bench (12.0 s for release 1.3's bench in run sign-22) |
 
 ## Status
 
