@@ -8,11 +8,20 @@ SHELL := bash
 # Releases 1.1 and 1.2 share the flow's stages under build/, release 1.3 has
 # its own RTL, synthesis and layout under build/pwr/, and release 1.4 is a
 # metal-only ECO on that layout (see "Release under sign-off" below).
+# Release 1.5, the 133 MHz grade, runs the flow's stages again on release
+# 1.4's function under build/grade/, with its own functional constraints.
 RELEASE ?= 1.1
+FUNC_SDC := constraints/haro_fcm_func.sdc
 ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 DESIGN := pwr/design.json
 FLOW_ROOT := build/pwr
 FLOW_VARIANT := pwr
+else ifeq ($(RELEASE),1.5)
+DESIGN := grade/design.json
+FLOW_ROOT := build/grade
+FLOW_VARIANT := grade
+FUNC_SDC := constraints/haro_fcm_133_func.sdc
+export SDC_FILE := $(abspath $(FUNC_SDC))
 else
 DESIGN := design.json
 FLOW_ROOT := build
@@ -24,7 +33,6 @@ design_field = $(shell python3 -c 'import json; value = json.load(open("$(or $(2
 TOP := $(call design_field,["top"])
 RTL_FILES := $(call design_field,["files"])
 MACROS := $(call design_field,["macros"])
-FUNC_SDC := constraints/haro_fcm_func.sdc
 SHIFT_SDC := constraints/haro_fcm_shift.sdc
 
 SYNTH_DIR := $(FLOW_ROOT)/synth
@@ -167,6 +175,23 @@ bench-faults: bench-faults-harmless
 	SIM_COMMAND='$(sim_four_state)' DESIGN_JSON=$(VER_DESIGN) BENCH_FAULTS_DIR=$(VER_DIR)/bench_faults \
 		scripts/bench_faults $(FAULTS)
 
+# Design review finding V4
+# A one-vector MATCH whose next vector waits in the FIFO behind it: the
+# block sets MATCH_TIMEOUT, as "Haro-FCM interface, Loop behaviour" asks,
+# and the testbench's locked reference model expects none in three of six
+# cases. The run shows the model's fault on release 1.4's RTL and model. It
+# is neither in CI nor in make signoff.
+MATCH_CASE_DIR := $(VER_DIR)/match_timeout_case
+
+.PHONY: match-timeout-case
+match-timeout-case: $(VER_SRC_DIR)/patched
+	mkdir -p $(MATCH_CASE_DIR)
+	$(sim_four_state) match_single_timeout_tb $(eco1_models) $(VER_SRC_DIR)/tb/fcm_model.sv \
+		tests/cases/match_single_timeout_tb.sv $(VER_RTL_FILES) > $(MATCH_CASE_DIR)/run.log 2>&1 \
+		|| { tail -20 $(MATCH_CASE_DIR)/run.log; exit 1; }
+	grep -E '^(M seen|[0-9]+ of 6 cases)' $(MATCH_CASE_DIR)/run.log
+	grep -q '^[0-9]* of 6 cases disagree' $(MATCH_CASE_DIR)/run.log
+
 # Proof that a sign-off mutant changes no output
 # Each tests/cases/mutant_NUMBER.patch goes onto a copy of release 1.3's RTL,
 # which is synthesized and proved equal to the clean RTL from reset. Both
@@ -290,8 +315,19 @@ RELEASE_LAYOUT_TARGET := ver-final
 CHECK_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
 CHECK_DIR := $(VER_DIR)/project_checks/floorplan
 RELEASE_CHAIN_LOG := $(CHECK_DIR)/floorplan.log
+else ifeq ($(RELEASE),1.5)
+RELEASE_DIR := $(FLOW_ROOT)
+RELEASE_DESIGN := $(DESIGN)
+RELEASE_SOURCES := $(PWR_SRC_DIR)/patched $(VER_SRC_DIR)/patched
+SIGNOFF_CONFIG := signoff/haro_fcm_133.toml
+BENCH_OUT := build/signoff/bench_133
+RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RELEASE_DATABASE := $(PNR_DIR)/6_eco.odb
+RELEASE_FINAL_DIR := $(FINAL_DIR)
+RELEASE_LAYOUT_TARGET := final
+RELEASE_CHAIN_LOG := $(PNR_DIR)/2_place.log
 else
-$(error RELEASE is 1.1, 1.2, 1.3 or 1.4, not '$(RELEASE)')
+$(error RELEASE is 1.1, 1.2, 1.3, 1.4 or 1.5, not '$(RELEASE)')
 endif
 RELEASE_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -331,7 +367,7 @@ eq: $(EQUIV_DIR)/passed
 # Sign-off checks
 # bench-eco1 runs the bench checks of release 1.2 on the patched RTL and
 # testbench, and fails when a patch does not apply.
-.PHONY: bench bench-eco1 bench-pwr bench-ver early early-synth
+.PHONY: bench bench-eco1 bench-pwr bench-ver bench-grade early early-synth
 bench: $(RELEASE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BENCH_OUT)
 
@@ -344,6 +380,9 @@ bench-pwr:
 bench-ver:
 	$(MAKE) --no-print-directory bench RELEASE=1.4
 
+bench-grade:
+	$(MAKE) --no-print-directory bench RELEASE=1.5
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
@@ -354,8 +393,11 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # Each step runs on even when an earlier one failed, and build/ci/steps.txt
 # records the outcome of each. A failed step that has its own row in the
 # list of open items counts as open, as sign-off treats its listed misses,
-# so work can land while the miss is on record.
-CI_STEPS := bench bench-eco1 bench-ver bench-faults synth place eq early check-floorplan
+# so work can land while the miss is on record. The flow steps run on the
+# newest release, the 133 MHz grade, whose RTL and testbench are release
+# 1.4's. The benches of the earlier releases run in make signoff.
+CI_RELEASE := 1.5
+CI_STEPS := bench bench-faults synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 .PHONY: ci
@@ -365,7 +407,7 @@ ci:
 	@failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(MAKE) --no-print-directory RELEASE=$(CI_RELEASE) $$step; then \
 	        echo "PASS $$step" >> build/ci/steps.txt; \
 	    elif [ -n "$(PENDING_LIST)" ] && grep -q "^$$step[[:space:]]" $(PENDING_LIST); then \
 	        echo "OPEN $$step: $$(grep "^$$step[[:space:]]" $(PENDING_LIST))" >> build/ci/steps.txt; \

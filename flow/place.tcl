@@ -156,10 +156,10 @@ global_placement -density $place_density -routability_driven
 # Scan chains
 source $FLOW_DIR/scan_stitch.tcl
 
-# Spare cells of release 1.3
+# Spare cells of releases 1.3 and 1.5
 # They go in after the stitching, so no chain takes the spare flops, and
 # before the incremental placement, which makes room round them.
-if {[setting FLOW_VARIANT base] eq "pwr"} {
+if {[setting FLOW_VARIANT base] in {pwr grade}} {
   source $FLOW_DIR/spare_cells.tcl
 }
 

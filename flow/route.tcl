@@ -73,7 +73,8 @@ foreach corner {slow fast} {
 
 # A run that misses setup by more than 5% of the clock here will not close
 # in routing, so it stops before the detailed route.
-if {$global_route_setup < -0.435} {
+set setup_floor [expr {-0.05 * [get_property [get_clocks clk_vec] period]}]
+if {$global_route_setup < $setup_floor} {
   puts "route: setup misses by more than 5% of clk_vec at global route, no detailed route"
   write_db $RESULTS_DIR/4_route_failed.odb
   exit 1

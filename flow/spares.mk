@@ -1,8 +1,8 @@
 # Spare cells of release 1.3 and the scan checks around them, included by the top-level Makefile after flow/signoff.mk
 
-# Spare cells go in at placement for FLOW_VARIANT=pwr, so their script
-# joins that stage's inputs there.
-ifeq ($(FLOW_VARIANT),pwr)
+# Spare cells go in at placement for FLOW_VARIANT pwr and grade, so their
+# script joins that stage's inputs there.
+ifneq ($(filter pwr grade,$(FLOW_VARIANT)),)
 PLACE_INPUTS += flow/spare_cells.tcl
 endif
 

@@ -239,7 +239,7 @@ proc write_timing_views {layout_file views_dir corner} {
     estimate_parasitics -placement
   }
 
-  set channel [open $::ROOT_DIR/constraints/haro_fcm_func.sdc]
+  set channel [open [setting SDC_FILE $::ROOT_DIR/constraints/haro_fcm_func.sdc]]
   set constraints [read $channel]
   close $channel
   set kept {}
@@ -269,7 +269,11 @@ proc write_constraints {layout_file views_dir mode} {
   }
   read_layout $layout_file
   set ::clock_tree_built 1
-  read_sdc $::ROOT_DIR/constraints/haro_fcm_$mode.sdc
+  set sdc_file $::ROOT_DIR/constraints/haro_fcm_$mode.sdc
+  if {$mode eq "func"} {
+    set sdc_file [setting SDC_FILE $sdc_file]
+  }
+  read_sdc $sdc_file
   write_sdc $views_dir/${::DESIGN_NAME}_$mode.sdc
   puts "views: constraints of mode $mode"
 }

@@ -78,7 +78,7 @@ unset text
 
 # Functional constraints with the built tree
 set ::clock_tree_built 1
-read_sdc $ROOT_DIR/constraints/haro_fcm_func.sdc
+read_sdc [setting SDC_FILE $ROOT_DIR/constraints/haro_fcm_func.sdc]
 
 # Arrivals at the clock pins
 # Each arrival is taken midway between its early and late figure, which

@@ -56,7 +56,7 @@ unset text
 read_spef -corner slow $work_dir/gate_timing_slow.spef
 
 set ::clock_tree_built 1
-read_sdc $ROOT_DIR/constraints/haro_fcm_func.sdc
+read_sdc [setting SDC_FILE $ROOT_DIR/constraints/haro_fcm_func.sdc]
 
 proc rising_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]

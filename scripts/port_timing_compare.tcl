@@ -190,7 +190,7 @@ proc measure {} {
 
   # The project's constraints, read as before the clock tree, so that
   # the budgets count from the clock ports in both views
-  read_sdc $::ROOT_DIR/constraints/haro_fcm_func.sdc
+  read_sdc [setting SDC_FILE $::ROOT_DIR/constraints/haro_fcm_func.sdc]
   set_propagated_clock [all_clocks]
   report_checks -path_delay min_max -group_path_count 1 > $::work_dir/${view}_$corner.checks
 
@@ -301,6 +301,7 @@ set listed {
   {slow vec_valid hold} {0.060 "the layout tool's timer, which writes the view, gives the sg13g2_a22oi_1 of the enable mux on the hold path 26 to 33 ps less delay and a faster output slew than OpenSTA, so the view asks up to 42 ps (release 1.2) or 53 ps (release 1.3) more hold"}
   {fast vec_valid hold} {0.030 "the same sg13g2_a22oi_1 arc is 13 ps faster in the layout tool's timer at fast, so the view asks up to 21 ps more hold"}
   {slow vec_[ad]* hold} {0.025 "in release 1.3 the input register sits behind its clock gate, so its hold paths end later and run through the sg13g2_a22oi_1 of its load mux, whose output slew the layout tool's timer puts 16 ps lower, so the view asks up to 22 ps more hold"}
+  {slow cfg_req hold} {0.050 "in release 1.5 the shortest path from cfg_req ends at a holding register of the register port through the sg13g2_a22oi_1 of its load mux, which the layout tool's timer gives 32 ps less delay than OpenSTA (0.097 against 0.129 ns), so the view asks up to 43 ps more hold"}
 }
 
 proc listed_bound {corner port name} {
