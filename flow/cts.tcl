@@ -58,6 +58,40 @@ foreach clock_port {clk_vec clk_cfg} {
   }
 }
 
+# Read registers clocked late
+# At 7.50 ns the 2P macros' clock to DOUT (6.9 ns at slow, derated) leaves
+# their read registers about 0.1 ns, while the paths out of those registers
+# have a nanosecond or more. Each leaf that clocks read registers of the
+# listed macros gets one more buffer in front of them, which clocks them
+# about 0.1 ns after their macro. The macros keep their place in the tree,
+# so their write side and the port paths into them lose nothing.
+set late_loads [dict create]
+foreach macro_name $LATE_READ_MACROS {
+  set macro [$block findInst $macro_name.u_macro]
+  foreach term [$macro getITerms] {
+    if {![string match *DOUT* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$term getNet] getITerms] {
+      if {[[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      set clock_net [[[$load getInst] findITerm CLK] getNet]
+      dict lappend late_loads [$clock_net getName] [sta::find_pin "[[$load getInst] getName]/CLK"]
+    }
+  }
+}
+set late_count 0
+dict for {net_name pins} $late_loads {
+  set buffer [insert_buffer -buffer_cell $LATE_READ_BUFFER -load_pins $pins \
+    -buffer_name late_read_buffer -net_name late_read_clock]
+  [[$buffer getFirstOutput] getNet] setSigType CLOCK
+  incr late_count [llength $pins]
+}
+if {[dict size $late_loads]} {
+  puts "cts: $late_count SRAM read registers clocked late through [dict size $late_loads] buffers"
+}
+
 # Propagated clocks and port budgets
 set ::clock_tree_built 1
 read_sdc $sdc_file

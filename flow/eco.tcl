@@ -75,11 +75,16 @@ set hold_margin 0.02
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-proc open_items {label} {
+# Setup under a margin counts as open before the repair round in the
+# 133 MHz grade: its sequencer paths lost up to 0.08 ns between global and
+# detailed routing, through buffers that drive long wires with slow edges.
+# The SRAM read paths, which have no cell to size, stay above the margin.
+set setup_margin [expr {[setting FLOW_VARIANT base] eq "grade" ? 0.15 : 0.0}]
+proc open_items {label setup_floor} {
   set items {}
   set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
   set setup [expr {[$worst slack] * 1e9}]
-  lappend items setup [expr {$setup < 0.0}]
+  lappend items setup [expr {$setup < $setup_floor}]
   puts [format "eco: %s, setup WNS %.3f ns at slow, at %s" $label $setup [get_full_name [$worst pin]]]
   foreach corner {slow fast} {
     set worst [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
@@ -105,7 +110,7 @@ proc open_items {label} {
 }
 
 extract_routed
-set before [open_items before]
+set before [open_items before $setup_margin]
 set open 0
 foreach {item count} $before {
   incr open $count
@@ -128,7 +133,7 @@ foreach port [unbuffered_inputs] {
   set_dont_touch $buffer
 }
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -158,7 +163,7 @@ write_verilog -remove_cells [concat $fill_cells [dict keys $DECAP_CELLS]] $final
 write_final_gds $final_dir
 
 extract_routed
-set after [open_items after]
+set after [open_items after 0.0]
 set open 0
 foreach {item count} $after {
   incr open $count

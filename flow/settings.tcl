@@ -90,6 +90,15 @@ proc setting {name default} {
   return $default
 }
 
+# clock tree
+# The 133 MHz grade clocks the read registers of the record buffer and the
+# bitmap one buffer late (flow/cts.tcl).
+set LATE_READ_MACROS {}
+set LATE_READ_BUFFER sg13g2_buf_2
+if {[setting FLOW_VARIANT base] eq "grade"} {
+  set LATE_READ_MACROS {u_frbuf0 u_frbuf1 u_bmap0 u_bmap1}
+}
+
 proc read_corners {} {
   define_corners slow fast
   foreach lib $::SLOW_LIB_FILES {
