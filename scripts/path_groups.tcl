@@ -86,7 +86,8 @@ foreach row [lsort -real -index 3 $rows] {
 # Worst path of each named group
 # These are the groups that the specification's timing plan follows: the
 # sequencer's stack levels, the loop-buffer address, the match decision,
-# SRAM reads and SRAM inputs, and each port interface.
+# SRAM reads and SRAM inputs, the clock-gate enables and each port
+# interface.
 set inputs_of [dict create]
 set outputs_of [dict create]
 foreach prefix {pch vec frec cfg} {
@@ -98,7 +99,8 @@ set named [list \
   "loop-buffer address" [list -to [get_pins -quiet u_lbuf*.u_macro/A_ADDR*]] \
   "match decision" [list -from [get_cells -quiet u_fail_align*decide_*]] \
   "SRAM reads" [list -from [get_cells -quiet *u_macro]] \
-  "SRAM inputs" [list -to [get_pins -quiet *u_macro/*]]]
+  "SRAM inputs" [list -to [get_pins -quiet *u_macro/*]] \
+  "clock-gate enables" [list -to [get_pins -quiet */GATE]]]
 foreach prefix {pch vec frec cfg} {
   lappend named "${prefix}_ inputs" [list -from [dict get $inputs_of $prefix]]
   lappend named "${prefix}_ outputs" [list -to [dict get $outputs_of $prefix]]
@@ -110,7 +112,7 @@ foreach {name selection} $named {
     puts $channel [format "%-22s no objects" $name]
     continue
   }
-  set worst [lindex [find_timing_paths {*}$selection -path_delay max -corner slow] 0]
+  set worst [lindex [find_timing_paths {*}$selection -path_delay max -corner slow -sort_by_slack] 0]
   if {$worst eq ""} {
     puts $channel [format "%-22s no constrained path" $name]
     continue
