@@ -9,6 +9,7 @@ ROLES = [
     ('registers', lambda name, cell: cell.startswith('sg13g2_sdfrbp') and not name.startswith('spare_')),
     ('clock gates', lambda name, cell: cell.startswith('sg13g2_slgcp')),
     ('clock tree buffers', lambda name, cell: name.startswith(('clkbuf', 'clkload'))),
+    ('late read clock buffers', lambda name, cell: name.startswith('late_read_buffer')),
     ('spare cells and their ties', lambda name, cell: name.startswith('spare_')),
     ('hold buffers', lambda name, cell: name.startswith('hold')),
     ('repair buffers', lambda name, cell: re.match(r'(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|remap)\d', name)),

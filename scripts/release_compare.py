@@ -19,6 +19,11 @@ RELEASES = {
     "1.2": ("signoff/haro_fcm_eco1", "eco1/final", "eco1/project_checks", "eco1/views"),
     "1.3": ("signoff/haro_fcm_pwr", "pwr/final", "pwr/project_checks", "pwr/views"),
     "1.4": ("signoff/haro_fcm_ver", "pwr/final", "ver/project_checks", "pwr/views"),
+    "1.5": ("signoff/haro_fcm_133", "grade/final", "grade/project_checks", "grade/views"),
+}
+# Layout stage logs of each release, for the repair counts and the overflow
+STAGE_LOGS = {
+    "1.1": "pnr", "1.2": "pnr", "1.3": "pwr/pnr", "1.4": "pwr/pnr", "1.5": "grade/pnr",
 }
 FROZEN = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 
@@ -34,12 +39,13 @@ def read_text(path):
 
 
 class Build:
-    def __init__(self, folder, release):
+    def __init__(self, folder, release, **folders):
         signoff, final, checks, views = RELEASES[release]
-        self.signoff = folder / signoff
-        self.final = folder / final
-        self.checks = folder / checks
-        self.views = folder / views
+        self.signoff = Path(folders.get("signoff", folder / signoff))
+        self.final = Path(folders.get("final", folder / final))
+        self.checks = Path(folders.get("checks", folder / checks))
+        self.views = Path(folders.get("views", folder / views))
+        self.pnr = Path(folders.get("pnr", folder / STAGE_LOGS[release]))
 
 
 def report(build):
@@ -133,6 +139,49 @@ def gated_registers(build):
     return len(gates), gated
 
 
+def resized_by_repair(build):
+    """Cells that the repair steps of the layout stages resized."""
+    total = 0
+    for stage in ("2_place", "3_cts", "4_route", "6_eco"):
+        text = read_text(build.pnr / f"{stage}.log")
+        total += sum(int(count) for count in re.findall(r"RSZ-00(?:39|51|132)\] Resized (\d+) instances", text))
+    return total
+
+
+def overflow(build):
+    """Tracks over the adjusted capacity after the first global route."""
+    text = read_text(build.pnr / "4_route.log")
+    match = re.search(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
+    if not match:
+        raise Missing(f"no final overflow line in {build.pnr / '4_route.log'}")
+    short = re.search(r"(\d+) edges short of tracks", text[:match.end()].rsplit("GRT-9038", 1)[-1])
+    return f"{short.group(1) if short else '?'} ({match.group(2)})"
+
+
+def mean_arrival(build, corner):
+    """Mean clk_vec register arrival of the routed netlist, as the port budgets take it."""
+    text = read_text(build.views / "port_timing" / f"netlist_{corner}.tsv")
+    match = re.search(r"^clk_vec\tinsertion_mean\t([0-9.]+)", text, re.M)
+    if not match:
+        raise Missing(f"no clk_vec mean arrival in {build.views}/port_timing/netlist_{corner}.tsv")
+    return float(match.group(1))
+
+
+def total_negative_slack(build, corner):
+    """Sum of the negative setup slacks of sign-off's endpoints."""
+    path = build.signoff / "timing" / "func" / corner / "sta.tsv"
+    total = 0.0
+    found = False
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and fields[1] == "max":
+            found = True
+            total += min(0.0, float(fields[4]))
+    if not found:
+        raise Missing(f"no setup slack lines in {path}")
+    return total
+
+
 def rule_counts(build):
     text = read_text(build.checks / "rules" / "rules.txt")
     counts = dict(line.split() for line in text.splitlines() if line.strip())
@@ -167,11 +216,18 @@ def rows(build):
         ("clock gates", f"{gates}"),
         ("registers behind a gate", f"{gated:,} of {cells['registers']:,} ({100.0 * gated / cells['registers']:.0f}%)"),
         ("clock tree buffers", f"{cells['clock tree buffers']:,}"),
+        ("late read clock buffers", f"{cells['late read clock buffers']:,}"),
     ]
     for corner in ("slow", "fast"):
         insertion, skew, count = clock_latency(build, corner)
         table.append((f"clk_vec insertion / skew, {corner}, own check (ns)", f"{insertion} / {skew} ({count} registers)"))
+    for corner in ("slow", "fast"):
+        table.append((f"clk_vec mean register arrival, {corner} (ns)", f"{mean_arrival(build, corner):.3f}"))
     table += [
+        ("setup TNS, func, slow (ns)", f"{total_negative_slack(build, 'slow_1p08V_125C'):.3f}"),
+        ("cells resized by repair", f"{resized_by_repair(build):,}"),
+        ("global route overflow, edges short (tracks over)", overflow(build)),
+        ("core area (mm2), utilization", f"{figure(data, 'core_area_um2') / 1e6:.3f}, {figure(data, 'utilisation_pct'):.1f}%"),
         ("hold buffers", f"{cells['hold buffers']:,}"),
         ("repair buffers, all kinds", f"{cells['repair buffers']:,}"),
         ("spare cells and their ties", f"{cells['spare cells and their ties']:,}"),
@@ -198,23 +254,33 @@ def rows(build):
     return table
 
 
+def column(text):
+    """NAME,release=R,build=FOLDER[,signoff=...,final=...,checks=...,views=...,pnr=...]"""
+    name, *fields = text.split(",")
+    spec = dict(field.split("=", 1) for field in fields)
+    return name, Build(Path(spec.pop("build")), spec.pop("release"), **spec)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("before", type=Path, help="build folder of the earlier run")
-    parser.add_argument("after", type=Path, help="build folder of the later run")
+    parser.add_argument("before", type=Path, nargs="?", help="build folder of the earlier run")
+    parser.add_argument("after", type=Path, nargs="?", help="build folder of the later run")
     parser.add_argument("--names", nargs=2, default=("before", "after"))
     parser.add_argument("--releases", nargs=2, default=("1.1", "1.1"), choices=sorted(RELEASES),
                         help="release of each build, which picks its folders")
+    parser.add_argument("--column", action="append", default=[], type=column,
+                        help="a column of its own, in place of before and after")
     args = parser.parse_args()
+    columns = args.column or [(args.names[0], Build(args.before, args.releases[0])),
+                              (args.names[1], Build(args.after, args.releases[1]))]
     try:
-        before = rows(Build(args.before, args.releases[0]))
-        after = rows(Build(args.after, args.releases[1]))
+        tables = [rows(build) for _, build in columns]
     except (Missing, KeyError, ValueError) as error:
         print(f"release_compare: FAIL, {error}", file=sys.stderr)
         return 1
-    header = ("figure", *args.names)
-    body = [(label, value, dict(after)[label]) for label, value in before]
-    widths = [max(len(row[i]) for row in (header, *body)) for i in range(3)]
+    header = ("figure", *(name for name, _ in columns))
+    body = [(label, value, *(dict(table)[label] for table in tables[1:])) for label, value in tables[0]]
+    widths = [max(len(row[i]) for row in (header, *body)) for i in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     print(rule)
     print(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
