@@ -177,7 +177,7 @@ bench-faults: bench-faults-harmless
 
 # Design review finding V4
 # A one-vector MATCH whose next vector waits in the FIFO behind it: the
-# block sets MATCH_TIMEOUT, as "Haro-FCM interface, Loop behaviour" asks,
+# block sets MATCH_TIMEOUT, as "Haro-FCM interface, Sequencing field" asks,
 # and the testbench's locked reference model expects none in three of six
 # cases. The run shows the model's fault on release 1.4's RTL and model. It
 # is neither in CI nor in make signoff.

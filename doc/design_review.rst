@@ -986,10 +986,20 @@ could not settle (V4).
        issue register at the end of a pattern, where the bench's model
        expected none, the same on release 1.3 and 1.4.
      - \-
-     - The ECO is settled by the equivalence proof. The others are open.
-       The last was not traced to an illegal pattern, an RTL fault or a
-       model fault, and is listed in the README.
-     - ``make RELEASE=1.4 ver-eq``
+     - The ECO is settled by the equivalence proof. The random run was
+       traced in release 1.5's work to a fault of the testbench's
+       reference model, not of the RTL or the pattern: a one-vector
+       ``MATCH`` with ``LOOP_COUNT`` 3 and ``PIN_DELAY`` 1, whose compares
+       all pass, is seen in cycles f to n = f + 3, and one ``NEXT`` vector
+       is transferred at edge f - 3, f - 2 or f - 1, so it waits behind the
+       held vector and is seen in cycle n + 2 or n + 3. The first compare
+       is decided in cycle n, after the last decision in cycle n - 1, so
+       the block sets ``MATCH_TIMEOUT`` as "Haro-FCM interface, Sequencing
+       field" says, while the model counts that compare up to the
+       next vector's cycle and expects none. The model is locked, so the
+       fix is the next functional job. The other cases stay open.
+     - ``make RELEASE=1.4 ver-eq``; ``make match-timeout-case`` (3 of 6
+       cases disagree on releases 1.3 and 1.4)
 
 The gaps that release 1.3's records listed are closed as follows, with the
 tests in release 1.4's testbench:
@@ -1010,3 +1020,118 @@ tests in release 1.4's testbench:
   reaches 3, and 18 are excluded in ``signoff/haro_fcm_ver.toml`` with
   their reasons: 16 ``else`` arms that a clock gate's enable rules out and
   the two arms of a queued replay, which only crossing loops reach.
+
+Review of the 133 MHz grade
+---------------------------
+
+Release 1.5 runs release 1.4's RTL at 7.50 ns ("Haro-FCM specification,
+133 MHz grade"). It patches no RTL and moves no macro, but it changes the
+clock tree's structure, since the read registers of the record buffer and
+the bitmap take one more buffer. One reviewer was given only the
+requirements and the grade's section of the specification, with no RTL
+change to read, and worked the cases below through them by arithmetic.
+The order differed from the plan's: the trial layouts grade-0 to grade-2
+had run before the review, and the review came before the release layout
+(run grade-3, which rebuilt run grade-2's layout byte for byte from the
+committed scripts) and its sign-off. No change to the design or the flow
+came from it. The specification's text was corrected for S6 to S10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The alignment line keeps ``ALIGN_DEPTH`` 24, so the grade absorbs a
+       pin round trip of 24 x 7.50 = 180 ns, against 208.8 ns at 115 MHz.
+       A DUT with a 190 ns round trip works on release 1.4 and fails on
+       release 1.5. Keeping 208.8 ns would take a depth of 28.
+     - high
+     - No change. The grade's function is release 1.4's cycle for cycle,
+       so the depth stays 24, as the chip asked. The grade's section and
+       "Haro-FCM integration notes" state the 180 ns, and a pin above it
+       needs release 1.4.
+     - \-
+   * - S2
+     - With the macro and the read register clocked together the read
+       leaves -0.01 ns, and the added buffer gives at least 0.086 ns with
+       the early derate, so about 0.08 ns is certain. The rest of the
+       0.189 ns comes from the tree's skew and common-path pessimism, as
+       in run grade-1, and the ECO stage cannot repair a path without a
+       cell.
+     - medium
+     - No change. Sign-off times every read path on the built tree with
+       extracted parasitics, so a tree that clocked a read register ahead
+       of its macro would fail there. The grade's sign-off gave the reads
+       0.172 ns.
+     - Sign-off slack of run grade-3 and of the release's ``make signoff``
+   * - S3
+     - Each split leaf now drives a buffer, so it may count as a clock
+       trunk, which must route on Metal4 and Metal5 only, while it still
+       reaches other registers on lower metal.
+     - not a fault
+     - The rule script counts a clock net as a trunk only when it clocks
+       no register, so a split leaf that keeps a register stays a leaf. A
+       leaf that lost every register is a trunk, and the routing stage
+       moves every trunk to Metal4 and Metal5.
+     - ``make record-rules``: 0 clock-trunk, 0 padding and 0
+       reserved-track violations on run grade-3
+   * - S4
+     - The read registers are scan flops, and their scan inputs come from
+       registers on the normal tree, so their hold loses up to 0.137 ns.
+     - not a fault
+     - The buffers go in before the tree step's hold repair, which sees
+       them. Hold is met in both modes at both corners.
+     - Sign-off hold of run grade-3: 0.090 ns at fast, in ``func`` and
+       ``shift``
+   * - S5
+     - Current rises by at least 8.70 / 7.50 on the same grid, so the
+       static IR drop must be measured again.
+     - not a fault
+     - Measured by sign-off on the grade's activity.
+     - Sign-off IR drop of run grade-3: 0.122%
+   * - S6
+     - The power estimate keeps release 1.4's energy per cycle and scales
+       leakage with it, and the margin to 33.0 mW is 0.8 mW.
+     - low
+     - The section calls 32.2 mW an estimate and gives the measured figure.
+     - Sign-off power of run grade-3: 31.0 mW
+   * - S7
+     - The paths out of the late registers lose more than the buffer's
+       delay (``frec_data`` 0.18 ns, ``u_bitmap.dout`` 0.31 ns).
+     - low
+     - The losses compare two runs whose repair also differs. The section
+       says so. Both keep more than a nanosecond.
+     - Path report of runs grade-1 and grade-2
+   * - S8
+     - Run grade-0's worst path, 0.079 ns, is in no group of the table.
+     - low
+     - The table has a row for the clock-gate enables, where that path
+       ends.
+     - Path report of run grade-0
+   * - S9
+     - The port-register window of 2% of the period is 0.15 ns at 7.50 ns,
+       and the section gave run grade-1's mean for run grade-2.
+     - low
+     - The section gives each run's own mean and the registers' arrival
+       against 2% of the period.
+     - Sign-off clock check of run grade-3
+   * - S10
+     - "Sizes logic only" describes one result, not a setting, and nothing
+       said that the checks run again after the ECO round.
+     - low
+     - The section says what the round may do, and that sign-off and the
+       own checks run on its result. The round keeps the padding rules
+       and routes on Metal2 to Metal5.
+     - Sign-off and the own checks of run grade-3
+
+The reviewer could not settle from the text the reset recovery and
+synchronizer figures at 133 MHz, the grade's utilization and rule counts,
+or the macros' clock arrival against the port window. Sign-off's
+``crossings``, ``slack`` (recovery and removal included) and ``clocks``
+checks cover them on the grade's layout, and the own checks give the rule
+counts.

@@ -16,6 +16,35 @@ sign-21, the release 1.3 half of a whole sign-off from a clean checkout of
 that commit ("Release 1.3" among the run records), unless a figure names
 another run. Release 1.4 changes none of them.
 
+Release 1.5 is the 133 MHz grade of release 1.4: the same function cycle
+for cycle, the same pins and outline, and ``clk_vec`` at 7.50 ns in place
+of 8.70 ns. It was built again from synthesis, so its netlist, SPEF, GDS,
+DEF and both Liberty views are new, and a chip built on release 1.4's
+views takes release 1.5's in their place:
+
+- The outline, every pin's place, shape, layer and order, and the power
+  grid from TopVia1 to TopMetal2 are release 1.4's, as sign-off's frozen
+  check against release 1.4's final DEF shows. The LEF abstract differs
+  from release 1.4's only in the pins' antenna figures.
+- The functional SDC view differs only in the ``clk_vec`` period, the two
+  crossing bounds that equal it, and the register that the port budgets
+  count from. The shift view differs only in that register. The port
+  budgets stay in nanoseconds, so the outside shares below hold at both
+  periods.
+- The Liberty views are new, and the mean ``clk_vec`` register arrival is
+  0.08 ns earlier at slow (1.592 ns) and 0.01 ns earlier at fast
+  (0.695 ns) than release 1.4's, so the chip feeds ``clk_vec`` that much
+  later (see "Port timing" and "Clock balancing"). At slow that is
+  0.08 ns later than release 1.2's 1.51 ns.
+- The alignment line absorbs a pin round trip of ``ALIGN_DEPTH`` x 7.50 =
+  24 x 7.50 = 180 ns, against 208.8 ns at 8.70 ns. ``PIN_DELAY`` counts
+  cycles of 7.50 ns, so a pin whose round trip lies between 180 and
+  208.8 ns needs release 1.4 at 115 MHz.
+- Workload power is 31.0 mW at 7.50 ns (see "Power").
+
+The figures of release 1.5 below come from the views of run grade-3 in the work area (its views, which the hand-off folder copies)
+("Release 1.5" among the run records).
+
 Release 1.4 (commit e5c3816) is a metal-only ECO on release 1.3's routed
 database. It fixes a sequencer fault: after a loop that closed without a
 fetch, double loop ends could wait a cycle and set ``ISSUE_GAP`` where
@@ -135,14 +164,14 @@ chip drives every input with ``sg13g2_buf_4`` or stronger and loads each
 output with at most 10 fF on ``pch_`` and 20 fF on the other ports. The
 least outside delay, for hold, is 0 ns on every interface.
 
-=========== =========== ========== ============================================
-interface   clock       period     outside share, in and out
-=========== =========== ========== ============================================
-``pch_``    ``clk_vec`` 8.70 ns    3.1 ns
-``vec_``    ``clk_vec`` 8.70 ns    3.9 ns
-``frec_``   ``clk_vec`` 8.70 ns    4.3 ns
-``cfg_``    ``clk_cfg`` 20 ns      10 ns
-=========== =========== ========== ============================================
+=========== =========== ================ ======================================
+interface   clock       period           outside share, in and out
+=========== =========== ================ ======================================
+``pch_``    ``clk_vec`` 8.70 or 7.50 ns  3.1 ns
+``vec_``    ``clk_vec`` 8.70 or 7.50 ns  3.9 ns
+``frec_``   ``clk_vec`` 8.70 or 7.50 ns  4.3 ns
+``cfg_``    ``clk_cfg`` 20 ns            10 ns
+=========== =========== ================ ======================================
 
 The Liberty view counts from the clock pin instead. Each input has a setup
 and a hold arc against its clock pin, and each output a clock-to-output
@@ -159,6 +188,17 @@ interface   setup, slow    hold, fast    output max, slow  output min, fast
 ``vec_``    1.149 ns       0.456 ns      2.332 ns          0.870 ns
 ``frec_``   1.142 ns       0.481 ns      3.287 ns          0.909 ns
 ``cfg_``    2.423 ns       0.097 ns      1.596 ns          0.482 ns
+=========== ============== ============= ================= =================
+
+Release 1.5's view gives these arcs:
+
+=========== ============== ============= ================= =================
+interface   setup, slow    hold, fast    output max, slow  output min, fast
+=========== ============== ============= ================= =================
+``pch_``    -0.438 ns      0.484 ns      2.852 ns          0.871 ns
+``vec_``    0.926 ns       0.487 ns      2.379 ns          0.878 ns
+``frec_``   0.568 ns       0.501 ns      3.220 ns          0.891 ns
+``cfg_``    2.029 ns       0.096 ns      1.558 ns          0.475 ns
 =========== ============== ============= ================= =================
 
 For example, with the block's ``clk_vec`` pin fed 1.668 ns ahead of the
@@ -180,7 +220,7 @@ views were made" lists.
 Clock balancing
 ~~~~~~~~~~~~~~~
 
-``clk_vec`` (8.70 ns) enters at the middle of the south edge and
+``clk_vec`` (8.70 ns, or 7.50 ns in release 1.5) enters at the middle of the south edge and
 ``clk_cfg`` (20 ns) on the west edge. The two are asynchronous, every
 crossing between them is synchronized inside the block, and no path joins
 them through the ports. In scan shift both run at 40 ns.
@@ -193,14 +233,14 @@ and the latest register, SRAM clock pins included, at the nominal delay.
 The table gives the routed netlist's figures, with the clock pin driven by
 ``sg13g2_buf_4`` as above.
 
-=================================== ================ ================
-figure, from the clock pin          slow             fast
-=================================== ================ ================
-``clk_vec`` mean register arrival   1.668 ns         0.707 ns
-``clk_vec`` earliest to latest      1.418-1.779 ns   0.602-0.773 ns
-``clk_cfg`` mean register arrival   0.682 ns         0.291 ns
-``clk_cfg`` earliest to latest      0.649-0.701 ns   0.270-0.303 ns
-=================================== ================ ================
+=================================== ================ ================ ================ ================
+figure, from the clock pin          1.4, slow        1.4, fast        1.5, slow        1.5, fast
+=================================== ================ ================ ================ ================
+``clk_vec`` mean register arrival   1.668 ns         0.707 ns         1.592 ns         0.695 ns
+``clk_vec`` earliest to latest      1.418-1.779 ns   0.602-0.773 ns   1.300-1.787 ns   0.556-0.801 ns
+``clk_cfg`` mean register arrival   0.682 ns         0.291 ns         0.691 ns         0.294 ns
+``clk_cfg`` earliest to latest      0.649-0.701 ns   0.270-0.303 ns   0.668-0.708 ns   0.275-0.304 ns
+=================================== ================ ================ ================ ================
 
 The specification limits the ``clk_vec`` insertion delay to 2.7 ns and its
 skew to 0.6 ns. Our clock script read 1.770 ns and 0.205 ns at slow over
@@ -210,6 +250,12 @@ to their branch, so the mean arrival is 0.16 ns later than in release 1.2,
 and the chip feeds ``clk_vec`` that much earlier. The ``clk_cfg``
 registers of the register port are gated too, and their mean arrival is
 0.20 ns later.
+
+In release 1.5 the clock script read 1.775 ns of insertion and 0.280 ns
+of skew at slow, with the same gates as release 1.4, and a mean arrival
+0.08 ns earlier. The read registers of the record buffer and the bitmap
+sit one buffer below their leaf ("Haro-FCM specification, Read registers
+clocked late").
 
 Resets
 ~~~~~~
@@ -258,6 +304,13 @@ keeps more registers changing takes more, up to about release 1.2's figure
 with every gate open. The block holds 2,200 pF of decap
 cells in its free rows ("Haro-FCM specification, Power grid and
 manufacturability rules").
+
+Release 1.5 runs the same workload in more cycles a second. Run grade-3
+measured 31.0 mW at 7.50 ns, of which 7.57 mW goes to the clock
+tree, 14.22 mW to registers, 5.80 mW to the SRAMs and 3.42 mW to
+other logic, and 0.122% (1.47 mV) of static IR drop. It holds the same 288
+spare cells in 24 clusters at the same cluster centres as release 1.3
+("Spare cells"), placed anew with the rest.
 
 Spare cells
 -----------

@@ -1099,6 +1099,151 @@ stream, and prints ``FIGURE vectors_per_cycle`` (vectors issued at
 ``FIGURE bitmap_updates_per_cycle``. Each is its count divided by the
 cycles from the first event to the last, and each must be 1.
 
+133 MHz grade
+-------------
+
+Release 1.5 is a speed grade of release 1.4: the same RTL, testbench,
+outline, pins, pin order, macro places and floorplan, with ``clk_vec`` at
+7.50 ns in place of 8.70 ns. Every other target stays as it is. Synthesis
+and every layout stage read ``constraints/haro_fcm_133_func.sdc``, which
+differs from the functional constraints only in the ``clk_vec`` period and
+the two crossing bounds that equal it. The port budgets stay in
+nanoseconds, because the formatters' and the stream partners' delays do
+not scale with our clock, so each inside share of "Ports and clock" loses
+1.20 ns: 4.14 ns for ``pch_``, 3.34 ns for ``vec_`` and 2.94 ns for
+``frec_``. The alignment line absorbs a pin round trip of
+24 x 7.50 = 180 ns, against 208.8 ns at 115 MHz, because ``ALIGN_DEPTH``
+stays 24 so that the function is release 1.4's cycle for cycle. A pin
+whose round trip lies between 180 and 208.8 ns therefore needs release
+1.4. At release 1.4's energy per cycle the workload would take
+27.8 x 8.70 / 7.50 = 32.2 mW, an estimate that leaves out the new
+synthesis and repair and scales leakage too. The grade's own power goal
+is 33.0 mW. Run grade-1 measured 30.9 mW in sign-off.
+
+Paths at 7.50 ns
+~~~~~~~~~~~~~~~~
+
+The plan comes from the worst setup paths at the slow corner of four
+layouts, read from the routed database's extraction at the ECO stage
+(``scripts/path_groups.tcl``): release 1.4's layout under the new period,
+release 1.4's synthesized netlist placed and routed again at 7.50 ns (run
+grade-0), release 1.4's RTL synthesized at 7.50 ns and laid out with the
+flow unchanged (run grade-1), and the grade's flow (run grade-2). The
+table gives the worst slack of each group in ns.
+
+============================== ========= ========= ========= ========= =========
+group                          1.4 at    1.4 at    grade-0   grade-1   grade-2
+                               8.70 ns   7.50 ns
+============================== ========= ========= ========= ========= =========
+stack levels                   1.009     -0.191    0.221     0.340     0.179
+loop-buffer address            1.622     0.422     0.116     0.290     0.399
+match decision                 1.938     0.738     0.383     0.527     0.436
+SRAM reads                     1.336     0.136     0.116     0.110     0.189
+clock-gate enables             1.037     -0.163    0.079     0.770     0.373
+``vec_`` inputs                1.704     0.504     0.496     0.745     0.738
+``frec_`` inputs               1.303     0.103     0.082     0.685     0.674
+``pch_`` outputs               3.886     2.686     2.657     2.752     2.846
+worst of all                   1.009     -0.191    0.079     0.110     0.179
+============================== ========= ========= ========= ========= =========
+
+Stack levels and loop-buffer address. Release 1.4's worst path runs from
+``u_seq.s1_source`` through the fetch select to ``u_seq.level[0][39]``. On
+that layout it misses 7.50 ns by 0.19 ns, and by about 0.07 ns in
+sign-off's extraction. Placement and repair at the new period close it
+with the same anchors in the loop-buffer channel and the same macro
+places: 0.22 ns from release 1.4's netlist and 0.18 to 0.34 ns from the
+new synthesis, whose spread between runs comes from repair, not from the
+floorplan. So no macro moves and the sequencer's anchors stay.
+
+Match decision. The decision registers reach the loop-buffer address and
+the stack levels with 0.38 ns or more in every run, so the cross-die path
+of "Match path" needs no change either.
+
+Clock-gate enables. ``u_regs.pin_delay`` reaches the enable of the
+alignment line's gate (``u_fail_align.u_delay_gate``) through the compare
+of every pin's delay. On release 1.4's layout it misses 7.50 ns by
+0.16 ns, and placement at the new period gives it 0.08 ns from release
+1.4's netlist and 0.37 to 0.77 ns from the new synthesis.
+
+SRAM reads. The 2P 512x32 macro's clock to ``B_DOUT`` is 6.93 ns at the
+slow corner with the late derate, and its read register needs 0.32 ns of
+setup, so with the macro and the register clocked together the read
+leaves 7.50 - 0.26 - 6.93 - 0.32 = -0.01 ns. In run grade-1 it passed by
+0.11 ns only because the tree happened to clock the read register 0.06 ns
+after the macro, with 0.05 ns of common-path pessimism removed, and
+sign-off read 0.099 ns. The reads were the worst group there, and no
+placement or sizing can change them, since the register already sits at
+the pin with no cell between. The grade therefore clocks the read
+registers of the record buffer (``u_frbuf0``, ``u_frbuf1``) and of the
+bitmap (``u_bmap0``, ``u_bmap1``) through one more buffer (see "Read
+registers clocked late"). The loop-buffer and stack macros keep their
+read registers on the tree as before: the loop buffer's reads leave
+0.27 ns, but its address, which the match path drives, leaves no more,
+and its read registers start the sequencer's near-critical stage 0; the
+stack memory's reads leave 1.6 ns.
+
+Ports. ``vec_valid`` to the input entries and ``frec_ready`` to the record
+buffer's read enable keep 0.67 ns or more in the new synthesis. Release
+1.4's netlist left ``frec_ready`` to ``u_frec_out.unread`` only 0.08 ns,
+which resynthesis at the new period removes. The ``pch_`` paths keep
+2.6 ns or more.
+
+Repair left undone. In run grade-2 the sequencer lost 0.08 ns between
+global and detailed routing: setup repair had put an ``sg13g2_buf_1`` on
+the input of ``u_seq.fetch_index[3]``, and after detailed routing it drove
+0.196 pF with a 1.24 ns edge. The ECO stage on the routed database
+therefore counts, for the grade, any setup slack under 0.15 ns as open and
+repairs up to that margin with the extracted parasitics. That took the
+path from 0.111 to 0.179 ns. The SRAM reads sit above the margin, so the
+round works on logic paths. It may size cells and add buffers as any
+repair does, on the same rows, padding rules and routing layers, and
+sign-off and the own checks (equivalence, rule counts, frozen items) run
+on its result as on any layout.
+
+The RTL is not changed. The worst remaining groups, the stack levels and
+the SRAM reads, both leave about 0.18 ns.
+
+Read registers clocked late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree is built, each leaf net that clocks a register whose D is
+driven by a ``DOUT`` pin of ``u_frbuf0``, ``u_frbuf1``, ``u_bmap0`` or
+``u_bmap1`` gets one ``sg13g2_buf_2`` between the leaf and those registers
+(``flow/cts.tcl``, listed by ``LATE_READ_MACROS`` in
+``flow/settings.tcl``). Other loads of the leaf stay on it. Run grade-2
+placed 27 such buffers for 88 registers: the 56 bits of
+``u_frec_out.record`` and the 32 of ``u_bitmap.dout``. Each buffer adds
+0.09 to 0.13 ns at the slow corner, which the read paths gain and the
+paths out of the registers lose:
+
+- ``u_frec_out.record`` drives ``frec_data`` directly, whose 2.94 ns
+  inside share left 1.44 ns in run grade-1 and 1.26 ns in run grade-2.
+- ``u_bitmap.dout`` feeds the read-modify-write merge and the register
+  port's read data, whose worst path left 2.54 ns in run grade-1 and
+  2.23 ns in run grade-2.
+- Both losses are larger than the buffer's delay, because the two runs'
+  repair also differs. They leave more than a nanosecond in either run.
+- The macros keep their clocks, so their write side, and ``frec_ready``'s
+  path to the read enable, are unchanged. Hold into the macros is
+  unchanged too, and the read registers' own hold, behind a clock to
+  ``DOUT`` of 2.2 ns at the fast corner, is far from binding.
+
+``u_frec_out.record`` are port registers, which sign-off's clock check
+holds near the mean register arrival. Taken midway between the early and
+the late arrival, their clock arrives 1.54 to 1.56 ns
+after ``clk_vec`` at slow in run grade-1, against a mean of 1.544 ns over
+every clock pin, and 1.56 to 1.67 ns in run grade-2, against 1.538 ns.
+That is 0.13 ns at most, inside 2% of the period (0.15 ns). The
+buffers move the mean arrival by less than 0.01 ns, since they clock 88
+of 6,154 registers. Only 56 of the record buffer's 64 ``DOUT`` bits are
+read, because a record is 56 bits wide.
+
+The buffers go in before the tree step's timing repair, so hold repair
+sees them, scan paths into the late registers included. A leaf whose
+loads have all moved onto its buffer drives only that buffer, which makes
+it a clock trunk under "Manufacturability rules", and the routing stage
+takes every trunk to Metal4 and Metal5 as before.
+
 Verification
 ------------
 

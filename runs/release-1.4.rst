@@ -62,6 +62,31 @@ LEF abstract, both SDC views and both Liberty views that sign-23's build
 wrote are the same byte for byte as release 1.3's, and the netlist differs
 in the two moved pins.
 
+Sign-off's RTL comparison
+-------------------------
+
+``make RELEASE=1.4 ver-eq`` proves release 1.4's routed netlist equal to
+the fixed RTL in full, every output and SRAM input from reset. Sign-off's
+own ``rtl`` check compares the RTL with ``files.synth``, and in one clean
+``make signoff`` of commit 7fd42ed it ended for release 1.4, and not for
+release 1.3, with::
+
+    note: not a full proof: 1 of 20433 compare points rest on 20000 random cycles (u_seq.queue_index[0][0])
+
+The note was not seen again. The same check run alone on a build of commit
+7fd42ed, once with four jobs and once with two, and in release 1.5's runs
+grade-1 and grade-3, proved every point, with none left to random cycles. That
+rerun counted 20,423 compare points (148 outputs, 6,167 register next
+states, 6,135 clocks, 6,135 resets and 1,838 macro inputs), ten fewer than
+the note's. ``u_seq.queue_index[0][0]`` is bit 0 of the index held in the
+write-queue entry of the even loop-buffer macro. It has no reset and only
+ever loads 0. Its logic is the same cell for cell in release 1.3's and
+release 1.4's routed netlists, which differ only in the ECO's two pins,
+and the fix to ``push_leaves`` reaches only the stack levels, the stack
+memory and their refill state. So the fix does not explain the note, and
+its cause is not known. ``ver-eq`` covers the register through the loop
+buffer's enables, addresses and read data, which it steers.
+
 Release 1.3 against release 1.4
 -------------------------------
 

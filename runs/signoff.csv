@@ -17,6 +17,24 @@ haro_fcm,setup_slack_ns,1.24225
 haro_fcm,synth_cells,28880
 haro_fcm,timed_endpoints,46693
 haro_fcm,wire_length_um,2.3931e+06
+haro_fcm_133,bench_bitmap_updates_per_cycle,1
+haro_fcm_133,bench_compares_per_cycle,1
+haro_fcm_133,bench_cycles,4513
+haro_fcm_133,bench_records_per_cycle,1
+haro_fcm_133,bench_vectors_per_cycle,1
+haro_fcm_133,cell_area_um2,701561
+haro_fcm_133,core_area_um2,2.58135e+06
+haro_fcm_133,die_area_um2,2.65288e+06
+haro_fcm_133,excepted_endpoints,34016
+haro_fcm_133,exceptions,14
+haro_fcm_133,hold_slack_ns,0.090247
+haro_fcm_133,max_delays_ns,32.5
+haro_fcm_133,period_ns,7.5
+haro_fcm_133,power_mw,31.0123
+haro_fcm_133,setup_slack_ns,0.171659
+haro_fcm_133,synth_cells,30997
+haro_fcm_133,timed_endpoints,47005
+haro_fcm_133,wire_length_um,2.57444e+06
 haro_fcm_eco1,bench_bitmap_updates_per_cycle,1
 haro_fcm_eco1,bench_compares_per_cycle,1
 haro_fcm_eco1,bench_cycles,4605

@@ -5,106 +5,109 @@ tester pin-electronics chip, built as one flat hard block in IHP SG13G2. It
 sequences test vectors out of a 1,024-vector loop buffer, drives one vector
 a cycle to the 16 pin formatters, compares what their comparators return
 under mask, and logs the fails as count-plus-address records and as a
-1,024-bucket bitmap with a fail counter per pin. It runs at 115 MHz at the
-slow corner, with about 30,000 standard cells and seven SRAM macros.
+1,024-bucket bitmap with a fail counter per pin. It has about 30,000
+standard cells and seven SRAM macros, and comes in two speed grades with
+the same function, pins and outline: release 1.4 at 115 MHz and release
+1.5 at 133 MHz, both at the slow corner.
 
 ![Haro-FCM routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.4, drawn by
-`scripts/layout_image.tcl` from the final DEF of the ECO built at commit
-c48bdce (run ver-2's layout, which the clean checkout of run sign-23
-rebuilt byte for byte), then scaled to 800 pixels and reduced to 256
-colours. It differs from release 1.3's layout only in the wires of two
-nets.
+The picture is the routed layout of release 1.5, drawn by
+`scripts/layout_image.tcl` from the final DEF of run grade-3, then scaled to
+800 pixels and reduced to 256 colours.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
-clock gating, floorplan and budgets), "Haro-FCM clock-gating table",
-"Haro-FCM design review" and "Haro-FCM integration notes". Runs are listed
-in "Haro-FCM runs" under `runs/`.
+clock gating, floorplan, budgets and the 133 MHz grade), "Haro-FCM
+clock-gating table", "Haro-FCM design review" and "Haro-FCM integration
+notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Every figure comes from run sign-23, the release 1.4 half of a `make
-signoff` from a clean checkout of commit e5c3816 (record in
-`runs/release-1.4.rst`), unless the row says otherwise. Release 1.4 is
-release 1.3 with one sequencer fault fixed by a metal-only ECO (two nets
-routed again) and signed off with a testbench extended for it; release
-1.3's figures, signed off in the same run (sign-22), are in the record.
+Release 1.4's figures come from run sign-23, the release 1.4 half of a
+`make signoff` from a clean checkout of commit e5c3816 (`runs/release-1.4.rst`),
+and release 1.5's from run grade-3, the sign-off of the release layout in
+the work area (`runs/speed-grade.rst`), unless a row says otherwise. The
+own scripts ran on the same layouts. Release 1.5 has the same limits as
+release 1.4 but the `clk_vec` period (`signoff/haro_fcm_133.limits.toml`).
 
-| target | specification | measured |
-|---|---|---|
-| setup slack at 8.70 ns, slow corner, `func` | ≥ 0 ns | 1.134 ns |
-| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.640 ns |
-| hold slack, fast corner, every mode | ≥ 0 ns | 0.080 ns |
-| power on the sign-off workload | none given (release 1.3's own goal was ≤ 33.0 mW) | 27.8 mW |
-| clock gating | the design has clock gating | 127 gates, 4,559 of 6,154 registers behind one |
-| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.770 / 0.764 ns over every register (own script) |
-| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.205 / 0.122 ns (own script) |
-| port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | every limit met (own script) |
-| outline | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed; every cell, pin and the grid's top layers unchanged from release 1.3 (frozen check) |
-| size of the ECO | own goals: no cell added, removed or moved, at most 2 nets routed again | 0, 0, 0 and 2 |
-| static IR drop on each rail | ≤ 3% | 0.135% (1.62 mV) |
-| manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 |
-| DRC (main and extra rules) and LVS | clean | clean |
-| logic cells | about 30,000, at most 90,000 | 29,738 in the synthesis of the fixed RTL (30,932 with buffers and ties); the layout keeps release 1.3's cells, 39,532 placed |
-| spare cells | about 1% of the logic cells | 288 in 24 clusters, none used by the ECO (own script) |
-| vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`) |
-| cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) |
-| lines and branches covered | 90% | 100% and 100% of the counted 832 and 334, with 18 branches excluded; 99.5% and 95.2% of all 879 and 372 without the exclusions (run cov-raw) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 |
-| testbench runs and their time | 12 runs, 40 s | 12 runs, 13.3 s in the sign-off bench (12.0 s for release 1.3's bench in run sign-22) |
+| target | specification | release 1.4, 115 MHz | release 1.5, 133 MHz |
+|---|---|---|---|
+| `clk_vec` period | 8.70 ns (release 1.5: 7.50 ns) | 8.70 ns | 7.50 ns |
+| setup slack, slow corner, `func` | ≥ 0 ns | 1.134 ns | 0.172 ns |
+| setup slack, `shift` at 40 ns, slow corner | ≥ 0 ns | 6.640 ns | 6.728 ns |
+| hold slack, fast corner, every mode | ≥ 0 ns | 0.080 ns | 0.090 ns |
+| power on the sign-off workload | none given (own goals: release 1.3 ≤ 33.0 mW, release 1.5 ≤ 33.0 mW at 7.50 ns) | 27.8 mW | 31.0 mW |
+| clock gating | the design has clock gating | 127 gates, 4,559 of 6,154 registers behind one | the same 127 gates and registers (own script) |
+| `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.770 / 0.764 ns (own script) | 1.775 / 0.792 ns (own script) |
+| `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.205 / 0.122 ns (own script) | 0.280 / 0.163 ns (own script) |
+| mean slow `clk_vec` register arrival, Liberty view | release 1.5: no later than release 1.4's | 1.668 ns | 1.592 ns (release 1.2: about 1.51 ns) |
+| port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | every limit met (own script) | every limit met (own script) |
+| outline, pins, pin order, TopVia1 to TopMetal2 | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed, release 1.3's placement (frozen check) | as release 1.4's (frozen check) |
+| static IR drop on each rail | ≤ 3% | 0.135% | 0.122% |
+| manufacturability rules (trunks, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| DRC (main and extra rules) and LVS | clean | clean | clean |
+| logic cells | about 30,000, at most 90,000 | 29,738 in the synthesis of the fixed RTL (39,532 placed, release 1.3's cells) | 29,903 (30,997 in synthesis with buffers and ties, 39,354 placed) |
+| spare cells | about 1% of the logic cells | 288 in 24 clusters (own script) | 288 in 24 clusters (own script) |
+| vectors, compares, records and bitmap updates per cycle | 1 each | 1.000 each (`+test=workload`, 4,605 cycles) | 1.000 each (4,513 cycles) |
+| cycles from a sampled pin state to the taken branch at `pch_` | ≤ 7 | 6, or 4 for a one-vector body (`+test=match_latency`) | the same |
+| pin round trip absorbed (`ALIGN_DEPTH` 24) | 278 ns planned at depth 32; 24 to 40 accepted | 208.8 ns | 180 ns |
+| lines and branches covered | 90% | 100% and 100% of the counted 832 and 334, with 18 branches excluded; 99.5% and 95.2% of all 879 and 372 (run cov-raw) | the same RTL and testbench: 100% and 100% of the counted 832 and 334, with the same 18 branches excluded |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| testbench runs and their time | 12 runs, 40 s | 12 runs, 13.3 s | 12 runs, 19.5 (run grade-3, beside other runs) s |
 
 ## Status
 
-Signed off: in one `make signoff` from a clean checkout of commit
-e5c3816, release 1.3 (run sign-22) and release 1.4 (run sign-23) each gave
-SIGNOFF PASS, and every own check passed on both layouts (scan shift
-through all eight chains, the four-state reset check, the fail counters
-taken to the top, clock insertion and skew, the rule counts, the
-floorplan and scan check, the port and slice placement check, the check
-for SRAM connections across a macro, the LEF abstract and port-timing
-checks of the hand-off views, the spare cell count, and the equivalence of
-each release's routed netlist with its RTL; on release 1.4 also every
-testbench fault case and `stack_spill` on both routed netlists). The RTL
-was frozen at commit 94f257a with the outline; releases 1.2, 1.3 and 1.4
-change it only by the patches in `eco/`, `pwr/` and `ver/`, applied by
-make to copies.
+Signed off: release 1.4 in one `make signoff` from a clean checkout of
+commit e5c3816 (run sign-23), and release 1.5's layout in the work area
+(run grade-3: SIGNOFF PASS, 30 checks, with every own check of release
+1.5 passing on it). The release runs of release 1.5 from a clean checkout
+are listed in "Release 1.5" once made. The RTL was frozen at commit
+94f257a with the outline; releases 1.2 to 1.5 change it only by the
+patches in `eco/`, `pwr/` and `ver/`, applied by make to copies, and
+release 1.5 adds none.
 
-Closed in release 1.4 (see "Haro-FCM design review, Review of release
-1.4's sequencer fix" and `runs/verification-closure.rst`):
+Closed in release 1.5 (see "Haro-FCM specification, 133 MHz grade",
+"Haro-FCM design review, Review of the 133 MHz grade" and
+`runs/speed-grade.rst`):
 
-- A new test, `stack_spill`, found that release 1.3 spilled a loop level
-  to the stack memory when a loop that ends at once closed without a
-  fetch, so double loop ends after it waited a cycle, with `ISSUE_GAP`
-  set, where "Haro-FCM interface, Sequencing field" gives no wait. Release
-  1.4 drops the stale term of `push_leaves`, and the ECO moves two load
-  pins onto a net that already carried the fixed function: no cell added
-  and none used from the spares, two nets routed again, the routed netlist
-  proved equal to the fixed RTL, and `stack_spill` failing on release
-  1.3's routed netlist and passing on release 1.4's.
-- "Haro-FCM interface, End of a pattern" now gives the cycles before an
-  outer loop runs again when 3 to 30 loops end on the last vector, and the
-  cycle of a vector behind a repeated last vector, and "Sequencing field"
-  says when a loop waits in the stack memory with its read on its way
-  (finding E15). `pattern_end_gaps` and `pattern_end_late` check each value
-  at its exact cycle.
-- Findings E8, E11 and E13 have the directed tests `clear_at_idle`,
-  `delays_at_idle` and `match_at_pass_end`.
-- Release 1.3's surviving mutants: 104 was the fault and is gone; pin 8's
-  counter (now 108) is caught by `make counter-top`, whose fault case
-  applies the mutant's own text.
-- Coverage: `record_drops` reaches 3 of release 1.3's 21 uncovered
-  branches, and the other 18 are excluded with their reasons.
-- The testbench asserts each reset after six cycles of running clocks, as
-  at power-up. The reset term in release 1.3's gate enables is no longer
-  needed, and stays in the RTL ("Haro-FCM specification, Reset term").
-- Every new check was first seen to fail on an RTL or model copy with the
-  fault it looks for (`make RELEASE=1.4 bench-faults`, 14 copies).
+- The 133 MHz grade: release 1.4's RTL and testbench, synthesized and laid
+  out again at 7.50 ns on release 1.4's outline, pins, pin order, macro
+  places and floorplan. Release 1.4's own layout would miss 7.50 ns by
+  0.19 ns at its stack levels and 0.16 ns at a clock-gate enable in the
+  layout tool's extraction. Resynthesis at the new period closes those,
+  and the SRAM reads became the limit: the 2P macros' clock to `DOUT`
+  leaves their read registers about 0.01 ns at 7.50 ns. The grade clocks
+  the read registers of the record buffer and the bitmap through one more
+  buffer, and its ECO stage repairs setup up to 0.15 ns on the routed
+  database, which took the worst slack from 0.10 to 0.172 ns.
+- Every clock gate of release 1.4 is kept with its registers (`make
+  RELEASE=1.5 gates-kept`), with 288 spare cells.
+- Design review finding V4 is traced: the random run's `MATCH_TIMEOUT` is a
+  fault of the testbench's reference model, not of the RTL (see "Open"
+  below). `make match-timeout-case` shows it.
+- The note of release 1.4's `rtl` check in the earlier clean run, "not a
+  full proof: 1 of 20433 compare points rest on 20000 random cycles
+  (u_seq.queue_index[0][0])", was looked at again (see "Release 1.4").
+- CI runs release 1.5's bench and the grade's flow through placement, in
+  (to be measured on a clean checkout) (see "Building and testing").
 
 Open, and listed with their reasons in "Haro-FCM specification", "Haro-FCM
 design review" and the run records:
 
+- The testbench's reference model is wrong for a one-vector `MATCH` whose
+  next vector waits in the FIFO behind it (finding V4): it counts a
+  compare decided after the loop's last decision and expects no
+  `MATCH_TIMEOUT`, where the block sets it as "Haro-FCM interface,
+  Sequencing field" says. The bench is locked and no sign-off run hits
+  the case, so releases 1.4 and 1.5 keep it. Fixing the model is the next
+  functional job.
+- The grade absorbs a pin round trip of 180 ns, against release 1.4's
+  208.8 ns, since `ALIGN_DEPTH` stays 24 (finding S1). A pin with a longer
+  round trip needs release 1.4.
+- The grade's SRAM reads keep about 0.08 ns by construction. The rest of
+  their slack comes from the built tree's skew, which sign-off measures
+  on each layout (finding S2).
 - Mutants 19 (the unreset stack level behind the stack memory's write
   data) and 33 (a pin slice's slot valid bits left set) survive. No port
   shows them by our reading, and the equivalence tool could not decide
@@ -113,10 +116,6 @@ design review" and the run records:
   (`make mutant-proofs`).
 - The coverage exclusions name lines by their text, so they also drop 20
   covered branches and 43 covered lines from the count.
-- The review of the fix left open one random run of the reviewer's own
-  pattern generator that ended with `MATCH_TIMEOUT` set where the bench's
-  model expected none, the same on releases 1.3 and 1.4 (finding V4). It
-  was not traced to an illegal pattern, an RTL fault or a model fault.
 - The first vector of a 67th open loop still spills a level, and the
   double loop ends after it can wait two cycles (finding V2, stated in the
   interface). With a repeated last vector the sequencer still drops and
@@ -126,18 +125,19 @@ design review" and the run records:
 - The queued-replay path of `fcm_seq` is reached by no legal pattern and
   checked by no run.
 - The slow Liberty view's mean clock arrival is 0.16 ns later than release
-  1.2's, so a chip top that takes release 1.3 or 1.4 in release 1.2's
-  place must rebalance ("Haro-FCM integration notes"). The next layout
-  job should hold insertion delay to the released figure.
+  1.2's in releases 1.3 and 1.4, and 0.08 ns later in release 1.5, so a
+  chip top that takes one of them in release 1.2's place must rebalance
+  ("Haro-FCM integration notes").
 - A gate held open costs only power and is seen by no test and no scan
   pattern (finding G3). No scan coverage figure is computed.
 - `dout0_q`, `dout1_q`, `lstate_q` and `match_exit_addr` stay ungated,
   because the equivalence proof could not decide gates on them, and the
   vector queue entries because a shift follows the match decision.
-- The port-timing check lists three timer differences, all on the safe side:
+- The port-timing check lists four timer differences, all on the safe side:
   the Liberty view asks up to 53 ps more hold on `vec_valid` and up to
   22 ps more on `vec_data` and `vec_addr` at slow than the routed netlist
-  (`runs/clock-gating.rst`).
+  (`runs/clock-gating.rst`), and in release 1.5 43 ps more on `cfg_req`
+  (`runs/speed-grade.rst`).
 - Loop ends that outrun the stack memory's one read a cycle still leave a
   cycle without a vector at `pch_` (design review F1). The requirements
   put the loop stack in one 64x64 SRAM, so the gap is a pattern rule
@@ -153,6 +153,29 @@ design review" and the run records:
 - The kit gives no reason for marking the clock-gate cell `dont_use`, and
   its timing tables were not checked against a transistor-level
   simulation ("Haro-FCM specification, Clock gates").
+
+## Release 1.5
+
+Release 1.5 is commit the commit that adds this section, the 133 MHz grade of release 1.4. Its
+RTL and testbench are release 1.4's (`build/ver/src`, from `make
+ver-source`), and `grade/design.json` differs from `ver/design.json` only
+in `clk_vec`'s period and target of 7.5 ns. `RELEASE=1.5` runs the flow's
+stages from synthesis under `build/grade/` with `FLOW_VARIANT=grade` and
+the grade's functional constraints, `constraints/haro_fcm_133_func.sdc`,
+which differ from the functional constraints only in the `clk_vec` period
+and the two crossing bounds that equal it. The grade adds two steps to the
+flow: the read registers of the record buffer and the bitmap are clocked
+one buffer late (`flow/cts.tcl`), and the ECO stage repairs setup up to a
+0.15 ns margin (`flow/eco.tcl`). Its sign-off configuration is
+`signoff/haro_fcm_133.toml`, with the grade's locked limits
+(`signoff/haro_fcm_133.limits.toml`), a `[frozen]` table against release
+1.4's final layout (ports, pins, pin order, outline and the grid's top
+layers) and a power goal of 33.0 mW.
+
+In the work area, run grade-3 built the release layout from the committed
+scripts and gave SIGNOFF PASS (30 checks, `--record`, which wrote release
+1.5's row of `runs/signoff.csv`), and every own check of release 1.5
+passed on it. `runs/speed-grade.rst` holds the runs that led there.
 
 ## Release 1.4
 
@@ -179,6 +202,22 @@ manifest that names the commit clean (run handoff-7).
 `runs/release-1.4.rst` holds the runs and a before-and-after table against
 release 1.3. The hand-off views that changed are in "Haro-FCM integration
 notes".
+
+Release 1.4's routed netlist is proved equal to its fixed RTL in full by
+`make RELEASE=1.4 ver-eq`, which compares every output and SRAM input from
+reset. One clean `make signoff` of commit 7fd42ed also ended sign-off's own
+RTL comparison of release 1.4 with the note "not a full proof: 1 of 20433
+compare points rest on 20000 random cycles (u_seq.queue_index[0][0])",
+which release 1.3's comparison in the same run did not have. It was not
+seen again: that comparison, run again on a build of the same commit, and
+again in runs grade-1 and grade-3, proved every point with none left to random
+cycles. The rerun counted 20,423 compare points (148 outputs, 6,167
+register next states, 6,135 clocks, 6,135 resets and 1,838 macro inputs),
+ten fewer than the note, so the noted run may have compared other
+inputs. `u_seq.queue_index[0][0]` has the same logic, cell for cell, in
+release 1.3's and release 1.4's routed netlists, since the fix to
+`push_leaves` reaches only the stack levels and the stack memory, so the
+fix does not explain the note, and its cause stays unknown.
 
 ## Release 1.3
 
@@ -261,30 +300,42 @@ described in "Haro-FCM integration notes".
 
 ## Building and testing
 
-`make ci` runs what continuous integration runs: the testbench with
-coverage and mutants through the sign-off command, on release 1.1's RTL, on
-release 1.2's patched RTL and testbench (`make bench-eco1`) and on release
-1.4's RTL and testbench (`make bench-ver`, which extends release 1.3's
-bench on release 1.3's RTL with the fix), every testbench fault case of
-release 1.4 (`make bench-faults`), synthesis, the flow through placement,
-the equivalence check of the placed netlist, the early sign-off checks,
-and the floorplan, scan and port placement checks. `make signoff`
-rebuilds from a clean checkout to GDS and the hand-off views (LEF,
-Liberty per corner, netlist, SPEF, SDC): release 1.1's layout, release
-1.2's ECO on it, release 1.3's layout and release 1.4's ECO on it, and
-runs the whole sign-off and the project's own checks on releases 1.3 and
-1.4, outside CI; `build/project_checks/steps.txt` lists each step of each
-release. `make handoff RELEASE=1.4` then gathers the routed database,
-GDS, LEF, Liberty, netlist, SPEF at each RC corner, SDC of each mode, the
-rule script and this layout's rule counts into `build/ver/handoff/`, with
-a manifest of sizes, sha256 and the commit ("Haro-FCM integration notes,
-How the views were made"); `RELEASE=1.3`, `1.2` and `1.1` do the same for
-the older releases into `build/pwr/handoff/`, `build/eco1/handoff/` and
-`build/handoff/`. For release 1.4, `make RELEASE=1.4 ver-eq` proves the
-ECO's routed netlist equal to the fixed RTL, `make RELEASE=1.4
-ver-netlist-test` runs `stack_spill` on both routed netlists, and `make
-mutant-proofs` tries to prove sign-off's surviving mutants harmless. `make
-RELEASE=1.3 pwr-eq12` proves release 1.3's synthesis equal to release
+`make ci` runs what continuous integration runs, on release 1.5: the
+testbench with coverage and mutants through the sign-off command (`make
+RELEASE=1.5 bench`), every testbench fault case of release 1.4 (`make
+bench-faults`), the grade's synthesis, the flow through placement, the
+equivalence check of the placed netlist, the early sign-off checks, and
+the floorplan, scan and port placement checks. Release 1.5 left the
+benches of releases 1.1, 1.2 and 1.4 and release 1.1's flow out of CI:
+the benches of releases 1.1 and 1.2 now run at the start of `make
+signoff`, release 1.4's bench runs in its sign-off there (release 1.5's
+RTL and testbench are the same), and `make synth place eq early
+check-floorplan` still run release 1.1's flow by hand. CI took (to be measured on a clean checkout)
+on a clean checkout (run -).
+
+`make signoff` rebuilds from a clean checkout to GDS and the hand-off
+views (LEF, Liberty per corner, netlist, SPEF, SDC), outside CI: it runs
+the benches of releases 1.1 and 1.2, then builds release 1.3's layout and
+release 1.4's ECO on it, and release 1.5's layout, and runs the whole
+sign-off and the project's own checks on releases 1.4 and 1.5;
+`build/project_checks/steps.txt` lists each step of each release. `make
+handoff RELEASE=1.5` then gathers the routed database, GDS, LEF, Liberty,
+netlist, SPEF at each RC corner, SDC of each mode, the rule script and
+this layout's rule counts into `build/grade/handoff/`, with a manifest of
+sizes, sha256 and the commit ("Haro-FCM integration notes, How the views
+were made"); `RELEASE=1.4`, `1.3`, `1.2` and `1.1` do the same for the
+older releases into `build/ver/handoff/`, `build/pwr/handoff/`,
+`build/eco1/handoff/` and `build/handoff/`, whose layouts keep their own
+targets (`make RELEASE=1.2 eco1-final`, `make RELEASE=1.3 final`). For
+release 1.5, `make RELEASE=1.5 release-eq` proves the routed netlist equal
+to release 1.4's RTL, `make RELEASE=1.5 gates-kept` compares its clock
+gates with release 1.4's, and `scripts/path_groups.tcl` reports the worst
+setup paths by group on any stage's database. For release 1.4, `make
+RELEASE=1.4 ver-eq` proves the ECO's routed netlist equal to the fixed
+RTL, `make RELEASE=1.4 ver-netlist-test` runs `stack_spill` on both routed
+netlists, `make mutant-proofs` tries to prove sign-off's surviving mutants
+harmless, and `make match-timeout-case` runs the trace bench of finding V4.
+`make RELEASE=1.3 pwr-eq12` proves release 1.3's synthesis equal to release
 1.2's RTL with the gates read as enables, `make RELEASE=1.3 gating-plan`
 writes the gating table once release 1.2 has been signed off, and `make
 RELEASE=1.3 gate-timing` reports each gate's enable timing.
