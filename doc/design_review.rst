@@ -1068,7 +1068,8 @@ came from it. The specification's text was corrected for S6 to S10.
        extracted parasitics, so a tree that clocked a read register ahead
        of its macro would fail there. The grade's sign-off gave the reads
        0.172 ns.
-     - Sign-off slack of run grade-3 and of the release's ``make signoff``
+     - Sign-off slack of runs grade-3 and sign-25: 0.172 ns at the record
+       buffer's reads
    * - S3
      - Each split leaf now drives a buffer, so it may count as a clock
        trunk, which must route on Metal4 and Metal5 only, while it still
@@ -1079,27 +1080,27 @@ came from it. The specification's text was corrected for S6 to S10.
        leaf that lost every register is a trunk, and the routing stage
        moves every trunk to Metal4 and Metal5.
      - ``make record-rules``: 0 clock-trunk, 0 padding and 0
-       reserved-track violations on run grade-3
+       reserved-track violations on runs grade-3 and sign-25
    * - S4
      - The read registers are scan flops, and their scan inputs come from
        registers on the normal tree, so their hold loses up to 0.137 ns.
      - not a fault
      - The buffers go in before the tree step's hold repair, which sees
        them. Hold is met in both modes at both corners.
-     - Sign-off hold of run grade-3: 0.090 ns at fast, in ``func`` and
+     - Sign-off hold of runs grade-3 and sign-25: 0.090 ns at fast, in ``func`` and
        ``shift``
    * - S5
      - Current rises by at least 8.70 / 7.50 on the same grid, so the
        static IR drop must be measured again.
      - not a fault
      - Measured by sign-off on the grade's activity.
-     - Sign-off IR drop of run grade-3: 0.122%
+     - Sign-off IR drop of runs grade-3 and sign-25: 0.122%
    * - S6
      - The power estimate keeps release 1.4's energy per cycle and scales
        leakage with it, and the margin to 33.0 mW is 0.8 mW.
      - low
      - The section calls 32.2 mW an estimate and gives the measured figure.
-     - Sign-off power of run grade-3: 31.0 mW
+     - Sign-off power of runs grade-3 and sign-25: 31.0 mW
    * - S7
      - The paths out of the late registers lose more than the buffer's
        delay (``frec_data`` 0.18 ns, ``u_bitmap.dout`` 0.31 ns).
@@ -1119,7 +1120,7 @@ came from it. The specification's text was corrected for S6 to S10.
      - low
      - The section gives each run's own mean and the registers' arrival
        against 2% of the period.
-     - Sign-off clock check of run grade-3
+     - Sign-off clock check of runs grade-3 and sign-25
    * - S10
      - "Sizes logic only" describes one result, not a setting, and nothing
        said that the checks run again after the ECO round.
@@ -1127,7 +1128,7 @@ came from it. The specification's text was corrected for S6 to S10.
      - The section says what the round may do, and that sign-off and the
        own checks run on its result. The round keeps the padding rules
        and routes on Metal2 to Metal5.
-     - Sign-off and the own checks of run grade-3
+     - Sign-off and the own checks of runs grade-3 and sign-25
 
 The reviewer could not settle from the text the reset recovery and
 synchronizer figures at 133 MHz, the grade's utilization and rule counts,

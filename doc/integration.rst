@@ -42,8 +42,9 @@ views takes release 1.5's in their place:
   208.8 ns needs release 1.4 at 115 MHz.
 - Workload power is 31.0 mW at 7.50 ns (see "Power").
 
-The figures of release 1.5 below come from the views of run grade-3 in the work area (its views, which the hand-off folder copies)
-("Release 1.5" among the run records).
+The figures of release 1.5 below come from release 1.5, commit 3a92e0c:
+run handoff-8 built its views with ``make handoff RELEASE=1.5`` from the
+routed database of run sign-25 ("Release 1.5" among the run records).
 
 Release 1.4 (commit e5c3816) is a metal-only ECO on release 1.3's routed
 database. It fixes a sequencer fault: after a loop that closed without a
@@ -305,7 +306,7 @@ with every gate open. The block holds 2,200 pF of decap
 cells in its free rows ("Haro-FCM specification, Power grid and
 manufacturability rules").
 
-Release 1.5 runs the same workload in more cycles a second. Run grade-3
+Release 1.5 runs the same workload in more cycles a second. Run sign-25
 measured 31.0 mW at 7.50 ns, of which 7.57 mW goes to the clock
 tree, 14.22 mW to registers, 5.80 mW to the SRAMs and 3.42 mW to
 other logic, and 0.122% (1.47 mV) of static IR drop. It holds the same 288

@@ -1144,7 +1144,17 @@ clock-gate enables             1.037     -0.163    0.079     0.770     0.373
 ``frec_`` inputs               1.303     0.103     0.082     0.685     0.674
 ``pch_`` outputs               3.886     2.686     2.657     2.752     2.846
 worst of all                   1.009     -0.191    0.079     0.110     0.179
+worst of all, sign-off         1.134     \-        0.157     0.099     0.172
+mean slow clock arrival        1.668     1.668     1.750     1.597     1.592
 ============================== ========= ========= ========= ========= =========
+
+The last two rows come from sign-off and from the routed netlist's port
+timing (runs sign-24, grade-0, grade-1 and grade-3, whose layout is run
+grade-2's). Sign-off's own extraction reads grade-0's clock-gate enable
+path 0.08 ns better than the ECO stage does, so its worst paths there are
+the SRAM reads too. Release 1.4's netlist placed again is also later in
+its mean clock arrival than release 1.4 itself, which the grade may not
+be, and the new synthesis is 0.16 ns earlier.
 
 Stack levels and loop-buffer address. Release 1.4's worst path runs from
 ``u_seq.s1_source`` through the fetch select to ``u_seq.level[0][39]``. On

@@ -75,7 +75,7 @@ release 1.3, with::
 
 The note was not seen again. The same check run alone on a build of commit
 7fd42ed, once with four jobs and once with two, and in release 1.5's runs
-grade-1 and grade-3, proved every point, with none left to random cycles. That
+grade-1, grade-3, sign-24 and sign-25, proved every point, with none left to random cycles. That
 rerun counted 20,423 compare points (148 outputs, 6,167 register next
 states, 6,135 clocks, 6,135 resets and 1,838 macro inputs), ten fewer than
 the note's. ``u_seq.queue_index[0][0]`` is bit 0 of the index held in the

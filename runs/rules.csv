@@ -18,5 +18,8 @@ sign-20,75d022c,build/eco1/final/haro_fcm.def,0,0,0
 sign-21,75d022c,build/pwr/final/haro_fcm.def,0,0,0
 sign-22,e5c3816,build/pwr/final/haro_fcm.def,0,0,0
 sign-23,e5c3816,build/ver/final/haro_fcm.def,0,0,0
+grade-0,bed7d59,build/grade/final/haro_fcm.def,0,0,0
 grade-1,none,build/grade1/final/haro_fcm.def,0,0,0
 grade-3,2d8ac37,build/grade/final/haro_fcm.def,0,0,0
+sign-24,3a92e0c,build/ver/final/haro_fcm.def,0,0,0
+sign-25,3a92e0c,build/grade/final/haro_fcm.def,0,0,0

@@ -99,7 +99,12 @@ sign-22    e5c3816  sign-off       1.134    0.000    0.080    -          0     2
 sign-23    e5c3816  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.4
 release-5  e5c3816  release        1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.4
 handoff-7  e5c3816  hand-off views 1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.4
+grade-0    bed7d59  sign-off       0.157    0.000    0.054    0 (142)    0     2.581, 59.3% 0, 0, 0      speed-grade
 grade-1    none     sign-off       0.099    0.000    0.084    0 (36)     0     2.581, 59.3% 0, 0, 0      speed-grade
 grade-2    none     ECO            0.179    0.000    0.088    0 (162)    0     2.581, -     -            speed-grade
 grade-3    2d8ac37  sign-off       0.172    0.000    0.090    0 (162)    0     2.581, 59.3% 0, 0, 0      speed-grade
+sign-24    3a92e0c  sign-off       1.134    0.000    0.080    -          0     2.581, 59.5% 0, 0, 0      release-1.5
+sign-25    3a92e0c  sign-off       0.172    0.000    0.090    -          0     2.581, 59.3% 0, 0, 0      release-1.5
+release-6  3a92e0c  release        0.172    0.000    0.090    -          0     2.581, 59.3% 0, 0, 0      release-1.5
+handoff-8  3a92e0c  hand-off views 0.172    0.000    0.090    -          0     2.581, 59.3% 0, 0, 0      release-1.5
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========

@@ -42,7 +42,16 @@ within 0.04 ns of it::
 
 Synthesis had estimated this netlist 0.34 ns short of 8.70 ns already
 (``tools/logs.rst``), because it was made for the longer period, and
-layout repair carried all of it. @G0_SIGNOFF@
+layout repair carried all of it. Sign-off of run grade-0 (out folder ``build/signoff/grade-0`` of its own
+build) passed every check but ``record``, since ``runs/signoff.csv``
+holds the grade's figures, not these::
+
+    SIGNOFF FAIL haro_fcm_133 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Its own extraction read 0.157 ns of setup slack, at the bitmap's and the
+record buffer's reads, and 0.054 ns of hold at fast. Its mean clock
+arrival of 1.750 ns at slow is later than release 1.4's 1.668 ns, which
+the grade may not exceed.
 
 Run grade-1: synthesis at 7.50 ns
 ---------------------------------
@@ -167,7 +176,8 @@ area beside it.
 Before and after
 ----------------
 
-@TABLE@
+The table of release 1.4 at 8.70 ns, run grade-0 and the grade is in
+``runs/release-1.5.rst``, on the clean build of the release.
 
 Not run or not met
 ------------------

@@ -13,8 +13,9 @@ the same function, pins and outline: release 1.4 at 115 MHz and release
 ![Haro-FCM routed layout](doc/layout.png)
 
 The picture is the routed layout of release 1.5, drawn by
-`scripts/layout_image.tcl` from the final DEF of run grade-3, then scaled to
-800 pixels and reduced to 256 colours.
+`scripts/layout_image.tcl` from the final DEF of run grade-3 (which the
+clean checkout of run sign-25 rebuilt byte for byte), then scaled to 800
+pixels and reduced to 256 colours.
 
 The design is described in `doc/`: "Haro-FCM interface" (ports, formats,
 registers, timing and resets), "Haro-FCM specification" (units, pipeline,
@@ -24,11 +25,11 @@ notes". Runs are listed in "Haro-FCM runs" under `runs/`.
 
 ## Targets and results
 
-Release 1.4's figures come from run sign-23, the release 1.4 half of a
-`make signoff` from a clean checkout of commit e5c3816 (`runs/release-1.4.rst`),
-and release 1.5's from run grade-3, the sign-off of the release layout in
-the work area (`runs/speed-grade.rst`), unless a row says otherwise. The
-own scripts ran on the same layouts. Release 1.5 has the same limits as
+Every figure comes from one `make signoff` from a clean checkout of
+commit 3a92e0c, run sign-24 for release 1.4 and run sign-25 for release
+1.5 (`runs/release-1.5.rst`), unless a row says otherwise. The own scripts
+ran on the same layouts. Release 1.4's layout and views are byte for
+byte those of its own release (run sign-23). Release 1.5 has the same limits as
 release 1.4 but the `clk_vec` period (`signoff/haro_fcm_133.limits.toml`).
 
 | target | specification | release 1.4, 115 MHz | release 1.5, 133 MHz |
@@ -41,7 +42,7 @@ release 1.4 but the `clk_vec` period (`signoff/haro_fcm_133.limits.toml`).
 | clock gating | the design has clock gating | 127 gates, 4,559 of 6,154 registers behind one | the same 127 gates and registers (own script) |
 | `clk_vec` insertion delay, slow / fast | ≤ 2.7 ns | 1.770 / 0.764 ns (own script) | 1.775 / 0.792 ns (own script) |
 | `clk_vec` skew, slow / fast | ≤ 0.6 ns | 0.205 / 0.122 ns (own script) | 0.280 / 0.163 ns (own script) |
-| mean slow `clk_vec` register arrival, Liberty view | release 1.5: no later than release 1.4's | 1.668 ns | 1.592 ns (release 1.2: about 1.51 ns) |
+| mean slow `clk_vec` register arrival, at the hand-off views' netlist and SPEF (port-timing check) | release 1.5: no later than release 1.4's | 1.668 ns | 1.592 ns (release 1.2: about 1.51 ns) |
 | port registers at their ports, slices in their columns | limits of "Haro-FCM specification, Port registers and pin slices" | every limit met (own script) | every limit met (own script) |
 | outline, pins, pin order, TopVia1 to TopMetal2 | die 1,988.16 x 1,334.34 um, fixed at freeze | as fixed, release 1.3's placement (frozen check) | as release 1.4's (frozen check) |
 | static IR drop on each rail | ≤ 3% | 0.135% | 0.122% |
@@ -54,15 +55,21 @@ release 1.4 but the `clk_vec` period (`signoff/haro_fcm_133.limits.toml`).
 | pin round trip absorbed (`ALIGN_DEPTH` 24) | 278 ns planned at depth 32; 24 to 40 accepted | 208.8 ns | 180 ns |
 | lines and branches covered | 90% | 100% and 100% of the counted 832 and 334, with 18 branches excluded; 99.5% and 95.2% of all 879 and 372 (run cov-raw) | the same RTL and testbench: 100% and 100% of the counted 832 and 334, with the same 18 branches excluded |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| testbench runs and their time | 12 runs, 40 s | 12 runs, 13.3 s | 12 runs, 19.5 (run grade-3, beside other runs) s |
+| testbench runs and their time | 12 runs, 40 s | 12 runs, 24.7 s, beside other runs (13.3 s in sign-23) | 12 runs, 18.1 s, beside other runs |
 
 ## Status
 
-Signed off: release 1.4 in one `make signoff` from a clean checkout of
-commit e5c3816 (run sign-23), and release 1.5's layout in the work area
-(run grade-3: SIGNOFF PASS, 30 checks, with every own check of release
-1.5 passing on it). The release runs of release 1.5 from a clean checkout
-are listed in "Release 1.5" once made. The RTL was frozen at commit
+Signed off: in one `make signoff` from a clean checkout of commit
+3a92e0c, release 1.4 (run sign-24) and release 1.5 (run sign-25) each gave
+SIGNOFF PASS with 31 checks, and every own check passed on both layouts
+(scan shift through all eight chains, the four-state reset check, the
+fail counters taken to the top, clock insertion and skew, the rule counts,
+the floorplan and scan check, the port and slice placement check, the
+check for SRAM connections across a macro, the LEF abstract and
+port-timing checks of the hand-off views, the spare cell count, the
+equivalence of each release's routed netlist with its RTL, release 1.4's
+testbench fault cases and `stack_spill` on both its routed netlists, and
+release 1.5's clock gates against release 1.4's). The RTL was frozen at commit
 94f257a with the outline; releases 1.2 to 1.5 change it only by the
 patches in `eco/`, `pwr/` and `ver/`, applied by make to copies, and
 release 1.5 adds none.
@@ -80,7 +87,8 @@ Closed in release 1.5 (see "Haro-FCM specification, 133 MHz grade",
   leaves their read registers about 0.01 ns at 7.50 ns. The grade clocks
   the read registers of the record buffer and the bitmap through one more
   buffer, and its ECO stage repairs setup up to 0.15 ns on the routed
-  database, which took the worst slack from 0.10 to 0.172 ns.
+  database, which took sign-off's worst slack from 0.099 ns (run grade-1)
+  to 0.172 ns.
 - Every clock gate of release 1.4 is kept with its registers (`make
   RELEASE=1.5 gates-kept`), with 288 spare cells.
 - Design review finding V4 is traced: the random run's `MATCH_TIMEOUT` is a
@@ -90,7 +98,8 @@ Closed in release 1.5 (see "Haro-FCM specification, 133 MHz grade",
   full proof: 1 of 20433 compare points rest on 20000 random cycles
   (u_seq.queue_index[0][0])", was looked at again (see "Release 1.4").
 - CI runs release 1.5's bench and the grade's flow through placement, in
-  (to be measured on a clean checkout) (see "Building and testing").
+  10.3 minutes on a clean checkout beside `make signoff`, against 23
+  minutes for release 1.4's (see "Building and testing").
 
 Open, and listed with their reasons in "Haro-FCM specification", "Haro-FCM
 design review" and the run records:
@@ -156,7 +165,7 @@ design review" and the run records:
 
 ## Release 1.5
 
-Release 1.5 is commit the commit that adds this section, the 133 MHz grade of release 1.4. Its
+Release 1.5 is commit 3a92e0c, the 133 MHz grade of release 1.4. Its
 RTL and testbench are release 1.4's (`build/ver/src`, from `make
 ver-source`), and `grade/design.json` differs from `ver/design.json` only
 in `clk_vec`'s period and target of 7.5 ns. `RELEASE=1.5` runs the flow's
@@ -172,10 +181,18 @@ one buffer late (`flow/cts.tcl`), and the ECO stage repairs setup up to a
 1.4's final layout (ports, pins, pin order, outline and the grid's top
 layers) and a power goal of 33.0 mW.
 
-In the work area, run grade-3 built the release layout from the committed
-scripts and gave SIGNOFF PASS (30 checks, `--record`, which wrote release
-1.5's row of `runs/signoff.csv`), and every own check of release 1.5
-passed on it. `runs/speed-grade.rst` holds the runs that led there.
+A clean checkout of it gave SIGNOFF PASS for releases 1.4 and 1.5 in `make
+signoff` (runs sign-24 and sign-25, every own check passing on both
+layouts), SIGNOFF PASS in `signoff run signoff/haro_fcm_133.toml
+--release` (run release-6, nothing pending), and `make handoff
+RELEASE=1.5` built the hand-off folder from release 1.5's database with a
+manifest that names the commit clean (run handoff-8). Release 1.5's
+layout is byte for byte that of run grade-3 in the work area, which wrote
+its row of `runs/signoff.csv`. `runs/release-1.5.rst` holds the release
+runs and a before-and-after table against release 1.4 and against release
+1.4's netlist laid out again at 7.50 ns, and `runs/speed-grade.rst` the
+runs that led there. The hand-off views that changed are in "Haro-FCM
+integration notes".
 
 ## Release 1.4
 
@@ -210,7 +227,7 @@ RTL comparison of release 1.4 with the note "not a full proof: 1 of 20433
 compare points rest on 20000 random cycles (u_seq.queue_index[0][0])",
 which release 1.3's comparison in the same run did not have. It was not
 seen again: that comparison, run again on a build of the same commit, and
-again in runs grade-1 and grade-3, proved every point with none left to random
+again in runs grade-1, grade-3, sign-24 and sign-25, proved every point with none left to random
 cycles. The rerun counted 20,423 compare points (148 outputs, 6,167
 register next states, 6,135 clocks, 6,135 resets and 1,838 macro inputs),
 ten fewer than the note, so the noted run may have compared other
@@ -310,8 +327,9 @@ benches of releases 1.1, 1.2 and 1.4 and release 1.1's flow out of CI:
 the benches of releases 1.1 and 1.2 now run at the start of `make
 signoff`, release 1.4's bench runs in its sign-off there (release 1.5's
 RTL and testbench are the same), and `make synth place eq early
-check-floorplan` still run release 1.1's flow by hand. CI took (to be measured on a clean checkout)
-on a clean checkout (run -).
+check-floorplan` still run release 1.1's flow by hand. CI took 617 s
+(10.3 minutes) on a clean checkout of commit 3a92e0c, with an empty
+`HOME` and a `make signoff` running beside it (`runs/release-1.5.rst`).
 
 `make signoff` rebuilds from a clean checkout to GDS and the hand-off
 views (LEF, Liberty per corner, netlist, SPEF, SDC), outside CI: it runs
