@@ -1151,8 +1151,8 @@ mean slow clock arrival        1.668     1.668     1.750     1.597     1.592
 The last two rows come from sign-off and from the routed netlist's port
 timing (runs sign-24, grade-0, grade-1 and grade-3, whose layout is run
 grade-2's). Sign-off's own extraction reads grade-0's clock-gate enable
-path 0.08 ns better than the ECO stage does, so its worst paths there are
-the SRAM reads too. Release 1.4's netlist placed again is also later in
+path at least 0.08 ns better than the ECO stage does, so its worst paths
+there are the SRAM reads too. Release 1.4's netlist placed again is also later in
 its mean clock arrival than release 1.4 itself, which the grade may not
 be, and the new synthesis is 0.16 ns earlier.
 
