@@ -26,7 +26,9 @@ sign-off):
   file;
 - CI (``.ci/run``) in a second clean clone of the same commit, with an
   empty ``HOME``, beside ``make signoff``: 9 steps passed, none failed, in
-  617 s (10.3 minutes), against 23 minutes for release 1.4's CI.
+  617 s (10.3 minutes), against 23 minutes for release 1.4's CI. A clean
+  clone of the record commit aa90b09, with nothing beside it, passed the
+  same 9 steps in 611 s.
 
 Results
 -------
