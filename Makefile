@@ -10,6 +10,8 @@ SHELL := bash
 # metal-only ECO on that layout (see "Release under sign-off" below).
 # Release 1.5, the 133 MHz grade, runs the flow's stages again on release
 # 1.4's function under build/grade/, with its own functional constraints.
+# Release 1.6 mends two faults of that RTL and runs the grade's flow again
+# under build/fix/.
 RELEASE ?= 1.1
 FUNC_SDC := constraints/haro_fcm_func.sdc
 ifneq ($(filter 1.3 1.4,$(RELEASE)),)
@@ -19,6 +21,12 @@ FLOW_VARIANT := pwr
 else ifeq ($(RELEASE),1.5)
 DESIGN := grade/design.json
 FLOW_ROOT := build/grade
+FLOW_VARIANT := grade
+FUNC_SDC := constraints/haro_fcm_133_func.sdc
+export SDC_FILE := $(abspath $(FUNC_SDC))
+else ifeq ($(RELEASE),1.6)
+DESIGN := fix/design.json
+FLOW_ROOT := build/fix
 FLOW_VARIANT := grade
 FUNC_SDC := constraints/haro_fcm_133_func.sdc
 export SDC_FILE := $(abspath $(FUNC_SDC))
@@ -164,6 +172,38 @@ $(VER_RTL_FILES) $(VER_BENCH_FILES): $(VER_SRC_DIR)/patched ;
 
 .PHONY: ver-source
 ver-source: $(VER_SRC_DIR)/patched
+
+# Release 1.6 sources
+# Release 1.6 mends two faults of the RTL that releases 1.4 and 1.5 share,
+# and adds their tests to release 1.4's testbench. Its patches in fix/ go
+# onto a copy of release 1.4's patched RTL and testbench, and
+# fix/design.json names that copy.
+FIX_DIR := build/fix
+FIX_SRC_DIR := $(FIX_DIR)/src
+FIX_DESIGN := fix/design.json
+FIX_PATCHES := $(sort $(wildcard fix/*.patch))
+FIX_RTL_FILES := $(call design_field,["files"],$(FIX_DESIGN))
+FIX_BENCH_FILES := $(call design_field,["bench"]["files"],$(FIX_DESIGN))
+
+$(FIX_SRC_DIR)/inputs.sha256: FORCE $(VER_SRC_DIR)/patched
+	$(call content_stamp,$(VER_RTL_FILES) $(VER_BENCH_FILES) $(FIX_PATCHES) $(FIX_DESIGN))
+
+$(FIX_SRC_DIR)/patched: $(FIX_SRC_DIR)/inputs.sha256
+	rm -rf $(FIX_SRC_DIR)/rtl $(FIX_SRC_DIR)/tb $@
+	cp -r $(VER_SRC_DIR)/rtl $(VER_SRC_DIR)/tb $(FIX_SRC_DIR)/
+	for patch in $(FIX_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(FIX_SRC_DIR) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch; \
+	done
+	for file in $(FIX_RTL_FILES) $(FIX_BENCH_FILES); do \
+	    test -f $$file || { echo "$(FIX_DESIGN) names $$file, which the patched copy lacks"; exit 1; }; \
+	done
+	touch $@
+
+$(FIX_RTL_FILES) $(FIX_BENCH_FILES): $(FIX_SRC_DIR)/patched ;
+
+.PHONY: fix-source
+fix-source: $(FIX_SRC_DIR)/patched
 
 # Each new test of release 1.4 against a copy of the RTL or model with the
 # fault it looks for (tests/faults/)
@@ -326,8 +366,19 @@ RELEASE_DATABASE := $(PNR_DIR)/6_eco.odb
 RELEASE_FINAL_DIR := $(FINAL_DIR)
 RELEASE_LAYOUT_TARGET := final
 RELEASE_CHAIN_LOG := $(PNR_DIR)/2_place.log
+else ifeq ($(RELEASE),1.6)
+RELEASE_DIR := $(FLOW_ROOT)
+RELEASE_DESIGN := $(DESIGN)
+RELEASE_SOURCES := $(PWR_SRC_DIR)/patched $(VER_SRC_DIR)/patched $(FIX_SRC_DIR)/patched
+SIGNOFF_CONFIG := signoff/haro_fcm_fix.toml
+BENCH_OUT := build/signoff/bench_fix
+RELEASE_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RELEASE_DATABASE := $(PNR_DIR)/6_eco.odb
+RELEASE_FINAL_DIR := $(FINAL_DIR)
+RELEASE_LAYOUT_TARGET := final
+RELEASE_CHAIN_LOG := $(PNR_DIR)/2_place.log
 else
-$(error RELEASE is 1.1, 1.2, 1.3, 1.4 or 1.5, not '$(RELEASE)')
+$(error RELEASE is 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not '$(RELEASE)')
 endif
 RELEASE_LAYOUT := $(RELEASE_FINAL_DIR)/$(TOP).def
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -367,7 +418,7 @@ eq: $(EQUIV_DIR)/passed
 # Sign-off checks
 # bench-eco1 runs the bench checks of release 1.2 on the patched RTL and
 # testbench, and fails when a patch does not apply.
-.PHONY: bench bench-eco1 bench-pwr bench-ver bench-grade early early-synth
+.PHONY: bench bench-eco1 bench-pwr bench-ver bench-grade bench-fix early early-synth
 bench: $(RELEASE_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BENCH_OUT)
 
@@ -382,6 +433,9 @@ bench-ver:
 
 bench-grade:
 	$(MAKE) --no-print-directory bench RELEASE=1.5
+
+bench-fix:
+	$(MAKE) --no-print-directory bench RELEASE=1.6
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
