@@ -319,8 +319,8 @@ Loop behaviour:
   L + 6 vectors (L of its first compared vector, see "Match decision")
   never sees its own decisions in time and runs once.
 
-Register values are read when the loop's first vector enters the
-sequencer, so a later write affects only later loops.
+A loop reads ``LOOP_COUNT[k]`` in the cycle two before its first vector is
+first seen at ``pch_``, so a later write affects only later loops.
 
 End of a pattern
 ----------------
@@ -451,8 +451,10 @@ it. A vector replayed from the loop buffer carries the start address of the
 innermost open loop plus its distance from that loop's start index. The
 start address of a loop is the address of its first vector, itself
 rebuilt when that vector was replayed. When a vector in the first pass of a
-loop body arrives with a ``vec_addr`` other than the start address plus its
-distance, ``ADDR_STEP`` is set, and the replays use the rebuilt addresses.
+loop body arrives with a ``vec_addr`` other than one above the address of
+the vector fetched before it (after a ``MATCH`` loop that ended early, its
+start address plus L), ``ADDR_STEP`` is set, and the replays use the
+rebuilt addresses.
 
 A vector is replayed only inside an open loop, whose start address is
 kept with the loop. The sequencing field has no jump or call to another
@@ -675,10 +677,12 @@ does a clear sweep.
 
 After the last vector of a pattern, seen at ``pch_`` for the last time in
 cycle n, let I be the latest of cycles n + 28 (``ALIGN_DEPTH`` + 4),
-n + 5 + D and m + 11 + D, where D is the largest ``PIN_DELAY[p]`` in use
-and m is the cycle at ``pch_`` of the last vector that fails. ``IDLE`` is 1
-from cycle I, provided no vector is transferred at ``vec_`` at edge I - 1
-or earlier.
+n + 5 + D, m + 11 + D and n + 6 + D + k, where D is the largest
+``PIN_DELAY[p]`` in use, m is the cycle at ``pch_`` of the last vector that
+fails, and k (one to four) is the number of records still open in the
+compactor after the last result. With no record open the last term is
+left out. ``IDLE`` is 1 from cycle I, provided no vector is transferred
+at ``vec_`` at edge I - 1 or earlier.
 This holds whether or not that vector ends loops, and needs no further
 vector (see "End of a pattern"). Cycle I is the idle cycle. A
 ``CLEAR`` that is waiting starts its sweep then, so ``vec_ready`` is 0 from
@@ -708,16 +712,22 @@ memory is free of bitmap updates. It takes the first such cycle within
 eight cycles of the request reaching the ``clk_vec`` side. If none comes,
 the read is acknowledged with ``BUSY`` set and bits 15:0 zero, and the
 bucket is not read. While no fails are being logged, every read is served
-with ``BUSY`` 0. So a read during a pattern that fails into one memory at
-full rate returns ``BUSY`` instead of holding the register port, and the
-host reads the bitmap again once ``IDLE`` is 1.
+with ``BUSY`` 0. An update whose bucket was also updated in one of the
+three cycles before takes its word from the pipeline and does not read the
+memory. So a read during a pattern that fails at full rate into one memory,
+each update into a bucket that none of the three before it hit, returns
+``BUSY`` instead of holding the register port, and the host reads the
+bitmap again once ``IDLE`` is 1. A read of a word that an update writes at
+the same edge returns the word written.
 
 ``CLEAR`` waits, with the stream still open, for the first cycle in which
 ``IDLE`` is 1, and at once if it already is. From that cycle on, the
 sequencer takes no vector from the input FIFO and ``vec_ready`` falls.
 Zero is written to all 1,024 bitmap words in 512 cycles and to the 16
-fail counters, and then the stream resumes. A vector that is accepted
-while ``vec_ready`` falls waits in the FIFO until the sweep ends.
+fail counters, and then the stream resumes. ``vec_ready`` is 0 for 513
+cycles from the first cycle of the sweep (cycles I to I + 512 for a
+``CLEAR`` that waited). A vector that is accepted while ``vec_ready``
+falls waits in the FIFO until the sweep ends.
 ``CLEARING`` is 1 from the write until the sweep ends, and a ``CLEAR``
 written while ``CLEARING`` is 1 is ignored. A stream that never pauses
 keeps the block busy, so its ``CLEAR`` waits until the stream stops. The
@@ -767,6 +777,9 @@ Where requests meet
    * - ``CLEAR`` reaching the ``clk_vec`` side at the close
      - the clear waits for ``IDLE`` as any clear during a pattern does,
        and starts in the idle cycle given under "Registers"
+   * - bitmap read (``BITMAP[b]``) during a clear sweep
+     - served, with the bucket's old word, or zero once the sweep has
+       written that word
    * - ``FAIL_COUNT`` read while results are logged
      - the order is free in the same way as a bitmap read, without
        ``BUSY``
@@ -779,8 +792,9 @@ Where requests meet
    * - ``PIN_DELAY`` write during a pattern
      - the value waits in the shadow until ``IDLE``
    * - ``LOOP_COUNT`` write during a pattern
-     - loops that start after the write's acknowledge use the new value;
-       a loop that starts during the access may use either
+     - a loop that reads its count (two cycles before its first vector is
+       first seen at ``pch_``) after the write's acknowledge uses the new
+       value; one that reads it during the access may use either
 
 Resets
 ------
@@ -816,6 +830,8 @@ pass leaves the pattern to end as given under "End of a pattern": ``IDLE``
 rises in the idle cycle given under "Registers", and a ``CLEAR`` that had
 reached the vector side before the reset runs then.
 
-After either reset the block takes transfers again from the first cycle in
-which its synchronized reset is released. A transfer offered in the first
-cycle after a reset ends simply waits for ready or acknowledge.
+``vec_ready`` rises at the third rising edge of ``clk_vec`` after
+``rst_vec_n`` rises, and the register agent samples ``cfg_req`` again from
+the third rising edge of ``clk_cfg`` after ``rst_cfg_n`` rises. A transfer
+offered in the first cycle after a reset ends simply waits for ready or
+acknowledge.

@@ -403,9 +403,9 @@ the newest merged word from the merge stage, the write stage or the last
 two written words. A port A read of a bucket that port B writes at the same
 edge is therefore never used, and every update sees every earlier one.
 
-Updates own port A. A ``BITMAP`` register read takes port A only in a
-cycle in which no update reads that macro, and it waits at most eight
-cycles for one. A read that finds no free cycle is acknowledged with
+Updates that read own port A. A ``BITMAP`` register read takes port A
+only in a cycle in which no update reads that macro, and it waits at most
+eight cycles for one. A read that finds no free cycle is acknowledged with
 ``BUSY`` and does not touch the macro. We chose this over a read that
 waits, because a pattern that fails at full rate into distinct buckets
 of one macro keeps port A busy in every cycle, and a waiting read would
