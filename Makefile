@@ -11,8 +11,8 @@ SHELL := bash
 # Release 1.5, the 133 MHz grade, runs the flow's stages again on release
 # 1.4's function under build/grade/, with its own functional constraints.
 # Release 1.6 mends two faults of that RTL and runs the grade's flow again
-# under build/fix/.
-RELEASE ?= 1.1
+# under build/fix/. It is the default.
+RELEASE ?= 1.6
 FUNC_SDC := constraints/haro_fcm_func.sdc
 ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 DESIGN := pwr/design.json
@@ -222,11 +222,15 @@ bench-faults: bench-faults-harmless
 # cases. The run shows the model's fault on release 1.4's RTL and model. It
 # is neither in CI nor in make signoff.
 MATCH_CASE_DIR := $(VER_DIR)/match_timeout_case
+kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: match-timeout-case
 match-timeout-case: $(VER_SRC_DIR)/patched
 	mkdir -p $(MATCH_CASE_DIR)
-	$(sim_four_state) match_single_timeout_tb $(eco1_models) $(VER_SRC_DIR)/tb/fcm_model.sv \
+	$(sim_four_state) match_single_timeout_tb $(kit_models) $(VER_SRC_DIR)/tb/fcm_model.sv \
 		tests/cases/match_single_timeout_tb.sv $(VER_RTL_FILES) > $(MATCH_CASE_DIR)/run.log 2>&1 \
 		|| { tail -20 $(MATCH_CASE_DIR)/run.log; exit 1; }
 	grep -E '^(M seen|[0-9]+ of 6 cases)' $(MATCH_CASE_DIR)/run.log
@@ -385,7 +389,7 @@ SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Layout stages, hand-off views and the full sign-off
 ifneq ($(wildcard flow/flow.mk),)
-include $(wildcard flow/flow.mk flow/eco1.mk flow/eco2.mk flow/views.mk flow/signoff.mk flow/spares.mk)
+include $(wildcard flow/flow.mk flow/views.mk flow/signoff.mk flow/spares.mk)
 else
 .PHONY: place check-floorplan
 place check-floorplan:
@@ -393,12 +397,17 @@ place check-floorplan:
 	@exit 1
 endif
 
-ifeq ($(wildcard flow/eco1.mk),)
-.PHONY: eco1-final
-eco1-final:
-	@echo "flow/eco1.mk is missing, so there is no release 1.2 layout to build"
+# ECO layouts of releases 1.2 and 1.4
+# Release 1.6 is a new run from synthesis and needs neither ECO, so
+# flow/eco1.mk and flow/eco2.mk, with the scripts that they call, are no
+# longer included. They build at commit 3a92e0c (release 1.5), whose make
+# signoff still rebuilds and signs off release 1.4.
+ECO_LAYOUT_TARGETS := eco1-final eco1-eq ver-final ver-eq ver-netlist-test
+
+.PHONY: $(ECO_LAYOUT_TARGETS)
+$(ECO_LAYOUT_TARGETS):
+	@echo "$@ belongs to the ECO layouts of releases 1.2 and 1.4, which build at commit 3a92e0c"
 	@exit 1
-endif
 
 # Equivalence of the placed netlist
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
@@ -447,10 +456,10 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # Each step runs on even when an earlier one failed, and build/ci/steps.txt
 # records the outcome of each. A failed step that has its own row in the
 # list of open items counts as open, as sign-off treats its listed misses,
-# so work can land while the miss is on record. The flow steps run on the
-# newest release, the 133 MHz grade, whose RTL and testbench are release
-# 1.4's. The benches of the earlier releases run in make signoff.
-CI_RELEASE := 1.5
+# so work can land while the miss is on record. Every step runs on the
+# newest release, 1.6, but bench-faults, which runs release 1.4's testbench
+# fault cases on release 1.4's RTL and testbench.
+CI_RELEASE := 1.6
 CI_STEPS := bench bench-faults synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 

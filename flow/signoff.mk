@@ -15,24 +15,21 @@ layout_tcl = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 # release whose layout could not be built skips its checks, which are then
 # recorded as failed, so that no check reads an older layout.
 # check-floorplan comes first, because its chain trace gives scan-shift-final
-# the chain lengths of the ECO's layout. Release 1.4 is the metal-only ECO on
-# release 1.3's routed layout (flow/eco2.mk), so release 1.3 is built as its
-# start, and release 1.4's final layout is the start of release 1.5's frozen
-# table. Releases 1.1 to 1.3 keep their own targets but are no longer signed
-# off here.
-SIGNOFF_RELEASES := 1.4 1.5
-# The benches of releases 1.1 and 1.2 left CI with release 1.5 and run here,
-# ahead of the releases under sign-off, whose own runs hold their benches.
-SIGNOFF_BENCHES := 1.1 1.2
+# the chain lengths of an ECO's layout. Release 1.6 replaces releases 1.4 and
+# 1.5, and release 1.5's layout is built first as the start of its frozen
+# table and of its clock gate comparison. The earlier releases keep their
+# own targets but are no longer signed off here.
+SIGNOFF_RELEASES := 1.6
+SIGNOFF_REFERENCES := 1.5
 SIGNOFF_STEPS := build/project_checks/steps.txt
 PROJECT_CHECKS := check-floorplan scan-shift-final reset-xcheck counter-top clock-latency record-rules port-placement-final strip-detour views-check release-eq
-ifneq ($(filter 1.3 1.4 1.5,$(RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5 1.6,$(RELEASE)),)
 PROJECT_CHECKS += spare-cells
 endif
 ifeq ($(RELEASE),1.4)
 PROJECT_CHECKS += bench-faults ver-netlist-test
 endif
-ifeq ($(RELEASE),1.5)
+ifneq ($(filter 1.5 1.6,$(RELEASE)),)
 PROJECT_CHECKS += gates-kept
 endif
 
@@ -41,12 +38,12 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_STEPS))
 	@: > $(SIGNOFF_STEPS)
 	@failed=0; \
-	for release in $(SIGNOFF_BENCHES); do \
-	    echo "=== release $$release: bench"; \
-	    if $(MAKE) --no-print-directory RELEASE=$$release bench; then \
-	        echo "PASS $$release bench" >> $(SIGNOFF_STEPS); \
+	for release in $(SIGNOFF_REFERENCES); do \
+	    echo "=== release $$release: release-layout"; \
+	    if $(MAKE) --no-print-directory RELEASE=$$release release-layout; then \
+	        echo "PASS $$release release-layout" >> $(SIGNOFF_STEPS); \
 	    else \
-	        echo "FAIL $$release bench" >> $(SIGNOFF_STEPS); failed=1; \
+	        echo "FAIL $$release release-layout" >> $(SIGNOFF_STEPS); failed=1; \
 	    fi; \
 	done; \
 	for release in $(SIGNOFF_RELEASES); do \
@@ -92,14 +89,15 @@ project-checks:
 # Equivalence with the release's RTL: the placed netlist of release 1.1, as
 # in CI, the routed netlists of the ECOs of releases 1.2 and 1.4, release
 # 1.3's routed netlist both against its own RTL and against release 1.2's,
-# with the new clock gates read as enables, and release 1.5's routed netlist
+# with the new clock gates read as enables, and the routed netlists of
+# releases 1.5 and 1.6
 .PHONY: release-eq
 release-eq:
 ifeq ($(RELEASE),1.2)
 	$(MAKE) --no-print-directory eco1-eq
 else ifeq ($(RELEASE),1.4)
 	$(MAKE) --no-print-directory ver-eq
-else ifeq ($(RELEASE),1.5)
+else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
 	$(MAKE) --no-print-directory eq EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 else ifeq ($(RELEASE),1.3)
 	$(MAKE) --no-print-directory eq EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
@@ -195,17 +193,18 @@ strip-detour: strip-detour-faults
 	grep '^strip_detour:' $(STRIP_DIR)/final.log
 	grep -q '^strip_detour: PASS' $(STRIP_DIR)/final.log
 
-# Release 1.4's clock gates in release 1.5
-# Every gate of release 1.4's routed netlist must be in the grade's, with
-# the same registers behind it. make signoff builds release 1.4 first. The
+# Clock gates kept from the release before
+# Every gate of the routed netlist of the release before (release 1.4 for
+# release 1.5, release 1.5 for release 1.6) must be in the new one, with the
+# same registers behind it. make signoff builds that release first. The
 # check must first reject a copy with one gate deleted and one register
 # taken off another gate.
-GATES_BEFORE := $(VER_DIR)/final/$(TOP).v
+GATES_BEFORE := $(if $(filter 1.6,$(RELEASE)),build/grade,$(VER_DIR))/final/$(TOP).v
 GATES_DIR := $(PROJECT_CHECKS_DIR)/gates_kept
 
 .PHONY: gates-kept gates-kept-faults
 gates-kept-faults: $(FINAL_NETLIST)
-	@test -f $(GATES_BEFORE) || { echo "no routed netlist of release 1.4 in $(GATES_BEFORE)"; exit 1; }
+	@test -f $(GATES_BEFORE) || { echo "no routed netlist of the release before in $(GATES_BEFORE)"; exit 1; }
 	tests/cases/clock_gates_kept_faults.sh $(GATES_BEFORE) $(FINAL_NETLIST) $(GATES_DIR)/faults
 
 gates-kept: gates-kept-faults
