@@ -460,7 +460,7 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # newest release, 1.6, but bench-faults, which runs release 1.4's testbench
 # fault cases on release 1.4's RTL and testbench.
 CI_RELEASE := 1.6
-CI_STEPS := bench bench-faults synth place eq early check-floorplan
+CI_STEPS := bench bench-faults synth reset-crossings-synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 .PHONY: ci

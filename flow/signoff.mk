@@ -32,6 +32,9 @@ endif
 ifneq ($(filter 1.5 1.6,$(RELEASE)),)
 PROJECT_CHECKS += gates-kept
 endif
+ifeq ($(RELEASE),1.6)
+PROJECT_CHECKS += reset-crossings
+endif
 
 .PHONY: signoff release-layout signoff-run project-checks
 signoff:
@@ -192,6 +195,51 @@ strip-detour: strip-detour-faults
 		|| { grep '^strip_detour:' $(STRIP_DIR)/final.log || tail -20 $(STRIP_DIR)/final.log; exit 1; }
 	grep '^strip_detour:' $(STRIP_DIR)/final.log
 	grep -q '^strip_detour: PASS' $(STRIP_DIR)/final.log
+
+# Crossings between the two reset trees
+# No register outside a reset tree may take data from a flop that the tree
+# clears asynchronously, but a synchronizer's first flop. The check reads
+# pin roles from the kit's Liberty files and holds scan_mode and scan_en at
+# 0, so the routed netlist's scan data inputs are inactive. It must first
+# fail on release 1.5's synthesized netlist, whose register port has such a
+# crossing, and name agent_state there. A netlist that the check cannot
+# read or classify does not count as that failure.
+RESET_CROSSINGS := python3 scripts/reset_crossings.py
+RESET_CROSSINGS_DIR = $(PROJECT_CHECKS_DIR)/reset_crossings
+RESET_CROSSINGS_NETLISTS ?= $(RELEASE_SYNTH_NETLIST) $(FINAL_NETLIST)
+RESET_CROSSINGS_BEFORE := build/grade/synth/$(TOP).v
+RESET_CROSSINGS_BEFORE_LOG := build/grade/project_checks/reset_crossings/before.log
+
+.PHONY: reset-crossings reset-crossings-synth reset-crossings-before
+reset-crossings-before:
+	$(MAKE) --no-print-directory RELEASE=1.5 synth
+	mkdir -p $(dir $(RESET_CROSSINGS_BEFORE_LOG))
+	@if $(RESET_CROSSINGS) $(RESET_CROSSINGS_BEFORE) > $(RESET_CROSSINGS_BEFORE_LOG) 2>&1; then \
+	    cat $(RESET_CROSSINGS_BEFORE_LOG); \
+	    echo "reset-crossings-before: the check passed on release 1.5, which has the crossing"; \
+	    exit 1; \
+	fi
+	@cat $(RESET_CROSSINGS_BEFORE_LOG)
+	@grep -qE '^u_cfg_port\.agent_state(\[[0-9:,]+\])?: .* of tree rst_vec_n ' $(RESET_CROSSINGS_BEFORE_LOG) \
+	    || { echo "reset-crossings-before: u_cfg_port.agent_state is not named"; exit 1; }
+	@grep -qE '^reset_crossings: FAIL \([0-9]+ registers' $(RESET_CROSSINGS_BEFORE_LOG) \
+	    || { echo "reset-crossings-before: the check did not run to its end"; exit 1; }
+	@echo "reset-crossings-before: the check fails on release 1.5 and names u_cfg_port.agent_state"
+
+reset-crossings: reset-crossings-before $(RESET_CROSSINGS_NETLISTS)
+	mkdir -p $(RESET_CROSSINGS_DIR)
+	@status=0; \
+	for netlist in $(RESET_CROSSINGS_NETLISTS); do \
+	    log=$(RESET_CROSSINGS_DIR)/$$(echo $$netlist | tr / _).log; \
+	    $(RESET_CROSSINGS) $$netlist > $$log 2>&1 || status=1; \
+	    echo "$$netlist:"; \
+	    cat $$log; \
+	done; \
+	exit $$status
+
+# CI has no routed netlist, so it checks the synthesized one
+reset-crossings-synth:
+	$(MAKE) --no-print-directory reset-crossings RESET_CROSSINGS_NETLISTS=$(RELEASE_SYNTH_NETLIST)
 
 # Clock gates kept from the release before
 # Every gate of the routed netlist of the release before (release 1.4 for
