@@ -88,14 +88,14 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_vec_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_vec_n rst_cfg_n}]
 
 # Register port crossings
-# Requests, address and write data reach clk_vec through the agent's
-# synchronizers and holding registers. One clk_vec period keeps every bit
+# Requests, the restart answer, address and write data reach clk_vec
+# through the agent's synchronizers and holding registers. One clk_vec period keeps every bit
 # ahead of the second synchronizer edge that qualifies it.
 set_max_delay 7.50 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_vec]
 # The clocks have no phase relation, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_vec]
-# Acknowledge, read data and the clk_cfg copy of the vector reset go the
-# other way, under the same one-period bound.
+# Acknowledge, restart level and read data go the other way, under the
+# same one-period bound.
 set_max_delay 7.50 -ignore_clock_latency -from [get_clocks clk_vec] -to [get_clocks clk_cfg]
 # No phase relation in this direction either
 set_false_path -hold -from [get_clocks clk_vec] -to [get_clocks clk_cfg]

@@ -806,11 +806,20 @@ While ``rst_vec_n`` is low, ``vec_ready``, ``pch_valid`` and
 ``frec_valid`` are 0, the pin outputs are idle, every register of the
 vector domain returns to its reset value, the record buffer is emptied and
 the loop stack is cleared. The bitmap contents are kept but undefined
-afterwards. The register agent does not acknowledge a request while the
-vector side is in reset: a request that is pending waits, and completes
-once after the vector side comes out of reset. An acknowledge that was on
-its way when the reset came is cancelled, and that request completes once
-after the reset.
+afterwards.
+
+An access that the vector side has already served when ``rst_vec_n``
+falls can still be acknowledged at one of the first three rising edges of
+``clk_cfg`` after the fall, because its acknowledge crosses through a
+two-flop synchronizer. It completes with the data read before the reset,
+and a write acknowledged this way took effect before the reset, which then
+returns the register to its reset value. From the fourth rising edge of
+``clk_cfg`` after the fall, no acknowledge is given until the vector side
+is out of reset. Every other request that is pending when the reset comes,
+also one whose acknowledge the reset cancelled before it crossed, waits and
+completes once after the vector side comes out of reset. The first request
+served after the release takes about three ``clk_cfg`` cycles longer than
+usual.
 
 While ``rst_cfg_n`` alone is low, ``cfg_ack`` is 0 and ``cfg_req`` is not
 sampled. The vector side runs on with its configuration. A request that
@@ -819,13 +828,14 @@ and data that the master gave, and no acknowledge for it is given.
 
 A ``rst_vec_n`` pulse during the last pass of a pattern ends the pattern
 there. The loop stack is cleared and ``STATUS`` reads its reset value 0x1.
-A ``CLEAR`` whose access had been acknowledged before the reset is
-dropped. A ``CLEAR`` request that was still pending, or whose acknowledge
-was cancelled by the reset, completes once after the reset, as given
-above, and its sweep starts at once, since the block is idle. A vector
-offered in the first cycle after the reset is taken as usual, because the
-request needs several cycles to cross, and the sweep then waits for
-``IDLE`` as during a pattern. A ``rst_cfg_n`` pulse alone during the last
+A ``CLEAR`` that the vector side had served before the reset is dropped,
+whether its acknowledge came before the fall or at one of the three edges
+after it. A ``CLEAR`` request that was still pending, or whose acknowledge
+the reset cancelled, completes once after the reset, as given above, and
+its sweep starts at once, since the block is idle. A vector offered in the
+first cycle after the reset is taken as usual, because the request needs
+several cycles to cross, and the sweep then waits for ``IDLE`` as during a
+pattern. A ``rst_cfg_n`` pulse alone during the last
 pass leaves the pattern to end as given under "End of a pattern": ``IDLE``
 rises in the idle cycle given under "Registers", and a ``CLEAR`` that had
 reached the vector side before the reset runs then.

@@ -447,14 +447,60 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through
 ``fcm_reset_sync`` in its own domain. The behaviour at the ports is given in
-"Haro-FCM interface, Resets". Inside the block it rests on three rules.
+"Haro-FCM interface, Resets". Inside the block it rests on the rules below.
 
 While ``rst_vec_n`` is low, ``vec_ready`` and ``frec_valid`` are 0 and the
-pin outputs are idle, so no port accepts a transfer. The agent keeps a
-``clk_cfg`` copy of ``rst_vec_n``. It clears an acknowledge that is already
-in the synchronizer, holds a pending request, and lets that request
-complete once after release, so ``cfg_ack`` never rises while the vector
-side is in reset.
+pin outputs are idle, so no port accepts a transfer. The register port
+keeps the two resets apart: no register takes data from a flop that the
+other domain's reset clears, except the first flop of a synchronizer
+(``make reset-crossings``). The agent has no copy of ``rst_vec_n``, and its
+acknowledge and restart synchronizers have no reset, so they follow the
+vector side through either reset. A vector reset clears the acknowledge
+level, but an acknowledge that the agent's synchronizer has already taken
+is still used. Its data is right, because ``cross_rdata`` has no reset and
+is written one ``clk_vec`` cycle before the acknowledge rises.
+
+Coming out of reset, the vector side serves no request until it has
+exchanged a four-phase restart handshake with the agent. It starts in
+``VEC_START`` with ``cross_restart`` low, waits for ``cross_restart_ack``
+to be low, raises ``cross_restart``, and goes to ``VEC_IDLE`` once
+``cross_restart_ack`` is high. The agent raises ``cross_restart_ack`` when
+it sees the restart level and has no acknowledge left to take in that
+cycle. The restart level rises at least one ``clk_vec`` cycle after the
+release, so an acknowledge from before the reset reaches the agent no later
+than the restart does, and is taken first or is gone by the time the vector
+side serves again. A request is therefore never served twice, and
+``cross_rdata`` never changes under an acknowledge that the agent may still
+take. ``VEC_DONE`` (2'b10) and ``VEC_START`` (2'b11) differ in bit 0 alone,
+and the gate of ``cross_rdata`` opens only in ``VEC_BUSY`` (2'b01), so a
+reset while an acknowledge is out leaves that gate shut. A reset at the edge
+that writes ``cross_rdata`` can leave wrong data there, but no acknowledge
+follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, reset
+     - taken by
+   * - ``cross_req``
+     - agent, ``rst_cfg_n``
+     - ``u_req_sync`` on ``clk_vec``
+   * - ``hold_we``, ``hold_addr``, ``hold_wdata``
+     - agent, none
+     - ``reg_we``, ``reg_addr``, ``reg_wdata``, once ``req_synced`` is 1
+   * - ``cross_ack``
+     - vector side, ``rst_vec_n``
+     - ``u_ack_sync`` on ``clk_cfg``, without reset
+   * - ``cross_rdata``
+     - vector side, none
+     - ``cfg_rdata``, once ``ack_synced`` is 1
+   * - ``cross_restart``
+     - vector side, ``rst_vec_n``
+     - ``u_restart_sync`` on ``clk_cfg``, without reset
+   * - ``cross_restart_ack``
+     - agent, ``rst_cfg_n``
+     - ``u_restart_ack_sync`` on ``clk_vec``, without reset
 
 While ``rst_cfg_n`` alone is low, the vector side runs on with its last
 configuration. The agent's address, write-data and read-data holding

@@ -131,8 +131,8 @@ reason = "in scan mode the resets bypass their synchronizers, and the tester hol
 [[crossing]]
 scheme = "reset"
 from = ["rst_vec_n"]
-to = ["u_rst_vec.meta", "u_rst_vec.release_n", "u_cfg_port.u_rst_vec_copy.meta", "u_cfg_port.u_rst_vec_copy.release_n"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain, the clk_cfg copy clearing the acknowledge path"
+to = ["u_rst_vec.meta", "u_rst_vec.release_n"]
+reason = "asserted asynchronously and released through the clk_vec reset synchronizer, the only flops that the port reaches"
 
 [[crossing]]
 scheme = "reset"
@@ -142,8 +142,8 @@ reason = "asserted asynchronously and released through the clk_cfg reset synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.cross_req", "u_cfg_port.cross_ack"]
-reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+from = ["u_cfg_port.cross_req", "u_cfg_port.cross_ack", "u_cfg_port.cross_restart", "u_cfg_port.cross_restart_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, and of the restart handshake after a vector reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -153,7 +153,7 @@ reason = "held from the request until the acknowledge returns, and copied on the
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.cross_rdata"]
-reason = "held on the vector side, and copied by the agent only once the acknowledge has been synchronized back"
+reason = "held without reset on the vector side, written one clk_vec cycle before the acknowledge rises and not again until the agent has lowered its request or answered a restart, and copied by the agent only once the acknowledge has been synchronized back"
 
 # Ports that the function leaves constant or unread
 [[allow]]
@@ -224,7 +224,7 @@ reason = "clear_state is clocked by u_clear_gate, enable clear_start || clear_st
 [[coverage.exclude]]
 module = "fcm_cfg_port"
 text = ["if (agent_start) begin"]
-reason = "line 120: hold_we, hold_addr and hold_wdata are clocked by u_hold_gate, enable agent_start, so they tick only with agent_start high. The text also takes line 84 of the agent state machine, whose arms are both reached"
+reason = "line 135: hold_we, hold_addr and hold_wdata are clocked by u_hold_gate, enable agent_start, so they tick only with agent_start high. The text also takes line 85 of the agent state machine, whose arms are both reached"
 
 [[coverage.exclude]]
 module = "fcm_cfg_port"
@@ -239,7 +239,7 @@ reason = "reg_we, reg_addr and reg_wdata are clocked by u_request_gate, enable (
 [[coverage.exclude]]
 module = "fcm_cfg_port"
 text = ["if (vec_state == VEC_BUSY && reg_done) begin"]
-reason = "cross_rdata is clocked by u_answer_gate, enable (vec_state == VEC_BUSY && reg_done) || !rst_vec_n, so out of reset it ticks only when the if condition holds"
+reason = "cross_rdata has no reset and is clocked by u_answer_gate, whose enable is vec_state == VEC_BUSY && reg_done, the if condition itself"
 
 # Queued replay
 [[coverage.exclude]]
