@@ -205,6 +205,13 @@ $(FIX_RTL_FILES) $(FIX_BENCH_FILES): $(FIX_SRC_DIR)/patched ;
 .PHONY: fix-source
 fix-source: $(FIX_SRC_DIR)/patched
 
+# Release 1.6's new tests on the RTL of releases 1.4 and 1.5, where the
+# ISSUE_GAP test must fail
+.PHONY: fix-tests-before
+fix-tests-before: $(VER_SRC_DIR)/patched $(FIX_SRC_DIR)/patched
+	SIM_COMMAND='$(sim_four_state)' RTL_DESIGN_JSON=$(VER_DESIGN) BENCH_DESIGN_JSON=$(FIX_DESIGN) \
+		tests/cases/fix_tests_before.sh $(FIX_DIR)/tests_before
+
 # Each new test of release 1.4 against a copy of the RTL or model with the
 # fault it looks for (tests/faults/)
 .PHONY: bench-faults bench-faults-harmless
@@ -460,7 +467,7 @@ early-synth: $(SYNTH_DIR)/$(TOP).v
 # newest release, 1.6, but bench-faults, which runs release 1.4's testbench
 # fault cases on release 1.4's RTL and testbench.
 CI_RELEASE := 1.6
-CI_STEPS := bench bench-faults synth reset-crossings-synth place eq early check-floorplan
+CI_STEPS := bench bench-faults fix-tests-before synth reset-crossings-synth place eq early check-floorplan
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 .PHONY: ci

@@ -61,11 +61,11 @@
       "+test=bitmap,pin_delay,records",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=match_vector",
+      "+test=match_vector,vec_reset_phases",
       "+test=record_full",
       "+test=bitmap_busy",
       "+test=fold,record_drops",
-      "+test=replay_addr,stack_spill",
+      "+test=replay_addr,stack_spill,issue_gap_empty,end_gap_clear",
       "+test=replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits,pattern_end_gaps,pattern_end_late"
     ]
   },

@@ -33,7 +33,7 @@ ifneq ($(filter 1.5 1.6,$(RELEASE)),)
 PROJECT_CHECKS += gates-kept
 endif
 ifeq ($(RELEASE),1.6)
-PROJECT_CHECKS += reset-crossings
+PROJECT_CHECKS += reset-crossings fix-tests-before
 endif
 
 .PHONY: signoff release-layout signoff-run project-checks
