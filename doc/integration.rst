@@ -265,7 +265,12 @@ Resets
 released at any time, independently of each other and of the clocks. Each
 is asserted asynchronously and released through a two-flop synchronizer
 in its own domain, and a reset of either domain alone is allowed in
-mid-traffic ("Haro-FCM interface, Resets"). Inside the block each reset
+mid-traffic ("Haro-FCM interface, Resets"). ``rst_cfg_n`` must stay low
+for at least three ``clk_cfg`` cycles, and the register master must hold
+``cfg_req`` low from its fall until after it rises, which a master that
+is reset with the agent does. After ``rst_vec_n`` falls, an access that
+the vector side had already served can still be acknowledged at one of
+the next three ``clk_cfg`` edges, with its data from before the reset. Inside the block each reset
 pin reaches its synchronizer flops within 0.48 ns at slow, through a port
 buffer, and the block's constraints allow 5.0 ns with the flops' recovery
 time (4.70 ns), which leaves 4.2 ns. The chip treats both pins as

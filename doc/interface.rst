@@ -824,7 +824,13 @@ usual.
 While ``rst_cfg_n`` alone is low, ``cfg_ack`` is 0 and ``cfg_req`` is not
 sampled. The vector side runs on with its configuration. A request that
 had already reached the vector side completes there once, with the address
-and data that the master gave, and no acknowledge for it is given.
+and data that the master gave, and no acknowledge for it is given. This
+needs ``rst_cfg_n`` low for at least three ``clk_cfg`` cycles, and
+``cfg_req`` low from the fall of ``rst_cfg_n`` until it has risen again, as
+a master that is reset with the agent gives. A request that is kept up
+through the agent reset is served again after it, and a shorter pulse can
+let the next request take the acknowledge and read data of the one that
+was cut off.
 
 A ``rst_vec_n`` pulse during the last pass of a pattern ends the pattern
 there. The loop stack is cleared and ``STATUS`` reads its reset value 0x1.

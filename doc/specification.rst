@@ -449,8 +449,9 @@ Each domain has its own reset, asserted asynchronously and released through
 ``fcm_reset_sync`` in its own domain. The behaviour at the ports is given in
 "Haro-FCM interface, Resets". Inside the block it rests on the rules below.
 
-While ``rst_vec_n`` is low, ``vec_ready`` and ``frec_valid`` are 0 and the
-pin outputs are idle, so no port accepts a transfer. The register port
+While ``rst_vec_n`` is low, ``vec_ready``, ``pch_valid`` and
+``frec_valid`` are 0 and the pin outputs are idle, so no port accepts a
+transfer. The register port
 keeps the two resets apart: no register takes data from a flop that the
 other domain's reset clears, except the first flop of a synchronizer
 (``make reset-crossings``). The agent has no copy of ``rst_vec_n``, and its
@@ -469,9 +470,11 @@ it sees the restart level and has no acknowledge left to take in that
 cycle. The restart level rises at least one ``clk_vec`` cycle after the
 release, so an acknowledge from before the reset reaches the agent no later
 than the restart does, and is taken first or is gone by the time the vector
-side serves again. A request is therefore never served twice, and
+side serves again. An acknowledge is therefore never taken twice, and
 ``cross_rdata`` never changes under an acknowledge that the agent may still
-take. ``VEC_DONE`` (2'b10) and ``VEC_START`` (2'b11) differ in bit 0 alone,
+take. A request whose acknowledge the reset cancelled was served before the
+reset and is served again after it, as the interface says, so an effect
+that the vector reset does not undo happens twice. ``VEC_DONE`` (2'b10) and ``VEC_START`` (2'b11) differ in bit 0 alone,
 and the gate of ``cross_rdata`` opens only in ``VEC_BUSY`` (2'b01), so a
 reset while an acknowledge is out leaves that gate shut. A reset at the edge
 that writes ``cross_rdata`` can leave wrong data there, but no acknowledge
@@ -506,7 +509,11 @@ While ``rst_cfg_n`` alone is low, the vector side runs on with its last
 configuration. The agent's address, write-data and read-data holding
 registers have no reset, so a request that has reached the ``clk_vec`` side
 completes there once with stable data. ``cfg_ack`` stays low until the
-agent leaves reset.
+agent leaves reset. This rests on the rule of "Haro-FCM interface, Resets"
+for the agent reset (at least three ``clk_cfg`` cycles, with ``cfg_req``
+low). During its reset and the two edges of its release the agent still
+loads the holding registers when ``cfg_req`` is high, and a request held up
+through the reset is started again.
 
 The bitmap macros are not cleared by reset. A pattern starts with
 ``CLEAR``.
