@@ -65,7 +65,7 @@
       "+test=record_full",
       "+test=bitmap_busy",
       "+test=fold,record_drops",
-      "+test=replay_addr,stack_spill,issue_gap_empty,end_gap_clear",
+      "+test=replay_addr,stack_spill,issue_gap_empty,end_gap_clear,issue_gap_overflow",
       "+test=replay_ends,issue_gap,pattern_end,pattern_end_reset,pattern_end_limits,pattern_end_gaps,pattern_end_late"
     ]
   },
