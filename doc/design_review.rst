@@ -83,10 +83,15 @@ on both netlists.
      - The agent keeps a ``clk_cfg`` copy of ``rst_vec_n`` that clears the
        acknowledge path and holds new acknowledges. A pending request
        completes once after release. The holding registers have no reset.
+       Release 1.6 removes the copy, whose clear raced the agent's
+       registers, and an acknowledge can now come up to three ``clk_cfg``
+       edges after the fall, with data from before the reset ("Review of
+       release 1.6's register port").
      - Testbench ``+test=vec_reset`` and ``+test=cfg_reset``: each reset
        alone at offsets of 0 to 6 ``clk_vec`` cycles around a read and
        around a write, then an access in the first
-       cycle after release: both pass.
+       cycle after release: both pass. Release 1.6 adds
+       ``+test=vec_reset_phases``.
    * - R5
      - ``COMPARE_LATENCY`` and ``PIN_DELAY`` could be changed under a
        running pattern. Raising ``COMPARE_LATENCY`` from 20 to 24
@@ -1136,3 +1141,103 @@ or the macros' clock arrival against the port window. Sign-off's
 ``crossings``, ``slack`` (recovery and removal included) and ``clocks``
 checks cover them on the grade's layout, and the own checks give the rule
 counts.
+
+Review of release 1.6's register port
+-------------------------------------
+
+Release 1.6 mends two faults of the RTL that releases 1.4 and 1.5 share.
+The sequencer's ``ISSUE_GAP`` pulse change keeps the architecture and was
+checked by simulation alone (see ``runs/release-1.6.rst``). The register
+port's new reset crossing changes how the two reset domains meet, so one
+reviewer was given only the requirements, the new texts of "Haro-FCM
+interface" ("Register handshake", "Resets"), "Haro-FCM specification,
+Resets" and "Haro-FCM integration notes, Resets", and the port's RTL before
+and after. The reviewer worked cases by hand and ran about 100,000 random
+accesses on a zero-delay bench with both reset synchronizers, a register
+model that answers in one cycle, unique tags on every access, and a variant
+whose synchronizer first flops take a random value when their input moved
+within 0.3 ns of the edge. No vector reset, of any phase or width from
+0.5 ns to 2 us, broke the new crossing: a stale acknowledge was never taken
+after the third ``clk_cfg`` edge after the fall and always carried data
+from before the reset, and no access was lost, doubled or hung. The
+vector-reset path passed with ``clk_cfg`` from 5 to 200 ns and ``clk_vec``
+from 3 to 30 ns. The review came after the RTL and the testbench were
+written and before the release layout. Four faults of the agent reset
+came out, all in release 1.5 as well, since the agent's state machine did
+not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - A write of register 5 is acknowledged, and the master keeps
+       ``cfg_req`` up for three more cycles, as the handshake allows.
+       ``rst_cfg_n`` pulses for 10 ns meanwhile. Out of reset the agent
+       sees ``cfg_req`` high and no acknowledge, and starts the write
+       again. The master, seeing ``cfg_ack`` at 0, offers a write of
+       register 6, which takes the repeated write's acknowledge and is
+       never done.
+     - high
+     - Not mended in release 1.6, which mends only its two faults.
+       "Haro-FCM interface, Resets" and the integration notes now require
+       ``cfg_req`` low from the fall of ``rst_cfg_n`` until after it rises,
+       and state what happens otherwise. The reviewer's runs were clean
+       under that rule. Open for the next functional change.
+     - Reviewer's random runs; no testbench test
+   * - A2
+     - A read is cut off by a 1.7 ns ``rst_cfg_n`` pulse after the vector
+       side took it. Its acknowledge still pulses, the agent's
+       synchronizer catches it after the reset, and the next access (a
+       write offered in the first cycle after the reset) takes it, with
+       the read's data, before the write is done. A back-to-back master
+       then stays one access behind. The window is pulses shorter than
+       3 ``clk_vec`` cycles less one ``clk_cfg`` cycle.
+     - high
+     - Not mended in release 1.6. The interface and the integration notes
+       now require ``rst_cfg_n`` low for at least three ``clk_cfg``
+       cycles. A tag that pairs each acknowledge with its request would
+       remove the rule.
+     - Reviewer's random runs; no testbench test
+   * - A3
+     - The holding registers load whenever ``cfg_req`` is high in the
+       agent's idle state, and the agent is idle during its reset. A
+       write cut off by a 2 ns ``rst_cfg_n`` pulse, followed by a new
+       request in the first cycle after it, is served by the vector side
+       with the new request's address and data, or a mix of both.
+     - high
+     - Not mended in release 1.6. Under the rule of A1 and A2 the holding
+       registers cannot load while the vector side copies them. The
+       specification says where the agent still loads during its reset.
+     - Reviewer's random runs; no testbench test
+   * - A4
+     - A master that keeps an unacknowledged write up through a long
+       ``rst_cfg_n`` gets it done twice, before the reset without an
+       acknowledge and again after it.
+     - medium
+     - The interface states it and the rule of A1 avoids it.
+     - Reviewer's random runs
+   * - A5
+     - The specification said that a request is never served twice, but
+       a request whose acknowledge the vector reset cancels was served
+       before the reset and is served again after it.
+     - medium
+     - Corrected: an acknowledge is never taken twice, and the repeated
+       service is stated.
+     - ``+test=vec_reset_phases``
+   * - A6
+     - A comment in the port spoke of two gates that open during reset,
+       the specification left ``pch_valid`` out of its list, the
+       argument that a reset changes only one state bit rests on
+       synthesis keeping the written state codes, and the integration
+       notes' reset budget did not add up.
+     - low
+     - The comment, the list and the budget are corrected. The
+       synthesized netlists keep the two state flops as written, which
+       nothing enforces.
+     - \-

@@ -20,10 +20,12 @@ RELEASES = {
     "1.3": ("signoff/haro_fcm_pwr", "pwr/final", "pwr/project_checks", "pwr/views"),
     "1.4": ("signoff/haro_fcm_ver", "pwr/final", "ver/project_checks", "pwr/views"),
     "1.5": ("signoff/haro_fcm_133", "grade/final", "grade/project_checks", "grade/views"),
+    "1.6": ("signoff/haro_fcm_fix", "fix/final", "fix/project_checks", "fix/views"),
 }
 # Layout stage logs of each release, for the repair counts and the overflow
 STAGE_LOGS = {
     "1.1": "pnr", "1.2": "pnr", "1.3": "pwr/pnr", "1.4": "pwr/pnr", "1.5": "grade/pnr",
+    "1.6": "fix/pnr",
 }
 FROZEN = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 
