@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Release 1.6's new tests on the RTL of releases 1.4 and 1.5, where the
-# ISSUE_GAP test must fail; the other two are run and their verdicts shown
+# Release 1.6's new tests on the RTL of releases 1.4 and 1.5, where both
+# ISSUE_GAP tests must fail; the other two are run and their verdicts shown
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -62,7 +62,7 @@ case $verdict in
     "BENCH FAIL"*) ;;
     *) echo "fix_tests_before: FAIL, issue_gap_empty passed on this RTL"; exit 1 ;;
 esac
-grep -qE 'stream empty behind vector 20: STATUS 00000000 read from cycle [0-9]+, the second cycle after the wait' "$work/issue_gap_empty.log" \
+grep -qE 'stream empty behind vector 20: STATUS 00000000 in the state of cycle [0-9]+, the second cycle after the wait' "$work/issue_gap_empty.log" \
     || { echo "fix_tests_before: FAIL, no STATUS read from the second cycle after the wait without ISSUE_GAP"; exit 1; }
 grep -qE 'stream empty behind vector 20: STATUS 00000001 after the pattern, expected 00000041' "$work/issue_gap_empty.log" \
     || { echo "fix_tests_before: FAIL, STATUS after the pattern is not the 00000001 of the fault"; exit 1; }
@@ -71,8 +71,24 @@ if grep -E '^ERROR' "$work/issue_gap_empty.log" | grep -qE 'FIFO|at pch_, expect
     exit 1
 fi
 
+# After STACK_OVERFLOW the read from the second cycle after the wait with
+# the stream empty misses ISSUE_GAP, and nothing else fails
+run issue_gap_overflow issue_gap_overflow
+grep -E '^(ERROR|issue_gap_overflow:)' "$work/issue_gap_overflow.log" || true
+case $verdict in
+    "BENCH FAIL"*) ;;
+    *) echo "fix_tests_before: FAIL, issue_gap_overflow passed on this RTL"; exit 1 ;;
+esac
+missed='stream empty behind vector 135: STATUS 00000020 in the state of cycle [0-9]+, the second cycle after the wait in cycle [0-9]+, expected ISSUE_GAP 1'
+grep -qE "^ERROR .*$missed" "$work/issue_gap_overflow.log" \
+    || { echo "fix_tests_before: FAIL, no STATUS 00000020 from the second cycle after the wait with the stream empty"; exit 1; }
+if grep -E '^ERROR' "$work/issue_gap_overflow.log" | grep -vqE "$missed"; then
+    echo "fix_tests_before: FAIL, issue_gap_overflow also failed elsewhere than the empty-stream read"
+    exit 1
+fi
+
 # The other new tests, reported without a verdict of this script
 run others end_gap_clear,vec_reset_phases
 grep -E '^(ERROR|end_gap_clear:|vec_reset_phases:)' "$work/others.log" || true
 
-echo "fix_tests_before: issue_gap_empty fails on this RTL as the fault gives"
+echo "fix_tests_before: issue_gap_empty and issue_gap_overflow fail on this RTL as the fault gives"
