@@ -8,7 +8,8 @@ the 16 pin formatters, and compares what their comparators return under
 mask. Every fail is logged twice, as compacted count-plus-address records
 that drain to the fail memory controller and as a 1,024-bucket bitmap with a
 fail counter per pin. The block is built in IHP SG13G2 and runs at 115 MHz
-at the slow corner.
+at the slow corner, and from release 1.5 on it is laid out for 133 MHz
+("133 MHz grade").
 
 What is seen at the ports and registers, with the cycle timing that a
 testbench needs, is given in "Haro-FCM interface", and this document does
@@ -328,7 +329,7 @@ signal                                              direction    meaning
 ``seq_idle``                                        to logging   no vector waiting in ``fcm_vec_in``, none in fetch, issue or output, no loop open
 ``addr_step_set``, ``match_timeout_set``            to logging   one-cycle pulses for the sticky status bits
 ``stack_overflow_set``                              to logging   one-cycle pulse
-``issue_gap_set``                                   to logging   one-cycle pulse, a cycle after a fetch waited only for the stack memory
+``issue_gap_set``                                   to logging   one-cycle pulse, a cycle after a fetch waited only for the stack memory with the next vector ready
 ``loop_count[127:0]``                               to vector    ``LOOP_COUNT[k]`` at k*16 +: 16
 ``pin_delay[95:0]``                                 to vector    ``PIN_DELAY`` in use, pin p at p*6 +: 6, always 1 to ``ALIGN_DEPTH``
 ``stream_hold``                                     to vector    to ``fcm_vec_in.hold`` and the gate on the stream head, during the ``CLEAR`` sweep
@@ -1520,3 +1521,30 @@ database: two load pins move from the net that carried the old
 ``push_leaves`` to one that already carries the new function, so no spare
 cell is needed (see "Haro-FCM design review, Review of release 1.4's
 sequencer fix" and the record of the verification closure).
+
+Release 1.5 changes no RTL. Release 1.6 changes the RTL by the patches in
+``fix/``, on top of release 1.4's, and its reasons are two faults found in
+the RTL that releases 1.4 and 1.5 share. The first, in ``fcm_seq``, left
+``ISSUE_GAP`` clear for a wait for the loop stack memory after a vector
+where two loops end, the inner one closes and the outer one runs again,
+when the input FIFO was empty. While the outer loop still waits in the
+memory, the candidate chosen without it is the next streamed vector, so
+the pulse took the empty stream for the cause of the gap, although the
+fetch after the wait takes the outer loop's first vector from the loop
+buffer. The pulse gains a term that looks at the loop due to land: from
+the stack memory's read register in the cycle before it lands, and from the
+memory's read data when the read started only a cycle earlier, as in the
+two-cycle waits after ``STACK_OVERFLOW``. One new register marks loops
+closed without a fetch, so the cycles before an outer loop runs again at a
+pattern's end, where more than two loops end, still set no gap. The term
+feeds only the register of ``issue_gap_set``, so the vectors, the waits and
+the fetch and match logic are unchanged. The second fault, in
+``fcm_cfg_port``, was the agent's copy of the vector reset, whose
+asynchronous clear of the acknowledge synchronizer raced the agent's own
+registers near a ``clk_cfg`` edge ("Resets" above gives the new crossing).
+Synthesis of the patched RTL gives 31,165 cells, 6,159 of them registers,
+against 30,997 and 6,154 for release 1.5, and its estimate of the layout
+meets 7.50 ns by 0.12 ns. The tests ``issue_gap_empty`` and
+``issue_gap_overflow`` fail on release 1.5's RTL and pass on release 1.6's,
+and ``make reset-crossings`` fails on release 1.5's netlists and passes on
+release 1.6's (run record "Release 1.6").

@@ -245,4 +245,4 @@ reason = "cross_rdata has no reset and is clocked by u_answer_gate, whose enable
 [[coverage.exclude]]
 module = "fcm_seq"
 text = ["end else if (chosen.queued) begin"]
-reason = "lines 514 and 542: a queued write waits only while its macro is read, and a fetch reads one index a cycle, so the index streamed last can be chosen again from the queue only after a jump away from it and straight back, or an early MATCH exit to it while its loop is still open. The first needs that vector to end one loop and start another of two or more vectors, and the second a MATCH loop still open after the fetch that streamed the vector behind its end, which closes it. Loops nest and a MATCH body holds only NEXT (Haro-FCM interface, Sequencing field), so no legal pattern reaches these arms. A crossing pattern does: a three-vector loop at indices 5 to 7 whose last vector starts a LOOP of 1,023 vectors chooses index 7 from the queue"
+reason = "lines 522 and 550: a queued write waits only while its macro is read, and a fetch reads one index a cycle, so the index streamed last can be chosen again from the queue only after a jump away from it and straight back, or an early MATCH exit to it while its loop is still open. The first needs that vector to end one loop and start another of two or more vectors, and the second a MATCH loop still open after the fetch that streamed the vector behind its end, which closes it. Loops nest and a MATCH body holds only NEXT (Haro-FCM interface, Sequencing field), so no legal pattern reaches these arms. A crossing pattern does: a three-vector loop at indices 5 to 7 whose last vector starts a LOOP of 1,023 vectors chooses index 7 from the queue"
