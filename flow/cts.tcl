@@ -106,6 +106,12 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.10
 
+# Read-data loads on the registers' side
+# Repair adds gates of its own after a DOUT register and places them by
+# their other pins, which can be beyond the strip, as global placement did.
+source $FLOW_DIR/read_loads.tcl
+puts "cts: [keep_read_loads $block [read_register_sides $block]] read-data loads moved back beside their registers"
+
 # Legal places
 detailed_placement
 optimize_mirroring

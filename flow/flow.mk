@@ -28,7 +28,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # Placement, scan stitching and placed timing
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) \
-	$(wildcard flow/settings.tcl flow/rules.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl) tools/tools.mk
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/place.tcl flow/read_loads.tcl flow/port_registers.tcl flow/scan_stitch.tcl) tools/tools.mk
 
 $(PNR_DIR)/2_place.sha256: FORCE $(PNR_DIR)/1_floorplan.odb
 	$(call content_stamp,$(PLACE_INPUTS))
@@ -112,7 +112,7 @@ scan-shift: $(PNR_DIR)/2_place.v
 
 # Clock tree and timing repair at both corners
 CTS_INPUTS := $(PNR_DIR)/2_place.odb $(FUNC_SDC) \
-	$(wildcard flow/settings.tcl flow/rules.tcl flow/cts.tcl) tools/tools.mk
+	$(wildcard flow/settings.tcl flow/rules.tcl flow/cts.tcl flow/read_loads.tcl) tools/tools.mk
 
 $(PNR_DIR)/3_cts.sha256: FORCE $(PNR_DIR)/2_place.odb
 	$(call content_stamp,$(CTS_INPUTS))
