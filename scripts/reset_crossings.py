@@ -1048,7 +1048,10 @@ def synchronizer_first(design, register):
             elif cell.kind in ("ff", "latch"):
                 follower = design.register(instance)
                 if net in follower.data_nets:
-                    followers.append(follower)
+                    # A scan chain may stitch the flop to its own follower, whose
+                    # data and scan inputs then both load it
+                    if all(follower.name != known.name for known in followers):
+                        followers.append(follower)
                 elif pin not in cell.next_state.inputs:
                     return False
             else:

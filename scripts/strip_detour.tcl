@@ -127,9 +127,11 @@ if {[catch {
 
       if {[string match A_DOUT* $pin]} {
         # on from the register that DOUT feeds
+        # A four-input gate has a D pin too, and is not followed here: its
+        # wire is part of the DOUT net's own row above.
         foreach other [$net getITerms] {
           set register [$other getInst]
-          if {$register eq $macro || [[$other getMTerm] getName] ne "D"} {
+          if {$register eq $macro || [[$other getMTerm] getName] ne "D" || [$register findITerm Q] eq "NULL"} {
             continue
           }
           set out [[$register findITerm Q] getNet]
