@@ -469,9 +469,9 @@ to be low, raises ``cross_restart``, and goes to ``VEC_IDLE`` once
 ``cross_restart_ack`` is high. The agent raises ``cross_restart_ack`` when
 it sees the restart level and has no acknowledge left to take in that
 cycle. The restart level rises at least one ``clk_vec`` cycle after the
-release, so an acknowledge from before the reset reaches the agent no later
-than the restart does, and is taken first or is gone by the time the vector
-side serves again. An acknowledge is therefore never taken twice, and
+release, so an acknowledge from before the reset reaches the agent at least
+one ``clk_cfg`` edge before the restart does, and is taken first or is gone
+by the time the vector side serves again. An acknowledge is therefore never taken twice, and
 ``cross_rdata`` never changes under an acknowledge that the agent may still
 take. A request whose acknowledge the reset cancelled was served before the
 reset and is served again after it, as the interface says, so an effect

@@ -241,6 +241,11 @@ module = "fcm_cfg_port"
 text = ["if (vec_state == VEC_BUSY && reg_done) begin"]
 reason = "cross_rdata has no reset and is clocked by u_answer_gate, whose enable is vec_state == VEC_BUSY && reg_done, the if condition itself"
 
+[[coverage.exclude]]
+module = "fcm_cfg_port"
+text = ["end else if (agent_state != AGENT_REQ || !ack_synced) begin"]
+reason = "line 116, else arm: u_ack_sync and u_restart_sync are equal two-flop synchronizers on clk_cfg without reset, so ack_synced and restart_synced are both 1 at an edge only if cross_ack and cross_restart were both 1 at the edge two before. cross_ack is 1 only in VEC_DONE, cross_restart only in VEC_START, and every vector reset clears both, so no input reaches the arm. The short pulses of vec_reset_phases come closest, with the restart seen at the edge after the agent takes an acknowledge from before the reset"
+
 # Queued replay
 [[coverage.exclude]]
 module = "fcm_seq"
