@@ -58,19 +58,19 @@ haro_fcm_fix,bench_compares_per_cycle,1
 haro_fcm_fix,bench_cycles,4513
 haro_fcm_fix,bench_records_per_cycle,1
 haro_fcm_fix,bench_vectors_per_cycle,1
-haro_fcm_fix,cell_area_um2,703033
+haro_fcm_fix,cell_area_um2,704207
 haro_fcm_fix,core_area_um2,2.58135e+06
 haro_fcm_fix,die_area_um2,2.65288e+06
 haro_fcm_fix,excepted_endpoints,33970
 haro_fcm_fix,exceptions,14
-haro_fcm_fix,hold_slack_ns,0.065181
+haro_fcm_fix,hold_slack_ns,0.086584
 haro_fcm_fix,max_delays_ns,32.5
 haro_fcm_fix,period_ns,7.5
-haro_fcm_fix,power_mw,30.3304
-haro_fcm_fix,setup_slack_ns,0.205469
+haro_fcm_fix,power_mw,30.3551
+haro_fcm_fix,setup_slack_ns,0.204219
 haro_fcm_fix,synth_cells,31158
 haro_fcm_fix,timed_endpoints,46970
-haro_fcm_fix,wire_length_um,2.63795e+06
+haro_fcm_fix,wire_length_um,2.64382e+06
 haro_fcm_pwr,bench_bitmap_updates_per_cycle,1
 haro_fcm_pwr,bench_compares_per_cycle,1
 haro_fcm_pwr,bench_cycles,4605
