@@ -10,92 +10,46 @@ The chip's vector bus crosses over it on reserved Metal5 tracks. This note
 gives what the chip needs from the hand-off views alone. The behaviour at
 the ports is specified in "Haro-FCM interface".
 
-Figures come from release 1.3, commit 75d022c: run handoff-6 built the
-views with ``make handoff RELEASE=1.3`` from the routed database of run
-sign-21, the release 1.3 half of a whole sign-off from a clean checkout of
-that commit ("Release 1.3" among the run records), unless a figure names
-another run. Release 1.4 changes none of them.
-
-Release 1.5 is the 133 MHz grade of release 1.4: the same function cycle
-for cycle, the same pins and outline, and ``clk_vec`` at 7.50 ns in place
-of 8.70 ns. It was built again from synthesis, so its netlist, SPEF, GDS,
-DEF and both Liberty views are new, and a chip built on release 1.4's
-views takes release 1.5's in their place:
+Figures come from release 1.6, commit e44e581, whose ``make handoff
+RELEASE=1.6`` builds the views from the routed database of the clean run
+that signed it off ("Release 1.6" among the run records), unless a figure
+names another run. Release 1.6 mends two faults of the RTL that releases
+1.4 and 1.5 share and was laid out again at 7.50 ns, like release 1.5, on
+the same outline, pins, pin order, macro places and floorplan. It takes
+the place of both:
 
 - The outline, every pin's place, shape, layer and order, and the power
-  grid from TopVia1 to TopMetal2 are release 1.4's, as sign-off's frozen
-  check against release 1.4's final DEF shows. The LEF abstract differs
-  from release 1.4's only in the pins' antenna figures.
-- The functional SDC view differs only in the ``clk_vec`` period, the two
-  crossing bounds that equal it, and the register that the port budgets
-  count from. The shift view differs only in that register. The port
-  budgets stay in nanoseconds, so the outside shares below hold at both
-  periods.
-- The Liberty views are new, and the mean ``clk_vec`` register arrival is
-  0.08 ns earlier at slow (1.592 ns) and 0.01 ns earlier at fast
-  (0.695 ns) than release 1.4's, so the chip feeds ``clk_vec`` that much
-  later (see "Port timing" and "Clock balancing"). At slow that is
-  0.08 ns later than release 1.2's 1.51 ns.
-- The alignment line absorbs a pin round trip of ``ALIGN_DEPTH`` x 7.50 =
-  24 x 7.50 = 180 ns, against 208.8 ns at 8.70 ns. ``PIN_DELAY`` counts
-  cycles of 7.50 ns, so a pin whose round trip lies between 180 and
-  208.8 ns needs release 1.4 at 115 MHz.
-- Workload power is 31.0 mW at 7.50 ns (see "Power").
+  grid from TopVia1 to TopMetal2 are release 1.5's, as sign-off's frozen
+  check against release 1.5's final DEF shows, and release 1.5's are
+  release 1.4's. The LEF abstract differs from release 1.5's only in the
+  pins' antenna figures.
+- The netlist, SPEF, GDS, DEF and both Liberty views are new. Both SDC
+  views differ from release 1.5's only in the register that the port
+  budgets count from. The mean ``clk_vec`` register arrival is 1.523 ns at
+  slow and 0.638 ns at fast, 0.07 and 0.06 ns earlier than release 1.5's
+  and 0.15 and 0.07 ns earlier than release 1.4's, so a chip built on
+  either feeds ``clk_vec`` that much later (see "Port timing" and "Clock
+  balancing"). ``rst_vec_n`` now has a setup arc against ``clk_vec`` only,
+  since the agent's ``clk_cfg`` copy of the vector reset is gone.
+- The register port behaves differently around a vector reset ("Haro-FCM
+  interface, Resets"): an access that the vector side served before
+  ``rst_vec_n`` fell can be acknowledged up to the third ``clk_cfg`` edge
+  after the fall, with its data from before the reset, and the first access
+  after the reset takes about three ``clk_cfg`` cycles longer. The agent
+  reset has a rule of its own (see "Resets").
+- The layout meets 7.50 ns, so it also serves a chip that runs ``clk_vec``
+  at release 1.4's 8.70 ns. The pin round trip that the alignment line
+  absorbs is ``ALIGN_DEPTH`` cycles of the chip's clock: 24 x 7.50 =
+  180 ns at 133 MHz and 208.8 ns at 115 MHz.
+- Workload power is 30.4 mW at 7.50 ns (see "Power").
 
-The figures of release 1.5 below come from release 1.5, commit 3a92e0c:
-run handoff-8 built its views with ``make handoff RELEASE=1.5`` from the
-routed database of run sign-25 ("Release 1.5" among the run records).
-
-Release 1.4 (commit e5c3816) is a metal-only ECO on release 1.3's routed
-database. It fixes a sequencer fault: after a loop that closed without a
-fetch, double loop ends could wait a cycle and set ``ISSUE_GAP`` where
-"Haro-FCM interface, Sequencing field" gives no wait. Two nets of the
-sequencer are routed again, and no cell is added, removed or moved. The
-LEF abstract, both SDC views and both Liberty views are the same byte for
-byte as release 1.3's (run sign-23), and so the port timing and clock
-figures below hold for both. The netlist differs in the two moved pins. A
-chip built on release 1.3's views takes release 1.4's netlist, SPEF, GDS
-and DEF in their place and needs no other change. The host rules are
-unchanged.
-
-Release 1.3 has release 1.2's function with 127 clock gates in place of
-51, and was built again from synthesis on release 1.2's outline, pins, pin
-order and constraints. A chip built on release 1.2's views takes release
-1.3's files in their place and balances its clock again:
-
-- The LEF abstract has the same size, pins, pin shapes, obstructions and
-  open Metal5 tracks. Only the pins' antenna figures differ, since the
-  wires behind the pins are new. Both SDC views hold the same
-  constraints; only the register whose clock pin the port budgets are
-  counted from, the one nearest the mean clock arrival, is another.
-- The Liberty views are new. The block's mean ``clk_vec`` register arrival
-  is 0.16 ns later at slow (1.668 ns) and 0.07 ns later at fast (0.707 ns),
-  so the chip feeds ``clk_vec`` that much earlier, and every port arc moves
-  with it (see "Port timing" and "Clock balancing").
-- Workload power is 27.8 mW, against 41.5 mW for release 1.2 (see
-  "Power").
-- The block carries 288 spare cells for later metal-only fixes (see
-  "Spare cells"). They add no pin and draw no switching power.
-- The netlist, the SPEF, the GDS and the DEF are new.
-
-Release 1.2 (commit a838076) is a functional ECO on release 1.1's routed
-database (commit cf4299b): a pattern may now end on a loop end, and ``IDLE`` rises without a
-further vector (see "Host software"). The outline, the macro places and
-every pin are those of release 1.1, and the LEF abstract and both SDC views
-are the same byte for byte. The netlist, the SPEF, the GDS and the DEF are
-new. The Liberty views were written again: every port arc is within 0.5 ps
-of release 1.1's, so the pins' spreads are unchanged, and the clock pin's
-latest insertion grew by 28 ps at slow and 14 ps at fast (see "Clock
-balancing"). A chip built on release 1.1's views needs no change but the
-new files.
-
-Release 1.1 kept the RTL, the outline, the macro places and every pin of
-release 1.0 (commit 8a4966c), with the port registers moved to their pins
-and each pin slice into its own column of the south band ("Haro-FCM
-specification, Port registers and pin slices"). Over the 16 pins,
-clock-to-output in the slow view spreads over 0.257 ns (1.152 ns in 1.0),
-input setup over 0.093 ns (0.437 ns) and input hold over 0.105 ns
-(0.345 ns), in release 1.1 and 1.2 alike.
+Earlier releases are built at their own commits, and their run records
+list what changed for the chip at each: release 1.5 (3a92e0c) is the
+133 MHz grade of release 1.4, release 1.4 (e5c3816) a metal-only ECO on
+release 1.3, release 1.3 (75d022c) release 1.2's function with 127 clock
+gates in place of 51, release 1.2 (a838076) a functional ECO on release
+1.1, and release 1.1 (cf4299b) a layout revision of release 1.0 (8a4966c)
+with the port registers at their pins.
 
 Outline
 -------
@@ -185,43 +139,30 @@ the clock edge at the pin.
 =========== ============== ============= ================= =================
 interface   setup, slow    hold, fast    output max, slow  output min, fast
 =========== ============== ============= ================= =================
-``pch_``    -0.425 ns      0.384 ns      3.079 ns          0.848 ns
-``vec_``    1.149 ns       0.456 ns      2.332 ns          0.870 ns
-``frec_``   1.142 ns       0.481 ns      3.287 ns          0.909 ns
-``cfg_``    2.423 ns       0.097 ns      1.596 ns          0.482 ns
+``pch_``    -0.281 ns      0.383 ns      2.631 ns          0.781 ns
+``vec_``    1.130 ns       0.374 ns      2.185 ns          0.794 ns
+``frec_``   0.819 ns       0.341 ns      3.100 ns          0.852 ns
+``cfg_``    1.892 ns       0.146 ns      1.743 ns          0.530 ns
 =========== ============== ============= ================= =================
 
-Release 1.5's view gives these arcs:
-
-=========== ============== ============= ================= =================
-interface   setup, slow    hold, fast    output max, slow  output min, fast
-=========== ============== ============= ================= =================
-``pch_``    -0.438 ns      0.484 ns      2.852 ns          0.871 ns
-``vec_``    0.926 ns       0.487 ns      2.379 ns          0.878 ns
-``frec_``   0.568 ns       0.501 ns      3.220 ns          0.891 ns
-``cfg_``    2.029 ns       0.096 ns      1.558 ns          0.475 ns
-=========== ============== ============= ================= =================
-
-For example, with the block's ``clk_vec`` pin fed 1.668 ns ahead of the
+For example, with the block's ``clk_vec`` pin fed 1.523 ns ahead of the
 formatters' clock at slow (see below), a ``pch_cmp_`` bit may reach its pin
-up to 8.70 - 0.26 + 0.425 - 1.668 = 7.20 ns after the formatters' edge,
-against the 3.1 ns that the budget grants. At fast the pin is fed 0.707 ns
-ahead, and the bit must hold for 0.384 + 0.05 = 0.43 ns after the pin's
-edge, which the formatters' edge alone covers by 0.27 ns.
+up to 7.50 - 0.26 + 0.281 - 1.523 = 6.00 ns after the formatters' edge,
+against the 3.1 ns that the budget grants. At fast the pin is fed 0.638 ns
+ahead, and the bit must hold for 0.383 + 0.05 = 0.43 ns after the pin's
+edge, which the formatters' edge alone covers by 0.2 ns.
 
 The view's setup and hold arcs already hold the block's own 5% derate,
 early and late. Its clock-to-output and clock tree arcs are nominal, so
 the chip applies its own cell derate to the block instance as to any
 cell, and no check derate. Timed in this way in a wrapper of our own, the
 view agrees with the routed netlist and its SPEF within 20 ps or 2% of the
-path on every port at both corners, but ``vec_valid``'s hold and, at
-slow, the hold of some ``vec_data`` and ``vec_addr`` bits, which "How the
-views were made" lists.
+path on every port at both corners ("How the views were made").
 
 Clock balancing
 ~~~~~~~~~~~~~~~
 
-``clk_vec`` (8.70 ns, or 7.50 ns in release 1.5) enters at the middle of the south edge and
+``clk_vec`` (7.50 ns, or 8.70 ns in a chip at 115 MHz) enters at the middle of the south edge and
 ``clk_cfg`` (20 ns) on the west edge. The two are asynchronous, every
 crossing between them is synchronized inside the block, and no path joins
 them through the ports. In scan shift both run at 40 ns.
@@ -235,28 +176,23 @@ The table gives the routed netlist's figures, with the clock pin driven by
 ``sg13g2_buf_4`` as above.
 
 =================================== ================ ================ ================ ================
-figure, from the clock pin          1.4, slow        1.4, fast        1.5, slow        1.5, fast
+figure, from the clock pin          1.5, slow        1.5, fast        1.6, slow        1.6, fast
 =================================== ================ ================ ================ ================
-``clk_vec`` mean register arrival   1.668 ns         0.707 ns         1.592 ns         0.695 ns
-``clk_vec`` earliest to latest      1.418-1.779 ns   0.602-0.773 ns   1.300-1.787 ns   0.556-0.801 ns
-``clk_cfg`` mean register arrival   0.682 ns         0.291 ns         0.691 ns         0.294 ns
-``clk_cfg`` earliest to latest      0.649-0.701 ns   0.270-0.303 ns   0.668-0.708 ns   0.275-0.304 ns
+``clk_vec`` mean register arrival   1.592 ns         0.695 ns         1.523 ns         0.638 ns
+``clk_vec`` earliest to latest      1.300-1.787 ns   0.556-0.801 ns   1.225-1.697 ns   0.497-0.712 ns
+``clk_cfg`` mean register arrival   0.691 ns         0.294 ns         0.805 ns         0.343 ns
+``clk_cfg`` earliest to latest      0.668-0.708 ns   0.275-0.304 ns   0.770-0.827 ns   0.321-0.357 ns
 =================================== ================ ================ ================ ================
 
 The specification limits the ``clk_vec`` insertion delay to 2.7 ns and its
-skew to 0.6 ns. Our clock script read 1.770 ns and 0.205 ns at slow over
-every register, the gated ones included (1.675 and 0.261 ns in release
-1.2). Most registers now sit below a clock gate, which adds its own delay
-to their branch, so the mean arrival is 0.16 ns later than in release 1.2,
-and the chip feeds ``clk_vec`` that much earlier. The ``clk_cfg``
-registers of the register port are gated too, and their mean arrival is
-0.20 ns later.
-
-In release 1.5 the clock script read 1.775 ns of insertion and 0.280 ns
-of skew at slow, with the same gates as release 1.4, and a mean arrival
-0.08 ns earlier. The read registers of the record buffer and the bitmap
-sit one buffer below their leaf ("Haro-FCM specification, Read registers
-clocked late").
+skew to 0.6 ns. Our clock script read 1.691 ns and 0.265 ns at slow over
+every register, the gated ones included (release 1.5: 1.775 and 0.280 ns,
+release 1.2: 1.675 and 0.261 ns). Most registers sit below a clock gate,
+which adds its own delay to their branch, and the read registers of the
+record buffer and the bitmap sit one buffer below their leaf ("Haro-FCM
+specification, Read registers clocked late"). The mean ``clk_vec`` arrival
+is about release 1.2's again (1.51 ns), and the ``clk_cfg`` registers of
+the register port arrive 0.11 ns later than in release 1.5.
 
 Resets
 ~~~~~~
@@ -270,18 +206,21 @@ for at least three ``clk_cfg`` cycles, and the register master must hold
 ``cfg_req`` low from its fall until after it rises, which a master that
 is reset with the agent does. After ``rst_vec_n`` falls, an access that
 the vector side had already served can still be acknowledged at one of
-the next three ``clk_cfg`` edges, with its data from before the reset. Inside the block each reset
-pin reaches its synchronizer flops within 0.48 ns at slow, through a port
-buffer, and the block's constraints allow 5.0 ns with the flops' recovery
-time (4.70 ns), which leaves 4.2 ns. The chip treats both pins as
-asynchronous inputs, with no hold check and a maximum delay of 4.2 ns from
-its reset source to the pin, clock latency ignored.
+the next three ``clk_cfg`` edges, with its data from before the reset.
+
+Inside the block ``rst_vec_n`` reaches its synchronizer flops within
+0.50 ns at slow and ``rst_cfg_n`` within 0.24 ns, each through a port
+buffer. The block's constraints allow 5.0 ns from each pin to those flops,
+their recovery time of 0.26 ns included, which leaves at least 4.2 ns
+(OpenSTA on the hand-off netlist and slow SPEF). The chip treats both pins
+as asynchronous inputs, with no hold check and a maximum delay of 4.2 ns
+from its reset source to the pin, clock latency ignored.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~
 
 The block has full scan in eight chains. Chains 0 to 6 are on ``clk_vec``
-(868 or 869 flops each) and chain 7 on ``clk_cfg`` (71 flops), each from
+(869 or 870 flops each) and chain 7 on ``clk_cfg`` (72 flops), each from
 ``scan_in[k]`` to ``scan_out[k]``. In functional use ``scan_mode`` and
 ``scan_en`` must be held at 0. In test, ``scan_mode`` at 1 takes each
 reset straight from its pin past its synchronizer, so the tester holds
@@ -301,27 +240,28 @@ TopMetal2. No block shape lies on TopMetal2.
 The requirements give the block 3% of the supply as static IR drop on each
 rail, measured from its TopMetal1 pins. The chip's own drop down to those
 pins adds to it, so the chip grid keeps its drop within the chip's IR
-limit less the block's 3%. Run sign-21 measured 0.135% (1.62 mV) inside the
-block at 27.8 mW of workload power (release 1.2: 0.148% at 41.5 mW). Of
-that power, 6.75 mW goes to the clock tree, 12.47 mW to registers, 5.50 mW
-to the SRAMs and 3.09 mW to other logic. The power figure is the workload's
+limit less the block's 3%. The clean run of release 1.6 measured 0.137%
+(1.65 mV) inside the block at 30.4 mW of workload power at 7.50 ns
+(release 1.5: 0.122% at 31.0 mW, release 1.2: 0.148% at 41.5 mW at
+8.70 ns). Of that power, 7.62 mW goes to the clock tree, 14.07 mW to
+registers, 5.26 mW to the SRAMs and 3.40 mW to other logic. The workload
+moves the same vectors as release 1.5's, but its run lasts 528 ``clk_vec``
+cycles longer, so its energy is 2.9% higher while its mean power is lower;
+we take the longer run to come from the register accesses, whose
+acknowledge now rises a ``clk_vec`` cycle after the read data is taken, and
+did not trace it access by access. The power figure is the workload's
 ("Haro-FCM specification, Clock gating of release 1.3"): a pattern that
 keeps more registers changing takes more, up to about release 1.2's figure
 with every gate open. The block holds 2,200 pF of decap
 cells in its free rows ("Haro-FCM specification, Power grid and
-manufacturability rules").
-
-Release 1.5 runs the same workload in more cycles a second. Run sign-25
-measured 31.0 mW at 7.50 ns, of which 7.57 mW goes to the clock
-tree, 14.22 mW to registers, 5.80 mW to the SRAMs and 3.42 mW to
-other logic, and 0.122% (1.47 mV) of static IR drop. It holds the same 288
-spare cells in 24 clusters at the same cluster centres as release 1.3
-("Spare cells"), placed anew with the rest.
+manufacturability rules"). It holds the same 288 spare cells in 24
+clusters at the same cluster centres as release 1.3 ("Spare cells"),
+placed anew with the rest.
 
 Spare cells
 -----------
 
-Release 1.3 holds 288 spare cells in 24 clusters of 12, for a later fix in
+The block holds 288 spare cells in 24 clusters of 12, for a later fix in
 the metal layers only. Each cluster has two ``sg13g2_nand2_1``, one
 ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``,
 ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_xor2_1``, two
@@ -374,6 +314,11 @@ The chip's host must keep these rules ("Haro-FCM interface, Registers"):
 - Send the next pattern once ``IDLE`` is 1 when more than two loops end on
   a pattern's last vector ("Haro-FCM interface, End of a pattern"), and
   end no pattern on more than 30 loops.
+- Reset the register master with the agent: keep ``cfg_req`` low while
+  ``rst_cfg_n`` is low and until it has risen, and hold ``rst_cfg_n`` low
+  for at least three ``clk_cfg`` cycles ("Haro-FCM interface, Resets").
+  An access acknowledged within three ``clk_cfg`` edges after ``rst_vec_n``
+  falls was done before the vector reset, which then undid a write.
 - Unload the bitmap once ``IDLE`` is 1. A ``BITMAP`` read during a pattern
   may answer with ``BUSY`` (bit 31) and bits 15:0 zero, and is then
   repeated.
@@ -391,7 +336,7 @@ Known limits
 =========================================== ===========================================
 limit                                       figure
 =========================================== ===========================================
-longest pin round trip (``PIN_DELAY``)      24 cycles, 208.8 ns
+longest pin round trip (``PIN_DELAY``)      24 cycles, 180 ns at 7.50 ns, 208.8 ns at 8.70 ns
 open loops of two or more vectors           66, and the 67th sets ``STACK_OVERFLOW``
 vectors ending two loops in a row           3 with loops in the stack memory, by the
                                             count rule of "Haro-FCM interface,
@@ -403,23 +348,21 @@ record buffer                               512 records, then drops counted in
 record count, fail counters                 65,535 a record, 16,777,215 a pin
 loops ending on a pattern's last vector     30, with the next pattern sent once
                                             ``IDLE`` is 1 where more than two end there
-cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-21)
+cycles from a sampled pin to the taken exit 6, or 4 for a one-vector body (sign-26)
 throughput                                  1 vector, compare, record and bitmap update
-                                            a cycle (sign-21)
-setup and hold slack at sign-off            1.134 ns at slow, 0.080 ns at fast (sign-21)
+                                            a cycle (sign-26)
+setup and hold slack at sign-off            0.204 ns at slow at 7.50 ns, 0.087 ns at fast (sign-26)
 jumps and calls to another index            not built
 =========================================== ===========================================
 
 How the views were made
 -----------------------
 
-``make handoff RELEASE=1.4`` builds ``build/ver/handoff/`` from release
-1.4's final routed database, ``make handoff RELEASE=1.3``
-``build/pwr/handoff/`` from release 1.3's, ``make handoff RELEASE=1.2``
-``build/eco1/handoff/`` from the database of the functional ECO, and
-``make handoff`` ``build/handoff/`` from release 1.1's. ``MANIFEST.txt`` lists every file
-with its size and sha256 and names the commit, marked dirty when tracked
-files differ from it.
+``make handoff RELEASE=1.6`` builds ``build/fix/handoff/`` from release
+1.6's final routed database. The earlier releases' hand-off folders are
+built at their own commits. ``MANIFEST.txt`` lists every file with its size
+and sha256 and names the commit, marked dirty when tracked files differ
+from it.
 
 =================================== ===============================================
 file                                use
@@ -483,14 +426,8 @@ known faults, which it must reject.
   spacing and the windows between them blocked, and TopMetal2 is empty.
 - The port timing of the Liberty views is compared with the routed
   netlist and its SPEF, both in the wrapper with the block's port
-  constraints. 1,176 figures agree within the larger of 20 ps and 2% of
-  the path, but eight, all on the safe side. The view asks 53 ps more hold
-  on ``vec_valid`` than the routed netlist at slow (42 ps in release 1.2)
-  and 14 ps at fast, because the layout tool's timer, which writes the
-  view, gives the ``sg13g2_a22oi_1`` of the enable mux on that path 26 to
-  33 ps (slow) and 13 ps (fast) less delay than OpenSTA. At slow, six
-  ``vec_data`` and ``vec_addr`` bits ask 20.5 to 21.6 ps more hold: their
-  input register now sits behind its clock gate, so their hold paths end
-  there and run through the same cell in the register's load mux. The
-  check lists these differences with bounds of 60 ps, 30 ps and 25 ps, on
-  the safe side only.
+  constraints. All 1,176 figures agree within the larger of 20 ps and 2%
+  of the path; the largest difference is 15.8 ps, on the hold of
+  ``vec_data[62]`` at slow. The check still allows, on the safe side
+  only, the larger differences of 25 to 60 ps that earlier releases had on
+  the hold of ``vec_valid``, ``vec_data``, ``vec_addr`` and ``cfg_req``.

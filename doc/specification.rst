@@ -1244,7 +1244,10 @@ registers clocked late"). The loop-buffer and stack macros keep their
 read registers on the tree as before: the loop buffer's reads leave
 0.27 ns, but its address, which the match path drives, leaves no more,
 and its read registers start the sequencer's near-critical stage 0; the
-stack memory's reads leave 1.6 ns.
+stack memory's reads leave 1.6 ns into their read register. In release 1.6
+they also feed the ``ISSUE_GAP`` pulse term, whose path into
+``issue_gap_set`` leaves 0.55 ns in OpenSTA on the hand-off netlist and
+slow SPEF, without derate (0.23 ns in synthesis's estimate).
 
 Ports. ``vec_valid`` to the input entries and ``frec_ready`` to the record
 buffer's read enable keep 0.67 ns or more in the new synthesis. Release
@@ -1307,6 +1310,14 @@ sees them, scan paths into the late registers included. A leaf whose
 loads have all moved onto its buffer drives only that buffer, which makes
 it a clock trunk under "Manufacturability rules", and the routing stage
 takes every trunk to Metal4 and Metal5 as before.
+
+Release 1.6 is laid out by the same flow on its own netlist, with 32 late
+read clock buffers. After the tree step's repair, the gates that repair
+makes after a loop-buffer read register go back to the register's side of
+the strip, as placement already does for the loads that global placement
+puts beyond it (``flow/read_loads.tcl``), since the strip check found six
+under ``u_lbuf1`` in the first layout. In release 1.5's layout the step
+moves nothing.
 
 Verification
 ------------
@@ -1378,6 +1389,16 @@ test                     what it shows
                          with a read on its way
 ``pattern_end_late``     release 1.4: a vector behind a repeated last vector,
                          transferred at each edge from f - 4 to n - 1
+``issue_gap_empty``      release 1.6: a wait for the stack memory after an X
+                         vector with the stream empty, ``STATUS`` 0x41 and the
+                         bit read from the second cycle after the wait
+``issue_gap_overflow``   release 1.6: the same after ``STACK_OVERFLOW``, where
+                         the wait lasts two cycles
+``end_gap_clear``        release 1.6: more than two loops ending on the last
+                         vector with the stream empty, ``ISSUE_GAP`` clear
+``vec_reset_phases``     release 1.6: a read and a write with ``rst_vec_n``
+                         falling at every edge ordering of the two clocks,
+                         long and short pulses
 ``counter_top``          every fail counter taken by real fails across the carry
                          into its upper half to 16,777,215, where it holds (run
                          alone, outside the sign-off bench)
@@ -1427,6 +1448,16 @@ CI runs too. The power-on reset now falls after six ``clk_vec`` cycles of
 running clocks, as at power-up, rather than at time zero (see "Reset term"
 under "Clock gating of release 1.3"), and the design's assertions wait for
 that first reset, since the state before it is random.
+
+Release 1.6 adds the four tests marked above, again to existing runs:
+``vec_reset_phases`` joins ``match_vector``, and ``issue_gap_empty``,
+``end_gap_clear`` and ``issue_gap_overflow`` join ``replay_addr``. The
+``vec_reset`` test accepts an acknowledge up to the third ``clk_cfg`` edge
+after ``rst_vec_n`` falls, with the data from before the reset, and
+``vec_reset`` and ``cfg_reset`` check the edge at which ``vec_ready`` and
+the agent come back after each release. ``make fix-tests-before`` runs the
+new tests on release 1.5's RTL, where the two ``ISSUE_GAP`` tests must
+fail.
 
 Jumps and calls to another loop-buffer index are not built. A vector
 reached that way would have no open loop to take its DUT address from.

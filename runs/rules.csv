@@ -23,3 +23,6 @@ grade-1,none,build/grade1/final/haro_fcm.def,0,0,0
 grade-3,2d8ac37,build/grade/final/haro_fcm.def,0,0,0
 sign-24,3a92e0c,build/ver/final/haro_fcm.def,0,0,0
 sign-25,3a92e0c,build/grade/final/haro_fcm.def,0,0,0
+fix-1,8f24c69,build/fix/final/haro_fcm.def,0,0,0
+fix-2,ed079ec,build/fix/final/haro_fcm.def,0,0,0
+sign-26,e44e581,build/fix/final/haro_fcm.def,0,0,0

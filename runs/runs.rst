@@ -107,4 +107,11 @@ sign-24    3a92e0c  sign-off       1.134    0.000    0.080    -          0     2
 sign-25    3a92e0c  sign-off       0.172    0.000    0.090    -          0     2.581, 59.3% 0, 0, 0      release-1.5
 release-6  3a92e0c  release        0.172    0.000    0.090    -          0     2.581, 59.3% 0, 0, 0      release-1.5
 handoff-8  3a92e0c  hand-off views 0.172    0.000    0.090    -          0     2.581, 59.3% 0, 0, 0      release-1.5
+fix-0      none     sign-off       0.241    0.000    0.097    -          0     2.581, 59.2% -            release-1.6
+fix-1      8f24c69  sign-off       0.205    0.000    0.065    -          0     2.581, 59.3% 0, 0, 0      release-1.6
+cmp-15     0ccdb68  sign-off       0.172    0.000    0.090    0 (162)    0     2.581, 59.3% 0, 0, 0      release-1.6
+fix-2      ed079ec  sign-off       0.204    0.000    0.087    0 (28)     0     2.581, 59.4% 0, 0, 0      release-1.6
+sign-26    e44e581  sign-off       0.204    0.000    0.087    -          0     2.581, 59.4% 0, 0, 0      release-1.6
+release-7  e44e581  release        0.204    0.000    0.087    -          0     2.581, 59.4% 0, 0, 0      release-1.6
+handoff-9  e44e581  hand-off views 0.204    0.000    0.087    -          0     2.581, 59.4% 0, 0, 0      release-1.6
 ========== ======== ============== ======== ======== ======== ========== ===== ============ ============ ==========
