@@ -133,7 +133,8 @@ design review" and the run records:
 - The SRAM reads keep about 0.08 ns by construction at 7.50 ns. The rest of
   their slack comes from the built tree's skew, which sign-off measures
   on each layout (finding S2). The stack memory's read data now also
-  feeds the `ISSUE_GAP` pulse, whose path synthesis estimated at 0.23 ns.
+  feeds the `ISSUE_GAP` pulse, whose path synthesis estimated at 0.23 ns
+  and OpenSTA reads at 0.55 ns on the hand-off netlist and slow SPEF.
 - Mutants 19 (the unreset stack level behind the stack memory's write
   data) and 33 (a pin slice's slot valid bits left set) survive, and
   control mutant 109 (a fail counter's low half stuck full) needs
