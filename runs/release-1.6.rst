@@ -217,7 +217,8 @@ sign-off):
   built, exit 0), after which ``git status`` listed no changed file;
 - CI (``.ci/run``) in a second clean clone of the same commit, with an
   empty ``HOME``, beside ``make signoff``: 11 steps passed, none failed, in
-  710 s (11.8 minutes).
+  710 s (11.8 minutes). A clean clone of the record commit 96ce4cb, with
+  nothing beside it, passed the same 11 steps in 688 s.
 
 Every step of ``make signoff`` passed (``build/project_checks/steps.txt``)::
 

@@ -244,7 +244,7 @@ the check to fail on release 1.5's), the flow through placement, the
 equivalence check of the placed netlist, the early sign-off checks, and
 the floorplan, scan and port placement checks. CI took 710 s (11.8 minutes) on a clean
 checkout of commit e44e581, with an empty `HOME` and a `make signoff`
-running beside it.
+running beside it, and 688 s alone on the record commit 96ce4cb.
 
 `make signoff` rebuilds from a clean checkout to GDS and the hand-off
 views (LEF, Liberty per corner, netlist, SPEF, SDC), outside CI: it builds
